@@ -1,0 +1,380 @@
+.. ===========================================================================
+.. specification.rst: Falster-KGEN design specification
+.. ===========================================================================
+
+##################################
+Falster-KGEN design specification
+##################################
+
+Falster-KGEN is the IPv6 classification key encoder of a router line-card
+packet processor. Four ingress pipelines of 100 Gb/s each hand it flow
+tuples. It compresses each tuple into a 288-bit search key for an external
+TCAM, sends the keys through a lookaside PHY hard macro and returns the TCAM
+answers to the pipelines. It is built in ASAP7 at 1.0 GHz as four identical
+hardened partitions around a spine. The field compression and the layered
+port codes follow the paper on a TCAM-based ultra-high-speed IPv6 packet
+classification engine (section 2, field encoding), and the range codes use
+the feature-code view of "RFC: Range feature code for TCAM-based packet
+classification" (section 3).
+
+The ports, registers, table formats and ordering rules are defined in the
+interface description. This document gives the structure behind them, the
+clocks and modes, the floorplan, the clock tree, the power grid and the
+budgets.
+
+1 Levels and sizes
+==================
+
+The design has two sign-off levels. Their names are used unchanged in RTL,
+constraints, flow and sign-off.
+
+================== ===================== ========= ============ ======= =========
+Level              Instances             Cells     Macros       Top     IR share
+                                         (plan)                 layer
+================== ===================== ========= ============ ======= =========
+``kgen_partition`` ``u_part0``..``u_part3``  22,000 3 SRAMs       M5      0.5%
+``kgen_top``       1 (spine logic in     15,000    4 partitions, M7      2.5%
+                   ``kgen_spine``)                 PHY macro
+================== ===================== ========= ============ ======= =========
+
+The partition parameter ``KEY_CONTEXTS`` (planned 4, allowed 3 to 6) sets most
+of the partition's size. It is chosen from the first synthesis to come
+nearest the planned cell count and is never overridden at the top level.
+
+2 Clocks, modes and resets
+==========================
+
+2.1 Clocks
+----------
+
+The design has two clocks, which are asynchronous to each other.
+
+========= ================ ============ ==========================================
+Clock     Functional       Scan shift   Registers
+========= ================ ============ ==========================================
+``clk``   1.0 ns           10 ns        partitions, key merge, results, PHY core
+``pclk``  10 ns            10 ns        APB registers, PHY register port
+========= ================ ============ ==========================================
+
+2.2 Modes
+---------
+
+Two modes are timed and signed off.
+
+========= =========== ============= ==================================================
+Mode      ``scan_en`` ``test_mode`` Purpose
+========= =========== ============= ==================================================
+``func``  0           0             normal operation
+``shift`` free        1             scan shift and capture, both clocks at 100 MHz
+========= =========== ============= ==================================================
+
+The ``shift`` mode holds ``test_mode`` at 1 and leaves ``scan_en`` free, so
+that shift paths and the capture paths through the SRAM and PHY test
+boundaries are both timed for setup and hold.
+
+2.3 Resets
+----------
+
+Each domain has a reset synchronizer with asynchronous assertion and a
+two-flop release, followed by two plain flops. The last flop's output resets
+every other register of the domain synchronously, so that both assertion and
+release reach the logic on a clock edge. No ASAP7 scan flop has an
+asynchronous reset, and this also keeps an asynchronous assertion from
+reaching two registers of one path on different edges. The partition samples
+its ``rst_n`` pin into one more register. The resulting counts are given in
+the interface description (section 6).
+
+3 Partition
+===========
+
+3.1 Units
+---------
+
+A partition contains the units below.
+
+======================== ============================================================
+Unit                     Function
+======================== ============================================================
+``kgen_slot_sequencer``  slot timing, ``tuple_ready``, write slots
+``kgen_context_store``   ``KEY_CONTEXTS`` contexts, in-order retire, key register
+``kgen_prefix_lookup``   prefix table reads and way compare for both addresses
+``kgen_exact_lookup``    exact-match table reads and way compare for both ports
+``kgen_range_search``    root compare in flops, two levels in the range SRAM
+``kgen_nh_map``          256 x 4 next-header map in flops
+``kgen_table_write``     table-write register, decode, ``twr_done``
+``kgen_sram_256x64``     prefix SRAM wrapper with capture register and test boundary
+``kgen_sram_256x128``    exact-match and range SRAM wrapper, the same
+======================== ============================================================
+
+3.2 Tables
+----------
+
+Each partition holds three SRAMs and two tables in flops. The row formats are
+in the interface description (section 3).
+
+============= =================== =========================================== =========
+Table         Store               Organization                                Reads per
+                                                                              key
+============= =================== =========================================== =========
+Prefix        ``fakeram_256x64``  hashed row, four ways of tag 8 and code 8   2
+Exact match   ``fakeram_256x128`` rows 0 to 127 source, 128 to 255            2
+                                  destination, five ways of port 16 and
+                                  code 9, hashed row
+Range nodes   ``fakeram_256x128`` level 1 nodes and level 2 leaves of both    4
+                                  ports
+Range roots   flops               per port 7 boundaries and a 5-bit block     0
+Next header   flops               256 entries of 4 bits                       0
+============= =================== =========================================== =========
+
+The prefix index XORs the leading word's low byte with its nibble-swapped
+high byte. Without it, the leading words 2001, 2401, 2601, 2801 and 2a01 all
+fall in row 0x01, whose four ways cannot hold them. A node's eight children
+occupy one aligned block of eight rows, so the child row is the block number
+over the 3-bit child index and no adder sits in the compare chain.
+
+3.3 Slots and pipeline
+----------------------
+
+The range SRAM is read four times per key, so a key occupies a slot of four
+cycles and slots start at least four cycles apart. A tuple is accepted only at
+an edge where its slot can start, so acceptance and slot start coincide and no
+accepted key waits for a slot. The schedule of one slot is given below, with
+edge 0 as the acceptance edge.
+
+====== ============================= ========================== =====================
+Edge   Range SRAM                    Prefix and exact-match     Other
+                                     SRAMs
+====== ============================= ========================== =====================
+0                                                               tuple captured in a
+                                                                free context and the
+                                                                stage registers
+1      source level 1 (address from  source reads               next-header code
+       the root compare)
+2      destination level 1           destination reads
+3      source level 2 (address from                             source codes
+       the level 1 compare)
+4      destination level 2                                      destination codes
+5                                                               source range code
+6                                                               destination range
+                                                                code
+7                                                               key register,
+                                                                ``key_valid``
+====== ============================= ========================== =====================
+
+Every SRAM output is registered in its wrapper before it is compared. The
+four range reads fall on four different edges modulo 4, so the next slot's
+reads never meet this slot's. A write slot writes its SRAM or flops at its
+first edge after the slot start, on the edge that a key slot uses for its
+source level 1 read. Because every key's reads lie inside its own slot, a key
+accepted before a write's slot sees the old table and one accepted after it
+sees the new one.
+
+3.4 Contexts
+------------
+
+A key context holds a tuple's payload (tag, profile and the low 112 bits of
+both addresses) and its codes from acceptance until the spine takes its key.
+Contexts retire in order. Without back-pressure two contexts are busy, since
+a key lives eight cycles and slots start four apart. The others absorb spine
+back-pressure before ``tuple_ready`` falls for lack of a free context.
+
+4 Spine
+=======
+
+4.1 Key merge
+-------------
+
+Each partition's key enters a two-entry skid buffer, so ``key_ready`` comes
+from a register. A round-robin arbiter sends at most one key per cycle into
+the PHY key register while the credit count (reset to 8) is above zero. Each
+registered ``key_credit`` pulse adds one credit.
+
+4.2 Results
+-----------
+
+``result_*`` from the PHY is registered, steered by ``result_source`` into the
+pipeline's result register and driven to ``resultN_*``.
+
+4.3 APB and table writes
+------------------------
+
+Addresses 0x000 to 0x0FF are the spine's registers and 0x800 to 0xBFF pass to
+the PHY register port. A table write is staged in four data registers and
+launched by the command register. The command crosses to ``clk`` by a
+four-phase handshake of two synchronized bits, is broadcast to the four
+partitions with the staged data, and completes when all four ``twr_done``
+pulses have been seen. The data registers hold still while the request is
+high, which qualifies the data crossing.
+
+4.4 Test boundary
+-----------------
+
+In ``test_mode`` the PHY's ``key_valid`` and ``reg_sel`` are held low. Every
+PHY output is replaced at its capture register and every PHY input is
+observed. The 307 key-side bits fold by XOR onto the 83-bit result capture
+register, the register-port inputs fold onto the register-port read capture,
+and the ``key_credit`` register takes the ``key_valid`` register. Every SRAM
+wrapper has the same boundary, with the SRAM's chip enable held low.
+
+5 Crossings, scan and clock gating
+==================================
+
+5.1 Crossings
+-------------
+
+The clock-domain crossings are listed below. No other signal crosses.
+
+================================== ================ ===================================
+Crossing                           Scheme           Note
+================================== ================ ===================================
+``rst_n`` to ``clk``               reset            synchronizer, then two flops
+``presetn`` to ``pclk``            reset            synchronizer, then two flops
+handshake request, ``pclk``        synchronizer     two flops
+to ``clk``
+handshake acknowledge, ``clk``     synchronizer     two flops
+to ``pclk``
+staged table, index and data,      qualified        stable while the request is high
+``pclk`` to ``clk``
+================================== ================ ===================================
+
+5.2 Scan
+--------
+
+Scan uses SDFH flops, which have only an inverted output, so chains invert.
+Chains stay within one clock domain, are at most about 600 flops long and
+never end on a synchronizer's first stage. A partition has eight chains, which
+reach top ports above it. The spine has seven ``clk`` chains and one
+``pclk`` chain.
+
+5.3 Clock gating
+----------------
+
+ICGx1 clock gates behind the ``kgen_clock_gate`` wrapper gate the context,
+table, key and result data registers, with their test enable from
+``scan_en``. Valid bits, counters and state machines are never gated. A gated
+register that has a reset includes the synchronized reset in its enable, so
+that reset reaches it.
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The outline is a strip of about 4.5:1 between the ingress pipelines to the
+north and the packet buffer to the south. The partitions sit in a row, two on
+each side of the spine, and the west pair is mirrored to face it. The first
+cut is given below; the first synthesis's cell area resets it for 53%
+starting utilization in the partitions, where utilization is standard-cell
+area over the core less the macros and their halos.
+
+========================== =============================================
+Item                       First cut
+========================== =============================================
+Die                        490 x 108 um
+Partition                  96 x 106 um
+Spine                      72 x 106 um
+Channels                   8 um between neighbours, 12 um at most
+Order, west to east        ``u_part0`` (MY), ``u_part1`` (MY), spine,
+                           ``u_part2`` (R0), ``u_part3`` (R0)
+========================== =============================================
+
+6.2 Partition
+-------------
+
+In the partition master the spine lies to the west. Key, table-write, clock
+and reset pins are on the west edge on M4, and tuple and scan pins on the
+north edge on M5. The range SRAM stands R0 flush with the east edge and the
+exact-match SRAM MY 12 um west of it, so both pin edges face one shared
+channel that holds their compare logic. The prefix SRAM stands R0 at the
+south of the west half with its pins facing west toward the key register. All
+three sit on the south edge. The contexts lie under the north edge, and the
+key register at the west edge.
+
+6.3 Top
+-------
+
+The PHY sits at the spine's south end, centred, with a 4 um keep-out for
+cells and no metal of the block over it. The key merge, result path, APB and
+broadcast logic fill the spine above it and the corridors beside it. The far
+partitions' key, table-write, clock and scan wires cross the near partitions
+on M6 and M7, with repeaters in the channels.
+
+7 Clock tree
+============
+
+The top-level tree enters at the spine's north edge. It drives each
+partition's clock pin ahead of the spine's registers by that partition's own
+insertion, so that partition and spine registers share one mean arrival. The
+PHY's 140 ps internal insertion is balanced by the tree. Its input paths then
+have about 650 ps of setup slack, while hold on the 83 result bits and
+``key_credit`` is near zero at both corners, so those 84 paths get hold
+buffers. SRAM clock pins join the register tree. Port registers of each level
+are held within 30 ps of that level's mean arrival.
+
+8 Power grid
+============
+
+Partitions have M1 and M2 rails and M5 straps, and their supply pins are the
+M5 straps. The top adds M6 and M7 straps over everything except the PHY, and
+M8 and M9 for bump landings. Supply enters from bumps on a 50 um pitch for
+each rail, none over the PHY, and each bump is modelled as feed points along
+the straps under its 16 um pad.
+
+The PHY draws 45 mW, about 64 mA per rail at 0.7 V, through its M6 edge pins.
+One feed point per edge would drop 60 to 90 mV along 60 um of M7, against a
+limit of 14 to 17 mV. So a VDD and a VSS landing strap on M8 and M9 run the
+length of each PHY supply edge, fed every 10 um or closer and dropped by via
+stacks to an M6 stub on every PHY pin stripe, with at most 0.44 ohm from feed
+to pins per rail and edge.
+
+The static drop limit of 3% per rail is shared as 0.5% inside a partition and
+2.5% at the top, since the drops of the two levels add. The analysis assumes
+3 mW per SRAM and 45 mW in the PHY.
+
+9 Budgets
+=========
+
+9.1 Latency and throughput
+--------------------------
+
+The latency from tuple acceptance to the edge at which the PHY samples the
+key is 10 cycles without contention, against 14, as broken down below.
+
+============================================== ======== ============
+Step                                           Edge     Cycles
+============================================== ======== ============
+tuple accepted                                 0
+key register in the partition                  7        7
+skid buffer in the spine                       8        1
+PHY key register                               9        1
+PHY samples the key                            10       1
+============================================== ======== ============
+
+A result takes 2 cycles from the PHY's pins to the north port (capture
+register, pipeline result register), against 3. The four spare key cycles
+allow one register stage across the near partitions if placed timing needs
+it. A write delays acceptance, never an accepted key.
+
+Each partition accepts one tuple every four cycles, 250 Mkeys/s at 1.0 GHz,
+against 148.8 Mpps of minimum-size frames at 100 Gb/s. The credit loop (key
+register, PHY queue, ``key_credit`` two cycles after acceptance, its register,
+the counter) is 6 cycles, inside the 8 credits, so four partitions at one key
+per four cycles fill the PHY's one key per cycle.
+
+9.2 Port budgets
+----------------
+
+The top-level port budgets are the requirements': tuple inputs 450 ps,
+outputs 500 ps, APB 5 ns, all after the mean clock arrival. The first
+partition budgets are inputs of 500 ps on tuple pins and 400 ps on
+table-write pins, and 600 ps on key outputs. They are revised from the placed
+top.
+
+9.3 Longest paths
+-----------------
+
+The root compare and the level 1 compare to the next SRAM address are the
+longest one-cycle paths. Each is a 16-bit magnitude compare against seven
+boundaries, a count of the results and a 2:1 address select, with 50 ps of
+SRAM setup after it.
