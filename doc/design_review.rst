@@ -1,0 +1,83 @@
+.. ===========================================================================
+.. design_review.rst: review findings on the plan and their fixes
+.. ===========================================================================
+
+#########################
+Falster-KGEN design review
+#########################
+
+The plan was reviewed before design work, given only the requirements and the
+plan, by reviews that worked concrete cases through it. A second review of the
+plan added cases S1 to S4. Each finding below gives the failing case, its
+severity, the fix in the specification, and the test or run that covers it.
+Bench runs are named by their plusargs.
+
+1 First review
+==============
+
+The findings of the first review are listed below.
+
+==== ============================================ ======== ========================================= ==========================
+ID   Failing case                                 Severity Fix                                       Covered by
+==== ============================================ ======== ========================================= ==========================
+R1   ``tuple_ready`` high during a core reset     high     ``tuple_ready`` from a register cleared   ``test=core_reset``,
+     accepts a tuple every cycle, each lost; an            in reset and set a stated number of       ``test=apb_reset``
+     APB write in the first cycle after                    cycles after; ``apb_pready`` low while
+     ``presetn`` rises completes into registers            the ``pclk`` domain is in reset
+     still in reset
+R2   Back-to-back tuples queue in contexts; the   high     accept only at an edge where a slot can   ``test=latency``
+     fourth key reaches the PHY after 19 cycles,           start; ready one cycle in four; latency
+     over the bound of 14                                  10 cycles
+R3   A table write overtakes a key that waits     medium   no key waits for a slot, so "accepted     ``test=twr_race``
+     for its slot, so the key sees the new                 before the write's slot sees the old
+     table although accepted first                         table" holds exactly; order between
+                                                           TWR_CMD and completion is free
+R4   Three SRAMs and two channels need 74.2 um    high     range SRAM R0 at the east edge,           partition floorplan run
+     in a 48 um half                                       exact-match SRAM MY across one 12 um      and its floorplan check
+                                                           channel, prefix SRAM at the south of
+                                                           the west half
+R5   One feed point per PHY supply edge drops     high     M8/M9 landing straps along each PHY       top-level IR-drop run
+     60 to 90 mV against 14 to 17 mV                       supply edge, fed every 10 um, via stacks
+                                                           to every PHY pin stripe
+R6   Single-point bumps every 50 um read about    medium   bumps as feed points under a 16 um pad;   IR-drop runs of both
+     2.7% of drop at the top                               3% split as 0.5% partition and 2.5% top   levels and their sum
+R7   "PSLVERR while ``clk`` is in reset" needs a  high     dropped; a command written in a core      ``test=cmd_in_core_reset``,
+     crossing that the plan lacks                          reset stays busy and is done after it     crossings check
+R8   A clock-gated valid bit starting at X keeps  medium   valid bits, counters and state machines   four-state reset check
+     an X enable, so reset never reaches it                never gated; gated enables include reset  (``xcheck``)
+R9   The PHY test boundary leaves 224 inputs      medium   every PHY and SRAM input folds onto a     scan shift simulation,
+     unobserved and X into capture registers               capture register; outputs replaced in     capture check
+                                                           ``test_mode``
+R10  The spine at 60 um is 68% full where every   medium   spine widened to 72 um                    top placement run:
+     bus converges                                                                                   utilization, congestion
+R11  Root and level 1 compare chains with an      medium   children in aligned blocks of eight       partition placed timing
+     8-bit adder for the child address                     rows; no adder                            at SS
+R12  The credit loop is 6 cycles, not 5, and      low      plan corrected; ``key_credit`` gets hold  ``test=workload``,
+     ``key_credit`` has the results' near-zero             buffers with the 83 result bits           ``test=credit_stall``;
+     hold window                                                                                     hold at SS and FF
+==== ============================================ ======== ========================================= ==========================
+
+2 Second review
+===============
+
+The cases of the second review are listed below. Each was checked against the
+design as specified before any RTL was written, so the fix is part of the
+first RTL.
+
+==== ============================================ ======== ========================================= ==========================
+ID   Failing case                                 Severity Fix                                       Covered by
+==== ============================================ ======== ========================================= ==========================
+S1   The prefix row is address bits 119:112       high     row = low byte XOR nibble-swapped high    ``test=table_limits``
+     unhashed; leading words 2001, 2401, 2601,             byte, tag = high byte; the five words
+     2801 and 2a01 all select row 0x01, so the             fall in five rows
+     fifth cannot be stored
+S2   A synchronizer output that falls             high     two plain flops after each reset          ``test=core_reset``,
+     asynchronously resets one register of a               synchronizer, so assertion is             ``test=apb_reset``
+     table-write path and not the next, and                synchronous too; reset counts stated
+     writes row 0 in a core reset                          from them
+S3   A cleared way of code zero matches a         medium   a way with code zero is empty and never   ``test=table_limits``
+     zero tag or port 0 and hides a real code              hits; the lowest hitting way wins
+     (the NAT64 prefix 64:ff9b::/96)
+S4   Capture paths through the PHY and SRAM test  medium   ``shift`` mode holds ``test_mode`` at 1   shift-mode timing at both
+     boundaries are timed in neither mode                  and leaves ``scan_en`` free               levels
+==== ============================================ ======== ========================================= ==========================
