@@ -1,0 +1,85 @@
+# ============================================================================
+# kgen_partition_func.sdc: partition constraints, functional mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Functional mode: scan shift off, test boundaries transparent
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Drive, load and variation
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The SRAMs have only a typical view, so they get twice the derate.
+set typical_only [get_lib_cells -quiet {*/fakeram_256x64 */fakeram_256x128}]
+if {[llength $typical_only]} {
+    set_timing_derate -early -cell_delay 0.90 $typical_only
+    set_timing_derate -late  -cell_delay 1.10 $typical_only
+}
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# The top's tuple budget of 450 ps leaves 50 ps for the wire from the north
+# edge to the partition pins: 500 ps in. The same 50 ps on the way out makes
+# the top's 500 ps output budget 550 ps here (tuple_ready, scan_out).
+# Inputs from the spine (table write, key_ready, the synchronized rst_n) all
+# leave spine registers and cross the channel, and far partitions cross a
+# near one too: 400 ps in. Outputs to the spine (key, twr_done) keep 400 ps
+# inside the partition and leave 600 ps for the crossing and the skid buffer.
+
+# Tuple
+set_input_delay  {*}$outside -max 500 [get_ports {tuple_valid tuple_data[*]}]
+set_input_delay  {*}$outside -min 0   [get_ports {tuple_valid tuple_data[*]}]
+set_output_delay {*}$outside -max 550 [get_ports tuple_ready]
+set_output_delay {*}$outside -min 0   [get_ports tuple_ready]
+
+# Key
+set_output_delay {*}$outside -max 600 [get_ports {key_valid key_data[*]}]
+set_output_delay {*}$outside -min 0   [get_ports {key_valid key_data[*]}]
+set_input_delay  {*}$outside -max 400 [get_ports key_ready]
+set_input_delay  {*}$outside -min 0   [get_ports key_ready]
+
+# Table write
+set_input_delay  {*}$outside -max 400 [get_ports {twr_valid twr_table[*] twr_index[*] twr_data[*]}]
+set_input_delay  {*}$outside -min 0   [get_ports {twr_valid twr_table[*] twr_index[*] twr_data[*]}]
+set_output_delay {*}$outside -max 600 [get_ports twr_done]
+set_output_delay {*}$outside -min 0   [get_ports twr_done]
+
+# Reset, already synchronized to clk in the spine
+set_input_delay  {*}$outside -max 400 [get_ports rst_n]
+set_input_delay  {*}$outside -min 0   [get_ports rst_n]
+
+# Scan chains
+set_input_delay  {*}$outside -max 500 [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -min 0   [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 550 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]
