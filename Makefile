@@ -1,0 +1,39 @@
+# ============================================================================
+# Makefile: build, check and sign-off targets of Falster-KGEN
+# ============================================================================
+
+.DELETE_ON_ERROR:
+.PHONY: all synth equiv views signoff signoff-partition signoff-top clean
+
+all: synth
+
+# Tool layer and flow stages
+include tools/synth.mk
+-include tools/pnr.mk tools/sim.mk flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Both levels
+# ----------------------------------------------------------------------------
+
+synth: synth-partition synth-top
+equiv: equiv-partition equiv-top
+
+# flow-partition and flow-top take a level to GDS, and views-partition and
+# views-top write its hand-off views; the flow layer provides them.
+views: views-partition views-top
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# One sign-off run at a time, since each takes most of the memory.
+signoff: signoff-partition signoff-top
+
+signoff-partition: flow-partition
+	signoff run signoff/kgen_partition.toml
+
+signoff-top: flow-top | signoff-partition
+	signoff run signoff/kgen_top.toml
+
+clean:
+	rm -rf $(wildcard build/*)
