@@ -1,0 +1,55 @@
+// ============================================================================
+// kgen_table_write.sv: table write register and table decode
+// ============================================================================
+
+module kgen_table_write (
+    input  logic         clk,
+    input  logic         scan_en,
+    input  logic         twr_valid,
+    input  logic [2:0]   twr_table,
+    input  logic [7:0]   twr_index,
+    input  logic [127:0] twr_data,
+    input  logic         write_phase,
+    output logic [7:0]   write_index,
+    output logic [127:0] write_data,
+    output logic         prefix_write,
+    output logic         exact_write,
+    output logic         range_write,
+    output logic         source_root_write,
+    output logic         destination_root_write,
+    output logic         next_header_write
+);
+
+    localparam logic [2:0] TABLE_PREFIX           = 3'd0;
+    localparam logic [2:0] TABLE_EXACT            = 3'd1;
+    localparam logic [2:0] TABLE_RANGE            = 3'd2;
+    localparam logic [2:0] TABLE_SOURCE_ROOT      = 3'd3;
+    localparam logic [2:0] TABLE_DESTINATION_ROOT = 3'd4;
+    localparam logic [2:0] TABLE_NEXT_HEADER      = 3'd5;
+
+    logic [2:0] write_table;
+    logic       write_clk;
+
+    // Write register
+    kgen_clock_gate u_write_gate (
+        .clk       (clk),
+        .enable    (twr_valid),
+        .scan_en   (scan_en),
+        .gated_clk (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+        write_table <= twr_table;
+        write_index <= twr_index;
+        write_data  <= twr_data;
+    end
+
+    // Table selects, live in the first cycle of the write slot
+    assign prefix_write           = write_phase & (write_table == TABLE_PREFIX);
+    assign exact_write            = write_phase & (write_table == TABLE_EXACT);
+    assign range_write            = write_phase & (write_table == TABLE_RANGE);
+    assign source_root_write      = write_phase & (write_table == TABLE_SOURCE_ROOT);
+    assign destination_root_write = write_phase & (write_table == TABLE_DESTINATION_ROOT);
+    assign next_header_write      = write_phase & (write_table == TABLE_NEXT_HEADER);
+
+endmodule
