@@ -1,0 +1,217 @@
+// ============================================================================
+// kgen_context_store.sv: key contexts, in-order retire and key register
+// ============================================================================
+
+module kgen_context_store #(
+    parameter int KEY_CONTEXTS = 4
+) (
+    input  logic         clk,
+    input  logic         scan_en,
+    input  logic         partition_reset,
+    input  logic         tuple_accept,
+    input  logic [15:0]  tag,
+    input  logic [7:0]   profile,
+    input  logic [111:0] source_address,
+    input  logic [111:0] destination_address,
+    input  logic         next_header_phase,
+    input  logic         source_code_phase,
+    input  logic         destination_code_phase,
+    input  logic         source_range_phase,
+    input  logic         destination_range_phase,
+    input  logic [3:0]   next_header_code,
+    input  logic         port_high,
+    input  logic [8:0]   exact_code,
+    input  logic [7:0]   prefix_code,
+    input  logic [4:0]   source_range_code,
+    input  logic [13:0]  destination_range_code,
+    input  logic         key_ready,
+    output logic         context_free,
+    output logic         key_valid,
+    output logic [303:0] key_data
+);
+
+    logic [KEY_CONTEXTS-1:0] write_pointer;
+    logic [KEY_CONTEXTS-1:0] read_pointer;
+    logic [KEY_CONTEXTS-1:0] busy;
+    logic [KEY_CONTEXTS-1:0] done;
+    logic [KEY_CONTEXTS-1:0] stage_context;
+    logic [KEY_CONTEXTS-1:0] leaf_context;
+    logic [KEY_CONTEXTS-1:0] allocate;
+    logic [KEY_CONTEXTS-1:0] retire;
+    logic [KEY_CONTEXTS-1:0] finish;
+    logic [KEY_CONTEXTS-1:0] busy_next;
+    logic [KEY_CONTEXTS-1:0] write_pointer_next;
+    logic [KEY_CONTEXTS-1:0] read_pointer_next;
+    logic [303:0]            context_key [KEY_CONTEXTS];
+    logic [303:0]            key_next;
+    logic                    key_retire;
+    logic                    key_load;
+    logic                    key_clk;
+
+    // Context bookkeeping
+    assign key_retire = key_valid & key_ready;
+    assign key_load   = ~key_valid & |(done & read_pointer);
+
+    assign allocate = {KEY_CONTEXTS{tuple_accept}} & write_pointer;
+    assign retire   = {KEY_CONTEXTS{key_retire}} & read_pointer;
+    assign finish   = {KEY_CONTEXTS{destination_range_phase}} & leaf_context;
+
+    assign write_pointer_next = tuple_accept ? {write_pointer[KEY_CONTEXTS-2:0], write_pointer[KEY_CONTEXTS-1]} : write_pointer;
+    assign read_pointer_next  = key_retire ? {read_pointer[KEY_CONTEXTS-2:0], read_pointer[KEY_CONTEXTS-1]} : read_pointer;
+    assign busy_next          = (busy | allocate) & ~retire;
+
+    // Free at the next edge unless a tuple takes the context at this one
+    assign context_free = ~|(busy & ~retire & write_pointer);
+
+    always_ff @(posedge clk) begin
+        if (partition_reset) begin
+            write_pointer <= KEY_CONTEXTS'(1);
+            read_pointer  <= KEY_CONTEXTS'(1);
+            busy          <= '0;
+            done          <= '0;
+            key_valid     <= 1'b0;
+        end else begin
+            write_pointer <= write_pointer_next;
+            read_pointer  <= read_pointer_next;
+            busy          <= busy_next;
+            done          <= (done | finish) & ~retire;
+            key_valid     <= key_load | (key_valid & ~key_ready);
+        end
+    end
+
+    // Slot context, one-hot
+    always_ff @(posedge clk) begin
+        if (tuple_accept)
+            stage_context <= write_pointer;
+        if (destination_code_phase)
+            leaf_context <= stage_context;
+    end
+
+    // Contexts
+    for (genvar i = 0; i < KEY_CONTEXTS; i++) begin : g_context
+        logic [15:0]  context_tag;
+        logic [7:0]   context_profile;
+        logic [111:0] context_source_address;
+        logic [111:0] context_destination_address;
+        logic [3:0]   context_next_header;
+        logic         context_source_high;
+        logic [5:0]   context_source_exact;
+        logic [7:0]   context_source_prefix;
+        logic         context_destination_high;
+        logic [8:0]   context_destination_exact;
+        logic [7:0]   context_destination_prefix;
+        logic [4:0]   context_source_range;
+        logic [13:0]  context_destination_range;
+        logic         payload_clk;
+        logic         next_header_clk;
+        logic         source_code_clk;
+        logic         destination_code_clk;
+        logic         source_range_clk;
+        logic         destination_range_clk;
+
+        // Payload at acceptance
+        kgen_clock_gate u_payload_gate (
+            .clk       (clk),
+            .enable    (allocate[i]),
+            .scan_en   (scan_en),
+            .gated_clk (payload_clk)
+        );
+
+        always_ff @(posedge payload_clk) begin
+            context_tag                 <= tag;
+            context_profile             <= profile;
+            context_source_address      <= source_address;
+            context_destination_address <= destination_address;
+        end
+
+        // Codes as the slot produces them
+        kgen_clock_gate u_next_header_gate (
+            .clk       (clk),
+            .enable    (next_header_phase & stage_context[i]),
+            .scan_en   (scan_en),
+            .gated_clk (next_header_clk)
+        );
+
+        always_ff @(posedge next_header_clk)
+            context_next_header <= next_header_code;
+
+        kgen_clock_gate u_source_code_gate (
+            .clk       (clk),
+            .enable    (source_code_phase & stage_context[i]),
+            .scan_en   (scan_en),
+            .gated_clk (source_code_clk)
+        );
+
+        always_ff @(posedge source_code_clk) begin
+            context_source_high   <= port_high;
+            context_source_exact  <= exact_code[5:0];
+            context_source_prefix <= prefix_code;
+        end
+
+        kgen_clock_gate u_destination_code_gate (
+            .clk       (clk),
+            .enable    (destination_code_phase & stage_context[i]),
+            .scan_en   (scan_en),
+            .gated_clk (destination_code_clk)
+        );
+
+        always_ff @(posedge destination_code_clk) begin
+            context_destination_high   <= port_high;
+            context_destination_exact  <= exact_code;
+            context_destination_prefix <= prefix_code;
+        end
+
+        kgen_clock_gate u_source_range_gate (
+            .clk       (clk),
+            .enable    (source_range_phase & leaf_context[i]),
+            .scan_en   (scan_en),
+            .gated_clk (source_range_clk)
+        );
+
+        always_ff @(posedge source_range_clk)
+            context_source_range <= source_range_code;
+
+        kgen_clock_gate u_destination_range_gate (
+            .clk       (clk),
+            .enable    (finish[i]),
+            .scan_en   (scan_en),
+            .gated_clk (destination_range_clk)
+        );
+
+        always_ff @(posedge destination_range_clk)
+            context_destination_range <= destination_range_code;
+
+        // Key layout
+        assign context_key[i] = {context_tag,
+                                 context_profile,
+                                 context_next_header,
+                                 context_source_high,
+                                 context_source_exact,
+                                 context_source_range,
+                                 context_destination_high,
+                                 context_destination_exact,
+                                 context_destination_range,
+                                 context_source_prefix,
+                                 context_source_address,
+                                 context_destination_prefix,
+                                 context_destination_address};
+    end
+
+    // Key register, loaded from the oldest context
+    always_comb begin
+        key_next = '0;
+        for (int i = 0; i < KEY_CONTEXTS; i++)
+            key_next = key_next | ({304{read_pointer[i]}} & context_key[i]);
+    end
+
+    kgen_clock_gate u_key_gate (
+        .clk       (clk),
+        .enable    (key_load),
+        .scan_en   (scan_en),
+        .gated_clk (key_clk)
+    );
+
+    always_ff @(posedge key_clk)
+        key_data <= key_next;
+
+endmodule
