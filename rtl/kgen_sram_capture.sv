@@ -22,10 +22,13 @@ module kgen_sram_capture #(
     logic             capture_clk;
 
     // Fold of every macro input
-    assign input_fold = {write_data[WIDTH-1:10],
-                         write_data[9] ^ chip_enable,
-                         write_data[8] ^ write_enable,
-                         write_data[7:0] ^ address};
+    kgen_xor_fold #(
+        .IN_WIDTH  (WIDTH + 10),
+        .OUT_WIDTH (WIDTH)
+    ) u_fold (
+        .data_in  ({chip_enable, write_enable, address, write_data}),
+        .data_out (input_fold)
+    );
 
     // Capture after each read
     always_ff @(posedge clk)
