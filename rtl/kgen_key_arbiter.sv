@@ -20,6 +20,8 @@ module kgen_key_arbiter (
 
     logic [1:0]   last_source;
     logic [3:0]   credit_count;
+    logic [3:0]   credit_returned;
+    logic [3:0]   credit_spent;
     logic [3:0]   after_last;
     logic [3:0]   first_after_last;
     logic [3:0]   first_overall;
@@ -47,6 +49,11 @@ module kgen_key_arbiter (
             send_data |= request_data[source] & {304{grant[source]}};
     end
 
+    // Both counts are ready before the grant settles, so the late send only
+    // selects between them.
+    assign credit_returned = credit_count + 4'(credit_return);
+    assign credit_spent    = credit_returned - 4'd1;
+
     // Credits and arbiter state
     always_ff @(posedge clk) begin
         if (!reset_n) begin
@@ -55,7 +62,7 @@ module kgen_key_arbiter (
             credit_count <= CREDITS;
         end else begin
             key_valid    <= send;
-            credit_count <= credit_count + 4'(credit_return) - 4'(send);
+            credit_count <= send ? credit_spent : credit_returned;
             if (send)
                 last_source <= send_source;
         end
