@@ -66,7 +66,7 @@ module kgen_phy_boundary (
     assign phy_reg_wdata  = reg_wdata;
 
     // ------------------------------------------------------------------------
-    // Key side: result capture and credit register
+    // Result capture and credit register
     // ------------------------------------------------------------------------
 
     kgen_xor_fold #(
@@ -90,7 +90,7 @@ module kgen_phy_boundary (
         end
     end
 
-    // The enable is forced in test mode so that every capture cycle loads the fold
+    // The enable is forced in test mode, so that every capture loads the fold
     assign result_load = phy_result_valid | test_mode;
 
     kgen_clock_gate u_result_gate (

@@ -55,7 +55,7 @@ module kgen_spine (
     input  logic                phy_reg_ready,
     input  logic                phy_reg_error,
 
-    // Test; the chains are stitched after placement
+    // Test, with chains stitched after placement
     input  logic                scan_en,
     input  logic                test_mode,
     /* verilator lint_off UNUSEDSIGNAL */
