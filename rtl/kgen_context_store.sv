@@ -204,14 +204,19 @@ module kgen_context_store #(
             key_next = key_next | ({304{read_pointer[i]}} & context_key[i]);
     end
 
+    // The reset is part of the gate enable, so that reset reaches the key
     kgen_clock_gate u_key_gate (
         .clk       (clk),
-        .enable    (key_load),
+        .enable    (key_load | partition_reset),
         .scan_en   (scan_en),
         .gated_clk (key_clk)
     );
 
-    always_ff @(posedge key_clk)
-        key_data <= key_next;
+    always_ff @(posedge key_clk) begin
+        if (partition_reset)
+            key_data <= '0;
+        else
+            key_data <= key_next;
+    end
 
 endmodule
