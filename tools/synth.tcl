@@ -100,6 +100,9 @@ report_checks -path_count 20 > $out_dir/timing.rpt
 report_wns >> $out_dir/timing.rpt
 report_tns >> $out_dir/timing.rpt
 
+# The paths behind FLOW-040, with the wires and buffers that layout will add
+report_estimate -path_count 4 > $out_dir/estimate.rpt
+
 # Cell count by kind and threshold voltage
 set count [dict create all 0 macro 0 register 0 unscanned 0 buffer 0 tie 0 LVT 0 RVT 0 SLVT 0]
 foreach cell [get_cells *] {
