@@ -93,6 +93,11 @@ set_output_delay {*}$apb_outside -min 0    [get_ports {apb_prdata[*] apb_pready 
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 
+# The raw resets have no budget of their own. A delay of 0 ties each to its
+# clock, so that every input has one, and the bounds below time them.
+set_input_delay {*}$core_outside 0 [get_ports rst_n]
+set_input_delay {*}$apb_outside 0 [get_ports presetn]
+
 # rst_n is asserted at any time and reaches only the core reset
 # synchronizer, whose release is two flops deep. Bound the raw net to one
 # functional clk period.
