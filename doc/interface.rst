@@ -67,7 +67,9 @@ cycles (250 Mtuples/s at 1.0 GHz).
 1.3 Result port
 ---------------
 
-``resultN_valid`` is 1 for one cycle for each result. There is no ready
+``resultN_valid`` is 1 for one cycle for each result. It comes from a
+register masked by the core domain's synchronized reset, and
+``resultN_data`` from a register. There is no ready
 signal; the pipeline always takes the result. Results for one pipeline come
 in the order in which that pipeline's tuples were accepted.
 
@@ -77,10 +79,13 @@ in the order in which that pipeline's tuples were accepted.
 The APB port follows the AMBA APB protocol with ``apb_pready`` and
 ``apb_pslverr`` and without strobes or protection signals. A transfer ends at
 the edge of ``pclk`` at which ``apb_psel``, ``apb_penable`` and
-``apb_pready`` are all 1. ``apb_pready``, ``apb_prdata`` and
-``apb_pslverr`` come from registers. A spine register answers with no wait
-state, so ``apb_pready`` is 1 in the first cycle of the access phase. A PHY
-register answers after at least two wait states. ``apb_prdata`` and
+``apb_pready`` are all 1. ``apb_prdata`` and ``apb_pslverr`` come
+from registers, and ``apb_pready`` from a register masked by the domain's
+synchronized reset. A spine register answers with no wait state, so
+``apb_pready`` is 1 in the first cycle of the access phase. A PHY register
+answers after exactly four wait states: the spine runs a fixed register-port
+access of one setup cycle and two access cycles, and ends the transfer with
+PSLVERR if the PHY has not given ``reg_ready`` by then. ``apb_prdata`` and
 ``apb_pslverr`` are valid only while ``apb_pready`` is 1. ``apb_paddr[1:0]``
 is ignored.
 
@@ -497,3 +502,19 @@ With ``test_mode`` at 1 the PHY's ``key_valid`` and ``reg_sel`` are held at
 the inputs of that macro, and every clock gate is forced on while
 ``scan_en`` is 1. Functional behaviour is defined only with ``scan_en`` and
 ``test_mode`` at 0.
+
+The folds are XOR folds: input bit i of the list below goes to capture bit
+i modulo the capture width. They are given in the table below, each list
+with its first item in the highest bits.
+
+======================= ========================================= ==========================================
+Capture register        Width and bits, highest first             Folded inputs, highest first
+======================= ========================================= ==========================================
+PHY result              83: data, source, valid                   307: ``key_data``, ``key_source``,
+                                                                  ``key_valid`` at the PHY pins
+PHY register port       34: ``reg_error``, ``reg_ready``,         45: ``reg_wdata``, ``reg_addr``,
+                        ``reg_rdata``                             ``reg_write``, ``reg_enable``, ``reg_sel``
+PHY ``key_credit``      1                                         the PHY key register's ``key_valid``
+SRAM output             the SRAM's data width                     write data, address, write enable and
+                                                                  chip enable before the test hold
+======================= ========================================= ==========================================
