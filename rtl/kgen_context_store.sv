@@ -13,7 +13,7 @@ module kgen_context_store #(
     input  logic [7:0]   profile,
     input  logic [111:0] source_address,
     input  logic [111:0] destination_address,
-    input  logic         next_header_phase,
+    input  logic         first_phase,
     input  logic         source_code_phase,
     input  logic         destination_code_phase,
     input  logic         source_range_phase,
@@ -37,6 +37,7 @@ module kgen_context_store #(
     logic [KEY_CONTEXTS-1:0] stage_context;
     logic [KEY_CONTEXTS-1:0] leaf_context;
     logic [KEY_CONTEXTS-1:0] allocate;
+    logic [KEY_CONTEXTS-1:0] claim;
     logic [KEY_CONTEXTS-1:0] retire;
     logic [KEY_CONTEXTS-1:0] finish;
     logic [KEY_CONTEXTS-1:0] busy_next;
@@ -56,11 +57,16 @@ module kgen_context_store #(
     assign retire   = {KEY_CONTEXTS{key_retire}} & read_pointer;
     assign finish   = {KEY_CONTEXTS{destination_range_phase}} & leaf_context;
 
-    assign write_pointer_next = tuple_accept ? {write_pointer[KEY_CONTEXTS-2:0], write_pointer[KEY_CONTEXTS-1]} : write_pointer;
-    assign read_pointer_next  = key_retire ? {read_pointer[KEY_CONTEXTS-2:0], read_pointer[KEY_CONTEXTS-1]} : read_pointer;
-    assign busy_next          = (busy | allocate) & ~retire;
+    // The write pointer and busy bit move in the first cycle of the slot,
+    // a cycle after acceptance, which keeps tuple_valid off their paths. No
+    // slot can start in that cycle, so tuple_ready does not see the delay.
+    assign claim = {KEY_CONTEXTS{first_phase}} & write_pointer;
 
-    // Free at the next edge unless a tuple takes the context at this one
+    assign write_pointer_next = first_phase ? {write_pointer[KEY_CONTEXTS-2:0], write_pointer[KEY_CONTEXTS-1]} : write_pointer;
+    assign read_pointer_next  = key_retire ? {read_pointer[KEY_CONTEXTS-2:0], read_pointer[KEY_CONTEXTS-1]} : read_pointer;
+    assign busy_next          = (busy | claim) & ~retire;
+
+    // Free at the next edge, in a cycle in which a slot can start
     assign context_free = ~|(busy & ~retire & write_pointer);
 
     always_ff @(posedge clk) begin
@@ -81,7 +87,7 @@ module kgen_context_store #(
 
     // Slot context, one-hot
     always_ff @(posedge clk) begin
-        if (tuple_accept)
+        if (first_phase)
             stage_context <= write_pointer;
         if (destination_code_phase)
             leaf_context <= stage_context;
@@ -127,7 +133,7 @@ module kgen_context_store #(
         // Codes as the slot produces them
         kgen_clock_gate u_next_header_gate (
             .clk       (clk),
-            .enable    (next_header_phase & stage_context[i]),
+            .enable    (claim[i]),
             .scan_en   (scan_en),
             .gated_clk (next_header_clk)
         );

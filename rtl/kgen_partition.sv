@@ -123,7 +123,7 @@ module kgen_partition #(
         .profile                 (tuple_data[23:16]),
         .source_address          (tuple_data[303:192]),
         .destination_address     (tuple_data[175:64]),
-        .next_header_phase       (key_phase[0]),
+        .first_phase             (key_phase[0]),
         .source_code_phase       (key_phase[2]),
         .destination_code_phase  (key_phase[3]),
         .source_range_phase      (key_phase[4]),

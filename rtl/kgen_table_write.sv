@@ -20,14 +20,14 @@ module kgen_table_write (
     output logic         next_header_write
 );
 
-    localparam logic [2:0] TABLE_PREFIX           = 3'd0;
-    localparam logic [2:0] TABLE_EXACT            = 3'd1;
-    localparam logic [2:0] TABLE_RANGE            = 3'd2;
-    localparam logic [2:0] TABLE_SOURCE_ROOT      = 3'd3;
-    localparam logic [2:0] TABLE_DESTINATION_ROOT = 3'd4;
-    localparam logic [2:0] TABLE_NEXT_HEADER      = 3'd5;
+    localparam int TABLE_PREFIX           = 0;
+    localparam int TABLE_EXACT            = 1;
+    localparam int TABLE_RANGE            = 2;
+    localparam int TABLE_SOURCE_ROOT      = 3;
+    localparam int TABLE_DESTINATION_ROOT = 4;
+    localparam int TABLE_NEXT_HEADER      = 5;
 
-    logic [2:0] write_table;
+    logic [5:0] write_target;
     logic       write_clk;
 
     // Write register
@@ -38,18 +38,20 @@ module kgen_table_write (
         .gated_clk (write_clk)
     );
 
+    // The target is held one-hot. Tables 6 and 7 shift out of range and
+    // select nothing.
     always_ff @(posedge write_clk) begin
-        write_table <= twr_table;
-        write_index <= twr_index;
-        write_data  <= twr_data;
+        write_target <= 6'b1 << twr_table;
+        write_index  <= twr_index;
+        write_data   <= twr_data;
     end
 
     // Table selects, live in the first cycle of the write slot
-    assign prefix_write           = write_phase & (write_table == TABLE_PREFIX);
-    assign exact_write            = write_phase & (write_table == TABLE_EXACT);
-    assign range_write            = write_phase & (write_table == TABLE_RANGE);
-    assign source_root_write      = write_phase & (write_table == TABLE_SOURCE_ROOT);
-    assign destination_root_write = write_phase & (write_table == TABLE_DESTINATION_ROOT);
-    assign next_header_write      = write_phase & (write_table == TABLE_NEXT_HEADER);
+    assign prefix_write           = write_phase & write_target[TABLE_PREFIX];
+    assign exact_write            = write_phase & write_target[TABLE_EXACT];
+    assign range_write            = write_phase & write_target[TABLE_RANGE];
+    assign source_root_write      = write_phase & write_target[TABLE_SOURCE_ROOT];
+    assign destination_root_write = write_phase & write_target[TABLE_DESTINATION_ROOT];
+    assign next_header_write      = write_phase & write_target[TABLE_NEXT_HEADER];
 
 endmodule
