@@ -26,7 +26,7 @@ module kgen_sram_capture #(
         .IN_WIDTH  (WIDTH + 10),
         .OUT_WIDTH (WIDTH)
     ) u_fold (
-        .data_in  ({chip_enable, write_enable, address, write_data}),
+        .data_in  ({write_data, address, write_enable, chip_enable}),
         .data_out (input_fold)
     );
 
