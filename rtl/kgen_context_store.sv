@@ -3,7 +3,7 @@
 // ============================================================================
 
 module kgen_context_store #(
-    parameter int KEY_CONTEXTS = 4
+    parameter int KEY_CONTEXTS = 6
 ) (
     input  logic         clk,
     input  logic         scan_en,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module kgen_partition #(
-    parameter int KEY_CONTEXTS = 4    // 3 to 6
+    parameter int KEY_CONTEXTS = 6    // 3 to 6; 6 comes nearest the planned size
 ) (
     input  logic         clk,
     input  logic         rst_n,
