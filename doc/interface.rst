@@ -414,13 +414,18 @@ table write is waiting, and the edge that ends the cycle is at least four
 edges after the last slot start. The key of a tuple accepted at edge S is
 offered with ``key_valid`` from edge S+7 when the spine does not stall.
 ``key_valid`` stays 1 and ``key_data`` stable until the edge at which
-``key_ready`` is 1. Keys leave in acceptance order.
+``key_ready`` is 1. Keys leave in acceptance order. After a stall, the next
+waiting key is offered from the edge after the one that took the last key.
 
 ``twr_valid`` is 1 for one cycle with the write's table, index and data. The
 partition holds one write, and the spine offers the next write only after
-``twr_done``. The write takes the next slot that can start, writes its table
-at the first edge after the slot start (W+1 for a slot at W), and
-``twr_done`` is 1 in the cycle after edge W+1. If ``twr_valid`` comes in the
+``twr_done``. A ``twr_valid`` sampled while the partition is in reset is
+dropped; the spine offers a write only when the partitions are out of reset.
+The write takes the next slot that can start, which is the edge that samples
+``twr_valid`` if a slot can start there and no tuple is accepted at it. It
+writes its table at the first edge after the slot start (W+1 for a slot at
+W), and ``twr_done`` is 1 in the cycle after edge W+1, so at the earliest two
+cycles after ``twr_valid``. If ``twr_valid`` comes in the
 cycle in which ``tuple_ready`` is 1 and a tuple is offered, the tuple takes
 that slot and the write the next one.
 
