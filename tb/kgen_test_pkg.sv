@@ -1,0 +1,1090 @@
+// ============================================================================
+// kgen_test_pkg.sv: test runs of the top-level testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+package kgen_test_pkg;
+
+    import kgen_model_pkg::*;
+    import kgen_env_pkg::*;
+
+    class kgen_test;
+        virtual kgen_bench_if bus;
+        kgen_env              env;
+        kgen_apb_driver       apb;
+        kgen_random           random;
+        string                name;
+        longint unsigned      seed;
+
+        // Range trees; the spare tree takes blocks 18 to 26 for one direction
+        kgen_range_tree       tree [2];
+        kgen_range_tree       spare;
+        int                   spare_direction;
+        bit                   spare_active;
+
+        function new(virtual kgen_bench_if bus, string name, longint unsigned seed);
+            this.bus  = bus;
+            this.name = name;
+            this.seed = seed;
+            random    = new(seed ^ 64'hA5A5_0F0F);
+            env       = new(bus, seed);
+            apb       = env.apb;
+        endfunction
+
+        // ====================================================================
+        // Start-up
+        // ====================================================================
+
+        task initial_reset();
+            longint rise_edge;
+            bus.rst_n   = 1'b0;
+            bus.presetn = 1'b0;
+            env.pclk_cycles(3);
+            env.x_armed = 1'b1;
+            #(bus.pclk_period * 0.5);
+            bus.presetn = 1'b1;
+            env.cycles(4);
+            #(bus.clk_period * 0.5);
+            bus.rst_n = 1'b1;
+            rise_edge = bus.clk_edges + 1;
+            while (bus.clk_edges < rise_edge + 8)
+                @(posedge bus.clk);
+            env.expect_ready(rise_edge, rise_edge + 4, 1'b0, "first reset");
+            env.expect_ready(rise_edge + 5, rise_edge + 5, 1'b1, "first reset");
+            env.pclk_cycles(6);
+            apb.read_expect(KGEN_ID, KGEN_ID_VALUE, 1'b0);
+            apb.read_expect(TWR_STATUS, 32'd0, 1'b0);
+        endtask
+
+        task run();
+            env.start();
+            initial_reset();
+            case (name)
+                "workload":          workload();
+                "latency":           latency();
+                "core_reset":        core_reset_test();
+                "apb_reset":         apb_reset_test();
+                "twr_race":          twr_race();
+                "apb_errors":        apb_errors();
+                "credit_stall":      credit_stall();
+                "table_limits":      table_limits();
+                "cmd_in_core_reset": cmd_in_core_reset();
+                "random":            random_mix();
+                "xcheck":            xcheck();
+                default:             kgen_report::error({"unknown test ", name});
+            endcase
+        endtask
+
+        // ====================================================================
+        // Table programming
+        // ====================================================================
+
+        function logic [15:0] random_port();
+            return random.chance(30) ? 16'(random.below(1024)) : 16'(random.next());
+        endfunction
+
+        // Writes a small random set of tables and fills the tuple pool with
+        // values whose rows are all written. Pool values share rows, so a
+        // few writes serve many distinct lookups: four leading words in
+        // each of two prefix rows, and per direction five ports that hash
+        // to one exact-match row and lie close together in the range tree.
+        task program_tables(bit with_spare);
+            logic [127:0] range_rows [logic [7:0]];
+            logic [15:0]  word_list [$];
+            logic [15:0]  port_list [2][$];
+            logic [7:0]   header_list [$];
+            logic [15:0]  spread [5] = '{16'h0000, 16'h0081, 16'h0102, 16'h0183, 16'h0204};
+
+            // Next-header map
+            header_list = '{8'd6, 8'd17, 8'(random.between(18, 255))};
+            foreach (header_list[i])
+                apb.table_write(TABLE_NEXT_HEADER, header_list[i], 128'(random.below(16)));
+
+            // Prefix rows, every way holding a pool word; one code may be 0
+            for (int r = 0; r < 2; r++) begin
+                logic [7:0]  index = 8'(random.next());
+                logic [63:0] row;
+                logic [7:0]  tag = 8'(random.next());
+                for (int way = 0; way < 4; way++) begin
+                    tag = tag + 8'(random.between(1, 60));
+                    row[16*way +: 16] = {tag, random.chance(15) ? 8'd0 : 8'(random.between(1, 255))};
+                    word_list.push_back({tag, index ^ {tag[3:0], tag[7:4]}});
+                end
+                apb.table_write(TABLE_PREFIX, index, 128'(row));
+            end
+
+            // Exact-match rows: the five ports share one hash, four are stored.
+            for (int direction = 0; direction < 2; direction++) begin
+                logic [15:0]  base = random_port();
+                logic [127:0] row = random.wide();
+                int           missing = random.below(5);
+                int           way = 0;
+                foreach (spread[i]) begin
+                    logic [15:0] port = base ^ spread[i];
+                    port_list[direction].push_back(port);
+                    if (i != missing) begin
+                        row[25*way +: 25] = {port, random.chance(10) ? 9'd0 : 9'(random.between(1, 511))};
+                        way++;
+                    end
+                end
+                apb.table_write(TABLE_EXACT, exact_index(base, direction), row);
+            end
+
+            // Range trees, with the rows on the pool's paths
+            tree[SOURCE]      = new(SOURCE, 5'd0);
+            tree[DESTINATION] = new(DESTINATION, 5'd9);
+            tree[SOURCE].build_random(random);
+            tree[DESTINATION].build_random(random);
+            spare_direction = random.below(2);
+            spare = new(spare_direction, 5'd18);
+            spare.build_random(random);
+            spare_active  = 1'b0;
+            spare_written = with_spare;
+            for (int direction = 0; direction < 2; direction++) begin
+                for (int i = 0; i < port_list[direction].size(); i++) begin
+                    logic [15:0] port = port_list[direction][i];
+                    range_rows[tree[direction].level1_row(port)] = tree[direction].level1_of(port);
+                    range_rows[tree[direction].leaf_row(port)]   = tree[direction].leaf_of(port);
+                    if (with_spare && direction == spare_direction) begin
+                        range_rows[spare.level1_row(port)] = spare.level1_of(port);
+                        range_rows[spare.leaf_row(port)]   = spare.leaf_of(port);
+                    end
+                end
+            end
+            foreach (range_rows[index])
+                apb.table_write(TABLE_RANGE, index, range_rows[index]);
+            apb.table_write(TABLE_SOURCE_ROOT, 8'd0, tree[SOURCE].root);
+            apb.table_write(TABLE_DESTINATION_ROOT, 8'd0, tree[DESTINATION].root);
+
+            // Tuple pool
+            env.pool.next_headers      = header_list;
+            env.pool.source_words      = word_list;
+            env.pool.destination_words = word_list;
+            env.pool.source_ports      = port_list[SOURCE];
+            env.pool.destination_ports = port_list[DESTINATION];
+            kgen_report::note($sformatf("tables programmed with %0d writes", apb.completed));
+        endtask
+
+        // Index 0 of every table, read by pool values, so that a stray write
+        // of index 0 during a reset shows in the results.
+        task program_row_zero();
+            logic [7:0]   tag = 8'(random.between(1, 255));
+            logic [127:0] range_rows [logic [7:0]];
+            apb.table_write(TABLE_NEXT_HEADER, 8'd0, 128'(random.between(1, 15)));
+            apb.table_write(TABLE_PREFIX, 8'd0,
+                            128'(prefix_row(prefix_way(tag, 8'(random.between(1, 255))),
+                                            16'(random.next()), 16'(random.next()),
+                                            16'(random.next()))));
+            for (int direction = 0; direction < 2; direction++) begin
+                apb.table_write(TABLE_EXACT, exact_index(16'd0, direction),
+                                exact_row(exact_way(16'd0, 9'(random.between(1, 511))),
+                                          25'(random.next()), 25'(random.next()),
+                                          25'(random.next()), 25'(random.next())));
+                range_rows[tree[direction].level1_row(16'd0)] = tree[direction].level1_of(16'd0);
+                range_rows[tree[direction].leaf_row(16'd0)]   = tree[direction].leaf_of(16'd0);
+            end
+            foreach (range_rows[index])
+                apb.table_write(TABLE_RANGE, index, range_rows[index]);
+            env.pool.next_headers.push_back(8'd0);
+            env.pool.source_words.push_back({tag, tag[3:0], tag[7:4]});
+            env.pool.destination_words.push_back({tag, tag[3:0], tag[7:4]});
+            env.pool.source_ports.push_back(16'd0);
+            env.pool.destination_ports.push_back(16'd0);
+        endtask
+
+        int         changed_table;
+        logic [7:0] changed_index;
+        bit         spare_written;
+
+        task table_change(int kind = -1, bit wait_done = 1'b1);
+            kgen_tables current = env.sb.latest.tables;
+            if (kind < 0)
+                kind = random.below(6);
+            if (kind == 3 && !spare_written)
+                kind = 4;
+            case (kind)
+                0: begin
+                    logic [15:0] word = env.pool.source_words[random.below(env.pool.source_words.size())];
+                    logic [7:0]  index = prefix_index(word);
+                    logic [63:0] row = current.prefix[index];
+                    int          way = random.below(4);
+                    row[16*way +: 16] = {word[15:8], random.chance(20) ? 8'd0 : 8'(random.next())};
+                    changed_table = TABLE_PREFIX;
+                    changed_index = index;
+                    apb.table_write(TABLE_PREFIX, index, 128'(row), wait_done);
+                end
+                1: begin
+                    int           direction = random.below(2);
+                    logic [15:0]  port = direction == SOURCE
+                        ? env.pool.source_ports[random.below(env.pool.source_ports.size())]
+                        : env.pool.destination_ports[random.below(env.pool.destination_ports.size())];
+                    logic [7:0]   index = exact_index(port, direction);
+                    logic [127:0] row = current.exact[index];
+                    int           way = random.below(5);
+                    row[25*way +: 25] = {port, 9'(random.next())};
+                    changed_table = TABLE_EXACT;
+                    changed_index = index;
+                    apb.table_write(TABLE_EXACT, index, row, wait_done);
+                end
+                2: begin
+                    int           direction = random.below(2);
+                    logic [15:0]  port = direction == SOURCE
+                        ? env.pool.source_ports[random.below(env.pool.source_ports.size())]
+                        : env.pool.destination_ports[random.below(env.pool.destination_ports.size())];
+                    logic [7:0]   index = current.leaf_row(port, direction);
+                    logic [127:0] row = current.range_rows[index];
+                    logic [127:0] codes = random.wide();
+                    if (direction == SOURCE)
+                        row[80 +: 30] = codes[29:0];
+                    else
+                        row[48 +: 56] = codes[55:0];
+                    changed_table = TABLE_RANGE;
+                    changed_index = index;
+                    apb.table_write(TABLE_RANGE, index, row, wait_done);
+                end
+                3: begin
+                    spare_active  = !spare_active;
+                    changed_table = spare_direction == SOURCE ? TABLE_SOURCE_ROOT
+                                                              : TABLE_DESTINATION_ROOT;
+                    changed_index = 8'(random.next());
+                    apb.table_write(changed_table, changed_index,
+                                    spare_active ? spare.root : tree[spare_direction].root, wait_done);
+                end
+                4: begin
+                    logic [7:0] header = env.pool.next_headers[random.below(env.pool.next_headers.size())];
+                    changed_table = TABLE_NEXT_HEADER;
+                    changed_index = header;
+                    apb.table_write(TABLE_NEXT_HEADER, header, random.wide(), wait_done);
+                end
+                default: begin
+                    changed_table = 6 + random.below(2);
+                    changed_index = 8'(random.next());
+                    apb.table_write(changed_table, changed_index, random.wide(), wait_done);
+                end
+            endcase
+        endtask
+
+        // ====================================================================
+        // workload
+        //   R12: sustained rate, credit loop
+        //   R2: one slot in four
+        //   Power activity window
+        // ====================================================================
+
+        task workload();
+            real rate;
+            program_tables(1'b0);
+            env.strict_gaps = 1'b1;
+            env.restart_gaps();
+            env.set_modes(MODE_SATURATE);
+            env.cycles(300);
+            $display("FIGURE workload_start_ns %0.1f", $realtime);
+            env.sb.rate_start();
+            env.cycles(2000);
+            env.sb.rate_on = 1'b0;
+            $display("FIGURE workload_end_ns %0.1f", $realtime);
+            rate = env.sb.rate_slowest();
+            env.stop_and_drain();
+            $display("FIGURE partition_mkeys_per_s %0.1f", rate);
+            if (rate < 249.9)
+                kgen_report::error($sformatf("slowest partition %0.1f Mkeys/s, below 250", rate));
+        endtask
+
+        // ====================================================================
+        // latency
+        //   R2: latency, saturating sources
+        //   R2: tuple_ready one in four
+        //   Result latency bound
+        // ====================================================================
+
+        task latency();
+            int uncontended;
+            int saturated;
+            int four_sources;
+            int result_cycles;
+            int ready_count;
+            program_tables(1'b0);
+
+            // One key at a time on each pipeline in turn
+            env.sb.measure_result_latency = 1'b1;
+            for (int p = 0; p < 4; p++) begin
+                longint start = env.accepted_total[p];
+                env.driver[p].mode = MODE_SINGLE;
+                while (env.accepted_total[p] < start + 6)
+                    @(posedge bus.clk);
+                env.driver[p].mode = MODE_IDLE;
+                env.drain();
+                env.cycles(8);
+            end
+            env.sb.measure_result_latency = 1'b0;
+            uncontended   = env.sb.key_latency_max;
+            result_cycles = env.sb.result_latency_max;
+
+            // A saturating source on one pipeline
+            env.sb.key_latency_max = 0;
+            env.strict_gaps = 1'b1;
+            env.restart_gaps();
+            env.driver[3].mode = MODE_SATURATE;
+            env.cycles(50);
+            ready_count = 0;
+            for (int i = 0; i < 400; i++) begin
+                @(posedge bus.clk_strobe);
+                if (bus.tuple_ready[3] === 1'b1)
+                    ready_count++;
+                @(posedge bus.clk);
+            end
+            if (ready_count != 100)
+                kgen_report::error($sformatf(
+                    "saturated pipeline 3: tuple_ready high in %0d of 400 cycles, expected 100",
+                    ready_count));
+            env.stop_and_drain();
+            saturated = env.sb.key_latency_max;
+
+            // Four saturating sources contend at the PHY
+            env.sb.key_latency_max = 0;
+            env.restart_gaps();
+            env.set_modes(MODE_SATURATE);
+            env.cycles(400);
+            env.stop_and_drain();
+            four_sources = env.sb.key_latency_max;
+
+            kgen_report::note($sformatf(
+                "key latency: %0d one at a time, %0d with one saturating source, %0d with four",
+                uncontended, saturated, four_sources));
+            $display("FIGURE key_latency_cycles %0d", uncontended > saturated ? uncontended : saturated);
+            $display("FIGURE result_latency_cycles %0d", result_cycles);
+            if (uncontended > 14 || saturated > 14)
+                kgen_report::error("key latency over 14 cycles without contention");
+            if (result_cycles > 3)
+                kgen_report::error("result latency over 3 cycles");
+        endtask
+
+        // ====================================================================
+        // core_reset
+        //   R1: tuple_ready low in reset
+        //   R7: write carried across reset
+        //   R9: PHY key input in test mode
+        //   S2: reset ordering at ports
+        //   S2: row 0 survives reset
+        //   Credits back to eight
+        // ====================================================================
+
+        task core_reset_test();
+            int unsigned base;
+            logic [7:0]  header;
+            program_tables(1'b0);
+            program_row_zero();
+
+            // Test mode holds the PHY's key input at 0; the core reset then
+            // empties what test mode left in the contexts.
+            // Outputs are not defined in test mode, so the unknown-value
+            // check rests until the reset.
+            env.sb.ignore_tuples = 1'b1;
+            env.x_armed = 1'b0;
+            base = lookaside_phy_bench_pkg::accept_count;
+            bus.test_mode = 1'b1;
+            env.set_modes(MODE_SATURATE);
+            env.cycles(80);
+            if (lookaside_phy_bench_pkg::accept_count != base)
+                kgen_report::error("test mode: keys reached the PHY");
+            env.core_reset(8);
+            env.x_armed = 1'b1;
+            if (env.sb.ignore_tuples)
+                kgen_report::error("testbench: core reset left tuples ignored");
+
+            // Plain core reset in mid-traffic, with the APB port used meanwhile
+            env.driver[0].mode = MODE_SATURATE;
+            env.driver[1].mode = MODE_SATURATE;
+            env.driver[2].mode = MODE_RANDOM;
+            env.driver[3].mode = MODE_BURST;
+            env.cycles(150);
+            fork
+                env.core_reset(40);
+                begin
+                    env.pclk_cycles(1);
+                    apb.read_expect(KGEN_ID, KGEN_ID_VALUE, 1'b0);
+                    apb.write_expect(TWR_DATA0 + 12'h8, 32'hC0DE_0001, 1'b0);
+                    apb.read_expect(TWR_DATA0 + 12'h8, 32'hC0DE_0001, 1'b0);
+                end
+            join
+            env.cycles(150);
+
+            // Table write under way when the reset comes: busy holds through
+            // the reset and the write completes after it.
+            for (int delay = 0; delay < 2; delay++) begin
+                header = env.pool.next_headers[delay % env.pool.next_headers.size()];
+                apb.table_write(TABLE_NEXT_HEADER, header, 128'(4'(header) ^ 4'(delay + 1)), 1'b0);
+                env.cycles(delay * 3);
+                fork
+                    env.core_reset(50, 1'b1);
+                    begin
+                        logic [31:0] status;
+                        bit          error;
+                        env.pclk_cycles(1);
+                        while (bus.rst_n !== 1'b1) begin
+                            apb.read(TWR_STATUS, status, error);
+                            if (bus.rst_n !== 1'b1 && status !== apb.status_value())
+                                kgen_report::error($sformatf(
+                                    "TWR_STATUS %h during the core reset, expected %h", status,
+                                    apb.status_value()));
+                        end
+                        apb.wait_complete();
+                    end
+                join
+                env.cycles(120);
+            end
+
+            // Credits return to 8 and the PHY queue empties.
+            env.stop_and_drain();
+            lookaside_phy_bench_pkg::hold_queue = 1'b1;
+            base = lookaside_phy_bench_pkg::accept_count;
+            env.set_modes(MODE_SATURATE);
+            env.cycles(150);
+            if (lookaside_phy_bench_pkg::accept_count - base != 8)
+                kgen_report::error($sformatf("PHY took %0d keys with the queue held, expected 8",
+                                             lookaside_phy_bench_pkg::accept_count - base));
+            env.core_reset(12);
+            base = lookaside_phy_bench_pkg::accept_count;
+            env.cycles(150);
+            if (lookaside_phy_bench_pkg::accept_count - base != 8)
+                kgen_report::error($sformatf(
+                    "PHY took %0d keys after the core reset with the queue held, expected 8",
+                    lookaside_phy_bench_pkg::accept_count - base));
+            lookaside_phy_bench_pkg::hold_queue = 1'b0;
+            env.cycles(150);
+            env.stop_and_drain();
+            kgen_report::note($sformatf("core reset: %0d tuples lost in all",
+                                        env.sb.lost[0] + env.sb.lost[1] + env.sb.lost[2] + env.sb.lost[3]));
+        endtask
+
+        // ====================================================================
+        // apb_reset
+        //   R1: pready low in reset
+        //   R1: access just after reset
+        //   S2: reset counts, pclk side
+        //   S2: row 0 survives reset
+        //   Cleared registers
+        // ====================================================================
+
+        // Stage data, scratch and one completed write before a reset.
+        task fill_registers();
+            for (int i = 0; i < 4; i++)
+                apb.write_expect(TWR_DATA0 + 12'(4*i), 32'(random.next()) | 32'h1, 1'b0);
+            apb.write_expect(PHY_SCRATCH, 32'(random.next()) | 32'h1, 1'b0);
+            table_change(6);
+        endtask
+
+        // APB reset alone. The access under test starts its setup phase in
+        // the cycle after pclk edge SETUP_CYCLE, counting the edge before the
+        // fall as 0; presetn falls after edge 0 and rises after edge 3.
+        task apb_reset_pulse(int setup_cycle, int kind, bit write_in_flight);
+            longint      base_edge;
+            longint      fall_edge;
+            longint      rise_edge;
+            realtime     rise_time;
+            logic [31:0] data;
+            bit          error;
+            bit          after_reset;
+            logic [11:0] address;
+            logic [31:0] value = 32'(random.next()) | 32'h100;
+            logic [31:0] scratch_expected;
+
+            case (kind)
+                0: address = KGEN_ID;
+                1: address = TWR_DATA0 + 12'h4;
+                2: address = TWR_STATUS;
+                3: address = PHY_SCRATCH;
+                default: address = TWR_DATA0 + 12'hC;
+            endcase
+
+            if (write_in_flight)
+                table_change(0, 1'b0);
+            apb.check_waits = 1'b0;
+            @(posedge bus.pclk);
+            base_edge = bus.pclk_edges;
+            fall_edge = base_edge + 1;
+            rise_edge = base_edge + 4;
+            fork
+                begin
+                    #(bus.pclk_period * 0.5);
+                    bus.presetn = 1'b0;
+                    while (bus.pclk_edges < base_edge + 3)
+                        @(posedge bus.pclk);
+                    #(bus.pclk_period * 0.5);
+                    bus.presetn = 1'b1;
+                    rise_time   = $realtime;
+                end
+                begin
+                    while (bus.pclk_edges < base_edge + setup_cycle)
+                        @(posedge bus.pclk);
+                    #(apb.drive_delay);
+                    apb.idle_at = $realtime;
+                    if (kind == 1 || kind == 3)
+                        apb.transfer(1'b1, address, value, data, error);
+                    else
+                        apb.transfer(1'b0, address, 32'd0, data, error);
+                end
+            join
+            after_reset = apb.last_end > rise_time;
+            apb.clear_mirror();
+            env.pclk_cycles(8);
+            apb.check_waits = 1'b1;
+
+            // pready is 0 while the domain is in reset, edge 2 of the fall to edge 4 of the rise.
+            for (longint cycle = fall_edge + 1; cycle <= rise_edge + 2; cycle++)
+                if (env.pready_ring[cycle % 4096] !== 1'b0)
+                    kgen_report::error($sformatf(
+                        "APB reset: pready 1 in the cycle after pclk edge %0d (reset edges %0d and %0d)",
+                        cycle, fall_edge, rise_edge));
+
+            // A setup in the reset or in the first cycle after it ends in the
+            // cycle after edge 5 of the rise; a PHY access ends no earlier.
+            if (setup_cycle >= 1) begin
+                if (env.pready_ring[(rise_edge + 3) % 4096] !== 1'b0)
+                    kgen_report::error($sformatf(
+                        "APB reset: access set up after edge %0d answered after edge 4 of the release",
+                        setup_cycle));
+                if (address < 12'h100 && env.pready_ring[(rise_edge + 4) % 4096] !== 1'b1)
+                    kgen_report::error($sformatf(
+                        "APB reset: access set up after edge %0d not answered after edge 5 of the release",
+                        setup_cycle));
+                if (!after_reset)
+                    kgen_report::error("APB reset: access set up in the reset ended inside it");
+                if (error)
+                    kgen_report::error($sformatf("APB reset: access to %h gave pslverr", address));
+                if (kind == 0 && data !== KGEN_ID_VALUE)
+                    kgen_report::error($sformatf("APB reset: KGEN_ID read %h", data));
+                if (kind == 2 && data !== 32'd0)
+                    kgen_report::error($sformatf("APB reset: TWR_STATUS read %h after the reset", data));
+            end
+
+            // Registers cleared by the reset; a write that ended after it stays.
+            if (kind == 1 && after_reset && !error)
+                apb.staged[1] = value;
+            scratch_expected = (kind == 3 && after_reset && !error) ? value : 32'd0;
+            for (int i = 0; i < 4; i++)
+                apb.read_expect(TWR_DATA0 + 12'(4*i), apb.staged[i], 1'b0);
+            apb.read_expect(TWR_CMD, 32'd0, 1'b0);
+            apb.read_expect(PHY_SCRATCH, scratch_expected, 1'b0);
+
+            // A write already handed to the clk domain may or may not be
+            // carried out; writing its row again settles the tables.
+            if (write_in_flight) begin
+                env.pclk_cycles(40);
+                apb.read(TWR_STATUS, data, error);
+                if (data[0] !== 1'b0 || data[31:16] > 1)
+                    kgen_report::error($sformatf("APB reset with a write in flight: TWR_STATUS %h", data));
+                apb.completed = data[31:16];
+                begin
+                    logic [63:0] row = env.sb.latest.tables.prefix[changed_index];
+                    row[15:0] = {row[15:8], 8'(random.between(1, 255))};
+                    row[31:16] = {row[31:24], 8'(random.between(1, 255))};
+                    apb.table_write(TABLE_PREFIX, changed_index, 128'(row));
+                end
+            end
+            else begin
+                apb.read_expect(TWR_STATUS, 32'd0, 1'b0);
+            end
+        endtask
+
+        task apb_reset_test();
+            program_tables(1'b0);
+            program_row_zero();
+            env.driver[0].mode = MODE_SATURATE;
+            env.driver[1].mode = MODE_RANDOM;
+            env.driver[2].mode = MODE_SATURATE;
+            env.driver[3].mode = MODE_BURST;
+            env.strict_gaps = 1'b1;
+            env.restart_gaps();
+            for (int setup_cycle = 0; setup_cycle <= 4; setup_cycle++) begin
+                fill_registers();
+                apb_reset_pulse(setup_cycle, (setup_cycle + 1) % 5, 1'b0);
+            end
+            fill_registers();
+            apb_reset_pulse(2, 1, 1'b1);
+            fill_registers();
+            apb_reset_pulse(1, 3, 1'b0);
+            env.cycles(100);
+            env.stop_and_drain();
+        endtask
+
+        // ====================================================================
+        // twr_race
+        //   R3: writes racing keys
+        //   One slot per write
+        // ====================================================================
+
+        task twr_race();
+            int writes_before;
+            int writes;
+            program_tables(1'b1);
+            env.set_modes(MODE_SATURATE);
+            env.strict_gaps = 1'b1;
+            env.cycles(100);
+            env.restart_gaps();
+            writes_before = env.sb.write_count;
+            for (int i = 0; i < 18; i++)
+                table_change(i % 6);
+            env.cycles(40);
+            writes = env.sb.write_count - writes_before;
+            for (int p = 0; p < 4; p++)
+                if (env.long_gaps[p] != writes)
+                    kgen_report::error($sformatf(
+                        "pipeline %0d: %0d slots lost to %0d table writes, expected one each",
+                        p, env.long_gaps[p], writes));
+            env.strict_gaps = 1'b0;
+
+            // Irregular traffic against more writes
+            env.driver[0].mode = MODE_RANDOM;
+            env.driver[1].mode = MODE_BURST;
+            env.driver[2].mode = MODE_SATURATE;
+            env.driver[3].mode = MODE_RANDOM;
+            for (int i = 0; i < 8; i++) begin
+                table_change();
+                env.cycles(random.below(20));
+            end
+            env.stop_and_drain();
+        endtask
+
+        // ====================================================================
+        // apb_errors
+        //   R7: writes while busy in reset
+        //   PSLVERR and unmapped ranges
+        //   PHY register port
+        // ====================================================================
+
+        task check_staged();
+            for (int i = 0; i < 4; i++)
+                apb.read_expect(TWR_DATA0 + 12'(4*i), apb.staged[i], 1'b0);
+            apb.read_expect(TWR_CMD, apb.command, 1'b0);
+        endtask
+
+        task apb_errors();
+            logic [11:0] unmapped [$];
+            logic [31:0] scratch = 32'h5A5A_1234;
+            logic [31:0] status;
+            bit          error;
+            program_tables(1'b0);
+            env.set_modes(MODE_RANDOM, 40);
+
+            // Identification and ignored byte address bits
+            apb.read_expect(KGEN_ID, KGEN_ID_VALUE, 1'b0);
+            apb.read_expect(12'h003, KGEN_ID_VALUE, 1'b0);
+            apb.read_expect(PHY_ID, PHY_ID_VALUE, 1'b0);
+            apb.read_expect(PHY_ID + 12'h2, PHY_ID_VALUE, 1'b0);
+            apb.write_expect(TWR_DATA0 + 12'h1, 32'h1111_2222, 1'b0);
+            apb.read_expect(TWR_DATA0 + 12'h3, 32'h1111_2222, 1'b0);
+            apb.write_expect(PHY_SCRATCH + 12'h3, scratch, 1'b0);
+            apb.read_expect(PHY_SCRATCH + 12'h1, scratch, 1'b0);
+            for (int i = 0; i < 4; i++)
+                apb.write_expect(TWR_DATA0 + 12'(4*i), 32'hD00D_0000 + 32'(i), 1'b0);
+
+            // Read-only registers
+            apb.write_expect(KGEN_ID, 32'hFFFF_FFFF, 1'b1);
+            apb.read_expect(KGEN_ID, KGEN_ID_VALUE, 1'b0);
+            apb.write_expect(TWR_STATUS, 32'hFFFF_FFFF, 1'b1);
+            apb.read_expect(TWR_STATUS, apb.status_value(), 1'b0);
+            apb.write_expect(PHY_ID, 32'h0, 1'b1);
+            apb.read_expect(PHY_ID, PHY_ID_VALUE, 1'b0);
+
+            // Unmapped addresses, aliases of real registers among them
+            unmapped = '{12'h00C, 12'h020, 12'h024, 12'h0F0, 12'h0FC, 12'h100, 12'h110, 12'h408,
+                         12'h7FC, 12'h808, 12'h80C, 12'h9F0, 12'hBFC, 12'hC00, 12'hC04,
+                         12'hC10, 12'hE08, 12'hFFC};
+            foreach (unmapped[i]) begin
+                apb.read_expect(unmapped[i], 32'd0, 1'b1);
+                apb.write_expect(unmapped[i], 32'hFFFF_FFFF, 1'b1);
+            end
+            check_staged();
+            apb.read_expect(PHY_SCRATCH, scratch, 1'b0);
+            apb.read_expect(TWR_STATUS, apb.status_value(), 1'b0);
+
+            // TWR_CMD keeps only its fields; tables 6 and 7 change nothing.
+            apb.write_expect(TWR_CMD, 32'hFFFF_AB06, 1'b0);
+            apb.read_expect(TWR_CMD, 32'h0000_AB06, 1'b0);
+            apb.wait_complete();
+            apb.write_expect(TWR_CMD, 32'h1234_57FF, 1'b0);
+            apb.read_expect(TWR_CMD, 32'h0000_5707, 1'b0);
+            apb.wait_complete();
+
+            // A write while busy; it is known to be busy when the status
+            // read after it still shows the table write under way.
+            for (int attempt = 0; attempt < 3; attempt++) begin
+                int unsigned count_before = apb.completed;
+                logic [31:0] staged_before [4];
+                logic [31:0] command_before;
+                logic [11:0] address = attempt == 4 ? TWR_CMD : TWR_DATA0 + 12'(4*attempt);
+                logic [31:0] value = attempt == 4 ? 32'h0000_0106 : 32'hBAD0_0000 + 32'(attempt);
+                apb.table_write(TABLE_NEXT_HEADER, env.pool.next_headers[attempt % 3],
+                                128'(attempt + 3), 1'b0);
+                staged_before  = apb.staged;
+                command_before = apb.command;
+                apb.write(address, value, error);
+                apb.read(TWR_STATUS, status, error);
+                if (status[0] === 1'b1 && status[31:16] == 16'(count_before)) begin
+                    if (apb.staged != staged_before || apb.command != command_before)
+                        kgen_report::error($sformatf("write of %h while busy gave no pslverr", address));
+                    check_staged();
+                    apb.wait_complete();
+                end
+                else begin
+                    kgen_report::note("table write done before the status read; attempt not counted");
+                    apb.settle();
+                    check_staged();
+                end
+            end
+
+            // Writes while busy, made certain by a core reset
+            fork
+                env.core_reset(450, 1'b1);
+                begin
+                    logic [31:0] staged_before [4];
+                    env.pclk_cycles(2);
+                    apb.table_write(TABLE_NEXT_HEADER, env.pool.next_headers[0], 128'h9, 1'b0);
+                    staged_before = apb.staged;
+                    apb.write_expect(TWR_DATA0, 32'hBAD1_0000, 1'b1);
+                    apb.write_expect(TWR_DATA0 + 12'h4, 32'hBAD1_0001, 1'b1);
+                    apb.write_expect(TWR_DATA0 + 12'h8, 32'hBAD1_0002, 1'b1);
+                    apb.write_expect(TWR_DATA0 + 12'hC, 32'hBAD1_0003, 1'b1);
+                    apb.write_expect(TWR_CMD, 32'h0000_0001, 1'b1);
+                    check_staged();
+                    apb.read_expect(TWR_STATUS, apb.status_value(), 1'b0);
+                    apb.read_expect(PHY_SCRATCH, scratch, 1'b0);
+                    apb.wait_complete();
+                end
+            join
+            env.cycles(100);
+            env.stop_and_drain();
+        endtask
+
+        // ====================================================================
+        // credit_stall
+        //   R12: credits exhausted
+        //   Round robin at the PHY
+        //   No loss or reordering
+        // ====================================================================
+
+        task credit_stall();
+            int unsigned base;
+            longint      held [4];
+            program_tables(1'b0);
+            env.set_modes(MODE_SATURATE);
+            env.cycles(100);
+            env.stop_and_drain();
+
+            // From an empty PHY queue exactly eight keys go out.
+            lookaside_phy_bench_pkg::hold_queue = 1'b1;
+            base = lookaside_phy_bench_pkg::accept_count;
+            for (int p = 0; p < 4; p++)
+                held[p] = env.accepted_total[p];
+            env.set_modes(MODE_SATURATE);
+            env.cycles(250);
+            if (lookaside_phy_bench_pkg::accept_count - base != 8)
+                kgen_report::error($sformatf("PHY took %0d keys with its queue held, expected 8",
+                                             lookaside_phy_bench_pkg::accept_count - base));
+            for (longint cycle = bus.clk_edges - 120; cycle < bus.clk_edges; cycle++) begin
+                if (env.ready_ring[cycle % 4096] != 4'b0)
+                    kgen_report::error($sformatf(
+                        "credits exhausted: tuple_ready %b in the cycle after edge %0d",
+                        env.ready_ring[cycle % 4096], cycle));
+                if (env.result_ring[cycle % 4096] != 4'b0)
+                    kgen_report::error("credits exhausted: a result came out of a held queue");
+            end
+            kgen_report::note($sformatf(
+                "queue held: tuples taken per partition %0d %0d %0d %0d",
+                env.accepted_total[0] - held[0], env.accepted_total[1] - held[1],
+                env.accepted_total[2] - held[2], env.accepted_total[3] - held[3]));
+
+            // Release with every partition backed up: round robin, no loss.
+            env.sb.rr_check = 1'b1;
+            lookaside_phy_bench_pkg::hold_queue = 1'b0;
+            env.cycles(200);
+            env.sb.rr_check = 1'b0;
+            env.stop_and_drain();
+
+            // Irregular traffic with the queue held now and then
+            env.driver[0].mode = MODE_BURST;
+            env.driver[1].mode = MODE_SATURATE;
+            env.driver[2].mode = MODE_RANDOM;
+            env.driver[3].mode = MODE_BURST;
+            for (int i = 0; i < 4; i++) begin
+                env.cycles(random.between(20, 150));
+                lookaside_phy_bench_pkg::hold_queue = 1'b1;
+                env.cycles(random.between(10, 200));
+                lookaside_phy_bench_pkg::hold_queue = 1'b0;
+            end
+            env.cycles(100);
+            env.stop_and_drain();
+        endtask
+
+        // ====================================================================
+        // table_limits
+        //   S1: hashed prefix index
+        //   S3: empty way, NAT64 prefix
+        //   R11: child index 7
+        //   Port and boundary limits
+        // ====================================================================
+
+        function void expect_model(string what, int got, int expected);
+            if (got != expected)
+                kgen_report::error($sformatf("model: %s gives %h, expected %h", what, got, expected));
+        endfunction
+
+        task table_limits();
+            logic [15:0]  words [$];
+            logic [15:0]  ports [$];
+            logic [15:0]  crowded [5] = '{16'h2001, 16'h2401, 16'h2601, 16'h2801, 16'h2A01};
+            logic [15:0]  colliding [$];
+            logic [127:0] range_rows [logic [7:0]];
+            logic [127:0] row;
+            logic [63:0]  prefix_row_value;
+            kgen_tables   model;
+
+            // Next-header entries 0 and 255
+            apb.table_write(TABLE_NEXT_HEADER, 8'd0, 128'hA);
+            apb.table_write(TABLE_NEXT_HEADER, 8'd255, 128'h5);
+            apb.table_write(TABLE_NEXT_HEADER, 8'd6, 128'h3);
+            apb.table_write(TABLE_NEXT_HEADER, 8'd17, 128'hF);
+            env.pool.next_headers = '{8'd0, 8'd255, 8'd6, 8'd17};
+
+            // NAT64 prefix 64:ff9b::/96: way 0 cleared, code 7 in way 1
+            apb.table_write(TABLE_PREFIX, prefix_index(16'h0064),
+                            128'(prefix_row(prefix_way(8'h00, 8'h00), prefix_way(8'h00, 8'h07),
+                                            prefix_way(8'h00, 8'h09), prefix_way(8'h64, 8'h33))));
+            words.push_back(16'h0064);
+
+            // Crowded leading words in five different rows, each in another way
+            foreach (crowded[i]) begin
+                prefix_row_value = 64'h0101_0202_0303_0404;
+                prefix_row_value[16*(i % 4) +: 16] = prefix_way(crowded[i][15:8], 8'(8'hC0 + i));
+                apb.table_write(TABLE_PREFIX, prefix_index(crowded[i]), 128'(prefix_row_value));
+                words.push_back(crowded[i]);
+            end
+
+            // Duplicate tags, lowest way wins
+            apb.table_write(TABLE_PREFIX, prefix_index(16'h3FFE),
+                            128'(prefix_row(prefix_way(8'h40, 8'h11), prefix_way(8'h3F, 8'h21),
+                                            prefix_way(8'h3F, 8'h22), prefix_way(8'h3F, 8'h23))));
+            words.push_back(16'h3FFE);
+
+            // All four ways full in one row, plus a miss in that row
+            apb.table_write(TABLE_PREFIX, 8'h55,
+                            128'(prefix_row(prefix_way(8'h11, 8'h81), prefix_way(8'h22, 8'h82),
+                                            prefix_way(8'h33, 8'h83), prefix_way(8'h44, 8'hFF))));
+            words.push_back(16'h1144);
+            words.push_back(16'h2277);
+            words.push_back(16'h3366);
+            words.push_back(16'h4411);
+            words.push_back(16'h99CC);
+
+            // Exact match: boundary ports, five colliding ports, duplicates, an empty way
+            for (int port = 0; port < 65536 && colliding.size() < 3; port++)
+                if (exact_hash(16'(port)) == exact_hash(16'd1024) && port != 1024)
+                    colliding.push_back(16'(port));
+            ports = '{16'd0, 16'd1023, 16'd1024, 16'd65535};
+            foreach (colliding[i])
+                ports.push_back(colliding[i]);
+            for (int direction = 0; direction < 2; direction++) begin
+                apb.table_write(TABLE_EXACT, exact_index(16'd1024, direction),
+                                exact_row(exact_way(colliding[0], 9'h000), exact_way(16'd1024, 9'h1C5),
+                                          exact_way(colliding[1], 9'h011), exact_way(colliding[0], 9'h00A),
+                                          exact_way(colliding[1], 9'h022), 3'b111));
+                apb.table_write(TABLE_EXACT, exact_index(16'd0, direction),
+                                exact_row(exact_way(16'd1, 9'h1), exact_way(16'd2, 9'h2),
+                                          exact_way(16'd3, 9'h3), exact_way(16'd4, 9'h4),
+                                          exact_way(16'd0, 9'h1FF)));
+                apb.table_write(TABLE_EXACT, exact_index(16'd65535, direction),
+                                exact_row(exact_way(16'd65535, 9'h155), exact_way(16'd65535, 9'h0AA),
+                                          25'd0, 25'd0, 25'd0));
+                apb.table_write(TABLE_EXACT, exact_index(16'd1023, direction),
+                                exact_row(exact_way(16'd7, 9'h7), exact_way(16'd8, 9'h8),
+                                          exact_way(16'd1023, 9'h0C3), exact_way(16'd1023, 9'h0),
+                                          25'd0));
+            end
+
+            // Range trees with equal boundaries, boundaries at the port and child index 7
+            tree[SOURCE]      = new(SOURCE, 5'd0);
+            tree[DESTINATION] = new(DESTINATION, 5'd9);
+            tree[SOURCE].build_random(random);
+            tree[DESTINATION].build_random(random);
+            tree[SOURCE].root = range_node(16'd1023, 16'd1024, 16'd1024, 16'd4096, 16'd32768,
+                                           16'd65534, 16'd65535, 5'd0);
+            tree[SOURCE].level1_node[0] = range_node(16'd0, 16'd0, 16'd0, 16'd1, 16'd2, 16'd512,
+                                                     16'd1000, tree[SOURCE].leaf_block[0]);
+            tree[SOURCE].leaf[0][3] = source_leaf(16'd0, 16'd0, 16'd0, 16'd0, 16'd0,
+                                                  5'd1, 5'd2, 5'd3, 5'd4, 5'd5, 5'd31);
+            tree[SOURCE].level1_node[1] = range_node(16'd1023, 16'd1023, 16'd1023, 16'd1023,
+                                                     16'd1023, 16'd1023, 16'd1023,
+                                                     tree[SOURCE].leaf_block[1]);
+            tree[SOURCE].leaf[1][7] = source_leaf(16'd1023, 16'd1023, 16'd1023, 16'd1024, 16'd1024,
+                                                  5'd6, 5'd7, 5'd8, 5'd9, 5'd10, 5'd11);
+            tree[SOURCE].level1_node[3] = range_node(16'd1024, 16'd1024, 16'd1025, 16'd2048,
+                                                     16'd3000, 16'd4000, 16'd4095,
+                                                     tree[SOURCE].leaf_block[3]);
+            tree[SOURCE].leaf[3][2] = source_leaf(16'd1024, 16'd1025, 16'd1025, 16'd1030, 16'd1050,
+                                                  5'd12, 5'd13, 5'd14, 5'd15, 5'd16, 5'd17);
+            tree[SOURCE].level1_node[7] = range_node(16'd65535, 16'd65535, 16'd65535, 16'd65535,
+                                                     16'd65535, 16'd65535, 16'd65535,
+                                                     tree[SOURCE].leaf_block[7]);
+            tree[SOURCE].leaf[7][7] = source_leaf(16'd65535, 16'd65535, 16'd65535, 16'd65535,
+                                                  16'd65535, 5'd20, 5'd21, 5'd22, 5'd23, 5'd24, 5'd25);
+            tree[DESTINATION].root = range_node(16'd0, 16'd1024, 16'd1024, 16'd1024, 16'd1024,
+                                                16'd1024, 16'd65535, 5'd9);
+            tree[DESTINATION].level1_node[7] = range_node(16'd65535, 16'd65535, 16'd65535,
+                                                          16'd65535, 16'd65535, 16'd65535,
+                                                          16'd65535, tree[DESTINATION].leaf_block[7]);
+            tree[DESTINATION].leaf[7][7] = destination_leaf(16'd65535, 16'd65535, 16'd65535,
+                                                            14'h0001, 14'h0002, 14'h0004, 14'h3FFF);
+            for (int direction = 0; direction < 2; direction++)
+                foreach (ports[i]) begin
+                    range_rows[tree[direction].level1_row(ports[i])] = tree[direction].level1_of(ports[i]);
+                    range_rows[tree[direction].leaf_row(ports[i])]   = tree[direction].leaf_of(ports[i]);
+                end
+            foreach (range_rows[index])
+                apb.table_write(TABLE_RANGE, index, range_rows[index]);
+            apb.table_write(TABLE_SOURCE_ROOT, 8'hFF, tree[SOURCE].root);
+            apb.table_write(TABLE_DESTINATION_ROOT, 8'h00, tree[DESTINATION].root);
+
+            // The model against the values that the tables were built for
+            model = env.sb.latest.tables;
+            expect_model("NAT64 prefix code", model.prefix_lookup({16'h0064, 112'h0}), 8'h07);
+            foreach (crowded[i])
+                expect_model($sformatf("prefix code of %h", crowded[i]),
+                             model.prefix_lookup({crowded[i], 112'h0}), 8'hC0 + i);
+            expect_model("duplicate tag", model.prefix_lookup({16'h3FFE, 112'h0}), 8'h21);
+            expect_model("full row way 3", model.prefix_lookup({16'h4411, 112'h0}), 8'hFF);
+            expect_model("full row way 1", model.prefix_lookup({16'h2277, 112'h0}), 8'h82);
+            expect_model("prefix miss", model.prefix_lookup({16'h99CC, 112'h0}), 8'h00);
+            expect_model("source exact 1024", model.port_code(16'd1024, SOURCE) >> 5, 7'h45);
+            expect_model("destination exact 1024", model.exact_lookup(16'd1024, DESTINATION), 9'h1C5);
+            expect_model("duplicate port", model.exact_lookup(colliding[1], DESTINATION), 9'h011);
+            expect_model("empty way", model.exact_lookup(colliding[0], DESTINATION), 9'h00A);
+            expect_model("exact 65535", model.exact_lookup(16'd65535, SOURCE), 9'h155);
+            expect_model("exact 0", model.exact_lookup(16'd0, DESTINATION), 9'h1FF);
+            expect_model("exact 1023", model.exact_lookup(16'd1023, SOURCE), 9'h0C3);
+            expect_model("source range 0", model.range_code(16'd0, SOURCE), 5'd31);
+            expect_model("source range 1023", model.range_code(16'd1023, SOURCE), 5'd9);
+            expect_model("source range 1024", model.range_code(16'd1024, SOURCE), 5'd13);
+            expect_model("source range 65535", model.range_code(16'd65535, SOURCE), 5'd25);
+            expect_model("destination range 65535", model.range_code(16'd65535, DESTINATION), 14'h3FFF);
+            expect_model("source port code 65535", model.port_code(16'd65535, SOURCE),
+                         {1'b1, 6'h15, 5'd25});
+            expect_model("source port code 1023", model.port_code(16'd1023, SOURCE),
+                         {1'b0, 6'h03, 5'd9});
+
+            env.pool.source_words      = words;
+            env.pool.destination_words = words;
+            env.pool.source_ports      = ports;
+            env.pool.destination_ports = ports;
+
+            // Traffic over every combination, with writes to tables 6 and 7
+            env.set_modes(MODE_RANDOM, 70);
+            env.cycles(500);
+            apb.table_write(6, 8'h12, random.wide());
+            apb.table_write(7, 8'hFF, random.wide());
+            env.cycles(500);
+            env.stop_and_drain();
+        endtask
+
+        // ====================================================================
+        // cmd_in_core_reset
+        //   R7: TWR_CMD during core reset
+        // ====================================================================
+
+        task cmd_in_core_reset();
+            program_tables(1'b0);
+            env.set_modes(MODE_RANDOM, 60);
+            env.cycles(100);
+
+            // TWR_CMD early in the reset, late in it, and just after it
+            for (int when = 0; when < 3; when++) begin
+                fork
+                    env.core_reset(when == 0 ? 200 : 60, 1'b1);
+                    begin
+                        logic [31:0] status;
+                        bit          error;
+                        env.pclk_cycles(when == 0 ? 2 : (when == 1 ? 5 : 7));
+                        table_change(when == 1 ? 2 : 4, 1'b0);
+                        if (when < 2) begin
+                            apb.write_expect(TWR_CMD, 32'h0000_0005, 1'b1);
+                            while (bus.rst_n !== 1'b1) begin
+                                apb.read(TWR_STATUS, status, error);
+                                if (bus.rst_n !== 1'b1 && status !== apb.status_value())
+                                    kgen_report::error($sformatf(
+                                        "TWR_STATUS %h while clk is in reset, expected %h", status,
+                                        apb.status_value()));
+                            end
+                        end
+                    end
+                join
+                apb.wait_complete();
+                env.cycles(100);
+            end
+            env.stop_and_drain();
+        endtask
+
+        // ====================================================================
+        // xcheck
+        //   R8: control outputs known after reset
+        // ====================================================================
+
+        task xcheck();
+            program_tables(1'b0);
+            apb.read_expect(PHY_ID, PHY_ID_VALUE, 1'b0);
+            apb.write_expect(PHY_SCRATCH, 32'h1234_5678, 1'b0);
+            env.set_modes(MODE_RANDOM, 60);
+            env.cycles(300);
+            lookaside_phy_bench_pkg::hold_queue = 1'b1;
+            env.cycles(100);
+            lookaside_phy_bench_pkg::hold_queue = 1'b0;
+            env.stop_and_drain();
+        endtask
+
+        // ====================================================================
+        // random
+        //   R1, R3, R7, R12 mixed
+        //   S2: resets in random traffic
+        // ====================================================================
+
+        task random_mix();
+            bit core_done = 1'b0;
+            bit apb_done  = 1'b0;
+            program_tables(1'b1);
+            for (int step = 0; step < 24; step++) begin
+                case (random.below(10))
+                    0, 1: for (int p = 0; p < 4; p++) begin
+                        env.driver[p].mode    = drive_mode_t'(random.below(4));
+                        env.driver[p].percent = random.between(10, 100);
+                    end
+                    2, 3, 4:
+                        repeat (random.between(1, 4)) table_change();
+                    5: begin
+                        lookaside_phy_bench_pkg::hold_queue = 1'b1;
+                        env.cycles(random.between(10, 300));
+                        lookaside_phy_bench_pkg::hold_queue = 1'b0;
+                    end
+                    6: begin
+                        apb.read_expect(PHY_ID, PHY_ID_VALUE, 1'b0);
+                        apb.write_expect(PHY_SCRATCH, 32'(random.next()), 1'b0);
+                        apb.read_expect(KGEN_ID, KGEN_ID_VALUE, 1'b0);
+                        apb.read_expect(TWR_STATUS, apb.status_value(), 1'b0);
+                    end
+                    7: if (!core_done) begin
+                        env.core_reset(random.between(6, 60));
+                        core_done = 1'b1;
+                    end
+                    8: if (!apb_done) begin
+                        fill_registers();
+                        apb_reset_pulse(random.between(0, 4), random.below(5), 1'b0);
+                        apb_done = 1'b1;
+                    end
+                    default: ;
+                endcase
+                env.cycles(random.between(20, 200));
+            end
+            env.stop_and_drain();
+        endtask
+    endclass
+
+endpackage
