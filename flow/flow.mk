@@ -1,0 +1,89 @@
+# ============================================================================
+# flow.mk: layout stages from netlist to placed database
+# ============================================================================
+
+ifeq ($(PNR_RUN),)
+include tools/pnr.mk
+endif
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SYNTH_DIR    ?= build/synth
+PICTURE_DIR  := build/pics
+FLOW_COMMON  := flow/common.tcl flow/geometry.tcl flow/%.tcl
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# A stage reruns only when the content of its inputs or the router changed:
+# its stamp holds their sums and is rewritten only when one of them differs.
+# $(1) stage, $(2) script, $(3) inputs beside the scripts and settings
+define layout_stage
+.PRECIOUS: build/%/stamps/$(1).sha256 build/%/$(1).odb build/%/$(1).def
+
+build/%/stamps/$(1).sha256: flow/$(2).tcl $(FLOW_COMMON) $(3) FORCE
+	@mkdir -p $$(@D)
+	@{ $(PNR_VERSION); sha256sum $$(filter-out FORCE,$$^); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+build/%/$(1).odb build/%/$(1).def: build/%/stamps/$(1).sha256
+	@echo "$(1) of $$*"
+	@mkdir -p build/$$*/logs
+	@LEVEL=$$* STAGE=$(1) BUILD_DIR=build/$$* PLATFORM_DIR=$(PLATFORM_DIR) \
+	    NETLIST=$(SYNTH_DIR)/$$*/netlist.v SDC=constraints/$$*_func.sdc \
+	    $(PNR_RUN) flow/$(2).tcl > build/$$*/logs/$(1).log 2>&1 \
+	    || { tail -20 build/$$*/logs/$(1).log; exit 1; }
+	@cat build/$$*/reports/$(1).figures 2>/dev/null || true
+endef
+
+$(eval $(call layout_stage,1_floorplan,floorplan,$(SYNTH_DIR)/%/netlist.v))
+$(eval $(call layout_stage,2_grid,grid,build/%/1_floorplan.odb))
+$(eval $(call layout_stage,3_scan_swap,scan_swap,build/%/2_grid.odb))
+$(eval $(call layout_stage,4_global_place,global_place,constraints/%_func.sdc build/%/3_scan_swap.odb))
+$(eval $(call layout_stage,5_scan_stitch,scan_stitch,constraints/%_func.sdc build/%/4_global_place.odb))
+$(eval $(call layout_stage,6_detail_place,detail_place,constraints/%_func.sdc build/%/5_scan_stitch.odb))
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+$(PICTURE_DIR)/%_floorplan.png: build/%/1_floorplan.def flow/picture.tcl
+	@mkdir -p $(@D)
+	@LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE=$@ PICTURE_SUPPLY=1 \
+	    $(VIEW_RUN) flow/picture.tcl > build/$*/logs/$(@F).log 2>&1 \
+	    || { tail -20 build/$*/logs/$(@F).log; exit 1; }
+
+$(PICTURE_DIR)/%_placed.png: build/%/6_detail_place.def flow/picture.tcl
+	@mkdir -p $(@D)
+	@LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE=$@ PICTURE_SUPPLY=0 \
+	    $(VIEW_RUN) flow/picture.tcl > build/$*/logs/$(@F).log 2>&1 \
+	    || { tail -20 build/$*/logs/$(@F).log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: floorplan-partition global-place-partition place-partition \
+        pictures-partition check-floorplan-partition
+
+floorplan-partition: build/kgen_partition/2_grid.odb
+global-place-partition: build/kgen_partition/4_global_place.odb
+place-partition: build/kgen_partition/6_detail_place.odb
+pictures-partition: $(PICTURE_DIR)/kgen_partition_floorplan.png \
+                    $(PICTURE_DIR)/kgen_partition_placed.png
+
+# The scan netlist on the floorplan is held to the starting utilization, and
+# the placed database to every target.
+check-floorplan-partition: build/kgen_partition/3_scan_swap.odb build/kgen_partition/6_detail_place.odb
+	@for check in 3_scan_swap:floorplan 6_detail_place:placed; do \
+	    echo "$${check%:*}"; \
+	    CHECK_LAYOUT=build/kgen_partition/$${check%:*}.odb CHECK_STAGE=$${check#*:} \
+	    CHECK_SETTINGS=flow/kgen_partition.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR_RUN) scripts/check_floorplan.tcl > build/kgen_partition/logs/check_$${check%:*}.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL) |passed, ' build/kgen_partition/logs/check_$${check%:*}.log; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done
