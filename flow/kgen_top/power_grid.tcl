@@ -1,0 +1,195 @@
+# ============================================================================
+# power_grid.tcl: supply grid of kgen_top
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] session.tcl]
+
+open_stage 1_floorplan
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set phy [$block findInst u_phy]
+set phy_box [$phy getBBox]
+set phy_x0 [expr {[$phy_box xMin] / double($dbu)}]
+set phy_x1 [expr {[$phy_box xMax] / double($dbu)}]
+
+# ----------------------------------------------------------------------------
+# Nets
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# PHY keep-out
+# ----------------------------------------------------------------------------
+
+# Its lanes reach the bumps straight above it, so no layer of the block,
+# the grid included, may cross it.
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+        odb::dbObstruction_create $block $layer \
+            [$phy_box xMin] [$phy_box yMin] [$phy_box xMax] [$phy_box yMax]
+    }
+}
+
+# The grid keeps its straps clear of the PHY by the macro's halo. The
+# floorplan's halo on all sides gives way to one on the north side alone,
+# which holds the spine's M5 straps off the key pins, so that the M6 straps
+# and the landing straps come right up to the supply pins on the sides.
+set keepout [expr {round($phy_keepout * $dbu)}]
+odb::dbBox_destroy [$phy getHalo]
+odb::dbBox_create $phy 0 0 0 $keepout
+
+# ----------------------------------------------------------------------------
+# Strap positions
+# ----------------------------------------------------------------------------
+
+# Positions below are strap centres, which is what the stripe offsets give.
+
+# M6 straps continue the PHY's supply pin stripes, so every stripe meets a
+# strap of its own net at the edge. Above the PHY they go on at the mean
+# step of the stripes.
+set stripes {}
+foreach mterm [[$phy getMaster] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    set net [expr {[$mterm getSigType] eq "POWER" ? "VDD" : "VSS"}]
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[$box xMin] == 0 && [[$box getTechLayer] getName] eq "M6"} {
+                set centre [expr {([$box yMin] + [$box yMax]) / 2.0 + [$phy_box yMin]}]
+                lappend stripes [list [expr {$centre / $dbu}] [expr {[$box getDY] / double($dbu)}] $net]
+            }
+        }
+    }
+}
+set stripes [lsort -real -index 0 $stripes]
+lassign [lindex $stripes 0] first_y m6_width
+lassign [lindex $stripes end] last_y
+set m6_step [expr {($last_y - $first_y) / ([llength $stripes] - 1)}]
+set m6_straps $stripes
+set y $last_y
+set net [lindex $stripes end 2]
+while {$y + $m6_step + $m6_width / 2 < $core_top} {
+    set y [expr {$y + $m6_step}]
+    set net [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+    lappend m6_straps [list $y $m6_width $net]
+}
+
+# M8 straps lie midway between M6 straps, so that a stack from M6 to M9
+# never lands on an M8 strap of the other net.
+set m8_straps {}
+foreach lower [lrange $m6_straps 0 end-1] upper [lrange $m6_straps 1 end] {
+    lappend m8_straps [list [expr {([lindex $lower 0] + [lindex $upper 0]) / 2}] [lindex $lower 2]]
+}
+
+# M9 pairs, VSS west of VDD, repeat from the landing pair at the PHY's
+# west edge to the one at its east edge. The pair between them stops above
+# the PHY.
+set pair_width [expr {2 * $m9_width + $m9_spacing}]
+set west_landing [expr {$phy_x0 - $landing_gap - $pair_width + $m9_width / 2}]
+set east_landing [expr {$phy_x1 + $landing_gap + $m9_width / 2}]
+set span [expr {$east_landing - $west_landing}]
+set m9_pitch [expr {$span / round($span / $m9_target_pitch)}]
+set m9_offset [expr {fmod($west_landing - $core_x, $m9_pitch)}]
+
+# M7 pairs sit midway between M9 pairs, so that no M7 strap lies under a
+# stack from M6 to M9.
+set m7_gap [expr {$m9_pitch - $pair_width}]
+set m7_offset [expr {$m9_offset + $pair_width - $m9_width / 2 + $m7_gap / 4}]
+set m7_spacing [expr {$m7_gap / 2 - $m7_width}]
+
+puts [format "Straps: M6 step %.3f um, M9 pair pitch %.3f um, landing pairs at %.3f and %.3f um" \
+    $m6_step $m9_pitch $west_landing $east_landing]
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset $m5_offset
+foreach strap $m6_straps {
+    lassign $strap y width net
+    add_pdn_stripe -grid core -layer M6 -width $width -pitch $m6_step -offset [expr {$y - $core_y}] \
+        -nets $net -number_of_straps 1
+}
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m9_pitch \
+    -offset $m7_offset -starts_with POWER
+foreach strap $m8_straps {
+    lassign $strap y net
+    add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m9_spacing \
+        -pitch $m6_step -offset [expr {$y - $core_y}] -nets $net -number_of_straps 1
+}
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch \
+    -offset $m9_offset -starts_with GROUND
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m67_cut_pitch
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $m67_cut_pitch
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m89_cut_pitch
+
+# Partitions: their M5 straps are their supply pins
+define_pdn_grid -name partitions -macro -cells kgen_partition -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M5 M6}
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# PHY landing
+# ----------------------------------------------------------------------------
+
+# The grid stops its M6 straps short of the PHY. Stubs carry each supply
+# stripe out under both landing straps, and stacks join each stub to the
+# landing strap of its net.
+set m6 [[ord::get_db_tech] findLayer M6]
+set west_end [expr {round(($west_landing - $m9_width / 2) * $dbu)}]
+set east_end [expr {round(($east_landing + $pair_width - $m9_width / 2) * $dbu)}]
+foreach mterm [[$phy getMaster] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    set net [$block findNet [expr {[$mterm getSigType] eq "POWER" ? "VDD" : "VSS"}]]
+    set wire [odb::dbSWire_create $net ROUTED]
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[$box getTechLayer] ne $m6} {
+                continue
+            }
+            set y0 [expr {[$box yMin] + [$phy_box yMin]}]
+            set y1 [expr {[$box yMax] + [$phy_box yMin]}]
+            if {[$box xMin] == 0} {
+                odb::dbSBox_create $wire $m6 $west_end $y0 [$phy_box xMin] $y1 STRIPE
+            } else {
+                odb::dbSBox_create $wire $m6 [$phy_box xMax] $y0 $east_end $y1 STRIPE
+            }
+        }
+    }
+}
+
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name landing -existing
+add_pdn_connect -grid landing -layers {M6 M9} -cut_pitch $m89_cut_pitch
+pdngen
+
+# The keep-out halo returns on all sides for the later stages and checks.
+odb::dbBox_destroy [$phy getHalo]
+odb::dbBox_create $phy $keepout 0 $keepout $keepout
+
+save_stage 2_grid
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
