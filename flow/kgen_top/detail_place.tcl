@@ -1,0 +1,21 @@
+# ============================================================================
+# detail_place.tcl: design repair and legal placement of kgen_top
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] session.tcl]
+
+open_stage 5_scan_stitch
+read_timing
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement -verbose
+
+report_setup 6_detail_place
+report_design_area
+check_routability -report_file $build_dir/reports/6_detail_place.congestion.rpt
+
+save_stage 6_detail_place
