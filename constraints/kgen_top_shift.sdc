@@ -35,9 +35,9 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-# The partitions' SRAMs have only a typical view, so they get twice the
-# derate where the partitions are read flat.
-set typical_only [get_lib_cells -quiet {*/fakeram_256x64 */fakeram_256x128}]
+# The partitions' SRAMs have only a typical view, and the PHY's three views
+# carry one set of figures, so both get twice the derate.
+set typical_only [get_lib_cells -quiet {*/fakeram_256x64 */fakeram_256x128 */lookaside_phy}]
 if {[llength $typical_only]} {
     set_timing_derate -early -cell_delay 0.90 $typical_only
     set_timing_derate -late  -cell_delay 1.10 $typical_only
