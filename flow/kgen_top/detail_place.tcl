@@ -16,6 +16,9 @@ check_placement -verbose
 
 report_setup 6_detail_place
 report_design_area
-check_routability -report_file $build_dir/reports/6_detail_place.congestion.rpt
 
 save_stage 6_detail_place
+
+# Global routing runs here only for its overflow figures, after the database
+# is saved.
+global_route -allow_congestion -verbose -congestion_report_file $build_dir/reports/6_detail_place.congestion.rpt
