@@ -5,6 +5,7 @@
 set platform_dir $::env(PLATFORM_DIR)
 source [file join [file dirname [info script]] $::env(LEVEL).tcl]
 source [file join [file dirname [info script]] geometry.tcl]
+set_thread_count $threads
 
 read_lefs $platform_dir $vt_flavours $sram_masters
 read_def $::env(PICTURE_DEF)
