@@ -10,6 +10,7 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
 source $::env(CHECK_SETTINGS)
 source $root/flow/geometry.tcl
+set_thread_count $threads
 
 set layout $::env(CHECK_LAYOUT)
 set stage  $::env(CHECK_STAGE)
