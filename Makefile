@@ -3,13 +3,13 @@
 # ============================================================================
 
 .DELETE_ON_ERROR:
-.PHONY: all synth equiv views signoff signoff-partition signoff-top clean
+.PHONY: all synth equiv flow flow-partition flow-top views signoff signoff-partition signoff-top clean
 
 all: synth
 
 # Tool layer and flow stages
 include tools/synth.mk
--include tools/pnr.mk tools/sim.mk flow/flow.mk
+-include tools/pnr.mk tools/sim.mk flow/flow.mk flow/top.mk
 
 # ----------------------------------------------------------------------------
 # Both levels
@@ -18,9 +18,12 @@ include tools/synth.mk
 synth: synth-partition synth-top
 equiv: equiv-partition equiv-top
 
-# flow-partition and flow-top take a level to GDS, and views-partition and
-# views-top write its hand-off views; the flow layer provides them.
-views: views-partition views-top
+# The last stage that the flow has for each level
+flow-partition: place-partition
+flow-top: place-top
+flow: flow-partition flow-top
+
+views: views-partition
 
 # ----------------------------------------------------------------------------
 # Sign-off
