@@ -750,8 +750,9 @@ package kgen_env_pkg;
         bit                   pready_ring [4096];
 
         // Control outputs are checked for unknown values once both resets
-        // have reached every register.
+        // have reached every register; results and keys from then on.
         bit                   x_armed;
+        bit                   monitors_on;
 
         // Slot spacing of saturated pipelines
         bit                   strict_gaps;
@@ -833,6 +834,8 @@ package kgen_env_pkg;
             ready_ring[index]  = bus.tuple_ready;
             valid_ring[index]  = bus.tuple_valid;
             result_ring[index] = bus.result_valid;
+            if (!monitors_on)
+                return;
 
             sb.phy_poll();
 
@@ -874,6 +877,13 @@ package kgen_env_pkg;
         // ====================================================================
         // Helpers for tests
         // ====================================================================
+
+        // Outputs before the first reset has acted are not judged.
+        function void start_monitoring();
+            x_armed     = 1'b1;
+            monitors_on = 1'b1;
+            sb.phy_seen = lookaside_phy_bench_pkg::accept_count;
+        endfunction
 
         task cycles(int count);
             repeat (count) @(posedge bus.clk);

@@ -41,7 +41,7 @@ package kgen_test_pkg;
             bus.rst_n   = 1'b0;
             bus.presetn = 1'b0;
             env.pclk_cycles(3);
-            env.x_armed = 1'b1;
+            env.start_monitoring();
             #(bus.pclk_period * 0.5);
             bus.presetn = 1'b1;
             env.cycles(4);
