@@ -2,9 +2,9 @@
 .. design_review.rst: review findings on the plan and their fixes
 .. ===========================================================================
 
-#########################
+##########################
 Falster-KGEN design review
-#########################
+##########################
 
 The plan was reviewed before design work, given only the requirements and the
 plan, by reviews that worked concrete cases through it. A second review of the

@@ -251,18 +251,18 @@ The spine registers are 32 bits wide. An address in the spine range that is
 not listed gives PSLVERR and read data 0. A write to a read-only register
 gives PSLVERR and changes nothing.
 
-=======  ============  ======  =========  ====================================
-Offset   Name          Access  Reset      Fields
-=======  ============  ======  =========  ====================================
-0x000    KGEN_ID       RO      0x4B470100 identification
-0x004    TWR_STATUS    RO      0          [0] busy, [31:16] writes completed
-0x008    TWR_CMD       RW      0          [2:0] table, [15:8] index; a write
-                                          launches the table write
-0x010    TWR_DATA0     RW      0          write data [31:0]
-0x014    TWR_DATA1     RW      0          write data [63:32]
-0x018    TWR_DATA2     RW      0          write data [95:64]
-0x01C    TWR_DATA3     RW      0          write data [127:96]
-=======  ============  ======  =========  ====================================
+=======  ============  ======  ==========  ====================================
+Offset   Name          Access  Reset       Fields
+=======  ============  ======  ==========  ====================================
+0x000    KGEN_ID       RO      0x4B470100  identification
+0x004    TWR_STATUS    RO      0           [0] busy, [31:16] writes completed
+0x008    TWR_CMD       RW      0           [2:0] table, [15:8] index; a write
+                                           launches the table write
+0x010    TWR_DATA0     RW      0           write data [31:0]
+0x014    TWR_DATA1     RW      0           write data [63:32]
+0x018    TWR_DATA2     RW      0           write data [95:64]
+0x01C    TWR_DATA3     RW      0           write data [127:96]
+=======  ============  ======  ==========  ====================================
 
 Bits of TWR_CMD outside its fields read as zero. The count in TWR_STATUS
 wraps at 65536.
@@ -489,12 +489,12 @@ The register port works like an APB slave. An access starts with ``reg_sel``
 ``reg_ready`` is 1. ``reg_ready`` is 1 for one cycle, in the second cycle of
 the access phase. Byte address bits [1:0] are ignored.
 
-=======  ==========  ======  ===========  ==================================
-Address  Name        Access  Reset        Function
-=======  ==========  ======  ===========  ==================================
-0x000    PHY_ID      RO      0x4C504859   identification
-0x004    PHY_SCRATCH RW      0            scratch register
-=======  ==========  ======  ===========  ==================================
+=======  ===========  ======  ===========  ==================================
+Address  Name         Access  Reset        Function
+=======  ===========  ======  ===========  ==================================
+0x000    PHY_ID       RO      0x4C504859   identification
+0x004    PHY_SCRATCH  RW      0            scratch register
+=======  ===========  ======  ===========  ==================================
 
 Any other address, and a write to PHY_ID, gives ``reg_error`` with
 ``reg_ready`` and read data 0.
