@@ -82,6 +82,7 @@
   "spec": "doc/specification.rst",
   "model": "model/kgen_model_pkg.sv",
   "macros": [
+    "kgen_partition",
     "lookaside_phy",
     "fakeram_256x64",
     "fakeram_256x128"
@@ -89,7 +90,10 @@
   "platform": "asap7",
   "flow": {
     "config": null,
-    "sdc": null
+    "sdc": [
+      "constraints/kgen_top_func.sdc",
+      "constraints/kgen_top_shift.sdc"
+    ]
   },
   "goal": {
     "figure": "bench_partition_mkeys_per_s",

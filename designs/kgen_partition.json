@@ -77,7 +77,10 @@
   "platform": "asap7",
   "flow": {
     "config": null,
-    "sdc": null
+    "sdc": [
+      "constraints/kgen_partition_func.sdc",
+      "constraints/kgen_partition_shift.sdc"
+    ]
   },
   "goal": {
     "figure": "bench_partition_mkeys_per_s",

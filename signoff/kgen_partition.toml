@@ -16,3 +16,63 @@ name = "fakeram_256x128"
 [[macro]]
 name  = "lookaside_phy"
 model = ["macros/lookaside_phy/lookaside_phy_bench_pkg.sv", "macros/lookaside_phy/lookaside_phy_model.sv"]
+
+# -----------------------------------------------------------------------------
+# Implementation
+# -----------------------------------------------------------------------------
+
+[files]
+synth = "build/synth/kgen_partition/netlist.v"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/kgen_partition_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/kgen_partition_shift.sdc"]
+
+# Scan flops and chains are put in by the layout flow
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+
+# -----------------------------------------------------------------------------
+# Port budgets of the partition, derived in the specification
+# -----------------------------------------------------------------------------
+
+[[timing.port]]
+name     = ["tuple_valid", "tuple_data*", "scan_in*"]
+modes    = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name     = ["key_ready", "rst_n", "twr_valid", "twr_table*", "twr_index*", "twr_data*"]
+modes    = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name      = ["tuple_ready", "scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name      = ["key_valid", "key_data*", "twr_done"]
+modes     = ["func"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name    = ["*"]
+modes   = ["func"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0

@@ -18,3 +18,76 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram_256x128"
+
+# -----------------------------------------------------------------------------
+# Implementation
+# -----------------------------------------------------------------------------
+
+[files]
+synth = "build/synth/kgen_top/netlist.v"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/kgen_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/kgen_top_shift.sdc"]
+
+# Hardened partition, from its own run
+[[macro]]
+name = "kgen_partition"
+lef  = "build/views/kgen_partition.lef"
+gds  = "build/kgen_partition/final.gds"
+lib  = { slow = "build/views/kgen_partition_ss.lib", typical = "build/views/kgen_partition_tt.lib", fast = "build/views/kgen_partition_ff.lib" }
+
+# Scan flops and chains are put in by the layout flow
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "asynchronous resets of the two domains, each into its own synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_spine.u_apb.request", "u_spine.u_twr.acknowledge"]
+reason = "table-write handshake request and acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_spine.u_apb.staged_table", "u_spine.u_apb.staged_index", "u_spine.u_apb.data_words"]
+reason = "staged table write, stable while the synchronized request is high"
+
+# -----------------------------------------------------------------------------
+# Scan port budgets in functional mode
+# -----------------------------------------------------------------------------
+
+[[timing.port]]
+name     = ["scan_in[39]"]
+modes    = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = ["scan_out[39]"]
+modes     = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name     = ["scan_in*"]
+modes    = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.5]
