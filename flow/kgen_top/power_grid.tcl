@@ -85,13 +85,6 @@ while {$y + $m6_step + $m6_width / 2 < $core_top} {
     lappend m6_straps [list $y $m6_width $net]
 }
 
-# M8 straps lie midway between M6 straps, so that a stack from M6 to M9
-# never lands on an M8 strap of the other net.
-set m8_straps {}
-foreach lower [lrange $m6_straps 0 end-1] upper [lrange $m6_straps 1 end] {
-    lappend m8_straps [list [expr {([lindex $lower 0] + [lindex $upper 0]) / 2}] [lindex $lower 2]]
-}
-
 # M9 pairs, VSS west of VDD, repeat from the landing pair at the PHY's
 # west edge to the one at its east edge. The pair between them stops above
 # the PHY.
@@ -102,8 +95,8 @@ set span [expr {$east_landing - $west_landing}]
 set m9_pitch [expr {$span / round($span / $m9_target_pitch)}]
 set m9_offset [expr {fmod($west_landing - $core_x, $m9_pitch)}]
 
-# M7 pairs sit midway between M9 pairs, so that no M7 strap lies under a
-# stack from M6 to M9.
+# M7 pairs sit midway between M9 pairs, which keeps them clear of the M7
+# pads that lift the PHY's stubs under its landing straps.
 set m7_gap [expr {$m9_pitch - $pair_width}]
 set m7_offset [expr {$m9_offset + $pair_width - $m9_width / 2 + $m7_gap / 4}]
 set m7_spacing [expr {$m7_gap / 2 - $m7_width}]
@@ -119,18 +112,17 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset $m5_offset
+# Each M6 strap has an M8 strap of its net straight above it, so that the
+# PHY's supply stubs can rise to M8 right at its edge.
 foreach strap $m6_straps {
     lassign $strap y width net
     add_pdn_stripe -grid core -layer M6 -width $width -pitch $m6_step -offset [expr {$y - $core_y}] \
         -nets $net -number_of_straps 1
+    add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m9_spacing -pitch $m6_step \
+        -offset [expr {$y - $core_y}] -nets $net -number_of_straps 1
 }
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m9_pitch \
     -offset $m7_offset -starts_with POWER
-foreach strap $m8_straps {
-    lassign $strap y net
-    add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m9_spacing \
-        -pitch $m6_step -offset [expr {$y - $core_y}] -nets $net -number_of_straps 1
-}
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch \
     -offset $m9_offset -starts_with GROUND
 
@@ -145,24 +137,46 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m89_cut_pitch
 define_pdn_grid -name partitions -macro -cells kgen_partition -voltage_domains CORE
 add_pdn_connect -grid partitions -layers {M5 M6}
 
-pdngen
+# Untrimmed straps run on to the PHY's edges instead of stopping at their
+# last via, so that the M8 straps reach over the supply stubs.
+pdngen -skip_trim
 
 # ----------------------------------------------------------------------------
 # PHY landing
 # ----------------------------------------------------------------------------
 
-# The grid stops its M6 straps short of the PHY. Stubs carry each supply
-# stripe out under both landing straps, and stacks join each stub to the
-# landing strap of its net.
+# The grid stops its M6 straps short of the PHY. A stub carries each supply
+# stripe out to the landing straps, and right beside the PHY a stack lifts
+# it to the M8 strap above, which the landing strap of its net crosses. A
+# run of a few microns on M6 would take most of the drop budget.
+proc grid_via {rule width height} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach via [[ord::get_db_block] getVias] {
+        set box [$via getBBox]
+        if {[$via getViaGenerateRule] ne "NULL" && [[$via getViaGenerateRule] getName] eq $rule
+            && [$box getDX] == round($width * $dbu) && [$box getDY] == round($height * $dbu)} {
+            return $via
+        }
+    }
+    error "The grid has no $rule via of $width x $height um"
+}
+
 set m6 [[ord::get_db_tech] findLayer M6]
+set m7 [[ord::get_db_tech] findLayer M7]
 set west_end [expr {round(($west_landing - $m9_width / 2) * $dbu)}]
 set east_end [expr {round(($east_landing + $pair_width - $m9_width / 2) * $dbu)}]
+set west_rise [expr {round(($phy_x0 - $landing_gap - $m7_width / 2) * $dbu)}]
+set east_rise [expr {round(($phy_x1 + $landing_gap + $m7_width / 2) * $dbu)}]
+set m7_half [expr {round($m7_width / 2 * $dbu)}]
+set m8_half [expr {round($m8_width / 2 * $dbu)}]
+set via67 [grid_via M7_M6 $m7_width $m6_width]
+set via78 [grid_via M8_M7 $m7_width $m8_width]
 foreach mterm [[$phy getMaster] getMTerms] {
     if {[$mterm getSigType] ni {POWER GROUND}} {
         continue
     }
-    set net [$block findNet [expr {[$mterm getSigType] eq "POWER" ? "VDD" : "VSS"}]]
-    set wire [odb::dbSWire_create $net ROUTED]
+    set name [expr {[$mterm getSigType] eq "POWER" ? "VDD" : "VSS"}]
+    set wire [odb::dbSWire_create [$block findNet $name] ROUTED]
     foreach mpin [$mterm getMPins] {
         foreach box [$mpin getGeometry] {
             if {[$box getTechLayer] ne $m6} {
@@ -172,18 +186,19 @@ foreach mterm [[$phy getMaster] getMTerms] {
             set y1 [expr {[$box yMax] + [$phy_box yMin]}]
             if {[$box xMin] == 0} {
                 odb::dbSBox_create $wire $m6 $west_end $y0 [$phy_box xMin] $y1 STRIPE
+                set x $west_rise
             } else {
                 odb::dbSBox_create $wire $m6 [$phy_box xMax] $y0 $east_end $y1 STRIPE
+                set x $east_rise
             }
+            set y [expr {($y0 + $y1) / 2}]
+            odb::dbSBox_create $wire $m7 [expr {$x - $m7_half}] [expr {$y - $m8_half}] \
+                [expr {$x + $m7_half}] [expr {$y + $m8_half}] STRIPE
+            odb::dbSBox_create $wire $via67 $x $y STRIPE
+            odb::dbSBox_create $wire $via78 $x $y STRIPE
         }
     }
 }
-
-pdngen -reset
-set_voltage_domain -name CORE -power VDD -ground VSS
-define_pdn_grid -name landing -existing
-add_pdn_connect -grid landing -layers {M6 M9} -cut_pitch $m89_cut_pitch
-pdngen
 
 # The keep-out halo returns on all sides for the later stages and checks.
 odb::dbBox_destroy [$phy getHalo]

@@ -63,6 +63,7 @@ set m8_width            2.0
 set m9_width            3.2
 set m9_spacing          1.0
 set m9_target_pitch     17.5
+# The grid holds wide M8 and M9 straps 1.2 um off the PHY's obstruction.
 set landing_gap         1.2
 set m67_cut_pitch       0.078
 set m89_cut_pitch       0.114
