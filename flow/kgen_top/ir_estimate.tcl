@@ -81,9 +81,8 @@ close $bump_file
 # Analysis
 # ----------------------------------------------------------------------------
 
-# Cells draw their Liberty power at the SS corner's default activity. The
-# PHY draws its stated 45 mW, and each partition its three SRAMs until its
-# own run gives its power.
+# Cells draw their Liberty power at the SS corner's default activity, the
+# PHY its stated 45 mW and each partition the figure set for it.
 set_pdnsim_inst_power -inst u_phy -power [expr {$phy_power_mw / 1000.0}]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "kgen_partition"} {

@@ -80,7 +80,9 @@ set bump_margin         0.5
 set supply_voltage      0.7
 set ir_share            0.025
 set phy_power_mw        45.0
-set partition_power_mw  9.0
+# A partition draws about what its placed database gives at TT, SRAMs
+# included, until its routed run gives its own figure.
+set partition_power_mw  14.0
 
 # ----------------------------------------------------------------------------
 # Placement
