@@ -23,6 +23,8 @@ model = ["macros/lookaside_phy/lookaside_phy_bench_pkg.sv", "macros/lookaside_ph
 
 [files]
 synth = "build/synth/kgen_partition/netlist.v"
+def   = "build/kgen_partition/final.def"
+gds   = "build/kgen_partition/final.gds"
 
 [[mode]]
 name = "func"

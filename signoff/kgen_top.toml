@@ -25,6 +25,8 @@ name = "fakeram_256x128"
 
 [files]
 synth = "build/synth/kgen_top/netlist.v"
+def   = "build/kgen_top/final.def"
+gds   = "build/kgen_top/final.gds"
 
 [[mode]]
 name = "func"
