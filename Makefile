@@ -38,5 +38,26 @@ signoff-partition: flow-partition
 signoff-top: flow-top | signoff-partition
 	signoff run signoff/kgen_top.toml
 
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Function and bench at both levels, the four-state reset check, the
+# partition flow to detailed placement with its floorplan check and
+# equivalence proof, and the early constraint checks of both levels.
+CI_PARTITION_PLACED := build/kgen_partition/6_detail_place
+
+ci:
+	@scripts/run_steps.sh \
+	    "top_function=signoff run signoff/kgen_top.toml --only lock,design,bench -j 8 --out build/ci/top_function" \
+	    "partition_function=signoff run signoff/kgen_partition.toml --only lock,design,bench -j 8 --out build/ci/partition_function" \
+	    "reset_xcheck=$(MAKE) xcheck" \
+	    "partition_place=$(MAKE) place-partition" \
+	    "partition_floorplan_check=$(MAKE) check-floorplan-partition" \
+	    "partition_equiv=$(MAKE) equiv-partition EQUIV_NETLIST=$(CI_PARTITION_PLACED).v" \
+	    "partition_early=signoff run signoff/kgen_partition.toml --early $(CI_PARTITION_PLACED).def --out build/ci/partition_early" \
+	    "top_synth=$(MAKE) synth-top" \
+	    "top_early=signoff run signoff/kgen_top.toml --early build/synth/kgen_top/netlist.v --out build/ci/top_early"
+
 clean:
 	rm -rf $(wildcard build/*)
