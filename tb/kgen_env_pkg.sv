@@ -377,6 +377,7 @@ package kgen_env_pkg;
         logic [7:0]  next_headers [$];
         tuple_t      special [$];
         int          special_percent;
+        bit          header_sweep;
         kgen_random  random;
 
         function new(kgen_random random);
@@ -400,6 +401,8 @@ package kgen_env_pkg;
                 tuple.next_header         = next_headers[random.below(next_headers.size())];
                 tuple.profile             = 8'(random.next());
             end
+            if (header_sweep)
+                tuple.next_header = 8'(serial);
             tuple.tag = {2'(pipe), 14'(serial)};
             return tuple;
         endfunction

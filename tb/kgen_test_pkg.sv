@@ -824,6 +824,7 @@ package kgen_test_pkg;
         //   S3: empty way, NAT64 prefix
         //   R11: child index 7
         //   Port and boundary limits
+        //   Every next-header entry
         // ====================================================================
 
         function void expect_model(string what, int got, int expected);
@@ -985,6 +986,31 @@ package kgen_test_pkg;
             apb.table_write(7, 8'hFF, random.wide());
             env.cycles(500);
             env.stop_and_drain();
+            next_header_sweep();
+        endtask
+
+        // Every next-header entry gets a code from 1 to 15, and a write of
+        // data 0 to table 6 follows, so an entry that takes every write's
+        // data reads 0. Entries are written in groups of one code, so that
+        // the data register changes once a group. The APB clock runs at
+        // 400 MHz for the fill to save simulation time; the handshake is
+        // asynchronous, so only its rate changes.
+        task next_header_sweep();
+            realtime apb_period = bus.pclk_period;
+            bus.pclk_period = 2.5;
+            for (int code = 1; code < 16; code++)
+                for (int entry = 0; entry < 256; entry++)
+                    if (entry % 15 + 1 == code)
+                        apb.table_write(TABLE_NEXT_HEADER, 8'(entry), 128'(code));
+            apb.table_write(6, 8'h00, 128'h0);
+            bus.pclk_period = apb_period;
+
+            // Each pipeline reads the entries in turn.
+            env.pool.header_sweep = 1'b1;
+            env.set_modes(MODE_SATURATE);
+            env.cycles(1040);
+            env.stop_and_drain();
+            env.pool.header_sweep = 1'b0;
         endtask
 
         // ====================================================================
