@@ -1,0 +1,22 @@
+.. ===========================================================================
+.. runs.rst: table of layout runs of Falster-KGEN
+.. ===========================================================================
+
+####################
+Falster-KGEN runs
+####################
+
+Each row is one run of a level that decided something. Setup and hold are at
+the SS corner with 5% OCV and 30 ps setup and 10 ps hold uncertainty, with
+ideal clocks before the clock tree. Overflow is the global router's total
+overflow in tracks, DRC the router's violation count, and area the
+standard-cell area. The record of each run is named in the last column.
+
+===  =========== ==================== ============ ======= ====== ======== ======== ===== ========== ===================================
+No.  Commit      Level                Stage        WNS ps  TNS ps Hold ps  Overflow DRC   Area um2   Record
+===  =========== ==================== ============ ======= ====== ======== ======== ===== ========== ===================================
+1    a9207b7     both                 synthesis    0       0      n/a      n/a      n/a   1,624 /    ``synthesis_size.rst``
+                                                                                          1,422
+2    b5b6e01     ``kgen_partition``   placement    +87.3   0      n/a      420      n/a   2,068      ``partition_place_1.rst``
+3    fd067a9     ``kgen_top``         placement    +104.8  0      n/a      283      n/a   2,326      ``top_place_1.rst``
+===  =========== ==================== ============ ======= ====== ======== ======== ===== ========== ===================================
