@@ -18,9 +18,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ----------------------------------------------------------------------------
 
-# Functional mode: scan shift off, test boundaries transparent
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+# Functional mode: scan shift off, test boundaries transparent. The layout
+# flow sets ::flow_test_paths to leave both free, so that its hold repair
+# also covers the shift and capture paths that the shift mode times.
+if {![info exists ::flow_test_paths] || !$::flow_test_paths} {
+    # Scan shift is off in functional mode
+    set_case_analysis 0 [get_ports scan_en]
+    # Test boundaries are transparent in functional mode
+    set_case_analysis 0 [get_ports test_mode]
+}
 
 # ----------------------------------------------------------------------------
 # Drive, load and variation
