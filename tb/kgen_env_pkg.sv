@@ -378,6 +378,7 @@ package kgen_env_pkg;
         tuple_t      special [$];
         int          special_percent;
         bit          header_sweep;
+        bit          special_in_order;
         kgen_random  random;
 
         function new(kgen_random random);
@@ -387,7 +388,8 @@ package kgen_env_pkg;
         function tuple_t make(int pipe, int serial);
             tuple_t tuple;
             if (special.size() > 0 && random.chance(special_percent)) begin
-                tuple = special[random.below(special.size())];
+                tuple = special_in_order ? special[serial % special.size()]
+                                         : special[random.below(special.size())];
             end
             else begin
                 logic [127:0] low_bits = random.wide();
@@ -430,6 +432,7 @@ package kgen_env_pkg;
         int                   percent;
         bit                   hold_valid;
         bit                   glitch;
+        int                   mirror;
         int                   serial;
         tuple_t               current;
         bit                   have_tuple;
@@ -448,6 +451,7 @@ package kgen_env_pkg;
             percent   = 50;
             glitch    = 1'b1;
             single_gap = 4;
+            mirror    = -1;
         endfunction
 
         task run();
@@ -459,7 +463,15 @@ package kgen_env_pkg;
                 accepted = bus.tuple_valid[pipe] && bus.tuple_ready[pipe];
                 @(posedge bus.clk);
                 #(bus.clk_period * 0.2);
-                drive(accepted);
+                if (mirror < 0) begin
+                    drive(accepted);
+                end
+                else begin
+                    // Copy of another pipeline's offer, once it is driven
+                    #(bus.clk_period * 0.1);
+                    bus.tuple_valid[pipe] = bus.tuple_valid[mirror];
+                    bus.tuple_data[pipe]  = bus.tuple_data[mirror];
+                end
             end
         endtask
 
@@ -757,6 +769,10 @@ package kgen_env_pkg;
         bit                   x_armed;
         bit                   monitors_on;
 
+        // Test-mode results by value, with the pipelines that showed each
+        bit                   fold_check;
+        bit [3:0]             fold_pipelines [logic [79:0]];
+
         // Slot spacing of saturated pipelines
         bit                   strict_gaps;
         longint               last_accept [4];
@@ -845,6 +861,11 @@ package kgen_env_pkg;
             for (int p = 0; p < 4; p++)
                 if (bus.result_valid[p] === 1'b1)
                     sb.result_seen(p, bus.result_data[p], cycle);
+
+            if (fold_check)
+                for (int p = 0; p < 4; p++)
+                    if (bus.result_valid[p] === 1'b1)
+                        fold_pipelines[bus.result_data[p]] |= 4'(1 << p);
 
             for (int p = 0; p < 4; p++) begin
                 if (bus.tuple_valid[p] !== 1'b1)

@@ -365,10 +365,66 @@ package kgen_test_pkg;
         //   R1: tuple_ready low in reset
         //   R7: write carried across reset
         //   R9: PHY key input in test mode
+        //   R9: PHY key fold at the result ports
         //   S2: reset ordering at ports
         //   S2: row 0 survives reset
         //   Credits back to eight
         // ====================================================================
+
+        // In test mode the result capture register takes the XOR fold of
+        // the PHY key register in every cycle. The source folds onto the
+        // two pipeline bits alone, so equal keys from the four partitions
+        // give one result value, each on another pipeline. Fed the same
+        // tuples at the same edges, the partitions make equal keys, so
+        // every value must appear on all four pipelines.
+        task test_mode_fold();
+            bit [3:0] stale [logic [79:0]];
+            int       values = 0;
+
+            // The key register still holds the last key before test mode.
+            env.fold_check = 1'b1;
+            env.cycles(10);
+            stale = env.fold_pipelines;
+            env.fold_pipelines.delete();
+
+            // Tuples on any address and port, with known next headers. The
+            // destination tag takes every value, each twice with key bit 80
+            // inverted, which flips the result valid bit of the fold.
+            for (int i = 0; i < 512; i++) begin
+                tuple_t tuple;
+                tuple = {random.wide(), random.wide(), random.wide()};
+                tuple.next_header = env.pool.next_headers[random.below(env.pool.next_headers.size())];
+                tuple.destination_address[127:120] = 8'(i / 2);
+                tuple.destination_address[80]      = i[0];
+                env.pool.special.push_back(tuple);
+            end
+            env.pool.special_percent  = 100;
+            env.pool.special_in_order = 1'b1;
+            for (int p = 1; p < 4; p++)
+                env.driver[p].mirror = 0;
+            env.driver[0].mode = MODE_SATURATE;
+            env.cycles(2060);
+            env.driver[0].mode = MODE_IDLE;
+            env.cycles(40);
+            env.fold_check = 1'b0;
+            for (int p = 1; p < 4; p++)
+                env.driver[p].mirror = -1;
+            env.pool.special.delete();
+            env.pool.special_percent  = 0;
+            env.pool.special_in_order = 1'b0;
+
+            foreach (env.fold_pipelines[value])
+                if (!stale.exists(value)) begin
+                    values++;
+                    if (env.fold_pipelines[value] != 4'hF)
+                        kgen_report::error($sformatf(
+                            "test mode: folded key %h on pipelines %b only, expected all four",
+                            value, env.fold_pipelines[value]));
+                end
+            if (values < 200)
+                kgen_report::error($sformatf("test mode: %0d folded keys at the result ports", values));
+            kgen_report::note($sformatf("test mode: %0d folded keys, each on four pipelines", values));
+        endtask
 
         task core_reset_test();
             int unsigned base;
@@ -384,6 +440,7 @@ package kgen_test_pkg;
             env.x_armed = 1'b0;
             base = lookaside_phy_bench_pkg::accept_count;
             bus.test_mode = 1'b1;
+            test_mode_fold();
             env.set_modes(MODE_SATURATE);
             env.cycles(80);
             if (lookaside_phy_bench_pkg::accept_count != base)
