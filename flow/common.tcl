@@ -59,12 +59,14 @@ proc save_stage {stage} {
 
 # The clock stays ideal until the tree is built.
 proc read_timing {} {
-    global platform_dir signal_layers clock_layers layer_adjustment
+    global platform_dir signal_layers clock_layers layer_adjustments
     set ::clock_tree_built 0
     read_sdc $::env(SDC)
     source $platform_dir/setRC.tcl
     set_routing_layers -signal $signal_layers -clock $clock_layers
-    set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+    dict for {layer share} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $share
+    }
 }
 
 # Figures go to the log and to the stage's own list, which make prints.

@@ -47,8 +47,6 @@ foreach lib [$db getLibs] {
 }
 set row_height  [um [$site getHeight]]
 set site_width  [um [$site getWidth]]
-set rows        [expr {int(($die_height - $core_margin) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
 
 foreach {name master wrapper orient} $srams {
     set inst [find_sram $master $wrapper]
@@ -92,16 +90,30 @@ proc blocked_area {core_width} {
     union_area $boxes
 }
 
-# The prefix SRAM moves with the width, so the width is found by iteration.
-set free_area  [expr {$scan_area / $utilization}]
-set core_width [expr {$free_area / $core_height}]
-for {set step 0} {$step < 20} {incr step} {
-    set wanted [expr {($free_area + [blocked_area $core_width]) / $core_height}]
-    if {abs($wanted - $core_width) < $site_width / 2} break
-    set core_width $wanted
+# The height follows from the die area through the top strip, and the width
+# from the height through the utilization, with the prefix SRAM moving with
+# the width. Both are found by iteration from the bare SRAM area.
+set sram_area 0.0
+dict for {name entry} $sram {
+    set sram_area [expr {$sram_area + [dict get $entry width] * [dict get $entry height]}]
 }
-set core_width [expr {round($wanted / $site_width) * $site_width}]
-set die_width  [expr {$core_margin + $core_width + $rail_clearance}]
+set free_area  [expr {$scan_area / $utilization}]
+set die_height [strip_height [expr {$free_area + $sram_area}]]
+for {set pass 0} {$pass < 20} {incr pass} {
+    set rows        [expr {int(($die_height - $core_margin) / $row_height)}]
+    set core_height [expr {$rows * $row_height}]
+    set core_width  [expr {$free_area / $core_height}]
+    for {set step 0} {$step < 20} {incr step} {
+        set wanted [expr {($free_area + [blocked_area $core_width]) / $core_height}]
+        if {abs($wanted - $core_width) < $site_width / 2} break
+        set core_width $wanted
+    }
+    set core_width [expr {round($wanted / $site_width) * $site_width}]
+    set die_width  [expr {$core_margin + $core_width + $rail_clearance}]
+    set height [strip_height [expr {$die_width * ($core_height + $core_margin)}]]
+    if {int(($height - $core_margin) / $row_height) == $rows} break
+    set die_height $height
+}
 set die_height [expr {$core_height + $core_margin}]
 set blocked    [blocked_area $core_width]
 set start_utilization [expr {$scan_area / ($core_width * $core_height - $blocked)}]
@@ -194,16 +206,29 @@ dict for {name x} $corners {
     }
 }
 
-# Wiring band
+# Wiring band. Its rows stay, so that the rails join the channel's grid to
+# the west half's, but it holds no cells, taps included.
+set band [wiring_band]
+lassign [lmap edge $band {dbu $edge}] band_x0 band_y0 band_x1 band_y1
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ni {CORE_WELLTAP ENDCAP}} continue
+    set box [$inst getBBox]
+    if {[$box xMin] >= $band_x0 && [$box xMax] <= $band_x1
+            && [$box yMin] >= $band_y0 && [$box yMax] <= $band_y1} {
+        odb::dbInst_destroy $inst
+    }
+}
+create_blockage -region $band
+
+# Channel mouth
 set range_box [[dict get $sram range inst] getBBox]
-set exact_box [[dict get $sram exact inst] getBBox]
-create_blockage -max_density $wiring_band_density \
-    -region [list [um [$exact_box xMin]] [expr {[um [$exact_box yMax]] + $sram_halo_top}] \
-                  [um [$range_box xMin]] [expr {$die_height - $core_margin}]]
+create_blockage -max_density $mouth_density \
+    -region [list [lindex $band 2] [lindex $band 1] [um [$range_box xMin]] [lindex $band 3]]
 
 # A narrow gap between the prefix and exact-match SRAMs has no pin on either
 # side and would strand the cells that the placer puts there.
 set prefix_box [[dict get $sram prefix inst] getBBox]
+set exact_box  [[dict get $sram exact inst] getBBox]
 set gap_x0 [um [$prefix_box xMax]]
 set gap_x1 [um [$exact_box xMin]]
 if {$gap_x1 - $gap_x0 > $site_width && $gap_x1 - $gap_x0 < $sliver_max} {

@@ -30,7 +30,9 @@ build/%/stamps/$(1).sha256: flow/$(2).tcl $(FLOW_COMMON) $(3) FORCE
 	@{ $(PNR_VERSION); sha256sum $$(filter-out FORCE,$$^); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-build/%/$(1).odb build/%/$(1).def: build/%/stamps/$(1).sha256
+build/%/$(1).def: build/%/$(1).odb ;
+
+build/%/$(1).odb: build/%/stamps/$(1).sha256
 	@echo "$(1) of $$*"
 	@mkdir -p build/$$*/logs
 	@LEVEL=$$* STAGE=$(1) BUILD_DIR=build/$$* PLATFORM_DIR=$(PLATFORM_DIR) \

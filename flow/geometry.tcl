@@ -28,6 +28,18 @@ proc find_sram {master wrapper} {
     return [lindex $found 0]
 }
 
+# Band above the exact-match SRAM's halo, up to the core's north edge, that
+# carries all wiring between the west half and the channel: {x0 y0 x1 y1}.
+proc wiring_band {} {
+    global srams sram_halo_pin sram_halo_top
+    foreach {name master wrapper orient} $srams {
+        if {$name eq "exact"} { set box [[find_sram $master $wrapper] getBBox] }
+    }
+    set core [[ord::get_db_block] getCoreArea]
+    list [um [$box xMin]] [expr {[um [$box yMax]] + $sram_halo_top}] \
+         [expr {[um [$box xMax]] + $sram_halo_pin}] [um [$core yMax]]
+}
+
 # Bus bits sort by index, so a pattern such as key_data[*] gives the bus in
 # bit order, least significant first.
 proc ports_matching {pattern} {

@@ -23,12 +23,24 @@ set utilization        0.53
 set utilization_margin 0.01
 set placed_utilization_max 0.60
 
-set die_height         106.0
 set core_margin        1.08
 set rail_clearance     0.108
+
+# The top lines up four partitions, the spine and a channel between each pair
+# of neighbours. Partitions of die area A and height H make that strip
+# 4 A / H + s wide, with s the spine and four channels, so a strip ratio r
+# needs r H^2 - s H - 4 A = 0.
+set strip_ratio        4.5
+set strip_ratio_margin 0.1
 set spine_width        72.0
 set channel_max        12.0
 set channel_planned    8.0
+
+proc strip_height {die_area} {
+    global strip_ratio spine_width channel_planned
+    set fixed [expr {$spine_width + 4 * $channel_planned}]
+    expr {($fixed + sqrt($fixed ** 2 + 16 * $strip_ratio * $die_area)) / (2 * $strip_ratio)}
+}
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -53,8 +65,9 @@ set pin_band_width     3.24
 set pin_band_density   70
 
 # All wiring between the west half and the channel crosses the band above
-# the exact-match SRAM and the channel, so cells there stay at half density.
-set wiring_band_density 50
+# the exact-match SRAM, which therefore has no rows. Cells at the channel's
+# mouth stay at half density for the same reason.
+set mouth_density      50
 
 # A gap between macros narrower than this gets a hard blockage.
 set sliver_max         8.0
@@ -65,12 +78,12 @@ set sliver_max         8.0
 
 # edge   layer  from   to     pins, in order along the edge (south to north,
 #                             west to east), as glob patterns; buses by index
-# The west edge beside the prefix SRAM carries no pins, because the SRAM
-# leaves no room there for the logic behind them.
+# The table-write pins lie highest, next to the band above the SRAMs that
+# their data crosses to the channel.
 set pin_groups {
-    west   M4   0.44   0.74   {key_data[*] key_valid key_ready}
-    west   M4   0.75   0.80   {rst_n clk}
-    west   M4   0.82   0.99   {twr_done twr_valid twr_table[*] twr_index[*] twr_data[*]}
+    west   M4   0.28   0.76   {key_data[*] key_valid key_ready}
+    west   M4   0.78   0.81   {rst_n clk}
+    west   M4   0.83   0.99   {twr_done twr_valid twr_table[*] twr_index[*] twr_data[*]}
     north  M5   0.02   0.62   {tuple_valid tuple_ready tuple_data[*]}
     north  M5   0.63   0.66   {test_mode scan_en}
 }
@@ -119,4 +132,6 @@ set signal_layers      M2-M5
 set clock_layers       M4-M5
 set top_layer          M5
 set place_density      0.60
-set layer_adjustment   0.25
+
+# Share of each layer's tracks kept from global routing for pin access
+set layer_adjustments  {M2 0.30 M3 0.25 M4 0.15 M5 0.15}

@@ -68,6 +68,18 @@ lassign [box_um $core] core_x0 core_y0 core_x1 core_y1
 lassign [box_um $die] die_x0 die_y0 die_x1 die_y1
 
 # ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Four partitions, the spine and the planned channels make the top's strip.
+set die_width  [expr {$die_x1 - $die_x0}]
+set die_height [expr {$die_y1 - $die_y0}]
+set strip [expr {(4 * $die_width + $spine_width + 4 * $channel_planned) / $die_height}]
+result strip_ratio [expr {abs($strip - $strip_ratio) <= $strip_ratio_margin}] \
+    [format "%.1f x %.1f um die, top strip %.2f : 1, wanted %.1f +- %.1f" \
+         $die_width $die_height $strip $strip_ratio $strip_ratio_margin]
+
+# ----------------------------------------------------------------------------
 # Utilization
 # ----------------------------------------------------------------------------
 
