@@ -47,10 +47,13 @@ proc load_stage {stage} {
     set_dont_use $dont_use_cells
 }
 
+# The netlist leaves out the cells that carry no logic, so that it can be
+# proved against the RTL.
 proc save_stage {stage} {
     global build_dir
     write_db  $build_dir/$stage.odb
     write_def $build_dir/$stage.def
+    write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build_dir/$stage.v
 }
 
 # ----------------------------------------------------------------------------

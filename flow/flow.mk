@@ -23,14 +23,14 @@ FORCE:
 # its stamp holds their sums and is rewritten only when one of them differs.
 # $(1) stage, $(2) script, $(3) inputs beside the scripts and settings
 define layout_stage
-.PRECIOUS: build/%/stamps/$(1).sha256 build/%/$(1).odb build/%/$(1).def
+.PRECIOUS: build/%/stamps/$(1).sha256 build/%/$(1).odb build/%/$(1).def build/%/$(1).v
 
 build/%/stamps/$(1).sha256: flow/$(2).tcl $(FLOW_COMMON) $(3) FORCE
 	@mkdir -p $$(@D)
 	@{ $(PNR_VERSION); sha256sum $$(filter-out FORCE,$$^); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-build/%/$(1).def: build/%/$(1).odb ;
+build/%/$(1).def build/%/$(1).v: build/%/$(1).odb ;
 
 build/%/$(1).odb: build/%/stamps/$(1).sha256
 	@echo "$(1) of $$*"

@@ -117,6 +117,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
     set previous $in_net
     foreach inst $members {
+        [$inst findITerm SI] disconnect
         [$inst findITerm SI] connect $previous
         set output [$inst findITerm QN]
         if {[$output getNet] eq "NULL"} {

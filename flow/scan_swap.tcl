@@ -15,8 +15,9 @@ set scan_enable [[$block findBTerm $scan_enable_port] getNet]
 # ----------------------------------------------------------------------------
 
 # The twin has the same D, CLK and QN pins plus SE and SI, so each flop is
-# rebuilt under its own name. SE goes to the scan enable now, and SI is
-# stitched after global placement.
+# rebuilt under its own name. SE goes to the scan enable now. SI is stitched
+# after global placement and until then shares the D net, so that the flop
+# keeps its function in both modes and the placed netlist can be proved.
 set swapped [dict create]
 set others  [dict create]
 foreach inst [$block getInsts] {
@@ -39,6 +40,7 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL"} { [$twin findITerm $pin] connect $net }
     }
     [$twin findITerm SE] connect $scan_enable
+    if {[dict get $nets D] ne "NULL"} { [$twin findITerm SI] connect [dict get $nets D] }
     odb::dbInst_destroy $inst
     dict incr swapped $master
 }
