@@ -9,3 +9,8 @@ PNR_VERSION  = $(PNR) -version
 # The router draws no pictures, so the open viewer reads the stage DEF.
 VIEWER      ?= openroad
 VIEW_RUN     = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
+
+# Options of the router's own for single stages. The tree's skew is bounded,
+# or the builder spends it on data paths, and its sink slew is held under
+# the sign-off limit on register clock pins.
+PNR_OPTIONS_7_clock_tree = -max_skew 20 -max_sink_slew 60
