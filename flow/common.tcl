@@ -17,22 +17,33 @@ set_thread_count $threads
 # Libraries
 # ----------------------------------------------------------------------------
 
-# Setup is judged at SS (0.63 V, 100 C), so placement sees only that corner.
-proc read_libraries {} {
+# Placement sees only the SS corner (0.63 V, 100 C), at which setup is
+# judged. From the clock tree on, a stage names its corners as pairs of a
+# corner and its library corner, such as {slow SS fast FF}.
+proc read_libraries {{corners {}}} {
     global platform_dir vt_flavours sram_masters
 
+    if {[llength $corners]} {
+        define_corners {*}[dict keys $corners]
+    } else {
+        set corners {{} SS}
+    }
     read_lefs $platform_dir $vt_flavours $sram_masters
     set vt_names {R RVT L LVT SL SLVT}
-    foreach vt $vt_flavours {
-        set name [dict get $vt_names $vt]
-        foreach group {AO INVBUF OA SEQ SIMPLE} {
-            foreach file [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${name}_SS_nldm_2*.lib*] {
-                read_liberty $file
+    foreach {corner library_corner} $corners {
+        set option [expr {$corner eq "" ? {} : [list -corner $corner]}]
+        foreach vt $vt_flavours {
+            set name [dict get $vt_names $vt]
+            foreach group {AO INVBUF OA SEQ SIMPLE} {
+                foreach file [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${name}_${library_corner}_nldm_2*.lib*] {
+                    read_liberty {*}$option $file
+                }
             }
         }
-    }
-    foreach sram $sram_masters {
-        read_liberty $platform_dir/lib/NLDM/$sram.lib
+        # The SRAMs have a typical view alone, which serves every corner.
+        foreach sram $sram_masters {
+            read_liberty {*}$option $platform_dir/lib/NLDM/$sram.lib
+        }
     }
 }
 
@@ -40,9 +51,9 @@ proc read_libraries {} {
 # Stage databases
 # ----------------------------------------------------------------------------
 
-proc load_stage {stage} {
+proc load_stage {stage {corners {}}} {
     global build_dir dont_use_cells
-    read_libraries
+    read_libraries $corners
     read_db $build_dir/$stage.odb
     set_dont_use $dont_use_cells
 }
@@ -92,4 +103,24 @@ proc report_setup {stage} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
     figure [format "setup at SS            WNS %.1f ps, TNS %.1f ps" \
                 [sta::worst_slack -max] [sta::total_negative_slack -max]]
+}
+
+# Setup and hold at each corner of the session
+proc report_corners {stage} {
+    global report_dir repair_corners
+    set report $report_dir/$stage.timing.rpt
+    file delete $report
+    foreach corner [dict keys $repair_corners] {
+        set scene [sta::find_scene $corner]
+        figure [format "%-7s setup WNS %6.1f ps, TNS %8.1f ps   hold WNS %6.1f ps, TNS %8.1f ps" $corner \
+                    [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
+                    [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+                    [expr {1e12 * [sta::worst_slack_scene $scene min]}] \
+                    [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+        foreach delay {max min} {
+            report_checks -corner $corner -path_delay $delay -group_path_count 5 \
+                -fields {slew cap fanout} -digits 1 >> $report
+        }
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 }

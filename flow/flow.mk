@@ -27,7 +27,7 @@ define layout_stage
 
 build/%/stamps/$(1).sha256: flow/$(2).tcl $(FLOW_COMMON) $(3) FORCE
 	@mkdir -p $$(@D)
-	@{ $(PNR_VERSION); sha256sum $$(filter-out FORCE,$$^); } > $$@.new
+	@{ $(PNR_VERSION); echo '$(PNR_OPTIONS_$(1))'; sha256sum $$(filter-out FORCE,$$^); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 build/%/$(1).def build/%/$(1).v: build/%/$(1).odb ;
@@ -36,7 +36,7 @@ build/%/$(1).odb: build/%/stamps/$(1).sha256
 	@echo "$(1) of $$*"
 	@mkdir -p build/$$*/logs
 	@LEVEL=$$* STAGE=$(1) BUILD_DIR=build/$$* PLATFORM_DIR=$(PLATFORM_DIR) \
-	    NETLIST=$(SYNTH_DIR)/$$*/netlist.v SDC=constraints/$$*_func.sdc \
+	    NETLIST=$(SYNTH_DIR)/$$*/netlist.v SDC=constraints/$$*_func.sdc PNR_OPTIONS='$(PNR_OPTIONS_$(1))' \
 	    $(PNR_RUN) flow/$(2).tcl > build/$$*/logs/$(1).log 2>&1 \
 	    || { tail -20 build/$$*/logs/$(1).log; exit 1; }
 	@cat build/$$*/reports/$(1).figures 2>/dev/null || true
@@ -48,6 +48,7 @@ $(eval $(call layout_stage,3_scan_swap,scan_swap,build/%/2_grid.odb))
 $(eval $(call layout_stage,4_global_place,global_place,constraints/%_func.sdc build/%/3_scan_swap.odb))
 $(eval $(call layout_stage,5_scan_stitch,scan_stitch,constraints/%_func.sdc build/%/4_global_place.odb))
 $(eval $(call layout_stage,6_detail_place,detail_place,constraints/%_func.sdc build/%/5_scan_stitch.odb))
+$(eval $(call layout_stage,7_clock_tree,clock_tree,constraints/%_func.sdc build/%/6_detail_place.odb))
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -70,11 +71,12 @@ $(PICTURE_DIR)/%_placed.png: build/%/6_detail_place.def flow/picture.tcl
 # ----------------------------------------------------------------------------
 
 .PHONY: floorplan-partition global-place-partition place-partition \
-        pictures-partition check-floorplan-partition
+        clock-tree-partition pictures-partition check-floorplan-partition
 
 floorplan-partition: build/kgen_partition/2_grid.odb
 global-place-partition: build/kgen_partition/4_global_place.odb
 place-partition: build/kgen_partition/6_detail_place.odb
+clock-tree-partition: build/kgen_partition/7_clock_tree.odb
 pictures-partition: $(PICTURE_DIR)/kgen_partition_floorplan.png \
                     $(PICTURE_DIR)/kgen_partition_placed.png
 

@@ -125,6 +125,28 @@ set scan_clock         clk
 set scan_enable_fanout 32
 
 # ----------------------------------------------------------------------------
+# Clock tree and timing repair
+# ----------------------------------------------------------------------------
+
+# corner  library corner
+set repair_corners {
+    slow    SS
+    typical TT
+    fast    FF
+}
+
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer  BUFx12_ASAP7_75t_L
+set sram_clock_buffer  BUFx8_ASAP7_75t_L
+set hold_cells         {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set clock_wire_layer   M5
+
+# Flat timing reads hold inside the partition up to 6 ps worse than the
+# partition alone, so hold is repaired to that margin.
+set setup_margin       10
+set hold_margin        6
+
+# ----------------------------------------------------------------------------
 # Placement and routing
 # ----------------------------------------------------------------------------
 

@@ -333,8 +333,10 @@ result scan_flops [expr {$plain == 0 && [dict size $scan_cells] > 0}] \
 
 # Buffers and inverters that repair put in may stand on a scan path, and
 # each inverter and each flop turns the data over once. The search goes at
-# most a few cells deep from each flop output.
+# most a few cells deep from each flop output. A flop output may also reach
+# a functional output port, which is not a chain end.
 proc follow {net {depth 0}} {
+    global scan_out
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[$iterm isInputSignal] && [string match SDFH* [[$inst getMaster] getName]]
@@ -343,7 +345,9 @@ proc follow {net {depth 0}} {
         }
     }
     foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} { return [list port $bterm 0] }
+        if {[$bterm getIoType] eq "OUTPUT" && [string match "$scan_out\\\[*" [$bterm getName]]} {
+            return [list port $bterm 0]
+        }
     }
     if {$depth >= 6} { return [list end {} 0] }
     foreach iterm [$net getITerms] {
