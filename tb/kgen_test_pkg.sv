@@ -426,6 +426,24 @@ package kgen_test_pkg;
             kgen_report::note($sformatf("test mode: %0d folded keys, each on four pipelines", values));
         endtask
 
+        // Test mode holds every SRAM's chip enable low, so a table write
+        // then changes no SRAM row. One row of each SRAM table that the
+        // pool reads is written inverted, and the model keeps the old rows,
+        // which the traffic after the core reset reads.
+        task test_mode_writes();
+            kgen_tables  kept = env.sb.latest.tables.copy();
+            logic [15:0] word = env.pool.source_words[0];
+            logic [15:0] source_port = env.pool.source_ports[0];
+            logic [15:0] destination_port = env.pool.destination_ports[0];
+            logic [7:0]  exact_row = exact_index(source_port, SOURCE);
+            logic [7:0]  leaf_row = kept.leaf_row(destination_port, DESTINATION);
+
+            apb.table_write(TABLE_PREFIX, prefix_index(word), 128'(~kept.prefix[prefix_index(word)]));
+            apb.table_write(TABLE_EXACT, exact_row, ~kept.exact[exact_row]);
+            apb.table_write(TABLE_RANGE, leaf_row, ~kept.range_rows[leaf_row]);
+            env.sb.latest.tables = kept;
+        endtask
+
         task core_reset_test();
             int unsigned base;
             logic [7:0]  header;
@@ -441,6 +459,7 @@ package kgen_test_pkg;
             base = lookaside_phy_bench_pkg::accept_count;
             bus.test_mode = 1'b1;
             test_mode_fold();
+            test_mode_writes();
             env.set_modes(MODE_SATURATE);
             env.cycles(80);
             if (lookaside_phy_bench_pkg::accept_count != base)
