@@ -17,7 +17,10 @@ package kgen_test_pkg;
         string                name;
         longint unsigned      seed;
 
-        // Range trees; the spare tree takes blocks 18 to 26 for one direction
+        // Range trees. The source tree takes blocks 23 to 31, the
+        // destination tree 14 to 22 and the spare tree 5 to 13; the trees
+        // of table_limits start at blocks 8 and 17. Every bit of a root's
+        // block is thus 0 in one run and 1 in another.
         kgen_range_tree       tree [2];
         kgen_range_tree       spare;
         int                   spare_direction;
@@ -132,12 +135,12 @@ package kgen_test_pkg;
             end
 
             // Range trees, with the rows on the pool's paths
-            tree[SOURCE]      = new(SOURCE, 5'd0);
-            tree[DESTINATION] = new(DESTINATION, 5'd9);
+            tree[SOURCE]      = new(SOURCE, 5'd23);
+            tree[DESTINATION] = new(DESTINATION, 5'd14);
             tree[SOURCE].build_random(random);
             tree[DESTINATION].build_random(random);
             spare_direction = random.below(2);
-            spare = new(spare_direction, 5'd18);
+            spare = new(spare_direction, 5'd5);
             spare.build_random(random);
             spare_active  = 1'b0;
             spare_written = with_spare;
@@ -981,12 +984,12 @@ package kgen_test_pkg;
             end
 
             // Range trees with equal boundaries, boundaries at the port and child index 7
-            tree[SOURCE]      = new(SOURCE, 5'd0);
-            tree[DESTINATION] = new(DESTINATION, 5'd9);
+            tree[SOURCE]      = new(SOURCE, 5'd8);
+            tree[DESTINATION] = new(DESTINATION, 5'd17);
             tree[SOURCE].build_random(random);
             tree[DESTINATION].build_random(random);
             tree[SOURCE].root = range_node(16'd1023, 16'd1024, 16'd1024, 16'd4096, 16'd32768,
-                                           16'd65534, 16'd65535, 5'd0);
+                                           16'd65534, 16'd65535, 5'd8);
             tree[SOURCE].level1_node[0] = range_node(16'd0, 16'd0, 16'd0, 16'd1, 16'd2, 16'd512,
                                                      16'd1000, tree[SOURCE].leaf_block[0]);
             tree[SOURCE].leaf[0][3] = source_leaf(16'd0, 16'd0, 16'd0, 16'd0, 16'd0,
@@ -1007,7 +1010,7 @@ package kgen_test_pkg;
             tree[SOURCE].leaf[7][7] = source_leaf(16'd65535, 16'd65535, 16'd65535, 16'd65535,
                                                   16'd65535, 5'd20, 5'd21, 5'd22, 5'd23, 5'd24, 5'd25);
             tree[DESTINATION].root = range_node(16'd0, 16'd1024, 16'd1024, 16'd1024, 16'd1024,
-                                                16'd1024, 16'd65535, 5'd9);
+                                                16'd1024, 16'd65535, 5'd17);
             tree[DESTINATION].level1_node[7] = range_node(16'd65535, 16'd65535, 16'd65535,
                                                           16'd65535, 16'd65535, 16'd65535,
                                                           16'd65535, tree[DESTINATION].leaf_block[7]);
