@@ -904,12 +904,45 @@ package kgen_test_pkg;
         //   R11: child index 7
         //   Port and boundary limits
         //   Every next-header entry
+        //   Every SRAM address bit
         // ====================================================================
 
         function void expect_model(string what, int got, int expected);
             if (got != expected)
                 kgen_report::error($sformatf("model: %s gives %h, expected %h", what, got, expected));
         endfunction
+
+        // A base row and the eight rows one address bit away from it, each
+        // with contents of its own, in the prefix SRAM and in both halves of
+        // the exact-match SRAM. Two rows that share a location then miss
+        // each other's words and ports. The writes run with the APB clock
+        // at 400 MHz to save simulation time.
+        task address_walk(ref logic [15:0] words [$], ref logic [15:0] ports [$]);
+            realtime apb_period = bus.pclk_period;
+            bus.pclk_period = 2.5;
+            for (int bit_index = -1; bit_index < 8; bit_index++) begin
+                logic [7:0]  index = 8'hA6 ^ (bit_index < 0 ? 8'h00 : 8'(1 << bit_index));
+                logic [7:0]  tag = 8'(8'h71 + bit_index);
+                logic [63:0] row = prefix_row(prefix_way(8'h01, 8'h02), prefix_way(8'h03, 8'h04),
+                                              prefix_way(8'h05, 8'h06), prefix_way(8'h07, 8'h08));
+                row[16*((bit_index + 1) % 4) +: 16] = prefix_way(tag, 8'(8'hD1 + bit_index));
+                apb.table_write(TABLE_PREFIX, index, 128'(row));
+                words.push_back({tag, index ^ {tag[3:0], tag[7:4]}});
+            end
+            for (int bit_index = -1; bit_index < 7; bit_index++) begin
+                logic [6:0]  hash = 7'h55 ^ (bit_index < 0 ? 7'h00 : 7'(1 << bit_index));
+                logic [15:0] port = {9'd0, hash};
+                for (int direction = 0; direction < 2; direction++) begin
+                    logic [127:0] row = exact_row(exact_way(16'hFF01, 9'h1), exact_way(16'hFF02, 9'h2),
+                                                  exact_way(16'hFF03, 9'h3), exact_way(16'hFF04, 9'h4),
+                                                  exact_way(16'hFF05, 9'h5));
+                    row[25*((bit_index + 1) % 5) +: 25] = exact_way(port, 9'(9'h181 + 16*direction + bit_index));
+                    apb.table_write(TABLE_EXACT, exact_index(port, direction), row);
+                end
+                ports.push_back(port);
+            end
+            bus.pclk_period = apb_period;
+        endtask
 
         task table_limits();
             logic [15:0]  words [$];
@@ -982,6 +1015,8 @@ package kgen_test_pkg;
                                           exact_way(16'd1023, 9'h0C3), exact_way(16'd1023, 9'h0),
                                           25'd0));
             end
+
+            address_walk(words, ports);
 
             // Range trees with equal boundaries, boundaries at the port and child index 7
             tree[SOURCE]      = new(SOURCE, 5'd8);
