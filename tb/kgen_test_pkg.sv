@@ -756,6 +756,19 @@ package kgen_test_pkg;
             apb.read_expect(TWR_DATA0 + 12'h3, 32'h1111_2222, 1'b0);
             apb.write_expect(PHY_SCRATCH + 12'h3, scratch, 1'b0);
             apb.read_expect(PHY_SCRATCH + 12'h1, scratch, 1'b0);
+
+            // Every bit of the data and scratch registers, both ways
+            for (int value = 0; value < 2; value++) begin
+                logic [31:0] pattern = value == 0 ? 32'hFFFF_FFFF : 32'h0000_0000;
+                for (int i = 0; i < 4; i++) begin
+                    apb.write_expect(TWR_DATA0 + 12'(4*i), pattern ^ 32'(i), 1'b0);
+                    apb.read_expect(TWR_DATA0 + 12'(4*i), pattern ^ 32'(i), 1'b0);
+                end
+                apb.write_expect(PHY_SCRATCH, pattern, 1'b0);
+                apb.read_expect(PHY_SCRATCH, pattern, 1'b0);
+            end
+            apb.write_expect(PHY_SCRATCH, scratch, 1'b0);
+
             for (int i = 0; i < 4; i++)
                 apb.write_expect(TWR_DATA0 + 12'(4*i), 32'hD00D_0000 + 32'(i), 1'b0);
 
