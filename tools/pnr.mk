@@ -10,6 +10,12 @@ PNR_VERSION  = $(PNR) -version
 VIEWER      ?= openroad
 VIEW_RUN     = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
 
+# The layout editor streams the final GDS:
+# $(call STREAM_RUN,script,def,gds,platform)
+STREAMER    ?= klayout
+STREAM_RUN   = QT_QPA_PLATFORM=offscreen $(STREAMER) -zz -rd def_file=$(2) -rd gds_file=$(3) \
+               -rd platform_dir=$(4) -r $(1)
+
 # Options of the router's own for single stages. The tree's skew is bounded,
 # or the builder spends it on data paths, and its sink slew is held under
 # the sign-off limit on register clock pins.
