@@ -54,11 +54,7 @@ foreach {name master wrapper orient} $srams {
     dict set sram $name orient $orient
     dict set sram $name width  [um [[$inst getMaster] getWidth]]
     dict set sram $name height [um [[$inst getMaster] getHeight]]
-    if {$orient eq "MY"} {
-        dict set sram $name halo [list 0.0 0.0 $sram_halo_pin $sram_halo_top]
-    } else {
-        dict set sram $name halo [list $sram_halo_pin 0.0 0.0 $sram_halo_top]
-    }
+    dict set sram $name halo [list $sram_halo_pin 0.0 $sram_halo_pin $sram_halo_top]
 }
 
 # Lower-left corners in core coordinates for a core width. The range SRAM
@@ -144,8 +140,8 @@ dict for {name x} $corners {
 # Rows and taps
 # ----------------------------------------------------------------------------
 
-# Each halo has a pin side and a top, so the rows are cut here rather than by
-# the symmetric halo of the tap placer.
+# Each halo has a top and no bottom, so the rows are cut here rather than
+# by the tap placer.
 proc cut_rows_under {box} {
     lassign $box x0 y0 x1 y1
     set block [ord::get_db_block]
@@ -188,22 +184,13 @@ tapcell -distance $tap_distance \
 # Blockages
 # ----------------------------------------------------------------------------
 
-# Pin bands
-dict for {name x} $corners {
-    set inst [dict get $sram $name inst]
-    set box  [$inst getBBox]
-    set y0   [um [$box yMin]]
-    set y1   [expr {[um [$box yMax]] + $sram_halo_top}]
-    if {[dict get $sram $name orient] eq "MY"} {
-        set band_x0 [expr {[um [$box xMax]] + $sram_halo_pin}]
-        set band_x1 [expr {$band_x0 + $pin_band_width}]
-    } else {
-        set band_x1 [expr {[um [$box xMin]] - $sram_halo_pin}]
-        set band_x0 [expr {max($core_margin, $band_x1 - $pin_band_width)}]
-    }
-    if {$band_x1 - $band_x0 > $site_width} {
-        create_blockage -region [list $band_x0 $y0 $band_x1 $y1] -max_density $pin_band_density
-    }
+# Pin band of the prefix SRAM
+set prefix_box [[dict get $sram prefix inst] getBBox]
+set band_x1 [expr {[um [$prefix_box xMin]] - $sram_halo_pin}]
+set band_x0 [expr {max($core_margin, $band_x1 - $pin_band_width)}]
+if {$band_x1 - $band_x0 > $site_width} {
+    create_blockage -max_density $pin_band_density \
+        -region [list $band_x0 [um [$prefix_box yMin]] $band_x1 [expr {[um [$prefix_box yMax]] + $sram_halo_top}]]
 }
 
 # Wiring band. Its rows stay, so that the rails join the channel's grid to
@@ -220,14 +207,22 @@ foreach inst [$block getInsts] {
 }
 create_blockage -region $band
 
-# Channel mouth
+# Mouths of the band, west of it and at the top of the channel
 set range_box [[dict get $sram range inst] getBBox]
+lassign $band band_west band_south band_east band_north
 create_blockage -max_density $mouth_density \
-    -region [list [lindex $band 2] [lindex $band 1] [um [$range_box xMin]] [lindex $band 3]]
+    -region [list [expr {$band_west - $mouth_depth}] [expr {$band_south - $mouth_depth}] \
+                  $band_west $band_north]
+create_blockage -max_density $mouth_density \
+    -region [list $band_east [expr {$band_south - $mouth_depth}] [um [$range_box xMin]] $band_north]
+
+# Channel, below its mouth
+create_blockage -max_density $channel_density \
+    -region [list $band_east 0 [expr {[um [$range_box xMin]] - $sram_halo_pin}] \
+                  [expr {$band_south - $mouth_depth}]]
 
 # A narrow gap between the prefix and exact-match SRAMs has no pin on either
 # side and would strand the cells that the placer puts there.
-set prefix_box [[dict get $sram prefix inst] getBBox]
 set exact_box  [[dict get $sram exact inst] getBBox]
 set gap_x0 [um [$prefix_box xMax]]
 set gap_x1 [um [$exact_box xMin]]

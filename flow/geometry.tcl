@@ -41,14 +41,24 @@ proc wiring_band {} {
 }
 
 # Bus bits sort by index, so a pattern such as key_data[*] gives the bus in
-# bit order, least significant first.
+# bit order, least significant first. A range such as tuple_data[32:63]
+# gives those bits alone.
 proc ports_matching {pattern} {
+    set low  -1
+    set high -1
+    if {[regexp {^(.*)\[(\d+):(\d+)\]$} $pattern - bus low high]} {
+        set pattern "$bus\[*\]"
+    }
     set pattern [string map {[ \\[ ] \\]} $pattern]
     set names {}
     foreach bterm [[ord::get_db_block] getBTerms] {
-        if {[string match $pattern [$bterm getName]]} {
-            lappend names [$bterm getName]
+        set name [$bterm getName]
+        if {![string match $pattern $name]} continue
+        if {$low >= 0} {
+            regexp {\[(\d+)\]$} $name - bit
+            if {$bit < $low || $bit > $high} continue
         }
+        lappend names $name
     }
     return [lsort -command compare_bits $names]
 }
@@ -86,6 +96,18 @@ proc union_area {boxes} {
     return $area
 }
 
+# A halo is held in the master's own frame, so the sides of a mirrored
+# macro swap on the die. Sides on the die in um: left bottom right top
+proc die_halo {inst} {
+    set halo [$inst getHalo]
+    if {$halo eq "NULL"} { return {0 0 0 0} }
+    lassign [lmap side [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]] {um $side}] \
+        left bottom right top
+    if {[$inst getOrient] in {MY R180}} { lassign [list $right $left] left right }
+    if {[$inst getOrient] in {MX R180}} { lassign [list $top $bottom] bottom top }
+    list $left $bottom $right $top
+}
+
 # Standard cells (taps and fill aside) over the core less the macros and
 # their halos.
 proc utilization {} {
@@ -101,22 +123,12 @@ proc utilization {} {
         set master [$inst getMaster]
         if {[$master isBlock]} {
             set box  [$inst getBBox]
-            set halo [$inst getHalo]
-            set left 0
-            set bottom 0
-            set right 0
-            set top 0
-            if {$halo ne "NULL"} {
-                set left   [$halo xMin]
-                set bottom [$halo yMin]
-                set right  [$halo xMax]
-                set top    [$halo yMax]
-            }
+            lassign [die_halo $inst] left bottom right top
             lappend boxes [list \
-                [expr {max($cx0, [um [expr {[$box xMin] - $left}]])}] \
-                [expr {max($cy0, [um [expr {[$box yMin] - $bottom}]])}] \
-                [expr {min($cx1, [um [expr {[$box xMax] + $right}]])}] \
-                [expr {min($cy1, [um [expr {[$box yMax] + $top}]])}]]
+                [expr {max($cx0, [um [$box xMin]] - $left)}] \
+                [expr {max($cy0, [um [$box yMin]] - $bottom)}] \
+                [expr {min($cx1, [um [$box xMax]] + $right)}] \
+                [expr {min($cy1, [um [$box yMax]] + $top)}]]
         } elseif {[$master getType] ni {CORE_WELLTAP ENDCAP CORE_SPACER}} {
             set cells [expr {$cells + [um [$master getWidth]] * [um [$master getHeight]]}]
         }

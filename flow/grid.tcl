@@ -41,6 +41,40 @@ add_pdn_connect -grid sram -layers [list M4 $strap_layer]
 pdngen
 
 # ----------------------------------------------------------------------------
+# Wiring band
+# ----------------------------------------------------------------------------
+
+# The band above the exact-match SRAM holds no cells, so its rails need the
+# straps only in its two edge rows of each side, one rail of each net, which
+# join the straps over that SRAM to the grid. The via stacks of the other rows would take M3 and M4 tracks from
+# the wires that cross the band.
+lassign [wiring_band] band_x0 band_y0 band_x1 band_y1
+set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
+set row_height [um [$site getHeight]]
+set removed 0
+foreach net [list $power_net $ground_net] {
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} { set via [$box getBlockVia] }
+                if {[[$via getBottomLayer] getName] ni {M2 M3 M4}} continue
+            } elseif {[[$box getTechLayer] getName] ne "M3"} {
+                continue
+            }
+            set x [um [$box xCenter]]
+            set y [um [$box yCenter]]
+            if {$x > $band_x0 && $x < $band_x1
+                    && $y > $band_y0 + 2 * $row_height && $y < $band_y1 - 2 * $row_height} {
+                odb::dbSBox_destroy $box
+                incr removed
+            }
+        }
+    }
+}
+figure "via stacks and pads removed in the wiring band: $removed"
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 

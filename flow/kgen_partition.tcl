@@ -54,20 +54,25 @@ set srams {
 }
 set sram_channel       12.0
 
-# The halo covers the pin side and the top. The back sides need none, since
-# no pin or wire reaches them.
+# The halo covers both sides and the top. The pins need only one side, but
+# the tools differ in which side of a mirrored SRAM they take for it.
 set sram_halo_pin      2.16
 set sram_halo_top      1.08
 
-# The band in front of each pin edge stays at most this full, which leaves
-# room for the hold buffers of the SRAM inputs.
+# The band in front of the prefix SRAM's pin edge stays at most this full,
+# which leaves room for the hold cells of the SRAM inputs.
 set pin_band_width     3.24
 set pin_band_density   70
 
+# Every wire between the channel's SRAM pins and the west half runs up the
+# channel on its few vertical tracks, so the channel's cells stay sparser.
+set channel_density    45
+
 # All wiring between the west half and the channel crosses the band above
-# the exact-match SRAM, which therefore has no rows. Cells at the channel's
-# mouth stay at half density for the same reason.
+# the exact-match SRAM, which therefore holds no cells. The wires turn into
+# it at both ends, where cells stay at half density.
 set mouth_density      50
+set mouth_depth        6.0
 
 # A gap between macros narrower than this gets a hard blockage.
 set sliver_max         8.0
@@ -77,22 +82,26 @@ set sliver_max         8.0
 # ----------------------------------------------------------------------------
 
 # edge   layer  from   to     pins, in order along the edge (south to north,
-#                             west to east), as glob patterns; buses by index
+#                             west to east), as glob patterns or bit ranges;
+#                             buses by index
 # The table-write pins lie highest, next to the band above the SRAMs that
-# their data crosses to the channel.
+# their data crosses to the channel. The tuple's port fields (bits 63:32)
+# lie above the channel, whose compare logic reads them, so that they need
+# not cross the band.
 set pin_groups {
     west   M4   0.28   0.76   {key_data[*] key_valid key_ready}
     west   M4   0.78   0.81   {rst_n clk}
     west   M4   0.83   0.99   {twr_done twr_valid twr_table[*] twr_index[*] twr_data[*]}
-    north  M5   0.02   0.62   {tuple_valid tuple_ready tuple_data[*]}
-    north  M5   0.63   0.66   {test_mode scan_en}
+    north  M5   0.02   0.62   {tuple_valid tuple_ready tuple_data[0:31] tuple_data[64:319]}
+    north  M5   0.63   0.65   {test_mode scan_en}
+    north  M5   0.66   0.79   {tuple_data[32:63]}
 }
 set pin_min_distance   2
 
 # Chain i takes the i-th pair of slots from the west in this span.
 set scan_pins          {scan_in scan_out}
 set scan_pin_edge      north
-set scan_pin_span      {0.67 0.98}
+set scan_pin_span      {0.81 0.99}
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -155,5 +164,12 @@ set clock_layers       M4-M5
 set top_layer          M5
 set place_density      0.60
 
-# Share of each layer's tracks kept from global routing for pin access
-set layer_adjustments  {M2 0.30 M3 0.25 M4 0.15 M5 0.15}
+# Share of each layer's tracks kept from global routing for pin access, as
+# placement reckons it and as global routing uses it. Global routing keeps
+# less on the vertical layers, since the crowded tops of the channel and of
+# the west half hold few pins.
+set layer_adjustments  {M2 0.20 M3 0.25 M4 0.05 M5 0.15}
+set route_adjustments  {M2 0.20 M3 0.10 M4 0.05 M5 0.10}
+
+set route_iterations   100
+set fill_cells         {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

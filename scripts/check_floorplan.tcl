@@ -154,12 +154,11 @@ result macro_overlap [expr {$overlapping == 0}] "[expr {$overlapping / 2}] overl
 set halo_boxes {}
 set short_halos {}
 foreach inst $macros {
-    set halo [$inst getHalo]
-    if {$halo eq "NULL"} {
+    if {[$inst getHalo] eq "NULL"} {
         lappend short_halos "[$inst getName] has none"
         continue
     }
-    lassign [box_um $halo] left bottom right top
+    lassign [die_halo $inst] left bottom right top
     if {[$inst getOrient] eq "MY"} {
         set pin_side $right
     } else {
