@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage 6_detail_place $repair_corners
-read_timing
+read_timing 0 1
 
 # The delay cells, barred from placement for their weak drive, pad hold
 # paths at half the area of buffers.
@@ -109,10 +109,8 @@ global_connect
 # Constraints behind the tree
 # ----------------------------------------------------------------------------
 
-# Port budgets now count from the tree's mean arrival, and both test
-# inputs stay free, so that hold repair covers the shift and capture paths.
+# Port budgets now count from the tree's mean arrival.
 set ::clock_tree_built 1
-set ::flow_test_paths  1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 figure "behind the tree, before repair"

@@ -71,10 +71,14 @@ proc save_stage {stage} {
 # Timing
 # ----------------------------------------------------------------------------
 
-# The clock stays ideal until the tree is built.
-proc read_timing {} {
+# The clock stays ideal until the tree is built. From the tree on, both
+# test inputs are left free, so that hold repair covers the shift and
+# capture paths too. The SDC must see both settings at its first reading,
+# since a later one adds to it.
+proc read_timing {{tree_built 0} {test_paths 0}} {
     global platform_dir signal_layers clock_layers layer_adjustments
-    set ::clock_tree_built 0
+    set ::clock_tree_built $tree_built
+    set ::flow_test_paths  $test_paths
     read_sdc $::env(SDC)
     source $platform_dir/setRC.tcl
     set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -84,11 +88,15 @@ proc read_timing {} {
 }
 
 # Figures go to the log and to the stage's own list, which make prints.
+# The file is written whole at each figure, because lines appended to it
+# came out twice behind timing repair.
+set figures {}
 proc figure {text} {
-    global report_dir
+    global report_dir figures
     puts $text
-    set file [open $report_dir/$::env(STAGE).figures a]
-    puts $file $text
+    lappend figures $text
+    set file [open $report_dir/$::env(STAGE).figures w]
+    puts $file [join $figures "\n"]
     close $file
 }
 

@@ -49,6 +49,30 @@ $(eval $(call layout_stage,4_global_place,global_place,constraints/%_func.sdc bu
 $(eval $(call layout_stage,5_scan_stitch,scan_stitch,constraints/%_func.sdc build/%/4_global_place.odb))
 $(eval $(call layout_stage,6_detail_place,detail_place,constraints/%_func.sdc build/%/5_scan_stitch.odb))
 $(eval $(call layout_stage,7_clock_tree,clock_tree,constraints/%_func.sdc build/%/6_detail_place.odb))
+$(eval $(call layout_stage,8_global_route,global_route,constraints/%_func.sdc build/%/7_clock_tree.odb))
+$(eval $(call layout_stage,9_detail_route,detail_route,constraints/%_func.sdc build/%/8_global_route.odb))
+
+# ----------------------------------------------------------------------------
+# Final layout
+# ----------------------------------------------------------------------------
+
+# The routed stage is the final database. Its GDS takes each standard cell's
+# layout from the kit; the SRAMs stay black boxes.
+.PRECIOUS: build/%/final.odb build/%/final.def build/%/final.v build/%/final.gds
+
+build/%/final.odb: build/%/9_detail_route.odb
+	cp $< $@
+
+build/%/final.def: build/%/9_detail_route.def
+	cp $< $@
+
+build/%/final.v: build/%/9_detail_route.v
+	cp $< $@
+
+build/%/final.gds: build/%/final.def flow/stream_gds.py
+	@$(call STREAM_RUN,flow/stream_gds.py,$<,$@,$(PLATFORM_DIR)) > build/$*/logs/final_gds.log 2>&1 \
+	    || { tail -20 build/$*/logs/final_gds.log; exit 1; }
+	@tail -1 build/$*/logs/final_gds.log
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -66,19 +90,30 @@ $(PICTURE_DIR)/%_placed.png: build/%/6_detail_place.def flow/picture.tcl
 	    $(VIEW_RUN) flow/picture.tcl > build/$*/logs/$(@F).log 2>&1 \
 	    || { tail -20 build/$*/logs/$(@F).log; exit 1; }
 
+$(PICTURE_DIR)/%_routed.png: build/%/final.def flow/picture.tcl
+	@mkdir -p $(@D)
+	@LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE=$@ PICTURE_SUPPLY=0 \
+	    $(VIEW_RUN) flow/picture.tcl > build/$*/logs/$(@F).log 2>&1 \
+	    || { tail -20 build/$*/logs/$(@F).log; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
 .PHONY: floorplan-partition global-place-partition place-partition \
-        clock-tree-partition pictures-partition check-floorplan-partition
+        clock-tree-partition global-route-partition route-partition final-partition \
+        pictures-partition check-floorplan-partition
 
 floorplan-partition: build/kgen_partition/2_grid.odb
 global-place-partition: build/kgen_partition/4_global_place.odb
 place-partition: build/kgen_partition/6_detail_place.odb
 clock-tree-partition: build/kgen_partition/7_clock_tree.odb
+global-route-partition: build/kgen_partition/8_global_route.odb
+route-partition: build/kgen_partition/9_detail_route.odb
+final-partition: $(foreach file,odb def v gds,build/kgen_partition/final.$(file))
 pictures-partition: $(PICTURE_DIR)/kgen_partition_floorplan.png \
-                    $(PICTURE_DIR)/kgen_partition_placed.png
+                    $(PICTURE_DIR)/kgen_partition_placed.png \
+                    $(PICTURE_DIR)/kgen_partition_routed.png
 
 # The scan netlist on the floorplan is held to the starting utilization, and
 # the placed database to every target.
