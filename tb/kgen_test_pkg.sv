@@ -26,12 +26,17 @@ package kgen_test_pkg;
         int                   spare_direction;
         bit                   spare_active;
 
+        // The test's name enters the seed, so that every run draws tables
+        // and traffic of its own.
         function new(virtual kgen_bench_if bus, string name, longint unsigned seed);
+            longint unsigned name_seed = 0;
+            foreach (name[i])
+                name_seed = name_seed * 131 + longint'(name[i]);
             this.bus  = bus;
             this.name = name;
             this.seed = seed;
-            random    = new(seed ^ 64'hA5A5_0F0F);
-            env       = new(bus, seed);
+            random    = new(seed ^ 64'hA5A5_0F0F ^ name_seed);
+            env       = new(bus, seed ^ (name_seed << 17));
             apb       = env.apb;
         endfunction
 
