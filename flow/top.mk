@@ -30,15 +30,22 @@ endef
 # Partition views
 # ----------------------------------------------------------------------------
 
-# The views come from the partition's latest stage database, placed until
-# the partition is routed.
-PARTITION_DB ?= $(or $(lastword $(sort $(wildcard build/kgen_partition/[0-9]_*.odb))), \
+# The views come from the partition's final database, or until it stands
+# from its latest stage.
+PARTITION_DB ?= $(or $(wildcard build/kgen_partition/final.odb), \
+                     $(lastword $(shell ls build/kgen_partition/[0-9]*_*.odb 2>/dev/null | sort -V)), \
                      build/kgen_partition/6_detail_place.odb)
 PARTITION_VIEWS := $(VIEW_DIR)/kgen_partition.lef \
                    $(foreach corner,ss tt ff,$(VIEW_DIR)/kgen_partition_$(corner).lib)
 
-$(VIEW_DIR)/stamps/%.sha256: flow/views/write_views.tcl $(PARTITION_DB) constraints/kgen_partition_func.sdc FORCE
-	$(write_stamp)
+# The partition's own flow builds its database. Once one stands, its content
+# goes into the stamp without a prerequisite, so that asking for the views
+# never starts a partition stage.
+$(VIEW_DIR)/stamps/%.sha256: flow/views/write_views.tcl constraints/kgen_partition_func.sdc \
+                             $(if $(wildcard $(PARTITION_DB)),,$(PARTITION_DB)) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) $(if $(wildcard $(PARTITION_DB)),$(PARTITION_DB)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # One session for each view, so that each corner's view has that corner
 # alone loaded.

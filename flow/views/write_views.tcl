@@ -13,7 +13,7 @@ set view_dir      $::env(VIEW_DIR)
 set sdc_file      $::env(PARTITION_SDC)
 file mkdir $view_dir
 
-set_thread_count 4
+set_thread_count 8
 
 # ----------------------------------------------------------------------------
 # Database
@@ -21,11 +21,12 @@ set_thread_count 4
 
 if {$view ne "lef"} {
     set corner [string toupper $view]
+    # The kit's releases that sign-off reads; a newer SIMPLE RVT FF file
+    # differs in delay.
     foreach vt {LVT RVT SLVT} {
-        foreach group {SEQ INVBUF SIMPLE AO OA} {
-            foreach library [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*] {
-                read_liberty $library
-            }
+        foreach {group release} {SEQ 220123.lib INVBUF 220122.lib.gz SIMPLE 211120.lib.gz
+                                 AO 211120.lib.gz OA 211120.lib.gz} {
+            read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
         }
     }
     foreach sram {fakeram_256x64 fakeram_256x128} {
@@ -42,8 +43,22 @@ foreach net [$block getNets] {
         break
     }
 }
+
+# A tree stands once the clock port drives buffers alone. The view then
+# carries the partition's insertion as its clock-tree path, which the top's
+# tree balances.
+set tree_built 1
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        set tree_built 0
+    }
+}
+
 if {$routed} {
     set origin [list "from the routed database [file tail $database]."]
+} elseif {$tree_built} {
+    set origin [list "from the database [file tail $database], whose clock tree stands. The" \
+        "partition is not routed yet, so its timing rests on estimated wires."]
 } else {
     set origin [list "from the placed database [file tail $database]. The partition is" \
         "not routed yet, so its timing rests on estimated wires and ideal clocks."]
@@ -111,7 +126,7 @@ foreach line [split $text "\n"] {
 }
 close $channel
 
-set ::clock_tree_built $routed
+set ::clock_tree_built $tree_built
 read_sdc $constraints
 source $platform_dir/setRC.tcl
 if {$routed} {
