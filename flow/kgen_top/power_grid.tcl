@@ -54,9 +54,10 @@ odb::dbBox_create $phy 0 0 0 $keepout
 
 # Positions below are strap centres, which is what the stripe offsets give.
 
-# M6 straps continue the PHY's supply pin stripes, so every stripe meets a
-# strap of its own net at the edge. Above the PHY they go on at the mean
-# step of the stripes.
+# The PHY's supply stripes come in bundles of adjacent stripes of one net.
+# Each bundle rises beside the PHY to an M8 strap of its own net at the
+# bundle's centre, and an M6 strap continues its first stripe across the
+# die. Above the PHY both go on at the mean step of the bundles.
 set stripes {}
 foreach mterm [[$phy getMaster] getMTerms] {
     if {[$mterm getSigType] ni {POWER GROUND}} {
@@ -73,16 +74,39 @@ foreach mterm [[$phy getMaster] getMTerms] {
     }
 }
 set stripes [lsort -real -index 0 $stripes]
-lassign [lindex $stripes 0] first_y m6_width
-lassign [lindex $stripes end] last_y
-set m6_step [expr {($last_y - $first_y) / ([llength $stripes] - 1)}]
-set m6_straps $stripes
-set y $last_y
-set net [lindex $stripes end 2]
-while {$y + $m6_step + $m6_width / 2 < $core_top} {
-    set y [expr {$y + $m6_step}]
+set m6_width [lindex $stripes 0 1]
+
+set bundles {}
+foreach stripe $stripes {
+    lassign $stripe y width net
+    if {[llength $bundles] && [lindex $bundles end 0] eq $net} {
+        lset bundles end 1 [concat [lindex $bundles end 1] $y]
+    } else {
+        lappend bundles [list $net [list $y]]
+    }
+}
+proc bundle_centre {bundle} {
+    set ys [lindex $bundle 1]
+    expr {([lindex $ys 0] + [lindex $ys end]) / 2.0}
+}
+set bundle_step [expr {([bundle_centre [lindex $bundles end]] - [bundle_centre [lindex $bundles 0]])
+                       / ([llength $bundles] - 1)}]
+
+set m6_straps {}
+set m8_straps {}
+foreach bundle $bundles {
+    lappend m6_straps [list [lindex $bundle 1 0] [lindex $bundle 0]]
+    lappend m8_straps [list [bundle_centre $bundle] [lindex $bundle 0]]
+}
+set net [lindex $bundles end 0]
+set m6_y [lindex $m6_straps end 0]
+set m8_y [lindex $m8_straps end 0]
+while {$m6_y + $bundle_step + $m8_width / 2 < $core_top} {
     set net [expr {$net eq "VDD" ? "VSS" : "VDD"}]
-    lappend m6_straps [list $y $m6_width $net]
+    set m6_y [expr {$m6_y + $bundle_step}]
+    set m8_y [expr {$m8_y + $bundle_step}]
+    lappend m6_straps [list $m6_y $net]
+    lappend m8_straps [list $m8_y $net]
 }
 
 # M9 pairs, VSS west of VDD, repeat from the landing pair at the PHY's
@@ -101,8 +125,8 @@ set m7_gap [expr {$m9_pitch - $pair_width}]
 set m7_offset [expr {$m9_offset + $pair_width - $m9_width / 2 + $m7_gap / 4}]
 set m7_spacing [expr {$m7_gap / 2 - $m7_width}]
 
-puts [format "Straps: M6 step %.3f um, M9 pair pitch %.3f um, landing pairs at %.3f and %.3f um" \
-    $m6_step $m9_pitch $west_landing $east_landing]
+puts [format "Straps: %d PHY stripes in %d bundles, M6 and M8 step %.3f um, M9 pair pitch %.3f um, landing pairs at %.3f and %.3f um" \
+    [llength $stripes] [llength $bundles] $bundle_step $m9_pitch $west_landing $east_landing]
 
 # ----------------------------------------------------------------------------
 # Core grid
@@ -112,13 +136,14 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset $m5_offset
-# Each M6 strap has an M8 strap of its net straight above it, so that the
-# PHY's supply stubs can rise to M8 right at its edge.
 foreach strap $m6_straps {
-    lassign $strap y width net
-    add_pdn_stripe -grid core -layer M6 -width $width -pitch $m6_step -offset [expr {$y - $core_y}] \
-        -nets $net -number_of_straps 1
-    add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m9_spacing -pitch $m6_step \
+    lassign $strap y net
+    add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $bundle_step \
+        -offset [expr {$y - $core_y}] -nets $net -number_of_straps 1
+}
+foreach strap $m8_straps {
+    lassign $strap y net
+    add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m9_spacing -pitch $bundle_step \
         -offset [expr {$y - $core_y}] -nets $net -number_of_straps 1
 }
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m9_pitch \
@@ -145,10 +170,11 @@ pdngen -skip_trim
 # PHY landing
 # ----------------------------------------------------------------------------
 
-# The grid stops its M6 straps short of the PHY. A stub carries each supply
-# stripe out to the landing straps, and right beside the PHY a stack lifts
-# it to the M8 strap above, which the landing strap of its net crosses. A
-# run of a few microns on M6 would take most of the drop budget.
+# The grid stops its M6 straps short of the PHY. Right beside the PHY an M7
+# pad takes the stubs of every stripe of a bundle and lifts them to the
+# bundle's M8 strap, which the landing strap of its net crosses. A run of a
+# few microns on M6 would take most of the drop budget, and the stubs end at
+# the pad, since M6 beyond it carried almost nothing and blocked signals.
 proc grid_via {rule width height} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     foreach via [[ord::get_db_block] getVias] {
@@ -163,40 +189,33 @@ proc grid_via {rule width height} {
 
 set m6 [[ord::get_db_tech] findLayer M6]
 set m7 [[ord::get_db_tech] findLayer M7]
-set west_end [expr {round(($west_landing - $m9_width / 2) * $dbu)}]
-set east_end [expr {round(($east_landing + $pair_width - $m9_width / 2) * $dbu)}]
 set west_rise [expr {round(($phy_x0 - $landing_gap - $m7_width / 2) * $dbu)}]
 set east_rise [expr {round(($phy_x1 + $landing_gap + $m7_width / 2) * $dbu)}]
+set west_end [expr {$west_rise - round($m7_width / 2 * $dbu)}]
+set east_end [expr {$east_rise + round($m7_width / 2 * $dbu)}]
 set m7_half [expr {round($m7_width / 2 * $dbu)}]
+set m6_half [expr {round($m6_width / 2 * $dbu)}]
 set m8_half [expr {round($m8_width / 2 * $dbu)}]
 set via67 [grid_via M7_M6 $m7_width $m6_width]
 set via78 [grid_via M8_M7 $m7_width $m8_width]
-foreach mterm [[$phy getMaster] getMTerms] {
-    if {[$mterm getSigType] ni {POWER GROUND}} {
-        continue
-    }
-    set name [expr {[$mterm getSigType] eq "POWER" ? "VDD" : "VSS"}]
-    set wire [odb::dbSWire_create [$block findNet $name] ROUTED]
-    foreach mpin [$mterm getMPins] {
-        foreach box [$mpin getGeometry] {
-            if {[$box getTechLayer] ne $m6} {
-                continue
-            }
-            set y0 [expr {[$box yMin] + [$phy_box yMin]}]
-            set y1 [expr {[$box yMax] + [$phy_box yMin]}]
-            if {[$box xMin] == 0} {
-                odb::dbSBox_create $wire $m6 $west_end $y0 [$phy_box xMin] $y1 STRIPE
-                set x $west_rise
+foreach bundle $bundles {
+    lassign $bundle net ys
+    set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
+    set centre [expr {round([bundle_centre $bundle] * $dbu)}]
+    set low [expr {min(round([lindex $ys 0] * $dbu) - $m6_half, $centre - $m8_half)}]
+    set high [expr {max(round([lindex $ys end] * $dbu) + $m6_half, $centre + $m8_half)}]
+    foreach x [list $west_rise $east_rise] edge [list $west_end $east_end] {
+        foreach y $ys {
+            set y [expr {round($y * $dbu)}]
+            if {$x < [$phy_box xMin]} {
+                odb::dbSBox_create $wire $m6 $edge [expr {$y - $m6_half}] [$phy_box xMin] [expr {$y + $m6_half}] STRIPE
             } else {
-                odb::dbSBox_create $wire $m6 [$phy_box xMax] $y0 $east_end $y1 STRIPE
-                set x $east_rise
+                odb::dbSBox_create $wire $m6 [$phy_box xMax] [expr {$y - $m6_half}] $edge [expr {$y + $m6_half}] STRIPE
             }
-            set y [expr {($y0 + $y1) / 2}]
-            odb::dbSBox_create $wire $m7 [expr {$x - $m7_half}] [expr {$y - $m8_half}] \
-                [expr {$x + $m7_half}] [expr {$y + $m8_half}] STRIPE
             odb::dbSBox_create $wire $via67 $x $y STRIPE
-            odb::dbSBox_create $wire $via78 $x $y STRIPE
         }
+        odb::dbSBox_create $wire $m7 [expr {$x - $m7_half}] $low [expr {$x + $m7_half}] $high STRIPE
+        odb::dbSBox_create $wire $via78 $x $centre STRIPE
     }
 }
 

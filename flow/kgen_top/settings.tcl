@@ -60,15 +60,16 @@ set m5_pitch            5.4
 set m5_offset           1.5
 set m7_width            0.544
 set m8_width            2.0
-set m9_width            3.2
+set m9_width            6.0
 set m9_spacing          1.0
 set m9_target_pitch     17.5
 # The grid holds wide M8 and M9 straps 1.2 um off the PHY's obstruction.
 set landing_gap         1.2
 set m67_cut_pitch       0.078
 set m89_cut_pitch       0.114
-set m8_resistance       8.4e-3
-set m9_resistance       8.9e-3
+# Sign-off's 0.401 ohm a square on M8 and M9, over their 0.04 um width
+set m8_resistance       10.0e-3
+set m9_resistance       10.0e-3
 
 # ----------------------------------------------------------------------------
 # Drop estimate

@@ -74,7 +74,12 @@ PIN_STRIDE = 2
 
 SUPPLY_WIDTH = 544
 SUPPLY_LENGTH = 1000
-SUPPLY_STRIPES = 12
+SUPPLY_STRIPES = 36
+
+# A stripe is 0.544 um, the widest of the M6 width table, so their count
+# sets the current that each carries. Adjacent stripes of one net form a
+# bundle, which the top lands with one via stack.
+SUPPLY_BUNDLE = 3
 
 # The obstruction is wide metal, so the router keeps the wide-metal spacing
 # (0.072 um on M4 to M6) from it to any pin. At the 0.096 um pin pitch the
@@ -115,7 +120,7 @@ def supply_stripes():
     for i in range(SUPPLY_STRIPES):
         target = spacing // 2 + i * spacing
         y = M6_OFFSET + round((target - M6_OFFSET) / M6_PITCH) * M6_PITCH
-        net = "VDD" if i % 2 == 0 else "VSS"
+        net = "VDD" if (i // SUPPLY_BUNDLE) % 2 == 0 else "VSS"
         for x0, x1 in ((0, SUPPLY_LENGTH), (WIDTH - SUPPLY_LENGTH, WIDTH)):
             stripes.append((net, "M6", (x0, y - SUPPLY_WIDTH // 2,
                                         x1, y + SUPPLY_WIDTH // 2)))
