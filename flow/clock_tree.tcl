@@ -10,16 +10,9 @@ read_timing 0 1
 # The delay cells, barred from placement for their weak drive, pad hold
 # paths at half the area of buffers.
 unset_dont_use $hold_cells
+keep_scan_enable_tree
 
 set block [ord::get_db_block]
-
-# ----------------------------------------------------------------------------
-# Scan enable tree
-# ----------------------------------------------------------------------------
-
-# The stitched enable tree is part of the scan plan, so repair leaves it.
-set_dont_touch [get_cells scan_enable_chain*]
-set_dont_touch [get_nets scan_enable_chain*]
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins
@@ -93,7 +86,7 @@ foreach {sram root} $sram_clocks {
     }
     set parent [[$leaf_driver findITerm A] getNet]
     set name   "sram_clock_[lindex [split [$sram getName] .] 0]"
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] ${name}_buffer]
     set net    [odb::dbNet_create $block $name]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED

@@ -132,3 +132,30 @@ proc report_corners {stage} {
     }
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 }
+
+# Global routing with its congestion table among the figures. Returns the
+# total overflow.
+proc route_globally {stage args} {
+    global report_dir
+    log_begin $report_dir/$stage.route.log
+    global_route -verbose -congestion_report_file $report_dir/$stage.congestion.rpt {*}$args
+    log_end
+    set channel [open $report_dir/$stage.route.log]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set table [lsearch -glob $lines "*Final congestion report*"]
+    if {$table < 0} {
+        error "global routing gave no congestion report"
+    }
+    foreach line [lrange $lines $table [expr {$table + 10}]] {
+        figure $line
+    }
+    lindex [lsearch -inline -glob [lrange $lines $table end] "Total *"] end
+}
+
+# The stitched scan enable tree is part of the scan plan, so repair leaves
+# it as it is.
+proc keep_scan_enable_tree {} {
+    set_dont_touch [get_cells scan_enable_buffer*]
+    set_dont_touch [get_nets scan_enable_chain*]
+}

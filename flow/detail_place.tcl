@@ -92,18 +92,4 @@ foreach line $lines {
 
 # Global routing runs here only for its overflow figures, after the database
 # is saved. The clock has no tree yet and is left out.
-log_begin $report_dir/6_detail_place.route.log
-global_route -allow_congestion -verbose -skip_large_fanout_nets 1000 \
-    -congestion_report_file $report_dir/6_detail_place.congestion.rpt
-log_end
-
-set route_log [open $report_dir/6_detail_place.route.log]
-set lines [split [read $route_log] "\n"]
-close $route_log
-set table [lsearch -glob $lines "*Final congestion report*"]
-if {$table < 0} {
-    error "global routing gave no congestion report"
-}
-foreach line [lrange $lines $table [expr {$table + 10}]] {
-    figure $line
-}
+route_globally 6_detail_place -allow_congestion -skip_large_fanout_nets 1000

@@ -7,8 +7,7 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage 8_global_route $repair_corners
 read_timing 1 1
 unset_dont_use $hold_cells
-set_dont_touch [get_cells scan_enable_chain*]
-set_dont_touch [get_nets scan_enable_chain*]
+keep_scan_enable_tree
 
 lassign [split $signal_layers -] bottom_layer top_layer
 

@@ -10,8 +10,7 @@ dict for {layer share} $route_adjustments {
     set_global_routing_layer_adjustment $layer $share
 }
 unset_dont_use $hold_cells
-set_dont_touch [get_cells scan_enable_chain*]
-set_dont_touch [get_nets scan_enable_chain*]
+keep_scan_enable_tree
 
 # ----------------------------------------------------------------------------
 # Global routing
@@ -20,27 +19,7 @@ set_dont_touch [get_nets scan_enable_chain*]
 # Routing works on its overflow for more rounds than by default, and the
 # stage stops if any is left, so that detailed routing never starts on a
 # congested route.
-proc route_figures {stage} {
-    global report_dir route_iterations
-    log_begin $report_dir/$stage.route.log
-    global_route -verbose -allow_congestion -congestion_iterations $route_iterations \
-        -congestion_report_file $report_dir/$stage.congestion.rpt
-    log_end
-    set channel [open $report_dir/$stage.route.log]
-    set lines [split [read $channel] "\n"]
-    close $channel
-    set table [lsearch -glob $lines "*Final congestion report*"]
-    if {$table < 0} {
-        error "global routing gave no congestion report"
-    }
-    foreach line [lrange $lines $table [expr {$table + 10}]] {
-        figure $line
-    }
-    set overflow [lindex [lsearch -inline -glob [lrange $lines $table end] "Total *"] end]
-    return $overflow
-}
-
-route_figures 8_global_route_first
+route_globally 8_global_route_first -allow_congestion -congestion_iterations $route_iterations
 estimate_parasitics -global_routing
 figure "on the first global route"
 report_corners 8_global_route_first
@@ -57,7 +36,7 @@ check_placement -verbose
 
 # The repaired nets are routed again from scratch rather than patched, so
 # that the saved guides are those of one clean route.
-set overflow [route_figures 8_global_route]
+set overflow [route_globally 8_global_route -allow_congestion -congestion_iterations $route_iterations]
 if {$overflow != 0} {
     error "global routing left an overflow of $overflow"
 }

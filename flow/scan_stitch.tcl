@@ -163,9 +163,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set ys [lmap inst $group {lindex [centre $inst] 1}]
         set x  [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
         set y  [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-        set leaf_name "scan_enable_chain${chain}_[llength $leaves]"
-        set leaf [new_cell BUFx2_ASAP7_75t_R $leaf_name $x $y]
-        set leaf_net [new_net $leaf_name]
+        set leaf [new_cell BUFx2_ASAP7_75t_R "scan_enable_buffer${chain}_[llength $leaves]" $x $y]
+        set leaf_net [new_net "scan_enable_chain${chain}_[llength $leaves]"]
         [$leaf findITerm A] connect $trunk
         [$leaf findITerm Y] connect $leaf_net
         foreach inst $group {
@@ -177,7 +176,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     set x [expr {[tcl::mathop::+ {*}[lmap leaf $leaves {lindex $leaf 0}]] / [llength $leaves]}]
     set y [expr {[tcl::mathop::+ {*}[lmap leaf $leaves {lindex $leaf 1}]] / [llength $leaves]}]
-    set root [new_cell BUFx4_ASAP7_75t_R "scan_enable_chain$chain" $x $y]
+    set root [new_cell BUFx4_ASAP7_75t_R "scan_enable_buffer$chain" $x $y]
     [$root findITerm A] connect $scan_enable
     [$root findITerm Y] connect $trunk
 }
