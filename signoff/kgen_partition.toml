@@ -15,6 +15,8 @@ name = "fakeram_256x128"
 # PHY macro of the top-level testbench
 [[macro]]
 name  = "lookaside_phy"
+lef   = "macros/lookaside_phy/lookaside_phy.lef"
+lib   = { slow = "macros/lookaside_phy/lookaside_phy_ss.lib", typical = "macros/lookaside_phy/lookaside_phy_tt.lib", fast = "macros/lookaside_phy/lookaside_phy_ff.lib" }
 model = ["macros/lookaside_phy/lookaside_phy_bench_pkg.sv", "macros/lookaside_phy/lookaside_phy_model.sv"]
 
 # -----------------------------------------------------------------------------
