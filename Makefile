@@ -3,7 +3,7 @@
 # ============================================================================
 
 .DELETE_ON_ERROR:
-.PHONY: all synth equiv flow flow-partition flow-top views signoff signoff-partition signoff-top clean
+.PHONY: all synth equiv flow flow-partition flow-top views signoff signoff-partition signoff-top own-checks ci clean
 
 all: synth
 
@@ -18,9 +18,9 @@ include tools/synth.mk
 synth: synth-partition synth-top
 equiv: equiv-partition equiv-top
 
-# The last stage that the flow has for each level
-flow-partition: place-partition
-flow-top: place-top
+# Each level to its final layout; the partition's views feed the top
+flow-partition: final-partition views-partition
+flow-top: final-top
 flow: flow-partition flow-top
 
 views: views-partition
@@ -29,14 +29,19 @@ views: views-partition
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# One sign-off run at a time, since each takes most of the memory.
-signoff: signoff-partition signoff-top
+# One sign-off run at a time, since each takes most of the memory. The
+# partition goes first, because the top's levels check reads its report.
+signoff: signoff-partition signoff-top own-checks
 
 signoff-partition: flow-partition
-	signoff run signoff/kgen_partition.toml
+	signoff run signoff/kgen_partition.toml -j 8
 
 signoff-top: flow-top | signoff-partition
-	signoff run signoff/kgen_top.toml
+	signoff run signoff/kgen_top.toml -j 8
+
+# The project's own checks of what the sign-off command does not judge
+own-checks: | signoff-top
+	$(MAKE) xcheck scan-checks flat-timing ir-levels
 
 # ----------------------------------------------------------------------------
 # Continuous integration
