@@ -53,18 +53,33 @@ if {$outside} {
 # Chain order
 # ----------------------------------------------------------------------------
 
-# The flops are cut into columns of equal count from west to east. Each chain
-# runs south through the west half of its column and back north through the
-# east half, so it starts and ends under the north edge.
-set flops  [lsort -integer -index 1 $flops]
-set length [expr {int(ceil(double([llength $flops]) / $scan_chains))}]
+# The SRAMs split the flops into the west half and the channel side, and a
+# chain that took flops from both would hop over them through the wiring
+# band. Each side gets chains in proportion to its flops, and its flops are
+# cut into columns of equal count from west to east. Each chain runs south
+# through the west half of its column and back north through the east
+# half, so it starts and ends under the north edge.
+foreach {name master wrapper orient} $srams {
+    if {$name eq "exact"} { set divide [lindex [centre [find_sram $master $wrapper]] 0] }
+}
+set west {}
+set east {}
+foreach entry $flops {
+    if {[lindex $entry 1] < $divide} { lappend west $entry } else { lappend east $entry }
+}
+set east_chains [expr {max(1, round(double($scan_chains) * [llength $east] / [llength $flops]))}]
+
 set chains {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set column [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-    set half   [expr {[llength $column] / 2}]
-    set down   [lsort -integer -decreasing -index 2 [lrange $column 0 [expr {$half - 1}]]]
-    set up     [lsort -integer -increasing -index 2 [lrange $column $half end]]
-    lappend chains [lmap entry [concat $down $up] {lindex $entry 0}]
+foreach {side count} [list $west [expr {$scan_chains - $east_chains}] $east $east_chains] {
+    set side   [lsort -integer -index 1 $side]
+    set length [expr {int(ceil(double([llength $side]) / $count))}]
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set column [lrange $side [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+        set half   [expr {[llength $column] / 2}]
+        set down   [lsort -integer -decreasing -index 2 [lrange $column 0 [expr {$half - 1}]]]
+        set up     [lsort -integer -increasing -index 2 [lrange $column $half end]]
+        lappend chains [lmap entry [concat $down $up] {lindex $entry 0}]
+    }
 }
 
 # ----------------------------------------------------------------------------
