@@ -633,8 +633,8 @@ package kgen_env_pkg;
                 if (address < 12'h100 && waits != 0)
                     kgen_report::error($sformatf("APB %h: spine register took %0d wait states",
                                                  address, waits));
-                if (address >= 12'h800 && address < 12'hC00 && waits < 2)
-                    kgen_report::error($sformatf("APB %h: PHY register took only %0d wait states",
+                if (address >= 12'h800 && address < 12'hC00 && waits != 4)
+                    kgen_report::error($sformatf("APB %h: PHY register took %0d wait states, expected 4",
                                                  address, waits));
             end
         endtask
