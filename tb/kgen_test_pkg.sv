@@ -1121,20 +1121,22 @@ package kgen_test_pkg;
             next_header_sweep();
         endtask
 
-        // Every next-header entry gets a code from 1 to 14, never the all
-        // zeros or all ones that an unwritten entry may hold. A write of
-        // data 0 to table 6 then follows at every index, so an entry that
-        // takes the data of another table's write, at its own index or at
-        // any, reads 0. Entries are written in groups of one code, so that
-        // the data register changes once a group. The APB clock runs at
-        // 400 MHz for the fill to save simulation time; the handshake is
-        // asynchronous, so only its rate changes.
+        // Every next-header entry gets a code from 1 to 13, never the all
+        // zeros or all ones that an unwritten entry may hold, and entry 255,
+        // written last, gets 14. An entry that takes every next-header
+        // write thus ends at 14. A write of data 0 to table 6 then follows
+        // at every index, so an entry that takes the data of another
+        // table's write, at its own index or at any, reads 0. Entries are
+        // written in groups of one code, so that the data register changes
+        // once a group. The APB clock runs at 400 MHz for the fill to save
+        // simulation time; the handshake is asynchronous, so only its rate
+        // changes.
         task next_header_sweep();
             realtime apb_period = bus.pclk_period;
             bus.pclk_period = 2.5;
             for (int code = 1; code < 15; code++)
                 for (int entry = 0; entry < 256; entry++)
-                    if (entry % 14 + 1 == code)
+                    if ((entry == 255 ? 14 : entry % 13 + 1) == code)
                         apb.table_write(TABLE_NEXT_HEADER, 8'(entry), 128'(code));
             apb.write_expect(TWR_DATA0, 32'd0, 1'b0);
             for (int index = 0; index < 256; index++)
