@@ -130,7 +130,10 @@ set ::clock_tree_built $tree_built
 read_sdc $constraints
 source $platform_dir/setRC.tcl
 if {$routed} {
+    # The timer sees the extracted wires only once they are read back.
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $view_dir/kgen_partition_$view.spef
+    read_spef $view_dir/kgen_partition_$view.spef
 } else {
     estimate_parasitics -placement
 }
