@@ -12,8 +12,10 @@ TOP_DIR      := build/kgen_top
 TOP_FLOW     := flow/kgen_top
 VIEW_DIR     := build/views
 TOP_PICTURES := build/pics
+KLAYOUT      ?= klayout
+GDS_RUN       = $(KLAYOUT) -zz
 
-.PHONY: FORCE floorplan-top place-top pictures-top ir-top views-partition
+.PHONY: FORCE floorplan-top place-top clock-tree-top route-top final-top pictures-top ir-top views-partition
 FORCE:
 
 .PRECIOUS: $(TOP_DIR)/%.odb $(TOP_DIR)/%.def $(TOP_DIR)/stamps/%.sha256 $(VIEW_DIR)/stamps/%.sha256
@@ -83,7 +85,7 @@ $(TOP_DIR)/$(1).odb $(TOP_DIR)/$(1).def &: $(TOP_DIR)/stamps/$(1).sha256
 	@mkdir -p $(TOP_DIR)/logs
 	@PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) $(TOP_FLOW)/$(2).tcl > $(TOP_DIR)/logs/$(1).log 2>&1 \
 	    || { tail -20 $(TOP_DIR)/logs/$(1).log; exit 1; }
-	@grep -E "^(Outline|Macro|Channels|Straps|Scan flops|Chain|Setup at|Design area)" $(TOP_DIR)/logs/$(1).log || true
+	@grep -E "^(Outline|Macro|Channels|Straps|Scan flops|Chain|Setup at|Hold at|Clock|    u_|    port|Design area)" $(TOP_DIR)/logs/$(1).log || true
 endef
 
 $(eval $(call top_stage,1_floorplan,floorplan,build/synth/kgen_top/netlist.v constraints/kgen_top_func.sdc))
@@ -92,6 +94,53 @@ $(eval $(call top_stage,3_scan_swap,scan_swap,$(TOP_DIR)/2_grid.odb))
 $(eval $(call top_stage,4_global_place,global_place,constraints/kgen_top_func.sdc $(TOP_DIR)/3_scan_swap.odb))
 $(eval $(call top_stage,5_scan_stitch,scan_stitch,constraints/kgen_top_func.sdc $(TOP_DIR)/4_global_place.odb))
 $(eval $(call top_stage,6_detail_place,detail_place,constraints/kgen_top_func.sdc $(TOP_DIR)/5_scan_stitch.odb))
+
+# From the clock tree on, each session holds the SS and FF corners.
+TOP_FAST := $(VIEW_DIR)/kgen_partition_ff.lib macros/lookaside_phy/lookaside_phy_ff.lib
+
+$(eval $(call top_stage,7_clock_tree,clock_tree,$(TOP_FAST) constraints/kgen_top_func.sdc $(TOP_DIR)/6_detail_place.odb))
+$(eval $(call top_stage,8_global_route,global_route,$(TOP_FAST) constraints/kgen_top_func.sdc $(TOP_DIR)/7_clock_tree.odb))
+$(eval $(call top_stage,9_detail_route,detail_route,$(TOP_FAST) constraints/kgen_top_func.sdc $(TOP_DIR)/8_global_route.odb))
+
+# Fill, then the database, DEF, netlist and parasitics that are handed off
+$(TOP_DIR)/stamps/final.sha256: $(TOP_FLOW)/final.tcl $(TOP_COMMON) $(TOP_FAST) constraints/kgen_top_func.sdc \
+                                $(TOP_DIR)/9_detail_route.odb FORCE
+	$(write_stamp)
+
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/stamps/final.sha256
+	@echo "final of kgen_top"
+	@mkdir -p $(TOP_DIR)/logs
+	@PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) $(TOP_FLOW)/final.tcl > $(TOP_DIR)/logs/final.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/logs/final.log; exit 1; }
+	@grep -E "^(Setup at|Hold at|Design area)" $(TOP_DIR)/logs/final.log || true
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The kit's cell layouts and the partition's own GDS go into the top's. The
+# PHY is a black box, and so is the partition until its GDS stands.
+PARTITION_GDS := $(wildcard build/kgen_partition/final.gds)
+TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(VIEW_DIR)/kgen_partition.lef macros/lookaside_phy/lookaside_phy.lef
+TOP_GDS_SOURCES := $(PARTITION_GDS) $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_BLACK_BOXES := lookaside_phy $(if $(PARTITION_GDS),,kgen_partition)
+
+# As with the views, the partition's GDS enters the stamp by content only.
+$(TOP_DIR)/stamps/gds.sha256: $(TOP_FLOW)/write_gds.py $(TOP_DIR)/final.def $(TOP_LEFS) \
+                              $(filter-out $(PARTITION_GDS),$(TOP_GDS_SOURCES)) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) $(PARTITION_GDS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/stamps/gds.sha256
+	@echo "GDS of kgen_top, black boxes: $(TOP_BLACK_BOXES)"
+	@$(GDS_RUN) -rd def=$(TOP_DIR)/final.def -rd "lefs=$(TOP_LEFS)" -rd "gds=$(TOP_GDS_SOURCES)" \
+	    -rd out=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd "black_boxes=$(TOP_BLACK_BOXES)" \
+	    -r $(TOP_FLOW)/write_gds.py > $(TOP_DIR)/logs/gds.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }
+	@tail -1 $(TOP_DIR)/logs/gds.log
 
 # The drop estimate reads the placed top with its bumps; it is a report, so
 # no stage waits for it.
@@ -115,6 +164,8 @@ endef
 
 $(eval $(call top_picture,floorplan,2_grid))
 $(eval $(call top_picture,placed,6_detail_place))
+$(eval $(call top_picture,routed,final))
+$(eval $(call top_picture,routed_small,final))
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -122,5 +173,9 @@ $(eval $(call top_picture,placed,6_detail_place))
 
 floorplan-top: $(TOP_DIR)/2_grid.odb
 place-top: $(TOP_DIR)/6_detail_place.odb
-pictures-top: $(TOP_PICTURES)/kgen_top_floorplan.png $(TOP_PICTURES)/kgen_top_placed.png
+clock-tree-top: $(TOP_DIR)/7_clock_tree.odb
+route-top: $(TOP_DIR)/9_detail_route.odb
+final-top: $(TOP_DIR)/final.gds
+pictures-top: $(TOP_PICTURES)/kgen_top_floorplan.png $(TOP_PICTURES)/kgen_top_placed.png \
+              $(TOP_PICTURES)/kgen_top_routed.png $(TOP_PICTURES)/kgen_top_routed_small.png
 ir-top: $(TOP_DIR)/reports/6_detail_place.ir.rpt

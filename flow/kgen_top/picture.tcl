@@ -13,11 +13,20 @@ read_lef $partition_lef
 read_lef $phy_lef
 read_def $::env(PICTURE_DEF)
 
-# The floorplan shows the grid; the placed top shows the cells without it.
+# The floorplan shows the grid; the placed and routed top show the cells
+# and wires without it.
 set options {}
-if {$::env(PICTURE_KIND) eq "placed"} {
+if {$::env(PICTURE_KIND) ne "floorplan"} {
     foreach control {Nets/Power Nets/Ground} {
         lappend options -display_option [list $control false]
     }
 }
-save_image -width 2400 {*}$options $::env(PICTURE)
+
+# The small copy for the README is about 900 pixels wide.
+if {$::env(PICTURE_KIND) eq "routed_small"} {
+    set block [ord::get_db_block]
+    set width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
+    save_image -resolution [expr {$width / 900.0}] {*}$options $::env(PICTURE)
+} else {
+    save_image -width 2400 {*}$options $::env(PICTURE)
+}

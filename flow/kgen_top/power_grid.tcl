@@ -167,6 +167,74 @@ add_pdn_connect -grid partitions -layers {M5 M6}
 pdngen -skip_trim
 
 # ----------------------------------------------------------------------------
+# Clearances
+# ----------------------------------------------------------------------------
+
+# Untrimmed, the straps also run past the halo into the PHY's key pin row
+# and past the die's south edge, where the core ends. The grid's metal
+# below M6 is cut back out of the band above the PHY, and its straps to the
+# die.
+proc clip_grid {x0 y0 x1 y1 layers} {
+    set block [ord::get_db_block]
+    foreach name {VDD VSS} {
+        foreach wire [[$block findNet $name] getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
+                    continue
+                }
+                if {[$box isVia]} {
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$box getBlockVia]
+                    }
+                    set layer [[$via getBottomLayer] getName]
+                } else {
+                    set layer [[$box getTechLayer] getName]
+                }
+                if {$layer ni $layers} {
+                    continue
+                }
+                if {![$box isVia]} {
+                    set kind [$box getWireShapeType]
+                    set layer [$box getTechLayer]
+                    foreach {a b c d} [list [$box xMin] [$box yMin] [$box xMax] $y0 \
+                                            [$box xMin] $y1 [$box xMax] [$box yMax] \
+                                            [$box xMin] [$box yMin] $x0 [$box yMax] \
+                                            $x1 [$box yMin] [$box xMax] [$box yMax]] {
+                        if {$c > $a && $d > $b && ($a < $x0 || $c > $x1 || $b < $y0 || $d > $y1)
+                            && ($c <= $x0 || $a >= $x1 || $d <= $y0 || $b >= $y1)} {
+                            odb::dbSBox_create $wire $layer $a $b $c $d $kind
+                        }
+                    }
+                }
+                odb::dbSBox_destroy $box
+            }
+        }
+
+        # The grid's pins are its M9 straps, and they follow them.
+        foreach bterm [[$block findNet $name] getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    if {[[$box getTechLayer] getName] ni $layers || [$box yMin] >= $y1 || [$box yMax] <= $y0
+                        || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+                        continue
+                    }
+                    set layer [$box getTechLayer]
+                    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] a b c d
+                    odb::dbBox_destroy $box
+                    odb::dbBox_create $bpin $layer $a [expr {max($b, $y1)}] $c $d
+                }
+            }
+        }
+    }
+}
+
+set die [$block getDieArea]
+set band_top [expr {[$phy_box yMax] + $keepout}]
+clip_grid [$phy_box xMin] [$phy_box yMax] [$phy_box xMax] $band_top {M1 M2 M3 M4 M5}
+clip_grid [$die xMin] [expr {[$die yMin] - $keepout}] [$die xMax] [$die yMin] {M5 M6 M7 M8 M9}
+
+# ----------------------------------------------------------------------------
 # PHY landing
 # ----------------------------------------------------------------------------
 

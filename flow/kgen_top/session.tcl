@@ -15,23 +15,30 @@ proc read_technology {} {
     read_lef $phy_lef
 }
 
-proc read_libraries {} {
-    global platform_dir vt_order corner_tag partition_lib phy_lib dont_use_cells
-    foreach vt $vt_order {
-        foreach group {SEQ INVBUF SIMPLE AO OA} {
-            foreach library [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_*.lib*] {
-                read_liberty $library
+# Placement sees the SS corner alone. From the clock tree on, a session
+# holds SS and FF, so that hold is repaired where it is tightest.
+proc read_libraries {{corners ss}} {
+    global platform_dir vt_order partition_libs phy_libs dont_use_cells
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        set tag [string toupper $corner]
+        foreach vt $vt_order {
+            foreach {group release} $::library_releases {
+                read_liberty {*}$scope $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$release
             }
         }
+        read_liberty {*}$scope [dict get $partition_libs $corner]
+        read_liberty {*}$scope [dict get $phy_libs $corner]
     }
-    read_liberty $partition_lib
-    read_liberty $phy_lib
     set_dont_use $dont_use_cells
 }
 
-proc open_stage {stage} {
+proc open_stage {stage {corners ss}} {
     global build_dir platform_dir
-    read_libraries
+    read_libraries $corners
     read_db $build_dir/$stage.odb
     source $platform_dir/setRC.tcl
 }
@@ -42,18 +49,55 @@ proc save_stage {stage} {
     write_def $build_dir/$stage.def
 }
 
-# Clocks stay ideal until the tree is built.
-proc read_timing {} {
-    global sdc_file signal_layers clock_layers layer_adjustment
-    set ::clock_tree_built 0
+# Clocks stay ideal until the tree is built. Once it stands, scan_en and
+# test_mode are left free, so that repair also sees the shift and capture
+# paths.
+proc read_timing {{tree_built 0}} {
+    global sdc_file signal_layers clock_layers layer_adjustments phy_capture_hold_uncertainty
+    set ::clock_tree_built $tree_built
+    set ::flow_test_paths $tree_built
     read_sdc $sdc_file
+
+    # A port straight above a partition pin is one drop on M5, with no row
+    # beneath it. Repair keeps off these nets, since a buffer on one would be
+    # legalized into a channel and pull the wire there and back.
+    set ::feedthroughs {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getNet] eq "NULL"} {
+            continue
+        }
+        set iterms [[$bterm getNet] getITerms]
+        if {[llength $iterms] == 1
+            && [[[lindex $iterms 0] getInst] getMaster] eq [[ord::get_db] findMaster kgen_partition]} {
+            set_dont_touch [get_nets [[$bterm getNet] getName]]
+            lappend ::feedthroughs "[[[lindex $iterms 0] getInst] getName]/[[[lindex $iterms 0] getMTerm] getName]"
+        }
+    }
+
+    # The PHY's outputs come 160 ps after its pin, which the tree clocks
+    # 140 ps ahead of the registers that take them, so their hold rests on
+    # a few picoseconds of the tree. Their clock pins get more hold
+    # uncertainty in the flow alone, so that repair pads these paths.
+    if {$tree_built} {
+        set clock_pins {}
+        foreach pin [get_fanout -from [get_pins {u_phy/result_* u_phy/key_credit}] -endpoints_only] {
+            lappend clock_pins {*}[get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock == 1"]
+        }
+        set_clock_uncertainty -hold $phy_capture_hold_uncertainty [lsort -unique $clock_pins]
+        set ::phy_capture_registers [llength [lsort -unique $clock_pins]]
+    }
     set_routing_layers -signal $signal_layers -clock $clock_layers
-    set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+    foreach {layers adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layers $adjustment
+    }
 }
 
-proc report_setup {stage} {
+# Parasitics are estimated as named, or left as they stand if none are.
+proc report_setup {stage {parasitics -placement}} {
     global build_dir
-    estimate_parasitics -placement
+    if {$parasitics ne ""} {
+        estimate_parasitics {*}$parasitics
+    }
     set report $build_dir/reports/$stage.setup.rpt
     report_checks -path_delay max -sort_by_slack -group_path_count 20 -format end > $report
     report_checks -path_delay max -sort_by_slack -group_path_count 5 -fields {slew cap fanout} \
@@ -61,6 +105,87 @@ proc report_setup {stage} {
     report_tns -digits 1 >> $report
     report_wns -digits 1 >> $report
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+    set scene [expr {[llength [sta::scenes]] > 1 ? [list -scene ss] : {}}]
     puts [format "Setup at SS after %s: WNS %.1f ps, TNS %.1f ps" $stage \
-        [sta::worst_slack -max] [sta::total_negative_slack -max]]
+        [sta::worst_slack -max {*}$scene] [sta::total_negative_slack -max {*}$scene]]
+}
+
+# Hold at every corner of the session, on the parasitics that stand
+proc report_hold {stage} {
+    global build_dir
+    set report $build_dir/reports/$stage.hold.rpt
+    set channel [open $report w]
+    close $channel
+    foreach scene [sta::scenes] {
+        set corner [$scene name]
+        report_checks -path_delay min -scenes $corner -sort_by_slack -group_path_count 20 -format end >> $report
+        report_checks -path_delay min -scenes $corner -sort_by_slack -group_path_count 3 \
+            -fields {slew cap fanout} -digits 1 >> $report
+        puts [format "Hold at %s after %s: WNS %.1f ps, TNS %.1f ps" [string toupper $corner] $stage \
+            [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+    }
+}
+
+# Clock arrival at a pin, midway between its early and late rising edge
+proc clock_arrival {pin clock corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_pins $pin]}
+    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text - early late]} {
+        return ""
+    }
+    expr {($early + $late) / 2}
+}
+
+# Each clock's mean register arrival, the macros' clock pins against it,
+# and the spread of the registers on port paths
+proc report_clock_arrivals {stage} {
+    global build_dir
+    set report [open $build_dir/reports/$stage.clock.rpt w]
+    set inputs {}
+    foreach port [get_ports -filter "direction == input"] {
+        if {[get_full_name $port] ni {clk pclk scan_en test_mode}} {
+            lappend inputs $port
+        }
+    }
+    set boundary [concat \
+        [get_fanout -from $inputs -endpoints_only -only_cells] \
+        [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
+    foreach scene [sta::scenes] {
+        set corner [$scene name]
+        foreach clock {clk pclk} {
+            set mean [mean_clock_arrival $clock $corner]
+            set line [format "Clock %-4s at %s: mean register arrival %.1f ps" $clock [string toupper $corner] $mean]
+            puts $line
+            puts $report $line
+            foreach pin [get_pins -of_objects [get_cells {u_part0 u_part1 u_part2 u_part3 u_phy}] -filter "direction == input"] {
+                set arrival [clock_arrival [get_full_name $pin] $clock $corner]
+                if {$arrival eq "" || ![sta::is_clock_src $pin] && ![sta::is_clock $pin]} {
+                    continue
+                }
+                set line [format "    %-14s %7.1f ps, %7.1f ps from the mean" [get_full_name $pin] $arrival \
+                    [expr {$arrival - $mean}]]
+                puts $line
+                puts $report $line
+            }
+            set offsets {}
+            foreach cell [lsort -unique $boundary] {
+                if {[get_full_name $cell] eq "" || [[sta::sta_to_db_inst $cell] isBlock]} {
+                    continue
+                }
+                foreach pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"] {
+                    set arrival [clock_arrival [get_full_name $pin] $clock $corner]
+                    if {$arrival ne ""} {
+                        lappend offsets [list [expr {$arrival - $mean}] [get_full_name $pin]]
+                    }
+                }
+            }
+            if {[llength $offsets]} {
+                set offsets [lsort -real -index 0 $offsets]
+                set line [format "    port registers %d, from %.1f ps (%s) to %.1f ps (%s)" [llength $offsets] \
+                    {*}[lindex $offsets 0] {*}[lindex $offsets end]]
+                puts $line
+                puts $report $line
+            }
+        }
+    }
+    close $report
 }

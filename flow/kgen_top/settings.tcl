@@ -19,18 +19,31 @@ set platform_dir    [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
 set build_dir       [setting TOP_BUILD_DIR     $root/build/kgen_top]
 set netlist         [setting TOP_NETLIST       $root/build/synth/kgen_top/netlist.v]
 set sdc_file        [setting TOP_SDC           $root/constraints/kgen_top_func.sdc]
-set partition_lef   [setting PARTITION_LEF     $root/build/views/kgen_partition.lef]
-set partition_lib   [setting PARTITION_LIB     $root/build/views/kgen_partition_ss.lib]
-set phy_lef         [setting PHY_LEF           $root/macros/lookaside_phy/lookaside_phy.lef]
-set phy_lib         [setting PHY_LIB           $root/macros/lookaside_phy/lookaside_phy_ss.lib]
+set view_dir        [setting VIEW_DIR          $root/build/views]
+set partition_lef   $view_dir/kgen_partition.lef
+set phy_lef         [setting PHY_LEF $root/macros/lookaside_phy/lookaside_phy.lef]
+set partition_libs  {}
+set phy_libs        {}
+foreach corner {ss tt ff} {
+    dict set partition_libs $corner $view_dir/kgen_partition_$corner.lib
+    dict set phy_libs       $corner $root/macros/lookaside_phy/lookaside_phy_$corner.lib
+}
 
 # ----------------------------------------------------------------------------
 # Session
 # ----------------------------------------------------------------------------
 
-set threads             4
-set corner_tag          SS
+set threads             8
 set vt_order            {LVT RVT SLVT}
+# The kit's releases that sign-off reads; a newer SIMPLE RVT FF file
+# differs in delay.
+set library_releases    {
+    SEQ     220123.lib
+    INVBUF  220122.lib.gz
+    SIMPLE  211120.lib.gz
+    AO      211120.lib.gz
+    OA      211120.lib.gz
+}
 set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL*}
 
 # ----------------------------------------------------------------------------
@@ -43,6 +56,8 @@ set spine_width         72.0
 set edge_margin         1.08
 set row_halo            1.08
 set phy_keepout         4.0
+set phy_band_height     20.0
+set phy_band_density    0.45
 set tap_cell            TAPCELL_ASAP7_75t_L
 set tap_distance        25
 set pin_layer           M5
@@ -90,7 +105,38 @@ set partition_power_mw  14.0
 # ----------------------------------------------------------------------------
 
 set place_density       0.60
-set layer_adjustment    0.25
+# M6 and M7 reach no cell pin, so detailed routing needs less of them in
+# reserve than the layers below.
+set layer_adjustments   {M2-M5 0.25 M6-M7 0.05}
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+set clock_buffers       {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer   BUFx16f_ASAP7_75t_L
+set clock_estimate_layer M5
+# Skew and slew at SS, so that TT keeps the 60 ps slew limit with margin
+set clock_max_skew      25
+set clock_max_slew      60
+set clock_trim_buffer   BUFx2_ASAP7_75t_L
+set clock_trim_least    6
+set clock_trim_most     6
+set setup_margin        10
+# The SDC's 10 ps and 15 ps more for the routed tree
+set phy_capture_hold_uncertainty 25
+set hold_margin         5
+
+# ----------------------------------------------------------------------------
+# Fill and netlist
+# ----------------------------------------------------------------------------
+
+# Each threshold flavour's rows take fill of their own implant.
+set fill_cells          {}
+foreach vt {L R SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set physical_cells      [concat TAPCELL_ASAP7_75t_L $fill_cells]
 
 # ----------------------------------------------------------------------------
 # Scan
