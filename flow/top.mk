@@ -15,7 +15,8 @@ TOP_PICTURES := build/pics
 KLAYOUT      ?= klayout
 GDS_RUN       = $(KLAYOUT) -zz
 
-.PHONY: FORCE floorplan-top place-top clock-tree-top route-top final-top pictures-top ir-top views-partition
+.PHONY: FORCE floorplan-top place-top clock-tree-top route-top final-top pictures-top ir-top views-partition \
+        flat-timing ir-levels
 FORCE:
 
 .PRECIOUS: $(TOP_DIR)/%.odb $(TOP_DIR)/%.def $(TOP_DIR)/stamps/%.sha256 $(VIEW_DIR)/stamps/%.sha256
@@ -148,6 +149,27 @@ $(TOP_DIR)/reports/6_detail_place.ir.rpt: $(TOP_DIR)/6_detail_place.odb $(TOP_FL
 	@PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) $(TOP_FLOW)/ir_estimate.tcl > $(TOP_DIR)/logs/ir_estimate.log 2>&1 \
 	    || { tail -20 $(TOP_DIR)/logs/ir_estimate.log; exit 1; }
 	@cat $@
+
+# ----------------------------------------------------------------------------
+# Both levels
+# ----------------------------------------------------------------------------
+
+# Flat timing reads both routed netlists and their parasitics, one corner a
+# session. The drop of both levels is summed from their sign-off runs.
+STA ?= sta
+FLAT_DIR := build/flat
+
+$(FLAT_DIR)/%.rpt: scripts/flat_timing.tcl $(TOP_DIR)/final.v $(TOP_DIR)/final.spef \
+                   constraints/kgen_top_func.sdc FORCE
+	@mkdir -p $(@D)
+	@FLAT_CORNER=$* FLAT_REPORTS=$(FLAT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1; \
+	    status=$$?; grep -E "^(Flat|PASS|FAIL)" $(FLAT_DIR)/$*.log; exit $$status
+
+flat-timing: $(FLAT_DIR)/ss.rpt $(FLAT_DIR)/ff.rpt
+
+ir-levels:
+	@tclsh scripts/ir_levels.tcl
 
 # ----------------------------------------------------------------------------
 # Pictures
