@@ -10,23 +10,17 @@
 
 package require json
 
+# The sign-off folders of the partition and of the top may be given as
+# arguments, in that order.
 set root [file normalize [file join [file dirname [info script]] ..]]
-
-proc setting {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    return $default
-}
+set partition_run [expr {[llength $argv] > 0 ? [lindex $argv 0] : "$root/build/signoff/kgen_partition"}]
+set top_run       [expr {[llength $argv] > 1 ? [lindex $argv 1] : "$root/build/signoff/kgen_top"}]
+set limit_pct     3.0
 
 proc fail {message} {
     puts "FAIL $message"
     exit 1
 }
-
-set partition_run [setting IR_PARTITION_RUN $root/build/signoff/kgen_partition]
-set top_run       [setting IR_TOP_RUN       $root/build/signoff/kgen_top]
-set limit_pct     3.0
 set partitions    {u_part0 u_part1 u_part2 u_part3}
 set rails         {VDD VSS}
 
