@@ -374,10 +374,67 @@ package kgen_test_pkg;
         //   R7: write carried across reset
         //   R9: PHY key input in test mode
         //   R9: PHY key fold at the result ports
+        //   R9: partitions alike in test mode
         //   S2: reset ordering at ports
         //   S2: row 0 survives reset
         //   Credits back to eight
         // ====================================================================
+
+        // Fold of the PHY key pins onto the result capture register, with
+        // key_valid held at 0: data over source over valid
+        function logic [82:0] folded_key(key_t key, logic [1:0] source);
+            logic [306:0] pins = {key, source, 1'b0};
+            logic [82:0]  folded = '0;
+            for (int i = 0; i < 307; i++)
+                folded[i % 83] ^= pins[i];
+            return folded;
+        endfunction
+
+        // The PHY key register keeps the last key sent, so in test mode the
+        // result ports show that key's fold in every cycle. One tuple whose
+        // key folds onto a valid result is sent alone on pipeline PIPE
+        // before test mode is entered.
+        task phy_key_fold(int pipe);
+            tuple_t      tuple;
+            logic [82:0] folded;
+            longint      start;
+            int          tries = 0;
+            env.stop_and_drain();
+            env.fold_pipelines.delete();
+            start = env.accepted_total[pipe];
+            do begin
+                tuple  = env.pool.make(pipe, env.driver[pipe].serial);
+                folded = folded_key(env.sb.latest.tables.key_of(tuple), 2'(pipe));
+                tries++;
+            end while (!folded[0] && tries < 64);
+            if (!folded[0])
+                kgen_report::error("testbench: no tuple folds onto a valid test-mode result");
+            env.pool.special.push_back(tuple);
+            env.pool.special_percent = 100;
+            env.driver[pipe].have_tuple = 1'b0;
+            env.driver[pipe].mode = MODE_SINGLE;
+            while (env.accepted_total[pipe] == start)
+                @(posedge bus.clk);
+            env.driver[pipe].mode = MODE_IDLE;
+            env.pool.special.delete();
+            env.pool.special_percent = 0;
+            env.drain();
+
+            // Outputs are not defined in test mode, so the unknown-value
+            // check rests until the next core reset.
+            env.sb.ignore_tuples = 1'b1;
+            env.x_armed = 1'b0;
+            bus.test_mode = 1'b1;
+            env.fold_check = 1'b1;
+            env.cycles(10);
+            env.fold_check = 1'b0;
+            if (env.fold_pipelines.size() != 1 || !env.fold_pipelines.exists(folded[82:3])
+                || env.fold_pipelines[folded[82:3]] != 4'(1 << folded[2:1]))
+                kgen_report::error($sformatf(
+                    "test mode: key of tag %h should fold to %h on pipeline %0d, %0d other values seen",
+                    tuple.tag, folded[82:3], folded[2:1], env.fold_pipelines.size()));
+            env.fold_pipelines.delete();
+        endtask
 
         // In test mode the result capture register takes the XOR fold of
         // the PHY key register in every cycle. The source folds onto the
@@ -460,12 +517,8 @@ package kgen_test_pkg;
 
             // Test mode holds the PHY's key input at 0; the core reset then
             // empties what test mode left in the contexts.
-            // Outputs are not defined in test mode, so the unknown-value
-            // check rests until the reset.
-            env.sb.ignore_tuples = 1'b1;
-            env.x_armed = 1'b0;
+            phy_key_fold(0);
             base = lookaside_phy_bench_pkg::accept_count;
-            bus.test_mode = 1'b1;
             test_mode_fold();
             test_mode_writes();
             env.set_modes(MODE_SATURATE);
@@ -476,6 +529,11 @@ package kgen_test_pkg;
             env.x_armed = 1'b1;
             if (env.sb.ignore_tuples)
                 kgen_report::error("testbench: core reset left tuples ignored");
+
+            // The fold of a second key, then out of test mode by a core reset
+            phy_key_fold(3);
+            env.core_reset(8);
+            env.x_armed = 1'b1;
 
             // Plain core reset in mid-traffic, with the APB port used meanwhile
             env.driver[0].mode = MODE_SATURATE;
