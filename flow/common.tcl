@@ -131,6 +131,8 @@ proc report_corners {stage} {
         }
     }
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+    figure [format "slew, load and fanout violations %d, %d, %d" [sta::max_slew_violation_count] \
+                [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 }
 
 # Global routing with its congestion table among the figures. Returns the
@@ -153,9 +155,21 @@ proc route_globally {stage args} {
     lindex [lsearch -inline -glob [lrange $lines $table end] "Total *"] end
 }
 
-# The stitched scan enable tree is part of the scan plan, so repair leaves
-# it as it is.
+# The buffers of the stitched scan enable tree are part of the scan plan,
+# so repair keeps them. It may buffer their nets further where cells moved
+# apart and slowed the enable's edge.
 proc keep_scan_enable_tree {} {
     set_dont_touch [get_cells scan_enable_buffer*]
-    set_dont_touch [get_nets scan_enable_chain*]
+}
+
+# The legalizer treats a partial blockage as a hard one and would empty the
+# bands and the channel, so they turn soft once global placement has spread
+# the cells. DEF allows a blockage to be partial or soft, not both.
+proc soften_blockages {} {
+    foreach blockage [[ord::get_db_block] getBlockages] {
+        if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+            $blockage setMaxDensity 0
+            $blockage setSoft
+        }
+    }
 }

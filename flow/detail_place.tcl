@@ -21,16 +21,7 @@ repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_R/H
 # Legal placement
 # ----------------------------------------------------------------------------
 
-# The legalizer treats a partial blockage as a hard one and would empty the
-# pin bands, so they turn soft now that global placement has spread the cells.
-# DEF allows a blockage to be partial or soft, not both.
-foreach blockage [[ord::get_db_block] getBlockages] {
-    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
-        $blockage setMaxDensity 0
-        $blockage setSoft
-    }
-}
-
+soften_blockages
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -59,13 +59,26 @@ if {$outside} {
 # cut into columns of equal count from west to east. Each chain runs south
 # through the west half of its column and back north through the east
 # half, so it starts and ends under the north edge.
+#
+# Global placement leaves some flops over the SRAMs, and legalizing moves
+# each to the nearer side. Below the prefix SRAM's top that is always the
+# channel side of the exact-match SRAM, since the prefix SRAM fills the way
+# west.
 foreach {name master wrapper orient} $srams {
-    if {$name eq "exact"} { set divide [lindex [centre [find_sram $master $wrapper]] 0] }
+    dict set sram_box $name [[find_sram $master $wrapper] getBBox]
 }
+set exact_box  [dict get $sram_box exact]
+set divide     [expr {([$exact_box xMin] + [$exact_box xMax]) / 2}]
+set prefix_top [expr {[[dict get $sram_box prefix] yMax] + [dbu $sram_halo_top]}]
 set west {}
 set east {}
 foreach entry $flops {
-    if {[lindex $entry 1] < $divide} { lappend west $entry } else { lappend east $entry }
+    lassign $entry inst x y
+    if {$x >= $divide || ($x >= [$exact_box xMin] && $y <= $prefix_top)} {
+        lappend east $entry
+    } else {
+        lappend west $entry
+    }
 }
 set east_chains [expr {max(1, round(double($scan_chains) * [llength $east] / [llength $flops]))}]
 
