@@ -339,6 +339,7 @@ package kgen_model_pkg;
         logic [127:0] root;
         logic [127:0] level1_node [8];
         logic [127:0] leaf [8][8];
+        int           near [$];
 
         function new(int direction, logic [4:0] first_block);
             this.direction = direction;
@@ -347,11 +348,18 @@ package kgen_model_pkg;
                 leaf_block[c] = first_block + 5'(c) + 5'd1;
         endfunction
 
-        static function void sorted_boundaries(kgen_random random, int low, int high,
-                                               int count, ref logic [15:0] bound [7]);
+        // Most boundaries inside LOW to HIGH come from NEAR where it has
+        // values there, the others at random.
+        function void sorted_boundaries(kgen_random random, int low, int high,
+                                        int count, ref logic [15:0] bound [7]);
             int value [7];
-            for (int i = 0; i < count; i++)
-                value[i] = (high > low) ? int'(random.between(low, high)) : low;
+            int in_range [$] = near.find(v) with (v >= low && v <= high);
+            for (int i = 0; i < count; i++) begin
+                if (in_range.size() > 0 && random.chance(60))
+                    value[i] = in_range[random.below(in_range.size())];
+                else
+                    value[i] = (high > low) ? int'(random.between(low, high)) : low;
+            end
             for (int i = 0; i < count; i++)
                 for (int j = i + 1; j < count; j++)
                     if (value[j] < value[i]) begin
@@ -364,8 +372,16 @@ package kgen_model_pkg;
         endfunction
 
         // Each node's boundaries fall inside the interval that leads to it.
-        function void build_random(kgen_random random);
+        // Boundaries are drawn mostly on the given ports and one above them,
+        // so that every compare meets a port equal to its boundary and a
+        // port just below it.
+        function void build_random(kgen_random random, logic [15:0] ports [$] = '{});
             logic [15:0] root_bound [7];
+            near.delete();
+            foreach (ports[i]) begin
+                near.push_back(int'(ports[i]));
+                near.push_back(int'(ports[i]) + 1);
+            end
             sorted_boundaries(random, 1, 65535, 7, root_bound);
             root = range_node(root_bound[0], root_bound[1], root_bound[2], root_bound[3],
                               root_bound[4], root_bound[5], root_bound[6], level1_block);

@@ -142,11 +142,11 @@ package kgen_test_pkg;
             // Range trees, with the rows on the pool's paths
             tree[SOURCE]      = new(SOURCE, 5'd23);
             tree[DESTINATION] = new(DESTINATION, 5'd14);
-            tree[SOURCE].build_random(random);
-            tree[DESTINATION].build_random(random);
+            tree[SOURCE].build_random(random, port_list[SOURCE]);
+            tree[DESTINATION].build_random(random, port_list[DESTINATION]);
             spare_direction = random.below(2);
             spare = new(spare_direction, 5'd5);
-            spare.build_random(random);
+            spare.build_random(random, port_list[spare_direction]);
             spare_active  = 1'b0;
             spare_written = with_spare;
             for (int direction = 0; direction < 2; direction++) begin
