@@ -4,12 +4,20 @@
 
 # KLayout passes the inputs as variables; lists are separated by spaces.
 
+import os
+
 import pya
 
+# The reader takes relative LEF paths from the DEF's folder and silently
+# places a macro it can't find as if it had no size, which puts a mirrored
+# partition on the wrong side of its origin. Every path is made absolute.
 values = {name: globals()[name] for name in ("def", "lefs", "gds", "out", "tech", "black_boxes")}
-def_file = values["def"]
-lef_files = values["lefs"].split()
-gds_files = values["gds"].split()
+def_file = os.path.abspath(values["def"])
+lef_files = [os.path.abspath(path) for path in values["lefs"].split()]
+gds_files = [os.path.abspath(path) for path in values["gds"].split()]
+for path in [def_file] + lef_files + gds_files:
+    if not os.path.isfile(path):
+        raise SystemExit(f"{path} can't be read")
 black_boxes = set(values["black_boxes"].split())
 
 # ----------------------------------------------------------------------------
