@@ -2,9 +2,9 @@
 .. partition_place_1.rst: first placement of kgen_partition
 .. ===========================================================================
 
-#####################################
+#######################################
 Run 2: first placement of the partition
-#####################################
+#######################################
 
 The partition was taken from the synthesized netlist through floorplan,
 power grid, scan swap, global placement, scan stitching and detailed

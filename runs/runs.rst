@@ -2,9 +2,9 @@
 .. runs.rst: table of layout runs of Falster-KGEN
 .. ===========================================================================
 
-####################
+#################
 Falster-KGEN runs
-####################
+#################
 
 Each row is one run of a level that decided something. Setup and hold are at
 the SS corner with 5% OCV and 30 ps setup and 10 ps hold uncertainty, with
@@ -19,4 +19,10 @@ No.  Commit      Level                Stage        WNS ps  TNS ps Hold ps  Overf
                                                                                           1,422
 2    b5b6e01     ``kgen_partition``   placement    +87.3   0      n/a      420      n/a   2,068      ``partition_place_1.rst``
 3    fd067a9     ``kgen_top``         placement    +104.8  0      n/a      283      n/a   2,326      ``top_place_1.rst``
+4    b9bc477     ``kgen_partition``   placement    +144.9  0      n/a      342      n/a   2,065      ``partition_outline_2.rst``
+5    bba7954     ``kgen_partition``   routed       +111.0  0      +6.3 FF  0        0     2,268      ``partition_route_1.rst``
+6    ffb6fbe     ``kgen_top``         routed       +166    0      -3.9 FF  0        0     36,543     ``top_route_1.rst``
+                                                                                          with
+                                                                                          partitions
+7    8c74fe1     flat                 routed       +133.9  0      -5.0 FF  n/a      n/a   n/a        ``flat_timing_1.rst``
 ===  =========== ==================== ============ ======= ====== ======== ======== ===== ========== ===================================

@@ -2,9 +2,9 @@
 .. synthesis_size.rst: first synthesis and the choice of KEY_CONTEXTS
 .. ===========================================================================
 
-#######################################
+#####################################
 Run 1: first synthesis of both levels
-#######################################
+#####################################
 
 Both levels were synthesized at the SS corner at 1.0 GHz from commit a9207b7
 (``make synth``), and the partition also at every legal ``KEY_CONTEXTS`` by a

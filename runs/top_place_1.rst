@@ -2,9 +2,9 @@
 .. top_place_1.rst: first placement of kgen_top
 .. ===========================================================================
 
-##############################
+#################################
 Run 3: first placement of the top
-##############################
+#################################
 
 The top was placed with the partition as a hard macro, from abstract and
 timing views written from the placed partition of run 2 (ideal clocks,
