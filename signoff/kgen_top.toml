@@ -61,6 +61,12 @@ modes  = ["func"]
 reason = "asynchronous resets of the two domains, each into its own synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "the same synchronizers in scan shift; the resets have no bypass in test mode"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_spine.u_apb.request", "u_spine.u_twr.acknowledge"]
 reason = "table-write handshake request and acknowledge"
