@@ -96,13 +96,15 @@ package kgen_test_pkg;
         // values whose rows are all written. Pool values share rows, so a
         // few writes serve many distinct lookups: four leading words in
         // each of two prefix rows, and per direction five ports that hash
-        // to one exact-match row and lie close together in the range tree.
+        // to one exact-match row, with range boundaries on and just above
+        // them.
         task program_tables(bit with_spare);
             logic [127:0] range_rows [logic [7:0]];
             logic [15:0]  word_list [$];
             logic [15:0]  port_list [2][$];
             logic [7:0]   header_list [$];
             logic [15:0]  spread [5] = '{16'h0000, 16'h0081, 16'h0102, 16'h0183, 16'h0204};
+            fill_clock(1'b1);
 
             // Next-header map
             header_list = '{8'd6, 8'd17, 8'(random.between(18, 255))};
@@ -171,7 +173,29 @@ package kgen_test_pkg;
             env.pool.destination_words = word_list;
             env.pool.source_ports      = port_list[SOURCE];
             env.pool.destination_ports = port_list[DESTINATION];
+            fill_clock(1'b0);
             kgen_report::note($sformatf("tables programmed with %0d writes", apb.completed));
+        endtask
+
+        // Table fills run the APB clock at 400 MHz to save simulation time.
+        // The handshake is asynchronous, so only its rate changes. Fills
+        // may nest, and the last one to end restores the clock.
+        realtime apb_period;
+        int      fill_depth;
+
+        task fill_clock(bit fast);
+            if (fast) begin
+                if (fill_depth == 0) begin
+                    apb_period      = bus.pclk_period;
+                    bus.pclk_period = 2.5;
+                end
+                fill_depth++;
+            end
+            else begin
+                fill_depth--;
+                if (fill_depth == 0)
+                    bus.pclk_period = apb_period;
+            end
         endtask
 
         // Index 0 of every table, read by pool values, so that a stray write
@@ -179,6 +203,7 @@ package kgen_test_pkg;
         task program_row_zero();
             logic [7:0]   tag = 8'(random.between(1, 255));
             logic [127:0] range_rows [logic [7:0]];
+            fill_clock(1'b1);
             apb.table_write(TABLE_NEXT_HEADER, 8'd0, 128'(random.between(1, 15)));
             apb.table_write(TABLE_PREFIX, 8'd0,
                             128'(prefix_row(prefix_way(tag, 8'(random.between(1, 255))),
@@ -199,6 +224,7 @@ package kgen_test_pkg;
             env.pool.destination_words.push_back({tag, tag[3:0], tag[7:4]});
             env.pool.source_ports.push_back(16'd0);
             env.pool.destination_ports.push_back(16'd0);
+            fill_clock(1'b0);
         endtask
 
         int         changed_table;
@@ -991,11 +1017,9 @@ package kgen_test_pkg;
         // A base row and the eight rows one address bit away from it, each
         // with contents of its own, in the prefix SRAM and in both halves of
         // the exact-match SRAM. Two rows that share a location then miss
-        // each other's words and ports. The writes run with the APB clock
-        // at 400 MHz to save simulation time.
+        // each other's words and ports.
         task address_walk(ref logic [15:0] words [$], ref logic [15:0] ports [$]);
-            realtime apb_period = bus.pclk_period;
-            bus.pclk_period = 2.5;
+            fill_clock(1'b1);
             for (int bit_index = -1; bit_index < 8; bit_index++) begin
                 logic [7:0]  index = 8'hA6 ^ (bit_index < 0 ? 8'h00 : 8'(1 << bit_index));
                 logic [7:0]  tag = 8'(8'h71 + bit_index);
@@ -1017,7 +1041,7 @@ package kgen_test_pkg;
                 end
                 ports.push_back(port);
             end
-            bus.pclk_period = apb_period;
+            fill_clock(1'b0);
         endtask
 
         task table_limits();
@@ -1029,6 +1053,7 @@ package kgen_test_pkg;
             logic [127:0] row;
             logic [63:0]  prefix_row_value;
             kgen_tables   model;
+            fill_clock(1'b1);
 
             // Next-header entries 0 and 255
             apb.table_write(TABLE_NEXT_HEADER, 8'd0, 128'hA);
@@ -1136,6 +1161,7 @@ package kgen_test_pkg;
                 apb.table_write(TABLE_RANGE, index, range_rows[index]);
             apb.table_write(TABLE_SOURCE_ROOT, 8'hFF, tree[SOURCE].root);
             apb.table_write(TABLE_DESTINATION_ROOT, 8'h00, tree[DESTINATION].root);
+            fill_clock(1'b0);
 
             // The model against the values that the tables were built for
             model = env.sb.latest.tables;
@@ -1186,12 +1212,9 @@ package kgen_test_pkg;
         // at every index, so an entry that takes the data of another
         // table's write, at its own index or at any, reads 0. Entries are
         // written in groups of one code, so that the data register changes
-        // once a group. The APB clock runs at 400 MHz for the fill to save
-        // simulation time; the handshake is asynchronous, so only its rate
-        // changes.
+        // once a group.
         task next_header_sweep();
-            realtime apb_period = bus.pclk_period;
-            bus.pclk_period = 2.5;
+            fill_clock(1'b1);
             for (int code = 1; code < 15; code++)
                 for (int entry = 0; entry < 256; entry++)
                     if ((entry == 255 ? 14 : entry % 13 + 1) == code)
@@ -1199,7 +1222,7 @@ package kgen_test_pkg;
             apb.write_expect(TWR_DATA0, 32'd0, 1'b0);
             for (int index = 0; index < 256; index++)
                 apb.table_write(6, 8'(index), 128'h0);
-            bus.pclk_period = apb_period;
+            fill_clock(1'b0);
 
             // Each pipeline reads the entries in turn.
             env.pool.header_sweep = 1'b1;
