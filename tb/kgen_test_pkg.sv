@@ -1208,28 +1208,34 @@ package kgen_test_pkg;
         // Every next-header entry gets a code from 1 to 13, never the all
         // zeros or all ones that an unwritten entry may hold, and entry 255,
         // written last, gets 14. An entry that takes every next-header
-        // write thus ends at 14. A write of data 0 to table 6 then follows
+        // write thus ends at 14. After the pipelines have read the map,
+        // every entry is written again with the inverse code, so each code
+        // bit is read both ways. A write of data 0 to table 6 then follows
         // at every index, so an entry that takes the data of another
         // table's write, at its own index or at any, reads 0. Entries are
         // written in groups of one code, so that the data register changes
         // once a group.
         task next_header_sweep();
-            fill_clock(1'b1);
-            for (int code = 1; code < 15; code++)
-                for (int entry = 0; entry < 256; entry++)
-                    if ((entry == 255 ? 14 : entry % 13 + 1) == code)
-                        apb.table_write(TABLE_NEXT_HEADER, 8'(entry), 128'(code));
-            apb.write_expect(TWR_DATA0, 32'd0, 1'b0);
-            for (int index = 0; index < 256; index++)
-                apb.table_write(6, 8'(index), 128'h0);
-            fill_clock(1'b0);
+            for (int pass = 0; pass < 2; pass++) begin
+                fill_clock(1'b1);
+                for (int code = 1; code < 15; code++)
+                    for (int entry = 0; entry < 256; entry++)
+                        if (((entry == 255 ? 14 : entry % 13 + 1) ^ (pass * 15)) == code)
+                            apb.table_write(TABLE_NEXT_HEADER, 8'(entry), 128'(code));
+                if (pass == 1) begin
+                    apb.write_expect(TWR_DATA0, 32'd0, 1'b0);
+                    for (int index = 0; index < 256; index++)
+                        apb.table_write(6, 8'(index), 128'h0);
+                end
+                fill_clock(1'b0);
 
-            // Each pipeline reads the entries in turn.
-            env.pool.header_sweep = 1'b1;
-            env.set_modes(MODE_SATURATE);
-            env.cycles(1040);
-            env.stop_and_drain();
-            env.pool.header_sweep = 1'b0;
+                // Each pipeline reads the entries in turn.
+                env.pool.header_sweep = 1'b1;
+                env.set_modes(MODE_SATURATE);
+                env.cycles(1040);
+                env.stop_and_drain();
+                env.pool.header_sweep = 1'b0;
+            end
         endtask
 
         // ====================================================================
