@@ -101,7 +101,7 @@ foreach bundle $bundles {
 set net [lindex $bundles end 0]
 set m6_y [lindex $m6_straps end 0]
 set m8_y [lindex $m8_straps end 0]
-while {$m6_y + $bundle_step + $m8_width / 2 < $core_top} {
+while {max($m6_y, $m8_y) + $bundle_step + $m8_width / 2 < $core_top} {
     set net [expr {$net eq "VDD" ? "VSS" : "VDD"}]
     set m6_y [expr {$m6_y + $bundle_step}]
     set m8_y [expr {$m8_y + $bundle_step}]

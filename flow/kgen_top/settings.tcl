@@ -75,9 +75,10 @@ set m5_pitch            5.4
 set m5_offset           1.5
 set m7_width            0.544
 set m8_width            2.0
-set m9_width            6.0
+# The deck allows M9 2 um wide at most.
+set m9_width            2.0
 set m9_spacing          1.0
-set m9_target_pitch     17.5
+set m9_target_pitch     9.0
 # The grid holds wide M8 and M9 straps 1.2 um off the PHY's obstruction.
 set landing_gap         1.2
 set m67_cut_pitch       0.078
