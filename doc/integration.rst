@@ -2,9 +2,9 @@
 .. integration.rst: notes for chip integration of Falster-KGEN
 .. ===========================================================================
 
-####################################
+##############################
 Falster-KGEN integration notes
-####################################
+##############################
 
 Falster-KGEN is delivered as one top-level block, ``kgen_top``, with four
 copies of one hardened partition, ``kgen_partition``, and the SerDes team's

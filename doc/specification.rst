@@ -2,9 +2,9 @@
 .. specification.rst: Falster-KGEN design specification
 .. ===========================================================================
 
-##################################
+#################################
 Falster-KGEN design specification
-##################################
+#################################
 
 Falster-KGEN is the IPv6 classification key encoder of a router line-card
 packet processor. Four ingress pipelines of 100 Gb/s each hand it flow
