@@ -96,15 +96,18 @@ package kgen_test_pkg;
         // values whose rows are all written. Pool values share rows, so a
         // few writes serve many distinct lookups: four leading words in
         // each of two prefix rows, and per direction five ports that hash
-        // to one exact-match row, with range boundaries on and just above
-        // them.
-        task program_tables(bit with_spare);
+        // to one exact-match row and lie close together. With ON_PORTS the
+        // range boundaries are drawn on and just above those ports, which
+        // spreads them over more range rows, so the fill then runs fast.
+        task program_tables(bit with_spare, bit on_ports = 1'b0);
             logic [127:0] range_rows [logic [7:0]];
             logic [15:0]  word_list [$];
             logic [15:0]  port_list [2][$];
             logic [7:0]   header_list [$];
             logic [15:0]  spread [5] = '{16'h0000, 16'h0081, 16'h0102, 16'h0183, 16'h0204};
-            fill_clock(1'b1);
+            logic [15:0]  no_ports [$];
+            if (on_ports)
+                fill_clock(1'b1);
 
             // Next-header map
             header_list = '{8'd6, 8'd17, 8'(random.between(18, 255))};
@@ -144,11 +147,11 @@ package kgen_test_pkg;
             // Range trees, with the rows on the pool's paths
             tree[SOURCE]      = new(SOURCE, 5'd23);
             tree[DESTINATION] = new(DESTINATION, 5'd14);
-            tree[SOURCE].build_random(random, port_list[SOURCE]);
-            tree[DESTINATION].build_random(random, port_list[DESTINATION]);
+            tree[SOURCE].build_random(random, on_ports ? port_list[SOURCE] : no_ports);
+            tree[DESTINATION].build_random(random, on_ports ? port_list[DESTINATION] : no_ports);
             spare_direction = random.below(2);
             spare = new(spare_direction, 5'd5);
-            spare.build_random(random, port_list[spare_direction]);
+            spare.build_random(random, on_ports ? port_list[spare_direction] : no_ports);
             spare_active  = 1'b0;
             spare_written = with_spare;
             for (int direction = 0; direction < 2; direction++) begin
@@ -173,13 +176,14 @@ package kgen_test_pkg;
             env.pool.destination_words = word_list;
             env.pool.source_ports      = port_list[SOURCE];
             env.pool.destination_ports = port_list[DESTINATION];
-            fill_clock(1'b0);
+            if (on_ports)
+                fill_clock(1'b0);
             kgen_report::note($sformatf("tables programmed with %0d writes", apb.completed));
         endtask
 
-        // Table fills run the APB clock at 400 MHz to save simulation time.
-        // The handshake is asynchronous, so only its rate changes. Fills
-        // may nest, and the last one to end restores the clock.
+        // Large table fills run the APB clock at 400 MHz to save simulation
+        // time. The handshake is asynchronous, so only its rate changes.
+        // Fills may nest, and the last one to end restores the clock.
         realtime apb_period;
         int      fill_depth;
 
@@ -203,7 +207,6 @@ package kgen_test_pkg;
         task program_row_zero();
             logic [7:0]   tag = 8'(random.between(1, 255));
             logic [127:0] range_rows [logic [7:0]];
-            fill_clock(1'b1);
             apb.table_write(TABLE_NEXT_HEADER, 8'd0, 128'(random.between(1, 15)));
             apb.table_write(TABLE_PREFIX, 8'd0,
                             128'(prefix_row(prefix_way(tag, 8'(random.between(1, 255))),
@@ -224,7 +227,6 @@ package kgen_test_pkg;
             env.pool.destination_words.push_back({tag, tag[3:0], tag[7:4]});
             env.pool.source_ports.push_back(16'd0);
             env.pool.destination_ports.push_back(16'd0);
-            fill_clock(1'b0);
         endtask
 
         int         changed_table;
@@ -1301,7 +1303,7 @@ package kgen_test_pkg;
         task random_mix();
             bit core_done = 1'b0;
             bit apb_done  = 1'b0;
-            program_tables(1'b1);
+            program_tables(1'b1, 1'b1);
             for (int step = 0; step < 24; step++) begin
                 case (random.below(10))
                     0, 1: for (int p = 0; p < 4; p++) begin
