@@ -15,4 +15,8 @@ set options {}
 if {!$::env(PICTURE_SUPPLY)} {
     lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
 }
-save_image -width 1600 {*}$options $::env(PICTURE)
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+    set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width {*}$options $::env(PICTURE)
