@@ -79,6 +79,11 @@ proc read_timing {{tree_built 0}} {
     # a few picoseconds of the tree. Their clock pins get more hold
     # uncertainty in the flow alone, so that repair pads these paths.
     if {$tree_built} {
+        # Scan shift holds scan_en to its budget at every SE pin, which the
+        # functional constraints leave free. Its hold side is given here, so
+        # that repair pads those paths too.
+        set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+
         set clock_pins {}
         foreach pin [get_fanout -from [get_pins {u_phy/result_* u_phy/key_credit}] -endpoints_only] {
             lappend clock_pins {*}[get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock == 1"]
@@ -129,7 +134,7 @@ proc report_hold {stage} {
 # Clock arrival at a pin, midway between its early and late rising edge
 proc clock_arrival {pin clock corner} {
     with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_pins $pin]}
-    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text - early late]} {
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text - early late]} {
         return ""
     }
     expr {($early + $late) / 2}
@@ -157,8 +162,11 @@ proc report_clock_arrivals {stage} {
             puts $line
             puts $report $line
             foreach pin [get_pins -of_objects [get_cells {u_part0 u_part1 u_part2 u_part3 u_phy}] -filter "direction == input"] {
+                if {![sta::is_clock $pin]} {
+                    continue
+                }
                 set arrival [clock_arrival [get_full_name $pin] $clock $corner]
-                if {$arrival eq "" || ![sta::is_clock_src $pin] && ![sta::is_clock $pin]} {
+                if {$arrival eq ""} {
                     continue
                 }
                 set line [format "    %-14s %7.1f ps, %7.1f ps from the mean" [get_full_name $pin] $arrival \

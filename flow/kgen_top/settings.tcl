@@ -58,7 +58,8 @@ set row_halo            1.08
 set phy_keepout         4.0
 set phy_band_height     20.0
 set phy_band_density    0.45
-set tap_cell            TAPCELL_ASAP7_75t_L
+# The partition's own taps, so that the top's checks know them inside it
+set tap_cell            TAPCELL_ASAP7_75t_R
 set tap_distance        25
 set pin_layer           M5
 set pin_spacing         3
@@ -137,7 +138,7 @@ set fill_cells          {}
 foreach vt {L R SL} {
     lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
-set physical_cells      [concat TAPCELL_ASAP7_75t_L $fill_cells]
+set physical_cells      [concat $tap_cell $fill_cells]
 
 # ----------------------------------------------------------------------------
 # Scan
