@@ -280,21 +280,32 @@ that reset reaches it.
 
 The outline is a strip of about 4.5:1 between the ingress pipelines to the
 north and the packet buffer to the south. The partitions sit in a row, two on
-each side of the spine, and the west pair is mirrored to face it. The first
-cut is given below; the first synthesis's cell area resets it for 53%
-starting utilization in the partitions, where utilization is standard-cell
-area over the core less the macros and their halos.
+each side of the spine, and the west pair is mirrored to face it.
 
-========================== =============================================
-Item                       First cut
-========================== =============================================
-Die                        490 x 108 um
-Partition                  96 x 106 um
-Spine                      72 x 106 um
-Channels                   8 um between neighbours, 12 um at most
-Order, west to east        ``u_part0`` (MY), ``u_part1`` (MY), spine,
-                           ``u_part2`` (R0), ``u_part3`` (R0)
-========================== =============================================
+The partition's area follows from 53% starting utilization, where
+utilization is standard-cell area, with every flop counted as its scan twin,
+over the core less the SRAMs and their halos. Its height H then follows from
+the strip: with r = 4.5, s the spine and four channels (104 um) and A the
+partition's die area, four partitions in a row give r H^2 - s H - 4 A = 0.
+The first cut and the outline of the routed layouts (runs 5 and 6 in the
+runs table) are given below.
+
+========================== ======================= ================================
+Item                       First cut               Routed layout
+========================== ======================= ================================
+Die                        490 x 108 um            436.00 x 97.20 um (4.49:1)
+Partition die              96 x 106 um             82.458 x 96.120 um
+Partition core             n/a                     81.270 x 95.040 um
+Starting utilization       n/a                     53.0% (1,917.0 of 3,616.4 um2)
+Spine                      72 x 106 um             72 um wide
+Channels                   8 um                    8 um, 12 um at most
+========================== ======================= ================================
+
+West to east the row is ``u_part0`` (MY), ``u_part1`` (MY), the spine,
+``u_part2`` (R0) and ``u_part3`` (R0).
+
+The SRAMs are 84 um tall, so the band above them is about 10 um. It carries
+the east-west wiring of the partition on M2 and M4 and holds no cells.
 
 6.2 Partition
 -------------
