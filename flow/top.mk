@@ -201,3 +201,8 @@ final-top: $(TOP_DIR)/final.gds
 pictures-top: $(TOP_PICTURES)/kgen_top_floorplan.png $(TOP_PICTURES)/kgen_top_placed.png \
               $(TOP_PICTURES)/kgen_top_routed.png $(TOP_PICTURES)/kgen_top_routed_small.png
 ir-top: $(TOP_DIR)/reports/6_detail_place.ir.rpt
+
+# Bump feed points of the top's sign-off, from the drop estimate's sources
+.PHONY: power-sources-top
+power-sources-top: $(TOP_DIR)/reports/6_detail_place.ir.rpt
+	@python3 scripts/write_power_sources.py $(TOP_DIR)/reports signoff/kgen_top_power.toml

@@ -2,7 +2,7 @@
 # kgen_top.toml: sign-off configuration of the top level
 # =============================================================================
 
-include = "signoff/kgen_top.limits.toml"
+include = ["signoff/kgen_top.limits.toml", "signoff/kgen_top_power.toml"]
 design  = "design.json"
 
 # PHY macro, a black box with views of its own
