@@ -47,14 +47,15 @@ own-checks: | signoff-top
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Function and bench at both levels, the four-state reset check, the
+# Function, bench, coverage and mutants of the whole design, function and
+# bench of the partition where it stands, the four-state reset check, the
 # partition flow to detailed placement with its floorplan check and
 # equivalence proof, and the early constraint checks of both levels.
 CI_PARTITION_PLACED := build/kgen_partition/6_detail_place
 
 ci:
 	@scripts/run_steps.sh \
-	    "top_function=signoff run signoff/kgen_top.toml --only lock,design,bench -j 8 --out build/ci/top_function" \
+	    "top_function=signoff run signoff/kgen_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/top_function" \
 	    "partition_function=signoff run signoff/kgen_partition.toml --only lock,design,bench -j 8 --out build/ci/partition_function" \
 	    "reset_xcheck=$(MAKE) xcheck" \
 	    "partition_place=$(MAKE) place-partition" \
