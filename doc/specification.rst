@@ -406,3 +406,21 @@ The root compare and the level 1 compare to the next SRAM address are the
 longest one-cycle paths. Each is a 16-bit magnitude compare against seven
 boundaries, a count of the results and a 2:1 address select, with 50 ps of
 SRAM setup after it.
+
+10 RTL freeze
+=============
+
+The RTL is frozen at commit a9207b7, after both levels reached GDS and their
+sign-off runs had been run whole. From then on an RTL change needs a reason
+from a report, a review or a failing test, and coverage runs in CI. The
+outline is frozen with it, as given below.
+
+========================== =================================================
+Item                       Frozen value
+========================== =================================================
+Die                        436.00 x 97.20 um (4.49:1)
+Partition die              82.458 x 96.120 um
+Partition core             81.270 x 95.040 um
+Partition utilization      53.0% at the start (1,917.0 of 3,616.4 um2)
+Channels                   8 um
+========================== =================================================
