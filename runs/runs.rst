@@ -21,8 +21,8 @@ No.  Commit      Level                Stage        WNS ps  TNS ps Hold ps  Overf
 3    fd067a9     ``kgen_top``         placement    +104.8  0      n/a      283      n/a   2,326      ``top_place_1.rst``
 4    b9bc477     ``kgen_partition``   placement    +144.9  0      n/a      342      n/a   2,065      ``partition_outline_2.rst``
 5    bba7954     ``kgen_partition``   routed       +111.0  0      +6.3 FF  0        0     2,268      ``partition_route_1.rst``
-6    ffb6fbe     ``kgen_top``         routed       +166    0      -3.9 FF  0        0     36,543     ``top_route_1.rst``
-                                                                                          with
-                                                                                          partitions
+6    ffb6fbe     ``kgen_top``         routed       +166    0      -3.9 FF  0        0     n/a        ``top_route_1.rst``
 7    8c74fe1     flat                 routed       +133.9  0      -5.0 FF  n/a      n/a   n/a        ``flat_timing_1.rst``
+8    9f62b0a     ``kgen_partition``   sign-off     +141.2  0      +5.6 FF  n/a      0     2,269      ``signoff_kgen_partition.txt``
+9    9227b0a     ``kgen_top``         sign-off     +145.2  0      -8.6 FF  n/a      0     3,076      ``signoff_kgen_top.txt``
 ===  =========== ==================== ============ ======= ====== ======== ======== ===== ========== ===================================

@@ -41,4 +41,5 @@ routed         +166      +17       -3.9      0 router violations
 ============== ========= ========= ========= =========================
 
 The hold miss at FF is on 12 port inputs of ``u_part3`` that only the
-partition can pad. Cell area is 36,543 um2 with the four partitions.
+partition can pad. The design area, cells and macros together, is 36,543 um2;
+the standard-cell area of the top alone was not recorded for this run.
