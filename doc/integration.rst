@@ -15,20 +15,22 @@ defined in the interface description.
 1 Hand-off views
 ================
 
-Each level's views are built by ``make views`` from a clean checkout. The
-views are listed below. None of them is committed; they are rebuilt from the
-committed RTL, constraints and scripts.
+The views below are built by ``make flow`` from a clean checkout. None of
+them is committed; they are rebuilt from the committed RTL, constraints and
+scripts. The top level's own abstract and timing views are not written yet,
+so a chip that instantiates ``kgen_top`` as a block has its GDS, netlist and
+parasitics but no LEF or Liberty of it; this is an open item.
 
-================= ======================================= =======================
-View              ``kgen_partition``                      ``kgen_top``
-================= ======================================= =======================
-GDS               ``build/kgen_partition/final.gds``      ``build/kgen_top/final.gds``
-LEF abstract      ``build/views/kgen_partition.lef``      ``build/views/kgen_top.lef``
-Liberty           SS, TT and FF timing views              SS, TT and FF timing views
-Netlist           routed netlist                          routed netlist
-SPEF              per corner                              per corner
-SDC               ``constraints/kgen_partition_*.sdc``    ``constraints/kgen_top_*.sdc``
-================= ======================================= =======================
+================= ================================================ ===============================
+View              ``kgen_partition``                               ``kgen_top``
+================= ================================================ ===============================
+GDS               ``build/kgen_partition/final.gds``               ``build/kgen_top/final.gds``
+LEF abstract      ``build/views/kgen_partition.lef``               not written yet
+Liberty           ``build/views/kgen_partition_{ss,tt,ff}.lib``    not written yet
+Netlist           ``build/kgen_partition/final.v``                 ``build/kgen_top/final.v``
+SPEF              ``build/views/kgen_partition_{ss,tt,ff}.spef``   ``build/kgen_top/final.spef``
+SDC               ``constraints/kgen_partition_*.sdc``             ``constraints/kgen_top_*.sdc``
+================= ================================================ ===============================
 
 The PHY's views (LEF, Liberty at SS, TT and FF, behavioral model) are
 written by the project from the SerDes team's figures and stand in
