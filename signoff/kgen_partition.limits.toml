@@ -25,3 +25,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline at RTL freeze: the partition sized for 53% starting utilization,
+# 82.5 x 96.1 um, with about 2% of allowance
+[[goal]]
+figure = "die_area_um2"
+max = 8100.0

@@ -76,3 +76,10 @@ max = 14
 [[goal]]
 figure = "bench_result_latency_cycles"
 max = 3
+
+# Outline at RTL freeze: the 4.5:1 strip of four partitions at 53% starting
+# utilization and the spine, 436.0 x 97.2 um, plus a band of at most 7 um
+# along the north edge for the port buffers
+[[goal]]
+figure = "die_area_um2"
+max = 45500.0
