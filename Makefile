@@ -9,7 +9,7 @@ all: synth
 
 # Tool layer and flow stages
 include tools/synth.mk
--include tools/pnr.mk tools/sim.mk tools/scan.mk flow/flow.mk flow/top.mk
+-include tools/pnr.mk tools/sim.mk tools/scan.mk flow/flow.mk flow/top.mk macros/lookaside_phy/views.mk
 
 # ----------------------------------------------------------------------------
 # Both levels
@@ -36,7 +36,7 @@ signoff: signoff-partition signoff-top own-checks
 signoff-partition: flow-partition
 	signoff run signoff/kgen_partition.toml -j 8
 
-signoff-top: flow-top | signoff-partition
+signoff-top: flow-top phy-views | signoff-partition
 	signoff run signoff/kgen_top.toml -j 8
 
 # The project's own checks of what the sign-off command does not judge

@@ -99,3 +99,16 @@ input_ns = [0.0, 0.45]
 name      = ["scan_out*"]
 modes     = ["func"]
 output_ns = [0.0, 0.5]
+
+# -----------------------------------------------------------------------------
+# PHY views against their generator
+# -----------------------------------------------------------------------------
+
+# make phy-views writes them into the build folder from gen_views.py
+[[rebuilt]]
+committed = "macros/lookaside_phy/lookaside_phy.lef"
+built     = "build/phy/views/lookaside_phy.lef"
+
+[[rebuilt]]
+committed = "macros/lookaside_phy/lookaside_phy_*.lib"
+built     = "build/phy/views/lookaside_phy_*.lib"
