@@ -80,3 +80,41 @@ input_ns  = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10.0
+
+# -----------------------------------------------------------------------------
+# Faults planted in the project's own checks
+# -----------------------------------------------------------------------------
+
+# Scan pins on the wrong edge, rebuilt through detailed placement
+[[fault]]
+patch   = "tests/faults/scan_pins_west.patch"
+command = "make check-floorplan-partition"
+says    = "FAIL  pins scan_in[0]"
+needs   = ["build/synth/kgen_partition/netlist.v",
+           "build/kgen_partition/1_floorplan.odb", "build/kgen_partition/2_grid.odb",
+           "build/kgen_partition/3_scan_swap.odb", "build/kgen_partition/4_global_place.odb",
+           "build/kgen_partition/5_scan_stitch.odb", "build/kgen_partition/6_detail_place.odb"]
+
+# Starting utilization off the specification, floorplan to scan swap
+[[fault]]
+patch   = "tests/faults/utilization_high.patch"
+build   = "make build/kgen_partition/3_scan_swap.odb"
+command = "make check-targets-partition"
+says    = "FAIL  starting_utilization"
+needs   = ["build/synth/kgen_partition/netlist.v",
+           "build/kgen_partition/1_floorplan.odb", "build/kgen_partition/2_grid.odb",
+           "build/kgen_partition/3_scan_swap.odb", "build/kgen_partition/3_scan_swap.def",
+           "build/kgen_partition/final.def"]
+
+# Inverting scan chains, stitched again and placed. The shift runs on the
+# placed netlist, because the changed end cells leave global routing with an
+# overflow that stops the flow before a routed netlist is written.
+[[fault]]
+patch   = "tests/faults/scan_chain_inverts.patch"
+build   = "make build/kgen_partition/6_detail_place.odb"
+command = "make scan-sim-partition SCAN_PARTITION_NETLIST=build/kgen_partition/6_detail_place.v"
+says    = "the chain inverts"
+needs   = ["build/synth/kgen_partition/netlist.v",
+           "build/kgen_partition/1_floorplan.odb", "build/kgen_partition/2_grid.odb",
+           "build/kgen_partition/3_scan_swap.odb", "build/kgen_partition/4_global_place.odb",
+           "build/kgen_partition/6_detail_place.v"]
