@@ -34,7 +34,9 @@ set row_height [expr {[$site getHeight] / double($dbu)}]
 # between every pair of neighbours.
 set core_width [expr {4 * $partition_width + $spine_width + 4 * $channel}]
 set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
-set core_height [expr {ceil($partition_height / $row_height - 1e-6) * $row_height}]
+# Rows above the partitions hold the buffers and hold pads of the ports
+# that stand over them.
+set core_height [expr {(ceil($partition_height / $row_height - 1e-6) + $port_rows) * $row_height}]
 set die_width [expr {$core_width + 2 * $edge_margin}]
 set die_height [expr {$core_height + $edge_margin}]
 

@@ -8,6 +8,19 @@ source [file join [file dirname [info script]] session.tcl]
 open_stage 3_scan_swap
 read_timing
 
+# Every port that switches gets a buffer of its own, which placement puts
+# in the rows under it: the port band above the partitions, or the spine.
+# Ports under case analysis are skipped by buffer_ports, so they get theirs
+# one by one.
+buffer_ports -buffer_cell $port_buffer
+foreach name {scan_en test_mode} {
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getInst] getMaster] ne [[ord::get_db] findMaster $port_buffer]} {
+        insert_buffer -net [$net getName] -buffer_cell $port_buffer
+    }
+}
+
 # Every key bus and the result path meet in the band above the PHY, whose
 # lower layers ran short of tracks at the first global route. Cells there
 # are held to a lower density while they are spread. The blockage goes

@@ -101,12 +101,28 @@ foreach bundle $bundles {
 set net [lindex $bundles end 0]
 set m6_y [lindex $m6_straps end 0]
 set m8_y [lindex $m8_straps end 0]
-while {max($m6_y, $m8_y) + $bundle_step + $m8_width / 2 < $core_top} {
+set partition_top 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "kgen_partition"} {
+        set partition_top [expr {max($partition_top, [[$inst getBBox] yMax] / double($dbu))}]
+    }
+}
+while {max($m6_y, $m8_y) + $bundle_step + $m8_width / 2 < $partition_top} {
     set net [expr {$net eq "VDD" ? "VSS" : "VDD"}]
     set m6_y [expr {$m6_y + $bundle_step}]
     set m8_y [expr {$m8_y + $bundle_step}]
     lappend m6_straps [list $m6_y $net]
     lappend m8_straps [list $m8_y $net]
+}
+
+# The port band gets one M6 strap of each net, where its M5 straps meet
+# them. In a first band an M6 strap ran just above the partitions' north
+# pins, and the router's M6 access to those pins broke end-of-line and
+# spacing rules against it, so the pair keeps clear of the pins.
+set y [expr {$partition_top + $port_strap_clearance + $m6_width / 2}]
+foreach step {0 1} {
+    set net [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+    lappend m6_straps [list [expr {$y + $step * 1.5 * $m6_width}] $net]
 }
 
 # M9 pairs, VSS west of VDD, repeat from the landing pair at the PHY's
@@ -233,6 +249,20 @@ set die [$block getDieArea]
 set band_top [expr {[$phy_box yMax] + $keepout}]
 clip_grid [$phy_box xMin] [$phy_box yMax] [$phy_box xMax] $band_top {M1 M2 M3 M4 M5}
 clip_grid [$die xMin] [expr {[$die yMin] - $keepout}] [$die xMax] [$die yMin] {M5 M6 M7 M8 M9}
+
+# The band's M5 straps are cut back to the level of its M6 pair, which
+# leaves the partitions' north pins free for the router on M5 and still
+# reaches the first row's rail with a via. A strap across a partition's
+# edge goes back whole, since a part of its width would be a sliver.
+set strap_cut [expr {round($port_strap_clearance * $dbu)}]
+set strap_margin [expr {round($m5_width * $dbu)}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "kgen_partition"} {
+        set box [$inst getBBox]
+        clip_grid [expr {[$box xMin] - $strap_margin}] [$box yMax] \
+            [expr {[$box xMax] + $strap_margin}] [expr {[$box yMax] + $strap_cut}] {M5}
+    }
+}
 
 # ----------------------------------------------------------------------------
 # PHY landing

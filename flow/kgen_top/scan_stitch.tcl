@@ -103,7 +103,8 @@ foreach {clock ports} $scan_domains {
 # ----------------------------------------------------------------------------
 
 # SDFH has only QN, so every flop inverts. A chain of odd length ends in an
-# inverter, so that each chain shifts from port to port without inversion.
+# inverter, so that each chain shifts from port to port without inversion,
+# and every chain ends in a buffer under its port.
 set chain_file [open $build_dir/scan_chains.txt w]
 set tie_offs {}
 foreach chain $chains {
@@ -113,6 +114,18 @@ foreach chain $chains {
     if {[set previous [$input getNet]] eq "NULL"} {
         set previous [odb::dbNet_create $block "scan_in\[$port\]"]
         $input connect $previous
+    }
+
+    # The spine's scan inputs drove nothing when the ports were buffered,
+    # so each gets its buffer here, under its pin.
+    if {[llength [$previous getITerms]] == 0} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_in_buffer$port"]
+        set pin [lindex [$input getBPins] 0]
+        $buffer setLocation [[$pin getBBox] xMin] [expr {[[$block getCoreArea] yMax] - [[$buffer getMaster] getHeight]}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $previous
+        set previous [odb::dbNet_create $block "scan_in_buffered$port"]
+        [$buffer findITerm Y] connect $previous
     }
     foreach inst $members {
         [$inst findITerm SI] connect $previous
@@ -130,9 +143,17 @@ foreach chain $chains {
             $iterm disconnect
         }
     }
-    set master [expr {[llength $members] % 2 ? "INVx2_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
-    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $master] "scan_out_driver$port"]
-    $driver setLocation {*}[centre [lindex $members end]]
+    if {[llength $members] % 2} {
+        set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx2_ASAP7_75t_R] "scan_out_inverter$port"]
+        $inverter setLocation {*}[centre [lindex $members end]]
+        $inverter setPlacementStatus PLACED
+        [$inverter findITerm A] connect $previous
+        set previous [odb::dbNet_create $block "scan_out_inverted$port"]
+        [$inverter findITerm Y] connect $previous
+    }
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_driver$port"]
+    set pin [lindex [[$block findBTerm "scan_out\[$port\]"] getBPins] 0]
+    $driver setLocation [[$pin getBBox] xMin] [expr {[[$block getCoreArea] yMax] - [[$driver getMaster] getHeight]}]
     $driver setPlacementStatus PLACED
     [$driver findITerm A] connect $previous
     [$driver findITerm Y] connect $port_net

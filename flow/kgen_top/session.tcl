@@ -58,22 +58,6 @@ proc read_timing {{tree_built 0}} {
     set ::flow_test_paths $tree_built
     read_sdc $sdc_file
 
-    # A port straight above a partition pin is one drop on M5, with no row
-    # beneath it. Repair keeps off these nets, since a buffer on one would be
-    # legalized into a channel and pull the wire there and back.
-    set ::feedthroughs {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        if {[$bterm getNet] eq "NULL"} {
-            continue
-        }
-        set iterms [[$bterm getNet] getITerms]
-        if {[llength $iterms] == 1
-            && [[[lindex $iterms 0] getInst] getMaster] eq [[ord::get_db] findMaster kgen_partition]} {
-            set_dont_touch [get_nets [[$bterm getNet] getName]]
-            lappend ::feedthroughs "[[[lindex $iterms 0] getInst] getName]/[[[lindex $iterms 0] getMTerm] getName]"
-        }
-    }
-
     # The PHY's outputs come 160 ps after its pin, which the tree clocks
     # 140 ps ahead of the registers that take them, so their hold rests on
     # a few picoseconds of the tree. Their clock pins get more hold

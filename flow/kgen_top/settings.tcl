@@ -58,6 +58,13 @@ set row_halo            1.08
 set phy_keepout         4.0
 set phy_band_height     20.0
 set phy_band_density    0.45
+# Rows above the partitions for the buffers and hold pads of the ports
+# that stand over them
+set port_rows           12
+set port_buffer         BUFx2_ASAP7_75t_R
+# The band's M6 straps stand clear of the partitions' north pins, which
+# the router reaches from M6 as well as M5.
+set port_strap_clearance 1.0
 # The partition's own taps, so that the top's checks know them inside it
 set tap_cell            TAPCELL_ASAP7_75t_R
 set tap_distance        25
@@ -98,9 +105,9 @@ set bump_margin         0.5
 set supply_voltage      0.7
 set ir_share            0.025
 set phy_power_mw        45.0
-# A partition draws about what its placed database gives at TT, SRAMs
-# included, until its routed run gives its own figure.
-set partition_power_mw  14.0
+# A partition's power at TT in the workload, SRAMs included, from its
+# sign-off run 8 (commit 9f62b0a)
+set partition_power_mw  19.5
 
 # ----------------------------------------------------------------------------
 # Placement
