@@ -1,0 +1,62 @@
+# ============================================================================
+# eco.mk: ECO stage of both levels on their routed databases
+# ============================================================================
+
+ifeq ($(PNR_RUN),)
+include tools/pnr.mk
+endif
+
+FLOW_HOME         ?= /opt/orfs/flow
+PLATFORM_DIR      ?= $(FLOW_HOME)/platforms/asap7
+ECO_PARTITION_DIR ?= build/kgen_partition
+ECO_TOP_DIR       ?= build/kgen_top
+
+.PHONY: FORCE eco-partition eco-top
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Stage
+# ----------------------------------------------------------------------------
+
+# As at the other stages, the stamp holds the router's version, its options
+# for this stage and the sums of the inputs, and is rewritten only when one
+# of them differs.
+define eco_stamp
+	@mkdir -p $(@D)
+	@{ $(PNR_VERSION); echo '$(PNR_OPTIONS_10_eco)'; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(1) level, $(2) build folder, $(3) script, $(4) its inputs beside the
+# round and the routed database, $(5) outputs beyond the database and DEF,
+# $(6) the script's environment
+define eco_stage
+.PRECIOUS: $(2)/stamps/10_eco.sha256 $(2)/10_eco.odb $(2)/10_eco.def $(5)
+
+$(2)/stamps/10_eco.sha256: $(3) flow/eco.tcl $(4) $(2)/9_detail_route.odb FORCE
+	$$(eco_stamp)
+
+$(2)/10_eco.odb $(2)/10_eco.def $(5) &: $(2)/stamps/10_eco.sha256
+	@echo "10_eco of $(1)"
+	@mkdir -p $(2)/logs
+	@$(6) PLATFORM_DIR=$(PLATFORM_DIR) PNR_OPTIONS='$(PNR_OPTIONS_10_eco)' \
+	    $(PNR_RUN) $(3) > $(2)/logs/10_eco.log 2>&1 \
+	    || { tail -20 $(2)/logs/10_eco.log; exit 1; }
+	@cat $(2)/reports/10_eco.rpt
+endef
+
+$(eval $(call eco_stage,kgen_partition,$(ECO_PARTITION_DIR),flow/eco.tcl, \
+    flow/common.tcl flow/geometry.tcl flow/kgen_partition.tcl constraints/kgen_partition_func.sdc, \
+    $(ECO_PARTITION_DIR)/10_eco.v, \
+    LEVEL=kgen_partition STAGE=10_eco BUILD_DIR=$(ECO_PARTITION_DIR) SDC=constraints/kgen_partition_func.sdc))
+
+$(eval $(call eco_stage,kgen_top,$(ECO_TOP_DIR),flow/kgen_top/eco.tcl, \
+    $(TOP_COMMON) $(TOP_FAST) constraints/kgen_top_func.sdc,, \
+    TOP_BUILD_DIR=$(ECO_TOP_DIR)))
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+eco-partition: $(ECO_PARTITION_DIR)/10_eco.odb
+eco-top: $(ECO_TOP_DIR)/10_eco.odb
