@@ -2,17 +2,12 @@
 # eco.mk: ECO stage of both levels on their routed databases
 # ============================================================================
 
-ifeq ($(PNR_RUN),)
-include tools/pnr.mk
-endif
-
-FLOW_HOME         ?= /opt/orfs/flow
-PLATFORM_DIR      ?= $(FLOW_HOME)/platforms/asap7
+# Read after flow.mk and top.mk, whose router calls, platform, top inputs
+# and FORCE it takes.
 ECO_PARTITION_DIR ?= build/kgen_partition
 ECO_TOP_DIR       ?= build/kgen_top
 
-.PHONY: FORCE eco-partition eco-top
-FORCE:
+.PHONY: eco-partition eco-top
 
 # ----------------------------------------------------------------------------
 # Stage
