@@ -20,3 +20,8 @@ STREAM_RUN   = QT_QPA_PLATFORM=offscreen $(STREAMER) -zz -rd def_file=$(2) -rd g
 # or the builder spends it on data paths, and its sink slew is held under
 # the sign-off limit on register clock pins.
 PNR_OPTIONS_7_clock_tree = -max_skew 20 -max_sink_slew 60
+
+# The ECO stage pads only the hold ends that miss the margin; by default the
+# router's hold repair pads every end it can reach, which added about 1,500
+# cells to a top that missed at one.
+PNR_OPTIONS_10_eco = -hold_missed_only
