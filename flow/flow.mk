@@ -56,17 +56,17 @@ $(eval $(call layout_stage,9_detail_route,detail_route,constraints/%_func.sdc bu
 # Final layout
 # ----------------------------------------------------------------------------
 
-# The routed stage is the final database. Its GDS takes each standard cell's
-# layout from the kit; the SRAMs stay black boxes.
+# The ECO stage's database is the final one. Its GDS takes each standard
+# cell's layout from the kit; the SRAMs stay black boxes.
 .PRECIOUS: build/%/final.odb build/%/final.def build/%/final.v build/%/final.gds
 
-build/%/final.odb: build/%/9_detail_route.odb
+build/%/final.odb: build/%/10_eco.odb
 	cp $< $@
 
-build/%/final.def: build/%/9_detail_route.def
+build/%/final.def: build/%/10_eco.def
 	cp $< $@
 
-build/%/final.v: build/%/9_detail_route.v
+build/%/final.v: build/%/10_eco.v
 	cp $< $@
 
 build/%/final.gds: build/%/final.def flow/stream_gds.py

@@ -105,7 +105,7 @@ $(eval $(call top_stage,9_detail_route,detail_route,$(TOP_FAST) constraints/kgen
 
 # Fill, then the database, DEF, netlist and parasitics that are handed off
 $(TOP_DIR)/stamps/final.sha256: $(TOP_FLOW)/final.tcl $(TOP_COMMON) $(TOP_FAST) constraints/kgen_top_func.sdc \
-                                $(TOP_DIR)/9_detail_route.odb FORCE
+                                $(TOP_DIR)/10_eco.odb FORCE
 	$(write_stamp)
 
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/stamps/final.sha256
@@ -149,27 +149,6 @@ $(TOP_DIR)/reports/6_detail_place.ir.rpt: $(TOP_DIR)/6_detail_place.odb $(TOP_FL
 	@PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) $(TOP_FLOW)/ir_estimate.tcl > $(TOP_DIR)/logs/ir_estimate.log 2>&1 \
 	    || { tail -20 $(TOP_DIR)/logs/ir_estimate.log; exit 1; }
 	@cat $@
-
-# ----------------------------------------------------------------------------
-# Both levels
-# ----------------------------------------------------------------------------
-
-# Flat timing reads both routed netlists and their parasitics, one corner a
-# session. The drop of both levels is summed from their sign-off runs.
-STA ?= sta
-FLAT_DIR := build/flat
-
-$(FLAT_DIR)/%.rpt: scripts/flat_timing.tcl $(TOP_DIR)/final.v $(TOP_DIR)/final.spef \
-                   constraints/kgen_top_func.sdc FORCE
-	@mkdir -p $(@D)
-	@FLAT_CORNER=$* FLAT_REPORTS=$(FLAT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1; \
-	    status=$$?; grep -E "^(Flat|PASS|FAIL)" $(FLAT_DIR)/$*.log; exit $$status
-
-flat-timing: $(FLAT_DIR)/ss.rpt $(FLAT_DIR)/ff.rpt
-
-ir-levels:
-	@tclsh scripts/ir_levels.tcl
 
 # ----------------------------------------------------------------------------
 # Pictures

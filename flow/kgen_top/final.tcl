@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] session.tcl]
 
-open_stage 9_detail_route {ss ff}
+open_stage 10_eco {ss ff}
 
 # ----------------------------------------------------------------------------
 # Fill
