@@ -287,13 +287,14 @@ utilization is standard-cell area, with every flop counted as its scan twin,
 over the core less the SRAMs and their halos. Its height H then follows from
 the strip: with r = 4.5, s the spine and four channels (104 um) and A the
 partition's die area, four partitions in a row give r H^2 - s H - 4 A = 0.
-The first cut and the outline of the routed layouts (runs 5 and 6 in the
-runs table) are given below.
+The first cut and the outline of the routed layouts are given below. The
+top's die includes a north port band of 12 rows (section 6.3).
 
 ========================== ======================= ================================
 Item                       First cut               Routed layout
 ========================== ======================= ================================
-Die                        490 x 108 um            436.00 x 97.20 um (4.49:1)
+Die                        490 x 108 um            436.00 x 100.44 um (4.34:1)
+Port band                  n/a                     12 rows, 3.24 um
 Partition die              96 x 106 um             82.458 x 96.120 um
 Partition core             n/a                     81.270 x 95.040 um
 Starting utilization       n/a                     53.0% (1,917.0 of 3,616.4 um2)
@@ -327,6 +328,20 @@ cells and no metal of the block over it. The key merge, result path, APB and
 broadcast logic fill the spine above it and the corridors beside it. The far
 partitions' key, table-write, clock and scan wires cross the near partitions
 on M6 and M7, with repeaters in the channels.
+
+Every port that switches has a top-level buffer. The partitions fill the
+core's height up to their north pins, so the core extends 12 rows (3.24 um)
+above them as a port band. Rows keep a 1.08 um halo from every partition, so
+8 rows remain over each partition and 12 over the channels and the spine.
+Each tuple and scan port stands on M5 straight above its partition pin, and
+its buffer is placed in the band under it. The top's hold repair puts its
+pads on the partition inputs in the same rows. The spine's ports are
+buffered in the spine's own rows.
+
+The band's supply is a pair of M6 straps across the die, VSS and VDD, 1.0 um
+above the partition pins, with the top's M5 straps cut back to them. The
+router reaches a partition's north pin on M5 from above or by a via from M6,
+and an M6 strap closer to the pins than that blocks this access.
 
 7 Clock tree
 ============
@@ -413,7 +428,7 @@ SRAM setup after it.
 The RTL is frozen at commit a9207b7, after both levels reached GDS and their
 sign-off runs had been run whole. From then on an RTL change needs a reason
 from a report, a review or a failing test, and coverage runs in CI. The
-outline is frozen with it, as given below.
+outline was frozen with it at commit 8b0c224, as given below.
 
 ========================== =================================================
 Item                       Frozen value
@@ -423,4 +438,19 @@ Partition die              82.458 x 96.120 um
 Partition core             81.270 x 95.040 um
 Partition utilization      53.0% at the start (1,917.0 of 3,616.4 um2)
 Channels                   8 um
+========================== =================================================
+
+The frozen top outline had no row above the partitions, so the ports that
+stand over them met the partition pins with no buffer, and the sign-off
+electrical check failed on 1,392 unbuffered ports. The outline was revised at
+commit ffc9602 to add the north port band of section 6.3. The partitions
+keep their frozen outline and place, and the die grows north by the band.
+
+========================== =================================================
+Item                       Revised value
+========================== =================================================
+Die                        436.00 x 100.44 um (4.34:1), 43,792 um2
+Port band                  12 rows, 3.24 um, above the partitions
+Partition die              82.458 x 96.120 um, unchanged
+Channels                   8 um, unchanged
 ========================== =================================================
