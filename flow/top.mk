@@ -167,6 +167,7 @@ $(eval $(call top_picture,floorplan,2_grid))
 $(eval $(call top_picture,placed,6_detail_place))
 $(eval $(call top_picture,routed,final))
 $(eval $(call top_picture,routed_small,final))
+$(eval $(call top_picture,band,final))
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -178,7 +179,8 @@ clock-tree-top: $(TOP_DIR)/7_clock_tree.odb
 route-top: $(TOP_DIR)/9_detail_route.odb
 final-top: $(TOP_DIR)/final.gds
 pictures-top: $(TOP_PICTURES)/kgen_top_floorplan.png $(TOP_PICTURES)/kgen_top_placed.png \
-              $(TOP_PICTURES)/kgen_top_routed.png $(TOP_PICTURES)/kgen_top_routed_small.png
+              $(TOP_PICTURES)/kgen_top_routed.png $(TOP_PICTURES)/kgen_top_routed_small.png \
+              $(TOP_PICTURES)/kgen_top_band.png
 ir-top: $(TOP_DIR)/reports/6_detail_place.ir.rpt
 
 # Bump feed points of the top's sign-off, from the drop estimate's sources

@@ -22,8 +22,16 @@ if {$::env(PICTURE_KIND) ne "floorplan"} {
     }
 }
 
-# The small copy for the README is about 900 pixels wide.
-if {$::env(PICTURE_KIND) eq "routed_small"} {
+# The small copy for the README is about 900 pixels wide. The band picture
+# shows the port band over the west end of u_part2 and the channel beside it.
+if {$::env(PICTURE_KIND) eq "band"} {
+    set box [[[ord::get_db_block] findInst u_part2] getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set x [expr {[$box xMin] / double($dbu)}]
+    set y [expr {[$box yMax] / double($dbu)}]
+    save_image -area [list [expr {$x - 10}] [expr {$y - 4}] [expr {$x + 20}] [expr {$y + 5}]] \
+        -width 1200 {*}$options $::env(PICTURE)
+} elseif {$::env(PICTURE_KIND) eq "routed_small"} {
     set block [ord::get_db_block]
     set width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
     save_image -resolution [expr {$width / 900.0}] {*}$options $::env(PICTURE)
