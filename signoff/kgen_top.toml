@@ -112,3 +112,19 @@ built     = "build/phy/views/lookaside_phy.lef"
 [[rebuilt]]
 committed = "macros/lookaside_phy/lookaside_phy_*.lib"
 built     = "build/phy/views/lookaside_phy_*.lib"
+
+# -----------------------------------------------------------------------------
+# Faults planted in the project's own checks
+# -----------------------------------------------------------------------------
+
+# VDD bumps missing above the west partitions. The drop analysis of the top
+# runs again in its own folder, because a copy of the project holds no drop
+# maps of earlier runs. Its own ir check fails on this fault as well, so the
+# command goes on past that verdict to let the sum of both levels judge.
+[[fault]]
+patch   = "tests/faults/west_vdd_bumps_missing.patch"
+command = "signoff run signoff/kgen_top.toml --only ir -j 2 --out build/faults/top_ir || true; tclsh scripts/ir_levels.tcl build/signoff/kgen_partition build/faults/top_ir"
+says    = "sums over 3.0 %"
+needs   = ["build/synth/kgen_top/netlist.v", "build/kgen_top/final.def", "build/kgen_top/final.gds",
+           "build/kgen_partition/final.gds", "build/views/kgen_partition_ss.lib",
+           "build/views/kgen_partition_tt.lib", "build/views/kgen_partition_ff.lib"]
