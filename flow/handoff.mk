@@ -56,3 +56,42 @@ $(foreach corner,ss tt ff,$(eval $(call top_view,$(corner),kgen_top_$(corner).li
 TOP_VIEWS := $(TOP_VIEW_DIR)/kgen_top.lef $(foreach corner,ss tt ff,$(TOP_VIEW_DIR)/kgen_top_$(corner).lib)
 
 views-top: $(TOP_VIEWS)
+
+# ----------------------------------------------------------------------------
+# View check
+# ----------------------------------------------------------------------------
+
+# Flat timing gives the figures at every port once for each layout, and the
+# chip run with the view is compared with them each time. CHECK_VIEW_LIB
+# names another view to compare, for one corner at a time.
+TOP_CHECK_DIR := $(TOP_VIEW_DIR)/check
+FLAT_BUILT     = $(TOP_BUILD)/final.v $(PARTITION_BUILD)/final.v $(TOP_BUILD)/final.spef \
+                 $(VIEW_DIR)/kgen_partition_$(1).spef
+
+# $(1) corner
+define view_check
+$(TOP_CHECK_DIR)/stamps/flat_$(1).sha256: scripts/check_top_view.tcl constraints/kgen_top_func.sdc \
+        $(PHY_DIR)/lookaside_phy_$(1).lib \
+        $(foreach file,$(call FLAT_BUILT,$(1)),$(if $(wildcard $(file)),,$(file))) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(filter-out FORCE,$$^) $$(wildcard $(call FLAT_BUILT,$(1))) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(TOP_CHECK_DIR)/flat_$(1).txt: $(TOP_CHECK_DIR)/stamps/flat_$(1).sha256
+	@echo "flat figures at $(1)"
+	@CHECK_SIDE=flat CHECK_CORNER=$(1) CHECK_DIR=$(TOP_CHECK_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    FLAT_TOP_NETLIST=$(TOP_BUILD)/final.v FLAT_PARTITION_NETLIST=$(PARTITION_BUILD)/final.v \
+	    FLAT_TOP_SPEF=$(TOP_BUILD)/final.spef FLAT_PARTITION_SPEF=$(VIEW_DIR)/kgen_partition_$(1).spef \
+	    $(STA) -no_init -no_splash -exit scripts/check_top_view.tcl > $(TOP_CHECK_DIR)/flat_$(1).log 2>&1 \
+	    || { tail -20 $(TOP_CHECK_DIR)/flat_$(1).log; exit 1; }
+
+check-top-view-$(1): $(TOP_CHECK_DIR)/flat_$(1).txt $(TOP_VIEW_DIR)/kgen_top_$(1).lib
+	@CHECK_SIDE=view CHECK_CORNER=$(1) CHECK_DIR=$(TOP_CHECK_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    CHECK_VIEW_LIB=$$(or $$(CHECK_VIEW_LIB),$(TOP_VIEW_DIR)/kgen_top_$(1).lib) \
+	    $(STA) -no_init -no_splash -exit scripts/check_top_view.tcl > $(TOP_CHECK_DIR)/view_$(1).log 2>&1; \
+	    status=$$$$?; grep -E "^(View|PASS|FAIL)" $(TOP_CHECK_DIR)/view_$(1).log; exit $$$$status
+endef
+
+$(foreach corner,ss ff,$(eval $(call view_check,$(corner))))
+
+check-top-view: check-top-view-ss check-top-view-ff
