@@ -95,3 +95,55 @@ endef
 $(foreach corner,ss ff,$(eval $(call view_check,$(corner))))
 
 check-top-view: check-top-view-ss check-top-view-ff
+
+# ----------------------------------------------------------------------------
+# Hand-off folder
+# ----------------------------------------------------------------------------
+
+# Each entry is the file in the folder and its source. ASAP7 has one set of
+# extraction rules, so one SPEF a level serves every corner. The SRAMs stay
+# in the kit and are named in the manifest.
+HANDOFF_DIR   := build/handoff
+BUDGET_DIR    ?= build/budgets
+HANDOFF_SRAMS := fakeram_256x64 fakeram_256x128
+
+HANDOFF_BUILT := \
+    kgen_top/kgen_top.gds=$(TOP_BUILD)/final.gds \
+    kgen_top/kgen_top.lef=$(TOP_VIEW_DIR)/kgen_top.lef \
+    $(foreach corner,ss tt ff,kgen_top/kgen_top_$(corner).lib=$(TOP_VIEW_DIR)/kgen_top_$(corner).lib) \
+    kgen_top/kgen_top.v=$(TOP_BUILD)/final.v \
+    kgen_top/kgen_top.spef=$(TOP_BUILD)/final.spef \
+    kgen_top/kgen_top.odb=$(TOP_BUILD)/final.odb \
+    kgen_top/kgen_top.def=$(TOP_BUILD)/final.def \
+    kgen_partition/kgen_partition.gds=$(PARTITION_BUILD)/final.gds \
+    kgen_partition/kgen_partition.lef=$(VIEW_DIR)/kgen_partition.lef \
+    $(foreach corner,ss tt ff,kgen_partition/kgen_partition_$(corner).lib=$(VIEW_DIR)/kgen_partition_$(corner).lib) \
+    kgen_partition/kgen_partition.v=$(PARTITION_BUILD)/final.v \
+    kgen_partition/kgen_partition.spef=$(VIEW_DIR)/kgen_partition_ss.spef \
+    kgen_partition/kgen_partition.odb=$(PARTITION_BUILD)/final.odb \
+    kgen_partition/kgen_partition.def=$(PARTITION_BUILD)/final.def \
+    $(foreach file,$(wildcard $(BUDGET_DIR)/*.rpt),budgets/$(notdir $(file))=$(file))
+HANDOFF_COMMITTED := \
+    $(foreach level,kgen_top kgen_partition,$(foreach mode,func shift,\
+        $(level)/$(level)_$(mode).sdc=constraints/$(level)_$(mode).sdc)) \
+    $(foreach file,$(wildcard $(PHY_DIR)/*),lookaside_phy/$(notdir $(file))=$(file))
+HANDOFF_FILES   := $(HANDOFF_BUILT) $(HANDOFF_COMMITTED)
+HANDOFF_SOURCES := $(foreach entry,$(HANDOFF_FILES),$(lastword $(subst =, ,$(entry))))
+HANDOFF_STAMPS   = $(wildcard build/synth/kgen_top/inputs.sha256 build/synth/kgen_partition/inputs.sha256 \
+                              $(TOP_BUILD)/stamps/*.sha256 $(PARTITION_BUILD)/stamps/*.sha256 \
+                              $(VIEW_DIR)/stamps/*.sha256 $(TOP_VIEW_DIR)/stamps/*.sha256)
+
+# The layouts and the partition's views are taken as they stand, and are
+# built only where missing. The top's views go out only once they agree
+# with flat timing. The folder is written afresh each time.
+handoff: check-top-view $(TOP_VIEWS) scripts/write_manifest.py \
+         $(foreach file,$(filter-out $(TOP_VIEWS),$(HANDOFF_SOURCES)),$(if $(wildcard $(file)),,$(file)))
+	@rm -rf $(HANDOFF_DIR)
+	@for entry in $(HANDOFF_FILES); do \
+	    copy=$(HANDOFF_DIR)/$${entry%%=*}; mkdir -p $$(dirname $$copy) && cp $${entry#*=} $$copy || exit 1; \
+	done
+	@python3 scripts/write_manifest.py $(HANDOFF_DIR) $(addprefix --file ,$(HANDOFF_FILES)) \
+	    $(foreach sram,$(HANDOFF_SRAMS),--kit $(sram)=$(PLATFORM_DIR)/lef/$(sram).lef \
+	                                    --kit $(sram)=$(PLATFORM_DIR)/lib/NLDM/$(sram).lib) \
+	    --stamps $(HANDOFF_STAMPS) \
+	    --run "make handoff from $(TOP_BUILD), $(PARTITION_BUILD), $(VIEW_DIR) and $(TOP_VIEW_DIR)"
