@@ -85,11 +85,16 @@ $(TOP_CHECK_DIR)/flat_$(1).txt: $(TOP_CHECK_DIR)/stamps/flat_$(1).sha256
 	    $(STA) -no_init -no_splash -exit scripts/check_top_view.tcl > $(TOP_CHECK_DIR)/flat_$(1).log 2>&1 \
 	    || { tail -20 $(TOP_CHECK_DIR)/flat_$(1).log; exit 1; }
 
+# A layout rewritten while the figures were taken fails the check, since
+# the two runs may then have read different layouts.
 check-top-view-$(1): $(TOP_CHECK_DIR)/flat_$(1).txt $(TOP_VIEW_DIR)/kgen_top_$(1).lib
 	@CHECK_SIDE=view CHECK_CORNER=$(1) CHECK_DIR=$(TOP_CHECK_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    CHECK_VIEW_LIB=$$(or $$(CHECK_VIEW_LIB),$(TOP_VIEW_DIR)/kgen_top_$(1).lib) \
 	    $(STA) -no_init -no_splash -exit scripts/check_top_view.tcl > $(TOP_CHECK_DIR)/view_$(1).log 2>&1; \
-	    status=$$$$?; grep -E "^(View|PASS|FAIL)" $(TOP_CHECK_DIR)/view_$(1).log; exit $$$$status
+	    status=$$$$?; grep -E "^(View|PASS|FAIL)" $(TOP_CHECK_DIR)/view_$(1).log; \
+	    sha256sum --quiet -c $(TOP_CHECK_DIR)/stamps/flat_$(1).sha256 $(TOP_VIEW_DIR)/stamps/$(1).sha256 \
+	        || { echo "FAIL layout changed while the view was checked"; exit 1; }; \
+	    exit $$$$status
 endef
 
 $(foreach corner,ss ff,$(eval $(call view_check,$(corner))))
@@ -107,21 +112,16 @@ HANDOFF_DIR   := build/handoff
 BUDGET_DIR    ?= build/budgets
 HANDOFF_SRAMS := fakeram_256x64 fakeram_256x128
 
+# $(1) level, $(2) its layout folder, $(3) its views folder
+handoff_level = $(1)/$(1).gds=$(2)/final.gds $(1)/$(1).v=$(2)/final.v $(1)/$(1).odb=$(2)/final.odb \
+                $(1)/$(1).def=$(2)/final.def $(1)/$(1).lef=$(3)/$(1).lef \
+                $(foreach corner,ss tt ff,$(1)/$(1)_$(corner).lib=$(3)/$(1)_$(corner).lib)
+
 HANDOFF_BUILT := \
-    kgen_top/kgen_top.gds=$(TOP_BUILD)/final.gds \
-    kgen_top/kgen_top.lef=$(TOP_VIEW_DIR)/kgen_top.lef \
-    $(foreach corner,ss tt ff,kgen_top/kgen_top_$(corner).lib=$(TOP_VIEW_DIR)/kgen_top_$(corner).lib) \
-    kgen_top/kgen_top.v=$(TOP_BUILD)/final.v \
+    $(call handoff_level,kgen_top,$(TOP_BUILD),$(TOP_VIEW_DIR)) \
     kgen_top/kgen_top.spef=$(TOP_BUILD)/final.spef \
-    kgen_top/kgen_top.odb=$(TOP_BUILD)/final.odb \
-    kgen_top/kgen_top.def=$(TOP_BUILD)/final.def \
-    kgen_partition/kgen_partition.gds=$(PARTITION_BUILD)/final.gds \
-    kgen_partition/kgen_partition.lef=$(VIEW_DIR)/kgen_partition.lef \
-    $(foreach corner,ss tt ff,kgen_partition/kgen_partition_$(corner).lib=$(VIEW_DIR)/kgen_partition_$(corner).lib) \
-    kgen_partition/kgen_partition.v=$(PARTITION_BUILD)/final.v \
+    $(call handoff_level,kgen_partition,$(PARTITION_BUILD),$(VIEW_DIR)) \
     kgen_partition/kgen_partition.spef=$(VIEW_DIR)/kgen_partition_ss.spef \
-    kgen_partition/kgen_partition.odb=$(PARTITION_BUILD)/final.odb \
-    kgen_partition/kgen_partition.def=$(PARTITION_BUILD)/final.def \
     $(foreach file,$(wildcard $(BUDGET_DIR)/*.rpt),budgets/$(notdir $(file))=$(file))
 HANDOFF_COMMITTED := \
     $(foreach level,kgen_top kgen_partition,$(foreach mode,func shift,\
