@@ -59,7 +59,7 @@ $(FLAT_OUT_DIR)/%.ports.tsv: $(FLAT_OUT_DIR)/stamps/inputs.sha256
 	@rm -f $@
 	@$(FLAT_ENV) FLAT_MODE=$(firstword $(subst _, ,$*)) FLAT_CORNER=$(lastword $(subst _, ,$*)) \
 	    $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_OUT_DIR)/$*.log 2>&1; \
-	    status=$$?; grep -E "^(Setup|Hold|FAIL) " $(FLAT_OUT_DIR)/$*.log; \
+	    status=$$?; grep -a -E "^(Setup|Hold|FAIL) " $(FLAT_OUT_DIR)/$*.log; \
 	    test $$status -le 1 -a -s $@
 
 # Sessions run one at a time, each with its own threads.
@@ -68,14 +68,18 @@ flat-sessions: $(FLAT_PORTS)
 
 # A layout rewritten while the sessions ran fails the run, since the
 # sessions may then have read different layouts.
-FLAT_SAME_INPUTS = sha256sum --quiet -c $(FLAT_OUT_DIR)/stamps/inputs.sha256 \
-                   || { echo "FAIL flat inputs changed during the run"; false; }
+FLAT_SAME_INPUTS = { sha256sum --quiet -c $(FLAT_OUT_DIR)/stamps/inputs.sha256 \
+                   || { echo "FAIL flat inputs changed during the run"; false; }; }
+
+# Runs in one output folder wait for each other, since they share its files.
+FLAT_LOCK = { mkdir -p $(FLAT_OUT_DIR) && exec 9> $(FLAT_OUT_DIR)/.lock && flock 9; } || exit 1
 
 flat-timing:
-	@$(MAKE) --no-print-directory -k flat-sessions; status=$$?; failed=0; \
+	@$(FLAT_LOCK); \
+	$(MAKE) --no-print-directory -k flat-sessions; status=$$?; failed=0; \
 	$(FLAT_SAME_INPUTS) || failed=1; \
 	for run in $(FLAT_RUNS); do \
-	    line=$$(grep -h "^Flat " $(FLAT_OUT_DIR)/$$run.log 2>/dev/null | tail -1); \
+	    line=$$(grep -a -h "^Flat " $(FLAT_OUT_DIR)/$$run.log 2>/dev/null | tail -1); \
 	    test -f $(FLAT_OUT_DIR)/$$run.ports.tsv -a -n "$$line" || line="Flat $$run: no result: FAIL"; \
 	    echo "$$line"; \
 	    case "$$line" in *": PASS") ;; *) failed=1 ;; esac; \
@@ -88,9 +92,10 @@ flat-timing:
 # ----------------------------------------------------------------------------
 
 # The flat port times of both modes against the partition's budgets
-budget-check: flat-sessions
-	@$(FLAT_SAME_INPUTS)
-	@BUDGET_FIGURES_DIR=$(FLAT_OUT_DIR) BUDGET_OUT_DIR=$(BUDGET_OUT_DIR) \
+budget-check:
+	@$(FLAT_LOCK); \
+	$(MAKE) --no-print-directory flat-sessions && $(FLAT_SAME_INPUTS) && \
+	BUDGET_FIGURES_DIR=$(FLAT_OUT_DIR) BUDGET_OUT_DIR=$(BUDGET_OUT_DIR) \
 	    BUDGET_FUNC_SDC=$(BUDGET_FUNC_SDC) BUDGET_SHIFT_SDC=$(BUDGET_SHIFT_SDC) \
 	    tclsh scripts/check_budgets.tcl
 
