@@ -33,22 +33,16 @@ endef
 # Partition views
 # ----------------------------------------------------------------------------
 
-# The views come from the partition's final database, or until it stands
-# from its latest stage.
-PARTITION_DB ?= $(or $(wildcard build/kgen_partition/final.odb), \
-                     $(lastword $(shell ls build/kgen_partition/[0-9]*_*.odb 2>/dev/null | sort -V)), \
-                     build/kgen_partition/6_detail_place.odb)
+# The views come from the partition's final database, which the partition's
+# own flow builds first. A view of an earlier stage, to start the top before
+# the partition is routed, is asked for with PARTITION_DB on the command
+# line.
+PARTITION_DB ?= build/kgen_partition/final.odb
 PARTITION_VIEWS := $(VIEW_DIR)/kgen_partition.lef \
                    $(foreach corner,ss tt ff,$(VIEW_DIR)/kgen_partition_$(corner).lib)
 
-# The partition's own flow builds its database. Once one stands, its content
-# goes into the stamp without a prerequisite, so that asking for the views
-# never starts a partition stage.
-$(VIEW_DIR)/stamps/%.sha256: flow/views/write_views.tcl constraints/kgen_partition_func.sdc \
-                             $(if $(wildcard $(PARTITION_DB)),,$(PARTITION_DB)) FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) $(if $(wildcard $(PARTITION_DB)),$(PARTITION_DB)) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(VIEW_DIR)/stamps/%.sha256: flow/views/write_views.tcl constraints/kgen_partition_func.sdc $(PARTITION_DB) FORCE
+	$(write_stamp)
 
 # One session for each view, so that each corner's view has that corner
 # alone loaded.
@@ -120,20 +114,16 @@ $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.sp
 # ----------------------------------------------------------------------------
 
 # The kit's cell layouts and the partition's own GDS go into the top's. The
-# PHY is a black box, and so is the partition until its GDS stands.
-PARTITION_GDS := $(wildcard build/kgen_partition/final.gds)
+# PHY is a black box.
+PARTITION_GDS := build/kgen_partition/final.gds
 TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
             $(VIEW_DIR)/kgen_partition.lef macros/lookaside_phy/lookaside_phy.lef
 TOP_GDS_SOURCES := $(PARTITION_GDS) $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-TOP_BLACK_BOXES := lookaside_phy $(if $(PARTITION_GDS),,kgen_partition)
+TOP_BLACK_BOXES := lookaside_phy
 
-# As with the views, the partition's GDS enters the stamp by content only.
-$(TOP_DIR)/stamps/gds.sha256: $(TOP_FLOW)/write_gds.py $(TOP_DIR)/final.def $(TOP_LEFS) \
-                              $(filter-out $(PARTITION_GDS),$(TOP_GDS_SOURCES)) FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) $(PARTITION_GDS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(TOP_DIR)/stamps/gds.sha256: $(TOP_FLOW)/write_gds.py $(TOP_DIR)/final.def $(TOP_LEFS) $(TOP_GDS_SOURCES) FORCE
+	$(write_stamp)
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/stamps/gds.sha256
 	@echo "GDS of kgen_top, black boxes: $(TOP_BLACK_BOXES)"
