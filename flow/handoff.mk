@@ -147,3 +147,24 @@ handoff: check-top-view $(TOP_VIEWS) scripts/write_manifest.py \
 	                                    --kit $(sram)=$(PLATFORM_DIR)/lib/NLDM/$(sram).lib) \
 	    --stamps $(HANDOFF_STAMPS) \
 	    --run "make handoff from $(TOP_BUILD), $(PARTITION_BUILD), $(VIEW_DIR) and $(TOP_VIEW_DIR)"
+
+# ----------------------------------------------------------------------------
+# Exit run
+# ----------------------------------------------------------------------------
+
+# Flat timing of both modes from the hand-off folder alone, as a chip team
+# receives it: the folder must first match its own sums.
+EXIT_DIR ?= $(TOP_VIEW_DIR)/exit_run
+
+exit-run:
+	@test -f $(HANDOFF_DIR)/SHA256SUMS || { echo "FAIL no hand-off folder in $(HANDOFF_DIR)"; exit 1; }
+	@cd $(HANDOFF_DIR) && sha256sum --quiet -c SHA256SUMS \
+	    || { echo "FAIL $(HANDOFF_DIR) differs from its manifest"; exit 1; }
+	@$(MAKE) --no-print-directory flat-timing FLAT_OUT_DIR=$(EXIT_DIR) \
+	    FLAT_TOP_NETLIST=$(HANDOFF_DIR)/kgen_top/kgen_top.v \
+	    FLAT_PARTITION_NETLIST=$(HANDOFF_DIR)/kgen_partition/kgen_partition.v \
+	    FLAT_TOP_SPEF=$(HANDOFF_DIR)/kgen_top/kgen_top.spef \
+	    FLAT_PARTITION_SPEF=$(HANDOFF_DIR)/kgen_partition/kgen_partition.spef \
+	    FLAT_FUNC_SDC=$(HANDOFF_DIR)/kgen_top/kgen_top_func.sdc \
+	    FLAT_SHIFT_SDC=$(HANDOFF_DIR)/kgen_top/kgen_top_shift.sdc \
+	    FLAT_PHY_LIB_DIR=$(HANDOFF_DIR)/lookaside_phy
