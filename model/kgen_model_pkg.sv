@@ -154,6 +154,42 @@ package kgen_model_pkg;
     endfunction
 
     // ========================================================================
+    // Test boundary
+    // ========================================================================
+
+    // Input bit i of a fold list lands on capture bit i modulo the capture
+    // width, and the list's first item takes its highest bits.
+    function automatic logic [127:0] xor_fold(logic [319:0] inputs, int count, int width);
+        logic [127:0] folded = '0;
+        for (int i = 0; i < count; i++)
+            folded[i % width] ^= inputs[i];
+        return folded;
+    endfunction
+
+    // PHY result capture: data, source, valid
+    function automatic logic [82:0] phy_result_fold(logic [303:0] key_data, logic [1:0] key_source,
+                                                    logic key_valid);
+        return 83'(xor_fold(320'({key_data, key_source, key_valid}), 307, 83));
+    endfunction
+
+    // PHY register-port capture: error, ready, read data
+    function automatic logic [33:0] phy_register_fold(logic [31:0] wdata, logic [9:0] address,
+                                                      logic write, logic enable, logic select);
+        return 34'(xor_fold(320'({wdata, address, write, enable, select}), 45, 34));
+    endfunction
+
+    // SRAM capture of WIDTH bits, from the macro inputs before the test hold
+    function automatic logic [127:0] sram_fold(int width, logic [127:0] write_data,
+                                               logic [7:0] address, logic write_enable,
+                                               logic chip_enable);
+        logic [319:0] inputs = '0;
+        for (int i = 0; i < width; i++)
+            inputs[10 + i] = write_data[i];
+        inputs[9:0] = {address, write_enable, chip_enable};
+        return xor_fold(inputs, width + 10, width);
+    endfunction
+
+    // ========================================================================
     // Pseudo-random numbers
     // ========================================================================
 
@@ -196,6 +232,19 @@ package kgen_model_pkg;
     // ========================================================================
     // Table contents
     // ========================================================================
+
+    // Rows seen by the compares of a key in test mode
+    typedef enum int {
+        ROW_PREFIX_SOURCE,
+        ROW_PREFIX_IDLE,
+        ROW_EXACT_SOURCE,
+        ROW_SOURCE_LEVEL1,
+        ROW_DESTINATION_LEVEL1,
+        ROW_SOURCE_LEAF,
+        ROW_IDLE
+    } test_row_t;
+
+    typedef logic [127:0] test_rows_t [7];
 
     class kgen_tables;
         logic [63:0]  prefix       [256];
@@ -286,17 +335,76 @@ package kgen_model_pkg;
         endfunction
 
         function key_t key_of(tuple_t tuple);
-            logic [23:0] source_code      = port_code(tuple.source_port, SOURCE);
-            logic [23:0] destination_code = port_code(tuple.destination_port, DESTINATION);
+            return compose_key(tuple, port_code(tuple.source_port, SOURCE),
+                               port_code(tuple.destination_port, DESTINATION),
+                               prefix_lookup(tuple.source_address),
+                               prefix_lookup(tuple.destination_address));
+        endfunction
+
+        function key_t compose_key(tuple_t tuple, logic [23:0] source_code,
+                                   logic [23:0] destination_code, logic [7:0] source_prefix,
+                                   logic [7:0] destination_prefix);
             return {tuple.tag,
                     tuple.profile,
                     next_header[tuple.next_header],
                     source_code[11:0],
                     destination_code,
-                    prefix_lookup(tuple.source_address),
+                    source_prefix,
                     tuple.source_address[111:0],
-                    prefix_lookup(tuple.destination_address),
+                    destination_prefix,
                     tuple.destination_address[111:0]};
+        endfunction
+
+        // Key of a tuple sent alone in test mode with scan_en at 0. Every
+        // SRAM capture register then loads its fold at each edge, so the
+        // compare after a read sees the macro inputs of the next edge. For
+        // the source compares that is the destination read, and for the
+        // last compare of each SRAM an edge without access, where chip
+        // enable, write enable and address are 0. The write data is the
+        // table-write register, which keeps WRITE_DATA from the last table
+        // write. Roots and the next-header map are flops and still serve.
+        function key_t test_key_of(tuple_t tuple, logic [127:0] write_data);
+            logic [15:0]  source_word      = tuple.source_address[127:112];
+            logic [15:0]  destination_word = tuple.destination_address[127:112];
+            logic [15:0]  source_port      = tuple.source_port;
+            logic [15:0]  destination_port = tuple.destination_port;
+            test_rows_t   rows = test_rows(tuple, write_data);
+            logic [8:0]   source_exact;
+            logic [8:0]   destination_exact;
+            logic [13:0]  source_range;
+            logic [13:0]  destination_range;
+            source_exact      = exact_code(rows[ROW_EXACT_SOURCE], source_port);
+            destination_exact = exact_code(rows[ROW_IDLE], destination_port);
+            source_range      = leaf_code(rows[ROW_SOURCE_LEAF], source_port, SOURCE);
+            destination_range = leaf_code(rows[ROW_IDLE], destination_port, DESTINATION);
+            return compose_key(tuple,
+                               {12'd0, source_port >= 16'd1024, source_exact[5:0], source_range[4:0]},
+                               {destination_port >= 16'd1024, destination_exact, destination_range},
+                               prefix_code(64'(rows[ROW_PREFIX_SOURCE]), source_word),
+                               prefix_code(64'(rows[ROW_PREFIX_IDLE]), destination_word));
+        endfunction
+
+        // Rows that the compares of such a key see, by the read they follow
+        function test_rows_t test_rows(tuple_t tuple, logic [127:0] write_data);
+            logic [15:0] destination_word = tuple.destination_address[127:112];
+            test_rows_t  rows;
+            rows[ROW_PREFIX_SOURCE] = sram_fold(64, write_data, prefix_index(destination_word), 1'b0, 1'b1);
+            rows[ROW_PREFIX_IDLE]   = sram_fold(64, write_data, 8'd0, 1'b0, 1'b0);
+            rows[ROW_EXACT_SOURCE]  = sram_fold(128, write_data,
+                                                exact_index(tuple.destination_port, DESTINATION),
+                                                1'b0, 1'b1);
+            rows[ROW_IDLE]          = sram_fold(128, write_data, 8'd0, 1'b0, 1'b0);
+            rows[ROW_SOURCE_LEVEL1] = sram_fold(128, write_data,
+                                                level1_row(tuple.destination_port, DESTINATION),
+                                                1'b0, 1'b1);
+            rows[ROW_DESTINATION_LEVEL1] = sram_fold(128, write_data,
+                                                     child_row(rows[ROW_SOURCE_LEVEL1], tuple.source_port),
+                                                     1'b0, 1'b1);
+            rows[ROW_SOURCE_LEAF]   = sram_fold(128, write_data,
+                                                child_row(rows[ROW_DESTINATION_LEVEL1],
+                                                          tuple.destination_port),
+                                                1'b0, 1'b1);
+            return rows;
         endfunction
 
         function result_t expected_result(tuple_t tuple);
