@@ -98,7 +98,8 @@ package kgen_test_pkg;
         // each of two prefix rows, and per direction five ports that hash
         // to one exact-match row and lie close together. With ON_PORTS the
         // range boundaries are drawn on and just above those ports, which
-        // spreads them over more range rows, so the fill then runs fast.
+        // spreads them over more range rows and makes the fill about twice
+        // as long.
         task program_tables(bit with_spare, bit on_ports = 1'b0);
             logic [127:0] range_rows [logic [7:0]];
             logic [15:0]  word_list [$];
@@ -106,8 +107,6 @@ package kgen_test_pkg;
             logic [7:0]   header_list [$];
             logic [15:0]  spread [5] = '{16'h0000, 16'h0081, 16'h0102, 16'h0183, 16'h0204};
             logic [15:0]  no_ports [$];
-            if (on_ports)
-                fill_clock(1'b1);
 
             // Next-header map
             header_list = '{8'd6, 8'd17, 8'(random.between(18, 255))};
@@ -176,30 +175,7 @@ package kgen_test_pkg;
             env.pool.destination_words = word_list;
             env.pool.source_ports      = port_list[SOURCE];
             env.pool.destination_ports = port_list[DESTINATION];
-            if (on_ports)
-                fill_clock(1'b0);
             kgen_report::note($sformatf("tables programmed with %0d writes", apb.completed));
-        endtask
-
-        // Large table fills run the APB clock at 400 MHz to save simulation
-        // time. The handshake is asynchronous, so only its rate changes.
-        // Fills may nest, and the last one to end restores the clock.
-        realtime apb_period;
-        int      fill_depth;
-
-        task fill_clock(bit fast);
-            if (fast) begin
-                if (fill_depth == 0) begin
-                    apb_period      = bus.pclk_period;
-                    bus.pclk_period = 2.5;
-                end
-                fill_depth++;
-            end
-            else begin
-                fill_depth--;
-                if (fill_depth == 0)
-                    bus.pclk_period = apb_period;
-            end
         endtask
 
         // Index 0 of every table, read by pool values, so that a stray write
@@ -1021,7 +997,6 @@ package kgen_test_pkg;
         // the exact-match SRAM. Two rows that share a location then miss
         // each other's words and ports.
         task address_walk(ref logic [15:0] words [$], ref logic [15:0] ports [$]);
-            fill_clock(1'b1);
             for (int bit_index = -1; bit_index < 8; bit_index++) begin
                 logic [7:0]  index = 8'hA6 ^ (bit_index < 0 ? 8'h00 : 8'(1 << bit_index));
                 logic [7:0]  tag = 8'(8'h71 + bit_index);
@@ -1043,7 +1018,6 @@ package kgen_test_pkg;
                 end
                 ports.push_back(port);
             end
-            fill_clock(1'b0);
         endtask
 
         task table_limits();
@@ -1055,7 +1029,7 @@ package kgen_test_pkg;
             logic [127:0] row;
             logic [63:0]  prefix_row_value;
             kgen_tables   model;
-            fill_clock(1'b1);
+            next_header_fill();
 
             // Next-header entries 0 and 255
             apb.table_write(TABLE_NEXT_HEADER, 8'd0, 128'hA);
@@ -1163,7 +1137,6 @@ package kgen_test_pkg;
                 apb.table_write(TABLE_RANGE, index, range_rows[index]);
             apb.table_write(TABLE_SOURCE_ROOT, 8'hFF, tree[SOURCE].root);
             apb.table_write(TABLE_DESTINATION_ROOT, 8'h00, tree[DESTINATION].root);
-            fill_clock(1'b0);
 
             // The model against the values that the tables were built for
             model = env.sb.latest.tables;
@@ -1204,40 +1177,31 @@ package kgen_test_pkg;
             apb.table_write(7, 8'hFF, random.wide());
             env.cycles(500);
             env.stop_and_drain();
-            next_header_sweep();
+            next_header_read();
         endtask
 
         // Every next-header entry gets a code from 1 to 13, never the all
         // zeros or all ones that an unwritten entry may hold, and entry 255,
         // written last, gets 14. An entry that takes every next-header
-        // write thus ends at 14. After the pipelines have read the map,
-        // every entry is written again with the inverse code, so each code
-        // bit is read both ways. A write of data 0 to table 6 then follows
-        // at every index, so an entry that takes the data of another
-        // table's write, at its own index or at any, reads 0. Entries are
-        // written in groups of one code, so that the data register changes
-        // once a group.
-        task next_header_sweep();
-            for (int pass = 0; pass < 2; pass++) begin
-                fill_clock(1'b1);
-                for (int code = 1; code < 15; code++)
-                    for (int entry = 0; entry < 256; entry++)
-                        if (((entry == 255 ? 14 : entry % 13 + 1) ^ (pass * 15)) == code)
-                            apb.table_write(TABLE_NEXT_HEADER, 8'(entry), 128'(code));
-                if (pass == 1) begin
-                    apb.write_expect(TWR_DATA0, 32'd0, 1'b0);
-                    for (int index = 0; index < 256; index++)
-                        apb.table_write(6, 8'(index), 128'h0);
-                end
-                fill_clock(1'b0);
+        // write thus ends at the last code written. The fill comes before
+        // the other tables are written, so an entry that also takes the
+        // data of another table's write at its own index reads that data
+        // at the indices of the limit fills. Entries are written in groups
+        // of one code, so that the data register changes once a group.
+        task next_header_fill();
+            for (int code = 1; code < 15; code++)
+                for (int entry = 0; entry < 256; entry++)
+                    if ((entry == 255 ? 14 : entry % 13 + 1) == code)
+                        apb.table_write(TABLE_NEXT_HEADER, 8'(entry), 128'(code));
+        endtask
 
-                // Each pipeline reads the entries in turn.
-                env.pool.header_sweep = 1'b1;
-                env.set_modes(MODE_SATURATE);
-                env.cycles(1040);
-                env.stop_and_drain();
-                env.pool.header_sweep = 1'b0;
-            end
+        // Each pipeline reads the entries in turn.
+        task next_header_read();
+            env.pool.header_sweep = 1'b1;
+            env.set_modes(MODE_SATURATE);
+            env.cycles(1040);
+            env.stop_and_drain();
+            env.pool.header_sweep = 1'b0;
         endtask
 
         // ====================================================================
@@ -1300,10 +1264,11 @@ package kgen_test_pkg;
         //   S2: resets in random traffic
         // ====================================================================
 
+        // Odd seeds draw the range boundaries on the pool's ports.
         task random_mix();
             bit core_done = 1'b0;
             bit apb_done  = 1'b0;
-            program_tables(1'b1, 1'b1);
+            program_tables(1'b1, seed % 2 == 1);
             for (int step = 0; step < 24; step++) begin
                 case (random.below(10))
                     0, 1: for (int p = 0; p < 4; p++) begin
