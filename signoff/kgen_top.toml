@@ -128,3 +128,13 @@ says    = "sums over 3.0 %"
 needs   = ["build/synth/kgen_top/netlist.v", "build/kgen_top/final.def", "build/kgen_top/final.gds",
            "build/kgen_partition/final.gds", "build/views/kgen_partition_ss.lib",
            "build/views/kgen_partition_tt.lib", "build/views/kgen_partition_ff.lib"]
+
+# Far partition's key bus extracted as ten times its length, timed flat at
+# SS in the functional mode alone
+[[fault]]
+name    = "slow_key_bus"
+build   = "python3 tests/faults/slow_key_bus.py"
+command = "make flat-timing FLAT_RUNS=func_ss"
+says    = "Flat func  SS: setup -"
+needs   = ["build/kgen_top/final.v", "build/kgen_partition/final.v",
+           "build/kgen_top/final.spef", "build/kgen_partition/10_eco.slow.spef"]

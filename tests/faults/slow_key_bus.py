@@ -1,0 +1,63 @@
+#!/usr/bin/env python3
+# =============================================================================
+# slow_key_bus.py: far partition's key bus wires made ten times slower
+# =============================================================================
+
+# deliberate test bug: the top's extracted wires of u_part0's key bus get the
+# resistance and capacitance of wires ten times as long, so the far
+# partition's crossing to the spine misses setup.
+
+import re
+import sys
+
+SPEF = "build/kgen_top/final.spef"
+INSTANCE = "u_part0"
+PIN = "key_data["
+FACTOR = 10.0
+
+
+def scaled(value):
+    return f"{float(value) * FACTOR:g}"
+
+
+with open(SPEF) as source:
+    lines = source.read().split("\n")
+
+index = next((line.split()[0] for line in lines if line.endswith(f" {INSTANCE}")
+              and line.startswith("*")), None)
+if index is None:
+    sys.exit(f"{SPEF}: no name map entry for {INSTANCE}")
+
+# Each net is a block from *D_NET to *END
+blocks = []
+start = None
+for number, line in enumerate(lines):
+    if line.startswith("*D_NET "):
+        start = number
+    elif line.startswith("*END") and start is not None:
+        blocks.append((start, number))
+        start = None
+
+nets = 0
+for first, last in blocks:
+    if not any(line.startswith(f"*I {index}:{PIN}") for line in lines[first:last]):
+        continue
+    nets += 1
+    words = lines[first].split()
+    lines[first] = f"{words[0]} {words[1]} {scaled(words[2])}"
+    section = None
+    for number in range(first + 1, last):
+        line = lines[number]
+        if line.startswith("*"):
+            section = line.strip()
+            continue
+        if section in ("*CAP", "*RES") and line.strip():
+            words = line.split()
+            lines[number] = " ".join(words[:-1] + [scaled(words[-1])])
+
+if nets == 0:
+    sys.exit(f"{SPEF}: no net reaches {INSTANCE}/{PIN}*")
+
+with open(SPEF, "w") as target:
+    target.write("\n".join(lines))
+print(f"{nets} nets of {INSTANCE}/{PIN}*] scaled by {FACTOR:g}")
