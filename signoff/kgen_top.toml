@@ -138,3 +138,13 @@ command = "make flat-timing FLAT_RUNS=func_ss"
 says    = "Flat func  SS: setup -"
 needs   = ["build/kgen_top/final.v", "build/kgen_partition/final.v",
            "build/kgen_top/final.spef", "build/kgen_partition/10_eco.slow.spef"]
+
+# Tuple input budget of the partition cut below what the top uses. The flat
+# sessions are not rerun, since the partition's constraints are no input
+# of theirs.
+[[fault]]
+patch   = "tests/faults/tuple_budget_short.patch"
+command = "make budget-check"
+says    = "(input -max 400)"
+needs   = ["build/kgen_top/final.v", "build/kgen_partition/final.v",
+           "build/kgen_top/final.spef", "build/kgen_partition/10_eco.slow.spef"]
