@@ -48,33 +48,36 @@ set outside [at_mean_arrival clk]
 # Port budgets
 # ----------------------------------------------------------------------------
 
-# Every port gets the top's shift budget of 3 ns, because at 10 ns the wire
-# between the partition pins and the top ports is immaterial.
+# The top's shift budget is 3 ns at every port. Inputs get 4.5 ns here,
+# since the top's scan_en tree reaches the partition pins at up to 4.0 ns
+# and its port buffers add to the tuple and scan inputs, and outputs 3.5 ns,
+# since the top's port buffers follow them. These figures come from the
+# budget check of the routed top.
 
 # Scan
-set_input_delay  {*}$outside -max 3000 [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$outside -max 4500 [get_ports {scan_en scan_in[*]}]
 set_input_delay  {*}$outside -min 0    [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max 3000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 3500 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0    [get_ports {scan_out[*]}]
 
 # Tuple
-set_input_delay  {*}$outside -max 3000 [get_ports {tuple_valid tuple_data[*]}]
+set_input_delay  {*}$outside -max 4500 [get_ports {tuple_valid tuple_data[*]}]
 set_input_delay  {*}$outside -min 0    [get_ports {tuple_valid tuple_data[*]}]
-set_output_delay {*}$outside -max 3000 [get_ports tuple_ready]
+set_output_delay {*}$outside -max 3500 [get_ports tuple_ready]
 set_output_delay {*}$outside -min 0    [get_ports tuple_ready]
 
 # Key
-set_output_delay {*}$outside -max 3000 [get_ports {key_valid key_data[*]}]
+set_output_delay {*}$outside -max 3500 [get_ports {key_valid key_data[*]}]
 set_output_delay {*}$outside -min 0    [get_ports {key_valid key_data[*]}]
-set_input_delay  {*}$outside -max 3000 [get_ports key_ready]
+set_input_delay  {*}$outside -max 4500 [get_ports key_ready]
 set_input_delay  {*}$outside -min 0    [get_ports key_ready]
 
 # Table write
-set_input_delay  {*}$outside -max 3000 [get_ports {twr_valid twr_table[*] twr_index[*] twr_data[*]}]
+set_input_delay  {*}$outside -max 4500 [get_ports {twr_valid twr_table[*] twr_index[*] twr_data[*]}]
 set_input_delay  {*}$outside -min 0    [get_ports {twr_valid twr_table[*] twr_index[*] twr_data[*]}]
-set_output_delay {*}$outside -max 3000 [get_ports twr_done]
+set_output_delay {*}$outside -max 3500 [get_ports twr_done]
 set_output_delay {*}$outside -min 0    [get_ports twr_done]
 
 # Reset, already synchronized to clk in the spine
-set_input_delay  {*}$outside -max 3000 [get_ports rst_n]
+set_input_delay  {*}$outside -max 4500 [get_ports rst_n]
 set_input_delay  {*}$outside -min 0    [get_ports rst_n]

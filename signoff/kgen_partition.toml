@@ -50,10 +50,15 @@ reason = "scan flops are swapped in after the floorplan and chains stitched afte
 [[timing.port]]
 name     = ["tuple_valid", "tuple_data*", "scan_in*"]
 modes    = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.6]
 
 [[timing.port]]
-name     = ["key_ready", "rst_n", "twr_valid", "twr_table*", "twr_index*", "twr_data*"]
+name     = ["twr_valid", "twr_table*", "twr_index*", "twr_data*"]
+modes    = ["func"]
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name     = ["key_ready", "rst_n"]
 modes    = ["func"]
 input_ns = [0.0, 0.4]
 
@@ -76,8 +81,8 @@ load_ff = 10.0
 [[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
-input_ns  = [0.0, 3.0]
-output_ns = [0.0, 3.0]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 3.5]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10.0
 
