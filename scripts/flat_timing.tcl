@@ -61,7 +61,7 @@ foreach stage {final 10_eco.slow 9_detail_route} {
     }
 }
 
-set platform_dir      [setting PLATFORM_DIR           $::env(FLOW_HOME)/platforms/asap7]
+set platform_dir      [setting PLATFORM_DIR           [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7]
 set phy_lib_dir       [setting FLAT_PHY_LIB_DIR       $root/macros/lookaside_phy]
 set top_netlist       [setting FLAT_TOP_NETLIST       $root/build/kgen_top/final.v]
 set partition_netlist [setting FLAT_PARTITION_NETLIST $root/build/kgen_partition/final.v]
