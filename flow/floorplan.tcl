@@ -110,6 +110,13 @@ for {set pass 0} {$pass < 20} {incr pass} {
     if {int(($height - $core_margin) / $row_height) == $rows} break
     set die_height $height
 }
+# Once the outline is frozen, the netlist's own figures above are only
+# reported, and the frozen core stands.
+if {[info exists frozen_core]} {
+    puts [format "derived core              %.3f x %.3f um" $core_width $core_height]
+    lassign $frozen_core core_width core_height
+    set die_width [expr {$core_margin + $core_width + $rail_clearance}]
+}
 set die_height [expr {$core_height + $core_margin}]
 set blocked    [blocked_area $core_width]
 set start_utilization [expr {$scan_area / ($core_width * $core_height - $blocked)}]

@@ -26,6 +26,9 @@ set placed_utilization_max 0.60
 set core_margin        1.08
 set rail_clearance     0.108
 
+# The core of the outline frozen at RTL freeze
+set frozen_core        {81.270 95.040}
+
 # The top lines up four partitions, the spine and a channel between each pair
 # of neighbours. Partitions of die area A and height H make that strip
 # 4 A / H + s wide, with s the spine and four channels, so a strip ratio r
@@ -71,7 +74,7 @@ set channel_density    45
 # All wiring between the west half and the channel crosses the band above
 # the exact-match SRAM, which therefore holds no cells. The wires turn into
 # it at both ends, where cells stay at half density.
-set mouth_density      50
+set mouth_density      40
 set mouth_depth        6.0
 
 # A gap between macros narrower than this gets a hard blockage.
