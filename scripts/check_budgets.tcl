@@ -8,13 +8,6 @@
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 
-proc setting {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    return $default
-}
-
 proc fail {message} {
     puts "FAIL $message"
     exit 2
@@ -30,11 +23,15 @@ proc read_lines {path} {
     return $lines
 }
 
-set figures_dir [setting BUDGET_FIGURES_DIR $root/build/flat]
-set out_dir     [setting BUDGET_OUT_DIR     $root/build/budgets]
-set modes       {func shift}
-set sdc(func)   [setting BUDGET_FUNC_SDC    $root/constraints/kgen_partition_func.sdc]
-set sdc(shift)  [setting BUDGET_SHIFT_SDC   $root/constraints/kgen_partition_shift.sdc]
+# Inputs, each of which the environment may name
+foreach {variable name default} [list \
+        figures_dir BUDGET_FIGURES_DIR $root/build/flat \
+        out_dir     BUDGET_OUT_DIR     $root/build/budgets \
+        sdc(func)   BUDGET_FUNC_SDC    $root/constraints/kgen_partition_func.sdc \
+        sdc(shift)  BUDGET_SHIFT_SDC   $root/constraints/kgen_partition_shift.sdc] {
+    set $variable [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
+}
+set modes {func shift}
 
 # Setup is judged at SS, hold at every corner that the flat timing runs.
 set judged {max ss min ss min ff min tt}
