@@ -75,7 +75,7 @@
       "+test=cmd_in_core_reset",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=test_boundary"
     ],
     "timescale": "1ns/1ps"
   },

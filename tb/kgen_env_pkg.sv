@@ -379,6 +379,7 @@ package kgen_env_pkg;
         int          special_percent;
         bit          header_sweep;
         bit          special_in_order;
+        bit          special_tags;
         kgen_random  random;
 
         function new(kgen_random random);
@@ -387,9 +388,11 @@ package kgen_env_pkg;
 
         function tuple_t make(int pipe, int serial);
             tuple_t tuple;
+            bit     chosen = 1'b0;
             if (special.size() > 0 && random.chance(special_percent)) begin
                 tuple = special_in_order ? special[serial % special.size()]
                                          : special[random.below(special.size())];
+                chosen = 1'b1;
             end
             else begin
                 logic [127:0] low_bits = random.wide();
@@ -405,7 +408,8 @@ package kgen_env_pkg;
             end
             if (header_sweep)
                 tuple.next_header = 8'(serial);
-            tuple.tag = {2'(pipe), 14'(serial)};
+            if (!(chosen && special_tags))
+                tuple.tag = {2'(pipe), 14'(serial)};
             return tuple;
         endfunction
     endclass
@@ -592,9 +596,11 @@ package kgen_env_pkg;
         endfunction
 
         // One transfer; it starts in the current cycle when the bus has just
-        // become idle, else after the next edge.
+        // become idle, else after the next edge. A read drives pwdata with
+        // WRITE_DATA when DRIVE_WDATA is set, else with a random value.
         task transfer(bit write, logic [11:0] address, logic [31:0] write_data,
-                      output logic [31:0] read_data, output bit error);
+                      output logic [31:0] read_data, output bit error,
+                      input bit drive_wdata = 1'b0);
             int waits = 0;
             if ($realtime != idle_at) begin
                 @(posedge bus.pclk);
@@ -604,7 +610,7 @@ package kgen_env_pkg;
             bus.apb_penable = 1'b0;
             bus.apb_pwrite  = write;
             bus.apb_paddr   = address;
-            bus.apb_pwdata  = write ? write_data : 32'(random.next());
+            bus.apb_pwdata  = (write || drive_wdata) ? write_data : 32'(random.next());
             @(posedge bus.pclk);
             #(drive_delay);
             bus.apb_penable = 1'b1;

@@ -164,8 +164,8 @@ module kgen_tb;
         test = new(bus, test_name, seed);
         test.run();
 
-        $display("test %s: %0d errors, %0d clk cycles", test_name, kgen_report::errors,
-                 bus.clk_edges);
+        $display("test %s: %0d errors, %0d clk cycles, %0d table writes", test_name,
+                 kgen_report::errors, bus.clk_edges, test.env.sb.write_count);
         if (kgen_report::errors == 0) begin
             $display("BENCH PASS");
         end

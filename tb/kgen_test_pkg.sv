@@ -79,6 +79,7 @@ package kgen_test_pkg;
                 "table_limits":      table_limits();
                 "cmd_in_core_reset": cmd_in_core_reset();
                 "random":            random_mix();
+                "test_boundary":     test_boundary();
                 "xcheck":            xcheck();
                 default:             kgen_report::error({"unknown test ", name});
             endcase
@@ -384,16 +385,6 @@ package kgen_test_pkg;
         //   Credits back to eight
         // ====================================================================
 
-        // Fold of the PHY key pins onto the result capture register, with
-        // key_valid held at 0: data over source over valid
-        function logic [82:0] folded_key(key_t key, logic [1:0] source);
-            logic [306:0] pins = {key, source, 1'b0};
-            logic [82:0]  folded = '0;
-            for (int i = 0; i < 307; i++)
-                folded[i % 83] ^= pins[i];
-            return folded;
-        endfunction
-
         // The PHY key register keeps the last key sent, so in test mode the
         // result ports show that key's fold in every cycle. One tuple whose
         // key folds onto a valid result is sent alone on pipeline PIPE
@@ -408,7 +399,7 @@ package kgen_test_pkg;
             start = env.accepted_total[pipe];
             do begin
                 tuple  = env.pool.make(pipe, env.driver[pipe].serial);
-                folded = folded_key(env.sb.latest.tables.key_of(tuple), 2'(pipe));
+                folded = phy_result_fold(env.sb.latest.tables.key_of(tuple), 2'(pipe), 1'b0);
                 tries++;
             end while (!folded[0] && tries < 64);
             if (!folded[0])
@@ -1239,6 +1230,194 @@ package kgen_test_pkg;
                 env.cycles(100);
             end
             env.stop_and_drain();
+        endtask
+
+        // ====================================================================
+        // test_boundary
+        //   R9: PHY register-port fold at the APB port
+        //   R9: PHY key fold at the result ports
+        //   R9: SRAM folds through the lookups of test-mode keys
+        //   R9: key_credit from the key register in test mode
+        // ====================================================================
+
+        // Only the roots and the next-header map serve in test mode.
+        task boundary_tables();
+            logic [7:0] headers [$] = '{8'd6, 8'd17, 8'(random.between(18, 255))};
+            foreach (headers[i])
+                apb.table_write(TABLE_NEXT_HEADER, headers[i], 128'(random.between(1, 14)));
+            env.pool.next_headers = headers;
+            tree[SOURCE]      = new(SOURCE, 5'd23);
+            tree[DESTINATION] = new(DESTINATION, 5'd14);
+            tree[SOURCE].build_random(random);
+            tree[DESTINATION].build_random(random);
+            apb.table_write(TABLE_SOURCE_ROOT, 8'd0, tree[SOURCE].root);
+            apb.table_write(TABLE_DESTINATION_ROOT, 8'd0, tree[DESTINATION].root);
+        endtask
+
+        // A PHY access in test mode is answered from the register-port
+        // capture, which holds the fold of the PHY pins in the second access
+        // cycle, with reg_sel held at 0 and reg_enable at 1. Write data bits
+        // 20 and 19 fold alone onto reg_error and reg_ready, so three
+        // accesses in four set them to 0 and 1 and show their read data.
+        task register_fold_check(int accesses);
+            for (int i = 0; i < accesses; i++) begin
+                logic [11:0] address = 12'h800 | 12'(random.below(1024));
+                logic [31:0] wdata   = 32'(random.next());
+                bit          write   = random.chance(30);
+                logic [33:0] folded;
+                bit          expect_error;
+                logic [31:0] data;
+                bit          error;
+                if (i % 4 != 3)
+                    wdata[20:19] = 2'b01;
+                folded       = phy_register_fold(wdata, address[9:0], write, 1'b1, 1'b0);
+                expect_error = folded[33] | ~folded[32];
+                apb.transfer(write, address, wdata, data, error, 1'b1);
+                if (error !== expect_error || (!write && !expect_error && data !== folded[31:0]))
+                    kgen_report::error($sformatf(
+                        "test mode: PHY access to %h (write %b, pwdata %h) gave data %h pslverr %b, expected %h pslverr %b",
+                        address, write, wdata, data, error, folded[31:0], expect_error));
+            end
+        endtask
+
+        // A tuple whose fields sit on what its compares see in test mode.
+        // The leading words match a way of the prefix rows. By AIM the ports
+        // match a way of the exact-match rows (0), or sit on a boundary of
+        // the destination leaf and the source root (1), the source leaf and
+        // the destination root (2), both level 1 nodes (3), or on the first
+        // boundary of the destination level 1 node and of the source leaf
+        // (4), through which the child blocks of both level 1 nodes reach
+        // the key. With BELOW a port sits one below its boundary. STEP picks
+        // the ways and boundaries, and a port is set again where it moves
+        // its own row. SHOW sets the result valid bit of the key's fold.
+        function tuple_t boundary_tuple(int pipe, int serial, int aim, int step, bit below,
+                                        bit show, logic [127:0] write_data);
+            kgen_tables  tables = env.sb.latest.tables;
+            tuple_t      tuple  = {random.wide(), random.wide(), random.wide()};
+            logic [15:0] offset = 16'(below);
+            test_rows_t  rows;
+            logic [82:0] folded;
+            tuple.next_header = env.pool.next_headers[random.below(env.pool.next_headers.size())];
+            tuple.tag         = {2'(pipe), 14'(serial)};
+
+            rows = tables.test_rows(tuple, write_data);
+            tuple.destination_address[127:120] = rows[ROW_PREFIX_IDLE][16*((step + 1) % 4) + 8 +: 8];
+            rows = tables.test_rows(tuple, write_data);
+            tuple.source_address[127:120] = rows[ROW_PREFIX_SOURCE][16*(step % 4) + 8 +: 8];
+
+            case (aim)
+                0: begin
+                    tuple.destination_port = rows[ROW_IDLE][25*(step % 5) + 9 +: 16];
+                    rows = tables.test_rows(tuple, write_data);
+                    tuple.source_port = rows[ROW_EXACT_SOURCE][25*((step + 2) % 5) + 9 +: 16];
+                end
+                1: begin
+                    tuple.source_port      = tables.root[SOURCE][16*(step % 7) +: 16] - offset;
+                    tuple.destination_port = rows[ROW_IDLE][16*(step % 3) +: 16] - offset;
+                end
+                2: begin
+                    tuple.destination_port = tables.root[DESTINATION][16*(step % 7) +: 16] - offset;
+                    repeat (3) begin
+                        rows = tables.test_rows(tuple, write_data);
+                        tuple.source_port = rows[ROW_SOURCE_LEAF][16*(step % 5) +: 16] - offset;
+                    end
+                end
+                3: repeat (3) begin
+                    rows = tables.test_rows(tuple, write_data);
+                    tuple.source_port = rows[ROW_SOURCE_LEVEL1][16*(step % 7) +: 16] - offset;
+                    rows = tables.test_rows(tuple, write_data);
+                    tuple.destination_port =
+                        rows[ROW_DESTINATION_LEVEL1][16*(6 - step % 7) +: 16] - offset;
+                end
+                default: repeat (3) begin
+                    rows = tables.test_rows(tuple, write_data);
+                    tuple.destination_port = rows[ROW_DESTINATION_LEVEL1][15:0] - offset;
+                    rows = tables.test_rows(tuple, write_data);
+                    tuple.source_port = rows[ROW_SOURCE_LEAF][15:0] - offset;
+                end
+            endcase
+
+            // Key bit 80, destination address bit 80, folds onto the result
+            // valid bit alone.
+            folded = phy_result_fold(tables.test_key_of(tuple, write_data), 2'(pipe), 1'b0);
+            if (folded[0] != show)
+                tuple.destination_address[80] = ~tuple.destination_address[80];
+            return tuple;
+        endfunction
+
+        // One tuple alone in test mode. Once its key is in the PHY key
+        // register, the result ports show the key's fold in every cycle.
+        task send_alone(int pipe, tuple_t tuple, logic [127:0] write_data);
+            key_t        key    = env.sb.latest.tables.test_key_of(tuple, write_data);
+            logic [82:0] folded = phy_result_fold(key, 2'(pipe), 1'b0);
+            longint      start  = env.accepted_total[pipe];
+            int          waited = 0;
+            logic [3:0]  expected_valid;
+            env.pool.special.push_back(tuple);
+            env.driver[pipe].have_tuple = 1'b0;
+            env.driver[pipe].mode = MODE_SINGLE;
+            while (env.accepted_total[pipe] == start && waited < 100) begin
+                @(posedge bus.clk);
+                waited++;
+            end
+            env.driver[pipe].mode = MODE_IDLE;
+            env.pool.special.delete();
+            if (env.accepted_total[pipe] == start) begin
+                kgen_report::error($sformatf("test mode: pipeline %0d took no tuple in 100 cycles", pipe));
+                return;
+            end
+
+            repeat (12) @(posedge bus.clk);
+            expected_valid = folded[0] ? 4'(1 << folded[2:1]) : 4'b0;
+            @(posedge bus.clk_strobe);
+            if (bus.result_valid !== expected_valid
+                || (folded[0] && bus.result_data[folded[2:1]] !== folded[82:3]))
+                kgen_report::error($sformatf(
+                    "test mode: tag %h from pipeline %0d shows result_valid %b data %h, expected %b %h (key %h)",
+                    tuple.tag, pipe, bus.result_valid, bus.result_data[folded[2:1]],
+                    expected_valid, folded[82:3], key));
+        endtask
+
+        // Write data comes in pairs of inverse values, so that every row bit
+        // it feeds is seen both ways by the same aims. Each pair moves the
+        // aimed ways and boundaries, and whether a port sits on its
+        // boundary or just below it. Table 7 writes carry the data and
+        // change no table. One key in nine folds onto an invalid result,
+        // which no result port may show. The PHY takes no key in test mode,
+        // so the 288 keys pass only if key_credit returns each credit.
+        task test_boundary();
+            int unsigned  base;
+            int           serial = 0;
+            logic [127:0] write_data;
+            boundary_tables();
+            base = lookaside_phy_bench_pkg::accept_count;
+            env.sb.ignore_tuples     = 1'b1;
+            env.x_armed              = 1'b0;
+            env.pool.special_percent = 100;
+            env.pool.special_tags    = 1'b1;
+            bus.test_mode            = 1'b1;
+
+            register_fold_check(16);
+
+            for (int vector = 0; vector < 12; vector++) begin
+                int pair = vector / 2;
+                write_data = vector % 2 == 1 ? ~write_data : random.wide();
+                for (int i = 0; i < 4; i++)
+                    apb.write_expect(TWR_DATA0 + 12'(4*i), write_data[32*i +: 32], 1'b0);
+                apb.table_write(7, 8'(random.next()), write_data);
+                for (int aim = 0; aim < 6; aim++)
+                    for (int pipe = 0; pipe < 4; pipe++) begin
+                        tuple_t tuple = boundary_tuple(pipe, serial, aim % 5,
+                                                       pair + pipe + 3 * (aim / 5), pair % 2 == 1,
+                                                       serial % 9 != 8, write_data);
+                        serial++;
+                        send_alone(pipe, tuple, write_data);
+                    end
+            end
+
+            if (lookaside_phy_bench_pkg::accept_count != base)
+                kgen_report::error("test mode: keys reached the PHY");
+            kgen_report::note($sformatf("test mode: %0d keys and their folds checked", serial));
         endtask
 
         // ====================================================================
