@@ -102,11 +102,26 @@ A copy with ``4OO`` for the ``key_ready`` budget, and one without the
 budget``, ``input rst_n has no -max budget``). The copies were not
 committed.
 
-4 Not run or not covered
+4 Rerun on the rebuilt layouts
+==============================
+
+On the layouts of f48fb97 (run 11, section 3) and the revised budgets, three
+port figures were beyond budget, all in functional mode at SS::
+
+    func  -max SS  u_part0  tuple_ready            output    569.7 ps against  550.0 ps, +19.7 ps
+    func  -max SS  u_part1  tuple_ready            output    572.1 ps against  550.0 ps, +22.1 ps
+    func  -max SS  u_part3  rst_n                  input     460.7 ps against  400.0 ps, +60.7 ps
+    FAIL 3 port figures beyond their budgets, report in build/budgets/budget_check.rpt
+
+Flat setup passed there too (+74.8 ps), so the partitions absorb the excess.
+No hold budget was exceeded; the closest is ``scan_in[6]`` of ``u_part0``,
+9.8 ps above 0 at FF. The partition's constraints were not changed here.
+
+5 Not run or not covered
 ========================
 
-- The comparison used the figures of run 11. It was not rerun after the
-  flat script's change at 1539c33, which touches only the default kit path.
+- The first comparison used the flat script of c23a8a2, the rerun that of
+  1539c33, which differs only in the default kit path.
 - Figures of each input carry the partition's wire from its pin to its first
   cell, a few ps, so the check errs on the safe side there.
 - Setup budgets are not judged at FF and TT.

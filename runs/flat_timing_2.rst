@@ -79,7 +79,28 @@ The worst setup path was in the spine's key arbiter before the band. It is
 now a tuple input, which crosses the band's port buffer and hold pads on its
 way to the far partition.
 
-3 Not run or not covered
+3 Rerun on the rebuilt layouts
+==============================
+
+Both levels were rebuilt at commit f48fb97 (partition 21:29, top 21:32), and
+the same command was run again on them (top netlist 6c53e58a89bf, top
+parasitics ee12c6532ca8, partition netlist b7c9a8039b1c, partition
+parasitics a10b7377281d). The figures below are in ps.
+
+====== ====== ============== ===================================================
+Mode   Corner Setup / hold   Worst path
+====== ====== ============== ===================================================
+func   SS     +74.8 / +28.3  setup ``u_part1`` sequencer to its range SRAM
+func   FF     +5.5           hold between two skid buffers of the spine
+func   TT     +14.3
+shift  SS     +556.9 / +28.3
+shift  FF     +5.5
+shift  TT     +14.3
+====== ====== ============== ===================================================
+
+Every session passed (``PASS flat timing of both levels``).
+
+4 Not run or not covered
 ========================
 
 - The pre-band figures rest on the sign-off command's extraction and export,

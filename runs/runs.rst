@@ -27,4 +27,5 @@ No.  Commit      Level                Stage        WNS ps  TNS ps Hold ps  Overf
 9    9227b0a     ``kgen_top``         sign-off     +145.2  0      -8.6 FF  n/a      0     3,076      ``signoff_kgen_top.txt``
 11   c23a8a2     flat                 routed       +122.1  0      +6.2 FF  n/a      n/a   n/a        ``flat_timing_2.rst``
 12   1fdf57b     flat                 budgets      n/a     n/a    n/a      n/a      n/a   n/a        ``budget_check_1.rst``
+13   f48fb97     flat                 routed       +74.8   0      +5.5 FF  n/a      n/a   n/a        ``flat_timing_2.rst``
 ===  =========== ==================== ============ ======= ====== ======== ======== ===== ========== ===================================
