@@ -54,42 +54,42 @@ set outside [at_mean_arrival clk]
 # Port budgets
 # ----------------------------------------------------------------------------
 
-# The budgets are revised from the budget check of the routed top, which
-# compares the flat arrival at every partition port with them. The top's
-# tuple budget of 450 ps reaches the partition pins through the port buffer,
-# hold pads and the band's wire at up to 528 ps, with the top's clock
-# variation charged: 600 ps in (tuple, scan_in). The top's 500 ps output
-# budget plus the buffer leaves 550 ps here (tuple_ready, scan_out). The
-# table-write bus leaves spine registers and crosses the near partition's
-# band to the far one, at up to 587 ps: 650 ps in. key_ready and the
-# synchronized rst_n arrive by 360 ps: 400 ps in. Outputs to the spine (key,
-# twr_done) keep 400 ps inside the partition and leave 600 ps for the
-# crossing and the skid buffer.
+# The budgets are revised from the budget check, which compares the flat
+# arrival at every partition port of the routed top with them, and each
+# keeps about 50 ps or more above what the top uses, since every change of
+# the partition moves the top's repair. The top's tuple budget of 450 ps
+# reaches the partition pins through the port buffer, hold pads and the
+# band's wire at up to 514 ps: 600 ps in (tuple, scan_in). The table-write
+# bus leaves spine registers and crosses the near partition's band to the
+# far one, at up to 600 ps: 700 ps in. key_ready and the synchronized rst_n
+# arrive by 461 ps: 550 ps in. Every output keeps 350 ps inside the
+# partition: the top's buffers take tuple_ready and scan_out to the ports by
+# 572 ps, and the key and twr_done reach the spine's registers by 555 ps.
 
 # Tuple
 set_input_delay  {*}$outside -max 600 [get_ports {tuple_valid tuple_data[*]}]
 set_input_delay  {*}$outside -min 0   [get_ports {tuple_valid tuple_data[*]}]
-set_output_delay {*}$outside -max 550 [get_ports tuple_ready]
+set_output_delay {*}$outside -max 650 [get_ports tuple_ready]
 set_output_delay {*}$outside -min 0   [get_ports tuple_ready]
 
 # Key
-set_output_delay {*}$outside -max 600 [get_ports {key_valid key_data[*]}]
+set_output_delay {*}$outside -max 650 [get_ports {key_valid key_data[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {key_valid key_data[*]}]
-set_input_delay  {*}$outside -max 400 [get_ports key_ready]
+set_input_delay  {*}$outside -max 550 [get_ports key_ready]
 set_input_delay  {*}$outside -min 0   [get_ports key_ready]
 
 # Table write
-set_input_delay  {*}$outside -max 650 [get_ports {twr_valid twr_table[*] twr_index[*] twr_data[*]}]
+set_input_delay  {*}$outside -max 700 [get_ports {twr_valid twr_table[*] twr_index[*] twr_data[*]}]
 set_input_delay  {*}$outside -min 0   [get_ports {twr_valid twr_table[*] twr_index[*] twr_data[*]}]
-set_output_delay {*}$outside -max 600 [get_ports twr_done]
+set_output_delay {*}$outside -max 650 [get_ports twr_done]
 set_output_delay {*}$outside -min 0   [get_ports twr_done]
 
 # Reset, already synchronized to clk in the spine
-set_input_delay  {*}$outside -max 400 [get_ports rst_n]
+set_input_delay  {*}$outside -max 550 [get_ports rst_n]
 set_input_delay  {*}$outside -min 0   [get_ports rst_n]
 
 # Scan chains
 set_input_delay  {*}$outside -max 600 [get_ports {scan_in[*]}]
 set_input_delay  {*}$outside -min 0   [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 550 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 650 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]

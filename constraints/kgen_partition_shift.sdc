@@ -48,14 +48,14 @@ set outside [at_mean_arrival clk]
 # Port budgets
 # ----------------------------------------------------------------------------
 
-# The top's shift budget is 3 ns at every port. Inputs get 4.5 ns here,
-# since the top's scan_en tree reaches the partition pins at up to 4.0 ns
-# and its port buffers add to the tuple and scan inputs, and outputs 3.5 ns,
-# since the top's port buffers follow them. These figures come from the
-# budget check of the routed top.
+# The top's shift budget is 3 ns at every port. The top's scan_en tree
+# reaches the partition pins at up to 4.3 ns, so scan_en and scan_in get
+# 5 ns here. The other inputs get 4.5 ns, since the top's port buffers add
+# to the tuple inputs, and outputs 3.5 ns, since the top's port buffers
+# follow them. These figures come from the budget check of the routed top.
 
 # Scan
-set_input_delay  {*}$outside -max 4500 [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$outside -max 5000 [get_ports {scan_en scan_in[*]}]
 set_input_delay  {*}$outside -min 0    [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 3500 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0    [get_ports {scan_out[*]}]

@@ -55,22 +55,22 @@ input_ns = [0.0, 0.6]
 [[timing.port]]
 name     = ["twr_valid", "twr_table*", "twr_index*", "twr_data*"]
 modes    = ["func"]
-input_ns = [0.0, 0.65]
+input_ns = [0.0, 0.7]
 
 [[timing.port]]
 name     = ["key_ready", "rst_n"]
 modes    = ["func"]
-input_ns = [0.0, 0.4]
+input_ns = [0.0, 0.55]
 
 [[timing.port]]
 name      = ["tuple_ready", "scan_out*"]
 modes     = ["func"]
-output_ns = [0.0, 0.55]
+output_ns = [0.0, 0.65]
 
 [[timing.port]]
 name      = ["key_valid", "key_data*", "twr_done"]
 modes     = ["func"]
-output_ns = [0.0, 0.6]
+output_ns = [0.0, 0.65]
 
 [[timing.port]]
 name    = ["*"]
@@ -81,10 +81,19 @@ load_ff = 10.0
 [[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
-input_ns  = [0.0, 4.5]
 output_ns = [0.0, 3.5]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10.0
+
+[[timing.port]]
+name     = ["tuple_valid", "tuple_data*", "key_ready", "rst_n", "twr_valid", "twr_table*", "twr_index*", "twr_data*"]
+modes    = ["shift"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name     = ["scan_en", "scan_in*"]
+modes    = ["shift"]
+input_ns = [0.0, 5.0]
 
 # -----------------------------------------------------------------------------
 # Faults planted in the project's own checks
