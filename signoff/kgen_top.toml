@@ -145,6 +145,6 @@ needs   = ["build/kgen_top/final.v", "build/kgen_partition/final.v",
 [[fault]]
 patch   = "tests/faults/tuple_budget_short.patch"
 command = "make budget-check"
-says    = "(input -max 400)"
+says    = "(input -max 450)"
 needs   = ["build/kgen_top/final.v", "build/kgen_partition/final.v",
            "build/kgen_top/final.spef", "build/kgen_partition/10_eco.slow.spef"]
