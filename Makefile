@@ -39,9 +39,11 @@ signoff-partition: flow-partition
 signoff-top: flow-top phy-views | signoff-partition
 	signoff run signoff/kgen_top.toml -j 8
 
-# The project's own checks of what the sign-off command does not judge
+# The project's own checks of what the sign-off command does not judge:
+# reset states, scan, flat timing and the partition budgets against it, the
+# summed drop, and the top's timing view against flat timing
 own-checks: | signoff-top
-	$(MAKE) xcheck scan-checks flat-timing ir-levels
+	$(MAKE) -k xcheck scan-checks flat-timing budget-check ir-levels check-top-view
 
 # ----------------------------------------------------------------------------
 # Continuous integration
