@@ -81,3 +81,43 @@ S3   A cleared way of code zero matches a         medium   a way with code zero 
 S4   Capture paths through the PHY and SRAM test  medium   ``shift`` mode holds ``test_mode`` at 1   shift-mode timing at both
      boundaries are timed in neither mode                  and leaves ``scan_en`` free               levels
 ==== ============================================ ======== ========================================= ==========================
+
+3 Review of the north port band
+===============================
+
+The north port band (specification, sections 6.3 and 10) changed the top's
+outline after RTL freeze, so its plan was reviewed in the same way, given
+only the requirements, the specification and the plan of the change. The
+findings are listed below. Runs are numbered as in the runs table.
+
+==== ============================================ ======== ========================================= ==========================
+ID   Failing case                                 Severity Fix                                       Covered by
+==== ============================================ ======== ========================================= ==========================
+B1   A port buffer and hold pads in the band      high     partition budgets set from the budget     budget check (runs 12,
+     take a tuple input past the partition's               check: tuple and scan inputs 600 ps,      17), partition sign-off
+     500 ps budget at SS; the top's repair,                table-write 700 ps; the partition closed  (run 18)
+     timed against the partition's view,                   again against them
+     cannot see it (seen: 513 ps)
+B2   The hold rule "no earlier than the           medium   not taken into the check; its tightest    flat timing in both modes
+     partition's mean arrival" leaves out the              figure is 9.7 ps at FF against about      at SS, FF and TT (run 16)
+     derate on the top's insertion to the                  8 ps of spread, and flat timing judges
+     partition clock pin, 5 to 8 ps                        hold at those inputs
+B3   The measured miss (-8.6 ps at FF) does not   medium   the top's hold repair pads the inputs     flat timing before and
+     follow from the budgets alone                         in the band; flat timing confirms the     after the band (runs 11,
+                                                           padding                                   13, 16)
+B4   The rows' 1.08 um halo would bring cells     medium   none needed: the PHY keeps its own 4 um   top placement check in
+     within 1.08 um of the PHY                             halo, which cuts its rows                 sign-off (runs 10, 19)
+B5   The outline frozen at RTL freeze changes,    medium   the revision and its reason stand in the  lock check; CI floorplan
+     to 4.34:1                                             specification; channels stay at 8 um,     check
+                                                           since wider ones lengthen the far key
+                                                           buses
+B6   Band M5 straps that start on the first       low      the straps are cut back only to the M6    grid and drop checks of
+     row's rail give that rail no via                      pair's lower edge, 1.0 um above the pins  the top (runs 10, 19)
+B7   M5 straps shade about 18 pin columns per     low      none: the router reaches them with jogs   detailed routing, 0
+     partition from a straight drop                                                                  violations (runs 10, 15)
+B8   The plan's buffer size was that of BUFx3     low      figures corrected; the band holds 2,985   run 10
+                                                           cells over the partitions, most of them
+                                                           port buffers and repeaters
+B9   The plan's port count did not add up         low      recounted from the netlist: 1,779 signal  electrical check of the
+                                                           ports, every switching port buffered      top (runs 10, 19)
+==== ============================================ ======== ========================================= ==========================

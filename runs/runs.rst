@@ -25,7 +25,12 @@ No.  Commit      Level                Stage        WNS ps  TNS ps Hold ps  Overf
 7    8c74fe1     flat                 routed       +133.9  0      -5.0 FF  n/a      n/a   n/a        ``flat_timing_1.rst``
 8    9f62b0a     ``kgen_partition``   sign-off     +141.2  0      +5.6 FF  n/a      0     2,269      ``signoff_kgen_partition.txt``
 9    9227b0a     ``kgen_top``         sign-off     +145.2  0      -8.6 FF  n/a      0     3,076      ``signoff_kgen_top.txt``
+10   ffc9602     ``kgen_top``         layout       +125.7  0      +5.5 FF  0        0     3,116      ``top_band_1.rst``
 11   c23a8a2     flat                 routed       +122.1  0      +6.2 FF  n/a      n/a   n/a        ``flat_timing_2.rst``
 12   1fdf57b     flat                 budgets      n/a     n/a    n/a      n/a      n/a   n/a        ``budget_check_1.rst``
 13   f48fb97     flat                 routed       +74.8   0      +5.5 FF  n/a      n/a   n/a        ``flat_timing_2.rst``
+14   16a063d     ``kgen_partition``   routed       +22.8   0      +7.1 FF  0        0     n/a        ``budget_check_2.rst``
+15   16a063d     ``kgen_top``         routed       +107.4  0      +5.2 FF  0        0     n/a        ``budget_check_2.rst``
+16   16a063d     flat                 routed       +83.1   0      +6.9 FF  n/a      n/a   n/a        ``budget_check_2.rst``
+17   16a063d     flat                 budgets      n/a     n/a    n/a      n/a      n/a   n/a        ``budget_check_2.rst``
 ===  =========== ==================== ============ ======= ====== ======== ======== ===== ========== ===================================
