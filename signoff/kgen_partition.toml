@@ -109,11 +109,13 @@ needs   = ["build/synth/kgen_partition/netlist.v",
            "build/kgen_partition/3_scan_swap.odb", "build/kgen_partition/4_global_place.odb",
            "build/kgen_partition/5_scan_stitch.odb", "build/kgen_partition/6_detail_place.odb"]
 
-# Starting utilization off the specification, floorplan to scan swap
+# Starting utilization off the specification, floorplan to scan swap. The
+# bench's figures come from its own runs, since the sign-off run that would
+# hold them is the one under way.
 [[fault]]
 patch   = "tests/faults/utilization_high.patch"
 build   = "make build/kgen_partition/3_scan_swap.odb"
-command = "make check-targets-partition"
+command = "make sim SIM_OUT=build/faults/targets_bench && make check-targets-partition FIGURES_partition=build/faults/targets_bench/logs/verilator"
 says    = "FAIL  starting_utilization"
 needs   = ["build/synth/kgen_partition/netlist.v",
            "build/kgen_partition/1_floorplan.odb", "build/kgen_partition/2_grid.odb",
