@@ -31,7 +31,7 @@ FORCE:
 # starts a layout stage.
 # $(1) view, $(2) file, $(3) committed inputs, $(4) built inputs
 define top_view
-$(TOP_VIEW_DIR)/stamps/$(1).sha256: flow/views/write_top_views.tcl $(3) \
+$(TOP_VIEW_DIR)/stamps/$(1).sha256: flow/views/write_top_views.tcl flow/views/view_session.tcl $(3) \
                                     $(foreach file,$(4),$(if $(wildcard $(file)),,$(file))) FORCE
 	@mkdir -p $$(@D)
 	@sha256sum $$(filter-out FORCE,$$^) $$(wildcard $(4)) > $$@.new
@@ -70,7 +70,8 @@ FLAT_BUILT     = $(TOP_BUILD)/final.v $(PARTITION_BUILD)/final.v $(TOP_BUILD)/fi
 
 # $(1) corner
 define view_check
-$(TOP_CHECK_DIR)/stamps/flat_$(1).sha256: scripts/check_top_view.tcl constraints/kgen_top_func.sdc \
+$(TOP_CHECK_DIR)/stamps/flat_$(1).sha256: scripts/check_top_view.tcl scripts/check_common.tcl \
+        constraints/kgen_top_func.sdc \
         $(PHY_DIR)/lookaside_phy_$(1).lib \
         $(foreach file,$(call FLAT_BUILT,$(1)),$(if $(wildcard $(file)),,$(file))) FORCE
 	@mkdir -p $$(@D)

@@ -32,8 +32,9 @@ BUDGET_FUNC_SDC        ?= constraints/kgen_partition_func.sdc
 BUDGET_SHIFT_SDC       ?= constraints/kgen_partition_shift.sdc
 BUDGET_OUT_DIR         ?= build/budgets
 
-FLAT_INPUTS := scripts/flat_timing.tcl $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) \
-               $(FLAT_TOP_SPEF) $(FLAT_PARTITION_SPEF) $(FLAT_FUNC_SDC) $(FLAT_SHIFT_SDC) \
+FLAT_INPUTS := scripts/flat_timing.tcl scripts/check_common.tcl \
+               $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PARTITION_SPEF) \
+               $(FLAT_FUNC_SDC) $(FLAT_SHIFT_SDC) \
                $(foreach corner,ss ff tt,$(FLAT_PHY_LIB_DIR)/lookaside_phy_$(corner).lib)
 FLAT_ENV    := PLATFORM_DIR=$(PLATFORM_DIR) FLAT_THREADS=$(FLAT_THREADS) FLAT_OUT_DIR=$(FLAT_OUT_DIR) \
                FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \

@@ -41,7 +41,8 @@ PARTITION_DB ?= build/kgen_partition/final.odb
 PARTITION_VIEWS := $(VIEW_DIR)/kgen_partition.lef \
                    $(foreach corner,ss tt ff,$(VIEW_DIR)/kgen_partition_$(corner).lib)
 
-$(VIEW_DIR)/stamps/%.sha256: flow/views/write_views.tcl constraints/kgen_partition_func.sdc $(PARTITION_DB) FORCE
+$(VIEW_DIR)/stamps/%.sha256: flow/views/write_views.tcl flow/views/view_session.tcl \
+                             constraints/kgen_partition_func.sdc $(PARTITION_DB) FORCE
 	$(write_stamp)
 
 # One session for each view, so that each corner's view has that corner

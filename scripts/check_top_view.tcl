@@ -2,28 +2,8 @@
 # check_top_view.tcl: top's timing view against flat timing at its ports
 # ============================================================================
 
-set root [file normalize [file join [file dirname [info script]] ..]]
-
-proc setting {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    return $default
-}
-
-proc fail {message} {
-    puts "FAIL $message"
-    exit 1
-}
-
-proc read_input {command path args} {
-    if {![file readable $path]} {
-        fail "$path can't be read"
-    }
-    if {[catch {$command {*}$args $path} message]} {
-        fail "$command $path: $message"
-    }
-}
+set fail_status 1
+source [file join [file dirname [info script]] check_common.tcl]
 
 proc write_file {path text} {
     set channel [open $path w]
@@ -57,14 +37,8 @@ set tolerance 10.0
 # Libraries
 # ----------------------------------------------------------------------------
 
-# The kit's releases that sign-off reads
 set tag [string toupper $corner]
-foreach vt {LVT RVT SLVT} {
-    foreach {group release} {SEQ 220123.lib INVBUF 220122.lib.gz SIMPLE 211120.lib.gz
-                             AO 211120.lib.gz OA 211120.lib.gz} {
-        read_input read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$release
-    }
-}
+read_kit_libraries $platform_dir $tag
 
 # ----------------------------------------------------------------------------
 # Flat design

@@ -7,30 +7,8 @@
 # slack, and 2 a session that could not be timed whole (an input that can't
 # be read, a net with loads but no parasitics, a check with no paths).
 
-set root [file normalize [file join [file dirname [info script]] ..]]
-
-proc setting {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    return $default
-}
-
-proc fail {message} {
-    puts "FAIL $message"
-    exit 2
-}
-
-# Every input is read through this, so that a missing or broken file stops
-# the run instead of leaving a hole in the timing.
-proc read_input {command path args} {
-    if {![file readable $path]} {
-        fail "$path can't be read"
-    }
-    if {[catch {$command {*}$args $path} message]} {
-        fail "$command $path: $message"
-    }
-}
+set fail_status 2
+source [file join [file dirname [info script]] check_common.tcl]
 
 set mode   [string tolower [setting FLAT_MODE func]]
 set corner [string tolower [setting FLAT_CORNER ss]]
@@ -84,13 +62,7 @@ foreach {label path} [list "top netlist" $top_netlist "partition netlist" $parti
 # Libraries
 # ----------------------------------------------------------------------------
 
-# The kit's releases that sign-off reads
-foreach vt {LVT RVT SLVT} {
-    foreach {group release} {SEQ 220123.lib INVBUF 220122.lib.gz SIMPLE 211120.lib.gz
-                             AO 211120.lib.gz OA 211120.lib.gz} {
-        read_input read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$release
-    }
-}
+read_kit_libraries $platform_dir $tag
 
 # The SRAMs have a typical view alone, which the constraints derate.
 foreach sram {fakeram_256x64 fakeram_256x128} {

@@ -5,33 +5,21 @@
 # One session writes one view, as for the partition: the abstract, or the
 # timing view of one corner with that corner alone loaded.
 
-set platform_dir   $::env(PLATFORM_DIR)
 set database       $::env(TOP_DB)
 set parasitics     $::env(TOP_SPEF)
 set sdc_file       $::env(TOP_SDC)
-set view           $::env(VIEW)
-set view_dir       $::env(VIEW_DIR)
 set partition_dir  $::env(PARTITION_VIEW_DIR)
 set phy_dir        $::env(PHY_DIR)
 set power_sources  $::env(TOP_POWER_SOURCES)
-file mkdir $view_dir
 
 set_thread_count 4
+source [file join [file dirname [info script]] view_session.tcl]
 
 # ----------------------------------------------------------------------------
 # Database
 # ----------------------------------------------------------------------------
 
 if {$view ne "lef"} {
-    set corner [string toupper $view]
-    # The kit's releases that sign-off reads; a newer SIMPLE RVT FF file
-    # differs in delay.
-    foreach vt {LVT RVT SLVT} {
-        foreach {group release} {SEQ 220123.lib INVBUF 220122.lib.gz SIMPLE 211120.lib.gz
-                                 AO 211120.lib.gz OA 211120.lib.gz} {
-            read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
-        }
-    }
     read_liberty $partition_dir/kgen_partition_$view.lib
     read_liberty $phy_dir/lookaside_phy_$view.lib
 }
@@ -39,29 +27,13 @@ read_db $database
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set routed 0
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-        set routed 1
-        break
-    }
-}
-if {!$routed} {
+if {![is_routed $block]} {
     error "[file tail $database] has no routed signal net; the top's views come from its routed database"
 }
 set origin "from the routed database [file tail $database]."
 
 proc microns {value} {
     format %.3f [expr {$value / double($::dbu)}]
-}
-
-proc prepend {file text} {
-    set channel [open $file]
-    set body [read $channel]
-    close $channel
-    set channel [open $file w]
-    puts -nonewline $channel $text$body
-    close $channel
 }
 
 # ----------------------------------------------------------------------------
@@ -207,10 +179,6 @@ if {$view eq "lef"} {
         }
     }
 
-    set raw $view_dir/kgen_top.raw.lef
-    set lef $view_dir/kgen_top.lef
-    write_abstract_lef -bloat_occupied_layers $raw
-
     # The top routes signals to M7 and lands its supply on M8 and M9, so
     # M1 to M9 are closed over the whole die. M9 stays open over the supply
     # straps alone, which are the pins that the bumps land on.
@@ -248,11 +216,6 @@ if {$view eq "lef"} {
         }
     }
 
-    set channel [open $raw]
-    set lines [split [read $channel] "\n"]
-    close $channel
-    set start [lsearch -exact $lines "  OBS"]
-    set end [lsearch -start $start -exact $lines "  END"]
     set obstructions {}
     foreach layer $metal_layers {
         lappend obstructions "    LAYER $layer ;"
@@ -261,12 +224,8 @@ if {$view eq "lef"} {
             lappend obstructions "      RECT [join [lmap value $rect {microns $value}]] ;"
         }
     }
-    set lines [concat [lrange $lines 0 $start] $obstructions [lrange $lines $end end]]
-    set lines [lsearch -all -inline -not -glob $lines "# generated-by*"]
-    set channel [open $lef w]
-    puts -nonewline $channel [join $lines "\n"]
-    close $channel
-    file delete $raw
+    set lef $view_dir/kgen_top.lef
+    write_abstract $lef $obstructions
 
     set signal_pins 0
     foreach bterm [$block getBTerms] {
@@ -299,22 +258,9 @@ if {$view eq "lef"} {
 # Timing view
 # ----------------------------------------------------------------------------
 
-# The view is written without the SDC's driving cells, which would add the
-# clock port's driver delay to every arc and make hold at the chip look
-# better than it is in flat timing.
 file mkdir $view_dir/logs
 set constraints $view_dir/logs/kgen_top_$view.sdc
-set channel [open $sdc_file]
-set text [read $channel]
-close $channel
-set channel [open $constraints w]
-foreach line [split $text "\n"] {
-    if {![string match "set_driving_cell*" [string trim $line]]} {
-        puts $channel $line
-    }
-}
-close $channel
-
+copy_without_driving_cells $sdc_file $constraints
 set ::clock_tree_built 1
 read_sdc $constraints
 source $platform_dir/setRC.tcl
