@@ -297,7 +297,7 @@ Die                        490 x 108 um            436.00 x 100.44 um (4.34:1)
 Port band                  n/a                     12 rows, 3.24 um
 Partition die              96 x 106 um             82.458 x 96.120 um
 Partition core             n/a                     81.270 x 95.040 um
-Starting utilization       n/a                     53.0% (1,917.0 of 3,616.4 um2)
+Starting utilization       n/a                     52.8% (1,909.7 of 3,616.4 um2)
 Spine                      72 x 106 um             72 um wide
 Channels                   8 um                    8 um, 12 um at most
 ========================== ======================= ================================
@@ -471,6 +471,10 @@ Partition core             81.270 x 95.040 um
 Partition utilization      53.0% at the start (1,917.0 of 3,616.4 um2)
 Channels                   8 um
 ========================== =================================================
+
+The partition's budgets were revised after the freeze (section 9.2), and its
+netlist came out 0.4% smaller. The partition keeps the frozen core, so its
+starting utilization is 52.8%, inside the 1% margin.
 
 The frozen top outline had no row above the partitions, so the ports that
 stand over them met the partition pins with no buffer, and the sign-off
