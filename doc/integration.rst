@@ -6,56 +6,438 @@
 Falster-KGEN integration notes
 ##############################
 
-Falster-KGEN is delivered as one top-level block, ``kgen_top``, with four
-copies of one hardened partition, ``kgen_partition``, and the SerDes team's
-PHY macro ``lookaside_phy`` inside it. These notes list what the chip needs
-to place, clock, power and time the block. The ports and registers are
-defined in the interface description.
+Falster-KGEN is the IPv6 classification key encoder of a router line-card
+packet processor, delivered as one hard block, ``kgen_top``, in ASAP7 at
+1.0 GHz. Four copies of the hardened partition ``kgen_partition`` each turn
+the flow tuples of one 100G ingress pipeline into 288-bit TCAM search keys.
+The spine between them merges the keys into the SerDes team's lookaside PHY
+macro ``lookaside_phy``, returns the TCAM answers to the pipelines and takes
+table writes from an APB port. The ports, registers and ordering rules are
+defined in the interface description, and the structure behind them in the
+design specification.
 
-1 Hand-off views
-================
+The figures below are of the closing layouts built at commit 16a063d
+(``build/kgen_partition/final.*`` and ``build/kgen_top/final.*``), each with
+the run or file that gave it. Run numbers are those of the runs table.
 
-The views below are built by ``make flow`` from a clean checkout. None of
-them is committed; they are rebuilt from the committed RTL, constraints and
-scripts. The top level's own abstract and timing views are not written yet,
-so a chip that instantiates ``kgen_top`` as a block has its GDS, netlist and
-parasitics but no LEF or Liberty of it; this is an open item.
+1 Outline and placement
+=======================
 
-================= ================================================ ===============================
-View              ``kgen_partition``                               ``kgen_top``
-================= ================================================ ===============================
-GDS               ``build/kgen_partition/final.gds``               ``build/kgen_top/final.gds``
-LEF abstract      ``build/views/kgen_partition.lef``               not written yet
-Liberty           ``build/views/kgen_partition_{ss,tt,ff}.lib``    not written yet
-Netlist           ``build/kgen_partition/final.v``                 ``build/kgen_top/final.v``
-SPEF              ``build/views/kgen_partition_{ss,tt,ff}.spef``   ``build/kgen_top/final.spef``
-SDC               ``constraints/kgen_partition_*.sdc``             ``constraints/kgen_top_*.sdc``
-================= ================================================ ===============================
+The die is 436.00 x 100.44 um (435.996 um exactly, 43,791 um2), a strip of
+4.34:1 with its origin at the south-west corner. The north edge faces the
+ingress pipelines and the south edge the packet buffer. The macros are
+placed as given below, from the top's DEF (``build/kgen_top/final.def``).
 
-The PHY's views (LEF, Liberty at SS, TT and FF, behavioral model) are
-written by the project from the SerDes team's figures and stand in
-``macros/lookaside_phy``.
+=============== ================== ==================== ========== ===========
+Instance        Cell               x (um)               y (um)     Orientation
+=============== ================== ==================== ========== ===========
+``u_part0``     ``kgen_partition`` 1.086 to 83.544      0 to 96.12 MY
+``u_part1``     ``kgen_partition`` 91.566 to 174.024    0 to 96.12 MY
+``u_phy``       ``lookaside_phy``  203.040 to 233.040   0 to 60    R0
+``u_part2``     ``kgen_partition`` 262.032 to 344.490   0 to 96.12 R0
+``u_part3``     ``kgen_partition`` 352.464 to 434.922   0 to 96.12 R0
+=============== ================== ==================== ========== ===========
 
-2 Clocks and resets
+The spine's own cells fill x 174.024 to 262.032 um, its two 8 um channels
+included, around the PHY. A port band of 12 rows (3.24 um) lies above the
+partitions and holds the buffers and hold pads of the ports that stand over
+them (design specification, section 6.3).
+
+2 Pin map
+=========
+
+The top's DEF has 1,781 pins. The 1,779 signal pins all stand on the north
+edge on M5, each a rectangle of 0.024 x 0.084 um from y 100.356 um to the
+die edge. No signal pin is on the south, east or west edge or on another
+layer. The tuple and partition scan pins stand straight above the partition
+pins, 0.096 um apart within a run, and the spine's pins are 0.144 um apart.
+The groups are listed below from west to east.
+
+================ ========================== ==== ==== ======================================
+Group            Ports                      In   Out  x (um)
+================ ========================== ==== ==== ======================================
+scan 0           ``scan_*[7:0]``            8    8    3.612 to 15.036
+tuple 0          ``tuple0_*``               321  1    23.100 to 26.076, 51.996 to 79.740
+scan 1           ``scan_*[15:8]``           8    8    94.092 to 105.516
+tuple 1          ``tuple1_*``               321  1    113.580 to 116.556, 142.476 to 170.220
+result 0         ``result0_*``              0    81   188.508 to 200.028
+result 1         ``result1_*``              0    81   200.172 to 211.692
+clock and reset  ``rst_n``, ``clk``         2    0    211.836, 211.980
+test control     ``scan_en``, ``test_mode`` 2    0    212.124, 212.268
+scan, spine      ``scan_*[39:32]``          8    8    212.412 to 214.572
+APB clock        ``pclk``, ``presetn``      2    0    214.716, 214.860
+APB              ``apb_*``                  47   34   215.004 to 226.524
+result 2         ``result2_*``              0    81   226.668 to 238.188
+result 3         ``result3_*``              0    81   238.332 to 249.852
+tuple 2          ``tuple2_*``               321  1    265.836 to 293.580, 319.500 to 322.476
+scan 2           ``scan_*[23:16]``          8    8    330.540 to 341.964
+tuple 3          ``tuple3_*``               321  1    356.268 to 384.012, 409.932 to 412.908
+scan 3           ``scan_*[31:24]``          8    8    420.972 to 432.396
+================ ========================== ==== ==== ======================================
+
+Each tuple group lies in two runs of 32 and 290 pins, with ``tupleN_ready``
+and ``tupleN_valid`` nearest the spine. The west pair is mirrored, so the
+scan pins lie at the end of every partition away from the spine. The top's
+clock tree enters at the ``clk`` pin.
+
+The supply pins are 47 VDD and 47 VSS straps on M9, 2 um wide, running north
+to south at a pitch of 9.35 um for each net. The first VSS strap is at
+x 0.49 to 2.49 um and the first VDD strap 3 um east of it. Each strap runs
+from y 0 to 99.369 um, except the three of each net over the PHY column,
+which start at y 61.04 um.
+
+3 Clocks
+========
+
+3.1 Insertion
+-------------
+
+``clk`` runs at 1.0 ns and ``pclk`` at 10 ns, asynchronous to each other.
+The insertion from each clock port to the register clock pins is given below
+in ps. It was taken from flat timing of both levels on the closing layouts
+(OpenSTA with the functional constraints and the extracted parasitics,
+output in ``build/integration_notes/insertion_ss.tsv`` and
+``insertion_ff.tsv``). Minimum is the earliest arrival with the constraints'
+0.95 derate and maximum the latest with 1.05. The mean is over the midpoints
+of early and late arrival, from which the port budgets count.
+
+========== ====== ======= ======= ======= =================================
+Clock      Corner Minimum Mean    Maximum Registers
+========== ====== ======= ======= ======= =================================
+``clk``    SS     329.9   369.6   413.4   19,407 in partitions and spine
+``clk``    FF     194.6   220.0   247.3   19,407 in partitions and spine
+``pclk``   SS     190.5   205.3   220.0   280 in the spine
+``pclk``   FF     110.9   119.3   128.0   280 in the spine
+========== ====== ======= ======= ======= =================================
+
+The SRAM clock pins see 386.0 to 399.5 ps at SS and 225.3 to 238.2 ps at FF.
+The PHY's ``clk`` pin sees 252.9 ps at SS and 152.0 ps at FF, ahead of the
+registers by the PHY's stated 140 ps of internal insertion. That figure is
+the same at every corner, so the PHY's internal clock lands 23 ps after the
+mean at SS and 72 ps after it at FF.
+
+The top's sign-off run, which times the partitions by their views
+(``build/signoff/kgen_top/report.json``), gives a mean of 370.4 ps at SS,
+276.2 ps at TT and 222.8 ps at FF for ``clk`` and 204.7, 149.6 and 119.0 ps
+for ``pclk``. In the functional mode its port registers lie at most 10.0 ps
+from the mean, against the specification's 30 ps, and its clock slew is
+47.7 ps at TT.
+
+3.2 Skew the chip may add
+-------------------------
+
+The top's port budgets count from the block's mean clock arrival, at the
+register whose arrival lies nearest the mean at every corner. A chip
+register that exchanges data with the block should be clocked at the arrival
+at the block's clock pin plus that mean (370.4 ps at SS and 222.8 ps at FF
+for ``clk``). Any offset between the two is skew that the chip adds, and it
+comes out of the chip's side of the budgets of section 4. A chip register
+that launches into an input S ps after the mean leaves S ps less of the
+maximum budget, and one that launches S ps before it needs S ps of path
+delay, since the minimum budget is 0. At an output the signs reverse. The
+insertion falls by about 150 ps from SS to FF, so a chip tree that matches
+the mean at one corner leaves the difference to these budgets at the other.
+
+4 Port budgets of the top
+=========================
+
+The top's constraints time every port against the mean arrival of its clock,
+with 30 ps setup and 10 ps hold uncertainty, a ``BUFx4_ASAP7_75t_R`` driver
+on every input, 10 fF on every output and a derate of 0.95 early and 1.05
+late on cells and nets (0.90 and 1.10 on SRAM and PHY cells). The budgets
+are the time left to the chip outside the block, given below in ps for the
+maximum. Every minimum budget is 0 ps.
+
+====================================== ======== ===== ========= =========
+Ports                                  Clock    Dir   func      shift
+====================================== ======== ===== ========= =========
+``tupleN_valid``, ``tupleN_data``      ``clk``  in    450       3,000
+``tupleN_ready``                       ``clk``  out   500       3,000
+``resultN_valid``, ``resultN_data``    ``clk``  out   500       3,000
+``scan_in[38:0]``                      ``clk``  in    450       3,000
+``scan_out[38:0]``                     ``clk``  out   500       3,000
+``scan_en``                            ``clk``  in    held 0    3,000
+``apb_*`` inputs, ``scan_in[39]``      ``pclk`` in    5,000     3,000
+``apb_*`` outputs, ``scan_out[39]``    ``pclk`` out   5,000     3,000
+====================================== ======== ===== ========= =========
+
+``test_mode`` is held at 0 in the functional mode and at 1 in the shift
+mode. ``rst_n`` and ``presetn`` have no budget. Each is bounded to 1 ns from
+its port to its reset synchronizer, with clock latency ignored, and has no
+hold check, since assertion is asynchronous (sections 10 and 11).
+
+Flat timing of both levels on the closing layouts (run 16,
+``build/flat_lead``) passed every session with these budgets. The worst
+slack is given below in ps. No session had a failing endpoint.
+
+====== ========= ========= ========= =========
+Mode   Setup SS  Hold SS   Hold FF   Hold TT
+====== ========= ========= ========= =========
+func   +83.1     +33.3     +6.9      +18.1
+shift  +592.0    +33.3     +6.9      +18.1
+====== ========= ========= ========= =========
+
+5 Partition budgets
 ===================
 
-``clk`` (1.0 GHz) and ``pclk`` (100 MHz) are asynchronous to each other.
-``rst_n`` and ``presetn`` may be asserted and released at any time, each
-alone or both together; the block synchronizes them. The core-clock tree of
-the top enters at the spine's north edge.
+Each partition is timed alone against budgets at its pins, counted from its
+own mean register clock arrival (256.8 ps at SS and 149.5 ps at FF after its
+clock pin, from its sign-off run). The budgets were revised at commit
+16a063d (design specification, section 9.2), and the budget check of the
+closing layouts (run 17, ``build/budgets_lead/budget_check.rpt``) found no
+figure beyond them in either mode. The maximum budgets, the worst figures
+measured at SS and the margins are given below in ps.
 
-3 Test
-======
+=============================== ===== ===== ====== ===== ======= =======
+Partition ports                 func  used  margin shift used    margin
+=============================== ===== ===== ====== ===== ======= =======
+``tuple_valid``, ``tuple_data`` 600   499.3 100.7  4,500 3,048.4 1,451.6
+``scan_in``, ``scan_en``        600   490.9 109.1  5,000 4,029.1 970.9
+``twr_*`` inputs                700   558.8 141.2  4,500 558.8   3,941.2
+``key_ready``                   550   271.4 278.6  4,500 271.4   4,228.6
+``rst_n``                       550   356.0 194.0  4,500 356.0   4,144.0
+``tuple_ready``                 650   528.1 121.9  3,500 3,029.0 471.0
+``scan_out``                    650   563.8 86.2   3,500 3,064.7 435.3
+``key_valid``, ``key_data``     650   487.7 162.3  3,500 487.7   3,012.3
+``twr_done``                    650   489.5 160.5  3,500 489.5   3,010.5
+=============================== ===== ===== ====== ===== ======= =======
 
-Scan shifts at 100 MHz with ``test_mode`` and ``scan_en`` at 1. The block
-has 40 chains, from ``scan_in[i]`` to ``scan_out[i]``, and every chain
-inverts its data, since the scan flops have only an inverted output. Chains
-8N to 8N+7 lie in partition N, 32 to 38 in the spine's ``clk`` domain and 39
-in its ``pclk`` domain.
+In the shift mode ``scan_en`` shares one budget with ``scan_in``, and the
+worst of the two is ``scan_en`` of ``u_part0``, at the end of the top's
+``scan_en`` tree. Every minimum budget is 0 ps. The closest minimum figures
+are at FF, the tuple and scan inputs of ``u_part3`` at 9.7 ps (8.7 ps in
+shift mode) and ``key_data[233]`` at 14.1 ps. The check does not charge the
+spread of the top's insertion at a partition's clock pin (about 8 ps at FF)
+against them, so flat timing judges hold there. These budgets concern the
+chip only if a partition is placed anew outside ``kgen_top``.
 
-4 Power
+6 PHY column and metal
+======================
+
+The PHY's lanes reach bumps straight above it. The column x 203.04 to
+233.04 um, y 0 to 60 um therefore holds no metal of the block on any layer
+beyond the landings on the PHY's own pins, which reach 0.192 um in from its
+edge. The top's DEF has no wire deeper in the column than that. The chip
+must keep its own routing, power grid and bumps out of this column on every
+layer, and leave its bump sites there to the PHY's lanes. The block keeps
+its cells 4 um from the PHY on the west, east and north sides. The PHY sits
+on the die's south edge, so the chip must keep its own cells at least 4 um
+south of it over x 199.04 to 237.04 um.
+
+Signals are routed on M1 to M7, and the pins are on M5. The supply uses M1
+and M2 rails, the partitions' M5 straps, the top's M6 and M7 straps, VDD and
+VSS straps on M8 running east to west 5 um apart, and the M9 straps that are
+the supply pins. No layer is left free for the chip. The top's abstract
+obstructs M1 to M8 over the whole die and M9 everywhere except the supply
+straps, and the PHY column is closed on M1 to M9 as in the PHY's own
+abstract.
+
+7 Supply and static drop
+========================
+
+The block takes one supply pair at 0.7 V, VDD and VSS, from bumps that land
+on its M9 straps. The drop analysis of the top places 32 bumps of each rail
+on a grid of 25 um, with the rails alternating along rows and columns, so
+that each rail's bumps stand 50 um apart. The columns are at x 19.54 to
+194.54 um and 241.54 to 416.54 um, and the rows at y 12.5, 37.5, 62.5 and
+87.5 um (``build/kgen_top/reports/bumps.csv``). The two columns nearest the
+PHY flank it with their 16 um pads 0.5 um clear of its edges, and no bump
+stands over it. Each bump is modelled as feed points every 2 um along the M9
+straps of its net under its pad, 486 for each rail, as listed in the top's
+power sources of its sign-off configuration. A chip that places its bumps
+elsewhere must repeat the drop analysis with its own.
+
+The static drop limit is 3% of 0.7 V per rail from the feed points to any
+cell, shared as 0.5% inside a partition and 2.5% at the top (design
+specification, section 8). The figures of the sign-off runs on the closing
+layouts are given below.
+
+============ ================== ================== ================== ========
+Rail, pins   Partition          Top                Sum                Left
+============ ================== ================== ================== ========
+VDD, parts   1.17 mV, 0.17%     10.44 mV, 1.49%    11.60 mV, 1.66%    1.34%
+VDD, PHY     none               7.38 mV, 1.05%     7.38 mV, 1.05%     1.95%
+VSS, parts   1.09 mV, 0.16%     8.18 mV, 1.17%     9.27 mV, 1.32%     1.68%
+VSS, PHY     none               7.13 mV, 1.02%     7.13 mV, 1.02%     1.98%
+============ ================== ================== ================== ========
+
+The partition's figure is its own worst drop
+(``build/signoff/kgen_partition/report.json``). The top's is its worst drop
+at the partitions' or the PHY's supply pins, read from its voltage maps at
+0.7 V (``build/signoff/kgen_top/ir``), and its worst drop anywhere lies at a
+partition's pins on both rails. Both runs assume 3 mW for each SRAM
+and 45 mW for the PHY, and take the supply at the feed points as ideal, so
+the drop of the chip's own grid, bumps and package is not part of the 3%.
+The summing script of the project's own checks derives the supply from the
+rounded text of the top's report and reads the VDD sums 2.5 mV low (1.31%
+and 0.70%). The figures above do not rest on it.
+
+8 Power
 =======
 
-The block takes one supply pair, VDD and VSS, from bumps on a 50 um pitch per
-rail over its M8 and M9 landing straps. No bump may sit over the PHY, whose
-lanes reach bumps directly above it.
+The sign-off command measures power at TT alone, on the 4,735 ns of the
+testbench's workload run, which sustains 250 Mkeys/s per partition. Its
+activity comes from a simulation without cell delays, so glitch power is
+left out. No power was measured at SS or FF. The TT figures are given below
+in mW.
+
+=============================== ======== ===========================================
+Item                            Power    Source
+=============================== ======== ===========================================
+``kgen_top``, whole block       127.56   ``build/signoff/kgen_top/report.json``
+PHY                             45.0     stated by the SerDes team, not measured
+each ``kgen_partition``         19.84    ``build/signoff/kgen_partition/report.json``
+three SRAMs of a partition      17.51    Liberty power 8.51 and 3.0 assumed for each
+top-level cells                 3.22     internal 1.88, switching 1.31, leakage 0.02
+=============================== ======== ===========================================
+
+The block's energy over the workload is 604.0 nJ. The SRAM and PHY figures
+are estimates, and the SRAMs are counted with both their Liberty power and
+the assumed 3 mW, so the partition figure errs high.
+
+9 Test
+======
+
+Scan shifts at 100 MHz on both ``clk`` and ``pclk``, with ``test_mode`` and
+``scan_en`` at 1, and captures with ``scan_en`` at 0 and ``test_mode`` at 1.
+``rst_n`` and ``presetn`` must stay high during shift and capture, because
+the resets have no bypass in test mode. The block has 40 chains, from
+``scan_in[i]`` to ``scan_out[i]``, each within one clock domain. Each shifts
+without inversion from port to port, since a chain of odd length ends in an
+inverter. The lengths are given below, from the stitch lists of the closing
+layouts (``build/kgen_partition/scan_chains.txt`` and
+``build/kgen_top/scan_chains.txt``).
+
+==================== ========= ================================
+Chains               Clock     Flops
+==================== ========= ================================
+8N to 8N+5           ``clk``   496 each, in partition N
+8N+6                 ``clk``   491
+8N+7                 ``clk``   555
+32 to 37             ``clk``   474 each, in the spine
+38                   ``clk``   473
+39                   ``pclk``  278, in the spine
+==================== ========= ================================
+
+The longest chain takes 555 shift cycles, 5.55 us per load at 100 MHz.
+
+The SRAMs and the PHY are not tested through the chains. In ``test_mode``
+the PHY's ``key_valid`` and ``reg_sel`` and every SRAM's chip enable are
+held low. Each PHY and SRAM output is replaced at its capture register by an
+XOR fold of the inputs of that macro, so that the logic on both sides of
+every macro is covered (interface description, section 9). The SRAM arrays
+and the inside of the PHY need test of their own, which the block does not
+provide.
+
+10 Resets
+=========
+
+Each clock domain has its own reset, asserted asynchronously and released
+through a synchronizer in the spine. Either may be asserted and released at
+any time, alone or with the other. The behaviour of each domain is given
+below (interface description, section 6). Edges are counted from the first
+edge after assertion, or from the first edge that samples the reset high.
+
+============ ============================================= ==================================
+Reset        While asserted                                After release
+============ ============================================= ==================================
+``rst_n``    Contexts, skid buffers, result registers and  Spine out of reset at ``clk``
+             the PHY's core side are cleared and credits   edge 4, partitions at edge 5,
+             set to 8. ``tupleN_ready`` is low after edge  ``tupleN_ready`` first high after
+             3 and ``resultN_valid`` low. Tables and the   edge 6.
+             APB domain are kept.
+``presetn``  Data registers, TWR_CMD, busy, the completed  Domain out of reset at ``pclk``
+             count and the PHY's register port are         edge 4, ``apb_pready`` first high
+             cleared, and ``apb_pready`` is low. Key       after edge 5.
+             traffic goes on.
+============ ============================================= ==================================
+
+A tuple accepted before a core reset and not yet returned is lost. A table
+write under way across a core reset is carried out after it. Across an APB
+reset it is carried out with its staged data or not at all, and across both
+resets at once it may also be carried out with zero data. Where a reset
+changes within a setup window of an edge, every count may be one edge later.
+SRAM rows and flop tables have no reset, so software must write every entry
+that keys can read before it sends traffic.
+
+11 Known limits
+===============
+
+The points below limit what the views and figures can promise.
+
+- The SRAMs (``fakeram_256x64``, ``fakeram_256x128``) have a typical-only
+  timing view. Both levels' constraints give their cells twice the derate
+  (0.90 and 1.10), and every path into or out of an SRAM is an estimate.
+- The PHY's views carry one set of figures at every corner (50 ps setup,
+  20 ps hold, 160 ps output, 140 ps insertion), with the same doubled
+  derate. Its pin capacitances and output transition are the project's
+  estimates, and its 45 mW is a stated figure, not a measured one.
+- The top's timing view carries no derate in its delay arcs, while its setup
+  and hold checks do. A chip must derate the view's cell delays as its own
+  (0.95 and 1.05) and put no check derate on the view.
+- ``rst_n`` and ``presetn`` are bounded in the top to 1 ns from the port
+  with clock latency ignored, which a view cannot hold. The view's arc on
+  each is the synchronizer's recovery check against the clock at the pin,
+  with the block's insertion included. A chip must time these ports by that
+  arc and must not apply the top's 1 ns bound to the view.
+- The view is compared with flat timing at every port with a tolerance of
+  10 ps. The worst difference, +9.42 ps on the rising hold of
+  ``apb_penable`` at SS, is on the pessimistic side (run record "Top views:
+  abstract, Liberty and check against flat", section 3). That check ran at
+  commit 1d847af on a copy of earlier layouts. The views of the closing
+  layouts have not been written yet, and ``make handoff`` writes and checks
+  them.
+- ASAP7 has one set of extraction rules, so one SPEF of each level serves
+  SS, TT and FF.
+
+12 Hand-off
+===========
+
+``make handoff`` writes ``build/handoff`` afresh from the final layouts and
+views, after it has written the top's abstract and timing views and checked
+them against flat timing at SS and FF. For each level the folder holds the
+GDS, the LEF abstract, Liberty at SS, TT and FF, the netlist, one SPEF that
+serves every corner, the SDC of both modes, and the final database with its
+DEF. The PHY's views, model and generator and the budget check's report are
+added.
+
+``MANIFEST.txt`` gives each file's size, SHA-256, role and source, the
+commit and whether the tree was clean, and compares the layouts' stamps with
+the commit. ``SHA256SUMS`` lets the folder be checked on arrival. The SRAMs
+are not copied. They are named by their kit names with the SHA-256 of the
+kit's LEF and Liberty. The router writes ``final.odb`` in a schema revision
+(0.139) that the installed OpenROAD (0.129) cannot read, so each level's DEF
+is handed over beside it (run record "Top views: abstract, Liberty and check
+against flat", section 6). ``make exit-run`` checks the folder against its
+sums and then times both levels flat from the folder alone.
+
+The budget check's report is taken from ``build/budgets`` unless
+``BUDGET_DIR`` names another folder, so these layouts need
+``BUDGET_DIR=build/budgets_lead``. The folder now in ``build/handoff`` was
+written at commit 1fdf57b from earlier layouts and must be written again.
+
+13 Rerunning sign-off
+=====================
+
+Sign-off needs the installed ``signoff`` command beside the synthesis,
+layout and simulation tools named in the tool layer's README. ``make
+signoff`` rebuilds both levels to GDS and runs three parts, one after
+another, because each sign-off run takes most of the machine's memory.
+``signoff-partition`` builds the partition and its views and runs ``signoff
+run signoff/kgen_partition.toml``. ``signoff-top`` builds the top and the
+PHY's views and runs ``signoff run signoff/kgen_top.toml``, whose levels
+check reads the partition's report. ``own-checks`` then runs the four-state
+reset check, the scan shift and capture simulation through every chain, flat
+timing, the budget check, the summed drop of both levels and the top's view
+against flat timing. Each sign-off run writes
+``build/signoff/LEVEL/report.json`` with its verdict, figures and checks.
+The design is signed off only when both runs give SIGNOFF PASS and the
+project's own checks pass.
+
+Both record runs on the closing layouts end SIGNOFF PASS, the partition's
+with 29 checks passed and the top's with 31. The top's run passed setup at
+SS with +117.4 ps and hold at FF with +5.7 ps, and the partition's +23.3 and
++6.3 ps. Flat timing (run 16), the budget check (run 17) and the summed drop
+of section 7 pass on the same layouts. The scan shift and capture simulation
+and the view check have not been run on them yet, and their last results, on
+earlier layouts, are not quoted here.
