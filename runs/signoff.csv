@@ -21,16 +21,16 @@ kgen_top,bench_partition_mkeys_per_s,250
 kgen_top,bench_result_latency_cycles,2
 kgen_top,bench_workload_end_ns,4712
 kgen_top,bench_workload_start_ns,2712
-kgen_top,cell_area_um2,3076.15
-kgen_top,core_area_um2,25635.8
-kgen_top,die_area_um2,42378.8
+kgen_top,cell_area_um2,3171.16
+kgen_top,core_area_um2,43105.9
+kgen_top,die_area_um2,43791.4
 kgen_top,excepted_endpoints,580
 kgen_top,exceptions,23
-kgen_top,hold_slack_ns,-0.008552
+kgen_top,hold_slack_ns,0.005723
 kgen_top,max_delays_ns,1
 kgen_top,period_ns,1
-kgen_top,power_mw,126.295
-kgen_top,setup_slack_ns,0.145151
+kgen_top,power_mw,127.561
+kgen_top,setup_slack_ns,0.117368
 kgen_top,synth_cells,8939
 kgen_top,timed_endpoints,23309
-kgen_top,wire_length_um,289802
+kgen_top,wire_length_um,275387
