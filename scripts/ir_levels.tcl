@@ -56,6 +56,22 @@ proc worst_drop {run rail} {
     fail "$run/report.json has no drop/$rail"
 }
 
+# The nominal supply of a run, from its drop figures at full precision; the
+# item texts round the drop to 0.1 mV, which moved it by 2.5 mV
+proc supply_of {run} {
+    set report [json::json2dict [read_text $run/report.json]]
+    foreach name {ir_drop_mv ir_drop_pct} {
+        if {![dict exists $report figures $name]} {
+            fail "$run/report.json has no figure $name"
+        }
+    }
+    set percent [dict get $report figures ir_drop_pct]
+    if {$percent <= 0} {
+        fail "$run: ir_drop_pct is $percent, which gives no supply"
+    }
+    expr {100 * [dict get $report figures ir_drop_mv] / $percent}
+}
+
 # The top's worst drop at the supply pins of the named instances
 proc drop_at {run rail instances supply_mv} {
     set lines [split [string trim [read_text $run/ir/$rail.voltage.csv]] "\n"]
@@ -91,10 +107,7 @@ set failures 0
 puts [format "%-5s %-10s %10s %10s %10s %8s %8s" rail pins partition top sum "sum %" limit]
 foreach rail $rails {
     lassign [worst_drop $top_run $rail] top_percent top_mv
-    if {$top_percent <= 0} {
-        fail "$top_run: drop/$rail is $top_percent %, which gives no supply"
-    }
-    set supply_mv [expr {100 * $top_mv / $top_percent}]
+    set supply_mv [supply_of $top_run]
     lassign [worst_drop $partition_run $rail] partition_percent partition_mv
 
     set at_partitions [drop_at $top_run $rail $partitions $supply_mv]
