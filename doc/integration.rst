@@ -166,8 +166,8 @@ mode. ``rst_n`` and ``presetn`` have no budget. Each is bounded to 1 ns from
 its port to its reset synchronizer, with clock latency ignored, and has no
 hold check, since assertion is asynchronous (sections 10 and 11).
 
-Flat timing of both levels on the closing layouts (run 16,
-``build/flat_lead``) passed every session with these budgets. The worst
+Flat timing of both levels on the closing layouts (run 16, ``make
+flat-timing``) passed every session with these budgets. The worst
 slack is given below in ps. No session had a failing endpoint.
 
 ====== ========= ========= ========= =========
@@ -184,7 +184,7 @@ Each partition is timed alone against budgets at its pins, counted from its
 own mean register clock arrival (256.8 ps at SS and 149.5 ps at FF after its
 clock pin, from its sign-off run). The budgets were revised at commit
 16a063d (design specification, section 9.2), and the budget check of the
-closing layouts (run 17, ``build/budgets_lead/budget_check.rpt``) found no
+closing layouts (run 17, ``make budget-check``) found no
 figure beyond them in either mode. The maximum budgets, the worst figures
 measured at SS and the margins are given below in ps.
 
@@ -381,12 +381,9 @@ The points below limit what the views and figures can promise.
   with the block's insertion included. A chip must time these ports by that
   arc and must not apply the top's 1 ns bound to the view.
 - The view is compared with flat timing at every port with a tolerance of
-  10 ps. The worst difference, +9.42 ps on the rising hold of
-  ``apb_penable`` at SS, is on the pessimistic side (run record "Top views:
-  abstract, Liberty and check against flat", section 3). That check ran at
-  commit 1d847af on a copy of earlier layouts. The views of the closing
-  layouts have not been written yet, and ``make handoff`` writes and checks
-  them.
+  10 ps. On the closing layouts (run 20) all 7,094 figures at each of SS and
+  FF lie within it. The worst difference, +9.33 ps on the rising hold of
+  ``apb_penable`` at SS, is on the pessimistic side.
 - ASAP7 has one set of extraction rules, so one SPEF of each level serves
   SS, TT and FF.
 
@@ -412,9 +409,10 @@ against flat", section 6). ``make exit-run`` checks the folder against its
 sums and then times both levels flat from the folder alone.
 
 The budget check's report is taken from ``build/budgets`` unless
-``BUDGET_DIR`` names another folder, so these layouts need
-``BUDGET_DIR=build/budgets_lead``. The folder now in ``build/handoff`` was
-written at commit 1fdf57b from earlier layouts and must be written again.
+``BUDGET_DIR`` names another folder. In run 20 (``make signoff`` and then
+``make handoff exit-run`` from an empty build folder) the hand-off folder
+held 33 files written from the closing layouts, with a clean tree at commit
+d9b24b8, and the exit run timed both levels flat from it alone: func setup +83.1 ps at SS, hold +6.9 ps at FF and +18.1 ps at TT, and shift setup +592.0 ps, every session passing (run 21).
 
 13 Rerunning sign-off
 =====================
@@ -437,7 +435,9 @@ project's own checks pass.
 Both record runs on the closing layouts end SIGNOFF PASS, the partition's
 with 29 checks passed and the top's with 31. The top's run passed setup at
 SS with +117.4 ps and hold at FF with +5.7 ps, and the partition's +23.3 and
-+6.3 ps. Flat timing (run 16), the budget check (run 17) and the summed drop
-of section 7 pass on the same layouts. The scan shift and capture simulation
-and the view check have not been run on them yet, and their last results, on
-earlier layouts, are not quoted here.
++6.3 ps. ``make signoff`` from an empty build folder (run 20) rebuilt the
+same layouts, gave SIGNOFF PASS at both levels within the recorded figures,
+and passed every one of the project's own checks: the four-state reset
+check, scan shift and capture through all 40 chains, the targets, flat
+timing in both modes, the budget check, the summed drop and the top view's
+check (7,094 figures within 10 ps at SS and FF, worst +9.33 ps).

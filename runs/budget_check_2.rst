@@ -45,7 +45,7 @@ above what the top used. Table-write inputs are 700 ps, ``key_ready`` and
 ``rst_n`` 550 ps, every output 650 ps, and shift ``scan_en`` and
 ``scan_in`` 5 ns. Both levels were rebuilt (``make flow-partition
 flow-top``), then timed flat and checked (``make flat-timing budget-check``
-into build/flat_lead and build/budgets_lead). The results are given below
+into output folders of their own). The results are given below
 in ps. Setup is at SS, and the layout figures are the flow's own extraction.
 
 ============================== ========= ========= ========= ====================

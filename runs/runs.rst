@@ -35,4 +35,6 @@ No.  Commit      Level                Stage        WNS ps  TNS ps Hold ps  Overf
 17   16a063d     flat                 budgets      n/a     n/a    n/a      n/a      n/a   n/a        ``budget_check_2.rst``
 18   2d69c0b     ``kgen_partition``   sign-off     +23.3   0      +6.3 FF  n/a      0     2,218      ``signoff_kgen_partition.txt``
 19   f49207a     ``kgen_top``         sign-off     +117.4  0      +5.7 FF  n/a      0     3,171      ``signoff_kgen_top.txt``
+20   2cb358b     both                 sign-off     +117.4  0      +5.7 FF  n/a      0     n/a        ``clean_signoff_1.rst``
+21   d9b24b8     flat                 exit run     +83.1   0      +6.9 FF  n/a      n/a   n/a        ``exit_run_2.rst``
 ===  =========== ==================== ============ ======= ====== ======== ======== ===== ========== ===================================
