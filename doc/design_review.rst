@@ -46,8 +46,8 @@ R7   "PSLVERR while ``clk`` is in reset" needs a  high     dropped; a command wr
 R8   A clock-gated valid bit starting at X keeps  medium   valid bits, counters and state machines   four-state reset check
      an X enable, so reset never reaches it                never gated; gated enables include reset  (``xcheck``)
 R9   The PHY test boundary leaves 224 inputs      medium   every PHY and SRAM input folds onto a     scan shift simulation,
-     unobserved and X into capture registers               capture register; outputs replaced in     capture check
-                                                           ``test_mode``
+     unobserved and X into capture registers               capture register; outputs replaced in     capture check,
+                                                           ``test_mode``                             ``test=test_boundary``
 R10  The spine at 60 um is 68% full where every   medium   spine widened to 72 um                    top placement run:
      bus converges                                                                                   utilization, congestion
 R11  Root and level 1 compare chains with an      medium   children in aligned blocks of eight       partition placed timing
