@@ -40,6 +40,9 @@ in the clone and says so (not applicable); it passes in the working tree.
 The worst figure of the view check is ``apb_penable`` hold at SS, 9.33 ps
 later in the view than flat, on the safe side.
 
-Not run here: the sign-off command's release bars (``--release``), which
-were run on the working build, and the CI target, which passed in another
-fresh clone at commit d9b24b8 (9 passed, 0 failed, 7 min 21 s).
+Not run here: the sign-off command's release bars (``--release``) and the
+CI target. The release bars were run on the working build's identical
+layouts at commit d9b24b8 and gave SIGNOFF PASS at both levels,
+``kgen_partition`` with 30 checks and ``kgen_top`` with 32, lock and record
+included. The CI target passed in another fresh clone at the same commit
+(9 passed, 0 failed, 7 min 21 s).
