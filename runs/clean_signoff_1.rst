@@ -34,8 +34,9 @@ top view against flat timing   7,094 figures within 10 ps at SS and at FF
 
 The layouts equal those of the working build. Both levels' final DEFs have
 the same SHA-256, and every recorded figure of ``runs/signoff.csv`` came out
-equal to its last digit. The lock check had no ``../shared/lock`` to compare
-in the clone and says so (not applicable); it passes in the working tree.
+equal to its last digit. The lock check found no locked copy to compare
+with in the clone and says so (not applicable); it passes in the working
+tree.
 
 The worst figure of the view check is ``apb_penable`` hold at SS, 9.33 ps
 later in the view than flat, on the safe side.
