@@ -101,7 +101,7 @@ input_ns = [0.0, 5.0]
 
 # Scan pins on the wrong edge, rebuilt through detailed placement
 [[fault]]
-patch   = "tests/faults/scan_pins_west.patch"
+patch   = "tests/cases/faults/scan_pins_west.patch"
 command = "make check-floorplan-partition"
 says    = "FAIL  pins scan_in[0]"
 needs   = ["build/synth/kgen_partition/netlist.v",
@@ -113,7 +113,7 @@ needs   = ["build/synth/kgen_partition/netlist.v",
 # bench's figures come from its own runs, since the sign-off run that would
 # hold them is the one under way.
 [[fault]]
-patch   = "tests/faults/utilization_high.patch"
+patch   = "tests/cases/faults/utilization_high.patch"
 build   = "make build/kgen_partition/3_scan_swap.odb"
 command = "make sim SIM_OUT=build/faults/targets_bench && make check-targets-partition FIGURES_partition=build/faults/targets_bench/logs/verilator"
 says    = "FAIL  starting_utilization"
@@ -126,7 +126,7 @@ needs   = ["build/synth/kgen_partition/netlist.v",
 # placed netlist, because the changed end cells leave global routing with an
 # overflow that stops the flow before a routed netlist is written.
 [[fault]]
-patch   = "tests/faults/scan_chain_inverts.patch"
+patch   = "tests/cases/faults/scan_chain_inverts.patch"
 build   = "make build/kgen_partition/6_detail_place.odb"
 command = "make scan-sim-partition SCAN_PARTITION_NETLIST=build/kgen_partition/6_detail_place.v"
 says    = "the chain inverts"

@@ -122,7 +122,7 @@ built     = "build/phy/views/lookaside_phy_*.lib"
 # maps of earlier runs. Its own ir check fails on this fault as well, so the
 # command goes on past that verdict to let the sum of both levels judge.
 [[fault]]
-patch   = "tests/faults/west_vdd_bumps_missing.patch"
+patch   = "tests/cases/faults/west_vdd_bumps_missing.patch"
 command = "signoff run signoff/kgen_top.toml --only ir -j 2 --out build/faults/top_ir || true; tclsh scripts/ir_levels.tcl build/signoff/kgen_partition build/faults/top_ir"
 says    = "sums over 3.0 %"
 needs   = ["build/synth/kgen_top/netlist.v", "build/kgen_top/final.def", "build/kgen_top/final.gds",
@@ -133,7 +133,7 @@ needs   = ["build/synth/kgen_top/netlist.v", "build/kgen_top/final.def", "build/
 # SS in the functional mode alone
 [[fault]]
 name    = "slow_key_bus"
-build   = "python3 tests/faults/slow_key_bus.py"
+build   = "python3 tests/cases/faults/slow_key_bus.py"
 command = "make flat-timing FLAT_RUNS=func_ss"
 says    = "Flat func  SS: setup -"
 needs   = ["build/kgen_top/final.v", "build/kgen_partition/final.v",
@@ -143,7 +143,7 @@ needs   = ["build/kgen_top/final.v", "build/kgen_partition/final.v",
 # sessions are not rerun, since the partition's constraints are no input
 # of theirs.
 [[fault]]
-patch   = "tests/faults/tuple_budget_short.patch"
+patch   = "tests/cases/faults/tuple_budget_short.patch"
 command = "make budget-check"
 says    = "(input -max 450)"
 needs   = ["build/kgen_top/final.v", "build/kgen_partition/final.v",
