@@ -16,7 +16,7 @@ SIM_PHY   := macros/lookaside_phy/lookaside_phy_bench_pkg.sv \
 SIM_BENCH := model/kgen_model_pkg.sv tb/kgen_bench_if.sv tb/kgen_env_pkg.sv \
              tb/kgen_test_pkg.sv tb/kgen_tb.sv
 SIM_RAMS  := $(SIM_OUT)/fakeram/fakeram_256x64.v $(SIM_OUT)/fakeram/fakeram_256x128.v
-SIM_FILES  = tests/models/asap7_icg_model.sv $(SIM_RAMS) $(SIM_PHY) $(SIM_RTL) $(SIM_BENCH)
+SIM_FILES  = tests/cases/models/asap7_icg_model.sv $(SIM_RAMS) $(SIM_PHY) $(SIM_RTL) $(SIM_BENCH)
 
 SIM_DESIGN_RUNS := python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
 
