@@ -33,8 +33,9 @@ foreach {variable name default} [list \
 }
 set modes {func shift}
 
-# Setup is judged at SS, hold at every corner that the flat timing runs.
-set judged {max ss min ss min ff min tt}
+# Setup is judged at SS and FF, hold at every corner that the flat timing
+# runs.
+set judged {max ss max ff min ss min ff min tt}
 
 # ----------------------------------------------------------------------------
 # Budgets
@@ -166,6 +167,24 @@ proc read_figures {mode corner} {
 # Comparison
 # ----------------------------------------------------------------------------
 
+# One hardened partition stands for all four copies, whose clocks the top
+# delivers at arrivals that spread by several ps. Every copy's port is
+# therefore judged against the copy whose clock is worst for that check:
+# the latest early arrival for input hold and output setup, the earliest
+# late arrival for input setup and output hold.
+proc charged_mean {figures partitions} {
+    set early {}
+    set late {}
+    foreach partition $partitions {
+        lassign [dict get $figures mean $partition] mean_early mean_late
+        lappend early $mean_early
+        lappend late $mean_late
+    }
+    list [tcl::mathfunc::max {*}$early] [tcl::mathfunc::min {*}$late] \
+         [expr {[tcl::mathfunc::max {*}$early] - [tcl::mathfunc::min {*}$early]}] \
+         [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}]
+}
+
 # Figures in ps, each against the port's last budget line. An input's late
 # arrival less the mean late clock arrival is held to -max, its early
 # arrival less the mean early one to -min. An output leaves the top the
@@ -225,11 +244,16 @@ foreach mode $modes {
         set tag [string toupper $corner]
         set count 0
         set over 0
+        set spread_only 0
         set worst {}
         foreach partition $partitions {
             if {![dict exists $figures mean $partition]} {
                 fail "[dict get $figures path] has no mean clock arrival of $partition"
             }
+        }
+        lassign [charged_mean $figures $partitions] charged_early charged_late spread_early spread_late
+        set charged [list $charged_early $charged_late]
+        foreach partition $partitions {
             set mean [dict get $figures mean $partition]
             dict for {port entry} [dict get $ports $partition] {
                 lassign $entry direction times
@@ -250,23 +274,30 @@ foreach mode $modes {
                 }
                 incr count
                 set value [dict get $budget value]
-                set figure [figure_of $direction $side $times $mean [dict get $figures period] $uncertainty]
+                set own [figure_of $direction $side $times $mean [dict get $figures period] $uncertainty]
+                set figure [figure_of $direction $side $times $charged [dict get $figures period] $uncertainty]
                 set excess [expr {$side eq "max" ? $figure - $value : $value - $figure}]
+                set own_excess [expr {$side eq "max" ? $own - $value : $value - $own}]
                 set key "$direction [dict get $budget line]"
                 if {![dict exists $worst $key] || $excess > [lindex [dict get $worst $key] 0]} {
                     dict set worst $key [list $excess $partition $port $figure $value]
                 }
                 if {$excess > 0} {
                     incr over
-                    lappend lines($mode,$side,$corner) [format "    %-5s -%s %s  %-8s %-22s %-6s %8.1f ps against %6.1f ps, %+.1f ps" \
-                                                            $mode $side $tag $partition $port $direction $figure $value $excess]
+                    set cause [expr {$own_excess > 0 ? "" : ", within on its own clock ([format %.1f $own] ps)"}]
+                    if {$own_excess <= 0} {
+                        incr spread_only
+                    }
+                    lappend lines($mode,$side,$corner) [format "    %-5s -%s %s  %-8s %-22s %-6s %8.1f ps against %6.1f ps, %+.1f ps%s" \
+                                                            $mode $side $tag $partition $port $direction $figure $value $excess $cause]
                 }
             }
         }
         if {!$count} {
             fail "$mode at $tag: no port of the partition was compared"
         }
-        say [format "  -%s at %s: %d of %d port figures beyond budget" $side $tag $over $count]
+        say [format "  -%s at %s: %d of %d port figures beyond budget, %d of them by the clock spread alone (spread %.1f ps early, %.1f ps late)" \
+                 $side $tag $over $count $spread_only $spread_early $spread_late]
         foreach key [lsort -dictionary [dict keys $worst]] {
             lassign [dict get $worst $key] excess partition port figure value
             lassign $key direction line

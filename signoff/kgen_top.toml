@@ -129,6 +129,17 @@ needs   = ["build/synth/kgen_top/netlist.v", "build/kgen_top/final.def", "build/
            "build/kgen_partition/final.gds", "build/views/kgen_partition_ss.lib",
            "build/views/kgen_partition_tt.lib", "build/views/kgen_partition_ff.lib"]
 
+# Partition report of another GDS than the top instantiates, as after a
+# partition rerun without its own sign-off; the summed drop must refuse it
+[[fault]]
+name    = "partition_report_other_gds"
+build   = "python3 tests/cases/faults/partition_report_other_gds.py"
+command = "signoff run signoff/kgen_top.toml --only ir -j 2 --out build/faults/top_ir_gds || true; tclsh scripts/ir_levels.tcl build/signoff/kgen_partition build/faults/top_ir_gds"
+says    = "another partition GDS"
+needs   = ["build/synth/kgen_top/netlist.v", "build/kgen_top/final.def", "build/kgen_top/final.gds",
+           "build/kgen_partition/final.gds", "build/views/kgen_partition_ss.lib",
+           "build/views/kgen_partition_tt.lib", "build/views/kgen_partition_ff.lib"]
+
 # Far partition's key bus extracted as ten times its length, timed flat at
 # SS in the functional mode alone
 [[fault]]
@@ -146,5 +157,14 @@ needs   = ["build/kgen_top/final.v", "build/kgen_partition/final.v",
 patch   = "tests/cases/faults/tuple_budget_short.patch"
 command = "make budget-check"
 says    = "(input -max 450)"
+needs   = ["build/kgen_top/final.v", "build/kgen_partition/final.v",
+           "build/kgen_top/final.spef", "build/kgen_partition/10_eco.slow.spef"]
+
+# Key outputs' hold budget loosened by 10 ps, which every copy meets on its
+# own clock and misses only against the earliest of the four copies' clocks
+[[fault]]
+patch   = "tests/cases/faults/key_hold_budget_spread.patch"
+command = "make budget-check"
+says    = "within on its own clock"
 needs   = ["build/kgen_top/final.v", "build/kgen_partition/final.v",
            "build/kgen_top/final.spef", "build/kgen_partition/10_eco.slow.spef"]
