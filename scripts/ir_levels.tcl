@@ -5,8 +5,8 @@
 # Run by tclsh from the project's root. The partition's own worst drop adds
 # to the top's drop at the partition's pins, and the sum of each rail must
 # stay within the specification's 3%. The PHY sits at the top level, so its
-# pins see the top's drop alone. A report that is missing or can't be read
-# fails the check.
+# pins see the top's drop alone. A report that is missing or can't be read,
+# or a partition report of another GDS than the top's, fails the check.
 
 package require json
 
@@ -98,6 +98,30 @@ proc drop_at {run rail instances supply_mv} {
     }
     return $worst
 }
+
+# ----------------------------------------------------------------------------
+# Same layout at both levels
+# ----------------------------------------------------------------------------
+
+# The sum means something only when the partition's report is of the GDS
+# that the top's run read as its partition. Each run lists the checksum of
+# every file it read.
+set partition_gds build/kgen_partition/final.gds
+
+proc gds_checksum {run path} {
+    set report [json::json2dict [read_text $run/report.json]]
+    if {![dict exists $report inputs $path]} {
+        fail "$run/report.json lists no checksum of $path among its inputs"
+    }
+    dict get $report inputs $path
+}
+
+set partition_sum [gds_checksum $partition_run $partition_gds]
+set top_sum       [gds_checksum $top_run $partition_gds]
+if {$partition_sum ne $top_sum} {
+    fail "the partition report is of another partition GDS ([string range $partition_sum 0 11]) than the top's run read ([string range $top_sum 0 11])"
+}
+puts "Partition GDS [string range $top_sum 0 11] in both runs"
 
 # ----------------------------------------------------------------------------
 # Sums

@@ -1,0 +1,28 @@
+#!/usr/bin/env python3
+# =============================================================================
+# partition_report_other_gds.py: partition report of another layout
+# =============================================================================
+
+# deliberate test bug: the partition's sign-off report is made to list the
+# checksum of another GDS than the one that the top instantiates, as after a
+# partition rerun that was not signed off again.
+
+import hashlib
+import json
+import sys
+
+REPORT = "build/signoff/kgen_partition/report.json"
+PARTITION_GDS = "build/kgen_partition/final.gds"
+OTHER_GDS = "build/kgen_top/final.gds"
+
+with open(REPORT) as source:
+    report = json.load(source)
+
+if PARTITION_GDS not in report.get("inputs", {}):
+    sys.exit(f"{REPORT}: no checksum of {PARTITION_GDS}")
+
+with open(OTHER_GDS, "rb") as other:
+    report["inputs"][PARTITION_GDS] = hashlib.sha256(other.read()).hexdigest()
+
+with open(REPORT, "w") as target:
+    json.dump(report, target, indent=1)
