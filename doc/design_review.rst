@@ -98,10 +98,10 @@ B1   A port buffer and hold pads in the band      high     partition budgets set
      500 ps budget at SS; the top's repair,                table-write 700 ps; the partition closed  (run 18)
      timed against the partition's view,                   again against them
      cannot see it (seen: 513 ps)
-B2   The hold rule "no earlier than the           medium   not taken into the check; its tightest    flat timing in both modes
-     partition's mean arrival" leaves out the              figure is 9.7 ps at FF against about      at SS, FF and TT (run 16)
-     derate on the top's insertion to the                  8 ps of spread, and flat timing judges
-     partition clock pin, 5 to 8 ps                        hold at those inputs
+B2   The hold rule "no earlier than the           medium   the check takes every copy's port         flat timing in both modes
+     partition's mean arrival" leaves out the              against the copy whose clock is worst,    at SS, FF and TT (run 16);
+     derate on the top's insertion to the                  charging 8.2 ps of spread at FF; the      budget check with the
+     partition clock pin, 5 to 8 ps                        tightest figure is then 4.7 ps            spread (run 22)
 B3   The measured miss (-8.6 ps at FF) does not   medium   the top's hold repair pads the inputs     flat timing before and
      follow from the budgets alone                         in the band; flat timing confirms the     after the band (runs 11,
                                                            padding                                   13, 16)

@@ -183,33 +183,34 @@ shift  +592.0    +33.3     +6.9      +18.1
 Each partition is timed alone against budgets at its pins, counted from its
 own mean register clock arrival (256.8 ps at SS and 149.5 ps at FF after its
 clock pin, from its sign-off run). The budgets were revised at commit
-16a063d (design specification, section 9.2), and the budget check of the
-closing layouts (run 17, ``make budget-check``) found no
-figure beyond them in either mode. The maximum budgets, the worst figures
-measured at SS and the margins are given below in ps.
+16a063d (design specification, section 9.2). The budget check (``make
+budget-check``) takes every port of every copy against the copy whose clock
+is worst for that check, so the spread of the top's insertion across the
+four copies (9.3 ps at SS, 8.2 ps at FF) is charged. On the closing layouts
+it found no figure beyond the budgets in either mode at SS or FF (run 22).
+The maximum budgets, the worst figures measured at SS and the margins are
+given below in ps.
 
 =============================== ===== ===== ====== ===== ======= =======
 Partition ports                 func  used  margin shift used    margin
 =============================== ===== ===== ====== ===== ======= =======
 ``tuple_valid``, ``tuple_data`` 600   499.3 100.7  4,500 3,048.4 1,451.6
-``scan_in``, ``scan_en``        600   490.9 109.1  5,000 4,029.1 970.9
-``twr_*`` inputs                700   558.8 141.2  4,500 558.8   3,941.2
-``key_ready``                   550   271.4 278.6  4,500 271.4   4,228.6
-``rst_n``                       550   356.0 194.0  4,500 356.0   4,144.0
-``tuple_ready``                 650   528.1 121.9  3,500 3,029.0 471.0
-``scan_out``                    650   563.8 86.2   3,500 3,064.7 435.3
-``key_valid``, ``key_data``     650   487.7 162.3  3,500 487.7   3,012.3
+``scan_in``, ``scan_en``        600   491.2 108.8  5,000 4,038.1 961.9
+``twr_*`` inputs                700   567.8 132.2  4,500 567.8   3,932.2
+``key_ready``                   550   282.1 267.9  4,500 282.1   4,217.9
+``rst_n``                       550   366.7 183.3  4,500 366.7   4,133.3
+``tuple_ready``                 650   537.4 112.6  3,500 3,038.3 461.7
+``scan_out``                    650   573.0 77.0   3,500 3,074.0 426.0
+``key_valid``, ``key_data``     650   489.1 160.9  3,500 489.1   3,010.9
 ``twr_done``                    650   489.5 160.5  3,500 489.5   3,010.5
 =============================== ===== ===== ====== ===== ======= =======
 
 In the shift mode ``scan_en`` shares one budget with ``scan_in``, and the
 worst of the two is ``scan_en`` of ``u_part0``, at the end of the top's
 ``scan_en`` tree. Every minimum budget is 0 ps. The closest minimum figures
-are at FF, the tuple and scan inputs of ``u_part3`` at 9.7 ps (8.7 ps in
-shift mode) and ``key_data[233]`` at 14.1 ps. The check does not charge the
-spread of the top's insertion at a partition's clock pin (about 8 ps at FF)
-against them, so flat timing judges hold there. These budgets concern the
-chip only if a partition is placed anew outside ``kgen_top``.
+are at FF, ``key_data[233]`` of ``u_part3`` at 4.7 ps and the tuple and scan
+inputs at 9.7 ps (8.7 ps in shift mode). These budgets concern the chip only
+if a partition is placed anew outside ``kgen_top``.
 
 6 PHY column and metal
 ======================

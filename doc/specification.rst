@@ -414,23 +414,27 @@ partition budgets were inputs of 500 ps on tuple pins and 400 ps on
 table-write pins, and 600 ps on key outputs.
 
 The partition budgets are now set from the budget check, which times both
-levels flat and measures each partition port against that partition's mean
-register clock arrival. An input's latest arrival is taken against the mean
-of the late clock arrivals and its earliest against the mean of the early
-ones. Each budget keeps about 50 ps or more above what the top uses, because
-every change of the partition moves the top's repair. The budgets and the
-figures that the check measured on the layouts of commit 16a063d are given
-below in ps, functional mode first, maximum at SS and minimum at FF.
+levels flat and measures each partition port against a mean register clock
+arrival. One hardened partition serves four copies, whose clocks reach their
+registers up to 9.3 ps apart at SS and 8.2 ps at FF. Every port of every copy
+is therefore taken against the copy whose clock is worst for that check. An
+input's latest arrival is taken against the earliest of the four mean late
+clock arrivals, and its earliest arrival against the latest of the mean early
+ones. An output is taken the other way round. Each budget keeps about
+50 ps or more above what the top uses, because every change of the partition
+moves the top's repair. The budgets and the figures that the check measured
+on the layouts of commit 16a063d (run 22 in the runs table) are given below
+in ps, functional mode first, maximum at SS and minimum at FF.
 
 =============================== ========== ========== ========== ==========
 Partition ports                 Max budget Max used   Min budget Min used
 =============================== ========== ========== ========== ==========
 ``tuple_valid``, ``tuple_data`` 600        499.3      0          9.7
-``scan_in``                     600        490.9      0          9.7
-table-write inputs              700        558.8      0          65.5
-``key_ready``, ``rst_n``        550        356.0      0          68.2
-``tuple_ready``, ``scan_out``   650        563.8      0          44.5
-``key_valid``, ``key_data``     650        487.7      0          14.1
+``scan_in``                     600        491.2      0          9.7
+table-write inputs              700        567.8      0          59.3
+``key_ready``, ``rst_n``        550        366.7      0          60.0
+``tuple_ready``, ``scan_out``   650        573.0      0          44.4
+``key_valid``, ``key_data``     650        489.1      0          4.7
 ``twr_done``                    650        489.5      0          74.7
 =============================== ========== ========== ========== ==========
 
@@ -439,12 +443,11 @@ partition pins at up to 4,029 ps. So ``scan_en`` and ``scan_in`` have 5,000 ps
 in the partition, the other inputs 4,500 ps, and every output 3,500 ps,
 against at most 3,064.7 ps used.
 
-The tightest minimum is the tuple and scan inputs at FF, 9.7 ps above the
-partition's mean early clock arrival. The top pads them in the port band
-with its hold repair. The check does not charge the spread of the top's own
-insertion at the partition's clock pin (about 8 ps at FF) against that
-figure, so flat timing is the final judge of hold at these inputs (run 16 in
-the runs table: +6.9 ps at FF).
+With the spread charged, the tightest minimum is the key outputs at FF,
+4.7 ps (14.1 ps against the copy's own clock), followed by the tuple and
+scan inputs at 9.7 ps, which the top pads in the port band with its hold
+repair. Flat timing judges the same paths with each copy's own clock (run 16
+in the runs table: +6.9 ps at FF).
 
 9.3 Longest paths
 -----------------

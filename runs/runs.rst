@@ -37,4 +37,6 @@ No.  Commit      Level                Stage        WNS ps  TNS ps Hold ps  Overf
 19   f49207a     ``kgen_top``         sign-off     +117.4  0      +5.7 FF  n/a      0     3,171      ``signoff_kgen_top.txt``
 20   2cb358b     both                 sign-off     +117.4  0      +5.7 FF  n/a      0     n/a        ``clean_signoff_1.rst``
 21   d9b24b8     flat                 exit run     +83.1   0      +6.9 FF  n/a      n/a   n/a        ``exit_run_2.rst``
+22   f3ba6da     flat                 budgets      n/a     n/a    n/a      n/a      n/a   n/a        ``budget_check_3.rst``
+23   d94e60d     both                 summed drop  n/a     n/a    n/a      n/a      n/a   n/a        ``ir_levels_1.rst``
 ===  =========== ==================== ============ ======= ====== ======== ======== ===== ========== ===================================
