@@ -61,6 +61,11 @@ package kgen_env_pkg;
         kgen_version latest;
         int          write_count;
 
+        // Next-header entries whose index the last write of another table
+        // used with other data in bits [3:0] than the entry's code, since
+        // the entry's own write
+        bit          crossed [256];
+
         // Table write windows, from the TWR_CMD transfer to the status read
         // that shows completion; an open window has end 0
         realtime     window_start [$];
@@ -114,6 +119,10 @@ package kgen_env_pkg;
                                    realtime at);
             kgen_version next = new();
             write_count++;
+            if (table_id == TABLE_NEXT_HEADER)
+                crossed[index] = 1'b0;
+            else
+                crossed[index] = data[3:0] != latest.tables.next_header[index];
             next.id     = latest.id + 1;
             next.tables = latest.tables.copy();
             next.tables.write(table_id, index, data);
@@ -569,6 +578,9 @@ package kgen_env_pkg;
         int                   last_waits;
         bit                   check_waits;
         int                   timeout_cycles;
+        longint               write_cycles;
+        longint               command_edge;
+        int                   refusals;
 
         // Mirror of the staged write and status
         logic [31:0]          staged [4];
@@ -733,22 +745,93 @@ package kgen_env_pkg;
             sb.write_complete(last_end);
         endtask
 
+        function int data_words(int table_id);
+            case (table_id)
+                TABLE_PREFIX:      return 2;
+                TABLE_NEXT_HEADER: return 1;
+                6, 7:              return 0;
+                default:           return 4;
+            endcase
+        endfunction
+
+        // A write to TWR_CMD or a data register while a table write is busy
+        // is refused with PSLVERR and changes nothing, so the first one taken
+        // after a command also shows that command's write completed. The
+        // write is sent when busy can first have fallen, six pclk edges after
+        // the command, and again on each refusal. No tuple may be in flight,
+        // because the scoreboard closes a write's window only here.
+        task write_after_busy(logic [11:0] address, logic [31:0] data);
+            logic [31:0] unused;
+            bit          error = 1'b1;
+            int          refused = 0;
+            if (busy)
+                while (bus.pclk_edges < command_edge + 5)
+                    @(posedge bus.pclk);
+            while (error && refused <= 20) begin
+                transfer(1'b1, address, data, unused, error);
+                if (!error)
+                    break;
+                refused++;
+                if (!busy) begin
+                    kgen_report::error($sformatf("APB write %h refused with no table write busy", address));
+                    return;
+                end
+            end
+            if (error) begin
+                kgen_report::error($sformatf("APB write %h refused %0d times, table write never completed",
+                                             address, refused));
+                return;
+            end
+            refusals += refused;
+            if (busy) begin
+                completed++;
+                busy = 1'b0;
+                sb.write_complete(last_end);
+            end
+            if (address[11:2] >= TWR_DATA0[11:2] && address[11:2] <= TWR_DATA0[11:2] + 3)
+                staged[address[3:2]] = data;
+            if (address[11:2] == TWR_CMD[11:2]) begin
+                command      = data & 32'h0000_FF07;
+                busy         = 1'b1;
+                command_edge = bus.pclk_edges;
+                sb.launch_write(int'(data[2:0]), data[15:8],
+                                {staged[3], staged[2], staged[1], staged[0]}, last_end);
+            end
+        endtask
+
+        // Table write with each write sent once busy can have fallen. The
+        // series ends with finish_series.
+        task series_write(int table_id, logic [7:0] index, logic [127:0] data);
+            longint start = bus.clk_edges;
+            for (int i = 0; i < data_words(table_id); i++)
+                if (staged[i] !== data[32*i +: 32])
+                    write_after_busy(TWR_DATA0 + 12'(4*i), data[32*i +: 32]);
+            write_after_busy(TWR_CMD, {16'd0, index, 5'd0, 3'(table_id)});
+            write_cycles += bus.clk_edges - start;
+        endtask
+
+        // Status read once the last write can have completed
+        task finish_series();
+            longint start = bus.clk_edges;
+            if (busy) begin
+                while (bus.pclk_edges < command_edge + 5)
+                    @(posedge bus.pclk);
+                wait_complete();
+            end
+            write_cycles += bus.clk_edges - start;
+        endtask
+
         // Table write serial: staged data, then TWR_CMD
         task table_write(int table_id, logic [7:0] index, logic [127:0] data,
                          bit wait_done = 1'b1);
-            int words;
-            case (table_id)
-                TABLE_PREFIX:      words = 2;
-                TABLE_NEXT_HEADER: words = 1;
-                6, 7:              words = 0;
-                default:           words = 4;
-            endcase
-            for (int i = 0; i < words; i++)
+            longint start = bus.clk_edges;
+            for (int i = 0; i < data_words(table_id); i++)
                 if (staged[i] !== data[32*i +: 32])
                     write_expect(TWR_DATA0 + 12'(4*i), data[32*i +: 32], 1'b0);
             write_expect(TWR_CMD, {16'd0, index, 5'd0, 3'(table_id)}, 1'b0);
             if (wait_done)
                 wait_complete();
+            write_cycles += bus.clk_edges - start;
         endtask
     endclass
 
@@ -786,6 +869,11 @@ package kgen_env_pkg;
         longint               valid_since [4];
         int                   long_gaps [4];
         longint               accepted_total [4];
+
+        // Clock edges by activity, printed with +phases
+        longint               drain_cycles;
+        longint               idle_cycles;
+        longint               traffic_cycles;
 
         function new(virtual kgen_bench_if bus, longint unsigned seed);
             this.bus = bus;
@@ -916,7 +1004,15 @@ package kgen_env_pkg;
         endfunction
 
         task cycles(int count);
+            bit idle = 1'b1;
+            for (int p = 0; p < 4; p++)
+                if (driver[p].mode != MODE_IDLE)
+                    idle = 1'b0;
             repeat (count) @(posedge bus.clk);
+            if (idle)
+                idle_cycles += count;
+            else
+                traffic_cycles += count;
         endtask
 
         task pclk_cycles(int count);
@@ -944,6 +1040,7 @@ package kgen_env_pkg;
                 @(posedge bus.clk);
                 waited++;
             end
+            drain_cycles += waited;
             if (sb.outstanding() != 0)
                 kgen_report::error($sformatf(
                     "%0d results missing after %0d cycles (pipelines: %0d %0d %0d %0d)",

@@ -83,11 +83,30 @@ package kgen_test_pkg;
                 "xcheck":            xcheck();
                 default:             kgen_report::error({"unknown test ", name});
             endcase
+            if ($test$plusargs("phases"))
+                $display("phases %s: %0d clk edges, table writes %0d (%0d refused), traffic %0d, idle %0d, drains %0d, other %0d",
+                         name, bus.clk_edges, apb.write_cycles, apb.refusals, env.traffic_cycles,
+                         env.idle_cycles, env.drain_cycles,
+                         bus.clk_edges - apb.write_cycles - env.traffic_cycles - env.idle_cycles
+                         - env.drain_cycles);
         endtask
 
         // ====================================================================
         // Table programming
         // ====================================================================
+
+        // Fills go before any traffic, so each write is sent once the one
+        // before it can have completed. The workload run keeps a status read
+        // after each write, so that its power window starts where the
+        // recorded one does.
+        bit quick_fill = 1'b1;
+
+        task fill_write(int table_id, logic [7:0] index, logic [127:0] data);
+            if (quick_fill)
+                apb.series_write(table_id, index, data);
+            else
+                apb.table_write(table_id, index, data);
+        endtask
 
         function logic [15:0] random_port();
             return random.chance(30) ? 16'(random.below(1024)) : 16'(random.next());
@@ -112,7 +131,7 @@ package kgen_test_pkg;
             // Next-header map
             header_list = '{8'd6, 8'd17, 8'(random.between(18, 255))};
             foreach (header_list[i])
-                apb.table_write(TABLE_NEXT_HEADER, header_list[i], 128'(random.below(16)));
+                fill_write(TABLE_NEXT_HEADER, header_list[i], 128'(random.below(16)));
 
             // Prefix rows, every way holding a pool word; one code may be 0
             for (int r = 0; r < 2; r++) begin
@@ -124,7 +143,7 @@ package kgen_test_pkg;
                     row[16*way +: 16] = {tag, random.chance(15) ? 8'd0 : 8'(random.between(1, 255))};
                     word_list.push_back({tag, index ^ {tag[3:0], tag[7:4]}});
                 end
-                apb.table_write(TABLE_PREFIX, index, 128'(row));
+                fill_write(TABLE_PREFIX, index, 128'(row));
             end
 
             // Exact-match rows: the five ports share one hash, four are stored.
@@ -141,7 +160,7 @@ package kgen_test_pkg;
                         way++;
                     end
                 end
-                apb.table_write(TABLE_EXACT, exact_index(base, direction), row);
+                fill_write(TABLE_EXACT, exact_index(base, direction), row);
             end
 
             // Range trees, with the rows on the pool's paths
@@ -166,9 +185,9 @@ package kgen_test_pkg;
                 end
             end
             foreach (range_rows[index])
-                apb.table_write(TABLE_RANGE, index, range_rows[index]);
-            apb.table_write(TABLE_SOURCE_ROOT, 8'd0, tree[SOURCE].root);
-            apb.table_write(TABLE_DESTINATION_ROOT, 8'd0, tree[DESTINATION].root);
+                fill_write(TABLE_RANGE, index, range_rows[index]);
+            fill_write(TABLE_SOURCE_ROOT, 8'd0, tree[SOURCE].root);
+            fill_write(TABLE_DESTINATION_ROOT, 8'd0, tree[DESTINATION].root);
 
             // Tuple pool
             env.pool.next_headers      = header_list;
@@ -176,6 +195,7 @@ package kgen_test_pkg;
             env.pool.destination_words = word_list;
             env.pool.source_ports      = port_list[SOURCE];
             env.pool.destination_ports = port_list[DESTINATION];
+            apb.finish_series();
             kgen_report::note($sformatf("tables programmed with %0d writes", apb.completed));
         endtask
 
@@ -184,21 +204,22 @@ package kgen_test_pkg;
         task program_row_zero();
             logic [7:0]   tag = 8'(random.between(1, 255));
             logic [127:0] range_rows [logic [7:0]];
-            apb.table_write(TABLE_NEXT_HEADER, 8'd0, 128'(random.between(1, 15)));
-            apb.table_write(TABLE_PREFIX, 8'd0,
-                            128'(prefix_row(prefix_way(tag, 8'(random.between(1, 255))),
-                                            16'(random.next()), 16'(random.next()),
-                                            16'(random.next()))));
+            fill_write(TABLE_NEXT_HEADER, 8'd0, 128'(random.between(1, 15)));
+            fill_write(TABLE_PREFIX, 8'd0,
+                       128'(prefix_row(prefix_way(tag, 8'(random.between(1, 255))),
+                                       16'(random.next()), 16'(random.next()),
+                                       16'(random.next()))));
             for (int direction = 0; direction < 2; direction++) begin
-                apb.table_write(TABLE_EXACT, exact_index(16'd0, direction),
-                                exact_row(exact_way(16'd0, 9'(random.between(1, 511))),
-                                          25'(random.next()), 25'(random.next()),
-                                          25'(random.next()), 25'(random.next())));
+                fill_write(TABLE_EXACT, exact_index(16'd0, direction),
+                           exact_row(exact_way(16'd0, 9'(random.between(1, 511))),
+                                     25'(random.next()), 25'(random.next()),
+                                     25'(random.next()), 25'(random.next())));
                 range_rows[tree[direction].level1_row(16'd0)] = tree[direction].level1_of(16'd0);
                 range_rows[tree[direction].leaf_row(16'd0)]   = tree[direction].leaf_of(16'd0);
             end
             foreach (range_rows[index])
-                apb.table_write(TABLE_RANGE, index, range_rows[index]);
+                fill_write(TABLE_RANGE, index, range_rows[index]);
+            apb.finish_series();
             env.pool.next_headers.push_back(8'd0);
             env.pool.source_words.push_back({tag, tag[3:0], tag[7:4]});
             env.pool.destination_words.push_back({tag, tag[3:0], tag[7:4]});
@@ -287,6 +308,7 @@ package kgen_test_pkg;
 
         task workload();
             real rate;
+            quick_fill = 1'b0;
             program_tables(1'b0);
             env.strict_gaps = 1'b1;
             env.restart_gaps();
@@ -665,7 +687,8 @@ package kgen_test_pkg;
             join
             after_reset = apb.last_end > rise_time;
             apb.clear_mirror();
-            env.pclk_cycles(8);
+            while (bus.pclk_edges < rise_edge + 5)
+                @(posedge bus.pclk);
             apb.check_waits = 1'b1;
 
             // pready is 0 while the domain is in reset, edge 2 of the fall to edge 4 of the rise.
@@ -708,7 +731,7 @@ package kgen_test_pkg;
             // A write already handed to the clk domain may or may not be
             // carried out; writing its row again settles the tables.
             if (write_in_flight) begin
-                env.pclk_cycles(40);
+                env.pclk_cycles(10);
                 apb.read(TWR_STATUS, data, error);
                 if (data[0] !== 1'b0 || data[31:16] > 1)
                     kgen_report::error($sformatf("APB reset with a write in flight: TWR_STATUS %h", data));
@@ -994,7 +1017,7 @@ package kgen_test_pkg;
                 logic [63:0] row = prefix_row(prefix_way(8'h01, 8'h02), prefix_way(8'h03, 8'h04),
                                               prefix_way(8'h05, 8'h06), prefix_way(8'h07, 8'h08));
                 row[16*((bit_index + 1) % 4) +: 16] = prefix_way(tag, 8'(8'hD1 + bit_index));
-                apb.table_write(TABLE_PREFIX, index, 128'(row));
+                fill_write(TABLE_PREFIX, index, 128'(row));
                 words.push_back({tag, index ^ {tag[3:0], tag[7:4]}});
             end
             for (int bit_index = -1; bit_index < 7; bit_index++) begin
@@ -1005,7 +1028,7 @@ package kgen_test_pkg;
                                                   exact_way(16'hFF03, 9'h3), exact_way(16'hFF04, 9'h4),
                                                   exact_way(16'hFF05, 9'h5));
                     row[25*((bit_index + 1) % 5) +: 25] = exact_way(port, 9'(9'h181 + 16*direction + bit_index));
-                    apb.table_write(TABLE_EXACT, exact_index(port, direction), row);
+                    fill_write(TABLE_EXACT, exact_index(port, direction), row);
                 end
                 ports.push_back(port);
             end
@@ -1023,36 +1046,36 @@ package kgen_test_pkg;
             next_header_fill();
 
             // Next-header entries 0 and 255
-            apb.table_write(TABLE_NEXT_HEADER, 8'd0, 128'hA);
-            apb.table_write(TABLE_NEXT_HEADER, 8'd255, 128'h5);
-            apb.table_write(TABLE_NEXT_HEADER, 8'd6, 128'h3);
-            apb.table_write(TABLE_NEXT_HEADER, 8'd17, 128'hF);
+            fill_write(TABLE_NEXT_HEADER, 8'd0, 128'hA);
+            fill_write(TABLE_NEXT_HEADER, 8'd255, 128'h5);
+            fill_write(TABLE_NEXT_HEADER, 8'd6, 128'h3);
+            fill_write(TABLE_NEXT_HEADER, 8'd17, 128'hF);
             env.pool.next_headers = '{8'd0, 8'd255, 8'd6, 8'd17};
 
             // NAT64 prefix 64:ff9b::/96: way 0 cleared, code 7 in way 1
-            apb.table_write(TABLE_PREFIX, prefix_index(16'h0064),
-                            128'(prefix_row(prefix_way(8'h00, 8'h00), prefix_way(8'h00, 8'h07),
-                                            prefix_way(8'h00, 8'h09), prefix_way(8'h64, 8'h33))));
+            fill_write(TABLE_PREFIX, prefix_index(16'h0064),
+                       128'(prefix_row(prefix_way(8'h00, 8'h00), prefix_way(8'h00, 8'h07),
+                                       prefix_way(8'h00, 8'h09), prefix_way(8'h64, 8'h33))));
             words.push_back(16'h0064);
 
             // Crowded leading words in five different rows, each in another way
             foreach (crowded[i]) begin
                 prefix_row_value = 64'h0101_0202_0303_0404;
                 prefix_row_value[16*(i % 4) +: 16] = prefix_way(crowded[i][15:8], 8'(8'hC0 + i));
-                apb.table_write(TABLE_PREFIX, prefix_index(crowded[i]), 128'(prefix_row_value));
+                fill_write(TABLE_PREFIX, prefix_index(crowded[i]), 128'(prefix_row_value));
                 words.push_back(crowded[i]);
             end
 
             // Duplicate tags, lowest way wins
-            apb.table_write(TABLE_PREFIX, prefix_index(16'h3FFE),
-                            128'(prefix_row(prefix_way(8'h40, 8'h11), prefix_way(8'h3F, 8'h21),
-                                            prefix_way(8'h3F, 8'h22), prefix_way(8'h3F, 8'h23))));
+            fill_write(TABLE_PREFIX, prefix_index(16'h3FFE),
+                       128'(prefix_row(prefix_way(8'h40, 8'h11), prefix_way(8'h3F, 8'h21),
+                                       prefix_way(8'h3F, 8'h22), prefix_way(8'h3F, 8'h23))));
             words.push_back(16'h3FFE);
 
             // All four ways full in one row, plus a miss in that row
-            apb.table_write(TABLE_PREFIX, 8'h55,
-                            128'(prefix_row(prefix_way(8'h11, 8'h81), prefix_way(8'h22, 8'h82),
-                                            prefix_way(8'h33, 8'h83), prefix_way(8'h44, 8'hFF))));
+            fill_write(TABLE_PREFIX, 8'h55,
+                       128'(prefix_row(prefix_way(8'h11, 8'h81), prefix_way(8'h22, 8'h82),
+                                       prefix_way(8'h33, 8'h83), prefix_way(8'h44, 8'hFF))));
             words.push_back(16'h1144);
             words.push_back(16'h2277);
             words.push_back(16'h3366);
@@ -1067,21 +1090,21 @@ package kgen_test_pkg;
             foreach (colliding[i])
                 ports.push_back(colliding[i]);
             for (int direction = 0; direction < 2; direction++) begin
-                apb.table_write(TABLE_EXACT, exact_index(16'd1024, direction),
-                                exact_row(exact_way(colliding[0], 9'h000), exact_way(16'd1024, 9'h1C5),
-                                          exact_way(colliding[1], 9'h011), exact_way(colliding[0], 9'h00A),
-                                          exact_way(colliding[1], 9'h022), 3'b111));
-                apb.table_write(TABLE_EXACT, exact_index(16'd0, direction),
-                                exact_row(exact_way(16'd1, 9'h1), exact_way(16'd2, 9'h2),
-                                          exact_way(16'd3, 9'h3), exact_way(16'd4, 9'h4),
-                                          exact_way(16'd0, 9'h1FF)));
-                apb.table_write(TABLE_EXACT, exact_index(16'd65535, direction),
-                                exact_row(exact_way(16'd65535, 9'h155), exact_way(16'd65535, 9'h0AA),
-                                          25'd0, 25'd0, 25'd0));
-                apb.table_write(TABLE_EXACT, exact_index(16'd1023, direction),
-                                exact_row(exact_way(16'd7, 9'h7), exact_way(16'd8, 9'h8),
-                                          exact_way(16'd1023, 9'h0C3), exact_way(16'd1023, 9'h0),
-                                          25'd0));
+                fill_write(TABLE_EXACT, exact_index(16'd1024, direction),
+                           exact_row(exact_way(colliding[0], 9'h000), exact_way(16'd1024, 9'h1C5),
+                                     exact_way(colliding[1], 9'h011), exact_way(colliding[0], 9'h00A),
+                                     exact_way(colliding[1], 9'h022), 3'b111));
+                fill_write(TABLE_EXACT, exact_index(16'd0, direction),
+                           exact_row(exact_way(16'd1, 9'h1), exact_way(16'd2, 9'h2),
+                                     exact_way(16'd3, 9'h3), exact_way(16'd4, 9'h4),
+                                     exact_way(16'd0, 9'h1FF)));
+                fill_write(TABLE_EXACT, exact_index(16'd65535, direction),
+                           exact_row(exact_way(16'd65535, 9'h155), exact_way(16'd65535, 9'h0AA),
+                                     25'd0, 25'd0, 25'd0));
+                fill_write(TABLE_EXACT, exact_index(16'd1023, direction),
+                           exact_row(exact_way(16'd7, 9'h7), exact_way(16'd8, 9'h8),
+                                     exact_way(16'd1023, 9'h0C3), exact_way(16'd1023, 9'h0),
+                                     25'd0));
             end
 
             address_walk(words, ports);
@@ -1125,9 +1148,10 @@ package kgen_test_pkg;
                     range_rows[tree[direction].leaf_row(ports[i])]   = tree[direction].leaf_of(ports[i]);
                 end
             foreach (range_rows[index])
-                apb.table_write(TABLE_RANGE, index, range_rows[index]);
-            apb.table_write(TABLE_SOURCE_ROOT, 8'hFF, tree[SOURCE].root);
-            apb.table_write(TABLE_DESTINATION_ROOT, 8'h00, tree[DESTINATION].root);
+                fill_write(TABLE_RANGE, index, range_rows[index]);
+            fill_write(TABLE_SOURCE_ROOT, 8'hFF, tree[SOURCE].root);
+            fill_write(TABLE_DESTINATION_ROOT, 8'h00, tree[DESTINATION].root);
+            apb.finish_series();
 
             // The model against the values that the tables were built for
             model = env.sb.latest.tables;
@@ -1168,22 +1192,75 @@ package kgen_test_pkg;
             apb.table_write(7, 8'hFF, random.wide());
             env.cycles(500);
             env.stop_and_drain();
+
+            // Every entry at both values of each code bit, after another
+            // table's write at its index
+            other_table_sweep();
+            next_header_read();
+            next_header_inverse();
             next_header_read();
         endtask
 
-        // Every next-header entry gets a code from 1 to 13, never the all
-        // zeros or all ones that an unwritten entry may hold, and entry 255,
-        // written last, gets 14. An entry that takes every next-header
-        // write thus ends at the last code written. The fill comes before
-        // the other tables are written, so an entry that also takes the
-        // data of another table's write at its own index reads that data
-        // at the indices of the limit fills. Entries are written in groups
-        // of one code, so that the data register changes once a group.
-        task next_header_fill();
-            for (int code = 1; code < 15; code++)
+        // Every next-header entry is written with CODES[entry], in groups of
+        // one code so that the data register changes once a group, and entry
+        // LAST after all others. An entry that takes every next-header write
+        // thus ends at the last code written.
+        task next_header_pass(logic [3:0] codes [256], int last);
+            for (int code = 0; code < 16; code++)
                 for (int entry = 0; entry < 256; entry++)
-                    if ((entry == 255 ? 14 : entry % 13 + 1) == code)
-                        apb.table_write(TABLE_NEXT_HEADER, 8'(entry), 128'(code));
+                    if (codes[entry] == 4'(code) && entry != last)
+                        apb.series_write(TABLE_NEXT_HEADER, 8'(entry), 128'(code));
+            apb.series_write(TABLE_NEXT_HEADER, 8'(last), 128'(codes[last]));
+            apb.finish_series();
+        endtask
+
+        // The first pass gives every entry a code from 1 to 13, never the
+        // all zeros or all ones that an unwritten entry may hold, and entry
+        // 255 the code 14, which no other entry has.
+        task next_header_fill();
+            logic [3:0] codes [256];
+            for (int entry = 0; entry < 256; entry++)
+                codes[entry] = entry == 255 ? 4'd14 : 4'(entry % 13 + 1);
+            next_header_pass(codes, 255);
+        endtask
+
+        // The second pass inverts every code, so that each code bit of every
+        // entry is read at both values. The entry written last is one whose
+        // new code no other entry has.
+        task next_header_inverse();
+            logic [3:0] codes [256];
+            int         count [16];
+            int         last = 255;
+            for (int entry = 0; entry < 256; entry++) begin
+                codes[entry] = ~env.sb.latest.tables.next_header[entry];
+                count[codes[entry]]++;
+            end
+            for (int entry = 0; entry < 256; entry++)
+                if (count[codes[entry]] == 1)
+                    last = entry;
+            next_header_pass(codes, last);
+        endtask
+
+        // A table 6 write at every index that no other table's write has met
+        // since its next-header entry was written, with data bits [3:0] other
+        // than the entry's code. An entry that also takes the data of
+        // another table's write at its own index then reads that data.
+        task other_table_sweep();
+            int count = 0;
+            for (int value = 0; value < 2; value++)
+                for (int index = 0; index < 256; index++)
+                    if (!env.sb.crossed[index]
+                        && (env.sb.latest.tables.next_header[index] == 4'h0) == (value == 1)) begin
+                        if (apb.staged[0][3:0] != 4'(value * 15))
+                            apb.write_after_busy(TWR_DATA0, {28'(random.next()), 4'(value * 15)});
+                        apb.series_write(6, 8'(index), 128'd0);
+                        count++;
+                    end
+            apb.finish_series();
+            for (int index = 0; index < 256; index++)
+                if (!env.sb.crossed[index])
+                    kgen_report::error($sformatf("testbench: next-header entry %0d met by no other write", index));
+            kgen_report::note($sformatf("table 6 written at %0d indices that no other write had met", count));
         endtask
 
         // Each pipeline reads the entries in turn.
@@ -1244,14 +1321,15 @@ package kgen_test_pkg;
         task boundary_tables();
             logic [7:0] headers [$] = '{8'd6, 8'd17, 8'(random.between(18, 255))};
             foreach (headers[i])
-                apb.table_write(TABLE_NEXT_HEADER, headers[i], 128'(random.between(1, 14)));
+                fill_write(TABLE_NEXT_HEADER, headers[i], 128'(random.between(1, 14)));
             env.pool.next_headers = headers;
             tree[SOURCE]      = new(SOURCE, 5'd23);
             tree[DESTINATION] = new(DESTINATION, 5'd14);
             tree[SOURCE].build_random(random);
             tree[DESTINATION].build_random(random);
-            apb.table_write(TABLE_SOURCE_ROOT, 8'd0, tree[SOURCE].root);
-            apb.table_write(TABLE_DESTINATION_ROOT, 8'd0, tree[DESTINATION].root);
+            fill_write(TABLE_SOURCE_ROOT, 8'd0, tree[SOURCE].root);
+            fill_write(TABLE_DESTINATION_ROOT, 8'd0, tree[DESTINATION].root);
+            apb.finish_series();
         endtask
 
         // A PHY access in test mode is answered from the register-port
