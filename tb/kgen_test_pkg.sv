@@ -345,10 +345,10 @@ package kgen_test_pkg;
             env.sb.measure_result_latency = 1'b1;
             for (int p = 0; p < 4; p++) begin
                 longint start = env.accepted_total[p];
-                env.driver[p].mode = MODE_SINGLE;
+                env.driver[p].set_mode(MODE_SINGLE);
                 while (env.accepted_total[p] < start + 6)
                     @(posedge bus.clk);
-                env.driver[p].mode = MODE_IDLE;
+                env.driver[p].set_mode(MODE_IDLE);
                 env.drain();
                 env.cycles(8);
             end
@@ -360,7 +360,7 @@ package kgen_test_pkg;
             env.sb.key_latency_max = 0;
             env.strict_gaps = 1'b1;
             env.restart_gaps();
-            env.driver[3].mode = MODE_SATURATE;
+            env.driver[3].set_mode(MODE_SATURATE);
             env.cycles(50);
             ready_count = 0;
             for (int i = 0; i < 400; i++) begin
@@ -429,10 +429,10 @@ package kgen_test_pkg;
             env.pool.special.push_back(tuple);
             env.pool.special_percent = 100;
             env.driver[pipe].have_tuple = 1'b0;
-            env.driver[pipe].mode = MODE_SINGLE;
+            env.driver[pipe].set_mode(MODE_SINGLE);
             while (env.accepted_total[pipe] == start)
                 @(posedge bus.clk);
-            env.driver[pipe].mode = MODE_IDLE;
+            env.driver[pipe].set_mode(MODE_IDLE);
             env.pool.special.delete();
             env.pool.special_percent = 0;
             env.drain();
@@ -482,11 +482,13 @@ package kgen_test_pkg;
             end
             env.pool.special_percent  = 100;
             env.pool.special_in_order = 1'b1;
-            for (int p = 1; p < 4; p++)
+            for (int p = 1; p < 4; p++) begin
                 env.driver[p].mirror = 0;
-            env.driver[0].mode = MODE_SATURATE;
+                ->env.driver[p].wake;
+            end
+            env.driver[0].set_mode(MODE_SATURATE);
             env.cycles(2060);
-            env.driver[0].mode = MODE_IDLE;
+            env.driver[0].set_mode(MODE_IDLE);
             env.cycles(40);
             env.fold_check = 1'b0;
             for (int p = 1; p < 4; p++)
@@ -553,10 +555,10 @@ package kgen_test_pkg;
             env.x_armed = 1'b1;
 
             // Plain core reset in mid-traffic, with the APB port used meanwhile
-            env.driver[0].mode = MODE_SATURATE;
-            env.driver[1].mode = MODE_SATURATE;
-            env.driver[2].mode = MODE_RANDOM;
-            env.driver[3].mode = MODE_BURST;
+            env.driver[0].set_mode(MODE_SATURATE);
+            env.driver[1].set_mode(MODE_SATURATE);
+            env.driver[2].set_mode(MODE_RANDOM);
+            env.driver[3].set_mode(MODE_BURST);
             env.cycles(150);
             fork
                 env.core_reset(40);
@@ -751,10 +753,10 @@ package kgen_test_pkg;
         task apb_reset_test();
             program_tables(1'b0);
             program_row_zero();
-            env.driver[0].mode = MODE_SATURATE;
-            env.driver[1].mode = MODE_RANDOM;
-            env.driver[2].mode = MODE_SATURATE;
-            env.driver[3].mode = MODE_BURST;
+            env.driver[0].set_mode(MODE_SATURATE);
+            env.driver[1].set_mode(MODE_RANDOM);
+            env.driver[2].set_mode(MODE_SATURATE);
+            env.driver[3].set_mode(MODE_BURST);
             env.strict_gaps = 1'b1;
             env.restart_gaps();
             for (int setup_cycle = 0; setup_cycle <= 4; setup_cycle++) begin
@@ -796,10 +798,10 @@ package kgen_test_pkg;
             env.strict_gaps = 1'b0;
 
             // Irregular traffic against more writes
-            env.driver[0].mode = MODE_RANDOM;
-            env.driver[1].mode = MODE_BURST;
-            env.driver[2].mode = MODE_SATURATE;
-            env.driver[3].mode = MODE_RANDOM;
+            env.driver[0].set_mode(MODE_RANDOM);
+            env.driver[1].set_mode(MODE_BURST);
+            env.driver[2].set_mode(MODE_SATURATE);
+            env.driver[3].set_mode(MODE_RANDOM);
             for (int i = 0; i < 8; i++) begin
                 table_change();
                 env.cycles(random.below(20));
@@ -977,10 +979,10 @@ package kgen_test_pkg;
             env.stop_and_drain();
 
             // Irregular traffic with the queue held now and then
-            env.driver[0].mode = MODE_BURST;
-            env.driver[1].mode = MODE_SATURATE;
-            env.driver[2].mode = MODE_RANDOM;
-            env.driver[3].mode = MODE_BURST;
+            env.driver[0].set_mode(MODE_BURST);
+            env.driver[1].set_mode(MODE_SATURATE);
+            env.driver[2].set_mode(MODE_RANDOM);
+            env.driver[3].set_mode(MODE_BURST);
             for (int i = 0; i < 4; i++) begin
                 env.cycles(random.between(20, 150));
                 lookaside_phy_bench_pkg::hold_queue = 1'b1;
@@ -1433,12 +1435,12 @@ package kgen_test_pkg;
             logic [3:0]  expected_valid;
             env.pool.special.push_back(tuple);
             env.driver[pipe].have_tuple = 1'b0;
-            env.driver[pipe].mode = MODE_SINGLE;
+            env.driver[pipe].set_mode(MODE_SINGLE);
             while (env.accepted_total[pipe] == start && waited < 100) begin
                 @(posedge bus.clk);
                 waited++;
             end
-            env.driver[pipe].mode = MODE_IDLE;
+            env.driver[pipe].set_mode(MODE_IDLE);
             env.pool.special.delete();
             if (env.accepted_total[pipe] == start) begin
                 kgen_report::error($sformatf("test mode: pipeline %0d took no tuple in 100 cycles", pipe));
@@ -1529,7 +1531,7 @@ package kgen_test_pkg;
             for (int step = 0; step < 24; step++) begin
                 case (random.below(10))
                     0, 1: for (int p = 0; p < 4; p++) begin
-                        env.driver[p].mode    = drive_mode_t'(random.below(4));
+                        env.driver[p].set_mode(drive_mode_t'(random.below(4)));
                         env.driver[p].percent = random.between(10, 100);
                     end
                     2, 3, 4:
