@@ -941,9 +941,9 @@ package kgen_env_pkg;
             bit       reset_early;
             forever begin
                 @(posedge bus.clk);
-                #(bus.clk_period * 0.3);
-                ready_early = bus.tuple_ready;
                 reset_early = bus.rst_n;
+                @(negedge bus.clk);
+                ready_early = bus.tuple_ready;
                 @(posedge bus.clk_strobe);
                 if (x_armed && $isunknown({bus.tuple_ready, bus.result_valid}))
                     kgen_report::error($sformatf("unknown control output: tuple_ready %b result_valid %b",
@@ -960,9 +960,9 @@ package kgen_env_pkg;
             bit reset_early;
             forever begin
                 @(posedge bus.pclk);
-                #(bus.pclk_period * 0.3);
-                ready_early = bus.apb_pready;
                 reset_early = bus.presetn;
+                @(negedge bus.pclk);
+                ready_early = bus.apb_pready;
                 @(posedge bus.pclk_strobe);
                 if (x_armed && $isunknown({bus.apb_pready, bus.apb_pslverr}))
                     kgen_report::error($sformatf("unknown control output: apb_pready %b apb_pslverr %b",
