@@ -1,0 +1,327 @@
+// ============================================================================
+// kgen_partition_miter.sv: partition against a mutant copy
+// ============================================================================
+
+module kgen_partition_miter (
+    input logic         next_rst_n,
+    input logic         next_tuple_valid,
+    input logic [319:0] next_tuple_data,
+    input logic         next_key_ready,
+    input logic         next_twr_valid,
+    input logic [2:0]   next_twr_table,
+    input logic [7:0]   next_twr_index,
+    input logic [127:0] next_twr_data,
+    input logic         next_scan_en,
+    input logic         next_test_mode,
+    input logic [7:0]   next_scan_in
+);
+
+    // Assumed at the first step, proved at every later one. The output
+    // traces of the controls keep only the first-step assumption.
+`ifdef OUTPUT_TRACE
+`define AGREE(label, condition) begin if (initial_step) assume (condition); end
+`define AGREE_EACH(condition) begin if (initial_step) assume (condition); end
+`else
+`define AGREE(label, condition) begin if (initial_step) assume (condition); else label: assert (condition); end
+`define AGREE_EACH(condition) begin if (initial_step) assume (condition); else assert (condition); end
+`endif
+
+    localparam int KEY_CONTEXTS  = 6;
+    localparam int NH_ENTRIES    = 256;
+    localparam int MUTANT_ENTRY  = 88;
+
+    logic         clk;
+    logic         initial_step;
+
+    logic         rst_n;
+    logic         tuple_valid;
+    logic [319:0] tuple_data;
+    logic         key_ready;
+    logic         twr_valid;
+    logic [2:0]   twr_table;
+    logic [7:0]   twr_index;
+    logic [127:0] twr_data;
+    logic         scan_en;
+    logic         test_mode;
+    logic [7:0]   scan_in;
+
+    logic         gold_tuple_ready;
+    logic         gold_key_valid;
+    logic [303:0] gold_key_data;
+    logic         gold_twr_done;
+    logic [7:0]   gold_scan_out;
+
+    logic         mutant_tuple_ready;
+    logic         mutant_key_valid;
+    logic [303:0] mutant_key_data;
+    logic         mutant_twr_done;
+    logic [7:0]   mutant_scan_out;
+
+    logic         rst_n_sampled;
+    logic         partition_in_reset;
+    logic         write_held;
+
+    kgen_formal_clock u_clock (
+        .clk          (clk),
+        .initial_step (initial_step)
+    );
+
+    // Inputs change only after a rising edge, as from a clk register
+    always_ff @(posedge clk) begin
+        rst_n       <= next_rst_n;
+        tuple_valid <= next_tuple_valid;
+        tuple_data  <= next_tuple_data;
+        key_ready   <= next_key_ready;
+        twr_valid   <= next_twr_valid;
+        twr_table   <= next_twr_table;
+        twr_index   <= next_twr_index;
+        twr_data    <= next_twr_data;
+        scan_en     <= next_scan_en;
+        test_mode   <= next_test_mode;
+        scan_in     <= next_scan_in;
+    end
+
+    // Copies
+    kgen_partition gold (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .tuple_valid (tuple_valid),
+        .tuple_ready (gold_tuple_ready),
+        .tuple_data  (tuple_data),
+        .key_valid   (gold_key_valid),
+        .key_ready   (key_ready),
+        .key_data    (gold_key_data),
+        .twr_valid   (twr_valid),
+        .twr_table   (twr_table),
+        .twr_index   (twr_index),
+        .twr_data    (twr_data),
+        .twr_done    (gold_twr_done),
+        .scan_en     (scan_en),
+        .test_mode   (test_mode),
+        .scan_in     (scan_in),
+        .scan_out    (gold_scan_out)
+    );
+
+    mutant_kgen_partition mutant (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .tuple_valid (tuple_valid),
+        .tuple_ready (mutant_tuple_ready),
+        .tuple_data  (tuple_data),
+        .key_valid   (mutant_key_valid),
+        .key_ready   (key_ready),
+        .key_data    (mutant_key_data),
+        .twr_valid   (twr_valid),
+        .twr_table   (twr_table),
+        .twr_index   (twr_index),
+        .twr_data    (twr_data),
+        .twr_done    (mutant_twr_done),
+        .scan_en     (scan_en),
+        .test_mode   (test_mode),
+        .scan_in     (scan_in),
+        .scan_out    (mutant_scan_out)
+    );
+
+    // ------------------------------------------------------------------------
+    // Interface rules
+    // ------------------------------------------------------------------------
+
+    // Reset state as the port shows it
+    always_ff @(posedge clk)
+        rst_n_sampled <= rst_n;
+
+    assign partition_in_reset = ~rst_n_sampled;
+
+    // Write offered and not yet answered. A reset drops it, and the spine
+    // offers it again afterwards.
+    always_ff @(posedge clk)
+        write_held <= ~partition_in_reset & (twr_valid | (write_held & ~gold_twr_done));
+
+`ifndef FREE_TEST_PINS
+    // Falster-KGEN interface, section 9: functional behaviour is defined only
+    // with scan_en and test_mode at 0
+    always_comb begin
+        assume (!scan_en);
+        assume (!test_mode);
+    end
+`endif
+
+`ifndef FREE_WRITES
+    // Falster-KGEN interface, section 7.2: the partition holds one write, and
+    // the spine offers the next write only after twr_done
+    always_comb
+        assume (!(twr_valid && write_held && !gold_twr_done));
+
+    // Falster-KGEN interface, section 7.2: the spine offers a write only when
+    // the partitions are out of reset (section 6.1: a write cut by the reset
+    // is offered again after it)
+    always_comb
+        assume (!(twr_valid && partition_in_reset));
+`endif
+
+    // ------------------------------------------------------------------------
+    // Outputs and SRAM pins
+    // ------------------------------------------------------------------------
+
+    always_comb begin
+        output_tuple_ready: assert (gold_tuple_ready == mutant_tuple_ready);
+        output_key_valid: assert (gold_key_valid == mutant_key_valid);
+        output_key_data: assert (gold_key_data == mutant_key_data);
+        output_twr_done: assert (gold_twr_done == mutant_twr_done);
+        output_scan_out: assert (gold_scan_out == mutant_scan_out);
+    end
+
+    // Both copies read one free data bus per SRAM, which holds only while
+    // their SRAM pins agree.
+    always_comb begin
+        sram_prefix_enable: assert (gold.u_prefix.ram_enable == mutant.u_prefix.ram_enable);
+        if (gold.u_prefix.ram_enable) begin
+            sram_prefix_write: assert (gold.u_prefix.write_enable == mutant.u_prefix.write_enable);
+            sram_prefix_address: assert (gold.u_prefix.address == mutant.u_prefix.address);
+            if (gold.u_prefix.write_enable)
+                sram_prefix_data: assert (gold.u_prefix.write_data == mutant.u_prefix.write_data);
+        end
+
+        sram_exact_enable: assert (gold.u_exact.ram_enable == mutant.u_exact.ram_enable);
+        if (gold.u_exact.ram_enable) begin
+            sram_exact_write: assert (gold.u_exact.write_enable == mutant.u_exact.write_enable);
+            sram_exact_address: assert (gold.u_exact.address == mutant.u_exact.address);
+            if (gold.u_exact.write_enable)
+                sram_exact_data: assert (gold.u_exact.write_data == mutant.u_exact.write_data);
+        end
+
+        sram_range_enable: assert (gold.u_range.ram_enable == mutant.u_range.ram_enable);
+        if (gold.u_range.ram_enable) begin
+            sram_range_write: assert (gold.u_range.write_enable == mutant.u_range.write_enable);
+            sram_range_address: assert (gold.u_range.address == mutant.u_range.address);
+            if (gold.u_range.write_enable)
+                sram_range_data: assert (gold.u_range.write_data == mutant.u_range.write_data);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Induction invariant
+    // ------------------------------------------------------------------------
+
+    // Every register of the two copies agrees, but for the one the mutant
+    // changes, which keeps to its own rule below. The invariant is assumed at
+    // the first step and proved at every later one.
+    always_comb begin
+
+        // Slot sequencer
+        `AGREE(agree_sequencer_partition_reset, gold.u_sequencer.partition_reset == mutant.u_sequencer.partition_reset)
+        `AGREE(agree_sequencer_tuple_ready, gold.u_sequencer.tuple_ready == mutant.u_sequencer.tuple_ready)
+        `AGREE(agree_sequencer_write_waiting, gold.u_sequencer.write_waiting == mutant.u_sequencer.write_waiting)
+        `AGREE(agree_sequencer_key_phase, gold.u_sequencer.key_phase == mutant.u_sequencer.key_phase)
+        `AGREE(agree_sequencer_write_phase, gold.u_sequencer.write_phase == mutant.u_sequencer.write_phase)
+        `AGREE(agree_sequencer_twr_done, gold.u_sequencer.twr_done == mutant.u_sequencer.twr_done)
+        `AGREE(agree_sequencer_stage_source_prefix, gold.u_sequencer.stage_source_prefix == mutant.u_sequencer.stage_source_prefix)
+        `AGREE(agree_sequencer_stage_destination_prefix, gold.u_sequencer.stage_destination_prefix == mutant.u_sequencer.stage_destination_prefix)
+        `AGREE(agree_sequencer_stage_source_port, gold.u_sequencer.stage_source_port == mutant.u_sequencer.stage_source_port)
+        `AGREE(agree_sequencer_stage_destination_port, gold.u_sequencer.stage_destination_port == mutant.u_sequencer.stage_destination_port)
+        `AGREE(agree_sequencer_stage_next_header, gold.u_sequencer.stage_next_header == mutant.u_sequencer.stage_next_header)
+
+`ifdef MUTANT_SLOT_OPEN
+        // Open only in the mutant, in the first cycle of a write slot
+        `AGREE(agree_sequencer_slot_open, gold.u_sequencer.slot_open == mutant.u_sequencer.slot_open
+                || (mutant.u_sequencer.slot_open
+                    && gold.u_sequencer.write_phase
+                    && !gold.u_sequencer.write_waiting
+                    && !gold.u_sequencer.twr_done
+                    && !gold.u_sequencer.partition_reset))
+`else
+        `AGREE(agree_sequencer_slot_open, gold.u_sequencer.slot_open == mutant.u_sequencer.slot_open)
+`endif
+
+        // Table write register
+        `AGREE(agree_table_write_write_target, gold.u_table_write.write_target == mutant.u_table_write.write_target)
+        `AGREE(agree_table_write_write_index, gold.u_table_write.write_index == mutant.u_table_write.write_index)
+        `AGREE(agree_table_write_write_data, gold.u_table_write.write_data == mutant.u_table_write.write_data)
+
+        // Contexts and key register
+        `AGREE(agree_contexts_write_pointer, gold.u_contexts.write_pointer == mutant.u_contexts.write_pointer)
+        `AGREE(agree_contexts_read_pointer, gold.u_contexts.read_pointer == mutant.u_contexts.read_pointer)
+        `AGREE(agree_contexts_busy, gold.u_contexts.busy == mutant.u_contexts.busy)
+        `AGREE(agree_contexts_done, gold.u_contexts.done == mutant.u_contexts.done)
+        `AGREE(agree_contexts_stage_context, gold.u_contexts.stage_context == mutant.u_contexts.stage_context)
+        `AGREE(agree_contexts_leaf_context, gold.u_contexts.leaf_context == mutant.u_contexts.leaf_context)
+        `AGREE(agree_contexts_key_valid, gold.u_contexts.key_valid == mutant.u_contexts.key_valid)
+        `AGREE(agree_contexts_key_data, gold.u_contexts.key_data == mutant.u_contexts.key_data)
+        for (int index = 0; index < KEY_CONTEXTS; index++)
+            `AGREE_EACH(gold.u_contexts.context_key[index] == mutant.u_contexts.context_key[index])
+
+        // Next-header map
+        for (int entry = 0; entry < NH_ENTRIES; entry++) begin
+`ifdef MUTANT_NH_ENTRY
+            // The mutant entry is loaded half a cycle early, at the clk
+            // falling edge in the first cycle of its write slot.
+            if (entry == MUTANT_ENTRY)
+                `AGREE_EACH(!clk && gold.u_next_header.next_header_write
+                            && gold.u_table_write.write_index == 8'(MUTANT_ENTRY)
+                            ? mutant.u_next_header.map[entry] == gold.u_table_write.write_data[3:0]
+                            : gold.u_next_header.map[entry] == mutant.u_next_header.map[entry])
+            else
+`endif
+                `AGREE_EACH(gold.u_next_header.map[entry] == mutant.u_next_header.map[entry])
+        end
+
+        // Lookup compare registers
+        `AGREE(agree_prefix_lookup_lookup_tag, gold.u_prefix_lookup.lookup_tag == mutant.u_prefix_lookup.lookup_tag)
+        `AGREE(agree_exact_lookup_lookup_port, gold.u_exact_lookup.lookup_port == mutant.u_exact_lookup.lookup_port)
+
+        // Range search
+        `AGREE(agree_range_search_source_root, gold.u_range_search.source_root == mutant.u_range_search.source_root)
+        `AGREE(agree_range_search_destination_root, gold.u_range_search.destination_root == mutant.u_range_search.destination_root)
+        `AGREE(agree_range_search_walk_port, gold.u_range_search.walk_port == mutant.u_range_search.walk_port)
+        `AGREE(agree_range_search_held_destination_port, gold.u_range_search.held_destination_port == mutant.u_range_search.held_destination_port)
+        `AGREE(agree_range_search_destination_root_child, gold.u_range_search.destination_root_child == mutant.u_range_search.destination_root_child)
+
+        // SRAM capture registers
+        `AGREE(agree_prefix_capture_read_done, gold.u_prefix.u_capture.read_done == mutant.u_prefix.u_capture.read_done)
+        `AGREE(agree_prefix_capture_read_data, gold.u_prefix.u_capture.read_data == mutant.u_prefix.u_capture.read_data)
+        `AGREE(agree_exact_capture_read_done, gold.u_exact.u_capture.read_done == mutant.u_exact.u_capture.read_done)
+        `AGREE(agree_exact_capture_read_data, gold.u_exact.u_capture.read_data == mutant.u_exact.u_capture.read_data)
+        `AGREE(agree_range_capture_read_done, gold.u_range.u_capture.read_done == mutant.u_range.u_capture.read_done)
+`ifdef MUTANT_RANGE_CAPTURE
+        // The rows may part only in a cycle in which no key phase compares
+        // the range row
+        `AGREE(agree_range_capture_read_data, gold.u_range.u_capture.read_data == mutant.u_range.u_capture.read_data
+                || gold.u_sequencer.key_phase[5:2] == 4'b0)
+`else
+        `AGREE(agree_range_capture_read_data, gold.u_range.u_capture.read_data == mutant.u_range.u_capture.read_data)
+`endif
+
+        // Slot order of the original copy: a slot opens only two cycles past
+        // a key slot's start, a write slot shares no cycle with a key read,
+        // and every key phase that compares a range row follows a read.
+        `AGREE(order_slot_open, !gold.u_sequencer.slot_open || gold.u_sequencer.key_phase[2:0] == 3'b0)
+        `AGREE(order_write_slot, !gold.u_sequencer.write_phase || gold.u_sequencer.key_phase[3:0] == 4'b0)
+        `AGREE(order_range_read, gold.u_sequencer.key_phase[4:1] == 4'b0 || gold.u_range.u_capture.read_done)
+
+        // Harness state against the partition
+        `AGREE(harness_reset, partition_in_reset == gold.u_sequencer.partition_reset)
+`ifndef FREE_WRITES
+        `AGREE(harness_write_held, !(gold.u_sequencer.write_waiting || gold.u_sequencer.write_phase || gold.u_sequencer.twr_done)
+                || write_held)
+        `AGREE(order_twr_done, !gold.u_sequencer.twr_done || !(gold.u_sequencer.write_waiting || gold.u_sequencer.write_phase))
+        `AGREE(order_write_waiting, !gold.u_sequencer.write_phase || !gold.u_sequencer.write_waiting)
+`endif
+    end
+
+    // ------------------------------------------------------------------------
+    // Reach
+    // ------------------------------------------------------------------------
+
+    // After a reset a table write completes and a tuple is accepted, so the
+    // rules leave traffic through
+    logic reset_passed = 1'b0;
+
+    always_ff @(posedge clk)
+        reset_passed <= reset_passed | partition_in_reset;
+
+    always_comb begin
+        cover (reset_passed && gold_twr_done);
+        cover (reset_passed && tuple_valid && gold_tuple_ready);
+    end
+
+endmodule
