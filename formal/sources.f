@@ -1,3 +1,7 @@
+// ============================================================================
+// sources.f: sources of the partition miter, in elaboration order
+// ============================================================================
+
 asap7_icg_formal.sv
 rtl/kgen_clock_gate.sv
 rtl/kgen_context_store.sv
