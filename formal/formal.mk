@@ -5,7 +5,7 @@
 FORMAL_OUT     := build/formal
 FORMAL_SBY     := formal/kgen_partition_miter.sby
 FORMAL_HARNESS := $(FORMAL_SBY) formal/sources.f formal/kgen_partition_miter.sv \
-                  formal/kgen_formal_clock.sv formal/asap7_icg_formal.sv formal/sram_boxes.v
+                  formal/kgen_formal_clock.sv tests/cases/models/asap7_icg_model.sv formal/sram_boxes.v
 FORMAL_RTL     := rtl/kgen_clock_gate.sv rtl/kgen_context_store.sv rtl/kgen_exact_lookup.sv \
                   rtl/kgen_nh_map.sv rtl/kgen_partition.sv rtl/kgen_prefix_lookup.sv \
                   rtl/kgen_range_search.sv rtl/kgen_slot_sequencer.sv rtl/kgen_sram_256x128.sv \

@@ -2,7 +2,7 @@
 // sources.f: sources of the partition miter, in elaboration order
 // ============================================================================
 
-asap7_icg_formal.sv
+asap7_icg_model.sv
 rtl/kgen_clock_gate.sv
 rtl/kgen_context_store.sv
 rtl/kgen_exact_lookup.sv
