@@ -11,10 +11,98 @@ signed off. The repository carries no release tags, so the commit named in
 each section is the reference. Run numbers refer to the runs table
 (``runs/runs.rst``).
 
-1 Release 1.0
-=============
+1 Release 1.0.1
+===============
 
 1.1 Signed off
+--------------
+
+Release 1.0.1 is commit cfde9e4. It changes no layout, RTL, constraint,
+floorplan or flow setting of release 1.0, and its layouts are those of
+commit 16a063d, with the same DEF checksums. Every run below was made at that commit from a
+fresh clone with an empty build folder (``runs/release_1_0_1.rst``).
+
+===================== ========= =============================================
+Part                  Run       Result
+===================== ========= =============================================
+``make signoff``      24        both levels SIGNOFF PASS, every own check
+                                passing, 74 min 13 s on 8 threads
+``kgen_partition``    24        SIGNOFF PASS, 30 checks, lock and record
+                                included, setup +23.3 ps, hold +6.3 ps at FF
+``kgen_top``          24        SIGNOFF PASS, 32 checks, lock and record
+                                included, setup +117.4 ps, hold +5.7 ps at FF
+release bars          25        SIGNOFF PASS at both levels, 30 and 32
+                                checks
+mutant proofs         26        the four partition survivors proved
+                                unobservable, 18 min 21 s
+continuous            none      9 passed, 0 failed, 8 min 55 s, empty home
+integration                     folder
+hand-off, exit run    27        33 files, manifest at cfde9e4, flat timing
+                                from the hand-off folder passing
+===================== ========= =============================================
+
+The own checks of run 24 passed: the four-state reset check, scan shift and
+capture of all 40 chains, the targets, flat timing in both modes at SS, FF
+and TT (func setup +83.1 ps, hold +6.9 ps at FF), the budget check with the
+clock spread charged (tightest figure 4.7 ps at FF), the summed drop of one
+partition GDS at both levels (VDD 1.66%) and the top view's check against
+flat timing.
+
+1.2 Changes
+-----------
+
+The changes from release 1.0 are listed below.
+
+- Bench. ``table_limits`` reads every next-header entry at both values of
+  each code bit in all four partitions, each after another table's write at
+  its index. Fills send each write once the last can have completed, and
+  idle drivers and monitors take fewer simulator steps. The top's mutant
+  draw now catches 30 of 30 and 20 of 20, the partition's 27 of 30 and 19
+  of 20 (``tb/README.rst``).
+- Mutant proofs. The four partition survivors (3, 17, 29 and 99) are proved
+  unobservable at the partition's ports under the interface's rules by a
+  miter in ``formal/`` (``make formal``).
+- Budget check. Every copy's port is taken against the copy whose clock is
+  worst for the check, so the spread of the top's insertion across the four
+  copies is charged, and setup is judged at FF as well (run 22).
+- Summed drop. The partition's report must be of the GDS that the top's run
+  read (run 23).
+- Test inputs moved to ``tests/cases``. Two planted faults were added, one
+  for each of the two checks above.
+- Release notes, and releases named by commit.
+
+1.3 Open at release
+-------------------
+
+The items below are open or weak at release 1.0.1. None is a sign-off miss.
+
+- The sign-off command counts the four proved partition mutants as
+  survivors. The proofs are two-state, start from any state in which the
+  original and the mutant agree, and leave out scan shift and test mode.
+- The twelve bench runs take up to about 41 s together on a loaded machine,
+  against the sign-off command's 40 s, which it notes without failing.
+- SRAM paths rest on typical-only timing views, and power is measured at TT
+  only.
+- The strip is 4.34:1 with the port band, against "about 4.5:1".
+- The installed OpenROAD can't read the router's final databases, so the
+  hand-off carries DEF as well.
+
+1.4 How it was built
+--------------------
+
+``make signoff`` was run whole in a fresh clone at commit cfde9e4, beside
+the repository, with a new and empty build folder, on 8 threads, and took
+74 min 13 s. The clone was not brought forward. The release bars followed in
+the same clone, both levels side by side with 7 threads each, and then the
+hand-off and exit run. The mutant
+proofs ran in the same clone with 4 jobs, and the continuous-integration
+entry point in another fresh clone at the same commit with an empty home
+folder.
+
+2 Release 1.0
+=============
+
+2.1 Signed off
 --------------
 
 Release 1.0 is commit 7490cf2. Both levels give SIGNOFF PASS on the layouts
@@ -42,7 +130,7 @@ both modes at SS, FF and TT (func setup +83.1 ps, hold +6.9 ps at FF), the
 partition budget check, the summed drop (VDD 1.66%) and the top view's check
 against flat timing.
 
-1.2 Open at release
+2.2 Open at release
 -------------------
 
 The items below were open or weak at release 1.0. None was a sign-off miss.
@@ -64,7 +152,7 @@ The items below were open or weak at release 1.0. None was a sign-off miss.
 - The planted faults and the clock gate's local model stood in ``tests/``
   beside the other folders, not in ``tests/cases``.
 
-1.3 How it was built
+2.3 How it was built
 --------------------
 
 The build record of release 1.0 does not come from one commit. ``make

@@ -39,4 +39,8 @@ No.  Commit      Level                Stage        WNS ps  TNS ps Hold ps  Overf
 21   d9b24b8     flat                 exit run     +83.1   0      +6.9 FF  n/a      n/a   n/a        ``exit_run_2.rst``
 22   f3ba6da     flat                 budgets      n/a     n/a    n/a      n/a      n/a   n/a        ``budget_check_3.rst``
 23   d94e60d     both                 summed drop  n/a     n/a    n/a      n/a      n/a   n/a        ``ir_levels_1.rst``
+24   cfde9e4     both                 sign-off     +117.4  0      +5.7 FF  n/a      0     n/a        ``release_1_0_1.rst``
+25   cfde9e4     both                 release bars +117.4  0      +5.7 FF  n/a      0     n/a        ``release_1_0_1.rst``
+26   cfde9e4     ``kgen_partition``   mutant proof n/a     n/a    n/a      n/a      n/a   n/a        ``release_1_0_1.rst``
+27   cfde9e4     flat                 exit run     +83.1   0      +6.9 FF  n/a      n/a   n/a        ``release_1_0_1.rst``
 ===  =========== ==================== ============ ======= ====== ======== ======== ===== ========== ===================================
