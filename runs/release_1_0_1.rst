@@ -38,6 +38,10 @@ summed drop                    partition GDS b15b637322ac in both runs; VDD
 top view against flat timing   7,094 figures within 10 ps at SS and at FF
 ============================== ===============================================
 
+The verdict lines of both sign-off runs, and of the release bars of run 25,
+are in ``runs/signoff_release_kgen_partition.txt`` and
+``runs/signoff_release_kgen_top.txt``.
+
 Both levels' final DEFs have the same SHA-256 as those of run 20 and of the
 working build, so the layouts are those of commit 16a063d. Every recorded
 figure of ``runs/signoff.csv`` came out equal. The pictures that ``make
