@@ -127,4 +127,6 @@ documents, and change one input of the mutant proofs: the harness reads the
 simulator's clock gate model in place of an identical copy of its own
 (commit c51295f). ``make formal formal-controls`` passed again at that commit
 in the working tree, in 24 min 38 s with four jobs beside the release bars.
-No input of ``make signoff`` changed.
+No input of ``make signoff`` changed. ``.ci/run`` passed again in a fresh
+clone at commit 8717950 with an empty home folder (9 passed, 0 failed,
+8 min 54 s).
