@@ -111,11 +111,13 @@ check-top-view: check-top-view-ss check-top-view-ff
 # in the kit and are named in the manifest.
 HANDOFF_DIR   := build/handoff
 BUDGET_DIR    ?= build/budgets
+SPARE_MAP_DIR ?= build/spares
 HANDOFF_SRAMS := fakeram_256x64 fakeram_256x128
 
 # $(1) level, $(2) its layout folder, $(3) its views folder
 handoff_level = $(1)/$(1).gds=$(2)/final.gds $(1)/$(1).v=$(2)/final.v $(1)/$(1).odb=$(2)/final.odb \
                 $(1)/$(1).def=$(2)/final.def $(1)/$(1).lef=$(3)/$(1).lef \
+                $(1)/$(1)_spares.tsv=$(SPARE_MAP_DIR)/$(1).tsv \
                 $(foreach corner,ss tt ff,$(1)/$(1)_$(corner).lib=$(3)/$(1)_$(corner).lib)
 
 HANDOFF_BUILT := \
@@ -132,7 +134,8 @@ HANDOFF_FILES   := $(HANDOFF_BUILT) $(HANDOFF_COMMITTED)
 HANDOFF_SOURCES := $(foreach entry,$(HANDOFF_FILES),$(lastword $(subst =, ,$(entry))))
 HANDOFF_STAMPS   = $(wildcard build/synth/kgen_top/inputs.sha256 build/synth/kgen_partition/inputs.sha256 \
                               $(TOP_BUILD)/stamps/*.sha256 $(PARTITION_BUILD)/stamps/*.sha256 \
-                              $(VIEW_DIR)/stamps/*.sha256 $(TOP_VIEW_DIR)/stamps/*.sha256)
+                              $(VIEW_DIR)/stamps/*.sha256 $(TOP_VIEW_DIR)/stamps/*.sha256 \
+                              $(SPARE_MAP_DIR)/stamps/*.sha256)
 
 # The layouts and the partition's views are taken as they stand, and are
 # built only where missing. The top's views go out only once they agree

@@ -1,0 +1,93 @@
+# ============================================================================
+# spares.mk: spare-cell maps and spare check of both levels
+# ============================================================================
+
+FLOW_HOME       ?= /opt/orfs/flow
+PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
+PARTITION_BUILD ?= build/kgen_partition
+TOP_BUILD       ?= build/kgen_top
+VIEW_DIR        ?= build/views
+SPARE_MAP_DIR   ?= build/spares
+SPARE_PHY_LEF   := macros/lookaside_phy/lookaside_phy.lef
+
+.PHONY: FORCE spare-maps check-spares check-spares-partition check-spares-top
+FORCE:
+
+SPARE_BUILD_kgen_partition := $(PARTITION_BUILD)
+SPARE_BUILD_kgen_top       := $(TOP_BUILD)
+
+# ----------------------------------------------------------------------------
+# Maps
+# ----------------------------------------------------------------------------
+
+# The layout is summed, not made a prerequisite, so that writing a map never
+# starts a layout stage and a missing layout fails. A map is written again
+# when the sum differs.
+SPARE_SOURCE ?= commit $(or $(shell git rev-parse --short=12 HEAD 2>/dev/null),unknown)
+
+# $(1) level
+define spare_map_rule
+$(SPARE_MAP_DIR)/stamps/$(1).sha256: scripts/spare_map.py FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(filter-out FORCE,$$^) $(SPARE_BUILD_$(1))/final.def > $$@.new \
+	    || { rm -f $$@.new; echo "FAIL no layout $(SPARE_BUILD_$(1))/final.def for the $(1) map"; exit 1; }
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(SPARE_MAP_DIR)/$(1).tsv: $(SPARE_MAP_DIR)/stamps/$(1).sha256
+	@PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/spare_map.py $(SPARE_BUILD_$(1))/final.def \
+	    --source "$(SPARE_SOURCE)" --out $$@
+endef
+
+$(foreach level,kgen_partition kgen_top,$(eval $(call spare_map_rule,$(level))))
+
+spare-maps: $(SPARE_MAP_DIR)/kgen_partition.tsv $(SPARE_MAP_DIR)/kgen_top.tsv
+
+# ----------------------------------------------------------------------------
+# Check
+# ----------------------------------------------------------------------------
+
+# SPARE_CHECK_DIR names a hand-off folder to check in place of the build
+# folders; its maps are taken as they stand.
+SPARE_CHECK_DIR ?=
+
+ifeq ($(SPARE_CHECK_DIR),)
+spare_map     = $(SPARE_MAP_DIR)/$(1).tsv
+spare_layout  = $(SPARE_BUILD_$(1))/final
+SPARE_BLOCKS := $(VIEW_DIR)/kgen_partition.lef $(SPARE_PHY_LEF)
+else
+spare_map     = $(SPARE_CHECK_DIR)/$(1)/$(1)_spares.tsv
+spare_layout  = $(SPARE_CHECK_DIR)/$(1)/$(1)
+SPARE_BLOCKS := $(SPARE_CHECK_DIR)/kgen_partition/kgen_partition.lef \
+                $(SPARE_CHECK_DIR)/lookaside_phy/lookaside_phy.lef
+endif
+
+# Base areas are the own placed standard-cell area of release 1.0.1, before
+# any spare was added.
+# level           bound (um)  base area (um2)
+SPARE_BOUND_kgen_partition := 25
+SPARE_BASE_kgen_partition  := 2217.9
+SPARE_BOUND_kgen_top       := 30
+SPARE_BASE_kgen_top        := 3171.2
+
+SPARE_OPTIONS_kgen_top := --lef $(SPARE_BLOCKS) --keepout u_phy 4
+
+# $(1) level, $(2) target suffix
+define spare_check_rule
+check-spares-$(2): $(if $(SPARE_CHECK_DIR),,$(call spare_map,$(1)))
+	@echo "Spare check of $(1)"
+	@PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_spares.py --map $(call spare_map,$(1)) \
+	    --netlist $(call spare_layout,$(1)).v --def $(call spare_layout,$(1)).def \
+	    --mix flow/spares/mix.tcl --bound $(SPARE_BOUND_$(1)) --base-area $(SPARE_BASE_$(1)) \
+	    $(SPARE_OPTIONS_$(1))
+endef
+
+$(eval $(call spare_check_rule,kgen_partition,partition))
+$(eval $(call spare_check_rule,kgen_top,top))
+
+# Both levels are checked even when the first fails.
+check-spares:
+	@status=0; \
+	for level in partition top; do \
+	    $(MAKE) --no-print-directory check-spares-$$level || status=1; \
+	done; \
+	exit $$status
