@@ -7,21 +7,23 @@
 # partition's final netlist, so the spare's gate floats while its tie cell
 # stays in place with no load.
 
+import re
 import sys
 
 NETLIST = "build/kgen_partition/final.v"
 SPARE = "spare_c07_xnor2_1"
 PIN = "B"
-CONNECTION = f".{PIN}({SPARE}_tie_{PIN})"
 
 with open(NETLIST) as source:
     text = source.read()
 
-start = text.find(f" {SPARE} (")
-end = text.find(";", start)
-if start < 0 or text.count(CONNECTION, start, end) != 1:
-    sys.exit(f"{NETLIST}: no {CONNECTION} on {SPARE}")
-text = text[:start] + text[start:end].replace(CONNECTION, f".{PIN}()") + text[end:]
+instance = re.search(rf"^ \S+ {SPARE} \(.*?\);$", text, re.M | re.S)
+if instance is None:
+    sys.exit(f"{NETLIST}: no instance {SPARE}")
+body, count = re.subn(rf"\.{PIN}\([^()]+\)", f".{PIN}()", instance.group(0))
+if count != 1:
+    sys.exit(f"{NETLIST}: {count} connections of {SPARE}/{PIN}, one expected")
+text = text[:instance.start()] + body + text[instance.end():]
 
 with open(NETLIST, "w") as target:
     target.write(text)
