@@ -9,7 +9,7 @@ all: synth
 
 # Tool layer and flow stages
 include tools/synth.mk
--include tools/pnr.mk tools/sim.mk tools/scan.mk flow/flow.mk flow/top.mk macros/lookaside_phy/views.mk flow/levels.mk flow/eco.mk flow/spares/spares.mk flow/handoff.mk formal/formal.mk
+-include tools/pnr.mk tools/sim.mk tools/scan.mk flow/flow.mk flow/top.mk macros/lookaside_phy/views.mk flow/levels.mk flow/eco.mk flow/spares/plan.mk flow/spares/spares.mk flow/handoff.mk formal/formal.mk
 
 # ----------------------------------------------------------------------------
 # Both levels

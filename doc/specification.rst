@@ -493,3 +493,146 @@ Port band                  12 rows, 3.24 um, above the partitions
 Partition die              82.458 x 96.120 um, unchanged
 Channels                   8 um, unchanged
 ========================== =================================================
+
+11 Spare cells
+==============
+
+Both levels carry clusters of unused cells, so that a late logic fix can be
+made by changing metal and vias alone, with the base layers unchanged. The
+clusters are placed where each level's own logic lies, in regions with free
+routing tracks, and every standard cell has a complete cluster within a
+stated distance.
+
+11.1 Mix
+--------
+
+The kinds of cell come from the final netlists of release 1.0.1 (commit
+cfde9e4). The table counts the uses of each kind at every drive strength
+among the level's own standard cells, partition first and top level second,
+and gives the count of each kind in one cluster. Each kind takes the drive
+strength that the design uses most for it, and the RVT flavour of 92% of the
+partition's cells.
+
+========= ========================= ============== ================ ===== =====
+Kind      Cell                      In use         Reason           Part. Top
+========= ========================= ============== ================ ===== =====
+``nand2`` ``NAND2x1_ASAP7_75t_R``   87 / 56        gating, decode   2     2
+``nor2``  ``NOR2xp33_ASAP7_75t_R``  345 / 42       compare terms    2     1
+``inv``   ``INVx1_ASAP7_75t_R``     1,396 / 2,605  polarity         2     1
+``buf``   ``BUFx2_ASAP7_75t_R``     1,213 / 15,332 delay and drive  2     1
+``ao21``  ``AO21x1_ASAP7_75t_R``    171 / 1        AND-OR enables   1     1
+``oai22`` ``OAI22xp33_ASAP7_75t_R`` 1,645 / 1,603  OR-AND, the mux  2     2
+``xnor2`` ``XNOR2xp5_ASAP7_75t_R``  160 / 113      hashes, folds    2     2
+``xor2``  ``XOR2xp5_ASAP7_75t_R``   5 / 11         hashes, folds    1     1
+``flop``  ``SDFHx1_ASAP7_75t_R``    4,022 / 3,595  a register       2     2
+``icg``   ``ICGx1_ASAP7_75t_R``     300 / 15       a gated register 1     1
+========= ========================= ============== ================ ===== =====
+
+XNOR2 serves most XOR terms of the hashes and folds, and one XOR2 per
+cluster saves an inverter where the polarity is the other one. The flop is
+the design's only register cell, so a fix register can be put on a scan
+chain by metal too. ``ICGx1`` is the cell behind the clock gate wrapper,
+which the flow resizes where it drives many registers. The top's logic lies
+along the port band and in the channels as well as in the spine, so it needs
+more clusters for the distance bound than for its area, and each of its
+clusters holds one NOR2, one inverter and one buffer fewer, as its logic
+uses NOR2 least.
+
+11.2 Amount
+-----------
+
+The spares of each level take between 1.5% and 3% of that level's own
+placed standard-cell area in release 1.0.1, which is 2,217.9 um2 in the
+partition (12,559 cells) and 3,171.2 um2 at the top (24,187 cells besides
+the partitions and the PHY). The tie cells of section 11.4 are counted
+once with the spares and once without, and both figures lie in that range.
+The table gives the plan, from the site lists of section 11.3.
+
+========================= ================ ================
+Item                      Partition        Top
+========================= ================ ================
+Clusters                  16               26
+Spares in a cluster       17, 2.17 um2     14, 2.00 um2
+Ties in a cluster         38, 1.66 um2     34, 1.49 um2
+Spares                    34.8 um2, 1.57%  51.9 um2, 1.64%
+Spares and ties           61.4 um2, 2.77%  90.6 um2, 2.86%
+========================= ================ ================
+
+11.3 Spread
+-----------
+
+Every own standard cell of the partition lies within 25 um of every cell of
+at least one complete cluster, and every own standard cell of the top within
+30 um, both measured centre to centre and Manhattan. At the top this covers
+the spine, the port band and the channels. No spare lies in the PHY's 4 um
+keep-out, in a macro halo or in a hard blockage.
+
+The sites are chosen by ``flow/spares/plan_sites.py`` from the final
+placement of release 1.0.1 and from the route guides of its global route,
+which give the share of routing tracks in use around each site. A site must
+lie in rows, near the level's own cells, and is taken only where no other
+serves if more than 75% of its tracks are used. The bound is reduced by
+5 um for the cluster's own size and for legalization, and the sites are
+chosen in this order:
+
+1. The fewest sites that bring every cell within the reduced bound, found
+   greedily, at the shortest reach at which their count still fits the
+   amount, so that the clusters spread evenly over the logic. A site less
+   than 10 um from one chosen before is taken only where no other serves.
+2. Further sites, until the amount is reached, where they most shorten the
+   distance from cells to their nearest cluster, weighted by free tracks and
+   at least 10 um from every other cluster.
+
+The partition needs 16 clusters for the amount, which also cover it at the
+full reduced bound. The top needs 26 to cover the port band, the channels
+and the spine, one more than its amount asks for.
+
+The result is kept in ``flow/spares/sites_kgen_partition.tcl`` and
+``flow/spares/sites_kgen_top.tcl``, so that the layout gives the same spares
+in the same places from the same inputs. The sites are written again only if
+the plan itself changes.
+
+11.4 Connections
+----------------
+
+Every spare input has a ``TIELOx1_ASAP7_75t_R`` of its own. That is the
+fanout that the flow's tie repair allows, which gives every tied load its
+own tie cell. Low inputs hold every spare in a defined state, and a fix cuts
+the tie net where it connects the input. Spare outputs are left open.
+
+A spare flop's clock pin is on the register tree of ``clk``, so that a fix
+that uses the flop adds no sink to the tree and changes neither its cells
+nor its balance. Its D, SE and SI pins are tied low. Each such flop costs the
+tree one sink and the clock power of one register pin, which section 11.6
+gives from the layouts. A fix that needs a ``pclk`` register moves the clock
+pin to a ``pclk`` leaf net. The spare clock gate's clock pin is tied low with
+its enables, because a clock gate on the tree would have to be kept from
+repair, and that would stop the tree builder.
+
+Spare flops are not on the scan chains, because a scan path through them
+would change when a fix takes one. The scan check names them by their
+prefix, with that reason, and checks that their SE and SI pins are tied.
+
+11.5 Names
+----------
+
+Every spare is named ``spare_cNN_KIND_N``, with the cluster ``NN`` of the
+site list, the kind of section 11.1 and a count from 1, such as
+``spare_c07_xnor2_1``. Each tie cell adds the name of the pin that it holds,
+such as ``spare_c07_xnor2_1_tie_B``, and drives the net
+``spare_c07_xnor2_1_low_B``. No other instance name begins with
+``spare_``. The skid buffers' registers named ``spare_data`` are
+functional: they hold the second entry of each buffer.
+
+11.6 Insertion
+--------------
+
+The spares go in as the flow stage ``5_spare_cells``, after the scan chains
+are stitched on the global placement. Each cluster's cells are set side by
+side into the four rows nearest its site, a spare followed by its ties, and
+into more rows where the free stretch of a row is too short. They stay
+where they are put (FIRM), and detailed placement moves the other cells
+aside, so that a cluster stays about 4 x 1 um. Spare gates, the spare clock
+gate, the ties and the tie nets are kept from repair (dont_touch). Spare
+flops are left free, because the tree builder must move their clock pins
+onto its leaf buffers, and it stops on a flop that it may not change.
