@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 5_scan_stitch
+load_stage 5_spare_cells
 read_timing
 
 # ----------------------------------------------------------------------------

@@ -81,7 +81,7 @@ $(TOP_DIR)/$(1).odb $(TOP_DIR)/$(1).def &: $(TOP_DIR)/stamps/$(1).sha256
 	@mkdir -p $(TOP_DIR)/logs
 	@PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) $(TOP_FLOW)/$(2).tcl > $(TOP_DIR)/logs/$(1).log 2>&1 \
 	    || { tail -20 $(TOP_DIR)/logs/$(1).log; exit 1; }
-	@grep -E "^(Outline|Macro|Channels|Straps|Scan flops|Chain|Setup at|Hold at|Clock|    u_|    port|Design area)" $(TOP_DIR)/logs/$(1).log || true
+	@grep -E "^(Outline|Macro|Channels|Straps|Scan flops|Chain|Spare|Setup at|Hold at|Clock|    u_|    port|Design area)" $(TOP_DIR)/logs/$(1).log || true
 endef
 
 $(eval $(call top_stage,1_floorplan,floorplan,build/synth/kgen_top/netlist.v constraints/kgen_top_func.sdc))
@@ -89,7 +89,8 @@ $(eval $(call top_stage,2_grid,power_grid,$(TOP_DIR)/1_floorplan.odb))
 $(eval $(call top_stage,3_scan_swap,scan_swap,$(TOP_DIR)/2_grid.odb))
 $(eval $(call top_stage,4_global_place,global_place,constraints/kgen_top_func.sdc $(TOP_DIR)/3_scan_swap.odb))
 $(eval $(call top_stage,5_scan_stitch,scan_stitch,constraints/kgen_top_func.sdc $(TOP_DIR)/4_global_place.odb))
-$(eval $(call top_stage,6_detail_place,detail_place,constraints/kgen_top_func.sdc $(TOP_DIR)/5_scan_stitch.odb))
+$(eval $(call top_stage,5_spare_cells,spare_cells,flow/spares/insert.tcl flow/spares/mix.tcl flow/spares/sites_kgen_top.tcl $(TOP_DIR)/5_scan_stitch.odb))
+$(eval $(call top_stage,6_detail_place,detail_place,constraints/kgen_top_func.sdc $(TOP_DIR)/5_spare_cells.odb))
 
 # From the clock tree on, each session holds the SS and FF corners.
 TOP_FAST := $(VIEW_DIR)/kgen_partition_ff.lib macros/lookaside_phy/lookaside_phy_ff.lib

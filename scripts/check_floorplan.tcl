@@ -320,12 +320,21 @@ result sram_supply [expr {$unconnected == 0}] "$unconnected SRAM supply pins wit
 # Scan
 # ----------------------------------------------------------------------------
 
+# Spare flops stay off the chains, with SE and SI tied low, until a
+# metal-only fix takes one. They are named by their prefix and held apart.
+source $root/flow/spares/mix.tcl
 set plain 0
 set scan_cells [dict create]
+set spare_flops [dict create]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match DFF* $master]} { incr plain }
-    if {[string match SDFH* $master]} { dict set scan_cells [$inst getName] $inst }
+    if {![string match SDFH* $master]} continue
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+        dict set spare_flops [$inst getName] $inst
+    } else {
+        dict set scan_cells [$inst getName] $inst
+    }
 }
 result scan_flops [expr {$plain == 0 && [dict size $scan_cells] > 0}] \
     "[dict size $scan_cells] SDFH flops, $plain plain flops left"
@@ -424,6 +433,26 @@ if {$stage eq "placed"} {
         if {[enable_source [$inst findITerm SE]] ne $scan_enable_port} { incr stray }
     }
     result scan_enable [expr {$stray == 0}] "$stray SE pins not fed from $scan_enable_port through buffers"
+
+    set chained 0
+    set untied 0
+    dict for {name inst} $spare_flops {
+        if {[dict exists $visited $name]} { incr chained }
+        foreach pin {SE SI} {
+            set net [[$inst findITerm $pin] getNet]
+            set tied 0
+            if {$net ne "NULL"} {
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+                        set tied 1
+                    }
+                }
+            }
+            if {!$tied} { incr untied }
+        }
+    }
+    result scan_spares [expr {$chained == 0 && $untied == 0}] \
+        "[dict size $spare_flops] spare flops ($spare_prefix*) off the chains as spares for a metal-only fix, $chained on a chain, $untied SE or SI pins not tied"
 }
 
 # ----------------------------------------------------------------------------

@@ -107,7 +107,8 @@ says    = "FAIL  pins scan_in[0]"
 needs   = ["build/synth/kgen_partition/netlist.v",
            "build/kgen_partition/1_floorplan.odb", "build/kgen_partition/2_grid.odb",
            "build/kgen_partition/3_scan_swap.odb", "build/kgen_partition/4_global_place.odb",
-           "build/kgen_partition/5_scan_stitch.odb", "build/kgen_partition/6_detail_place.odb"]
+           "build/kgen_partition/5_scan_stitch.odb", "build/kgen_partition/5_spare_cells.odb",
+           "build/kgen_partition/6_detail_place.odb"]
 
 # Starting utilization off the specification, floorplan to scan swap. The
 # bench's figures come from its own runs, since the sign-off run that would
@@ -134,3 +135,19 @@ needs   = ["build/synth/kgen_partition/netlist.v",
            "build/kgen_partition/1_floorplan.odb", "build/kgen_partition/2_grid.odb",
            "build/kgen_partition/3_scan_swap.odb", "build/kgen_partition/4_global_place.odb",
            "build/kgen_partition/6_detail_place.v"]
+
+# A spare that the flow dropped from the netlist, and a spare input left
+# floating, each against the map of the final layout
+[[fault]]
+name    = "spare_dropped"
+build   = "python3 tests/cases/faults/spare_dropped.py"
+command = "make check-spares-partition"
+says    = "spare_c07_xnor2_1 is missing from the netlist"
+needs   = ["build/kgen_partition/final.def", "build/kgen_partition/final.v"]
+
+[[fault]]
+name    = "spare_input_floating"
+build   = "python3 tests/cases/faults/spare_input_floating.py"
+command = "make check-spares-partition"
+says    = "spare_c07_xnor2_1/B floating"
+needs   = ["build/kgen_partition/final.def", "build/kgen_partition/final.v"]

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] session.tcl]
 
-open_stage 5_scan_stitch
+open_stage 5_spare_cells
 read_timing
 
 estimate_parasitics -placement

@@ -91,3 +91,26 @@ check-spares:
 	    $(MAKE) --no-print-directory check-spares-$$level || status=1; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+SPARE_PICTURE_DIR := build/pics
+SPARE_KIT_LEFS    := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SPARE_PICTURE_LEFS_kgen_partition := $(SPARE_KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                                     $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+SPARE_PICTURE_LEFS_kgen_top       := $(SPARE_KIT_LEFS) $(VIEW_DIR)/kgen_partition.lef $(SPARE_PHY_LEF)
+
+.PHONY: pictures-spares
+
+# $(1) level
+define spare_picture_rule
+$(SPARE_PICTURE_DIR)/$(1)_spares.png: $(SPARE_BUILD_$(1))/final.def flow/spares/picture.py
+	@mkdir -p $$(@D)
+	@python3 flow/spares/picture.py --def $$< --lef $(SPARE_PICTURE_LEFS_$(1)) --width 1600 --out $$@
+endef
+
+$(foreach level,kgen_partition kgen_top,$(eval $(call spare_picture_rule,$(level))))
+
+pictures-spares: $(SPARE_PICTURE_DIR)/kgen_partition_spares.png $(SPARE_PICTURE_DIR)/kgen_top_spares.png
