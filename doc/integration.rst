@@ -388,7 +388,100 @@ The points below limit what the views and figures can promise.
 - ASAP7 has one set of extraction rules, so one SPEF of each level serves
   SS, TT and FF.
 
-12 Hand-off
+12 Spare cells
+==============
+
+12.1 What each level carries
+----------------------------
+
+Both levels carry clusters of spare cells for a fix in metal and vias alone
+(specification, section 11). Each cluster holds the whole mix of its level,
+and every spare input is tied low through a tie cell of its own. The table
+gives what each level carries in the released layouts.
+
+============================ ======================== ========================
+Item                         ``kgen_partition``       ``kgen_top``
+============================ ======================== ========================
+Clusters                     16                       26
+Spares                       272 (17 a cluster)       364 (14 a cluster)
+Spare flops                  32, on the ``clk`` tree  52, on the ``clk`` tree
+Tie cells                    608                      884
+Spare area, without ties     34.76 um2 (1.57%)        51.93 um2 (1.64%)
+Spare area, with ties        61.35 um2 (2.77%)        90.60 um2 (2.86%)
+Where                        10 in the west half,     10 in the spine and its
+                             3 in the SRAM channel,   inner channels, 5 in
+                             3 above the SRAMs        the outer channels, 11
+                                                      in the port band
+============================ ======================== ========================
+
+The areas are shares of each level's own placed standard-cell area in
+release 1.0.1 (2,217.9 and 3,171.2 um2), as the spare check gives them.
+
+The spare-cell map of each level (``kgen_partition_spares.tsv``,
+``kgen_top_spares.tsv`` in the hand-off folder) lists every spare with its
+cell, place, orientation and cluster, the tie cell that holds each of its
+inputs and the clock net of each flop. It is written by
+``scripts/spare_map.py`` from the final DEF, and ``make check-spares``
+holds it to the final netlist and DEF: every spare present with its cell,
+every input on a tie cell of its own or on the clock tree, no output with a
+load, every cluster whole, the distance bound and the amount.
+The partition's map is in the partition's own coordinates, so a copy's
+spares lie where its placement and orientation take them.
+
+12.2 Distance bound
+-------------------
+
+Every own standard cell of the partition lies within 25 um, Manhattan and
+centre to centre, of every cell of at least one complete cluster, and every
+own standard cell of the top within 30 um. The spare check measures this on
+each level's final DEF. The worst cells lie 21.79 um from their nearest
+complete cluster in the partition and 27.73 um at the top. No spare lies
+within 4 um of the PHY (the nearest at 12.17 um). The top's own cells
+include the port band and the channel repeaters, so the bound holds there
+too. The partition's copies keep the partition's own bound, because the
+top's clusters serve only the top's own cells.
+
+12.3 Using the spares
+---------------------
+
+A metal-only change keeps every cell of the released layout where it is,
+fill and ties included, and changes only wires and vias. It is made as an
+ECO on the released database, with its RTL change as a patch, and goes as
+follows.
+
+1. The patched RTL is synthesized, and the logic that differs from the
+   released netlist is found by comparing the fan-in cones of the changed
+   registers and outputs. Gate and net names differ between the two
+   netlists, while register names match.
+2. Each new gate is mapped onto a spare of the nearest cluster to the logic
+   that it joins. A kind that the mix lacks is built from NAND2, NOR2,
+   inverters and OAI22, and a long wire gets a spare buffer.
+3. For each spare input that is used, the tie net is removed and the input
+   joins its new net. The tie cell stays in place with an open output. No
+   cell is added, removed, moved or resized, so timing can be repaired only
+   with spares.
+4. A new register takes a spare flop, whose clock pin is already on a leaf
+   of the ``clk`` tree. A ``pclk`` register moves its clock pin to a
+   ``pclk`` leaf net. A gated register also takes the spare clock gate: its
+   clock pin joins the nearest leaf net, and the flop's clock pin moves to
+   the gate's output. A new register can join a scan chain by its SI and SE
+   pins, and the scan shift simulation must then follow the new chain.
+5. The changed nets are routed again incrementally (global routing between
+   ``-start_incremental`` and ``-end_incremental``, with the wires of each
+   touched net destroyed first, then detailed routing), and the layout is
+   extracted and timed at SS, TT and FF.
+
+The change is then judged by the sign-off command with a configuration of
+its own that includes the same locked limits. Its ``[frozen]`` table names
+the released final DEF of the level as ``start`` and keeps ``base_layers``
+(the same cells in the same places, fill too), ``pins`` and ``outline``,
+and also ``clock_tree`` where no clock pin moved. The ``equiv`` check then
+compares the changed layout with the resynthesized RTL, and every other
+check runs as for the release. A changed partition goes into the top through
+new views, and the top's layout changes only in its wires if the partition's
+pins and timing allow it.
+
+13 Hand-off
 ===========
 
 ``make handoff`` writes ``build/handoff`` afresh from the final layouts and
@@ -415,7 +508,7 @@ The budget check's report is taken from ``build/budgets`` unless
 held 33 files written from the closing layouts, with a clean tree at commit
 d9b24b8, and the exit run timed both levels flat from it alone: func setup +83.1 ps at SS, hold +6.9 ps at FF and +18.1 ps at TT, and shift setup +592.0 ps, every session passing (run 21).
 
-13 Rerunning sign-off
+14 Rerunning sign-off
 =====================
 
 Sign-off needs the installed ``signoff`` command beside the synthesis,
