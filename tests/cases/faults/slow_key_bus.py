@@ -3,11 +3,11 @@
 # slow_key_bus.py: far partition's key bus wires made ten times slower
 # =============================================================================
 
-# deliberate test bug: the top's extracted wires of u_part0's key bus get the
-# resistance and capacitance of wires ten times as long, so the far
-# partition's crossing to the spine misses setup.
+# deliberate test bug: the top's extracted wires of u_part0's key bus, from
+# the partition's pins through every repeater, get the resistance and
+# capacitance of wires ten times as long, so the far partition's crossing to
+# the spine misses setup.
 
-import re
 import sys
 
 SPEF = "build/kgen_top/final.spef"
@@ -38,10 +38,37 @@ for number, line in enumerate(lines):
         blocks.append((start, number))
         start = None
 
-nets = 0
+# The bus runs from the partition's key pins through the top's repeaters,
+# buffers and inverters with pins A and Y, to the spine's registers. Every
+# net on that way is slowed, so that the fault does not rest on the length
+# of the first wire alone.
+drivers = {}
+loads = {}
 for first, last in blocks:
-    if not any(line.startswith(f"*I {index}:{PIN}") for line in lines[first:last]):
-        continue
+    for line in lines[first:last]:
+        words = line.split()
+        if len(words) >= 3 and words[0] == "*I":
+            if words[2] == "O":
+                drivers[words[1]] = (first, last)
+            else:
+                loads.setdefault((first, last), []).append(words[1])
+
+slowed = set()
+for first, last in blocks:
+    if any(line.startswith(f"*I {index}:{PIN}") for line in lines[first:last]):
+        slowed.add((first, last))
+frontier = list(slowed)
+while frontier:
+    block = frontier.pop()
+    for load in loads.get(block, []):
+        instance, _, pin = load.rpartition(":")
+        following = drivers.get(f"{instance}:Y")
+        if pin == "A" and following and following not in slowed:
+            slowed.add(following)
+            frontier.append(following)
+
+nets = 0
+for first, last in sorted(slowed):
     nets += 1
     words = lines[first].split()
     lines[first] = f"{words[0]} {words[1]} {scaled(words[2])}"
@@ -60,4 +87,4 @@ if nets == 0:
 
 with open(SPEF, "w") as target:
     target.write("\n".join(lines))
-print(f"{nets} nets of {INSTANCE}/{PIN}*] scaled by {FACTOR:g}")
+print(f"{nets} nets from {INSTANCE}/{PIN}*] to the spine scaled by {FACTOR:g}")
