@@ -41,9 +41,9 @@ signoff-top: flow-top phy-views | signoff-partition
 
 # The project's own checks of what the sign-off command does not judge:
 # reset states, scan, flat timing and the partition budgets against it, the
-# summed drop, and the top's timing view against flat timing
+# summed drop, the top's timing view against flat timing, and the spares
 own-checks: | signoff-top
-	$(MAKE) -k xcheck scan-checks flat-timing budget-check ir-levels check-top-view
+	$(MAKE) -k xcheck scan-checks flat-timing budget-check ir-levels check-top-view check-spares
 
 # ----------------------------------------------------------------------------
 # Continuous integration

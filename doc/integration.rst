@@ -488,8 +488,8 @@ pins and timing allow it.
 views, after it has written the top's abstract and timing views and checked
 them against flat timing at SS and FF. For each level the folder holds the
 GDS, the LEF abstract, Liberty at SS, TT and FF, the netlist, one SPEF that
-serves every corner, the SDC of both modes, and the final database with its
-DEF. The PHY's views, model and generator and the budget check's report are
+serves every corner, the SDC of both modes, the final database with its
+DEF, and the spare-cell map (section 12). The PHY's views, model and generator and the budget check's report are
 added.
 
 ``MANIFEST.txt`` gives each file's size, SHA-256, role and source, the
@@ -520,9 +520,10 @@ run signoff/kgen_partition.toml``. ``signoff-top`` builds the top and the
 PHY's views and runs ``signoff run signoff/kgen_top.toml``, whose levels
 check reads the partition's report. ``own-checks`` then runs the four-state
 reset check, the scan shift and capture simulation through every chain, flat
-timing, the budget check, the summed drop of both levels and the top's view
-against flat timing. Each sign-off run writes
-``build/signoff/LEVEL/report.json`` with its verdict, figures and checks.
+timing, the budget check, the summed drop of both levels, the top's view
+against flat timing and the spare check of both levels. Each sign-off run
+writes ``build/signoff/LEVEL/report.json`` with its verdict, figures and
+checks.
 The design is signed off only when both runs give SIGNOFF PASS and the
 project's own checks pass.
 

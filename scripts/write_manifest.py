@@ -62,6 +62,8 @@ def role(path):
         kind = "DEF of the final stage"
     elif name.endswith(".sv"):
         kind = "simulation model"
+    elif name.endswith("_spares.tsv"):
+        kind = "spare-cell map"
     else:
         kind = "generator and notes"
     return f"PHY {kind}" if level == "lookaside_phy" else kind
