@@ -176,6 +176,16 @@ class Netlist:
             self.index -= 1
             self.fail(f"'{value}' expected")
 
+    def list_ends(self, end):
+        """True after the list's closing token, False after a comma."""
+        separator = self.next()[1]
+        if separator == end:
+            return True
+        if separator != ",":
+            self.index -= 1
+            self.fail(f"',' or '{end}' expected")
+        return False
+
     def peek(self):
         return self.stream[self.index][1] if self.index < len(self.stream) else None
 
@@ -225,12 +235,8 @@ class Netlist:
             if keyword in ("input", "output", "inout"):
                 for bit in names:
                     self.ports[bit] = keyword
-            separator = self.next()[1]
-            if separator == ";":
+            if self.list_ends(";"):
                 return
-            if separator != ",":
-                self.index -= 1
-                self.fail("',' or ';' expected")
 
     def reference(self):
         """Bits of one connection expression, most significant first."""
@@ -291,12 +297,8 @@ class Netlist:
                 else:
                     for offset, bit in enumerate(bits):
                         pins[f"{pin}[{len(bits) - 1 - offset}]"] = bit
-                separator = self.next()[1]
-                if separator == ")":
+                if self.list_ends(")"):
                     break
-                if separator != ",":
-                    self.index -= 1
-                    self.fail("',' or ')' expected")
         self.expect(";")
 
 
@@ -369,56 +371,60 @@ def driver(netlist, masters, net):
     return drivers, unknown
 
 
-def check_inputs(rows, netlist, masters, clock_port):
-    problems = []
-    checked = 0
+def spare_pins(rows, netlist, masters, direction):
+    """Each signal pin of the given direction of every mapped spare in the
+    netlist, with its row and net (None where unconnected)."""
     for row in rows:
         name = row["name"]
         if name not in netlist.cells:
             continue
-        master = masters[netlist.cells[name]]
-        connections = netlist.pins[name]
-        for pin in signal_pins(master, "INPUT"):
-            checked += 1
-            net = connections.get(pin)
-            if net is None:
-                problems.append(f"{name}/{pin} floating, unconnected")
-                continue
-            if net.startswith("'"):
-                problems.append(f"{name}/{pin} on the constant {net[1:]}, not a tie cell")
-                continue
-            drivers, unknown = driver(netlist, masters, net)
-            if unknown:
-                problems.append(f"{name}/{pin} on {net}, whose pins {listed(unknown, 2)} no LEF gives")
-                continue
-            if not drivers:
-                problems.append(f"{name}/{pin} floating on {net}, which has no driver")
-                continue
-            if len(drivers) > 1:
-                problems.append(f"{name}/{pin} on {net} with {len(drivers)} drivers")
-                continue
-            source, source_pin = drivers[0]
-            mapped = row["inputs"].get(pin)
-            if SPARE.match(name).group(2) == FLOP_KIND and pin == CLOCK_PIN:
-                if source == "PORT":
-                    good = source_pin == clock_port
-                else:
-                    good = bool(CLOCK_BUFFER.match(netlist.cells[source]))
-                if not good:
-                    what = "port" if source == "PORT" else netlist.cells[source]
-                    problems.append(f"{name}/{pin} on {net}, driven by {what} {source_pin}, not the clock tree")
-                elif mapped != f"clock:{net}":
-                    problems.append(f"{name}/{pin} on {net}, the map says {mapped}")
-                continue
-            if source == "PORT" or not TIE_CELL.match(netlist.cells[source]):
-                what = f"port {source_pin}" if source == "PORT" else f"{source} ({netlist.cells[source]})"
-                problems.append(f"{name}/{pin} on {net}, driven by {what}, not a tie cell")
-                continue
-            others = [entry for entry in netlist.loads[net] if entry != (source, source_pin)]
-            if others != [(name, pin)]:
-                problems.append(f"tie {source} drives {len(others)} pins, not {name}/{pin} alone")
-            elif mapped != source:
-                problems.append(f"{name}/{pin} tied by {source}, the map says {mapped}")
+        for pin in signal_pins(masters[netlist.cells[name]], direction):
+            yield row, name, pin, netlist.pins[name].get(pin)
+
+
+def check_inputs(rows, netlist, masters, clock_port):
+    problems = []
+    checked = 0
+    for row, name, pin, net in spare_pins(rows, netlist, masters, "INPUT"):
+        checked += 1
+        if net is None:
+            problems.append(f"{name}/{pin} floating, unconnected")
+            continue
+        if net.startswith("'"):
+            problems.append(f"{name}/{pin} on the constant {net[1:]}, not a tie cell")
+            continue
+        drivers, unknown = driver(netlist, masters, net)
+        if unknown:
+            problems.append(f"{name}/{pin} on {net}, whose pins {listed(unknown, 2)} no LEF gives")
+            continue
+        if not drivers:
+            problems.append(f"{name}/{pin} floating on {net}, which has no driver")
+            continue
+        if len(drivers) > 1:
+            problems.append(f"{name}/{pin} on {net} with {len(drivers)} drivers")
+            continue
+        source, source_pin = drivers[0]
+        mapped = row["inputs"].get(pin)
+        if SPARE.match(name).group(2) == FLOP_KIND and pin == CLOCK_PIN:
+            if source == "PORT":
+                good = source_pin == clock_port
+            else:
+                good = bool(CLOCK_BUFFER.match(netlist.cells[source]))
+            if not good:
+                what = "port" if source == "PORT" else netlist.cells[source]
+                problems.append(f"{name}/{pin} on {net}, driven by {what} {source_pin}, not the clock tree")
+            elif mapped != f"clock:{net}":
+                problems.append(f"{name}/{pin} on {net}, the map says {mapped}")
+            continue
+        if source == "PORT" or not TIE_CELL.match(netlist.cells[source]):
+            what = f"port {source_pin}" if source == "PORT" else f"{source} ({netlist.cells[source]})"
+            problems.append(f"{name}/{pin} on {net}, driven by {what}, not a tie cell")
+            continue
+        others = [entry for entry in netlist.loads[net] if entry != (source, source_pin)]
+        if others != [(name, pin)]:
+            problems.append(f"tie {source} drives {len(others)} pins, not {name}/{pin} alone")
+        elif mapped != source:
+            problems.append(f"{name}/{pin} tied by {source}, the map says {mapped}")
     result("spare_inputs", not problems,
            f"{checked} inputs, each on its own tie cell or the clock tree"
            if not problems else f"{len(problems)} of {checked} inputs: {listed(problems)}")
@@ -449,23 +455,17 @@ def check_ties(rows, netlist, masters, prefix):
 def check_outputs(rows, netlist, masters):
     problems = []
     checked = 0
-    for row in rows:
-        name = row["name"]
-        if name not in netlist.cells:
+    for _, name, pin, net in spare_pins(rows, netlist, masters, "OUTPUT"):
+        checked += 1
+        if net is None:
             continue
-        connections = netlist.pins[name]
-        for pin in signal_pins(masters[netlist.cells[name]], "OUTPUT"):
-            checked += 1
-            net = connections.get(pin)
-            if net is None:
-                continue
-            if net.startswith("'"):
-                problems.append(f"{name}/{pin} on the constant {net[1:]}")
-                continue
-            others = [f"{instance}/{other}" for instance, other in netlist.loads.get(net, [])
-                      if (instance, other) != (name, pin)]
-            if others:
-                problems.append(f"{name}/{pin} drives {listed(others, 2)}")
+        if net.startswith("'"):
+            problems.append(f"{name}/{pin} on the constant {net[1:]}")
+            continue
+        others = [f"{instance}/{other}" for instance, other in netlist.loads.get(net, [])
+                  if (instance, other) != (name, pin)]
+        if others:
+            problems.append(f"{name}/{pin} drives {listed(others, 2)}")
     result("spare_outputs", not problems,
            f"{checked} outputs, none with a load" if not problems else listed(problems))
 
