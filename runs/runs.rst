@@ -43,4 +43,11 @@ No.  Commit      Level                Stage        WNS ps  TNS ps Hold ps  Overf
 25   cfde9e4     both                 release bars +117.4  0      +5.7 FF  n/a      0     n/a        ``release_1_0_1.rst``
 26   cfde9e4     ``kgen_partition``   mutant proof n/a     n/a    n/a      n/a      n/a   n/a        ``release_1_0_1.rst``
 27   cfde9e4     flat                 exit run     +83.1   0      +6.9 FF  n/a      n/a   n/a        ``release_1_0_1.rst``
+28   uncommitted ``kgen_partition``   routed       +13.0   0      +7.9 FF  0        0     2,355      ``spares_1.rst``
+28   uncommitted ``kgen_top``         routed       +122.2  0      +5.6 FF  0        0     n/a        ``spares_1.rst``
+29   e8d1513     ``kgen_partition``   routed       +16.7   0      +6.9 FF  0        0     2,328      ``spares_1.rst``
+29   e8d1513     ``kgen_top``         routed       +120.8  0      +5.0 FF  0        0     3,109      ``spares_1.rst``
+30   697c806     ``kgen_partition``   sign-off     +20.3   0      +7.0 FF  n/a      0     2,328      ``spares_1.rst``
+30   697c806     ``kgen_top``         sign-off     +122.1  0      +3.9 FF  n/a      0     3,109      ``spares_1.rst``
+30   697c806     flat                 routed       +88.2   0      +5.4 FF  n/a      n/a   n/a        ``spares_1.rst``
 ===  =========== ==================== ============ ======= ====== ======== ======== ===== ========== ===================================
