@@ -16,9 +16,11 @@ table writes from an APB port. The ports, registers and ordering rules are
 defined in the interface description, and the structure behind them in the
 design specification.
 
-The figures below are of the closing layouts built at commit 16a063d
-(``build/kgen_partition/final.*`` and ``build/kgen_top/final.*``), each with
-the run or file that gave it. Run numbers are those of the runs table.
+The figures below are of the layouts of release 1.1, built at commit
+9e06751 (``build/kgen_partition/final.*`` and ``build/kgen_top/final.*``),
+each with the run or file that gave it, except where a section names an
+earlier run. Outline, pins and macro places are those of release 1.0.1. Run
+numbers are those of the runs table.
 
 1 Outline and placement
 =======================
@@ -94,10 +96,10 @@ which start at y 61.04 um.
 
 ``clk`` runs at 1.0 ns and ``pclk`` at 10 ns, asynchronous to each other.
 The insertion from each clock port to the register clock pins is given below
-in ps. It was taken from flat timing of both levels on the closing layouts
-(OpenSTA with the functional constraints and the extracted parasitics,
-output in ``build/integration_notes/insertion_ss.tsv`` and
-``insertion_ff.tsv``). Minimum is the earliest arrival with the constraints'
+in ps. It was taken from flat timing of both levels on the layouts of
+release 1.0.1 (OpenSTA with the functional constraints and the extracted
+parasitics) and was not measured again on those of release 1.1, whose
+sign-off means are given after it. Minimum is the earliest arrival with the constraints'
 0.95 derate and maximum the latest with 1.05. The mean is over the midpoints
 of early and late arrival, from which the port budgets count.
 
@@ -116,12 +118,12 @@ registers by the PHY's stated 140 ps of internal insertion. That figure is
 the same at every corner, so the PHY's internal clock lands 23 ps after the
 mean at SS and 72 ps after it at FF.
 
-The top's sign-off run, which times the partitions by their views
-(``build/signoff/kgen_top/report.json``), gives a mean of 370.4 ps at SS,
-276.2 ps at TT and 222.8 ps at FF for ``clk`` and 204.7, 149.6 and 119.0 ps
-for ``pclk``. In the functional mode its port registers lie at most 10.0 ps
-from the mean, against the specification's 30 ps, and its clock slew is
-47.7 ps at TT.
+The top's sign-off run of release 1.1 (run 31), which times the partitions
+by their views (``build/signoff/kgen_top/report.json``), gives a mean of
+361.0 ps at SS, 269.1 ps at TT and 218.4 ps at FF for ``clk`` and 205.2,
+149.9 and 119.2 ps for ``pclk``. In the functional mode its port registers
+lie at most 5.3 ps from the mean, against the specification's 30 ps, and its
+clock slew is 38.6 ps at TT.
 
 3.2 Skew the chip may add
 -------------------------
@@ -129,8 +131,8 @@ from the mean, against the specification's 30 ps, and its clock slew is
 The top's port budgets count from the block's mean clock arrival, at the
 register whose arrival lies nearest the mean at every corner. A chip
 register that exchanges data with the block should be clocked at the arrival
-at the block's clock pin plus that mean (370.4 ps at SS and 222.8 ps at FF
-for ``clk``). Any offset between the two is skew that the chip adds, and it
+at the block's clock pin plus that mean (361.0 ps at SS and 218.4 ps at FF
+for ``clk`` in release 1.1). Any offset between the two is skew that the chip adds, and it
 comes out of the chip's side of the budgets of section 4. A chip register
 that launches into an input S ps after the mean leaves S ps less of the
 maximum budget, and one that launches S ps before it needs S ps of path
@@ -166,50 +168,51 @@ mode. ``rst_n`` and ``presetn`` have no budget. Each is bounded to 1 ns from
 its port to its reset synchronizer, with clock latency ignored, and has no
 hold check, since assertion is asynchronous (sections 10 and 11).
 
-Flat timing of both levels on the closing layouts (run 16, ``make
+Flat timing of both levels on the layouts of release 1.1 (run 31, ``make
 flat-timing``) passed every session with these budgets. The worst
 slack is given below in ps. No session had a failing endpoint.
 
 ====== ========= ========= ========= =========
 Mode   Setup SS  Hold SS   Hold FF   Hold TT
 ====== ========= ========= ========= =========
-func   +83.1     +33.3     +6.9      +18.1
-shift  +592.0    +33.3     +6.9      +18.1
+func   +88.2     +31.7     +5.4      +14.5
+shift  +598.5    +31.7     +5.4      +14.5
 ====== ========= ========= ========= =========
 
 5 Partition budgets
 ===================
 
 Each partition is timed alone against budgets at its pins, counted from its
-own mean register clock arrival (256.8 ps at SS and 149.5 ps at FF after its
-clock pin, from its sign-off run). The budgets were revised at commit
+own mean register clock arrival (248.7 ps at SS and 145.5 ps at FF after its
+clock pin, from its sign-off run in release 1.1). The budgets were revised at commit
 16a063d (design specification, section 9.2). The budget check (``make
 budget-check``) takes every port of every copy against the copy whose clock
 is worst for that check, so the spread of the top's insertion across the
-four copies (9.3 ps at SS, 8.2 ps at FF) is charged. On the closing layouts
-it found no figure beyond the budgets in either mode at SS or FF (run 22).
-The maximum budgets, the worst figures measured at SS and the margins are
-given below in ps.
+four copies (up to 11.1 ps at SS, 7.8 ps at FF) is charged. On the layouts
+of release 1.1 it found no figure beyond the budgets in either mode at SS,
+FF or TT (run 31). The maximum budgets, the worst figures measured at SS and
+the margins are given below in ps.
 
 =============================== ===== ===== ====== ===== ======= =======
 Partition ports                 func  used  margin shift used    margin
 =============================== ===== ===== ====== ===== ======= =======
-``tuple_valid``, ``tuple_data`` 600   499.3 100.7  4,500 3,048.4 1,451.6
-``scan_in``, ``scan_en``        600   491.2 108.8  5,000 4,038.1 961.9
-``twr_*`` inputs                700   567.8 132.2  4,500 567.8   3,932.2
-``key_ready``                   550   282.1 267.9  4,500 282.1   4,217.9
-``rst_n``                       550   366.7 183.3  4,500 366.7   4,133.3
-``tuple_ready``                 650   537.4 112.6  3,500 3,038.3 461.7
-``scan_out``                    650   573.0 77.0   3,500 3,074.0 426.0
-``key_valid``, ``key_data``     650   489.1 160.9  3,500 489.1   3,010.9
-``twr_done``                    650   489.5 160.5  3,500 489.5   3,010.5
+``tuple_valid``, ``tuple_data`` 600   500.9 99.1   4,500 3,047.7 1,452.3
+``scan_in``, ``scan_en``        600   489.7 110.3  5,000 3,679.6 1,320.4
+``twr_*`` inputs                700   562.5 137.5  4,500 562.5   3,937.5
+``key_ready``                   550   290.7 259.3  4,500 290.7   4,209.3
+``rst_n``                       550   305.5 244.5  4,500 305.5   4,194.5
+``tuple_ready``                 650   531.8 118.2  3,500 3,035.1 464.9
+``scan_out``                    650   526.0 124.0  3,500 3,029.3 470.7
+``key_valid``, ``key_data``     650   482.6 167.4  3,500 482.6   3,017.4
+``twr_done``                    650   404.9 245.1  3,500 404.9   3,095.1
 =============================== ===== ===== ====== ===== ======= =======
 
 In the shift mode ``scan_en`` shares one budget with ``scan_in``, and the
-worst of the two is ``scan_en`` of ``u_part0``, at the end of the top's
+worst of the two is ``scan_en`` of ``u_part3``, at the end of the top's
 ``scan_en`` tree. Every minimum budget is 0 ps. The closest minimum figures
-are at FF, ``key_data[233]`` of ``u_part3`` at 4.7 ps and the tuple and scan
-inputs at 9.7 ps (8.7 ps in shift mode). These budgets concern the chip only
+are at FF, the scan and tuple inputs of ``u_part0`` (``scan_in[4]`` at
+6.7 ps, 6.2 ps in shift mode, and ``tuple_data[32]`` at 8.9 ps) and
+``key_data[140]`` of ``u_part3`` at 9.2 ps. These budgets concern the chip only
 if a partition is placed anew outside ``kgen_top``.
 
 6 PHY column and metal
@@ -250,15 +253,15 @@ elsewhere must repeat the drop analysis with its own.
 
 The static drop limit is 3% of 0.7 V per rail from the feed points to any
 cell, shared as 0.5% inside a partition and 2.5% at the top (design
-specification, section 8). The figures of the sign-off runs on the closing
-layouts are given below.
+specification, section 8). The figures of the sign-off runs of release 1.1
+(run 31) are given below.
 
 ============ ================== ================== ================== ========
 Rail, pins   Partition          Top                Sum                Left
 ============ ================== ================== ================== ========
-VDD, parts   1.17 mV, 0.17%     10.44 mV, 1.49%    11.60 mV, 1.66%    1.34%
+VDD, parts   1.21 mV, 0.17%     10.53 mV, 1.50%    11.74 mV, 1.68%    1.32%
 VDD, PHY     none               7.38 mV, 1.05%     7.38 mV, 1.05%     1.95%
-VSS, parts   1.09 mV, 0.16%     8.18 mV, 1.17%     9.27 mV, 1.32%     1.68%
+VSS, parts   1.09 mV, 0.16%     8.25 mV, 1.18%     9.34 mV, 1.33%     1.67%
 VSS, PHY     none               7.13 mV, 1.02%     7.13 mV, 1.02%     1.98%
 ============ ================== ================== ================== ========
 
@@ -279,20 +282,22 @@ and 0.70%). The figures above do not rest on it.
 The sign-off command measures power at TT alone, on the 4,735 ns of the
 testbench's workload run, which sustains 250 Mkeys/s per partition. Its
 activity comes from a simulation without cell delays, so glitch power is
-left out. No power was measured at SS or FF. The TT figures are given below
-in mW.
+left out. No power was measured at SS or FF. The TT figures of release 1.1
+(run 31) are given below in mW.
 
 =============================== ======== ===========================================
 Item                            Power    Source
 =============================== ======== ===========================================
-``kgen_top``, whole block       127.56   ``build/signoff/kgen_top/report.json``
+``kgen_top``, whole block       128.32   ``build/signoff/kgen_top/report.json``
 PHY                             45.0     stated by the SerDes team, not measured
-each ``kgen_partition``         19.84    ``build/signoff/kgen_partition/report.json``
+each ``kgen_partition``         20.01    ``build/signoff/kgen_partition/report.json``
 three SRAMs of a partition      17.51    Liberty power 8.51 and 3.0 assumed for each
-top-level cells                 3.22     internal 1.88, switching 1.31, leakage 0.02
+top-level cells                 3.27     internal 1.90, switching 1.34, leakage 0.03
 =============================== ======== ===========================================
 
-The block's energy over the workload is 604.0 nJ. The SRAM and PHY figures
+The block's energy over the workload is 607.6 nJ. The spare flops, whose
+clock pins are on the tree, take 39.1 uW in each partition and 63.6 uW at
+the top. The SRAM and PHY figures
 are estimates, and the SRAMs are counted with both their Liberty power and
 the assumed 3 mW, so the partition figure errs high.
 
@@ -382,9 +387,9 @@ The points below limit what the views and figures can promise.
   with the block's insertion included. A chip must time these ports by that
   arc and must not apply the top's 1 ns bound to the view.
 - The view is compared with flat timing at every port with a tolerance of
-  10 ps. On the closing layouts (run 20) all 7,094 figures at each of SS and
-  FF lie within it. The worst difference, +9.33 ps on the rising hold of
-  ``apb_penable`` at SS, is on the pessimistic side.
+  10 ps. On the layouts of release 1.1 (run 31) all 7,094 figures at each of
+  SS and FF lie within it. The worst difference, +2.34 ps on the rising hold of
+  ``apb_pwrite`` at SS, is on the pessimistic side.
 - ASAP7 has one set of extraction rules, so one SPEF of each level serves
   SS, TT and FF.
 
@@ -503,10 +508,12 @@ against flat", section 6). ``make exit-run`` checks the folder against its
 sums and then times both levels flat from the folder alone.
 
 The budget check's report is taken from ``build/budgets`` unless
-``BUDGET_DIR`` names another folder. In run 20 (``make signoff`` and then
-``make handoff exit-run`` from an empty build folder) the hand-off folder
-held 33 files written from the closing layouts, with a clean tree at commit
-d9b24b8, and the exit run timed both levels flat from it alone: func setup +83.1 ps at SS, hold +6.9 ps at FF and +18.1 ps at TT, and shift setup +592.0 ps, every session passing (run 21).
+``BUDGET_DIR`` names another folder. In run 34 of release 1.1 (``make
+handoff exit-run`` after ``make signoff`` from an empty build folder) the
+hand-off folder held 35 files written from the released layouts,
+with a clean tree at commit 9e06751, and the exit run timed both levels flat
+from it alone: func setup +88.2 ps at SS, hold +5.4 ps at FF and +14.5 ps at
+TT, and shift setup +598.5 ps, every session passing.
 
 14 Rerunning sign-off
 =====================
@@ -527,12 +534,12 @@ checks.
 The design is signed off only when both runs give SIGNOFF PASS and the
 project's own checks pass.
 
-Both record runs on the closing layouts end SIGNOFF PASS, the partition's
-with 29 checks passed and the top's with 31. The top's run passed setup at
-SS with +117.4 ps and hold at FF with +5.7 ps, and the partition's +23.3 and
-+6.3 ps. ``make signoff`` from an empty build folder (run 20) rebuilt the
-same layouts, gave SIGNOFF PASS at both levels within the recorded figures,
-and passed every one of the project's own checks: the four-state reset
-check, scan shift and capture through all 40 chains, the targets, flat
-timing in both modes, the budget check, the summed drop and the top view's
-check (7,094 figures within 10 ps at SS and FF, worst +9.33 ps).
+In release 1.1 (run 31, ``make signoff`` from an empty build folder at
+commit 9e06751) both levels end SIGNOFF PASS, the partition's with 30 checks
+and the top's with 32, lock and record included. The top's run passed setup
+at SS with +122.1 ps and hold at FF with +3.9 ps, and the partition's with
++20.3 and +7.0 ps. Every one of the project's own checks passed: the
+four-state reset check, scan shift and capture through all 40 chains, the
+targets, flat timing in both modes, the budget check, the summed drop, the
+top view's check (7,094 figures within 10 ps at SS and FF) and the spare
+check of both levels.

@@ -11,10 +11,108 @@ signed off. The repository carries no release tags, so the commit named in
 each section is the reference. Run numbers refer to the runs table
 (``runs/runs.rst``).
 
-1 Release 1.0.1
-===============
+1 Release 1.1
+=============
 
 1.1 Signed off
+--------------
+
+Release 1.1 is commit 9e06751. It adds spare cells to both levels and
+changes no RTL, constraint, outline, pin or macro place of release 1.0.1.
+Every run below was made at that commit from a fresh clone with an empty
+build folder (``runs/release_1_1.rst``).
+
+===================== ========= =============================================
+Part                  Run       Result
+===================== ========= =============================================
+``make signoff``      31        both levels SIGNOFF PASS, every own check
+                                passing, 72 min 27 s on 8 threads
+``kgen_partition``    31        SIGNOFF PASS, 30 checks, lock and record
+                                included, setup +20.3 ps, hold +7.0 ps at FF
+``kgen_top``          31        SIGNOFF PASS, 32 checks, lock and record
+                                included, setup +122.1 ps, hold +3.9 ps at FF
+release bars          32        SIGNOFF PASS at both levels, 30 and 32
+                                checks
+mutant proofs         33        the four partition survivors proved
+                                unobservable, 18 min 11 s
+continuous            none      9 passed, 0 failed, 8 min 3 s, empty home
+integration                     folder
+hand-off, exit run    34        35 files with both spare-cell maps,
+                                manifest at 9e06751, flat timing from the
+                                hand-off folder passing
+===================== ========= =============================================
+
+The own checks of run 31 passed: the four-state reset check, scan shift and
+capture of all 40 chains, the targets, flat timing in both modes at SS, FF
+and TT (func setup +88.2 ps, hold +5.4 ps at FF), the budget check with the
+clock spread charged (tightest figure 6.2 ps at FF), the summed drop of one
+partition GDS at both levels (VDD 1.68%), the top view's check against flat
+timing, and the spare check of both levels.
+
+1.2 Changes
+-----------
+
+The changes from release 1.0.1 are listed below.
+
+- Spare cells. The flow stage ``5_spare_cells`` puts clusters of spares
+  into both levels after the scan stitch on the global placement: 16 in the
+  partition and 26 at the top, with NAND2, NOR2, inverters, buffers, AO21,
+  OAI22, XNOR2, XOR2, scan flops and a clock gate, and one tie cell for each
+  input (specification, section 11). Every own cell lies within 25 um
+  (partition) or 30 um (top) of a complete cluster, and the spares take
+  1.57% and 1.64% of each level's own cell area, 2.77% and 2.86% with their
+  ties. Spare flops are on the ``clk`` tree and off the scan chains.
+- The cluster sites come from a planner that read release 1.0.1's placement
+  and global route (``make spare-sites``), and are committed.
+- A spare-cell map of each level is written from its final DEF and checked
+  against the netlist and DEF by the project's own spare check, which two
+  planted faults fail. The maps are in the hand-off folder and its
+  manifest, and the integration notes (section 12) give the steps of a
+  metal-only change and how it is judged.
+- The layouts of both levels were built again around the clusters. Hold at
+  FF is +7.0 ps in the partition (+6.3 ps before), +3.9 ps at the top
+  (+5.7 ps), +5.4 ps flat (+6.9 ps), and the tightest partition budget is
+  6.2 ps at ``scan_in[4]`` (4.7 ps at ``key_data[233]``). The record of
+  ``runs/signoff.csv`` was renewed.
+- The planted slow-key-bus fault slows the whole bus through its repeaters,
+  since the first wire alone no longer failed flat timing.
+
+1.3 Open at release
+-------------------
+
+The items below are open or weak at release 1.1. None is a sign-off miss.
+
+- No metal-only change has been made with the spares, so the steps of the
+  integration notes are untried. The sites rest on an estimate of the free
+  tracks from release 1.0.1's route guides.
+- The top has no scan check of its own besides the shift and capture
+  simulations; its spare flops are held off the chains by the spare check.
+- Hold at the top is +3.9 ps at FF.
+- The sign-off command counts the four proved partition mutants as
+  survivors. The proofs are two-state, start from any state in which the
+  original and the mutant agree, and leave out scan shift and test mode.
+- The twelve bench runs take up to about 41 s together on a loaded machine,
+  against the sign-off command's 40 s, which it notes without failing.
+- SRAM paths rest on typical-only timing views, and power is measured at TT
+  only.
+- The strip is 4.34:1 with the port band, against "about 4.5:1".
+- The installed OpenROAD can't read the router's final databases, so the
+  hand-off carries DEF as well.
+
+1.4 How it was built
+--------------------
+
+``make signoff`` was run whole in a fresh clone at commit 9e06751, beside
+the repository, with a new and empty build folder, on 8 threads, and took
+72 min 27 s. The clone was not brought forward. The release bars, the
+mutant proofs, and the hand-off and exit run followed in the same clone.
+The continuous-integration entry point ran in another fresh clone at the
+same commit with an empty home folder.
+
+2 Release 1.0.1
+===============
+
+2.1 Signed off
 --------------
 
 Release 1.0.1 is commit cfde9e4. It changes no layout, RTL, constraint,
@@ -48,7 +146,7 @@ clock spread charged (tightest figure 4.7 ps at FF), the summed drop of one
 partition GDS at both levels (VDD 1.66%) and the top view's check against
 flat timing.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The changes from release 1.0 are listed below.
@@ -71,7 +169,7 @@ The changes from release 1.0 are listed below.
   for each of the two checks above.
 - Release notes, and releases named by commit.
 
-1.3 Open at release
+2.3 Open at release
 -------------------
 
 The items below are open or weak at release 1.0.1. None is a sign-off miss.
@@ -87,7 +185,7 @@ The items below are open or weak at release 1.0.1. None is a sign-off miss.
 - The installed OpenROAD can't read the router's final databases, so the
   hand-off carries DEF as well.
 
-1.4 How it was built
+2.4 How it was built
 --------------------
 
 ``make signoff`` was run whole in a fresh clone at commit cfde9e4, beside
@@ -99,10 +197,10 @@ proofs ran in the same clone with 4 jobs, and the continuous-integration
 entry point in another fresh clone at the same commit with an empty home
 folder.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
-2.1 Signed off
+3.1 Signed off
 --------------
 
 Release 1.0 is commit 7490cf2. Both levels give SIGNOFF PASS on the layouts
@@ -130,7 +228,7 @@ both modes at SS, FF and TT (func setup +83.1 ps, hold +6.9 ps at FF), the
 partition budget check, the summed drop (VDD 1.66%) and the top view's check
 against flat timing.
 
-2.2 Open at release
+3.2 Open at release
 -------------------
 
 The items below were open or weak at release 1.0. None was a sign-off miss.
@@ -152,7 +250,7 @@ The items below were open or weak at release 1.0. None was a sign-off miss.
 - The planted faults and the clock gate's local model stood in ``tests/``
   beside the other folders, not in ``tests/cases``.
 
-2.3 How it was built
+3.3 How it was built
 --------------------
 
 The build record of release 1.0 does not come from one commit. ``make

@@ -416,38 +416,40 @@ table-write pins, and 600 ps on key outputs.
 The partition budgets are now set from the budget check, which times both
 levels flat and measures each partition port against a mean register clock
 arrival. One hardened partition serves four copies, whose clocks reach their
-registers up to 9.3 ps apart at SS and 8.2 ps at FF. Every port of every copy
-is therefore taken against the copy whose clock is worst for that check. An
-input's latest arrival is taken against the earliest of the four mean late
-clock arrivals, and its earliest arrival against the latest of the mean early
-ones. An output is taken the other way round. Each budget keeps about
-50 ps or more above what the top uses, because every change of the partition
-moves the top's repair. The budgets and the figures that the check measured
-on the layouts of commit 16a063d (run 22 in the runs table) are given below
-in ps, functional mode first, maximum at SS and minimum at FF.
+registers up to 11.1 ps apart at SS and 7.8 ps at FF in release 1.1. Every
+port of every copy is therefore taken against the copy whose clock is worst
+for that check. An input's latest arrival is taken against the earliest of
+the four mean late clock arrivals, and its earliest arrival against the
+latest of the mean early ones. An output is taken the other way round. Each
+budget keeps about 50 ps or more above what the top uses, because every
+change of the partition moves the top's repair. The budgets were set on the
+layouts of commit 16a063d (run 22 in the runs table). The figures that the
+check measured on the layouts of release 1.1 (run 31) are given below in
+ps, functional mode first, maximum at SS and minimum at FF.
 
 =============================== ========== ========== ========== ==========
 Partition ports                 Max budget Max used   Min budget Min used
 =============================== ========== ========== ========== ==========
-``tuple_valid``, ``tuple_data`` 600        499.3      0          9.7
-``scan_in``                     600        491.2      0          9.7
-table-write inputs              700        567.8      0          59.3
-``key_ready``, ``rst_n``        550        366.7      0          60.0
-``tuple_ready``, ``scan_out``   650        573.0      0          44.4
-``key_valid``, ``key_data``     650        489.1      0          4.7
-``twr_done``                    650        489.5      0          74.7
+``tuple_valid``, ``tuple_data`` 600        500.9      0          8.9
+``scan_in``                     600        489.7      0          6.7
+table-write inputs              700        562.5      0          56.8
+``key_ready``, ``rst_n``        550        305.5      0          57.0
+``tuple_ready``, ``scan_out``   650        531.8      0          57.7
+``key_valid``, ``key_data``     650        482.6      0          9.2
+``twr_done``                    650        404.9      0          78.1
 =============================== ========== ========== ========== ==========
 
 In shift mode the top's ports have 3 ns, and its ``scan_en`` tree reaches the
-partition pins at up to 4,029 ps. So ``scan_en`` and ``scan_in`` have 5,000 ps
-in the partition, the other inputs 4,500 ps, and every output 3,500 ps,
-against at most 3,064.7 ps used.
+partition pins at up to 3,679.6 ps. So ``scan_en`` and ``scan_in`` have
+5,000 ps in the partition, the other inputs 4,500 ps, and every output
+3,500 ps, against at most 3,047.7 ps used by the others.
 
-With the spread charged, the tightest minimum is the key outputs at FF,
-4.7 ps (14.1 ps against the copy's own clock), followed by the tuple and
-scan inputs at 9.7 ps, which the top pads in the port band with its hold
-repair. Flat timing judges the same paths with each copy's own clock (run 16
-in the runs table: +6.9 ps at FF).
+With the spread charged, the tightest minimum is the scan and tuple inputs
+of ``u_part0`` at FF, ``scan_in[4]`` at 6.2 ps in shift mode and 6.7 ps in
+the functional mode and ``tuple_data[32]`` at 8.9 ps, which the top pads in
+the port band with its hold repair, followed by the key outputs at 9.2 ps.
+Flat timing judges the same paths with each copy's own clock (run 31 in the
+runs table: +5.4 ps at FF).
 
 9.3 Longest paths
 -----------------

@@ -50,4 +50,8 @@ No.  Commit      Level                Stage        WNS ps  TNS ps Hold ps  Overf
 30   697c806     ``kgen_partition``   sign-off     +20.3   0      +7.0 FF  n/a      0     2,328      ``spares_1.rst``
 30   697c806     ``kgen_top``         sign-off     +122.1  0      +3.9 FF  n/a      0     3,109      ``spares_1.rst``
 30   697c806     flat                 routed       +88.2   0      +5.4 FF  n/a      n/a   n/a        ``spares_1.rst``
+31   9e06751     both                 sign-off     +122.1  0      +3.9 FF  n/a      0     n/a        ``release_1_1.rst``
+32   9e06751     both                 release bars +122.1  0      +3.9 FF  n/a      0     n/a        ``release_1_1.rst``
+33   9e06751     ``kgen_partition``   mutant proof n/a     n/a    n/a      n/a      n/a   n/a        ``release_1_1.rst``
+34   9e06751     flat                 exit run     +88.2   0      +5.4 FF  n/a      n/a   n/a        ``release_1_1.rst``
 ===  =========== ==================== ============ ======= ====== ======== ======== ===== ========== ===================================

@@ -41,6 +41,13 @@ their nets had the same names. Both levels routed, and three faults showed.
   over 14 um of height among the channel's cells.
 - The partition met its bound only narrowly, 24.35 of 25 um, for the same
   reason.
+- Each try was judged at global route before detailed routing. The first
+  partition try, with 17 sites, stopped there with one track of overflow on
+  M4 at (22.8, 88.4) um in the crowded north-west corner, which the stage
+  does not accept. With the sites planned again the overflow was 0, setup at
+  SS +12.7 ps and hold at FF +7.3 ps after the repair on the global route,
+  and the placement estimate's overflow fell from 7 tracks in release 1.0.1
+  to 6.
 
 The planner also had a fault: at the start of each LEF after the first it
 took a site's size for the last cell of the previous file, so it counted
@@ -55,7 +62,13 @@ ties stay under 3% of its area (2.98% before, 2.86% after).
 
 Each cluster is now placed on legal sites between the taps, inside the free
 stretch of each row, and kept there (FIRM), so that detailed placement moves
-the other cells aside. A cluster takes about 4 x 1 um. The distance to the
+the other cells aside. A cluster takes about 4 x 1 um. At global route the
+partition then had no overflow, setup at SS +11.7 ps and hold at FF +4.8 ps
+after repair, and its worst setup paths were the table-write data inputs
+into ``u_table_write`` (``twr_data[101]``, 700 ps of input budget) and
+``key_ready``. Detailed routing and the ECO
+stage closed setup at +16.7 ps and hold at +6.9 ps, and the top routed with
++120.8 ps and +5.0 ps. The distance to the
 farthest cell of the nearest whole cluster then fell as follows.
 
 ============================== ================ ================
@@ -85,8 +98,8 @@ Top hold at FF, sign-off           +5.7               +3.9               -1.8
 Flat setup, func at SS             +83.1              +88.2              +5.1
 Flat hold at FF, both modes        +6.9               +5.4               -1.5
 Flat setup, shift at SS            +592.0             +598.5             +6.5
-Tightest partition budget at FF    4.7 (key_data      9.2 (key_data      +4.5
-                                   [233])             [140])
+Tightest partition budget at FF    4.7 (key_data      6.2 (scan_in[4],   +1.5
+                                   [233], both modes) shift mode)
 Summed drop, VDD at the partitions 1.66%              1.68%
 Partition cells / area, um2        12,559 / 2,217.9   14,161 / 2,327.5
   without spares and ties                             13,281 / 2,266.1
@@ -127,9 +140,16 @@ fault now slows every net of the bus through the repeaters to the spine
 (1,567 nets), and flat setup then fails by 2,945 ps. The top's fault check
 was run again on its own and passed (``build/signoff_top_faults``).
 
-Hold at FF lost at most 1.5 ps (flat timing), within the 5 ps that would
-need a cause. The tightest partition budget gained 4.5 ps and moved from
-``key_data[233]`` to ``key_data[140]``.
+Hold at FF lost at most 1.8 ps (the top's sign-off), within the 5 ps that
+would need a cause. The tightest partition budget gained 1.5 ps and moved
+from the key outputs (``key_data[233]`` of ``u_part3``) to the scan and
+tuple inputs of ``u_part0`` (``scan_in[4]`` at 6.2 ps in shift mode and
+6.7 ps in the functional mode, ``tuple_data[32]`` at 8.4 and 8.9 ps),
+which the top pads in its port band. The key outputs' closest figure is now
+9.2 ps (``key_data[140]``). An earlier version of this record gave that
+output figure as the tightest of all; the budget report
+(``build/budgets/budget_check.rpt``) lists every group, and its smallest
+minimum figure is the one above.
 
 The partition's cell area grew by 109.6 um2: 61.4 um2 of spares and ties
 and 48.2 um2 of other cells, nearly all hold buffers (HB1xp67 from 1,616 to
@@ -147,8 +167,10 @@ release 1.0.1, and the top's 204 against 236, since each tree is built
 afresh around the moved cells. In the partition's sign-off power analysis
 (``build/signoff/kgen_partition/power/instances.tsv``, workload activity
 at TT), each spare flop takes 1.22 uW, all of it the clock pin's internal
-power, and the 32 together 39.1 uW, 0.2% of the partition's 20.0 mW. The
-608 tie cells add 1 nW of leakage together.
+power, and the 32 together 39.1 uW: 1.6% of the 2.50 mW of the partition's
+standard cells and 0.2% of its 20.0 mW with the SRAMs. The 52 spare flops of
+the top take 63.6 uW, 1.9% of its own cells' 3.27 mW. The 608 tie cells of
+the partition add 1 nW of leakage together.
 
 5 Not run
 =========
