@@ -53,7 +53,13 @@ set_dont_use {
 # Design
 # ----------------------------------------------------------------------------
 
-set sources [lsort [glob $root/rtl/*.sv]]
+# SYNTH_RTL_DIR names another copy of rtl/, such as the release that a
+# metal-only change starts from.
+set rtl_dir $root/rtl
+if {[info exists ::env(SYNTH_RTL_DIR)] && $::env(SYNTH_RTL_DIR) ne ""} {
+    set rtl_dir [file normalize $::env(SYNTH_RTL_DIR)]
+}
+set sources [lsort [glob $rtl_dir/*.sv]]
 set boxes {}
 if {$level eq "kgen_top"} {
     lappend sources $phy_stub
