@@ -254,8 +254,10 @@ gives PSLVERR and changes nothing.
 =======  ============  ======  ==========  ====================================
 Offset   Name          Access  Reset       Fields
 =======  ============  ======  ==========  ====================================
-0x000    KGEN_ID       RO      0x4B470100  identification
-0x004    TWR_STATUS    RO      0           [0] busy, [31:16] writes completed
+0x000    KGEN_ID       RO      0x4B470101  [31:8] design 0x4B4701, [7:0]
+                                           layout revision
+0x004    TWR_STATUS    RO      0           [0] busy, [1] refused, [31:16]
+                                           writes completed
 0x008    TWR_CMD       RW      0           [2:0] table, [15:8] index; a write
                                            launches the table write
 0x010    TWR_DATA0     RW      0           write data [31:0]
@@ -264,8 +266,10 @@ Offset   Name          Access  Reset       Fields
 0x01C    TWR_DATA3     RW      0           write data [127:96]
 =======  ============  ======  ==========  ====================================
 
-Bits of TWR_CMD outside its fields read as zero. The count in TWR_STATUS
-wraps at 65536.
+Bits of TWR_CMD outside its fields read as zero, as do bits [15:2] of
+TWR_STATUS. The count in TWR_STATUS wraps at 65536. The layout revision in
+KGEN_ID is 0x01 for a part whose TWR_STATUS has the refused bit and 0x00 for
+one without it, where bit 1 reads 0.
 
 4.3 Table write sequence
 ------------------------
@@ -276,6 +280,17 @@ four partitions have written the table and the completion has returned to the
 ``pclk`` domain; the completed count then rises by one and busy falls in the
 same cycle. A write to TWR_CMD or to any TWR_DATA register while busy is 1
 gives PSLVERR and changes nothing. Reads are allowed at any time.
+
+Refused is for software behind a bridge that drops PSLVERR. It is set to 1
+at the end of a write to TWR_CMD or to a TWR_DATA register that ends with
+PSLVERR, which on these registers means that busy was 1 when the spine
+answered the transfer. It is cleared to 0 at the end of the next write to
+TWR_CMD that is accepted. Other writes that end with PSLVERR (to
+KGEN_ID, TWR_STATUS, an address that is not listed or the PHY range) leave it
+unchanged, as do reads, accepted TWR_DATA writes and the completion of a
+table write. No transfer both sets and clears it, because an accepted
+TWR_CMD write is never refused. Its reset value is 0, in the reset of the
+``pclk`` domain.
 
 5 Ordering and outcomes
 =======================
@@ -298,7 +313,8 @@ top level                             transfer ends sees the old table, and
 Two table writes                      They are done in the order of their
                                       TWR_CMD transfers; the second can only
                                       be launched after the first completed.
-Staged or command write while busy    PSLVERR, no change.
+Staged or command write while busy    PSLVERR, no change but refused set to
+                                      1.
 Tuple and write at one partition in   The tuple offered while ``tuple_ready``
 one cycle                             is 1 is accepted, and the write takes
                                       the next slot.
@@ -347,8 +363,8 @@ of one row or entry is harmless.
 -------------
 
 ``presetn`` is asserted asynchronously and synchronized inside the spine. A
-reset of ``pclk`` alone clears the data registers, TWR_CMD, busy, the
-completed count and the PHY's register port, while key traffic goes on. A
+reset of ``pclk`` alone clears the data registers, TWR_CMD, busy, refused,
+the completed count and the PHY's register port, while key traffic goes on. A
 table write already handed to the ``clk`` domain is either carried out with
 its staged data or not at all; which one is free.
 
