@@ -20,7 +20,7 @@ equiv: equiv-partition equiv-top
 
 # Each level to its final layout; the partition's views feed the top
 flow-partition: final-partition views-partition
-flow-top: final-top
+flow-top: final-top spare-eco-top
 flow: flow-partition flow-top
 
 views: views-partition

@@ -133,7 +133,9 @@ HANDOFF_COMMITTED := \
 HANDOFF_FILES   := $(HANDOFF_BUILT) $(HANDOFF_COMMITTED)
 HANDOFF_SOURCES := $(foreach entry,$(HANDOFF_FILES),$(lastword $(subst =, ,$(entry))))
 HANDOFF_STAMPS   = $(wildcard build/synth/kgen_top/inputs.sha256 build/synth/kgen_partition/inputs.sha256 \
-                              $(TOP_BUILD)/stamps/*.sha256 $(PARTITION_BUILD)/stamps/*.sha256 \
+                              build/synth/kgen_top_base/inputs.sha256 $(BASE_RTL_DIR)/sources.sha256 \
+                              $(TOP_BUILD)/stamps/*.sha256 $(TOP_BASE_DIR)/stamps/*.sha256 \
+                              $(PARTITION_BUILD)/stamps/*.sha256 \
                               $(VIEW_DIR)/stamps/*.sha256 $(TOP_VIEW_DIR)/stamps/*.sha256 \
                               $(SPARE_MAP_DIR)/stamps/*.sha256)
 

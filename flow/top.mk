@@ -8,6 +8,9 @@ endif
 
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+# The stages below build release 1.1's layout, the base of the metal-only
+# change that flow/eco.mk makes into the top's final layout in TOP_DIR.
+TOP_BASE_DIR := build/kgen_top_base
 TOP_DIR      := build/kgen_top
 TOP_FLOW     := flow/kgen_top
 VIEW_DIR     := build/views
@@ -15,11 +18,11 @@ TOP_PICTURES := build/pics
 KLAYOUT      ?= klayout
 GDS_RUN       = $(KLAYOUT) -zz
 
-.PHONY: FORCE floorplan-top place-top clock-tree-top route-top final-top pictures-top ir-top views-partition \
+.PHONY: FORCE floorplan-top place-top clock-tree-top route-top base-top final-top pictures-top ir-top views-partition \
         flat-timing ir-levels
 FORCE:
 
-.PRECIOUS: $(TOP_DIR)/%.odb $(TOP_DIR)/%.def $(TOP_DIR)/stamps/%.sha256 $(VIEW_DIR)/stamps/%.sha256
+.PRECIOUS: $(TOP_BASE_DIR)/%.odb $(TOP_BASE_DIR)/%.def $(TOP_BASE_DIR)/stamps/%.sha256 $(VIEW_DIR)/stamps/%.sha256
 
 # A stamp holds the sums of a step's inputs and is rewritten only when one
 # of them differs, so that a step reruns on content, not on dates.
@@ -73,43 +76,44 @@ TOP_COMMON := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/session.tcl \
 
 # $(1) stage, $(2) script, $(3) inputs beside the scripts, views and PHY
 define top_stage
-$(TOP_DIR)/stamps/$(1).sha256: $(TOP_FLOW)/$(2).tcl $(TOP_COMMON) $(3) FORCE
+$(TOP_BASE_DIR)/stamps/$(1).sha256: $(TOP_FLOW)/$(2).tcl $(TOP_COMMON) $(3) FORCE
 	$$(write_stamp)
 
-$(TOP_DIR)/$(1).odb $(TOP_DIR)/$(1).def &: $(TOP_DIR)/stamps/$(1).sha256
+$(TOP_BASE_DIR)/$(1).odb $(TOP_BASE_DIR)/$(1).def &: $(TOP_BASE_DIR)/stamps/$(1).sha256
 	@echo "$(1) of kgen_top"
-	@mkdir -p $(TOP_DIR)/logs
-	@PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) $(TOP_FLOW)/$(2).tcl > $(TOP_DIR)/logs/$(1).log 2>&1 \
-	    || { tail -20 $(TOP_DIR)/logs/$(1).log; exit 1; }
-	@grep -E "^(Outline|Macro|Channels|Straps|Scan flops|Chain|Spare|Setup at|Hold at|Clock|    u_|    port|Design area)" $(TOP_DIR)/logs/$(1).log || true
+	@mkdir -p $(TOP_BASE_DIR)/logs
+	@PLATFORM_DIR=$(PLATFORM_DIR) TOP_BUILD_DIR=$(TOP_BASE_DIR) $(PNR_RUN) $(TOP_FLOW)/$(2).tcl \
+	    > $(TOP_BASE_DIR)/logs/$(1).log 2>&1 || { tail -20 $(TOP_BASE_DIR)/logs/$(1).log; exit 1; }
+	@grep -E "^(Outline|Macro|Channels|Straps|Scan flops|Chain|Spare|Setup at|Hold at|Clock|    u_|    port|Design area)" $(TOP_BASE_DIR)/logs/$(1).log || true
 endef
 
-$(eval $(call top_stage,1_floorplan,floorplan,build/synth/kgen_top/netlist.v constraints/kgen_top_func.sdc))
-$(eval $(call top_stage,2_grid,power_grid,$(TOP_DIR)/1_floorplan.odb))
-$(eval $(call top_stage,3_scan_swap,scan_swap,$(TOP_DIR)/2_grid.odb))
-$(eval $(call top_stage,4_global_place,global_place,constraints/kgen_top_func.sdc $(TOP_DIR)/3_scan_swap.odb))
-$(eval $(call top_stage,5_scan_stitch,scan_stitch,constraints/kgen_top_func.sdc $(TOP_DIR)/4_global_place.odb))
-$(eval $(call top_stage,5_spare_cells,spare_cells,flow/spares/insert.tcl flow/spares/mix.tcl flow/spares/sites_kgen_top.tcl $(TOP_DIR)/5_scan_stitch.odb))
-$(eval $(call top_stage,6_detail_place,detail_place,constraints/kgen_top_func.sdc $(TOP_DIR)/5_spare_cells.odb))
+$(eval $(call top_stage,1_floorplan,floorplan,build/synth/kgen_top_base/netlist.v constraints/kgen_top_func.sdc))
+$(eval $(call top_stage,2_grid,power_grid,$(TOP_BASE_DIR)/1_floorplan.odb))
+$(eval $(call top_stage,3_scan_swap,scan_swap,$(TOP_BASE_DIR)/2_grid.odb))
+$(eval $(call top_stage,4_global_place,global_place,constraints/kgen_top_func.sdc $(TOP_BASE_DIR)/3_scan_swap.odb))
+$(eval $(call top_stage,5_scan_stitch,scan_stitch,constraints/kgen_top_func.sdc $(TOP_BASE_DIR)/4_global_place.odb))
+$(eval $(call top_stage,5_spare_cells,spare_cells,flow/spares/insert.tcl flow/spares/mix.tcl flow/spares/sites_kgen_top.tcl $(TOP_BASE_DIR)/5_scan_stitch.odb))
+$(eval $(call top_stage,6_detail_place,detail_place,constraints/kgen_top_func.sdc $(TOP_BASE_DIR)/5_spare_cells.odb))
 
 # From the clock tree on, each session holds the SS and FF corners.
 TOP_FAST := $(VIEW_DIR)/kgen_partition_ff.lib macros/lookaside_phy/lookaside_phy_ff.lib
 
-$(eval $(call top_stage,7_clock_tree,clock_tree,$(TOP_FAST) constraints/kgen_top_func.sdc $(TOP_DIR)/6_detail_place.odb))
-$(eval $(call top_stage,8_global_route,global_route,$(TOP_FAST) constraints/kgen_top_func.sdc $(TOP_DIR)/7_clock_tree.odb))
-$(eval $(call top_stage,9_detail_route,detail_route,$(TOP_FAST) constraints/kgen_top_func.sdc $(TOP_DIR)/8_global_route.odb))
+$(eval $(call top_stage,7_clock_tree,clock_tree,$(TOP_FAST) constraints/kgen_top_func.sdc $(TOP_BASE_DIR)/6_detail_place.odb))
+$(eval $(call top_stage,8_global_route,global_route,$(TOP_FAST) constraints/kgen_top_func.sdc $(TOP_BASE_DIR)/7_clock_tree.odb))
+$(eval $(call top_stage,9_detail_route,detail_route,$(TOP_FAST) constraints/kgen_top_func.sdc $(TOP_BASE_DIR)/8_global_route.odb))
 
-# Fill, then the database, DEF, netlist and parasitics that are handed off
-$(TOP_DIR)/stamps/final.sha256: $(TOP_FLOW)/final.tcl $(TOP_COMMON) $(TOP_FAST) constraints/kgen_top_func.sdc \
-                                $(TOP_DIR)/10_eco.odb FORCE
+# Fill, then the base's database, DEF, netlist and parasitics
+$(TOP_BASE_DIR)/stamps/final.sha256: $(TOP_FLOW)/final.tcl $(TOP_COMMON) $(TOP_FAST) constraints/kgen_top_func.sdc \
+                                     $(TOP_BASE_DIR)/10_eco.odb FORCE
 	$(write_stamp)
 
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/stamps/final.sha256
-	@echo "final of kgen_top"
-	@mkdir -p $(TOP_DIR)/logs
-	@PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) $(TOP_FLOW)/final.tcl > $(TOP_DIR)/logs/final.log 2>&1 \
-	    || { tail -20 $(TOP_DIR)/logs/final.log; exit 1; }
-	@grep -E "^(Setup at|Hold at|Design area)" $(TOP_DIR)/logs/final.log || true
+$(TOP_BASE_DIR)/final.odb $(TOP_BASE_DIR)/final.def $(TOP_BASE_DIR)/final.v $(TOP_BASE_DIR)/final.spef &: \
+        $(TOP_BASE_DIR)/stamps/final.sha256
+	@echo "final of kgen_top, base"
+	@mkdir -p $(TOP_BASE_DIR)/logs
+	@PLATFORM_DIR=$(PLATFORM_DIR) TOP_BUILD_DIR=$(TOP_BASE_DIR) $(PNR_RUN) $(TOP_FLOW)/final.tcl \
+	    > $(TOP_BASE_DIR)/logs/final.log 2>&1 || { tail -20 $(TOP_BASE_DIR)/logs/final.log; exit 1; }
+	@grep -E "^(Setup at|Hold at|Design area)" $(TOP_BASE_DIR)/logs/final.log || true
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -137,45 +141,47 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/stamps/gds.sha256
 
 # The drop estimate reads the placed top with its bumps; it is a report, so
 # no stage waits for it.
-$(TOP_DIR)/reports/6_detail_place.ir.rpt: $(TOP_DIR)/6_detail_place.odb $(TOP_FLOW)/ir_estimate.tcl $(TOP_FLOW)/settings.tcl
-	@PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) $(TOP_FLOW)/ir_estimate.tcl > $(TOP_DIR)/logs/ir_estimate.log 2>&1 \
-	    || { tail -20 $(TOP_DIR)/logs/ir_estimate.log; exit 1; }
+$(TOP_BASE_DIR)/reports/6_detail_place.ir.rpt: $(TOP_BASE_DIR)/6_detail_place.odb $(TOP_FLOW)/ir_estimate.tcl \
+                                              $(TOP_FLOW)/settings.tcl
+	@PLATFORM_DIR=$(PLATFORM_DIR) TOP_BUILD_DIR=$(TOP_BASE_DIR) $(PNR_RUN) $(TOP_FLOW)/ir_estimate.tcl \
+	    > $(TOP_BASE_DIR)/logs/ir_estimate.log 2>&1 || { tail -20 $(TOP_BASE_DIR)/logs/ir_estimate.log; exit 1; }
 	@cat $@
 
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
 
-# $(1) picture, $(2) stage
+# $(1) picture, $(2) layout without its extension
 define top_picture
-$(TOP_PICTURES)/kgen_top_$(1).png: $(TOP_DIR)/$(2).def $(TOP_FLOW)/picture.tcl
-	@mkdir -p $$(@D)
-	@PICTURE_KIND=$(1) PICTURE_DEF=$(TOP_DIR)/$(2).def PICTURE=$$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+$(TOP_PICTURES)/kgen_top_$(1).png: $(2).def $(TOP_FLOW)/picture.tcl
+	@mkdir -p $$(@D) $(TOP_DIR)/logs
+	@PICTURE_KIND=$(1) PICTURE_DEF=$(2).def PICTURE=$$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(VIEW_RUN) $(TOP_FLOW)/picture.tcl > $(TOP_DIR)/logs/$$(@F).log 2>&1 \
 	    || { tail -20 $(TOP_DIR)/logs/$$(@F).log; exit 1; }
 endef
 
-$(eval $(call top_picture,floorplan,2_grid))
-$(eval $(call top_picture,placed,6_detail_place))
-$(eval $(call top_picture,routed,final))
-$(eval $(call top_picture,routed_small,final))
-$(eval $(call top_picture,band,final))
+$(eval $(call top_picture,floorplan,$(TOP_BASE_DIR)/2_grid))
+$(eval $(call top_picture,placed,$(TOP_BASE_DIR)/6_detail_place))
+$(eval $(call top_picture,routed,$(TOP_DIR)/final))
+$(eval $(call top_picture,routed_small,$(TOP_DIR)/final))
+$(eval $(call top_picture,band,$(TOP_DIR)/final))
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
-floorplan-top: $(TOP_DIR)/2_grid.odb
-place-top: $(TOP_DIR)/6_detail_place.odb
-clock-tree-top: $(TOP_DIR)/7_clock_tree.odb
-route-top: $(TOP_DIR)/9_detail_route.odb
+floorplan-top: $(TOP_BASE_DIR)/2_grid.odb
+place-top: $(TOP_BASE_DIR)/6_detail_place.odb
+clock-tree-top: $(TOP_BASE_DIR)/7_clock_tree.odb
+route-top: $(TOP_BASE_DIR)/9_detail_route.odb
+base-top: $(TOP_BASE_DIR)/final.def
 final-top: $(TOP_DIR)/final.gds
 pictures-top: $(TOP_PICTURES)/kgen_top_floorplan.png $(TOP_PICTURES)/kgen_top_placed.png \
               $(TOP_PICTURES)/kgen_top_routed.png $(TOP_PICTURES)/kgen_top_routed_small.png \
               $(TOP_PICTURES)/kgen_top_band.png
-ir-top: $(TOP_DIR)/reports/6_detail_place.ir.rpt
+ir-top: $(TOP_BASE_DIR)/reports/6_detail_place.ir.rpt
 
 # Bump feed points of the top's sign-off, from the drop estimate's sources
 .PHONY: power-sources-top
-power-sources-top: $(TOP_DIR)/reports/6_detail_place.ir.rpt
-	@python3 scripts/write_power_sources.py $(TOP_DIR)/reports signoff/kgen_top_power.toml
+power-sources-top: $(TOP_BASE_DIR)/reports/6_detail_place.ir.rpt
+	@python3 scripts/write_power_sources.py $(TOP_BASE_DIR)/reports signoff/kgen_top_power.toml

@@ -16,8 +16,8 @@ proc setting {name default} {
 # ----------------------------------------------------------------------------
 
 set platform_dir    [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
-set build_dir       [setting TOP_BUILD_DIR     $root/build/kgen_top]
-set netlist         [setting TOP_NETLIST       $root/build/synth/kgen_top/netlist.v]
+set build_dir       [setting TOP_BUILD_DIR     $root/build/kgen_top_base]
+set netlist         [setting TOP_NETLIST       $root/build/synth/kgen_top_base/netlist.v]
 set sdc_file        [setting TOP_SDC           $root/constraints/kgen_top_func.sdc]
 set view_dir        [setting VIEW_DIR          $root/build/views]
 set partition_lef   $view_dir/kgen_partition.lef
