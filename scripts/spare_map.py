@@ -15,6 +15,7 @@ SPARE = re.compile(r"^spare_(c\d+)_([a-z][a-z0-9]*)_(\d+)$")
 FLOP_KIND = "flop"
 CLOCK_PIN = "CLK"
 TIE_CELL = re.compile(r"^TIE(LO|HI)")
+USED_COLUMNS = ("instance", "cluster", "function", "pin", "net")
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 TURNED = {"E", "W", "FE", "FW"}
 COMPONENT_KEYS = {"SOURCE", "EEQMASTER", "MASKSHIFT", "HALO", "ROUTEHALO", "WEIGHT", "REGION",
@@ -33,6 +34,39 @@ def def_name(name):
 def spare_key(name):
     cluster, kind, number = SPARE.match(name).groups()
     return cluster, kind, int(number)
+
+
+def tie_name(spare, pin):
+    return f"{spare}_tie_{pin}"
+
+
+# -----------------------------------------------------------------------------
+# Used spares
+# -----------------------------------------------------------------------------
+
+def read_used(path):
+    """Cluster, function and pin nets of each spare that a change has used."""
+    used = {}
+    with open(path) as table:
+        for number, line in enumerate(table, 1):
+            line = line.rstrip("\n")
+            if line.startswith("#"):
+                continue
+            fields = line.split("\t")
+            if len(fields) != len(USED_COLUMNS) or not all(fields) or any(" " in field for field in fields):
+                raise InputError(f"{path}:{number}: used-spare line not read: {line}")
+            instance, cluster, function, pin, net = fields
+            spare = used.setdefault(instance, {"cluster": cluster, "function": function,
+                                               "pins": {}, "line": number})
+            if (spare["cluster"], spare["function"]) != (cluster, function):
+                raise InputError(f"{path}:{number}: {instance} listed under {cluster} {function}, "
+                                 f"line {spare['line']} says {spare['cluster']} {spare['function']}")
+            if pin in spare["pins"]:
+                raise InputError(f"{path}:{number}: {instance}/{pin} listed twice")
+            spare["pins"][pin] = net
+    if not used:
+        raise InputError(f"{path}: no used spare in the list")
+    return used
 
 
 # -----------------------------------------------------------------------------
@@ -233,7 +267,7 @@ def pin_nets(layout):
 # Map
 # -----------------------------------------------------------------------------
 
-def spare_rows(layout, masters):
+def spare_rows(layout, masters, used):
     units = layout["units"]
     components = layout["components"]
     nets = pin_nets(layout)
@@ -255,13 +289,19 @@ def spare_rows(layout, masters):
             if kind == FLOP_KIND and pin == CLOCK_PIN:
                 inputs.append(f"{pin}=clock:{def_name(net) if net else 'open'}")
                 continue
-            if net is None:
-                inputs.append(f"{pin}=open")
+            others = [] if net is None else [instance for instance, _ in layout["nets"][net] if instance != name]
+            if (len(others) == 1 and others[0] in components
+                    and TIE_CELL.match(components[others[0]]["master"])):
+                inputs.append(f"{pin}={others[0]}")
                 continue
-            others = [instance for instance, _ in layout["nets"][net] if instance != name]
-            tie = (len(others) == 1 and others[0] in components
-                   and TIE_CELL.match(components[others[0]]["master"]))
-            inputs.append(f"{pin}={others[0]}" if tie else f"{pin}=net:{def_name(net)}")
+            entry = f"{pin}=open" if net is None else f"{pin}=net:{def_name(net)}"
+
+            # An input taken off its tie keeps the tie cell, which a used spare
+            # leaves in place with its output open.
+            own_tie = components.get(tie_name(name, pin))
+            if own_tie is not None and TIE_CELL.match(own_tie["master"]):
+                entry += f";{tie_name(name, pin)}"
+            inputs.append(entry)
 
         outputs = []
         for pin in signal_pins(master, "OUTPUT"):
@@ -271,7 +311,8 @@ def spare_rows(layout, masters):
         rows.append((spare_key(name), [
             cluster, name, component["master"],
             f"{(left + right) / (2 * units):.4f}", f"{(bottom + top) / (2 * units):.4f}",
-            component["orient"], ",".join(inputs), ",".join(outputs) or "-"]))
+            component["orient"], ",".join(inputs), ",".join(outputs) or "-",
+            used[name]["function"] if name in used else "-"]))
     rows.sort()
     return [row for _, row in rows]
 
@@ -281,6 +322,7 @@ def main():
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--source", required=True, help="what the layout is, such as its commit")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--used", help="spares used by a change, one line for each pin")
     parser.add_argument("--platform-dir",
                         default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     arguments = parser.parse_args()
@@ -288,18 +330,25 @@ def main():
     try:
         masters = read_lefs(kit_lefs(arguments.platform_dir))
         layout = read_def(arguments.def_file)
-        rows = spare_rows(layout, masters)
+        used = read_used(arguments.used) if arguments.used else {}
+        rows = spare_rows(layout, masters, used)
     except (InputError, OSError) as error:
         sys.exit(f"spare_map.py: {error}")
     if not rows:
         sys.exit(f"spare_map.py: {arguments.def_file} holds no spare cell")
+    unknown = sorted(set(used) - {row[1] for row in rows})
+    if unknown:
+        sys.exit(f"spare_map.py: {arguments.used} names {', '.join(unknown)}, no spare of {arguments.def_file}")
 
     header = [
         f"# Spare-cell map of {layout['design']}",
         f"# Generated by scripts/spare_map.py from {arguments.def_file} ({arguments.source}).",
         "# Written again only by that script, never by hand.",
         "# Centres in um. An input names its tie cell, a flop's clock its net.",
-        "# " + "\t".join(["cluster", "instance", "cell", "x", "y", "orient", "inputs", "outputs"]),
+        "# An input off its tie names its net, then after ';' the tie cell left open.",
+        (f"# Use names the function that a change gave the spare, from {arguments.used}, or - if unused."
+         if arguments.used else "# Use is - for every spare, since no change has used one."),
+        "# " + "\t".join(["cluster", "instance", "cell", "x", "y", "orient", "inputs", "outputs", "use"]),
     ]
     Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
     with open(arguments.out, "w") as table:
@@ -307,7 +356,9 @@ def main():
 
     clusters = len({row[0] for row in rows})
     ties = sum(1 for row in rows for entry in row[6].split(",") if re.match(r"^\w+=spare_", entry))
-    print(f"Spare map {arguments.out}: {layout['design']}, {clusters} clusters, {len(rows)} spares, {ties} ties")
+    taken = sum(1 for row in rows if row[8] != "-")
+    print(f"Spare map {arguments.out}: {layout['design']}, {clusters} clusters, {len(rows)} spares, "
+          f"{ties} ties, {taken} used")
 
 
 if __name__ == "__main__":

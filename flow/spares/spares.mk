@@ -16,6 +16,10 @@ FORCE:
 SPARE_BUILD_kgen_partition := $(PARTITION_BUILD)
 SPARE_BUILD_kgen_top       := $(TOP_BUILD)
 
+# Spares that the top's metal-only change has used. The partition has no
+# such list.
+SPARE_USED_kgen_top := flow/kgen_top/spare_eco_used.tsv
+
 # ----------------------------------------------------------------------------
 # Maps
 # ----------------------------------------------------------------------------
@@ -27,7 +31,7 @@ SPARE_SOURCE ?= commit $(or $(shell git rev-parse --short=12 HEAD 2>/dev/null),u
 
 # $(1) level
 define spare_map_rule
-$(SPARE_MAP_DIR)/stamps/$(1).sha256: scripts/spare_map.py FORCE
+$(SPARE_MAP_DIR)/stamps/$(1).sha256: scripts/spare_map.py $(SPARE_USED_$(1)) FORCE
 	@mkdir -p $$(@D)
 	@sha256sum $$(filter-out FORCE,$$^) $(SPARE_BUILD_$(1))/final.def > $$@.new \
 	    || { rm -f $$@.new; echo "FAIL no layout $(SPARE_BUILD_$(1))/final.def for the $(1) map"; exit 1; }
@@ -35,7 +39,7 @@ $(SPARE_MAP_DIR)/stamps/$(1).sha256: scripts/spare_map.py FORCE
 
 $(SPARE_MAP_DIR)/$(1).tsv: $(SPARE_MAP_DIR)/stamps/$(1).sha256
 	@PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/spare_map.py $(SPARE_BUILD_$(1))/final.def \
-	    --source "$(SPARE_SOURCE)" --out $$@
+	    --source "$(SPARE_SOURCE)" --out $$@ $(if $(SPARE_USED_$(1)),--used $(SPARE_USED_$(1)))
 endef
 
 $(foreach level,kgen_partition kgen_top,$(eval $(call spare_map_rule,$(level))))
@@ -69,7 +73,7 @@ SPARE_BASE_kgen_partition  := 2217.9
 SPARE_BOUND_kgen_top       := 30
 SPARE_BASE_kgen_top        := 3171.2
 
-SPARE_OPTIONS_kgen_top := --lef $(SPARE_BLOCKS) --keepout u_phy 4
+SPARE_OPTIONS_kgen_top := --lef $(SPARE_BLOCKS) --keepout u_phy 4 --used $(SPARE_USED_kgen_top)
 
 # $(1) level, $(2) target suffix
 define spare_check_rule
