@@ -154,6 +154,41 @@ package kgen_model_pkg;
     endfunction
 
     // ========================================================================
+    // Spine registers
+    // ========================================================================
+
+    localparam logic [11:0] KGEN_ID    = 12'h000;
+    localparam logic [11:0] TWR_STATUS = 12'h004;
+    localparam logic [11:0] TWR_CMD    = 12'h008;
+    localparam logic [11:0] TWR_DATA0  = 12'h010;
+
+    localparam logic [31:0] KGEN_ID_VALUE = 32'h4B47_0101;
+
+    function automatic bit is_twr_data(logic [11:0] address);
+        return address[11:4] == TWR_DATA0[11:4];
+    endfunction
+
+    function automatic bit is_twr_command(logic [11:0] address);
+        return address[11:2] == TWR_CMD[11:2];
+    endfunction
+
+    // Refused after a write to ADDRESS that ended with pslverr ERROR. On
+    // TWR_CMD and the data registers an error means that busy was 1.
+    function automatic bit refused_after_write(bit refused, logic [11:0] address, bit error);
+        if (!is_twr_data(address) && !is_twr_command(address))
+            return refused;
+        if (error)
+            return 1'b1;
+        if (is_twr_command(address))
+            return 1'b0;
+        return refused;
+    endfunction
+
+    function automatic logic [31:0] status_word(int unsigned completed, bit refused, bit busy);
+        return {16'(completed), 14'd0, refused, busy};
+    endfunction
+
+    // ========================================================================
     // Test boundary
     // ========================================================================
 

@@ -593,15 +593,10 @@ package kgen_env_pkg;
     // APB driver
     // ========================================================================
 
-    localparam logic [11:0] KGEN_ID     = 12'h000;
-    localparam logic [11:0] TWR_STATUS  = 12'h004;
-    localparam logic [11:0] TWR_CMD     = 12'h008;
-    localparam logic [11:0] TWR_DATA0   = 12'h010;
     localparam logic [11:0] PHY_ID      = 12'h800;
     localparam logic [11:0] PHY_SCRATCH = 12'h804;
 
-    localparam logic [31:0] KGEN_ID_VALUE = 32'h4B47_0100;
-    localparam logic [31:0] PHY_ID_VALUE  = 32'h4C50_4859;
+    localparam logic [31:0] PHY_ID_VALUE = 32'h4C50_4859;
 
     class kgen_apb_driver;
         virtual kgen_bench_if bus;
@@ -617,11 +612,13 @@ package kgen_env_pkg;
         longint               command_edge;
         int                   refusals;
 
-        // Mirror of the staged write and status
+        // Mirror of the staged write and status. A core reset changes
+        // none of it, an APB reset clears it all.
         logic [31:0]          staged [4];
         logic [31:0]          command;
         int unsigned          completed;
         bit                   busy;
+        bit                   refused;
 
         function new(virtual kgen_bench_if bus, kgen_scoreboard sb, longint unsigned seed);
             this.bus       = bus;
@@ -640,6 +637,7 @@ package kgen_env_pkg;
             command   = 32'd0;
             completed = 0;
             busy      = 1'b0;
+            refused   = 1'b0;
         endfunction
 
         // One transfer; it starts in the current cycle when the bus has just
@@ -674,6 +672,8 @@ package kgen_env_pkg;
             end
             read_data = bus.apb_prdata;
             error     = bus.apb_pslverr;
+            if (write && bus.apb_pready === 1'b1)
+                refused = refused_after_write(refused, address, error);
             @(posedge bus.pclk);
             last_end   = $realtime;
             last_waits = waits;
@@ -731,7 +731,11 @@ package kgen_env_pkg;
         endtask
 
         function logic [31:0] status_value();
-            return {16'(completed), 15'd0, busy};
+            return status_word(completed, refused, busy);
+        endfunction
+
+        function bit status_flags_wrong(logic [31:0] data);
+            return data[15:2] !== 14'd0 || data[1] !== refused;
         endfunction
 
         // Poll TWR_STATUS until the launched write is seen complete.
@@ -742,8 +746,9 @@ package kgen_env_pkg;
             forever begin
                 read(TWR_STATUS, data, error);
                 polls++;
-                if (error || data[15:1] != 0) begin
-                    kgen_report::error($sformatf("TWR_STATUS read %h, pslverr %b", data, error));
+                if (error || status_flags_wrong(data)) begin
+                    kgen_report::error($sformatf("TWR_STATUS read %h, pslverr %b, refused expected %b",
+                                                 data, error, refused));
                     return;
                 end
                 if (data[0] && data[31:16] == 16'(completed)) begin
@@ -764,20 +769,6 @@ package kgen_env_pkg;
                     data, completed));
                 return;
             end
-        endtask
-
-        // Wait for busy to fall and take the count as read.
-        task settle();
-            logic [31:0] data;
-            bit          error;
-            int          polls = 0;
-            do begin
-                read(TWR_STATUS, data, error);
-                polls++;
-            end while (data[0] === 1'b1 && polls < 400);
-            completed = data[31:16];
-            busy      = 1'b0;
-            sb.write_complete(last_end);
         endtask
 
         function int data_words(int table_id);

@@ -628,12 +628,16 @@ package kgen_test_pkg;
         //   Cleared registers
         // ====================================================================
 
-        // Stage data, scratch and one completed write before a reset.
+        // Stage data, scratch, one completed write and refused before a
+        // reset. The data write right after the command is refused, since
+        // the handshake alone takes longer than one transfer.
         task fill_registers();
             for (int i = 0; i < 4; i++)
                 apb.write_expect(TWR_DATA0 + 12'(4*i), 32'(random.next()) | 32'h1, 1'b0);
             apb.write_expect(PHY_SCRATCH, 32'(random.next()) | 32'h1, 1'b0);
-            table_change(6);
+            table_change(6, 1'b0);
+            apb.write_expect(TWR_DATA0 + 12'hC, 32'hBAD2_0000, 1'b1);
+            apb.wait_complete();
         endtask
 
         // APB reset alone. The access under test starts its setup phase in
@@ -735,7 +739,7 @@ package kgen_test_pkg;
             if (write_in_flight) begin
                 env.pclk_cycles(10);
                 apb.read(TWR_STATUS, data, error);
-                if (data[0] !== 1'b0 || data[31:16] > 1)
+                if (data[15:0] !== 16'd0 || data[31:16] > 1)
                     kgen_report::error($sformatf("APB reset with a write in flight: TWR_STATUS %h", data));
                 apb.completed = data[31:16];
                 begin
@@ -813,6 +817,7 @@ package kgen_test_pkg;
         // apb_errors
         //   R7: writes while busy in reset
         //   PSLVERR and unmapped ranges
+        //   Refused bit of TWR_STATUS
         //   PHY register port
         // ====================================================================
 
@@ -822,11 +827,53 @@ package kgen_test_pkg;
             apb.read_expect(TWR_CMD, apb.command, 1'b0);
         endtask
 
+        // Writes that end with PSLVERR for another reason than busy
+        task other_refusals();
+            logic [11:0] addresses [6] = '{KGEN_ID, TWR_STATUS, 12'h0FC, 12'h7FC, 12'hC00, 12'h808};
+            foreach (addresses[i])
+                apb.write_expect(addresses[i], 32'hFFFF_FFFF, 1'b1);
+        endtask
+
+        // A write to TWR_CMD or a data register right after an accepted
+        // command is refused and sets refused. Before each, a completed
+        // table write shows refused cleared by its command, and the status
+        // reads while busy show it still at 0.
+        task refused_cases();
+            logic [11:0] targets [5] = '{TWR_CMD, TWR_DATA0, TWR_DATA0 + 12'h4, TWR_DATA0 + 12'h8,
+                                         TWR_DATA0 + 12'hC};
+            foreach (targets[i]) begin
+                apb.table_write(6, 8'(i), 128'd0);
+                apb.table_write(7, 8'(i), 128'd0, 1'b0);
+                apb.write_expect(targets[i], 32'hBAD0_0000 + 32'(i), 1'b1);
+                apb.wait_complete();
+                check_staged();
+            end
+        endtask
+
+        // Refused, left at 1 by the last case, holds through reads, accepted
+        // data and PHY writes, writes refused for another reason and a core
+        // reset, and the next accepted command clears it.
+        task refused_held();
+            repeat (3)
+                apb.read_expect(TWR_STATUS, apb.status_value(), 1'b0);
+            apb.read_expect(KGEN_ID, KGEN_ID_VALUE, 1'b0);
+            apb.read_expect(PHY_ID, PHY_ID_VALUE, 1'b0);
+            apb.read_expect(12'h00C, 32'd0, 1'b1);
+            apb.read_expect(TWR_STATUS, apb.status_value(), 1'b0);
+            other_refusals();
+            apb.read_expect(TWR_STATUS, apb.status_value(), 1'b0);
+            for (int i = 0; i < 4; i++)
+                apb.write_expect(TWR_DATA0 + 12'(4*i), 32'hC1A0_0000 + 32'(i), 1'b0);
+            apb.write_expect(PHY_SCRATCH, 32'h5A5A_1234, 1'b0);
+            apb.read_expect(TWR_STATUS, apb.status_value(), 1'b0);
+            env.core_reset(8);
+            apb.read_expect(TWR_STATUS, apb.status_value(), 1'b0);
+            apb.table_write(6, 8'hEE, 128'd0);
+        endtask
+
         task apb_errors();
             logic [11:0] unmapped [$];
             logic [31:0] scratch = 32'h5A5A_1234;
-            logic [31:0] status;
-            bit          error;
             program_tables(1'b0);
             env.set_modes(MODE_RANDOM, 40);
 
@@ -883,41 +930,20 @@ package kgen_test_pkg;
             apb.read_expect(TWR_CMD, 32'h0000_5707, 1'b0);
             apb.wait_complete();
 
-            // A write while busy; it is known to be busy when the status
-            // read after it still shows the table write under way.
-            for (int attempt = 0; attempt < 3; attempt++) begin
-                int unsigned count_before = apb.completed;
-                logic [31:0] staged_before [4];
-                logic [31:0] command_before;
-                logic [11:0] address = attempt == 4 ? TWR_CMD : TWR_DATA0 + 12'(4*attempt);
-                logic [31:0] value = attempt == 4 ? 32'h0000_0106 : 32'hBAD0_0000 + 32'(attempt);
-                apb.table_write(TABLE_NEXT_HEADER, env.pool.next_headers[attempt % 3],
-                                128'(attempt + 3), 1'b0);
-                staged_before  = apb.staged;
-                command_before = apb.command;
-                apb.write(address, value, error);
-                apb.read(TWR_STATUS, status, error);
-                if (status[0] === 1'b1 && status[31:16] == 16'(count_before)) begin
-                    if (apb.staged != staged_before || apb.command != command_before)
-                        kgen_report::error($sformatf("write of %h while busy gave no pslverr", address));
-                    check_staged();
-                    apb.wait_complete();
-                end
-                else begin
-                    kgen_report::note("table write done before the status read; attempt not counted");
-                    apb.settle();
-                    check_staged();
-                end
-            end
+            // Refused, each register that refuses a write while busy on its own
+            refused_cases();
+            refused_held();
 
-            // Writes while busy, made certain by a core reset
+            // Writes while busy, made certain by a core reset. Writes
+            // refused for another reason leave refused at 0 even then.
             fork
-                env.core_reset(450, 1'b1);
+                env.core_reset(650, 1'b1);
                 begin
-                    logic [31:0] staged_before [4];
                     env.pclk_cycles(2);
                     apb.table_write(TABLE_NEXT_HEADER, env.pool.next_headers[0], 128'h9, 1'b0);
-                    staged_before = apb.staged;
+                    apb.read_expect(TWR_STATUS, apb.status_value(), 1'b0);
+                    other_refusals();
+                    apb.read_expect(TWR_STATUS, apb.status_value(), 1'b0);
                     apb.write_expect(TWR_DATA0, 32'hBAD1_0000, 1'b1);
                     apb.write_expect(TWR_DATA0 + 12'h4, 32'hBAD1_0001, 1'b1);
                     apb.write_expect(TWR_DATA0 + 12'h8, 32'hBAD1_0002, 1'b1);
