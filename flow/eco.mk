@@ -88,6 +88,9 @@ $(BASE_RTL_DIR)/sources.sha256: $(BASE_PATCHES) $(wildcard rtl/*.sv) FORCE
 # both modes, and the GDS rule of top.mk streams its DEF.
 .PRECIOUS: $(SPARE_ECO_DIR)/stamps/11_spare_eco.sha256 $(SPARE_ECO_DIR)/stamps/12_eco_timing.sha256
 
+# The base's scan stitch writes its chain list beside its database.
+$(SPARE_ECO_BASE)/scan_chains.txt: $(SPARE_ECO_BASE)/5_scan_stitch.odb ;
+
 $(SPARE_ECO_DIR)/stamps/11_spare_eco.sha256: flow/kgen_top/spare_eco.tcl flow/kgen_top/spare_eco_map.tcl \
         flow/kgen_top/spare_eco_used.tsv flow/kgen_top/eco_wire_diff.py flow/spares/mix.tcl $(TOP_COMMON) \
         $(SPARE_ECO_BASE)/final.odb $(SPARE_ECO_BASE)/final.def $(SPARE_ECO_BASE)/scan_chains.txt FORCE
