@@ -121,3 +121,23 @@ B8   The plan's buffer size was that of BUFx3     low      figures corrected; th
 B9   The plan's port count did not add up         low      recounted from the netlist: 1,779 signal  electrical check of the
                                                            ports, every switching port buffered      top (runs 10, 19)
 ==== ============================================ ======== ========================================= ==========================
+
+4 Change of release 1.2
+=======================
+
+Release 1.2 changes the APB register block after RTL freeze (specification,
+section 12), and the row below gives the case that it answers and its
+reason. This change had no separate review of the kind in sections 1 to 3:
+the row states the case and what was run against the fix.
+
+==== ============================================ ======== ========================================= ==========================
+ID   Failing case                                 Severity Fix                                       Covered by
+==== ============================================ ======== ========================================= ==========================
+C1   Behind an APB bridge that drops PSLVERR, a   medium   TWR_STATUS bit 1 (refused), set by a      ``test=apb_errors`` at RTL
+     TWR_CMD or TWR_DATA write refused while               TWR_CMD or TWR_DATA write refused while   and on the changed netlist
+     busy is lost without trace, and the                   busy, cleared by the next accepted        (gate-level simulation);
+     driver goes on as if the table write had              TWR_CMD write; KGEN_ID 0x4B470101 tells   equivalence of the changed
+     been made                                             parts with the bit from those without;    layout with the changed
+                                                           made in metal from the top's spares       RTL; frozen-layer check
+                                                                                                     against release 1.1
+==== ============================================ ======== ========================================= ==========================

@@ -221,7 +221,9 @@ launched by the command register. The command crosses to ``clk`` by a
 four-phase handshake of two synchronized bits, is broadcast to the four
 partitions with the staged data, and completes when all four ``twr_done``
 pulses have been seen. The data registers hold still while the request is
-high, which qualifies the data crossing.
+high, which qualifies the data crossing. From release 1.2, TWR_STATUS also
+records a write refused while busy (the refused bit), which section 12
+adds in metal from the top's spares.
 
 4.4 Test boundary
 -----------------
@@ -261,7 +263,8 @@ Scan uses SDFH flops, which have only an inverted output, so chains invert.
 Chains stay within one clock domain, are at most about 600 flops long and
 never end on a synchronizer's first stage. A partition has eight chains, which
 reach top ports above it. The spine has seven ``clk`` chains and one
-``pclk`` chain.
+``pclk`` chain, which holds the refused register of release 1.2 (section
+12.4).
 
 5.3 Clock gating
 ----------------
@@ -481,6 +484,10 @@ The partition's budgets were revised after the freeze (section 9.2), and its
 netlist came out 0.4% smaller. The partition keeps the frozen core, so its
 starting utilization is 52.8%, inside the 1% margin.
 
+Release 1.2 changes the RTL of the APB register block after the freeze. Its
+reason is the change request of section 12: a driver behind an APB bridge
+that drops PSLVERR cannot see a write refused while busy.
+
 The frozen top outline had no row above the partitions, so the ports that
 stand over them met the partition pins with no buffer, and the sign-off
 electrical check failed on 1,392 unbuffered ports. The outline was revised at
@@ -638,3 +645,182 @@ aside, so that a cluster stays about 4 x 1 um. Spare gates, the spare clock
 gate, the ties and the tie nets are kept from repair (dont_touch). Spare
 flops are left free, because the tree builder must move their clock pins
 onto its leaf buffers, and it stops on a flop that it may not change.
+
+12 Metal-only change of release 1.2
+===================================
+
+Release 1.2 adds the refused bit to TWR_STATUS and sets the layout revision
+in KGEN_ID to 0x01 (interface description, sections 4.2 and 4.3). Behind
+some APB bridges PSLVERR does not reach software, and a driver there could
+not tell that a staged or command write was dropped while busy. Both parts
+lie in the spine's APB register block. The change is made at the top level
+alone, in metal and vias, from the top's spares on release 1.1's routed
+database. The partition does not change.
+
+12.1 Base
+---------
+
+``rtl/`` holds the design with the change, which the testbench, the
+synthesized netlist that sign-off compares with and the sign-off rtl check
+read. The change itself stands as a patch against release 1.1's RTL in
+``eco/refused_bit.patch``. The flow takes the patch out of a copy of
+``rtl/`` (``make base-rtl``), synthesizes that copy into
+``build/synth/kgen_top_base`` and builds the top's stages from it in
+``build/kgen_top_base`` (``make base-top``). Before the change stage runs, it
+checks that the base's final DEF has the SHA-256 of release 1.1's top DEF
+in that release's hand-off manifest,
+3515bc9fbbe18df9872c440284f04b2335b60921f11e32eb197cb7c0474a2a74, and stops
+on any other.
+
+A patch was chosen over a second copy of the released RTL because it is the
+change itself: it is what the review reads, and it stops applying if
+``rtl/`` moves under it, where a copy would drift unseen. The base is
+rebuilt rather than kept as a file, because the repository holds no layout,
+and because the rebuild shows that release 1.1 still builds from this tree.
+The base netlist comes out byte-identical to release 1.1's.
+
+The partition is not rebuilt differently: its flow, netlist and views are
+release 1.1's, and its final database, DEF, netlist, LEF and Liberty views
+come out byte-identical to release 1.1's. Its GDS differs only in the
+creation and modification times that the GDS writer puts in the file's
+header, so a rebuilt GDS has release 1.1's SHA-256 only once its time
+stamps are set back to release 1.1's time of writing.
+``scripts/gds_restamp.py`` does that in memory and gives the sum; the
+release record gives the time and the sum found.
+
+12.2 Logic
+----------
+
+The new register ``refused`` is set by a write that ends with PSLVERR on a
+writable address and cleared by an accepted TWR_CMD write. In terms of the
+APB block's signals its next state is
+
+    refused' = reset_n & (refused_write | refused & ~command_write)
+
+    refused_write = apb_psel & apb_penable & pready & apb_pwrite & pslverr
+                    & (select_command | select_data)
+
+On a writable address ``pslverr`` can only come from busy, and the two terms
+never meet, because an accepted write has no PSLVERR. ``apb_pready`` is
+``pready`` masked by ``reset_n``, so the set term carries the reset with
+it. Read data bit 1 takes ``refused`` when TWR_STATUS is read, and bit 0
+takes 1 when KGEN_ID is read.
+
+The gates are built on nets of release 1.1's netlist. Each read bit adds its
+term to an existing one through an exclusive OR: the new term is nonzero
+only for its own address, where every existing term of that bit is zero by
+its address decode, so XOR gives the same function as OR with one gate. The
+equivalence check proves the result against the changed RTL.
+
+12.3 Mapping
+------------
+
+The change takes 8 spares of cluster c19 and 3 of cluster c18, the two
+clusters beside the APB registers (c19 at 215 x 84 um, c18 at 212 x 99 um,
+next to the APB port buffers). The table lists each function, its spare and
+the nets of its pins. Nets named ``eco_*`` are new, the others are release
+1.1's.
+
+==================== ===================== ========================================= ======================
+Function             Spare                 Inputs                                    Output
+==================== ===================== ========================================= ======================
+refused register     ``spare_c19_flop_1``  D ``eco_refused_next``, CLK                 ``eco_refused_n``
+                                           ``clknet_leaf_7_pclk``, SE ``net2023``,   (QN)
+                                           SI ``_00113_``
+pslverr and          ``spare_c19_oai22_1`` ``_03573_`` (pslverr, QN) twice,          ``eco_refused_error``
+writable address                           ``_05522_`` (not TWR_CMD), ``net5110``
+                                           (not TWR_DATA)
+psel and penable     ``spare_c18_nand2_1`` ``net14``, ``net13``                      ``eco_refused_access_n``
+ready and pwrite     ``spare_c18_nand2_2`` ``net1398`` (apb_pready), ``net47``       ``eco_refused_write_n``
+end of a write       ``spare_c18_nor2_1``  ``eco_refused_access_n``,                 ``eco_refused_end``
+                                           ``eco_refused_write_n``
+refused write        ``spare_c19_nand2_1`` ``eco_refused_end``,                      ``eco_refused_set_n``
+                                           ``eco_refused_error``
+next state           ``spare_c19_oai22_2`` ``eco_refused_n``, ``net7283`` (reset or  ``eco_refused_next``
+                                           command write), ``eco_refused_set_n``
+                                           twice
+status read          ``spare_c19_nor2_1``  ``net7296`` (TWR_STATUS read, low),       ``eco_refused_read``
+                                           ``eco_refused_n``
+read data bit 1      ``spare_c19_xor2_1``  ``net7310`` (release 1.1's bit 1),        ``eco_prdata1_next``
+                                           ``eco_refused_read``
+KGEN_ID bit 0        ``spare_c19_xnor2_1`` ``_05539_`` (release 1.1's term),         ``eco_id_select``
+                                           ``_05601_`` (KGEN_ID read, low)
+scan polarity        ``spare_c19_inv_1``   ``eco_refused_n``                         ``eco_refused_scan``
+==================== ===================== ========================================= ======================
+
+Three pins of the base move to the new nets.
+
+============================================== ===== =============== ======================
+Pin                                            Pin   Was on          Now on
+============================================== ===== =============== ======================
+``u_spine.u_apb.apb_prdata[1]$_SDFF_PP0_``     D     ``net7310``     ``eco_prdata1_next``
+``_10923_`` (AO32, read data bit 0)            A2    ``_05539_``     ``eco_id_select``
+``u_spine.u_apb.data_words[50]$_DFFE_PP_``     SI    ``_00113_``     ``eco_refused_scan``
+============================================== ===== =============== ======================
+
+Each used input leaves its tie net; the tie cell stays in place with its
+output open. The spare flop's clock pin moves from ``clknet_leaf_26_clk`` to
+``clknet_leaf_7_pclk``, the leaf of the busy, pready and data registers
+around it. The ``pclk`` domain's reset is synchronous, so the register's
+reset is the ``reset_n`` term of its next-state logic, through
+``net7283`` and ``net1398``. No cell is added, removed, moved or resized,
+fill and ties included, and no hold fix was needed.
+
+The routed lengths that result, from the change stage's wire report, are
+below in um, for the new nets and for the base's nets that gained a pin
+(base, then changed). The longest, ``net47`` (``apb_pwrite``) at 33.42 um,
+is driven by its port buffer and meets timing without a spare buffer.
+
+=========================== ======= ======== =========================== ======= ========
+Net                         Base    Changed  Net                         Base    Changed
+=========================== ======= ======== =========================== ======= ========
+``net14`` (``apb_psel``)    12.83   30.86    ``eco_refused_end``         --      17.86
+``net47`` (``apb_pwrite``)  17.55   33.42    ``eco_prdata1_next``        --      12.32
+``net13`` (``apb_penable``) 6.71    22.31    ``eco_id_select``           --      11.93
+``net1398`` (pready)        6.84    22.28    ``eco_refused_scan``        --      4.39
+``_03573_`` (pslverr)       4.43    20.08    ``eco_refused_n``           --      4.28
+``net7283``                 7.74    21.61    ``eco_refused_read``        --      2.29
+``net7296``                 14.45   22.48    ``eco_refused_next``        --      1.46
+``_05601_``                 1.15    13.37    ``eco_refused_set_n``       --      0.90
+``net5110``                 4.56    15.04    ``eco_refused_write_n``     --      0.59
+``_05522_``                 2.91    13.24    ``eco_refused_error``       --      0.43
+``_05539_``                 0.38    11.32    ``eco_refused_access_n``    --      0.36
+``net2023``                 6.79    8.86     ``_00113_``                 4.91    3.64
+=========================== ======= ======== =========================== ======= ========
+
+12.4 Scan
+---------
+
+The register goes onto the ``pclk`` chain 39 between
+``u_spine.u_apb.data_words[48]$_DFFE_PP_`` and
+``u_spine.u_apb.data_words[50]$_DFFE_PP_``, about 3 um and 1 um away. Its SI
+takes the first flop's QN, and its QN reaches the second flop's SI through
+the spare inverter, so that the chain, now 279 flops long, still shifts from
+port to port without inversion. Its SE joins ``net2023``, the scan enable
+branch of the second flop. The change stage writes the chain description
+with the new register in its place, and the scan shift and capture
+simulations read it.
+
+12.5 Flow and judges
+--------------------
+
+The change is the flow stage ``11_spare_eco`` on the base's final database.
+It makes the connections of section 12.3 between ``global_route
+-start_incremental`` and ``-end_incremental``, with the wires of every net
+that lost or gained a pin destroyed first, and then runs detailed routing.
+It stops if a pin is not on the net that the mapping expects, if a cell
+moved, changed or went, or if the router leaves a violation. It writes the
+final database, DEF and netlist, the chain description and the list of
+used spares, which must equal the committed one that the spare check reads.
+Stage ``12_eco_timing`` extracts the parasitics and times the result at SS,
+TT and FF in both modes, with the paths that the change touched. The GDS is
+streamed from the final DEF as before.
+
+The top's sign-off judges the change with ``[frozen]`` against the rebuilt
+base DEF, keeping the base layers, placement, pins, pin order, outline and
+clock tree (the moved spare flop excepted), and with equiv against the
+changed RTL, synthesized. The spare check holds each used pin to its listed
+net and every unused spare to the rules of section 11.4. It also gives the
+amount and the distance figure of the unused spares alone; the distance
+rule of section 11.3 is not judged there, because the cells around the used
+clusters fall back to the next whole cluster.
