@@ -36,7 +36,7 @@ signoff: signoff-partition signoff-top own-checks
 signoff-partition: flow-partition
 	signoff run signoff/kgen_partition.toml -j 8
 
-signoff-top: flow-top phy-views | signoff-partition
+signoff-top: flow-top phy-views synth-top | signoff-partition
 	signoff run signoff/kgen_top.toml -j 8
 
 # The project's own checks of what the sign-off command does not judge:
