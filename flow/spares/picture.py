@@ -3,7 +3,9 @@
 # picture.py: placement picture with the spare clusters highlighted
 # ============================================================================
 """Draw a level's placement from its DEF: standard cells grey, macros dark,
-spares red and their tie cells orange, with each cluster's box outlined."""
+spares red and their tie cells orange, with each cluster's box outlined.
+Spares that a change used (--used, the list that the change stage writes)
+are blue, each with a blue frame around it. --window draws part of the die."""
 
 import argparse
 import re
@@ -56,7 +58,18 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--used", help="used-spare list: instance in the first column, # comments")
+    parser.add_argument("--window", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="part of the die to draw, in um")
     args = parser.parse_args()
+
+    used = set()
+    if args.used:
+        for line in Path(args.used).read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                used.add(line.split("\t")[0])
+        if not used:
+            sys.exit(f"{args.used}: no used spare")
 
     sizes = lef_sizes(args.lef)
     die, components = read_def(args.def_file)
@@ -65,9 +78,11 @@ def main():
     layout.dbu = 0.001
     top = layout.create_cell("picture")
     layers = {kind: layout.layer(number, 0) for number, kind in
-              enumerate(["die", "cell", "macro", "spare", "tie", "cluster"], start=1)}
+              enumerate(["die", "cell", "macro", "spare", "tie", "cluster", "used", "used_frame"],
+                        start=1)}
     top.shapes(layers["die"]).insert(db.DBox(*die))
     clusters = {}
+    drawn = set()
     for name, master, x, y, orient in components:
         if master not in sizes:
             sys.exit(f"no LEF size for {master}")
@@ -77,7 +92,13 @@ def main():
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         box = db.DBox(x, y, x + width, y + height)
-        if name.startswith(PREFIX):
+        if name in used:
+            kind = "used"
+            top.shapes(layers["used_frame"]).insert(box.enlarged(0.4, 0.4))
+            drawn.add(name)
+            cluster = name[len(PREFIX):].split("_")[0]
+            clusters[cluster] = clusters.get(cluster, db.DBox()) + box
+        elif name.startswith(PREFIX):
             kind = "tie" if "_tie_" in name else "spare"
             cluster = name[len(PREFIX):].split("_")[0]
             clusters[cluster] = clusters.get(cluster, db.DBox()) + box
@@ -86,6 +107,8 @@ def main():
         else:
             kind = "cell"
         top.shapes(layers[kind]).insert(box)
+    if used - drawn:
+        sys.exit(f"used spares not in {args.def_file}: {' '.join(sorted(used - drawn))}")
     for box in clusters.values():
         top.shapes(layers["cluster"]).insert(box.enlarged(0.5, 0.5))
 
@@ -97,7 +120,8 @@ def main():
     view.cellview(index).layout().assign(layout)
     view.cellview(index).cell = view.cellview(index).layout().top_cell()
     colours = {"die": ("#000000", False), "cell": ("#c8c8c8", True), "macro": ("#606060", True),
-               "spare": ("#e00000", True), "tie": ("#ff9a00", True), "cluster": ("#e00000", False)}
+               "spare": ("#e00000", True), "tie": ("#ff9a00", True), "cluster": ("#e00000", False),
+               "used": ("#0040ff", True), "used_frame": ("#0040ff", False)}
     for kind, (colour, filled) in colours.items():
         properties = lay.LayerPropertiesNode()
         properties.source = f"{layers[kind] + 1}/0@{index + 1}"
@@ -105,13 +129,18 @@ def main():
         properties.fill_color = int(colour[1:], 16)
         properties.frame_color = int(colour[1:], 16)
         properties.dither_pattern = 0 if filled else 1
-        properties.width = 2 if kind == "cluster" else 1
+        properties.width = 2 if kind in ("cluster", "used_frame") else 1
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
-    view.zoom_fit()
-    height = int(args.width * (die[3] - die[1]) / (die[2] - die[0]))
+    if args.window:
+        window = db.DBox(*args.window)
+        view.zoom_box(window)
+    else:
+        window = db.DBox(*die)
+        view.zoom_fit()
+    height = int(args.width * window.height() / window.width())
     view.save_image(args.out, args.width, height)
-    print(f"{len(clusters)} clusters drawn in {args.out}")
+    print(f"{len(clusters)} clusters, {len(drawn)} used spares drawn in {args.out}")
 
 
 if __name__ == "__main__":

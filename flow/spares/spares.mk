@@ -112,9 +112,20 @@ SPARE_PICTURE_LEFS_kgen_top       := $(SPARE_KIT_LEFS) $(VIEW_DIR)/kgen_partitio
 define spare_picture_rule
 $(SPARE_PICTURE_DIR)/$(1)_spares.png: $(SPARE_BUILD_$(1))/final.def flow/spares/picture.py
 	@mkdir -p $$(@D)
-	@python3 flow/spares/picture.py --def $$< --lef $(SPARE_PICTURE_LEFS_$(1)) --width 1600 --out $$@
+	@python3 flow/spares/picture.py --def $$< --lef $(SPARE_PICTURE_LEFS_$(1)) --width 1600 --out $$@ \
+	    $(if $(SPARE_USED_$(1)),--used $(SPARE_USED_$(1)))
 endef
 
 $(foreach level,kgen_partition kgen_top,$(eval $(call spare_picture_rule,$(level))))
 
-pictures-spares: $(SPARE_PICTURE_DIR)/kgen_partition_spares.png $(SPARE_PICTURE_DIR)/kgen_top_spares.png
+# The part of the top around clusters c18 and c19, whose spares took the
+# change of release 1.2, in um
+SPARE_USED_WINDOW := 190 60 240 100.44
+
+$(SPARE_PICTURE_DIR)/kgen_top_spares_used.png: $(SPARE_BUILD_kgen_top)/final.def flow/spares/picture.py $(SPARE_USED_kgen_top)
+	@mkdir -p $(@D)
+	@python3 flow/spares/picture.py --def $< --lef $(SPARE_PICTURE_LEFS_kgen_top) --width 1200 --out $@ \
+	    --used $(SPARE_USED_kgen_top) --window $(SPARE_USED_WINDOW)
+
+pictures-spares: $(SPARE_PICTURE_DIR)/kgen_partition_spares.png $(SPARE_PICTURE_DIR)/kgen_top_spares.png \
+                 $(SPARE_PICTURE_DIR)/kgen_top_spares_used.png
