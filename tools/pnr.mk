@@ -25,3 +25,11 @@ PNR_OPTIONS_7_clock_tree = -max_skew 20 -max_sink_slew 60
 # router's hold repair pads every end it can reach, which added about 1,500
 # cells to a top that missed at one.
 PNR_OPTIONS_10_eco = -hold_missed_only
+
+# Commands of the router's own for the sessions that write timing views. Its
+# timer takes the inputs of a gate that carry one net as switching together,
+# and sign-off and flat timing (OpenSTA) take each alone; on the refused
+# bit's next-state gate of release 1.2 (OAI22 with B1 and B2 on one net) that
+# put 12 ps of hold between the top's view and flat timing at SS. The top's
+# view is written as they time.
+PNR_VIEW_TCL = set_joint_inputs 0
