@@ -266,6 +266,13 @@ read_sdc $constraints
 source $platform_dir/setRC.tcl
 read_spef $parasitics
 
+# The tool layer's settings of the timer for views, if any: each input of a
+# gate is timed alone, also where two inputs share a net, as sign-off and
+# flat timing time them.
+if {[info exists ::env(VIEW_TCL)] && $::env(VIEW_TCL) ne ""} {
+    eval $::env(VIEW_TCL)
+}
+
 set lib $view_dir/kgen_top_$view.lib
 write_timing_model -library_name kgen_top_$view -cell_name kgen_top $lib
 
