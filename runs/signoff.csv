@@ -29,8 +29,8 @@ kgen_top,exceptions,23
 kgen_top,hold_slack_ns,0.003887
 kgen_top,max_delays_ns,1
 kgen_top,period_ns,1
-kgen_top,power_mw,128.317
+kgen_top,power_mw,128.316
 kgen_top,setup_slack_ns,0.122064
-kgen_top,synth_cells,8939
-kgen_top,timed_endpoints,23309
-kgen_top,wire_length_um,264340
+kgen_top,synth_cells,8947
+kgen_top,timed_endpoints,23314
+kgen_top,wire_length_um,264529
