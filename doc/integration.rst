@@ -309,8 +309,10 @@ Scan shifts at 100 MHz on both ``clk`` and ``pclk``, with ``test_mode`` and
 ``rst_n`` and ``presetn`` must stay high during shift and capture, because
 the resets have no bypass in test mode. The block has 40 chains, from
 ``scan_in[i]`` to ``scan_out[i]``, each within one clock domain. Each shifts
-without inversion from port to port, since a chain of odd length ends in an
-inverter. The lengths are given below, from the stitch lists of the closing
+without inversion from port to port, since a chain of odd length has one
+inverter: at its end, or, on chain 39 since release 1.2, the spare inverter
+after the refused register, which joined that chain in metal
+(specification, section 12.4). The lengths are given below, from the stitch lists of the closing
 layouts (``build/kgen_partition/scan_chains.txt`` and
 ``build/kgen_top/scan_chains.txt``).
 
@@ -322,7 +324,7 @@ Chains               Clock     Flops
 8N+7                 ``clk``   555
 32 to 37             ``clk``   474 each, in the spine
 38                   ``clk``   473
-39                   ``pclk``  278, in the spine
+39                   ``pclk``  279, in the spine
 ==================== ========= ================================
 
 The longest chain takes 555 shift cycles, 5.55 us per load at 100 MHz.
@@ -425,7 +427,9 @@ release 1.0.1 (2,217.9 and 3,171.2 um2), as the spare check gives them.
 The spare-cell map of each level (``kgen_partition_spares.tsv``,
 ``kgen_top_spares.tsv`` in the hand-off folder) lists every spare with its
 cell, place, orientation and cluster, the tie cell that holds each of its
-inputs and the clock net of each flop. It is written by
+inputs and the clock net of each flop. Its last column, use, names the function that release 1.2's change
+gave a spare, or ``-`` for one still unused; the top's map marks the 11
+spares of that change. It is written by
 ``scripts/spare_map.py`` from the final DEF, and ``make check-spares``
 holds it to the final netlist and DEF: every spare present with its cell,
 every input on a tie cell of its own or on the clock tree, no output with a
@@ -446,45 +450,72 @@ include the port band and the channel repeaters, so the bound holds there
 too. The partition's copies keep the partition's own bound, because the
 top's clusters serve only the top's own cells.
 
-12.3 Using the spares
----------------------
+12.3 Using the spares: the change of release 1.2
+-----------------------------------------------
 
-A metal-only change keeps every cell of the released layout where it is,
-fill and ties included, and changes only wires and vias. It is made as an
-ECO on the released database, with its RTL change as a patch, and goes as
-follows.
+Release 1.2 made the first metal-only change with the top's spares: the
+refused bit of TWR_STATUS and KGEN_ID 0x4B470101 (interface description,
+sections 4.2 and 4.3; specification, section 12). The steps below are those
+that were run. Every cell of release 1.1's top stayed where it was, fill and
+ties included, and only wires and vias changed. The partition did not
+change.
 
-1. The patched RTL is synthesized, and the logic that differs from the
-   released netlist is found by comparing the fan-in cones of the changed
-   registers and outputs. Gate and net names differ between the two
-   netlists, while register names match.
-2. Each new gate is mapped onto a spare of the nearest cluster to the logic
-   that it joins. A kind that the mix lacks is built from NAND2, NOR2,
-   inverters and OAI22, and a long wire gets a spare buffer.
-3. For each spare input that is used, the tie net is removed and the input
-   joins its new net. The tie cell stays in place with an open output. No
-   cell is added, removed, moved or resized, so timing can be repaired only
-   with spares.
-4. A new register takes a spare flop, whose clock pin is already on a leaf
-   of the ``clk`` tree. A ``pclk`` register moves its clock pin to a
-   ``pclk`` leaf net. A gated register also takes the spare clock gate: its
-   clock pin joins the nearest leaf net, and the flop's clock pin moves to
-   the gate's output. A new register can join a scan chain by its SI and SE
-   pins, and the scan shift simulation must then follow the new chain.
-5. The changed nets are routed again incrementally (global routing between
-   ``-start_incremental`` and ``-end_incremental``, with the wires of each
-   touched net destroyed first, then detailed routing), and the layout is
-   extracted and timed at SS, TT and FF.
+1. The change was written into the RTL, and the same change stands as a
+   patch against release 1.1's RTL (``eco/refused_bit.patch``). The flow
+   takes the patch out of a copy of ``rtl/`` and rebuilds release 1.1's top
+   from it in ``build/kgen_top_base`` (``make base-top``), and stops unless
+   the rebuilt final DEF has the SHA-256 of release 1.1's hand-off DEF,
+   3515bc9f...2a74.
+2. The new logic (one register and nine gates) was worked out by hand from
+   the RTL change against release 1.1's netlist, where register names match
+   and gate and net names do not, and mapped onto spares of the two clusters
+   beside the APB registers: 8 of c19 and 3 of c18, namely one scan flop,
+   two OAI22, two NOR2, three NAND2, an XOR2, an XNOR2 and an inverter. The
+   mapping, with every spare, pin and net, and the three pins of the base
+   that move to new nets, is ``flow/kgen_top/spare_eco_map.tcl``, and the
+   specification's section 12.3 gives it as tables with the resulting wire
+   lengths (the longest 33.42 um). No spare buffer was needed.
+3. The stage ``11_spare_eco`` (``make spare-eco-top``) reads the base's
+   final database, checks that every pin to be cut is on the net that the
+   mapping expects, takes each used input off its tie net (the tie cell
+   stays, its output open), makes the new connections between ``global_route
+   -start_incremental`` and ``-end_incremental`` with the wires of the 42
+   touched nets destroyed first, and runs detailed routing. It stops if a
+   cell was added, removed, moved or resized, or if the router leaves a
+   violation, and there were none. It writes the final database, DEF and
+   netlist, the chain list with the new register, and the list of used
+   spares, which must equal the committed ``flow/kgen_top/spare_eco_used.tsv``
+   that the spare check reads.
+4. The new register took the spare flop ``spare_c19_flop_1``. Its clock pin
+   moved from ``clknet_leaf_26_clk`` to ``clknet_leaf_7_pclk``, and it went
+   onto chain 39 between ``data_words[48]`` and ``data_words[50]``, with the
+   spare inverter keeping the chain's polarity (section 9). Its reset is
+   logic, since the ``pclk`` reset is synchronous.
+5. The stage ``12_eco_timing`` extracts the parasitics and times the result
+   at SS, TT and FF in both modes, with the paths that the change touched:
+   the register's set, clear and read paths, its scan path and the APB read
+   data bits 0 and 1. The GDS is streamed from the final DEF as for any
+   layout.
 
-The change is then judged by the sign-off command with a configuration of
-its own that includes the same locked limits. Its ``[frozen]`` table names
-the released final DEF of the level as ``start`` and keeps ``base_layers``
-(the same cells in the same places, fill too), ``pins`` and ``outline``,
-and also ``clock_tree`` where no clock pin moved. The ``equiv`` check then
-compares the changed layout with the resynthesized RTL, and every other
-check runs as for the release. A changed partition goes into the top through
-new views, and the top's layout changes only in its wires if the partition's
-pins and timing allow it.
+The two stages took 32 s on 4 threads in the build of run 35 (7 s for
+the change and its routing, the rest for extraction and timing), after
+the base's rebuild of about 3 minutes. The change touched the wires of 55
+nets on M1 to M7 and V1 to V6: the 11 new nets, 16 nets of the base that
+gained or lost a pin, the 26 tie nets that lost their spare input and with
+it their wire, and two nets beyond those whose pins changed
+(``clknet_leaf_1__04954_`` and ``net13961``), which the router rerouted.
+The supply nets did not change (``build/kgen_top/reports/11_spare_eco.wires.rpt``).
+
+The top's own sign-off configuration judges the change with ``[frozen]``:
+``start`` is the rebuilt base DEF, and ``keep`` holds ``base_layers``,
+``placement``, ``pins``, ``pin_order``, ``outline`` and ``clock_tree``, with
+the moved spare flop excepted from the clock tree with its reason. The
+frozen check gave cells added, removed, resized and moved of 0, and 55 nets
+rerouted, those listed above. The equiv check compares the changed layout's netlist with the
+changed RTL, synthesized into ``build/synth/kgen_top``, and passed, as did
+every other check of the release. A changed partition would go into the top
+through new views, and the top's layout would then change only in its wires
+if the partition's pins and timing allow it.
 
 13 Hand-off
 ===========
