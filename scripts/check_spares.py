@@ -387,28 +387,32 @@ def spare_pins(rows, netlist, masters, direction):
             yield row, name, pin, netlist.pins[name].get(pin)
 
 
+def single_driver(name, pin, net, netlist, masters, constant_note=""):
+    """A problem with the net of an input pin, or None with the net's one
+    driver (instance or PORT, and its pin)."""
+    if net is None:
+        return f"{name}/{pin} floating, unconnected", None, None
+    if net.startswith("'"):
+        return f"{name}/{pin} on the constant {net[1:]}{constant_note}", None, None
+    drivers, unknown = driver(netlist, masters, net)
+    if unknown:
+        return f"{name}/{pin} on {net}, whose pins {listed(unknown, 2)} no LEF gives", None, None
+    if not drivers:
+        return f"{name}/{pin} floating on {net}, which has no driver", None, None
+    if len(drivers) > 1:
+        return f"{name}/{pin} on {net} with {len(drivers)} drivers", None, None
+    return None, drivers[0][0], drivers[0][1]
+
+
 def check_inputs(rows, netlist, masters, clock_port):
     problems = []
     checked = 0
     for row, name, pin, net in spare_pins(rows, netlist, masters, "INPUT"):
         checked += 1
-        if net is None:
-            problems.append(f"{name}/{pin} floating, unconnected")
+        problem, source, source_pin = single_driver(name, pin, net, netlist, masters, ", not a tie cell")
+        if problem:
+            problems.append(problem)
             continue
-        if net.startswith("'"):
-            problems.append(f"{name}/{pin} on the constant {net[1:]}, not a tie cell")
-            continue
-        drivers, unknown = driver(netlist, masters, net)
-        if unknown:
-            problems.append(f"{name}/{pin} on {net}, whose pins {listed(unknown, 2)} no LEF gives")
-            continue
-        if not drivers:
-            problems.append(f"{name}/{pin} floating on {net}, which has no driver")
-            continue
-        if len(drivers) > 1:
-            problems.append(f"{name}/{pin} on {net} with {len(drivers)} drivers")
-            continue
-        source, source_pin = drivers[0]
         mapped = row["inputs"].get(pin)
         if SPARE.match(name).group(2) == FLOP_KIND and pin == CLOCK_PIN:
             if source == "PORT":
@@ -513,23 +517,10 @@ def check_used_inputs(rows, used, netlist, masters, clock_port):
         if name not in used:
             continue
         checked += 1
-        if net is None:
-            problems.append(f"{name}/{pin} floating, unconnected")
+        problem, source, source_pin = single_driver(name, pin, net, netlist, masters)
+        if problem:
+            problems.append(problem)
             continue
-        if net.startswith("'"):
-            problems.append(f"{name}/{pin} on the constant {net[1:]}")
-            continue
-        drivers, unknown = driver(netlist, masters, net)
-        if unknown:
-            problems.append(f"{name}/{pin} on {net}, whose pins {listed(unknown, 2)} no LEF gives")
-            continue
-        if not drivers:
-            problems.append(f"{name}/{pin} floating on {net}, which has no driver")
-            continue
-        if len(drivers) > 1:
-            problems.append(f"{name}/{pin} on {net} with {len(drivers)} drivers")
-            continue
-        source, source_pin = drivers[0]
         clock = SPARE.match(name).group(2) == FLOP_KIND and pin == CLOCK_PIN
         if source != "PORT" and TIE_CELL.match(netlist.cells[source]):
             problems.append(f"{name}/{pin} on the tie net {net} of {source}")
