@@ -54,4 +54,10 @@ No.  Commit      Level                Stage        WNS ps  TNS ps Hold ps  Overf
 32   9e06751     both                 release bars +122.1  0      +3.9 FF  n/a      0     n/a        ``release_1_1.rst``
 33   9e06751     ``kgen_partition``   mutant proof n/a     n/a    n/a      n/a      n/a   n/a        ``release_1_1.rst``
 34   9e06751     flat                 exit run     +88.2   0      +5.4 FF  n/a      n/a   n/a        ``release_1_1.rst``
+35   4e090d5 to  ``kgen_top``         metal ECO    +122.1  0      +3.9 FF  n/a      0     3,109      ``release_1_2.rst``
+     09edc8e
+36   09edc8e     both                 sign-off     +122.1  0      +3.9 FF  n/a      0     n/a        ``release_1_2.rst``
+37   09edc8e     both                 release bars +122.1  0      +3.9 FF  n/a      0     n/a        ``release_1_2.rst``
+38   09edc8e     ``kgen_partition``   mutant proof n/a     n/a    n/a      n/a      n/a   n/a        ``release_1_2.rst``
+39   09edc8e     flat                 exit run     +88.2   0      +5.4 FF  n/a      n/a   n/a        ``release_1_2.rst``
 ===  =========== ==================== ============ ======= ====== ======== ======== ===== ========== ===================================
