@@ -16,11 +16,13 @@ table writes from an APB port. The ports, registers and ordering rules are
 defined in the interface description, and the structure behind them in the
 design specification.
 
-The figures below are of the layouts of release 1.1, built at commit
-9e06751 (``build/kgen_partition/final.*`` and ``build/kgen_top/final.*``),
+The figures below are of the layouts of release 1.2, built at commit
+09edc8e (``build/kgen_partition/final.*`` and ``build/kgen_top/final.*``),
 each with the run or file that gave it, except where a section names an
-earlier run. Outline, pins and macro places are those of release 1.0.1. Run
-numbers are those of the runs table.
+earlier run. The partition's layout is release 1.1's, and the top's is
+release 1.1's with the change of section 12.3 in metal and vias. Outline,
+pins and macro places are those of release 1.0.1. Run numbers are those of
+the runs table.
 
 1 Outline and placement
 =======================
@@ -118,9 +120,9 @@ registers by the PHY's stated 140 ps of internal insertion. That figure is
 the same at every corner, so the PHY's internal clock lands 23 ps after the
 mean at SS and 72 ps after it at FF.
 
-The top's sign-off run of release 1.1 (run 31), which times the partitions
+The top's sign-off run of release 1.2 (run 36), which times the partitions
 by their views (``build/signoff/kgen_top/report.json``), gives a mean of
-361.0 ps at SS, 269.1 ps at TT and 218.4 ps at FF for ``clk`` and 205.2,
+361.1 ps at SS, 269.1 ps at TT and 218.4 ps at FF for ``clk`` and 205.3,
 149.9 and 119.2 ps for ``pclk``. In the functional mode its port registers
 lie at most 5.3 ps from the mean, against the specification's 30 ps, and its
 clock slew is 38.6 ps at TT.
@@ -131,8 +133,8 @@ clock slew is 38.6 ps at TT.
 The top's port budgets count from the block's mean clock arrival, at the
 register whose arrival lies nearest the mean at every corner. A chip
 register that exchanges data with the block should be clocked at the arrival
-at the block's clock pin plus that mean (361.0 ps at SS and 218.4 ps at FF
-for ``clk`` in release 1.1). Any offset between the two is skew that the chip adds, and it
+at the block's clock pin plus that mean (361.1 ps at SS and 218.4 ps at FF
+for ``clk`` in release 1.2). Any offset between the two is skew that the chip adds, and it
 comes out of the chip's side of the budgets of section 4. A chip register
 that launches into an input S ps after the mean leaves S ps less of the
 maximum budget, and one that launches S ps before it needs S ps of path
@@ -168,15 +170,15 @@ mode. ``rst_n`` and ``presetn`` have no budget. Each is bounded to 1 ns from
 its port to its reset synchronizer, with clock latency ignored, and has no
 hold check, since assertion is asynchronous (sections 10 and 11).
 
-Flat timing of both levels on the layouts of release 1.1 (run 31, ``make
+Flat timing of both levels on the layouts of release 1.2 (run 36, ``make
 flat-timing``) passed every session with these budgets. The worst
 slack is given below in ps. No session had a failing endpoint.
 
 ====== ========= ========= ========= =========
 Mode   Setup SS  Hold SS   Hold FF   Hold TT
 ====== ========= ========= ========= =========
-func   +88.2     +31.7     +5.4      +14.5
-shift  +598.5    +31.7     +5.4      +14.5
+func   +88.2     +31.7     +5.4      +14.4
+shift  +596.8    +31.7     +5.4      +14.4
 ====== ========= ========= ========= =========
 
 5 Partition budgets
@@ -189,29 +191,30 @@ clock pin, from its sign-off run in release 1.1). The budgets were revised at co
 budget-check``) takes every port of every copy against the copy whose clock
 is worst for that check, so the spread of the top's insertion across the
 four copies (up to 11.1 ps at SS, 7.8 ps at FF) is charged. On the layouts
-of release 1.1 it found no figure beyond the budgets in either mode at SS,
-FF or TT (run 31). The maximum budgets, the worst figures measured at SS and
+of release 1.2 it found no figure beyond the budgets in either mode at SS,
+FF or TT (run 36). Release 1.2's change moved the figures below by up to
+1.6 ps from release 1.1's; the cause was not traced. The maximum budgets, the worst figures measured at SS and
 the margins are given below in ps.
 
 =============================== ===== ===== ====== ===== ======= =======
 Partition ports                 func  used  margin shift used    margin
 =============================== ===== ===== ====== ===== ======= =======
-``tuple_valid``, ``tuple_data`` 600   500.9 99.1   4,500 3,047.7 1,452.3
-``scan_in``, ``scan_en``        600   489.7 110.3  5,000 3,679.6 1,320.4
+``tuple_valid``, ``tuple_data`` 600   499.8 100.2  4,500 3,049.3 1,450.7
+``scan_in``, ``scan_en``        600   488.6 111.4  5,000 3,681.3 1,318.7
 ``twr_*`` inputs                700   562.5 137.5  4,500 562.5   3,937.5
 ``key_ready``                   550   290.7 259.3  4,500 290.7   4,209.3
-``rst_n``                       550   305.5 244.5  4,500 305.5   4,194.5
-``tuple_ready``                 650   531.8 118.2  3,500 3,035.1 464.9
-``scan_out``                    650   526.0 124.0  3,500 3,029.3 470.7
+``rst_n``                       550   305.6 244.4  4,500 305.6   4,194.4
+``tuple_ready``                 650   532.9 117.1  3,500 3,033.5 466.5
+``scan_out``                    650   527.1 122.9  3,500 3,027.7 472.3
 ``key_valid``, ``key_data``     650   482.6 167.4  3,500 482.6   3,017.4
-``twr_done``                    650   404.9 245.1  3,500 404.9   3,095.1
+``twr_done``                    650   405.5 244.5  3,500 405.5   3,094.5
 =============================== ===== ===== ====== ===== ======= =======
 
 In the shift mode ``scan_en`` shares one budget with ``scan_in``, and the
 worst of the two is ``scan_en`` of ``u_part3``, at the end of the top's
 ``scan_en`` tree. Every minimum budget is 0 ps. The closest minimum figures
 are at FF, the scan and tuple inputs of ``u_part0`` (``scan_in[4]`` at
-6.7 ps, 6.2 ps in shift mode, and ``tuple_data[32]`` at 8.9 ps) and
+6.0 ps, 6.1 ps in shift mode, and ``tuple_data[32]`` at 8.1 ps) and
 ``key_data[140]`` of ``u_part3`` at 9.2 ps. These budgets concern the chip only
 if a partition is placed anew outside ``kgen_top``.
 
@@ -253,8 +256,8 @@ elsewhere must repeat the drop analysis with its own.
 
 The static drop limit is 3% of 0.7 V per rail from the feed points to any
 cell, shared as 0.5% inside a partition and 2.5% at the top (design
-specification, section 8). The figures of the sign-off runs of release 1.1
-(run 31) are given below.
+specification, section 8). The figures of the sign-off runs of release 1.2
+(run 36) are given below.
 
 ============ ================== ================== ================== ========
 Rail, pins   Partition          Top                Sum                Left
@@ -282,8 +285,8 @@ and 0.70%). The figures above do not rest on it.
 The sign-off command measures power at TT alone, on the 4,735 ns of the
 testbench's workload run, which sustains 250 Mkeys/s per partition. Its
 activity comes from a simulation without cell delays, so glitch power is
-left out. No power was measured at SS or FF. The TT figures of release 1.1
-(run 31) are given below in mW.
+left out. No power was measured at SS or FF. The TT figures of release 1.2
+(run 36) are given below in mW.
 
 =============================== ======== ===========================================
 Item                            Power    Source
@@ -292,12 +295,12 @@ Item                            Power    Source
 PHY                             45.0     stated by the SerDes team, not measured
 each ``kgen_partition``         20.01    ``build/signoff/kgen_partition/report.json``
 three SRAMs of a partition      17.51    Liberty power 8.51 and 3.0 assumed for each
-top-level cells                 3.27     internal 1.90, switching 1.34, leakage 0.03
+top-level cells                 3.29     internal 1.90, switching 1.36, leakage 0.03
 =============================== ======== ===========================================
 
 The block's energy over the workload is 607.6 nJ. The spare flops, whose
-clock pins are on the tree, take 39.1 uW in each partition and 63.6 uW at
-the top. The SRAM and PHY figures
+clock pins are on the tree, took 39.1 uW in each partition and 63.6 uW at
+the top in release 1.1; release 1.2 put one of the top's on ``pclk``. The SRAM and PHY figures
 are estimates, and the SRAMs are counted with both their Liberty power and
 the assumed 3 mW, so the partition figure errs high.
 
@@ -389,9 +392,13 @@ The points below limit what the views and figures can promise.
   with the block's insertion included. A chip must time these ports by that
   arc and must not apply the top's 1 ns bound to the view.
 - The view is compared with flat timing at every port with a tolerance of
-  10 ps. On the layouts of release 1.1 (run 31) all 7,094 figures at each of
-  SS and FF lie within it. The worst difference, +2.34 ps on the rising hold of
-  ``apb_pwrite`` at SS, is on the pessimistic side.
+  10 ps. On the layouts of release 1.2 (run 36) all 7,094 figures at each of
+  SS and FF lie within it. The worst difference is +1.50 ps, on the falling
+  setup of ``tuple2_ready`` at SS, and hold lies within 0.79 ps at SS and
+  FF. The view is written with each input of a gate timed alone, as flat
+  timing and sign-off time it: with the router's default, which times two
+  inputs on one net as switching together, the hold of ``apb_penable``
+  through the refused bit's next-state gate stood 12.06 ps apart at SS.
 - ASAP7 has one set of extraction rules, so one SPEF of each level serves
   SS, TT and FF.
 
@@ -451,7 +458,7 @@ too. The partition's copies keep the partition's own bound, because the
 top's clusters serve only the top's own cells.
 
 12.3 Using the spares: the change of release 1.2
------------------------------------------------
+------------------------------------------------
 
 Release 1.2 made the first metal-only change with the top's spares: the
 refused bit of TWR_STATUS and KGEN_ID 0x4B470101 (interface description,
@@ -539,12 +546,14 @@ against flat", section 6). ``make exit-run`` checks the folder against its
 sums and then times both levels flat from the folder alone.
 
 The budget check's report is taken from ``build/budgets`` unless
-``BUDGET_DIR`` names another folder. In run 34 of release 1.1 (``make
-handoff exit-run`` after ``make signoff`` from an empty build folder) the
-hand-off folder held 35 files written from the released layouts,
-with a clean tree at commit 9e06751, and the exit run timed both levels flat
-from it alone: func setup +88.2 ps at SS, hold +5.4 ps at FF and +14.5 ps at
-TT, and shift setup +598.5 ps, every session passing.
+``BUDGET_DIR`` names another folder. The top's files are those of release
+1.2's change (GDS, DEF, netlist, SPEF, LEF and Liberty), and its spare-cell
+map marks the 11 spares that the change used. In run 39 of release 1.2
+(``make handoff exit-run`` after ``make signoff`` from an empty build
+folder) the hand-off folder held 35 files written from the released
+layouts, with a clean tree at commit 09edc8e, and the exit run timed both
+levels flat from it alone: func setup +88.2 ps at SS, hold +5.4 ps at FF
+and +14.4 ps at TT, and shift setup +596.8 ps, every session passing.
 
 14 Rerunning sign-off
 =====================
@@ -565,12 +574,15 @@ checks.
 The design is signed off only when both runs give SIGNOFF PASS and the
 project's own checks pass.
 
-In release 1.1 (run 31, ``make signoff`` from an empty build folder at
-commit 9e06751) both levels end SIGNOFF PASS, the partition's with 30 checks
-and the top's with 32, lock and record included. The top's run passed setup
-at SS with +122.1 ps and hold at FF with +3.9 ps, and the partition's with
-+20.3 and +7.0 ps. Every one of the project's own checks passed: the
-four-state reset check, scan shift and capture through all 40 chains, the
-targets, flat timing in both modes, the budget check, the summed drop, the
-top view's check (7,094 figures within 10 ps at SS and FF) and the spare
-check of both levels.
+In release 1.2 (run 36, ``make signoff`` from an empty build folder at
+commit 09edc8e) both levels end SIGNOFF PASS, the partition's with 30
+checks and the top's with 33, lock, record, frozen and equiv included. The
+top's run passed setup at SS with +122.1 ps and hold at FF with +3.9 ps,
+and the partition's with +20.3 and +7.0 ps. Every one of the project's own
+checks passed: the four-state reset check, scan shift and capture through
+all 40 chains, the targets, flat timing in both modes, the budget check,
+the summed drop, the top view's check (7,094 figures within 10 ps at SS and
+FF) and the spare check of both levels. The top's flow first rebuilds
+release 1.1's top in ``build/kgen_top_base`` and checks its DEF, then makes
+the change of section 12.3; ``make base-top`` and ``make spare-eco-top``
+run those parts alone.

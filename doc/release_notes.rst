@@ -11,10 +11,124 @@ signed off. The repository carries no release tags, so the commit named in
 each section is the reference. Run numbers refer to the runs table
 (``runs/runs.rst``).
 
-1 Release 1.1
+1 Release 1.2
 =============
 
 1.1 Signed off
+--------------
+
+Release 1.2 is commit 09edc8e. It makes a late functional change at the
+top in metal and vias alone, from the top's spare cells, on release 1.1's
+routed top, and leaves the partition as it was. Every run below was made at
+that commit from a fresh clone with an empty build folder
+(``runs/release_1_2.rst``).
+
+===================== ========= =============================================
+Part                  Run       Result
+===================== ========= =============================================
+``make signoff``      36        both levels SIGNOFF PASS, every own check
+                                passing, 85 min 16 s on 8 threads
+``kgen_partition``    36        SIGNOFF PASS, 30 checks, lock and record
+                                included, setup +20.3 ps, hold +7.0 ps at FF
+``kgen_top``          36        SIGNOFF PASS, 33 checks, lock, record,
+                                frozen and equiv included, setup +122.1 ps,
+                                hold +3.9 ps at FF
+release bars          37        SIGNOFF PASS at both levels, 30 and 33
+                                checks
+mutant proofs         38        the four partition survivors proved
+                                unobservable, 21 min 39 s
+continuous            none      9 passed, 0 failed, 9 min 18 s, empty home folder
+integration
+hand-off, exit run    39        35 files with the changed top and the marked
+                                spare-cell map, manifest at 09edc8e, flat
+                                timing from the hand-off folder passing
+===================== ========= =============================================
+
+The own checks of run 36 passed: the four-state reset check, scan shift and
+capture of all 40 chains (chain 39 with the new register), the targets,
+flat timing in both modes at SS, FF and TT (func setup +88.2 ps, hold
++5.4 ps at FF), the budget check with the clock spread charged (tightest
+figure 6.0 ps at FF), the summed drop of one partition GDS at both levels
+(VDD 1.68%), the top view's check against flat timing, and the spare check
+of both levels with the used spares.
+
+1.2 Changes
+-----------
+
+The changes from release 1.1 are listed below.
+
+- TWR_STATUS bit 1, refused: set at the end of a TWR_CMD or TWR_DATA write
+  refused with PSLVERR because busy is 1, not by a write refused for
+  another reason, cleared at the end of the next accepted TWR_CMD write,
+  reset with the ``pclk`` domain. KGEN_ID is 0x4B470101; its low byte is
+  the layout revision (interface description, sections 4.2 and 4.3). The
+  RTL, the interface description, the specification (section 12), the
+  model and the bench change together; the bench's APB error test sets,
+  holds and clears the bit as the rules say, at RTL and on the changed
+  netlist.
+- The top's layout is release 1.1's with the change made in metal and vias
+  from 11 spares of clusters c18 and c19: a scan flop for the register,
+  moved from a ``clk`` leaf to a ``pclk`` leaf and stitched into chain 39,
+  and nine gates. No cell was added, removed, moved or resized. The change
+  touched 55 nets on M1 to M7 and V1 to V6, two of them rerouted beyond
+  the nets whose pins changed.
+- The flow rebuilds release 1.1's top from release 1.1's RTL (the change's
+  patch taken out of a copy of ``rtl/``), checks its DEF against release
+  1.1's, and makes the change in the stages ``11_spare_eco`` and
+  ``12_eco_timing``.
+- The top's sign-off configuration judges the change with ``[frozen]``
+  against the rebuilt base and with equiv against the changed RTL; the
+  spare check holds the used spares to a committed list, and a planted
+  fault of that kind is among the top's faults. The spare-cell map and the
+  pictures mark the used spares.
+- The top's timing views are written with each input of a gate timed
+  alone, as sign-off and flat timing time them; the view check's worst
+  figure fell from 2.34 ps to 1.50 ps.
+- The partition's layout, netlist and views are byte-identical to release
+  1.1's, and its GDS differs only in its time stamps.
+
+1.3 Open at release
+-------------------
+
+The items below are open or weak at release 1.2. None is a sign-off miss.
+
+- The used spares leave the top's cells around clusters c18 and c19 up to
+  38.10 um from a whole unused cluster, beyond the 30 um bound that the
+  clusters were placed to; the spare check gives the figure without
+  judging it.
+- Two gates of the change have two inputs on one net, where the router's
+  timer and sign-off's differ by some picoseconds; the change's own timing
+  stage reads the router's figures.
+- The sign-off command's mutant draw is random over the whole design; the
+  eight hand-made mutants of the new logic are caught by the bench, outside
+  sign-off.
+- A rebuilt GDS carries its own time stamps.
+- Hold at the top is +3.9 ps at FF, as in release 1.1.
+- The sign-off command counts the four proved partition mutants as
+  survivors. The proofs are two-state, start from any state in which the
+  original and the mutant agree, and leave out scan shift and test mode.
+- The twelve bench runs take up to about 41 s together on a loaded machine,
+  against the sign-off command's 40 s, which it notes without failing.
+- SRAM paths rest on typical-only timing views, and power is measured at TT
+  only.
+- The strip is 4.34:1 with the port band, against "about 4.5:1".
+- The installed OpenROAD can't read the router's final databases, so the
+  hand-off carries DEF as well.
+
+1.4 How it was built
+--------------------
+
+``make signoff`` was run whole in a fresh clone at commit 09edc8e, beside
+the repository, with a new and empty build folder, on 8 threads, and took
+85 min 16 s. The clone was not brought forward. The release bars, the mutant
+proofs, and the hand-off and exit run followed in the same clone. The
+continuous-integration entry point ran in another fresh clone at the same
+commit with an empty home folder.
+
+2 Release 1.1
+=============
+
+2.1 Signed off
 --------------
 
 Release 1.1 is commit 9e06751. It adds spare cells to both levels and
@@ -49,7 +163,7 @@ clock spread charged (tightest figure 6.2 ps at FF), the summed drop of one
 partition GDS at both levels (VDD 1.68%), the top view's check against flat
 timing, and the spare check of both levels.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The changes from release 1.0.1 are listed below.
@@ -77,7 +191,7 @@ The changes from release 1.0.1 are listed below.
 - The planted slow-key-bus fault slows the whole bus through its repeaters,
   since the first wire alone no longer failed flat timing.
 
-1.3 Open at release
+2.3 Open at release
 -------------------
 
 The items below are open or weak at release 1.1. None is a sign-off miss.
@@ -99,7 +213,7 @@ The items below are open or weak at release 1.1. None is a sign-off miss.
 - The installed OpenROAD can't read the router's final databases, so the
   hand-off carries DEF as well.
 
-1.4 How it was built
+2.4 How it was built
 --------------------
 
 ``make signoff`` was run whole in a fresh clone at commit 9e06751, beside
@@ -109,10 +223,10 @@ mutant proofs, and the hand-off and exit run followed in the same clone.
 The continuous-integration entry point ran in another fresh clone at the
 same commit with an empty home folder.
 
-2 Release 1.0.1
+3 Release 1.0.1
 ===============
 
-2.1 Signed off
+3.1 Signed off
 --------------
 
 Release 1.0.1 is commit cfde9e4. It changes no layout, RTL, constraint,
@@ -146,7 +260,7 @@ clock spread charged (tightest figure 4.7 ps at FF), the summed drop of one
 partition GDS at both levels (VDD 1.66%) and the top view's check against
 flat timing.
 
-2.2 Changes
+3.2 Changes
 -----------
 
 The changes from release 1.0 are listed below.
@@ -169,7 +283,7 @@ The changes from release 1.0 are listed below.
   for each of the two checks above.
 - Release notes, and releases named by commit.
 
-2.3 Open at release
+3.3 Open at release
 -------------------
 
 The items below are open or weak at release 1.0.1. None is a sign-off miss.
@@ -185,7 +299,7 @@ The items below are open or weak at release 1.0.1. None is a sign-off miss.
 - The installed OpenROAD can't read the router's final databases, so the
   hand-off carries DEF as well.
 
-2.4 How it was built
+3.4 How it was built
 --------------------
 
 ``make signoff`` was run whole in a fresh clone at commit cfde9e4, beside
@@ -197,10 +311,10 @@ proofs ran in the same clone with 4 jobs, and the continuous-integration
 entry point in another fresh clone at the same commit with an empty home
 folder.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Signed off
+4.1 Signed off
 --------------
 
 Release 1.0 is commit 7490cf2. Both levels give SIGNOFF PASS on the layouts
@@ -228,7 +342,7 @@ both modes at SS, FF and TT (func setup +83.1 ps, hold +6.9 ps at FF), the
 partition budget check, the summed drop (VDD 1.66%) and the top view's check
 against flat timing.
 
-3.2 Open at release
+4.2 Open at release
 -------------------
 
 The items below were open or weak at release 1.0. None was a sign-off miss.
@@ -250,7 +364,7 @@ The items below were open or weak at release 1.0. None was a sign-off miss.
 - The planted faults and the clock gate's local model stood in ``tests/``
   beside the other folders, not in ``tests/cases``.
 
-3.3 How it was built
+4.3 How it was built
 --------------------
 
 The build record of release 1.0 does not come from one commit. ``make

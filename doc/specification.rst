@@ -427,32 +427,34 @@ latest of the mean early ones. An output is taken the other way round. Each
 budget keeps about 50 ps or more above what the top uses, because every
 change of the partition moves the top's repair. The budgets were set on the
 layouts of commit 16a063d (run 22 in the runs table). The figures that the
-check measured on the layouts of release 1.1 (run 31) are given below in
+check measured on the layouts of release 1.2 (run 36) are given below in
 ps, functional mode first, maximum at SS and minimum at FF.
 
 =============================== ========== ========== ========== ==========
 Partition ports                 Max budget Max used   Min budget Min used
 =============================== ========== ========== ========== ==========
-``tuple_valid``, ``tuple_data`` 600        500.9      0          8.9
-``scan_in``                     600        489.7      0          6.7
+``tuple_valid``, ``tuple_data`` 600        499.8      0          8.1
+``scan_in``                     600        488.6      0          6.0
 table-write inputs              700        562.5      0          56.8
-``key_ready``, ``rst_n``        550        305.5      0          57.0
-``tuple_ready``, ``scan_out``   650        531.8      0          57.7
+``key_ready``, ``rst_n``        550        305.6      0          57.0
+``tuple_ready``, ``scan_out``   650        532.9      0          58.5
 ``key_valid``, ``key_data``     650        482.6      0          9.2
-``twr_done``                    650        404.9      0          78.1
+``twr_done``                    650        405.5      0          78.5
 =============================== ========== ========== ========== ==========
 
 In shift mode the top's ports have 3 ns, and its ``scan_en`` tree reaches the
-partition pins at up to 3,679.6 ps. So ``scan_en`` and ``scan_in`` have
+partition pins at up to 3,681.3 ps. So ``scan_en`` and ``scan_in`` have
 5,000 ps in the partition, the other inputs 4,500 ps, and every output
-3,500 ps, against at most 3,047.7 ps used by the others.
+3,500 ps, against at most 3,049.3 ps used by the others.
 
 With the spread charged, the tightest minimum is the scan and tuple inputs
-of ``u_part0`` at FF, ``scan_in[4]`` at 6.2 ps in shift mode and 6.7 ps in
-the functional mode and ``tuple_data[32]`` at 8.9 ps, which the top pads in
+of ``u_part0`` at FF, ``scan_in[4]`` at 6.1 ps in shift mode and 6.0 ps in
+the functional mode and ``tuple_data[32]`` at 8.1 ps, which the top pads in
 the port band with its hold repair, followed by the key outputs at 9.2 ps.
-Flat timing judges the same paths with each copy's own clock (run 31 in the
-runs table: +5.4 ps at FF).
+Release 1.1's layouts gave 6.2, 6.7 and 8.9 ps; release 1.2's change in the
+spine took up to 0.8 ps of them, by a cause not traced. Flat timing judges
+the same paths with each copy's own clock (run 36 in the runs table:
++5.4 ps at FF).
 
 9.3 Longest paths
 -----------------
@@ -724,7 +726,7 @@ the nets of its pins. Nets named ``eco_*`` are new, the others are release
 ==================== ===================== ========================================= ======================
 Function             Spare                 Inputs                                    Output
 ==================== ===================== ========================================= ======================
-refused register     ``spare_c19_flop_1``  D ``eco_refused_next``, CLK                 ``eco_refused_n``
+refused register     ``spare_c19_flop_1``  D ``eco_refused_next``, CLK               ``eco_refused_n``
                                            ``clknet_leaf_7_pclk``, SE ``net2023``,   (QN)
                                            SI ``_00113_``
 pslverr and          ``spare_c19_oai22_1`` ``_03573_`` (pslverr, QN) twice,          ``eco_refused_error``
