@@ -122,11 +122,12 @@ same port at 7.23 ps. Flat timing in OpenSTA gave the worst hold path from
 that port through the change's set logic to the refused register at
 +130.80 ps; the router's timer gave +119.32 ps on the same path, 9 ps of it
 on ``spare_c19_oai22_2``, whose B1 and B2 carry one net. The router's
-``report_dcalc`` names the cause: it takes inputs that switch together,
-while OpenSTA, which sign-off and flat timing use, takes each alone. The
-top's views are now written with each input timed alone (tool layer,
-``PNR_VIEW_TCL``; commits f1cd87a and 81c1e89). The check then passed at
-both corners with every figure within 1.50 ps, hold within 0.79 ps.
+delay calculation for that gate shows the cause: it takes two inputs on
+one net as switching together, while OpenSTA, which sign-off and flat
+timing use, takes each alone. The top's views are now written with each
+input timed alone (tool layer, ``PNR_VIEW_TCL``; commits f1cd87a and
+81c1e89). The check then passed at both corners with every figure within
+1.50 ps, hold within 0.79 ps.
 
 1.5 Margins beside release 1.1
 ------------------------------
