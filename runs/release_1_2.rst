@@ -305,4 +305,6 @@ both as in release 1.1.
 
 ``.ci/run`` ran in another fresh clone at commit 09edc8e with an empty home
 folder and only the tool paths in its environment, beside run 36's own
-checks: 9 passed, 0 failed, in 9 min 18 s.
+checks: 9 passed, 0 failed, in 9 min 18 s. It ran again in a fresh clone
+at commit e2dae32, after the record and documents and the spare check's
+shared reader had landed: 9 passed, 0 failed, in 8 min 39 s.
