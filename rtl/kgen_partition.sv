@@ -27,7 +27,11 @@ module kgen_partition #(
     logic         partition_reset;
     logic         tuple_accept;
     logic         context_free;
+`ifdef KGEN_GRADE_1G25
+    logic [8:0]   key_phase;
+`else
     logic [5:0]   key_phase;
+`endif
     logic         write_phase;
     logic [15:0]  stage_source_prefix;
     logic [15:0]  stage_destination_prefix;
@@ -118,7 +122,11 @@ module kgen_partition #(
         .clk                     (clk),
         .scan_en                 (scan_en),
         .partition_reset         (partition_reset),
+`ifdef KGEN_GRADE_1G25
+        .payload_load            (tuple_ready),
+`else
         .tuple_accept            (tuple_accept),
+`endif
         .tag                     (tuple_data[15:0]),
         .profile                 (tuple_data[23:16]),
         .source_address          (tuple_data[303:192]),
@@ -126,8 +134,13 @@ module kgen_partition #(
         .first_phase             (key_phase[0]),
         .source_code_phase       (key_phase[2]),
         .destination_code_phase  (key_phase[3]),
+`ifdef KGEN_GRADE_1G25
+        .source_range_phase      (key_phase[6]),
+        .destination_range_phase (key_phase[8]),
+`else
         .source_range_phase      (key_phase[4]),
         .destination_range_phase (key_phase[5]),
+`endif
         .next_header_code        (next_header_code),
         .port_high               (port_high),
         .exact_code              (exact_code),
@@ -208,7 +221,11 @@ module kgen_partition #(
     kgen_range_search u_range_search (
         .clk                    (clk),
         .scan_en                (scan_en),
+`ifdef KGEN_GRADE_1G25
+        .key_phase              (key_phase[7:0]),
+`else
         .key_phase              (key_phase[4:0]),
+`endif
         .stage_source_port      (stage_source_port),
         .stage_destination_port (stage_destination_port),
         .range_write            (range_write),

@@ -5,7 +5,11 @@
 module kgen_range_search (
     input  logic         clk,
     input  logic         scan_en,
+`ifdef KGEN_GRADE_1G25
+    input  logic [7:0]   key_phase,
+`else
     input  logic [4:0]   key_phase,
+`endif
     input  logic [15:0]  stage_source_port,
     input  logic [15:0]  stage_destination_port,
     input  logic         range_write,
@@ -28,9 +32,11 @@ module kgen_range_search (
     logic [15:0]  walk_port;
     logic [15:0]  held_destination_port;
     logic [6:0]   row_passed;
+`ifndef KGEN_GRADE_1G25
     logic [7:0]   source_root_child;
     logic [7:0]   destination_root_child;
     logic [7:0]   node_child;
+`endif
     logic [2:0]   source_leaf_index;
     logic [1:0]   destination_leaf_index;
     logic         source_root_clk;
@@ -70,6 +76,65 @@ module kgen_range_search (
     always_ff @(posedge destination_root_clk)
         destination_root <= write_node;
 
+`ifdef KGEN_GRADE_1G25
+    logic [15:0]  held_source_port;
+    logic [11:0]  source_root_passed;
+    logic [11:0]  destination_root_passed;
+    logic [11:0]  node_passed;
+    logic [11:0]  read_passed;
+
+    // Root compares, registered ahead of their reads with the block number.
+    // The boundaries passed are registered rather than their count, which
+    // splits the compare and the count between two cycles. The source root
+    // is read at the second edge of the slot and the destination root at
+    // the fourth, both compared on the stage registers.
+    always_ff @(posedge clk) begin
+        source_root_passed      <= {source_root[116:112],
+                                    boundaries_passed(stage_source_port, source_root[111:0])};
+        destination_root_passed <= {destination_root[116:112],
+                                    boundaries_passed(stage_destination_port, destination_root[111:0])};
+    end
+
+    // Port of the next compare on the SRAM row: source level 1, destination
+    // level 1, source leaf, destination leaf. Both ports are held from the
+    // slot's fourth edge, when the next slot may reload the stage registers,
+    // until the destination leaf.
+    always_ff @(posedge clk) begin
+        walk_port <= ({16{key_phase[2]}} & stage_source_port)
+                   | ({16{key_phase[4] | key_phase[7]}} & held_destination_port)
+                   | ({16{key_phase[5]}} & held_source_port);
+        if (key_phase[3]) begin
+            held_source_port      <= stage_source_port;
+            held_destination_port <= stage_destination_port;
+        end
+    end
+
+    // Level 1 compare, registered ahead of the leaf read, and leaf compare
+    assign row_passed = boundaries_passed(walk_port, row[111:0]);
+
+    always_ff @(posedge clk)
+        node_passed <= {row[116:112], row_passed};
+
+    assign source_leaf_index      = count_ones({2'b0, row_passed[4:0]});
+    assign destination_leaf_index = 2'(count_ones({4'b0, row_passed[2:0]}));
+
+    assign source_range_code      = row[80 + 5*source_leaf_index +: 5];
+    assign destination_range_code = row[48 + 14*destination_leaf_index +: 14];
+
+    // SRAM port: source level 1 at the slot's second edge, destination
+    // level 1 at the fourth, source leaf at the fifth and destination leaf at
+    // the seventh, four edges apart modulo 4. A table write takes the fourth
+    // edge of its own slot.
+    assign read_passed = ({12{key_phase[1]}} & source_root_passed)
+                       | ({12{key_phase[3]}} & destination_root_passed)
+                       | ({12{key_phase[4] | key_phase[6]}} & node_passed);
+
+    assign chip_enable  = key_phase[1] | key_phase[3] | key_phase[4] | key_phase[6] | range_write;
+    assign write_enable = range_write;
+    assign address      = {read_passed[11:7], count_ones(read_passed[6:0])}
+                        | ({8{range_write}} & write_index);
+
+`else
     // Root compare, children in aligned blocks of eight rows. The
     // destination child is read a cycle after the source one, so it is
     // registered to keep its compare off the SRAM address path.
@@ -109,5 +174,7 @@ module kgen_range_search (
                    | ({8{key_phase[1]}} & destination_root_child)
                    | ({8{key_phase[2] | key_phase[3]}} & node_child)
                    | ({8{range_write}} & write_index);
+
+`endif
 
 endmodule

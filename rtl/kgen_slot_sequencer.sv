@@ -17,7 +17,11 @@ module kgen_slot_sequencer (
     output logic        partition_reset,
     output logic        tuple_ready,
     output logic        tuple_accept,
+`ifdef KGEN_GRADE_1G25
+    output logic [8:0]  key_phase,
+`else
     output logic [5:0]  key_phase,
+`endif
     output logic        write_phase,
     output logic        twr_done,
     output logic [15:0] stage_source_prefix,
@@ -27,6 +31,63 @@ module kgen_slot_sequencer (
     output logic [7:0]  stage_next_header
 );
 
+`ifdef KGEN_GRADE_1G25
+    logic       write_waiting;
+    logic       write_request;
+    logic       write_start;
+    logic       slot_open;
+    logic [1:0] grid;
+    logic [2:0] write_delay;
+    logic       stage_clk;
+
+    // Reset sample
+    always_ff @(posedge clk)
+        partition_reset <= ~rst_n;
+
+    // Slot start, the tuple first
+    assign tuple_accept  = tuple_valid & tuple_ready;
+    assign write_request = twr_valid | write_waiting;
+    assign write_start   = write_request & slot_open & ~tuple_accept;
+
+    // Slots start only on a free-running grid of four edges that reset
+    // clears, because a key's range reads span eight edges and slots that
+    // start five or six edges apart would read the range SRAM on one edge.
+    // The edge that ends a cycle with grid 1 is a slot edge, which puts the
+    // first slot after reset where the 1.0 GHz grade has it. The raw rst_n
+    // also closes the next slot, as there.
+    always_ff @(posedge clk) begin
+        if (partition_reset) begin
+            grid          <= 2'd0;
+            slot_open     <= 1'b0;
+            tuple_ready   <= 1'b0;
+            write_waiting <= 1'b0;
+            key_phase     <= '0;
+            write_delay   <= '0;
+            write_phase   <= 1'b0;
+            twr_done      <= 1'b0;
+        end else begin
+            grid          <= grid + 2'd1;
+            slot_open     <= (grid == 2'd0) & rst_n;
+            tuple_ready   <= (grid == 2'd0) & rst_n & ~write_request & context_free;
+            write_waiting <= write_request & ~write_start;
+            key_phase     <= {key_phase[7:0], tuple_accept};
+            write_delay   <= {write_delay[1:0], write_start};
+            write_phase   <= write_delay[2];
+            twr_done      <= write_phase;
+        end
+    end
+
+    // Stage registers. They load at every edge that could accept a tuple,
+    // which keeps tuple_valid off the clock gate's enable. A slot reads them
+    // up to its fourth edge, the next slot edge, so a load without a tuple
+    // overwrites nothing in use.
+    kgen_clock_gate u_stage_gate (
+        .clk       (clk),
+        .enable    (tuple_ready),
+        .scan_en   (scan_en),
+        .gated_clk (stage_clk)
+    );
+`else
     logic write_waiting;
     logic write_request;
     logic write_start;
@@ -76,6 +137,7 @@ module kgen_slot_sequencer (
         .scan_en   (scan_en),
         .gated_clk (stage_clk)
     );
+`endif
 
     always_ff @(posedge stage_clk) begin
         stage_source_prefix      <= source_prefix;
