@@ -11,7 +11,8 @@ packet processor. Four ingress pipelines of 100 Gb/s each hand it flow
 tuples. It compresses each tuple into a 288-bit search key for an external
 TCAM, sends the keys through a lookaside PHY hard macro and returns the TCAM
 answers to the pipelines. It is built in ASAP7 at 1.0 GHz as four identical
-hardened partitions around a spine. The field compression and the layered
+hardened partitions around a spine, and a second grade at 1.25 GHz builds
+from the same tree (section 13). The field compression and the layered
 port codes follow the paper on a TCAM-based ultra-high-speed IPv6 packet
 classification engine (section 2, field encoding), and the range codes use
 the feature-code view of "RFC: Range feature code for TCAM-based packet
@@ -826,3 +827,244 @@ net and every unused spare to the rules of section 11.4. It also gives the
 amount and the distance figure of the unused spares alone; the distance
 rule of section 11.3 is not judged there, because the cells around the used
 clusters fall back to the next whole cluster.
+
+13 The 1.25 GHz grade
+=====================
+
+The 1.25 GHz grade serves packet processors whose pipelines run at
+1.25 GHz. It has the function, ports, registers, memories, PHY, modes and
+scan of release 1.2, and it fits the same integration. Its RTL differs in the
+slot sequencer, the range search and the context store, where each compare
+that selects a range SRAM address is registered ahead of the read.
+
+The grade is selected by the define ``KGEN_GRADE_1G25``, which the grade's
+design files ``designs/kgen_partition_1g25.json`` and
+``designs/kgen_top_1g25.json`` set for synthesis and simulation. A define is
+used because a hardened partition is instantiated without a parameter
+override. The modules keep their names, ``kgen_partition`` and ``kgen_top``,
+since the testbench instantiates ``kgen_top``, and the grade is signed off as
+the levels ``kgen_partition_1g25`` and ``kgen_top_1g25``. Without the define
+the same tree builds release 1.2, the 1.0 GHz grade, to byte-identical
+netlists and layouts (the GDS up to its time stamps, section 12.1).
+
+13.1 Targets
+------------
+
+The targets that differ from the 1.0 GHz grade are listed below.
+
+================================ ================= =================
+Target                           1.0 GHz grade     1.25 GHz grade
+================================ ================= =================
+``clk`` in ``func``              1.0 ns            0.8 ns
+Throughput per partition         250 Mkeys/s       312.5 Mkeys/s
+Tuple input budget               450 ps            360 ps
+Tuple output budget              500 ps            400 ps
+Result output budget             500 ps            400 ps
+Power assumed per SRAM           3 mW              3.75 mW
+Power assumed in the PHY         45 mW             56.25 mW
+================================ ================= =================
+
+A partition still accepts one key per four cycles. The port budgets keep
+their share of the period, because the pipelines run on the same clock, and
+the assumed power scales with the clock. The other targets are those of the
+1.0 GHz grade: ``pclk`` and scan shift at 10 ns, APB budgets of 5 ns, a key
+latency of at most 14 cycles and a result latency of at most 3, and a static
+drop of 0.5% in a partition, 2.5% at the top and 3% for the two together.
+The grade keeps the outlines, macro places, pins and port band of release
+1.2. The outline governs over the 53% starting utilization, and the
+utilization that results on it is reported beside 53%.
+
+The PHY is assumed to take one key per cycle at 1.25 GHz, with the credit
+behaviour of section 4.1 in cycles and the absolute timing of its views, and
+to draw 56.25 mW. The testbench's PHY model counts cycles, so no run here
+can confirm this, and the throughput figure rests on it. It stands as an
+open assumption of the grade.
+
+13.2 Slot schedule
+------------------
+
+A key still takes a slot of four cycles and four range SRAM reads. At
+0.8 ns a compare and the SRAM address that it selects no longer fit in one
+cycle, so the boundaries passed at each root and level 1 compare are
+registered with the child block, and the next read is addressed from that
+register. A read that depends on another then comes three edges after it,
+one each for the wrapper's capture register, the registered compare and the
+read. The count of boundaries passed is taken in the address cycle, after
+the register, which splits the compare from the count. The schedule of one
+slot is given below, with edge 0 as the slot start and acceptance edge.
+
+====== ========================== ================= =========================
+Edge   Range SRAM                 Prefix and        Other
+                                  exact-match SRAMs
+====== ========================== ================= =========================
+0                                                   tuple captured in a free
+                                                    context and the stage
+                                                    registers
+1      source root compare        source reads      next-header code
+       registered (boundaries
+       passed and block)
+2      source level 1 read        destination reads
+3      destination root compare                     source prefix and
+       registered                                   exact-match codes
+4      destination level 1 read,                    destination prefix and
+       source level 1 compare                       exact-match codes, both
+       registered                                   ports held for the leaves
+5      source leaf read
+6      destination level 1
+       compare registered
+7      destination leaf read,
+       source leaf compare
+       registered with its six
+       codes
+8                                                   source range code
+9                                                   destination range code
+10                                                  key register,
+                                                    ``key_valid``
+====== ========================== ================= =========================
+
+The four range reads (edges 2, 4, 5 and 7) fall on four different edges
+modulo 4. Every SRAM output is registered in its wrapper before it is
+compared, as in the 1.0 GHz grade. The source leaf is counted and its code
+selected a cycle after its compare, from 35 flops that hold the compare and
+the leaf's six codes, because the key waits for the destination leaf in any
+case. The destination leaf has three boundaries and is compared, counted and
+selected in one cycle.
+
+13.3 Slot grid
+--------------
+
+Every slot, key or write, starts at an edge of a free-running grid of four
+edges, the ``grid`` count of the slot sequencer, which reset clears. A key's
+range reads span edges 2 to 7, so two slots that started five edges apart
+would read the range SRAM on one edge. Key A accepted at edge 0 reads at 2,
+4, 5 and 7, and key B accepted at edge 5 after a pause would read at 7, 9,
+10 and 12. On the grid, slot starts are a multiple of four edges apart, and
+the reads of different slots never share an edge.
+
+The first slot edge after a reset is that of the 1.0 GHz grade. With E the
+first edge that samples ``rst_n`` high, ``tuple_ready`` is first 1 in the
+cycle after edge E+1, and the slot edges are E+2 and every fourth edge after
+it. ``tuple_ready`` is 1 only in a cycle that ends at a slot edge, so it is
+1 at most one cycle in four, also while the partition is idle.
+
+13.4 Table writes
+-----------------
+
+A write slot that starts at slot edge W writes its table, in an SRAM or in
+flops, at edge W+4, which is its own edge 4. A key slot reads the range SRAM
+for its destination level 1 node at that edge, and the write slot carries no
+key, so no read meets the write. ``twr_done`` is 1 in the cycle after edge
+W+4. The 1.0 GHz grade writes at W+1 and gives ``twr_done`` in the cycle
+after W+1.
+
+The latest key accepted before the write slot starts at W-4, and the
+earliest one after it at W+4. For every table, the write must land after the
+last read of the first key and before the first read of the second. The
+table below gives these edges. An SRAM read is the edge at which the SRAM
+samples its address, and a flop table is read in the cycle named.
+
+===================== ======================= ======================= =======
+Table                 Last read of key W-4    First read of key W+4   Write
+===================== ======================= ======================= =======
+Prefix SRAM           edge W-2                edge W+5                W+4
+Exact-match SRAM      edge W-2                edge W+5                W+4
+Range SRAM            edge W+3                edge W+6                W+4
+Source root           cycle after W-4         cycle after W+4         W+4
+Destination root      cycle after W-2         cycle after W+6         W+4
+Next-header map       cycle after W-4         cycle after W+4         W+4
+===================== ======================= ======================= =======
+
+The SRAMs are read at their edges and written at W+4, between the two keys'
+reads. A flop table written at edge W+4 is seen by every read in a cycle
+that starts at or after W+4. The next-header map and the source root are
+read in the cycle after slot edge 0, so key W-4 reads them in the cycle after
+W-4 and sees the old value, and key W+4 reads them in the cycle after W+4 and
+sees the new one. The destination root is read in the cycle after slot edge
+2. Every key accepted before a write slot therefore sees the old table, and
+every key accepted after it sees the new one.
+
+A write one edge after the slot start, as in the 1.0 GHz grade, would break
+this order. A write slot at W = 4 after a key accepted at edge 0 would write
+at edge 5, on the key's source leaf read, and ahead of its destination leaf
+read at 7.
+
+13.5 Contexts and stage registers
+---------------------------------
+
+The stage registers of the slot sequencer, and the payload of the context at
+the write pointer, are loaded at every edge at which ``tuple_ready`` is 1,
+whether a tuple comes or not. ``tuple_valid`` therefore reaches no clock gate
+enable. In the 1.0 GHz grade it enabled the payload clock gates, which made a
+long path at the top. A slot reads the stage registers up to its edge 4, the
+next slot edge, so a load without a tuple overwrites nothing in use. The
+context at the write pointer is free whenever ``tuple_ready`` is 1, and a
+load without a tuple leaves it free.
+
+``KEY_CONTEXTS`` stays 6. A context is claimed at edge 1 and freed when the
+spine takes its key, at edge 11 at the earliest, so three contexts are busy
+without back-pressure and the other three absorb it before ``tuple_ready``
+falls. A key's codes arrive over nine edges (1 to 9) while slots start four
+apart. The slot's context is therefore passed along three one-hot registers,
+each held for one slot, which select the contexts for the prefix and
+exact-match codes, for the source range code and for the destination range
+code.
+
+13.6 Latency and throughput
+---------------------------
+
+The latency from tuple acceptance to the edge at which the PHY samples the
+key is 13 cycles without contention, against 14, as broken down below.
+
+============================================== ======== ============
+Step                                           Edge     Cycles
+============================================== ======== ============
+tuple accepted                                 0
+key register in the partition                  10       10
+skid buffer in the spine                       11       1
+PHY key register                               12       1
+PHY samples the key                            13       1
+============================================== ======== ============
+
+A result still takes 2 cycles from the PHY's pins to the north port, against
+3. One key cycle is left, which a register stage on the far key buses would
+take. The grade has no such stage, because a plain one loses a key after a
+credit stall (design review, section 5, G5). Each partition accepts one tuple every four
+cycles, 312.5 Mkeys/s at 1.25 GHz. The credit loop is 6 cycles, as in the
+1.0 GHz grade, inside the 8 credits.
+
+The testbench's ``test=test_boundary`` run waits 12 edges after acceptance
+and reads the PHY's test-mode fold before edge 13, so it needs the key at
+the PHY pins by edge 11. The grade's key latency of 13 cycles, within the
+limit of 14, fails that run. This is a limit of the run and not a fault of
+the design, and it stays an open item of the grade.
+
+13.7 Schedule proofs
+--------------------
+
+The testbench is locked and rarely makes a write follow a key in an idle
+partition, so the slot schedule is proved in the formal suite (``make
+formal``, target ``formal-schedule``). Two properties are proved on the
+partition:
+
+- No two accesses of the range SRAM, reads or a write, fall on one edge.
+- For every table (the prefix, exact-match and range SRAMs, both roots and
+  the next-header map), the write of a write slot lands after the last read
+  of every key accepted before the slot starts and before the first read of
+  every key accepted after it.
+
+Each property is also run as a control on a wrong schedule, where it must
+fail: once without the grid, and once with the write one edge after the
+slot start. The results and run times are given in the formal suite's
+README.
+
+13.8 Paths that set the period
+------------------------------
+
+The paths that set the 0.8 ns period at both levels are given here from the
+placed runs of the grade.
+
+13.9 RTL freeze
+---------------
+
+The grade's RTL freeze, with its commit and outline, is given here from the
+placed runs of the grade.
