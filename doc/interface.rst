@@ -9,10 +9,12 @@ Falster-KGEN interface description
 Falster-KGEN turns IPv6 flow tuples from four ingress pipelines into 288-bit
 TCAM search keys, sends them through the lookaside PHY macro and returns the
 TCAM answers to the pipelines. This document gives what is seen at the ports
-and registers of the two sign-off levels, ``kgen_top`` and ``kgen_partition``,
-and at the pins of the PHY macro ``lookaside_phy``. It is written to be
-verified from. Cycle numbers count rising edges of ``clk``; "edge E" is the
-rising edge at which a transfer or a sample happens.
+and registers of the two sign-off levels, ``kgen_top`` and
+``kgen_partition``, and at the pins of the PHY macro ``lookaside_phy``. It is
+written to be verified from. It holds for both speed grades, the 1.0 GHz
+grade of release 1.2 and the 1.25 GHz grade, and states both where they
+differ. Cycle numbers count rising edges of ``clk``; "edge E" is the rising
+edge at which a transfer or a sample happens.
 
 1 Top-level ports
 =================
@@ -26,7 +28,7 @@ served by partition ``u_partN``.
 =====================  =====  =====  ======  =================================
 Port                   Dir    Width  Clock   Function
 =====================  =====  =====  ======  =================================
-``clk``                in     1              core clock, 1.0 GHz
+``clk``                in     1              core clock, 1.0 or 1.25 GHz
 ``rst_n``              in     1      async   core reset, active low
 ``pclk``               in     1              APB clock, 100 MHz
 ``presetn``            in     1      async   APB reset, active low
@@ -62,7 +64,10 @@ A tuple is transferred at every edge at which ``tupleN_valid`` and
 from a register and never depends on ``tupleN_valid`` in the same cycle.
 Under a source that offers a tuple in every cycle, ``tupleN_ready`` is 1 in
 exactly one cycle of every four, so a partition accepts one tuple every four
-cycles (250 Mtuples/s at 1.0 GHz).
+cycles (250 Mtuples/s at 1.0 GHz, 312.5 Mtuples/s at 1.25 GHz). In the
+1.25 GHz grade ``tupleN_ready`` is 1 only in cycles that end at a slot edge
+of a four-edge grid (section 7.2), so it is 1 at most one cycle in four also
+while no tuple is offered.
 
 1.3 Result port
 ---------------
@@ -349,10 +354,11 @@ the spine is in reset from edge 2 and the partitions from edge 3, and
 ``tupleN_ready`` is 0 in every cycle after edge 3. Counting the first edge
 that samples ``rst_n`` high as edge 1, the spine leaves reset at edge 4, the
 partitions at edge 5, and ``tupleN_ready`` is first 1 in the cycle after
-edge 6. ``resultN_valid`` is 0 while the spine is in reset. Tuples accepted
-before the reset and not yet returned as results are lost. Where ``rst_n``
-changes within a setup window of an edge, every count may be one edge
-later.
+edge 6, in both grades. In the 1.25 GHz grade the slot edges of every
+partition are then edge 7 and every fourth edge after it (section 7.2).
+``resultN_valid`` is 0 while the spine is in reset. Tuples accepted before
+the reset and not yet returned as results are lost. Where ``rst_n`` changes
+within a setup window of an edge, every count may be one edge later.
 
 A table write whose handshake was under way when the reset came, or whose
 TWR_CMD was written while ``clk`` is in reset, stays busy and is carried out
@@ -423,27 +429,47 @@ every cycle that follows an edge sampling ``rst_n`` low, and after the first
 edge E that samples it high again, ``tuple_ready`` is first 1 in the cycle
 after edge E+1.
 
-A tuple accepted at edge S starts its slot at S. The next slot, for a tuple
-or a table write, starts at S+4 at the earliest. ``tuple_ready`` is 1 in a
-cycle only when the partition is out of reset, a key context is free, no
-table write is waiting, and the edge that ends the cycle is at least four
-edges after the last slot start. The key of a tuple accepted at edge S is
-offered with ``key_valid`` from edge S+7 when the spine does not stall.
-``key_valid`` stays 1 and ``key_data`` stable until the edge at which
-``key_ready`` is 1. Keys leave in acceptance order. After a stall, the next
-waiting key is offered from the edge after the one that took the last key.
+A tuple accepted at edge S starts its slot at S in both grades. In the
+1.0 GHz grade the next slot, for a tuple or a table write, starts at S+4 at
+the earliest. ``tuple_ready`` is 1 in a cycle only when the partition is out
+of reset, a key context is free, no table write is waiting, and the edge that
+ends the cycle is at least four edges after the last slot start. The key of
+a tuple accepted at edge S is offered with ``key_valid`` from edge S+7 when
+the spine does not stall.
+
+In the 1.25 GHz grade every slot, for a tuple or a table write, starts at a
+slot edge of a free-running grid of four edges that a reset clears. The slot
+edges are E+2 and every fourth edge after it, with E as above, so the first
+slot edge after a reset is that of the 1.0 GHz grade. ``tuple_ready`` is 1
+in a cycle only when the partition is out of reset, a key context is free,
+no table write is waiting, and the edge that ends the cycle is a slot edge.
+It is therefore 1 at most one cycle in four, also while no tuple is offered.
+The key of a tuple accepted at edge S is offered with ``key_valid`` from
+edge S+10 when the spine does not stall.
+
+In both grades ``key_valid`` stays 1 and ``key_data`` stable until the edge
+at which ``key_ready`` is 1. Keys leave in acceptance order. After a stall,
+the next waiting key is offered from the edge after the one that took the
+last key.
 
 ``twr_valid`` is 1 for one cycle with the write's table, index and data. The
 partition holds one write, and the spine offers the next write only after
 ``twr_done``. A ``twr_valid`` sampled while the partition is in reset is
 dropped; the spine offers a write only when the partitions are out of reset.
-The write takes the next slot that can start, which is the edge that samples
-``twr_valid`` if a slot can start there and no tuple is accepted at it. It
-writes its table at the first edge after the slot start (W+1 for a slot at
-W), and ``twr_done`` is 1 in the cycle after edge W+1, so at the earliest two
-cycles after ``twr_valid``. If ``twr_valid`` comes in the
+In the 1.0 GHz grade the write takes the next slot that can start, which is
+the edge that samples ``twr_valid`` if a slot can start there and no tuple is
+accepted at it. It writes its table at the first edge after the slot start
+(W+1 for a slot at W), and ``twr_done`` is 1 in the cycle after edge W+1, so
+at the earliest two cycles after ``twr_valid``. If ``twr_valid`` comes in the
 cycle in which ``tuple_ready`` is 1 and a tuple is offered, the tuple takes
 that slot and the write the next one.
+
+In the 1.25 GHz grade the write takes the next slot edge of the grid at
+which no tuple is accepted. It writes its table at the fourth edge after the
+slot start (W+4 for a slot at W), and ``twr_done`` is 1 in the cycle after
+edge W+4, so at the earliest five cycles after ``twr_valid``. In both grades
+a key accepted before the write's slot sees the old table and one accepted
+after it the new one (section 5).
 
 8 PHY macro pins
 ================
