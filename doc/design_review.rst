@@ -8,9 +8,10 @@ Falster-KGEN design review
 
 The plan was reviewed before design work, given only the requirements and the
 plan, by reviews that worked concrete cases through it. A second review of the
-plan added cases S1 to S4. Each finding below gives the failing case, its
-severity, the fix in the specification, and the test or run that covers it.
-Bench runs are named by their plusargs.
+plan added cases S1 to S4. The plan of the 1.25 GHz grade had a review of
+its own, with cases G1 to G5 (section 5). Each finding below gives the
+failing case, its severity, the fix in the specification, and the test or
+run that covers it. Bench runs are named by their plusargs.
 
 1 First review
 ==============
@@ -141,3 +142,51 @@ C1   Behind an APB bridge that drops PSLVERR, a   medium   TWR_STATUS bit 1 (ref
                                                            made in metal from the top's spares       RTL; frozen-layer check
                                                                                                      against release 1.1
 ==== ============================================ ======== ========================================= ==========================
+
+5 The 1.25 GHz grade
+====================
+
+The plan of the 1.25 GHz grade (specification, section 13) was reviewed
+before design work by reviewers who had no part in it. They were given the
+requirements, the plan of the grade, the proposed limits of the grade's two
+levels, and the specification, interface description and testbench of
+release 1.2. Its findings are listed below.
+
+==== ============================================ ======== ========================================= ==========================
+ID   Failing case                                 Severity Fix                                       Covered by
+==== ============================================ ======== ========================================= ==========================
+G1   Range reads collide when slots start five    high     every slot, key or write, starts on a     ``formal-schedule`` (no
+     edges apart. Key A accepted at edge 0 reads           free-running grid of four edges that      two range SRAM accesses
+     at 2, 4, 5 and 7, and key B accepted at 5             reset clears                              on one edge),
+     after a pause reads at 7, 9, 10 and 12, so                                                      ``test=workload``,
+     both read at edge 7                                                                             ``test=random``, reset
+                                                                                                     runs
+G2   A write lands before an earlier key's last   high     the write lands at edge 4 of its write    ``formal-schedule`` (the
+     read. In an idle partition a key accepted             slot, after the last read of every        write order of every
+     at edge 0 reads its leaves at 5 and 7, and            earlier key and before the first read of  table), ``test=twr_race``
+     a write slot at 4 that writes one edge                every later one
+     after its start writes at 5, ahead of the
+     read at 7
+G3   The latency budget has one spare cycle, not  medium   range reads at edges 2, 4, 5 and 7, key   ``test=latency`` at
+     four. Registered compares move the last               register at 10, 13 cycles against 14      0.8 ns,
+     range read from edge 4 to 7, the key                                                            ``bench_key_latency_cycles``
+     register from 7 to 10 and the PHY's sample                                                      13
+     to 13 cycles
+G4   The PHY is assumed to follow the faster      medium   PHY power 56.25 mW in the limits, the     top drop check with
+     clock, and no check can show otherwise,               assumption stated in the release notes    56.25 mW
+     because the bench's PHY model counts                  and in the README's open items
+     cycles and 312.5 Mkeys/s then holds by
+     construction. The proposed limits kept
+     45 mW beside SRAM power scaled with the
+     clock
+G5   A plain register stage on the far key buses  medium   the far buses close without a stage if    top placement and flat
+     loses a key after a credit stall, since the           repeaters and layers allow, and the grade timing at 0.8 ns,
+     skid buffer's ready falls a cycle before              has none                                  ``test=credit_stall``
+     the late key arrives
+==== ============================================ ======== ========================================= ==========================
+
+Three points of the review were left as they stand. The port budgets are
+scaled by their share of the period, because the pipelines run on the same
+clock. The top's cell ceiling bounds the synthesized netlist, which is about
+9,000 cells. The fixed outline governs over the 53% starting utilization,
+and the utilization that results on it is reported.
