@@ -872,7 +872,7 @@ latency of at most 14 cycles and a result latency of at most 3, and a static
 drop of 0.5% in a partition, 2.5% at the top and 3% for the two together.
 The grade keeps the outlines, macro places, pins and port band of release
 1.2. The outline governs over the 53% starting utilization, and the
-utilization that results on it is reported beside 53%.
+starting utilization that results on it is reported beside that figure.
 
 The PHY is assumed to take one key per cycle at 1.25 GHz, with the credit
 behaviour of section 4.1 in cycles and the absolute timing of its views, and
