@@ -25,6 +25,31 @@ module kgen_exact_lookup (
         return port[6:0] ^ port[13:7] ^ {5'b0, port[15:14]};
     endfunction
 
+`ifdef KGEN_GRADE_1G25
+    logic source_read;
+    logic destination_read;
+
+    // Read selects registered beside the SRAM, as in the prefix lookup. The
+    // source row is read at the slot's second edge, the destination row at
+    // its third.
+    always_ff @(posedge clk) begin
+        source_read      <= key_phase[0];
+        destination_read <= key_phase[1];
+    end
+
+    // Source rows 0 to 127, destination rows 128 to 255
+    assign chip_enable  = source_read | destination_read | exact_write;
+    assign write_enable = exact_write;
+
+    assign address = ({8{source_read}} & {1'b0, port_hash(stage_source_port)})
+                   | ({8{destination_read}} & {1'b1, port_hash(stage_destination_port)})
+                   | ({8{exact_write}} & write_index);
+
+    // Port of the next compare, the source row first
+    always_ff @(posedge clk)
+        lookup_port <= destination_read ? stage_source_port : stage_destination_port;
+
+`else
     // Source rows 0 to 127, destination rows 128 to 255
     assign chip_enable  = key_phase[0] | key_phase[1] | exact_write;
     assign write_enable = exact_write;
@@ -37,6 +62,7 @@ module kgen_exact_lookup (
     always_ff @(posedge clk)
         lookup_port <= key_phase[1] ? stage_source_port : stage_destination_port;
 
+`endif
     assign port_high = |lookup_port[15:10];
 
     // Way compare, the lowest hitting way wins

@@ -132,10 +132,15 @@ module kgen_partition #(
         .source_address          (tuple_data[303:192]),
         .destination_address     (tuple_data[175:64]),
         .first_phase             (key_phase[0]),
+`ifdef KGEN_GRADE_1G25
+        .source_code_phase       (key_phase[3]),
+        .destination_code_phase  (key_phase[4]),
+`else
         .source_code_phase       (key_phase[2]),
         .destination_code_phase  (key_phase[3]),
+`endif
 `ifdef KGEN_GRADE_1G25
-        .source_range_phase      (key_phase[6]),
+        .source_range_phase      (key_phase[7]),
         .destination_range_phase (key_phase[8]),
 `else
         .source_range_phase      (key_phase[4]),

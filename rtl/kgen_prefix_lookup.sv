@@ -25,6 +25,32 @@ module kgen_prefix_lookup (
         return leading_word[7:0] ^ {leading_word[11:8], leading_word[15:12]};
     endfunction
 
+`ifdef KGEN_GRADE_1G25
+    logic source_read;
+    logic destination_read;
+
+    // Read selects registered beside the SRAM, so that the sequencer's
+    // phase nets do not run to all three SRAMs in the address cycle. The
+    // source row is read at the slot's second edge, the destination row at
+    // its third.
+    always_ff @(posedge clk) begin
+        source_read      <= key_phase[0];
+        destination_read <= key_phase[1];
+    end
+
+    // Source read, destination read or table write
+    assign chip_enable  = source_read | destination_read | prefix_write;
+    assign write_enable = prefix_write;
+
+    assign address = ({8{source_read}} & row_index(stage_source_prefix))
+                   | ({8{destination_read}} & row_index(stage_destination_prefix))
+                   | ({8{prefix_write}} & write_index);
+
+    // Tag of the next compare, the source row first
+    always_ff @(posedge clk)
+        lookup_tag <= destination_read ? stage_source_prefix[15:8] : stage_destination_prefix[15:8];
+
+`else
     // Source read, destination read or table write
     assign chip_enable  = key_phase[0] | key_phase[1] | prefix_write;
     assign write_enable = prefix_write;
@@ -36,6 +62,8 @@ module kgen_prefix_lookup (
     // Tag of the next compare, the source row first
     always_ff @(posedge clk)
         lookup_tag <= key_phase[1] ? stage_source_prefix[15:8] : stage_destination_prefix[15:8];
+
+`endif
 
     // Way compare, the lowest hitting way wins
     always_comb begin

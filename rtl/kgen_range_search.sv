@@ -82,6 +82,10 @@ module kgen_range_search (
     logic [11:0]  destination_root_passed;
     logic [11:0]  node_passed;
     logic [11:0]  read_passed;
+    logic [3:0]   read_select;
+    logic [4:0]   source_leaf_passed;
+    logic [29:0]  source_leaf_codes;
+    logic         source_leaf_clk;
 
     // Root compares, registered ahead of their reads with the block number.
     // The boundaries passed are registered rather than their count, which
@@ -109,27 +113,47 @@ module kgen_range_search (
         end
     end
 
-    // Level 1 compare, registered ahead of the leaf read, and leaf compare
+    // Level 1 compare, registered ahead of the leaf read
     assign row_passed = boundaries_passed(walk_port, row[111:0]);
 
     always_ff @(posedge clk)
         node_passed <= {row[116:112], row_passed};
 
-    assign source_leaf_index      = count_ones({2'b0, row_passed[4:0]});
-    assign destination_leaf_index = 2'(count_ones({4'b0, row_passed[2:0]}));
+    // Source leaf, counted and selected a cycle after its compare. Its six
+    // codes are held with the compare, since the SRAM row changes at the
+    // next edge; the key waits for the destination leaf in any case.
+    kgen_clock_gate u_source_leaf_gate (
+        .clk       (clk),
+        .enable    (key_phase[6]),
+        .scan_en   (scan_en),
+        .gated_clk (source_leaf_clk)
+    );
 
-    assign source_range_code      = row[80 + 5*source_leaf_index +: 5];
+    always_ff @(posedge source_leaf_clk) begin
+        source_leaf_passed <= row_passed[4:0];
+        source_leaf_codes  <= row[109:80];
+    end
+
+    assign source_leaf_index = count_ones({2'b0, source_leaf_passed});
+    assign source_range_code = source_leaf_codes[5*source_leaf_index +: 5];
+
+    // Destination leaf, three boundaries, in the cycle of its compare
+    assign destination_leaf_index = 2'(count_ones({4'b0, row_passed[2:0]}));
     assign destination_range_code = row[48 + 14*destination_leaf_index +: 14];
 
     // SRAM port: source level 1 at the slot's second edge, destination
     // level 1 at the fourth, source leaf at the fifth and destination leaf at
     // the seventh, four edges apart modulo 4. A table write takes the fourth
-    // edge of its own slot.
-    assign read_passed = ({12{key_phase[1]}} & source_root_passed)
-                       | ({12{key_phase[3]}} & destination_root_passed)
-                       | ({12{key_phase[4] | key_phase[6]}} & node_passed);
+    // edge of its own slot. The read selects are registered here, beside
+    // the SRAM, a cycle after the phases they follow.
+    always_ff @(posedge clk)
+        read_select <= {key_phase[5], key_phase[3], key_phase[2], key_phase[0]};
 
-    assign chip_enable  = key_phase[1] | key_phase[3] | key_phase[4] | key_phase[6] | range_write;
+    assign read_passed = ({12{read_select[0]}} & source_root_passed)
+                       | ({12{read_select[1]}} & destination_root_passed)
+                       | ({12{read_select[2] | read_select[3]}} & node_passed);
+
+    assign chip_enable  = |read_select | range_write;
     assign write_enable = range_write;
     assign address      = {read_passed[11:7], count_ones(read_passed[6:0])}
                         | ({8{range_write}} & write_index);
