@@ -834,8 +834,9 @@ clusters fall back to the next whole cluster.
 The 1.25 GHz grade serves packet processors whose pipelines run at
 1.25 GHz. It has the function, ports, registers, memories, PHY, modes and
 scan of release 1.2, and it fits the same integration. Its RTL differs in the
-slot sequencer, the range search and the context store, where each compare
-that selects a range SRAM address is registered ahead of the read.
+slot sequencer, the range search, the prefix and exact-match lookups and the
+context store, where each compare that selects a range SRAM address is
+registered ahead of the read.
 
 The grade is selected by the define ``KGEN_GRADE_1G25``, which the grade's
 design files ``designs/kgen_partition_1g25.json`` and
@@ -900,16 +901,17 @@ Edge   Range SRAM                 Prefix and        Other
 0                                                   tuple captured in a free
                                                     context and the stage
                                                     registers
-1      source root compare        source reads      next-header code
+1      source root compare                          next-header code
        registered (boundaries
        passed and block)
-2      source level 1 read        destination reads
-3      destination root compare                     source prefix and
-       registered                                   exact-match codes
-4      destination level 1 read,                    destination prefix and
+2      source level 1 read        source reads
+3      destination root compare   destination reads
+       registered
+4      destination level 1 read,                    source prefix and
        source level 1 compare                       exact-match codes, both
        registered                                   ports held for the leaves
-5      source leaf read
+5      source leaf read                             destination prefix and
+                                                    exact-match codes
 6      destination level 1
        compare registered
 7      destination leaf read,
@@ -924,7 +926,11 @@ Edge   Range SRAM                 Prefix and        Other
 
 The four range reads (edges 2, 4, 5 and 7) fall on four different edges
 modulo 4. Every SRAM output is registered in its wrapper before it is
-compared, as in the 1.0 GHz grade. The source leaf is counted and its code
+compared, as in the 1.0 GHz grade. The read selects of each SRAM are
+registered beside it, a cycle after the sequencer's phase that they follow,
+because one phase net that ran to two SRAMs 40 um apart kept a slew of
+534 ps after placed repair (run 41 in the runs table). The prefix and exact-match reads therefore come
+at edges 2 and 3, a cycle later than in the 1.0 GHz grade. The source leaf is counted and its code
 selected a cycle after its compare, from 35 flops that hold the compare and
 the leaf's six codes, because the key waits for the destination leaf in any
 case. The destination leaf has three boundaries and is compared, counted and
@@ -966,8 +972,8 @@ samples its address, and a flop table is read in the cycle named.
 ===================== ======================= ======================= =======
 Table                 Last read of key W-4    First read of key W+4   Write
 ===================== ======================= ======================= =======
-Prefix SRAM           edge W-2                edge W+5                W+4
-Exact-match SRAM      edge W-2                edge W+5                W+4
+Prefix SRAM           edge W-1                edge W+6                W+4
+Exact-match SRAM      edge W-1                edge W+6                W+4
 Range SRAM            edge W+3                edge W+6                W+4
 Source root           cycle after W-4         cycle after W+4         W+4
 Destination root      cycle after W-2         cycle after W+6         W+4
