@@ -40,9 +40,6 @@ module kgen_context_store #(
     logic [KEY_CONTEXTS-1:0] done;
     logic [KEY_CONTEXTS-1:0] stage_context;
     logic [KEY_CONTEXTS-1:0] leaf_context;
-`ifdef KGEN_GRADE_1G25
-    logic [KEY_CONTEXTS-1:0] range_context;
-`endif
     logic [KEY_CONTEXTS-1:0] allocate;
     logic [KEY_CONTEXTS-1:0] claim;
     logic [KEY_CONTEXTS-1:0] retire;
@@ -65,13 +62,11 @@ module kgen_context_store #(
     // that could accept a tuple, which keeps tuple_valid off its clock gates.
     // Without a tuple the context stays free and is loaded again.
     assign allocate = {KEY_CONTEXTS{payload_load}} & write_pointer;
-    assign retire   = {KEY_CONTEXTS{key_retire}} & read_pointer;
-    assign finish   = {KEY_CONTEXTS{destination_range_phase}} & range_context;
 `else
     assign allocate = {KEY_CONTEXTS{tuple_accept}} & write_pointer;
+`endif
     assign retire   = {KEY_CONTEXTS{key_retire}} & read_pointer;
     assign finish   = {KEY_CONTEXTS{destination_range_phase}} & leaf_context;
-`endif
 
     // The write pointer and busy bit move in the first cycle of the slot,
     // a cycle after acceptance, which keeps tuple_valid off their paths. No
@@ -102,26 +97,12 @@ module kgen_context_store #(
     end
 
     // Slot context, one-hot
-`ifdef KGEN_GRADE_1G25
-    // A key's codes arrive over nine edges while slots start four apart, so
-    // the context is passed along three registers, each held for one slot:
-    // the codes, the source range and the destination range.
-    always_ff @(posedge clk) begin
-        if (first_phase)
-            stage_context <= write_pointer;
-        if (destination_code_phase)
-            leaf_context <= stage_context;
-        if (source_range_phase)
-            range_context <= leaf_context;
-    end
-`else
     always_ff @(posedge clk) begin
         if (first_phase)
             stage_context <= write_pointer;
         if (destination_code_phase)
             leaf_context <= stage_context;
     end
-`endif
 
     // Contexts
     for (genvar i = 0; i < KEY_CONTEXTS; i++) begin : g_context

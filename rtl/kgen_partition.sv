@@ -28,7 +28,8 @@ module kgen_partition #(
     logic         tuple_accept;
     logic         context_free;
 `ifdef KGEN_GRADE_1G25
-    logic [8:0]   key_phase;
+    logic [6:0]   key_phase;
+    logic [127:0] range_direct_row;
 `else
     logic [5:0]   key_phase;
 `endif
@@ -140,8 +141,8 @@ module kgen_partition #(
         .destination_code_phase  (key_phase[3]),
 `endif
 `ifdef KGEN_GRADE_1G25
-        .source_range_phase      (key_phase[7]),
-        .destination_range_phase (key_phase[8]),
+        .source_range_phase      (key_phase[5]),
+        .destination_range_phase (key_phase[6]),
 `else
         .source_range_phase      (key_phase[4]),
         .destination_range_phase (key_phase[5]),
@@ -219,6 +220,9 @@ module kgen_partition #(
         .write_enable (exact_write_enable),
         .address      (exact_address),
         .write_data   (write_data),
+`ifdef KGEN_GRADE_1G25
+        .direct_data  (),
+`endif
         .read_data    (exact_row)
     );
 
@@ -226,11 +230,7 @@ module kgen_partition #(
     kgen_range_search u_range_search (
         .clk                    (clk),
         .scan_en                (scan_en),
-`ifdef KGEN_GRADE_1G25
-        .key_phase              (key_phase[7:0]),
-`else
         .key_phase              (key_phase[4:0]),
-`endif
         .stage_source_port      (stage_source_port),
         .stage_destination_port (stage_destination_port),
         .range_write            (range_write),
@@ -239,6 +239,9 @@ module kgen_partition #(
         .write_index            (write_index),
         .write_node             (write_data[116:0]),
         .row                    (range_row),
+`ifdef KGEN_GRADE_1G25
+        .direct_row             (range_direct_row),
+`endif
         .chip_enable            (range_enable),
         .write_enable           (range_write_enable),
         .address                (range_address),
@@ -254,6 +257,9 @@ module kgen_partition #(
         .write_enable (range_write_enable),
         .address      (range_address),
         .write_data   (write_data),
+`ifdef KGEN_GRADE_1G25
+        .direct_data  (range_direct_row),
+`endif
         .read_data    (range_row)
     );
 

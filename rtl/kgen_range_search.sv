@@ -5,11 +5,7 @@
 module kgen_range_search (
     input  logic         clk,
     input  logic         scan_en,
-`ifdef KGEN_GRADE_1G25
-    input  logic [7:0]   key_phase,
-`else
     input  logic [4:0]   key_phase,
-`endif
     input  logic [15:0]  stage_source_port,
     input  logic [15:0]  stage_destination_port,
     input  logic         range_write,
@@ -18,6 +14,9 @@ module kgen_range_search (
     input  logic [7:0]   write_index,
     input  logic [116:0] write_node,
     input  logic [127:0] row,
+`ifdef KGEN_GRADE_1G25
+    input  logic [127:0] direct_row,
+`endif
     output logic         chip_enable,
     output logic         write_enable,
     output logic [7:0]   address,
@@ -76,22 +75,29 @@ module kgen_range_search (
     always_ff @(posedge destination_root_clk)
         destination_root <= write_node;
 
+    // Port of the next compare on the SRAM row: source level 1, destination
+    // level 1, source leaf, destination leaf. The destination port is held
+    // because the next slot reloads the stage registers before its leaf.
+    always_ff @(posedge clk) begin
+        walk_port <= ({16{key_phase[1] | key_phase[3]}} & stage_source_port)
+                   | ({16{key_phase[2]}} & stage_destination_port)
+                   | ({16{key_phase[4]}} & held_destination_port);
+        if (key_phase[3])
+            held_destination_port <= stage_destination_port;
+    end
+
 `ifdef KGEN_GRADE_1G25
-    logic [15:0]  held_source_port;
     logic [11:0]  source_root_passed;
     logic [11:0]  destination_root_passed;
     logic [11:0]  node_passed;
     logic [11:0]  read_passed;
     logic [3:0]   read_select;
-    logic [4:0]   source_leaf_passed;
-    logic [29:0]  source_leaf_codes;
-    logic         source_leaf_clk;
 
     // Root compares, registered ahead of their reads with the block number.
     // The boundaries passed are registered rather than their count, which
-    // splits the compare and the count between two cycles. The source root
-    // is read at the second edge of the slot and the destination root at
-    // the fourth, both compared on the stage registers.
+    // splits the compare from the count. Both compare the stage registers;
+    // the source root is read at the slot's second edge and the destination
+    // root at its third.
     always_ff @(posedge clk) begin
         source_root_passed      <= {source_root[116:112],
                                     boundaries_passed(stage_source_port, source_root[111:0])};
@@ -99,55 +105,31 @@ module kgen_range_search (
                                     boundaries_passed(stage_destination_port, destination_root[111:0])};
     end
 
-    // Port of the next compare on the SRAM row: source level 1, destination
-    // level 1, source leaf, destination leaf. Both ports are held from the
-    // slot's fourth edge, when the next slot may reload the stage registers,
-    // until the destination leaf.
-    always_ff @(posedge clk) begin
-        walk_port <= ({16{key_phase[2]}} & stage_source_port)
-                   | ({16{key_phase[4] | key_phase[7]}} & held_destination_port)
-                   | ({16{key_phase[5]}} & held_source_port);
-        if (key_phase[3]) begin
-            held_source_port      <= stage_source_port;
-            held_destination_port <= stage_destination_port;
-        end
-    end
-
-    // Level 1 compare, registered ahead of the leaf read
-    assign row_passed = boundaries_passed(walk_port, row[111:0]);
+    // Level 1 and leaf compares on the row as it leaves the SRAM, which the
+    // wrapper passes straight through outside test mode. The boundaries
+    // passed are registered with the block, so a dependent read comes two
+    // edges after the one it depends on, as in the 1.0 GHz grade, with the
+    // compare and the count in different cycles.
+    assign row_passed = boundaries_passed(walk_port, direct_row[111:0]);
 
     always_ff @(posedge clk)
-        node_passed <= {row[116:112], row_passed};
+        node_passed <= {direct_row[116:112], row_passed};
 
-    // Source leaf, counted and selected a cycle after its compare. Its six
-    // codes are held with the compare, since the SRAM row changes at the
-    // next edge; the key waits for the destination leaf in any case.
-    kgen_clock_gate u_source_leaf_gate (
-        .clk       (clk),
-        .enable    (key_phase[6]),
-        .scan_en   (scan_en),
-        .gated_clk (source_leaf_clk)
-    );
+    // Leaf codes, a cycle after the compare, from the row in the wrapper's
+    // capture register
+    assign source_leaf_index      = count_ones({2'b0, node_passed[4:0]});
+    assign destination_leaf_index = 2'(count_ones({4'b0, node_passed[2:0]}));
 
-    always_ff @(posedge source_leaf_clk) begin
-        source_leaf_passed <= row_passed[4:0];
-        source_leaf_codes  <= row[109:80];
-    end
-
-    assign source_leaf_index = count_ones({2'b0, source_leaf_passed});
-    assign source_range_code = source_leaf_codes[5*source_leaf_index +: 5];
-
-    // Destination leaf, three boundaries, in the cycle of its compare
-    assign destination_leaf_index = 2'(count_ones({4'b0, row_passed[2:0]}));
+    assign source_range_code      = row[80 + 5*source_leaf_index +: 5];
     assign destination_range_code = row[48 + 14*destination_leaf_index +: 14];
 
     // SRAM port: source level 1 at the slot's second edge, destination
-    // level 1 at the fourth, source leaf at the fifth and destination leaf at
-    // the seventh, four edges apart modulo 4. A table write takes the fourth
-    // edge of its own slot. The read selects are registered here, beside
-    // the SRAM, a cycle after the phases they follow.
+    // level 1 at the third, source leaf at the fourth and destination leaf at
+    // the fifth. A table write takes the second edge of its own slot. The
+    // read selects are registered here, beside the SRAM, a cycle after the
+    // phases they follow.
     always_ff @(posedge clk)
-        read_select <= {key_phase[5], key_phase[3], key_phase[2], key_phase[0]};
+        read_select <= key_phase[3:0];
 
     assign read_passed = ({12{read_select[0]}} & source_root_passed)
                        | ({12{read_select[1]}} & destination_root_passed)
@@ -168,17 +150,6 @@ module kgen_range_search (
     always_ff @(posedge clk)
         destination_root_child <= {destination_root[116:112],
                                    count_ones(boundaries_passed(stage_destination_port, destination_root[111:0]))};
-
-    // Port of the next compare on the SRAM row: source level 1, destination
-    // level 1, source leaf, destination leaf. The destination port is held
-    // because the next slot reloads the stage registers before its leaf.
-    always_ff @(posedge clk) begin
-        walk_port <= ({16{key_phase[1] | key_phase[3]}} & stage_source_port)
-                   | ({16{key_phase[2]}} & stage_destination_port)
-                   | ({16{key_phase[4]}} & held_destination_port);
-        if (key_phase[3])
-            held_destination_port <= stage_destination_port;
-    end
 
     // Level 1 and leaf compare
     assign row_passed = boundaries_passed(walk_port, row[111:0]);

@@ -18,7 +18,7 @@ module kgen_slot_sequencer (
     output logic        tuple_ready,
     output logic        tuple_accept,
 `ifdef KGEN_GRADE_1G25
-    output logic [8:0]  key_phase,
+    output logic [6:0]  key_phase,
 `else
     output logic [5:0]  key_phase,
 `endif
@@ -37,7 +37,7 @@ module kgen_slot_sequencer (
     logic       write_start;
     logic       slot_open;
     logic [1:0] grid;
-    logic [2:0] write_delay;
+    logic       write_delay;
     logic       stage_clk;
 
     // Reset sample
@@ -50,11 +50,11 @@ module kgen_slot_sequencer (
     assign write_start   = write_request & slot_open & ~tuple_accept;
 
     // Slots start only on a free-running grid of four edges that reset
-    // clears, because a key's range reads span eight edges and slots that
-    // start five or six edges apart would read the range SRAM on one edge.
-    // The edge that ends a cycle with grid 1 is a slot edge, which puts the
-    // first slot after reset where the 1.0 GHz grade has it. The raw rst_n
-    // also closes the next slot, as there.
+    // clears, so that the reads and writes of different slots keep to
+    // their own edges modulo 4. The edge that ends a cycle with grid 1 is a
+    // slot edge, which puts the first slot after reset where the 1.0 GHz
+    // grade has it. The raw rst_n also closes the next slot, as there. A
+    // write slot writes its table at its second edge.
     always_ff @(posedge clk) begin
         if (partition_reset) begin
             grid          <= 2'd0;
@@ -62,7 +62,7 @@ module kgen_slot_sequencer (
             tuple_ready   <= 1'b0;
             write_waiting <= 1'b0;
             key_phase     <= '0;
-            write_delay   <= '0;
+            write_delay   <= 1'b0;
             write_phase   <= 1'b0;
             twr_done      <= 1'b0;
         end else begin
@@ -70,9 +70,9 @@ module kgen_slot_sequencer (
             slot_open     <= (grid == 2'd0) & rst_n;
             tuple_ready   <= (grid == 2'd0) & rst_n & ~write_request & context_free;
             write_waiting <= write_request & ~write_start;
-            key_phase     <= {key_phase[7:0], tuple_accept};
-            write_delay   <= {write_delay[1:0], write_start};
-            write_phase   <= write_delay[2];
+            key_phase     <= {key_phase[5:0], tuple_accept};
+            write_delay   <= write_start;
+            write_phase   <= write_delay;
             twr_done      <= write_phase;
         end
     end

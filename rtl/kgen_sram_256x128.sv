@@ -10,11 +10,17 @@ module kgen_sram_256x128 (
     input  logic         write_enable,
     input  logic [7:0]   address,
     input  logic [127:0] write_data,
+`ifdef KGEN_GRADE_1G25
+    output logic [127:0] direct_data,
+`endif
     output logic [127:0] read_data
 );
 
     logic         ram_enable;
     logic [127:0] ram_data;
+`ifdef KGEN_GRADE_1G25
+    logic [127:0] fold_data;
+`endif
 
     // Macro, held off in test mode
     assign ram_enable = chip_enable & ~test_mode;
@@ -40,7 +46,18 @@ module kgen_sram_256x128 (
         .address      (address),
         .write_data   (write_data),
         .ram_data     (ram_data),
+`ifdef KGEN_GRADE_1G25
+        .fold_data    (fold_data),
+`endif
         .read_data    (read_data)
     );
 
+`ifdef KGEN_GRADE_1G25
+    // The macro's output as it leaves it, for a compare that is registered
+    // behind it. In test mode the fold of the macro's inputs takes its place
+    // in the same cycle, so that the compare sees what the capture register
+    // takes at the next edge, as a compare behind that register does.
+    assign direct_data = test_mode ? fold_data : ram_data;
+
+`endif
 endmodule

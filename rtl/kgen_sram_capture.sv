@@ -13,6 +13,9 @@ module kgen_sram_capture #(
     input  logic [7:0]       address,
     input  logic [WIDTH-1:0] write_data,
     input  logic [WIDTH-1:0] ram_data,
+`ifdef KGEN_GRADE_1G25
+    output logic [WIDTH-1:0] fold_data,
+`endif
     output logic [WIDTH-1:0] read_data
 );
 
@@ -48,4 +51,8 @@ module kgen_sram_capture #(
     always_ff @(posedge capture_clk)
         read_data <= test_mode ? input_fold : ram_data;
 
+`ifdef KGEN_GRADE_1G25
+    assign fold_data = input_fold;
+
+`endif
 endmodule
