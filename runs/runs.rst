@@ -12,52 +12,57 @@ ideal clocks before the clock tree. Overflow is the global router's total
 overflow in tracks, DRC the router's violation count, and area the
 standard-cell area. The record of each run is named in the last column.
 
-===  =========== ==================== ============ ======= ====== ======== ======== ===== ========== ===================================
-No.  Commit      Level                Stage        WNS ps  TNS ps Hold ps  Overflow DRC   Area um2   Record
-===  =========== ==================== ============ ======= ====== ======== ======== ===== ========== ===================================
-1    a9207b7     both                 synthesis    0       0      n/a      n/a      n/a   1,624 /    ``synthesis_size.rst``
-                                                                                          1,422
-2    b5b6e01     ``kgen_partition``   placement    +87.3   0      n/a      420      n/a   2,068      ``partition_place_1.rst``
-3    fd067a9     ``kgen_top``         placement    +104.8  0      n/a      283      n/a   2,326      ``top_place_1.rst``
-4    b9bc477     ``kgen_partition``   placement    +144.9  0      n/a      342      n/a   2,065      ``partition_outline_2.rst``
-5    bba7954     ``kgen_partition``   routed       +111.0  0      +6.3 FF  0        0     2,268      ``partition_route_1.rst``
-6    ffb6fbe     ``kgen_top``         routed       +166    0      -3.9 FF  0        0     n/a        ``top_route_1.rst``
-7    8c74fe1     flat                 routed       +133.9  0      -5.0 FF  n/a      n/a   n/a        ``flat_timing_1.rst``
-8    9f62b0a     ``kgen_partition``   sign-off     +141.2  0      +5.6 FF  n/a      0     2,269      ``signoff_kgen_partition.txt``
-9    9227b0a     ``kgen_top``         sign-off     +145.2  0      -8.6 FF  n/a      0     3,076      ``signoff_kgen_top.txt``
-10   ffc9602     ``kgen_top``         layout       +125.7  0      +5.5 FF  0        0     3,116      ``top_band_1.rst``
-11   c23a8a2     flat                 routed       +122.1  0      +6.2 FF  n/a      n/a   n/a        ``flat_timing_2.rst``
-12   1fdf57b     flat                 budgets      n/a     n/a    n/a      n/a      n/a   n/a        ``budget_check_1.rst``
-13   f48fb97     flat                 routed       +74.8   0      +5.5 FF  n/a      n/a   n/a        ``flat_timing_2.rst``
-14   16a063d     ``kgen_partition``   routed       +22.8   0      +7.1 FF  0        0     n/a        ``budget_check_2.rst``
-15   16a063d     ``kgen_top``         routed       +107.4  0      +5.2 FF  0        0     n/a        ``budget_check_2.rst``
-16   16a063d     flat                 routed       +83.1   0      +6.9 FF  n/a      n/a   n/a        ``budget_check_2.rst``
-17   16a063d     flat                 budgets      n/a     n/a    n/a      n/a      n/a   n/a        ``budget_check_2.rst``
-18   2d69c0b     ``kgen_partition``   sign-off     +23.3   0      +6.3 FF  n/a      0     2,218      ``signoff_kgen_partition.txt``
-19   f49207a     ``kgen_top``         sign-off     +117.4  0      +5.7 FF  n/a      0     3,171      ``signoff_kgen_top.txt``
-20   2cb358b     both                 sign-off     +117.4  0      +5.7 FF  n/a      0     n/a        ``clean_signoff_1.rst``
-21   d9b24b8     flat                 exit run     +83.1   0      +6.9 FF  n/a      n/a   n/a        ``exit_run_2.rst``
-22   f3ba6da     flat                 budgets      n/a     n/a    n/a      n/a      n/a   n/a        ``budget_check_3.rst``
-23   d94e60d     both                 summed drop  n/a     n/a    n/a      n/a      n/a   n/a        ``ir_levels_1.rst``
-24   cfde9e4     both                 sign-off     +117.4  0      +5.7 FF  n/a      0     n/a        ``release_1_0_1.rst``
-25   cfde9e4     both                 release bars +117.4  0      +5.7 FF  n/a      0     n/a        ``release_1_0_1.rst``
-26   cfde9e4     ``kgen_partition``   mutant proof n/a     n/a    n/a      n/a      n/a   n/a        ``release_1_0_1.rst``
-27   cfde9e4     flat                 exit run     +83.1   0      +6.9 FF  n/a      n/a   n/a        ``release_1_0_1.rst``
-28   uncommitted ``kgen_partition``   routed       +13.0   0      +7.9 FF  0        0     2,355      ``spares_1.rst``
-28   uncommitted ``kgen_top``         routed       +122.2  0      +5.6 FF  0        0     n/a        ``spares_1.rst``
-29   e8d1513     ``kgen_partition``   routed       +16.7   0      +6.9 FF  0        0     2,328      ``spares_1.rst``
-29   e8d1513     ``kgen_top``         routed       +120.8  0      +5.0 FF  0        0     3,109      ``spares_1.rst``
-30   697c806     ``kgen_partition``   sign-off     +20.3   0      +7.0 FF  n/a      0     2,328      ``spares_1.rst``
-30   697c806     ``kgen_top``         sign-off     +122.1  0      +3.9 FF  n/a      0     3,109      ``spares_1.rst``
-30   697c806     flat                 routed       +88.2   0      +5.4 FF  n/a      n/a   n/a        ``spares_1.rst``
-31   9e06751     both                 sign-off     +122.1  0      +3.9 FF  n/a      0     n/a        ``release_1_1.rst``
-32   9e06751     both                 release bars +122.1  0      +3.9 FF  n/a      0     n/a        ``release_1_1.rst``
-33   9e06751     ``kgen_partition``   mutant proof n/a     n/a    n/a      n/a      n/a   n/a        ``release_1_1.rst``
-34   9e06751     flat                 exit run     +88.2   0      +5.4 FF  n/a      n/a   n/a        ``release_1_1.rst``
-35   4e090d5 to  ``kgen_top``         metal ECO    +122.1  0      +3.9 FF  n/a      0     3,109      ``release_1_2.rst``
+===  =========== ======================== ============ ======= ====== ======== ======== ===== ========== ===================================
+No.  Commit      Level                    Stage        WNS ps  TNS ps Hold ps  Overflow DRC   Area um2   Record
+===  =========== ======================== ============ ======= ====== ======== ======== ===== ========== ===================================
+1    a9207b7     both                     synthesis    0       0      n/a      n/a      n/a   1,624 /    ``synthesis_size.rst``
+                                                                                              1,422
+2    b5b6e01     ``kgen_partition``       placement    +87.3   0      n/a      420      n/a   2,068      ``partition_place_1.rst``
+3    fd067a9     ``kgen_top``             placement    +104.8  0      n/a      283      n/a   2,326      ``top_place_1.rst``
+4    b9bc477     ``kgen_partition``       placement    +144.9  0      n/a      342      n/a   2,065      ``partition_outline_2.rst``
+5    bba7954     ``kgen_partition``       routed       +111.0  0      +6.3 FF  0        0     2,268      ``partition_route_1.rst``
+6    ffb6fbe     ``kgen_top``             routed       +166    0      -3.9 FF  0        0     n/a        ``top_route_1.rst``
+7    8c74fe1     flat                     routed       +133.9  0      -5.0 FF  n/a      n/a   n/a        ``flat_timing_1.rst``
+8    9f62b0a     ``kgen_partition``       sign-off     +141.2  0      +5.6 FF  n/a      0     2,269      ``signoff_kgen_partition.txt``
+9    9227b0a     ``kgen_top``             sign-off     +145.2  0      -8.6 FF  n/a      0     3,076      ``signoff_kgen_top.txt``
+10   ffc9602     ``kgen_top``             layout       +125.7  0      +5.5 FF  0        0     3,116      ``top_band_1.rst``
+11   c23a8a2     flat                     routed       +122.1  0      +6.2 FF  n/a      n/a   n/a        ``flat_timing_2.rst``
+12   1fdf57b     flat                     budgets      n/a     n/a    n/a      n/a      n/a   n/a        ``budget_check_1.rst``
+13   f48fb97     flat                     routed       +74.8   0      +5.5 FF  n/a      n/a   n/a        ``flat_timing_2.rst``
+14   16a063d     ``kgen_partition``       routed       +22.8   0      +7.1 FF  0        0     n/a        ``budget_check_2.rst``
+15   16a063d     ``kgen_top``             routed       +107.4  0      +5.2 FF  0        0     n/a        ``budget_check_2.rst``
+16   16a063d     flat                     routed       +83.1   0      +6.9 FF  n/a      n/a   n/a        ``budget_check_2.rst``
+17   16a063d     flat                     budgets      n/a     n/a    n/a      n/a      n/a   n/a        ``budget_check_2.rst``
+18   2d69c0b     ``kgen_partition``       sign-off     +23.3   0      +6.3 FF  n/a      0     2,218      ``signoff_kgen_partition.txt``
+19   f49207a     ``kgen_top``             sign-off     +117.4  0      +5.7 FF  n/a      0     3,171      ``signoff_kgen_top.txt``
+20   2cb358b     both                     sign-off     +117.4  0      +5.7 FF  n/a      0     n/a        ``clean_signoff_1.rst``
+21   d9b24b8     flat                     exit run     +83.1   0      +6.9 FF  n/a      n/a   n/a        ``exit_run_2.rst``
+22   f3ba6da     flat                     budgets      n/a     n/a    n/a      n/a      n/a   n/a        ``budget_check_3.rst``
+23   d94e60d     both                     summed drop  n/a     n/a    n/a      n/a      n/a   n/a        ``ir_levels_1.rst``
+24   cfde9e4     both                     sign-off     +117.4  0      +5.7 FF  n/a      0     n/a        ``release_1_0_1.rst``
+25   cfde9e4     both                     release bars +117.4  0      +5.7 FF  n/a      0     n/a        ``release_1_0_1.rst``
+26   cfde9e4     ``kgen_partition``       mutant proof n/a     n/a    n/a      n/a      n/a   n/a        ``release_1_0_1.rst``
+27   cfde9e4     flat                     exit run     +83.1   0      +6.9 FF  n/a      n/a   n/a        ``release_1_0_1.rst``
+28   uncommitted ``kgen_partition``       routed       +13.0   0      +7.9 FF  0        0     2,355      ``spares_1.rst``
+28   uncommitted ``kgen_top``             routed       +122.2  0      +5.6 FF  0        0     n/a        ``spares_1.rst``
+29   e8d1513     ``kgen_partition``       routed       +16.7   0      +6.9 FF  0        0     2,328      ``spares_1.rst``
+29   e8d1513     ``kgen_top``             routed       +120.8  0      +5.0 FF  0        0     3,109      ``spares_1.rst``
+30   697c806     ``kgen_partition``       sign-off     +20.3   0      +7.0 FF  n/a      0     2,328      ``spares_1.rst``
+30   697c806     ``kgen_top``             sign-off     +122.1  0      +3.9 FF  n/a      0     3,109      ``spares_1.rst``
+30   697c806     flat                     routed       +88.2   0      +5.4 FF  n/a      n/a   n/a        ``spares_1.rst``
+31   9e06751     both                     sign-off     +122.1  0      +3.9 FF  n/a      0     n/a        ``release_1_1.rst``
+32   9e06751     both                     release bars +122.1  0      +3.9 FF  n/a      0     n/a        ``release_1_1.rst``
+33   9e06751     ``kgen_partition``       mutant proof n/a     n/a    n/a      n/a      n/a   n/a        ``release_1_1.rst``
+34   9e06751     flat                     exit run     +88.2   0      +5.4 FF  n/a      n/a   n/a        ``release_1_1.rst``
+35   4e090d5 to  ``kgen_top``             metal ECO    +122.1  0      +3.9 FF  n/a      0     3,109      ``release_1_2.rst``
      09edc8e
-36   09edc8e     both                 sign-off     +122.1  0      +3.9 FF  n/a      0     n/a        ``release_1_2.rst``
-37   09edc8e     both                 release bars +122.1  0      +3.9 FF  n/a      0     n/a        ``release_1_2.rst``
-38   09edc8e     ``kgen_partition``   mutant proof n/a     n/a    n/a      n/a      n/a   n/a        ``release_1_2.rst``
-39   09edc8e     flat                 exit run     +88.2   0      +5.4 FF  n/a      n/a   n/a        ``release_1_2.rst``
-===  =========== ==================== ============ ======= ====== ======== ======== ===== ========== ===================================
+36   09edc8e     both                     sign-off     +122.1  0      +3.9 FF  n/a      0     n/a        ``release_1_2.rst``
+37   09edc8e     both                     release bars +122.1  0      +3.9 FF  n/a      0     n/a        ``release_1_2.rst``
+38   09edc8e     ``kgen_partition``       mutant proof n/a     n/a    n/a      n/a      n/a   n/a        ``release_1_2.rst``
+39   09edc8e     flat                     exit run     +88.2   0      +5.4 FF  n/a      n/a   n/a        ``release_1_2.rst``
+40   05bcb62     ``kgen_partition_1g25``  tree         +1.0    0      +4.0 FF  2        n/a   n/a        ``grade_rtl_1.rst``
+41   05bcb62 +   ``kgen_partition_1g25``  tree         -4.0    -8.6   +0.9 FF  1        n/a   n/a        ``grade_rtl_1.rst``
+     leaf change
+42   c346dae     ``kgen_partition_1g25``  tree         +0.7    0      -0.8 FF  2        n/a   n/a        ``grade_rtl_1.rst``
+43   c622b8b     ``kgen_partition_1g25``  routed       +12.9   0      +6.8 FF  0        0     n/a        ``grade_rtl_1.rst``
+===  =========== ======================== ============ ======= ====== ======== ======== ===== ========== ===================================
