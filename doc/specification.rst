@@ -834,9 +834,9 @@ clusters fall back to the next whole cluster.
 The 1.25 GHz grade serves packet processors whose pipelines run at
 1.25 GHz. It has the function, ports, registers, memories, PHY, modes and
 scan of release 1.2, and it fits the same integration. Its RTL differs in the
-slot sequencer, the range search, the prefix and exact-match lookups and the
-context store, where each compare that selects a range SRAM address is
-registered ahead of the read.
+slot sequencer, the range search, the prefix and exact-match lookups, the
+context store and the 256x128 SRAM wrapper, where each compare that selects
+a range SRAM address is registered ahead of the read.
 
 The grade is selected by the define ``KGEN_GRADE_1G25``, which the grade's
 design files ``designs/kgen_partition_1g25.json`` and
@@ -885,13 +885,14 @@ open assumption of the grade.
 ------------------
 
 A key still takes a slot of four cycles and four range SRAM reads. At
-0.8 ns a compare and the SRAM address that it selects no longer fit in one
-cycle, so the boundaries passed at each root and level 1 compare are
-registered with the child block, and the next read is addressed from that
-register. A read that depends on another then comes three edges after it,
-one each for the wrapper's capture register, the registered compare and the
-read. The count of boundaries passed is taken in the address cycle, after
-the register, which splits the compare from the count. The schedule of one
+0.8 ns a compare, the count of the boundaries that it passes and the SRAM
+address that the count selects no longer fit in one cycle. The level 1 and
+leaf compares therefore take the row as it leaves the range SRAM, on the
+wrapper's ``direct_data`` output, and register the boundaries passed
+together with the child block (``node_passed``). The count is taken in the
+next cycle, in front of the SRAM address. The root compares take the stage
+registers and are registered in the same way. A read that depends on another
+thus comes two edges after it, as in the 1.0 GHz grade. The schedule of one
 slot is given below, with edge 0 as the slot start and acceptance edge.
 
 ====== ========================== ================= =========================
@@ -902,50 +903,60 @@ Edge   Range SRAM                 Prefix and        Other
                                                     context and the stage
                                                     registers
 1      source root compare                          next-header code
-       registered (boundaries
-       passed and block)
-2      source level 1 read        source reads
-3      destination root compare   destination reads
        registered
-4      destination level 1 read,                    source prefix and
-       source level 1 compare                       exact-match codes, both
-       registered                                   ports held for the leaves
-5      source leaf read                             destination prefix and
-                                                    exact-match codes
-6      destination level 1
-       compare registered
-7      destination leaf read,
-       source leaf compare
-       registered with its six
-       codes
-8                                                   source range code
-9                                                   destination range code
-10                                                  key register,
+2      source level 1 read,       source reads
+       destination root compare
+       registered
+3      destination level 1 read,  destination reads
+       source level 1 compare
+       registered
+4      source leaf read,                            source prefix and
+       destination level 1                          exact-match codes,
+       compare registered                           destination port held
+                                                    for its leaf
+5      destination leaf read,                       destination prefix and
+       source leaf compare                          exact-match codes
+       registered
+6      destination leaf compare                     source range code
+       registered
+7                                                   destination range code
+8                                                   key register,
                                                     ``key_valid``
 ====== ========================== ================= =========================
 
-The four range reads (edges 2, 4, 5 and 7) fall on four different edges
-modulo 4. Every SRAM output is registered in its wrapper before it is
-compared, as in the 1.0 GHz grade. The read selects of each SRAM are
-registered beside it, a cycle after the sequencer's phase that they follow,
-because one phase net that ran to two SRAMs 40 um apart kept a slew of
-534 ps after placed repair (run 41 in the runs table). The prefix and exact-match reads therefore come
-at edges 2 and 3, a cycle later than in the 1.0 GHz grade. The source leaf is counted and its code
-selected a cycle after its compare, from 35 flops that hold the compare and
-the leaf's six codes, because the key waits for the destination leaf in any
-case. The destination leaf has three boundaries and is compared, counted and
-selected in one cycle.
+The four range reads fall on the consecutive edges 2 to 5, which are four
+different edges modulo 4. The range SRAM's output is still captured in its
+wrapper, and each leaf's range code is selected from that capture register
+in the cycle after the leaf's compare. The prefix and exact-match rows are
+compared behind their capture registers, as in the 1.0 GHz grade.
+
+The read selects of each SRAM are registered beside it, a cycle after the
+sequencer phase that they follow, because one phase net that ran to two
+SRAMs 40 um apart kept a slew of 534 ps after placed repair (run 41 in the
+runs table). The prefix and exact-match reads therefore come at edges 2 and
+3, a cycle later than in the 1.0 GHz grade.
+
+Outside test mode ``direct_data`` is the macro's output. In test mode it is
+the fold of the macro's inputs in the same cycle, which is the value that
+the capture register takes at the next edge. The range compares then see
+what the 1.0 GHz grade's compares see behind the capture register, and the
+key built in test mode is the same function of the tuple in both grades.
 
 13.3 Slot grid
 --------------
 
 Every slot, key or write, starts at an edge of a free-running grid of four
-edges, the ``grid`` count of the slot sequencer, which reset clears. A key's
-range reads span edges 2 to 7, so two slots that started five edges apart
-would read the range SRAM on one edge. Key A accepted at edge 0 reads at 2,
-4, 5 and 7, and key B accepted at edge 5 after a pause would read at 7, 9,
-10 and 12. On the grid, slot starts are a multiple of four edges apart, and
-the reads of different slots never share an edge.
+edges, the ``grid`` count of the slot sequencer, which reset clears. The
+grid keeps the reads and the write of every slot on fixed edges modulo 4.
+Counted from the slot edges, a key reads the range SRAM at edges 2, 3, 0 and
+1 modulo 4, and a write slot writes at edge 2. The schedule proofs of
+section 13.7 rely on no other spacing rule.
+
+Note that with reads on four consecutive edges, slots that start at least
+four edges apart would not share a read edge even without the grid. It was
+the plan's first schedule, with reads at edges 2, 4, 5 and 7, that needed
+the grid. Under it a key accepted at edge 0 and a key accepted at edge 5
+after a pause would both have read the range SRAM at edge 7.
 
 The first slot edge after a reset is that of the 1.0 GHz grade. With E the
 first edge that samples ``rst_n`` high, ``tuple_ready`` is first 1 in the
@@ -957,11 +968,12 @@ it. ``tuple_ready`` is 1 only in a cycle that ends at a slot edge, so it is
 -----------------
 
 A write slot that starts at slot edge W writes its table, in an SRAM or in
-flops, at edge W+4, which is its own edge 4. A key slot reads the range SRAM
-for its destination level 1 node at that edge, and the write slot carries no
-key, so no read meets the write. ``twr_done`` is 1 in the cycle after edge
-W+4. The 1.0 GHz grade writes at W+1 and gives ``twr_done`` in the cycle
-after W+1.
+flops, at edge W+2, which is its own edge 2. A key slot uses that edge for
+its source level 1 read and its source prefix and exact-match reads, and the
+write slot carries no key, so no read meets the write. ``twr_done`` is 1 in
+the cycle after edge W+2, at the earliest three cycles after ``twr_valid``.
+The 1.0 GHz grade writes at W+1 and gives ``twr_done`` two cycles after
+``twr_valid`` at the earliest.
 
 The latest key accepted before the write slot starts at W-4, and the
 earliest one after it at W+4. For every table, the write must land after the
@@ -972,27 +984,27 @@ samples its address, and a flop table is read in the cycle named.
 ===================== ======================= ======================= =======
 Table                 Last read of key W-4    First read of key W+4   Write
 ===================== ======================= ======================= =======
-Prefix SRAM           edge W-1                edge W+6                W+4
-Exact-match SRAM      edge W-1                edge W+6                W+4
-Range SRAM            edge W+3                edge W+6                W+4
-Source root           cycle after W-4         cycle after W+4         W+4
-Destination root      cycle after W-2         cycle after W+6         W+4
-Next-header map       cycle after W-4         cycle after W+4         W+4
+Prefix SRAM           edge W-1                edge W+6                W+2
+Exact-match SRAM      edge W-1                edge W+6                W+2
+Range SRAM            edge W+1                edge W+6                W+2
+Source root           cycle after W-4         cycle after W+4         W+2
+Destination root      cycle after W-3         cycle after W+5         W+2
+Next-header map       cycle after W-4         cycle after W+4         W+2
 ===================== ======================= ======================= =======
 
-The SRAMs are read at their edges and written at W+4, between the two keys'
-reads. A flop table written at edge W+4 is seen by every read in a cycle
-that starts at or after W+4. The next-header map and the source root are
-read in the cycle after slot edge 0, so key W-4 reads them in the cycle after
-W-4 and sees the old value, and key W+4 reads them in the cycle after W+4 and
-sees the new one. The destination root is read in the cycle after slot edge
-2. Every key accepted before a write slot therefore sees the old table, and
-every key accepted after it sees the new one.
+The SRAMs are read at their edges and written at W+2, between the two keys'
+reads. A flop table written at edge W+2 is seen by every read in a cycle
+that starts at or after W+2. The next-header map and the source root are
+read in the cycle after slot edge 0, and the destination root in the cycle
+after slot edge 1. Key W-4 reads all three in cycles that start before W+2
+and sees the old values, and key W+4 reads them in cycles that start after
+it and sees the new ones. Every key accepted before a write slot therefore
+sees the old table, and every key accepted after it sees the new one.
 
 A write one edge after the slot start, as in the 1.0 GHz grade, would break
-this order. A write slot at W = 4 after a key accepted at edge 0 would write
-at edge 5, on the key's source leaf read, and ahead of its destination leaf
-read at 7.
+this order. Written at W+1, the range SRAM would take the write on the edge
+of the destination leaf read of key W-4, so the two would collide and the
+write would land before that read.
 
 13.5 Contexts and stage registers
 ---------------------------------
@@ -1007,42 +1019,38 @@ context at the write pointer is free whenever ``tuple_ready`` is 1, and a
 load without a tuple leaves it free.
 
 ``KEY_CONTEXTS`` stays 6. A context is claimed at edge 1 and freed when the
-spine takes its key, at edge 11 at the earliest, so three contexts are busy
-without back-pressure and the other three absorb it before ``tuple_ready``
-falls. A key's codes arrive over nine edges (1 to 9) while slots start four
-apart. The slot's context is therefore passed along three one-hot registers,
-each held for one slot, which select the contexts for the prefix and
-exact-match codes, for the source range code and for the destination range
-code.
+spine takes its key, at edge 9 at the earliest, so two contexts are busy
+without back-pressure, as in the 1.0 GHz grade, and the other four absorb it
+before ``tuple_ready`` falls. The slot's context is passed along the same
+two one-hot registers as in the 1.0 GHz grade. The first selects the context
+for the prefix and exact-match codes (edges 4 and 5), and the second for the
+range codes (edges 6 and 7).
 
 13.6 Latency and throughput
 ---------------------------
 
 The latency from tuple acceptance to the edge at which the PHY samples the
-key is 13 cycles without contention, against 14, as broken down below.
+key is 11 cycles without contention, against 14, as broken down below.
 
 ============================================== ======== ============
 Step                                           Edge     Cycles
 ============================================== ======== ============
 tuple accepted                                 0
-key register in the partition                  10       10
-skid buffer in the spine                       11       1
-PHY key register                               12       1
-PHY samples the key                            13       1
+key register in the partition                  8        8
+skid buffer in the spine                       9        1
+PHY key register                               10       1
+PHY samples the key                            11       1
 ============================================== ======== ============
 
 A result still takes 2 cycles from the PHY's pins to the north port, against
-3. One key cycle is left, which a register stage on the far key buses would
-take. The grade has no such stage, because a plain one loses a key after a
-credit stall (design review, section 5, G5). Each partition accepts one tuple every four
-cycles, 312.5 Mkeys/s at 1.25 GHz. The credit loop is 6 cycles, as in the
-1.0 GHz grade, inside the 8 credits.
+3. Three key cycles are left. The grade has no register stage on the far key
+buses (design review, section 5, G5). Each partition accepts one tuple every
+four cycles, 312.5 Mkeys/s at 1.25 GHz. The credit loop is 6 cycles, as in
+the 1.0 GHz grade, inside the 8 credits.
 
-The testbench's ``test=test_boundary`` run waits 12 edges after acceptance
-and reads the PHY's test-mode fold before edge 13, so it needs the key at
-the PHY pins by edge 11. The grade's key latency of 13 cycles, within the
-limit of 14, fails that run. This is a limit of the run and not a fault of
-the design, and it stays an open item of the grade.
+The testbench's ``test=test_boundary`` run reads the PHY's test-mode fold 12
+edges after acceptance, so it needs the key at the PHY pins by edge 11,
+which the grade's latency of 11 cycles meets.
 
 13.7 Schedule proofs
 --------------------
@@ -1059,9 +1067,12 @@ partition:
   every key accepted after it.
 
 Each property is also run as a control on a wrong schedule, where it must
-fail: once without the grid, and once with the write one edge after the
-slot start. The results and run times are given in the formal suite's
-README.
+fail. The write order is run with the write one edge after the slot start
+(W+1), and the single access with a grid of three edges in place of four. A
+schedule without the grid would still pass the first property, because a
+key's reads fall on consecutive edges, and for this reason its control
+narrows the grid instead of removing it. The results and run times are given
+in the formal suite's README.
 
 13.8 Paths that set the period
 ------------------------------
