@@ -445,7 +445,7 @@ in a cycle only when the partition is out of reset, a key context is free,
 no table write is waiting, and the edge that ends the cycle is a slot edge.
 It is therefore 1 at most one cycle in four, also while no tuple is offered.
 The key of a tuple accepted at edge S is offered with ``key_valid`` from
-edge S+10 when the spine does not stall.
+edge S+8 when the spine does not stall.
 
 In both grades ``key_valid`` stays 1 and ``key_data`` stable until the edge
 at which ``key_ready`` is 1. Keys leave in acceptance order. After a stall,
@@ -465,9 +465,9 @@ cycle in which ``tuple_ready`` is 1 and a tuple is offered, the tuple takes
 that slot and the write the next one.
 
 In the 1.25 GHz grade the write takes the next slot edge of the grid at
-which no tuple is accepted. It writes its table at the fourth edge after the
-slot start (W+4 for a slot at W), and ``twr_done`` is 1 in the cycle after
-edge W+4, so at the earliest five cycles after ``twr_valid``. In both grades
+which no tuple is accepted. It writes its table at the second edge after the
+slot start (W+2 for a slot at W), and ``twr_done`` is 1 in the cycle after
+edge W+2, so at the earliest three cycles after ``twr_valid``. In both grades
 a key accepted before the write's slot sees the old table and one accepted
 after it the new one (section 5).
 
@@ -565,3 +565,9 @@ PHY ``key_credit``      1                                         the PHY key re
 SRAM output             the SRAM's data width                     write data, address, write enable and
                                                                   chip enable before the test hold
 ======================= ========================================= ==========================================
+
+In the 1.25 GHz grade the range search compares the range SRAM's output as
+it leaves the macro, ahead of the capture register. In test mode it compares
+the fold of the macro's inputs in that cycle, which the capture register
+takes at the next edge, so a key built in test mode is formed from the
+folds as in the 1.0 GHz grade.
