@@ -8,10 +8,11 @@ Falster-KGEN design review
 
 The plan was reviewed before design work, given only the requirements and the
 plan, by reviews that worked concrete cases through it. A second review of the
-plan added cases S1 to S4. The plan of the 1.25 GHz grade had a review of
-its own, with cases G1 to G5 (section 5). Each finding below gives the
-failing case, its severity, the fix in the specification, and the test or
-run that covers it. Bench runs are named by their plusargs.
+plan added cases S1 to S4. The plan of the 1.25 GHz grade had a review of its
+own, with cases G1 to G5, and the grade's testbench runs added G6 (section 5).
+Each finding below gives the failing case, its severity, the fix in the
+specification, and the test or run that covers it. Bench runs are named by
+their plusargs.
 
 1 First review
 ==============
@@ -150,28 +151,31 @@ The plan of the 1.25 GHz grade (specification, section 13) was reviewed
 before design work by reviewers who had no part in it. They were given the
 requirements, the plan of the grade, the proposed limits of the grade's two
 levels, and the specification, interface description and testbench of
-release 1.2. Its findings are listed below.
+release 1.2. Its findings are listed below as G1 to G5. G6 was found later,
+when the grade's first schedule ran on the testbench, and it is listed with
+them.
 
 ==== ============================================ ======== ========================================= ==========================
 ID   Failing case                                 Severity Fix                                       Covered by
 ==== ============================================ ======== ========================================= ==========================
 G1   Range reads collide when slots start five    high     every slot, key or write, starts on a     ``formal-schedule`` (no
-     edges apart. Key A accepted at edge 0 reads           free-running grid of four edges that      two range SRAM accesses
-     at 2, 4, 5 and 7, and key B accepted at 5             reset clears                              on one edge),
-     after a pause reads at 7, 9, 10 and 12, so                                                      ``test=workload``,
-     both read at edge 7                                                                             ``test=random``, reset
-                                                                                                     runs
-G2   A write lands before an earlier key's last   high     the write lands at edge 4 of its write    ``formal-schedule`` (the
-     read. In an idle partition a key accepted             slot, after the last read of every        write order of every
-     at edge 0 reads its leaves at 5 and 7, and            earlier key and before the first read of  table), ``test=twr_race``
-     a write slot at 4 that writes one edge                every later one
-     after its start writes at 5, ahead of the
-     read at 7
-G3   The latency budget has one spare cycle, not  medium   range reads at edges 2, 4, 5 and 7, key   ``test=latency`` at
-     four. Registered compares move the last               register at 10, 13 cycles against 14      0.8 ns,
-     range read from edge 4 to 7, the key                                                            ``bench_key_latency_cycles``
-     register from 7 to 10 and the PHY's sample                                                      13
-     to 13 cycles
+     edges apart under the plan's first schedule.          free-running grid of four edges that      two range SRAM accesses
+     Key A accepted at edge 0 reads at 2, 4, 5             reset clears. The grade's reads fall on   on one edge),
+     and 7, and key B accepted at 5 after a pause          the consecutive edges 2 to 5, and the     ``test=workload``,
+     reads at 7, 9, 10 and 12, so both read at             grid is kept                              ``test=random``, reset
+     edge 7                                                                                          runs
+G2   A write lands before an earlier key's last   high     the write lands at edge 2 of its write    ``formal-schedule`` (the
+     read. Under the plan's first schedule, in an          slot, after the last read of every        write order of every
+     idle partition, a key accepted at edge 0              earlier key and before the first read of  table), ``test=twr_race``
+     reads its leaves at 5 and 7, and a write              every later one
+     slot at 4 that writes one edge after its
+     start writes at 5, ahead of the read at 7
+G3   The latency budget has one spare cycle, not  medium   range reads at edges 2 to 5, key          ``test=latency`` at
+     four. In the plan's first schedule,                   register at 8, 11 cycles against 14       0.8 ns,
+     registered compares move the last range                                                         ``bench_key_latency_cycles``
+     read from edge 4 to 7, the key register                                                         11 (run 43)
+     from 7 to 10 and the PHY's sample to 13
+     cycles
 G4   The PHY is assumed to follow the faster      medium   PHY power 56.25 mW in the limits, the     top drop check with
      clock, and no check can show otherwise,               assumption stated in the release notes    56.25 mW
      because the bench's PHY model counts                  and in the README's open items
@@ -183,6 +187,15 @@ G5   A plain register stage on the far key buses  medium   the far buses close w
      loses a key after a credit stall, since the           repeaters and layers allow, and the grade timing at 0.8 ns,
      skid buffer's ready falls a cycle before              has none                                  ``test=credit_stall``
      the late key arrives
+G6   The plan's first schedule fails              high     second schedule: the range compares take  ``test=test_boundary`` at
+     ``test=test_boundary`` (run 42). The run              the row as it leaves the SRAM, in test    0.8 ns (run 43)
+     reads the PHY's test-mode fold 12 edges               mode the fold of its inputs in that
+     after acceptance and needs the key at the             cycle, with reads at edges 2 to 5 and a
+     PHY pins by edge 11, against a key latency            key latency of 11
+     of 13. Its model gives each range compare
+     the fold of the SRAM inputs of the access
+     that follows the compare's read, and the
+     first schedule's compares saw another fold
 ==== ============================================ ======== ========================================= ==========================
 
 Three points of the review were left as they stand. The port budgets are
