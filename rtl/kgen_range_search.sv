@@ -95,9 +95,9 @@ module kgen_range_search (
 
     // Root compares, registered ahead of their reads with the block number.
     // The boundaries passed are registered rather than their count, which
-    // splits the compare from the count. Both compare the stage registers;
-    // the source root is read at the slot's second edge and the destination
-    // root at its third.
+    // splits the compare from the count. Both compare the stage registers,
+    // and the level 1 nodes that they select are read at the slot's second
+    // edge (source) and third edge (destination).
     always_ff @(posedge clk) begin
         source_root_passed      <= {source_root[116:112],
                                     boundaries_passed(stage_source_port, source_root[111:0])};

@@ -47,7 +47,7 @@ module kgen_table_write (
     end
 
     // Table selects, live in the write phase: the first cycle of the write
-    // slot in the 1.0 GHz grade, its fourth in the 1.25 GHz grade
+    // slot in the 1.0 GHz grade, its second in the 1.25 GHz grade
     assign prefix_write           = write_phase & write_target[TABLE_PREFIX];
     assign exact_write            = write_phase & write_target[TABLE_EXACT];
     assign range_write            = write_phase & write_target[TABLE_RANGE];
