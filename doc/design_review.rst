@@ -153,7 +153,9 @@ requirements, the plan of the grade, the proposed limits of the grade's two
 levels, and the specification, interface description and testbench of
 release 1.2. Its findings are listed below as G1 to G5. G6 was found later,
 when the grade's first schedule ran on the testbench, and it is listed with
-them.
+them. The second schedule that G6 led to changed the grade's architecture,
+so it was reviewed again in the same way, given the requirements, the plan
+and section 13 of the specification. That review's findings are G7 to G9.
 
 ==== ============================================ ======== ========================================= ==========================
 ID   Failing case                                 Severity Fix                                       Covered by
@@ -196,6 +198,26 @@ G6   The plan's first schedule fails              high     second schedule: the 
      the fold of the SRAM inputs of the access
      that follows the compare's read, and the
      first schedule's compares saw another fold
+G7   The specification named only the             high     none in the RTL: the walk port is a       ``test=workload`` and
+     destination port as held after edge 4, yet            register loaded at edge 4 for the source  ``test=twr_race``
+     the source leaf compare and the destination           leaf, and the prefix tag and exact-match  (saturating sources,
+     prefix and exact-match compares run in the            port at edges 3 and 4; section 13.5 now   back-to-back keys) at
+     cycle after edge 4, when the next slot may            names every operand used after edge 4     0.8 ns (run 43)
+     have reloaded the stage registers. Key A at
+     edge 0 would compare key B's source port
+     and destination tag
+G8   The period-setting path now starts at the    medium   the path's slack is marked as an          run 44: +117.6 ps as
+     SRAM's 218 ps clock-to-output, which the              estimate on a typical-only view, and a    derated, +30.4 ps with
+     kit gives at a typical view alone. At 1.5             run with the SRAM delay taken 1.5 times   the SRAM delay taken
+     times that delay the plan's own budget for            checks the margin                         1.5 times
+     wire, test mux and seven 16-bit compares
+     falls from about 468 to about 377 ps
+G9   "Three key cycles are left" does not hold    low      section 13.6 corrected; no register       ``test=latency`` at
+     with all four pipelines saturated: a common           stage may be added on the far key buses   0.8 ns, 14 cycles with
+     reset aligns their grids, their keys reach                                                      four saturating sources
+     the spine together, and the PHY's merge                                                         (run 43)
+     holds the last one three cycles, 14 cycles
+     against the bound of 14
 ==== ============================================ ======== ========================================= ==========================
 
 Three points of the review were left as they stand. The port budgets are

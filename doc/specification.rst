@@ -1014,9 +1014,13 @@ the write pointer, are loaded at every edge at which ``tuple_ready`` is 1,
 whether a tuple comes or not. ``tuple_valid`` therefore reaches no clock gate
 enable. In the 1.0 GHz grade it enabled the payload clock gates, which made a
 long path at the top. A slot reads the stage registers up to its edge 4, the
-next slot edge, so a load without a tuple overwrites nothing in use. The
-context at the write pointer is free whenever ``tuple_ready`` is 1, and a
-load without a tuple leaves it free.
+next slot edge, so a load without a tuple overwrites nothing in use. Every
+operand that a slot compares after edge 4 is held in a register that is
+loaded at or before that edge: the port of each range compare (the walk
+port, with the destination port held at edge 4 for its leaf), and the tag
+and port of the prefix and exact-match compares, which are loaded at edges 3
+and 4. The context at the write pointer is free whenever ``tuple_ready`` is
+1, and a load without a tuple leaves it free.
 
 ``KEY_CONTEXTS`` stays 6. A context is claimed at edge 1 and freed when the
 spine takes its key, at edge 9 at the earliest, so two contexts are busy
@@ -1043,8 +1047,13 @@ PHY samples the key                            11       1
 ============================================== ======== ============
 
 A result still takes 2 cycles from the PHY's pins to the north port, against
-3. Three key cycles are left. The grade has no register stage on the far key
-buses (design review, section 5, G5). Each partition accepts one tuple every
+3. Without contention three key cycles are left. With all four pipelines
+saturated, the grids of the four partitions are aligned by the common reset
+and their keys reach the spine together, so the PHY's merge of one key per
+cycle holds the last of them up to three cycles: the bench's latency run
+reports 14 cycles with four saturating sources (13 in the 1.0 GHz grade),
+which is the bound. The grade therefore has no register stage on the far
+key buses, and none may be added (design review, section 5, G5 and G9). Each partition accepts one tuple every
 four cycles, 312.5 Mkeys/s at 1.25 GHz. The credit loop is 6 cycles, as in
 the 1.0 GHz grade, inside the 8 credits.
 

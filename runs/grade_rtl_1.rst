@@ -106,3 +106,25 @@ after routing the table-write port paths at their 80% budget
 (``twr_data[9]``, +12.9 ps). Runs 40 to 43 did not run
 the sign-off command; the grade's own settings, constraints and spare sites
 followed them.
+
+3 SRAM delay margin (run 44)
+============================
+
+The second schedule's longest new path starts at the range SRAM's clock pin:
+its row leaves the macro 218 ps after the clock at the kit's typical view,
+which the constraints derate by 10% at every corner, and goes through the
+compare into ``node_passed``. Run 44 timed run 43's routed database at SS
+with its extracted wires, once as constrained and once with the two SRAMs'
+late cell delay derated by 1.5 in place of 1.1, as a check of how far a
+slower SRAM could go. It is a check of margin, not a sign-off setting.
+
+==================================== ============= =============
+Figure at SS                         SRAM x 1.1    SRAM x 1.5
+==================================== ============= =============
+Range SRAM to ``node_passed``, ps    +117.6        +30.4
+==================================== ============= =============
+
+On that path the SRAM's clock pin is reached 44.8 ps after the register's,
+because the SRAM hangs on a leaf of the register tree (specification,
+section 7). The figures rest on the typical-only SRAM view and are
+estimates.

@@ -65,4 +65,5 @@ No.  Commit      Level                    Stage        WNS ps  TNS ps Hold ps  O
      leaf change
 42   c346dae     ``kgen_partition_1g25``  tree         +0.7    0      -0.8 FF  2        n/a   n/a        ``grade_rtl_1.rst``
 43   c622b8b     ``kgen_partition_1g25``  routed       +12.9   0      +6.8 FF  0        0     n/a        ``grade_rtl_1.rst``
+44   c622b8b     ``kgen_partition_1g25``  SRAM margin  +30.4   0      n/a      n/a      n/a   n/a        ``grade_rtl_1.rst``
 ===  =========== ======================== ============ ======= ====== ======== ======== ===== ========== ===================================
