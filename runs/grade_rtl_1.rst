@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. grade_rtl_1.rst: runs 40 to 43, the 1.25 GHz grade's partition RTL
+.. grade_rtl_1.rst: runs 40 to 44, the 1.25 GHz grade's partition RTL
 .. ===========================================================================
 
-##########################################################
-Runs 40 to 43: the 1.25 GHz grade's partition RTL at 0.8 ns
-##########################################################
+###########################################################
+Runs 40 to 44: the 1.25 GHz grade's partition RTL at 0.8 ns
+###########################################################
 
 These runs judged the grade's partition RTL at placement and global route
 before the grade had its own settings and constraints. Each synthesized the
