@@ -1,0 +1,117 @@
+# =============================================================================
+# kgen_partition_1g25.toml: sign-off configuration of the 1.25 GHz partition
+# =============================================================================
+
+include = "signoff/kgen_partition_1g25.limits.toml"
+design  = "designs/kgen_partition_1g25.json"
+
+# SRAMs, from the kit
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# PHY macro of the top-level testbench
+[[macro]]
+name  = "lookaside_phy"
+lef   = "macros/lookaside_phy/lookaside_phy.lef"
+lib   = { slow = "macros/lookaside_phy/lookaside_phy_ss.lib", typical = "macros/lookaside_phy/lookaside_phy_tt.lib", fast = "macros/lookaside_phy/lookaside_phy_ff.lib" }
+model = ["macros/lookaside_phy/lookaside_phy_bench_pkg.sv", "macros/lookaside_phy/lookaside_phy_model.sv"]
+
+# -----------------------------------------------------------------------------
+# Implementation
+# -----------------------------------------------------------------------------
+
+[files]
+synth = "build/synth/kgen_partition_1g25/netlist.v"
+def   = "build/kgen_partition_1g25/final.def"
+gds   = "build/kgen_partition_1g25/final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/kgen_partition_1g25_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/kgen_partition_1g25_shift.sdc"]
+
+# Scan flops and chains are put in by the layout flow
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+
+# -----------------------------------------------------------------------------
+# Port budgets of the partition, 80% of the 1.0 GHz grade's to start
+# -----------------------------------------------------------------------------
+
+[[timing.port]]
+name     = ["tuple_valid", "tuple_data*", "scan_in*"]
+modes    = ["func"]
+input_ns = [0.0, 0.48]
+
+[[timing.port]]
+name     = ["twr_valid", "twr_table*", "twr_index*", "twr_data*"]
+modes    = ["func"]
+input_ns = [0.0, 0.56]
+
+[[timing.port]]
+name     = ["key_ready", "rst_n"]
+modes    = ["func"]
+input_ns = [0.0, 0.44]
+
+[[timing.port]]
+name      = ["tuple_ready", "scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.52]
+
+[[timing.port]]
+name      = ["key_valid", "key_data*", "twr_done"]
+modes     = ["func"]
+output_ns = [0.0, 0.52]
+
+[[timing.port]]
+name    = ["*"]
+modes   = ["func"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+output_ns = [0.0, 3.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name     = ["tuple_valid", "tuple_data*", "key_ready", "rst_n", "twr_valid", "twr_table*", "twr_index*", "twr_data*"]
+modes    = ["shift"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name     = ["scan_en", "scan_in*"]
+modes    = ["shift"]
+input_ns = [0.0, 5.0]
+
+# -----------------------------------------------------------------------------
+# Faults planted in the project's own checks
+# -----------------------------------------------------------------------------
+
+# The 1.0 GHz grade's fault in the scan stitch, which both grades run. Its
+# floorplan faults do not apply, since the grade places every pin from
+# release 1.2's list, and its budget and spare faults damage the 1.0 GHz
+# grade's own files.
+
+# Inverting scan chains, stitched again and placed, shifted on the placed
+# netlist
+[[fault]]
+patch   = "tests/cases/faults/scan_chain_inverts.patch"
+build   = "make build/kgen_partition_1g25/6_detail_place.odb"
+command = "make scan-sim-partition-1g25 SCAN_PARTITION_NETLIST=build/kgen_partition_1g25/6_detail_place.v"
+says    = "the chain inverts"
+needs   = ["build/synth/kgen_partition_1g25/netlist.v",
+           "build/kgen_partition_1g25/1_floorplan.odb", "build/kgen_partition_1g25/2_grid.odb",
+           "build/kgen_partition_1g25/3_scan_swap.odb", "build/kgen_partition_1g25/4_global_place.odb",
+           "build/kgen_partition_1g25/6_detail_place.v"]

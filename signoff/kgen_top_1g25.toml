@@ -1,0 +1,130 @@
+# =============================================================================
+# kgen_top_1g25.toml: sign-off configuration of the 1.25 GHz top level
+# =============================================================================
+
+include = ["signoff/kgen_top_1g25.limits.toml", "signoff/kgen_top_power.toml"]
+design  = "designs/kgen_top_1g25.json"
+
+# PHY macro, a black box with views of its own
+[[macro]]
+name  = "lookaside_phy"
+lef   = "macros/lookaside_phy/lookaside_phy.lef"
+lib   = { slow = "macros/lookaside_phy/lookaside_phy_ss.lib", typical = "macros/lookaside_phy/lookaside_phy_tt.lib", fast = "macros/lookaside_phy/lookaside_phy_ff.lib" }
+model = ["macros/lookaside_phy/lookaside_phy_bench_pkg.sv", "macros/lookaside_phy/lookaside_phy_model.sv"]
+
+# Partition SRAMs, from the kit
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# -----------------------------------------------------------------------------
+# Implementation
+# -----------------------------------------------------------------------------
+
+# The grade's layout comes from its own flow, from floorplan to fill.
+[files]
+synth = "build/synth/kgen_top_1g25/netlist.v"
+def   = "build/kgen_top_1g25/final.def"
+gds   = "build/kgen_top_1g25/final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/kgen_top_1g25_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/kgen_top_1g25_shift.sdc"]
+
+# Hardened partition of the same grade, from its own run
+[[macro]]
+name   = "kgen_partition"
+lef    = "build/views_1g25/kgen_partition.lef"
+gds    = "build/kgen_partition_1g25/final.gds"
+lib    = { slow = "build/views_1g25/kgen_partition_ss.lib", typical = "build/views_1g25/kgen_partition_tt.lib", fast = "build/views_1g25/kgen_partition_ff.lib" }
+report = "build/signoff/kgen_partition_1g25/report.json"
+
+# Scan flops and chains are put in by the layout flow
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "asynchronous resets of the two domains, each into its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "the same synchronizers in scan shift; the resets have no bypass in test mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_spine.u_apb.request", "u_spine.u_twr.acknowledge"]
+reason = "table-write handshake request and acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_spine.u_apb.staged_table", "u_spine.u_apb.staged_index", "u_spine.u_apb.data_words"]
+reason = "staged table write, stable while the synchronized request is high"
+
+# -----------------------------------------------------------------------------
+# Scan port budgets in functional mode
+# -----------------------------------------------------------------------------
+
+[[timing.port]]
+name     = ["scan_in[39]"]
+modes    = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = ["scan_out[39]"]
+modes     = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name     = ["scan_in*"]
+modes    = ["func"]
+input_ns = [0.0, 0.36]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.4]
+
+# -----------------------------------------------------------------------------
+# PHY views against their generator
+# -----------------------------------------------------------------------------
+
+# make phy-views writes them into the build folder from gen_views.py
+[[rebuilt]]
+committed = "macros/lookaside_phy/lookaside_phy.lef"
+built     = "build/phy/views/lookaside_phy.lef"
+
+[[rebuilt]]
+committed = "macros/lookaside_phy/lookaside_phy_*.lib"
+built     = "build/phy/views/lookaside_phy_*.lib"
+
+# -----------------------------------------------------------------------------
+# Faults planted in the project's own checks
+# -----------------------------------------------------------------------------
+
+# VDD bumps missing above the west partitions, as at the 1.0 GHz grade. The
+# grade shares the bump map, so the same patch applies.
+[[fault]]
+patch   = "tests/cases/faults/west_vdd_bumps_missing.patch"
+command = "signoff run signoff/kgen_top_1g25.toml --only ir -j 2 --out build/faults/top_1g25_ir || true; tclsh scripts/ir_levels.tcl build/signoff/kgen_partition_1g25 build/faults/top_1g25_ir build/kgen_partition_1g25/final.gds"
+says    = "sums over 3.0 %"
+needs   = ["build/synth/kgen_top_1g25/netlist.v", "build/kgen_top_1g25/final.def", "build/kgen_top_1g25/final.gds",
+           "build/kgen_partition_1g25/final.gds", "build/views_1g25/kgen_partition_ss.lib",
+           "build/views_1g25/kgen_partition_tt.lib", "build/views_1g25/kgen_partition_ff.lib"]
