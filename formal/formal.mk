@@ -1,5 +1,5 @@
 # =============================================================================
-# formal.mk: proofs on surviving partition mutants
+# formal.mk: partition proofs on mutants and the slot schedule
 # =============================================================================
 
 FORMAL_OUT     := build/formal
@@ -15,7 +15,7 @@ FORMAL_RTL     := rtl/kgen_clock_gate.sv rtl/kgen_context_store.sv rtl/kgen_exac
 .PHONY: formal formal-reach formal-mutant-3 formal-mutant-17 formal-mutant-29 formal-mutant-99
 .PHONY: formal-controls formal-control-3 formal-control-17 formal-control-99
 
-formal: formal-reach formal-mutant-3 formal-mutant-17 formal-mutant-29 formal-mutant-99
+formal: formal-reach formal-mutant-3 formal-mutant-17 formal-mutant-29 formal-mutant-99 formal-schedule
 
 # -----------------------------------------------------------------------------
 # Mutant copies of the partition RTL
@@ -95,3 +95,66 @@ formal-control-17: $(FORMAL_OUT)/mutants/slot_open_write_term_17/mutant_rtl.sv $
 formal-control-99: $(FORMAL_OUT)/mutants/range_read_done_stuck_0/mutant_rtl.sv $(FORMAL_HARNESS) $(FORMAL_RTL)
 	$(call formal_refute,mutant_99_stuck_0)
 	$(call formal_trace,mutant_99_stuck_0_trace)
+
+# -----------------------------------------------------------------------------
+# Slot schedule of the 1.25 GHz grade
+# -----------------------------------------------------------------------------
+
+SCHEDULE_OUT     := build/formal_schedule
+SCHEDULE_SBY     := formal/kgen_schedule.sby
+SCHEDULE_HARNESS := $(SCHEDULE_SBY) formal/schedule_sources.f formal/kgen_schedule_check.sv \
+                    formal/kgen_schedule_order.sv formal/kgen_formal_clock.sv \
+                    tests/cases/models/asap7_icg_model.sv formal/sram_boxes.v
+
+.PHONY: formal-schedule formal-schedule-range formal-schedule-order formal-schedule-reach
+.PHONY: formal-schedule-controls formal-schedule-control-grid formal-schedule-control-write
+
+formal-schedule: formal-schedule-range formal-schedule-order formal-schedule-reach
+
+# The wrong schedules are patches on a copy of the grade's RTL
+$(SCHEDULE_OUT)/%/rtl/kgen_slot_sequencer.sv: tests/cases/schedule/%.patch $(FORMAL_RTL)
+	rm -rf $(SCHEDULE_OUT)/$*/rtl
+	mkdir -p $(SCHEDULE_OUT)/$*/rtl
+	cp $(FORMAL_RTL) $(SCHEDULE_OUT)/$*/rtl/
+	cd $(SCHEDULE_OUT)/$* && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/$<
+
+# A proof passes only on a closed induction, as above
+schedule_prove = mkdir -p $(SCHEDULE_OUT); \
+	sby -f -d $(SCHEDULE_OUT)/$(1) $(SCHEDULE_SBY) $(1) > $(SCHEDULE_OUT)/$(1).log 2>&1 \
+	|| { tail -n 20 $(SCHEDULE_OUT)/$(1).log; exit 1; }; \
+	grep -q 'successful proof by k-induction' $(SCHEDULE_OUT)/$(1)/logfile.txt \
+	|| { echo "FAIL  $(1): no closed induction"; exit 1; }; \
+	echo "PASS  $(1): $$(grep -o 'Elapsed clock time.*' $(SCHEDULE_OUT)/$(1)/logfile.txt | tail -n 1)"
+
+# A control passes only when the proof ends with a failed assertion of the
+# property that the wrong schedule breaks
+schedule_refute = status=0; \
+	sby -f -d $(SCHEDULE_OUT)/$(1) $(SCHEDULE_SBY) $(1) > $(SCHEDULE_OUT)/$(1).log 2>&1 || status=$$?; \
+	test $$status -eq 2 || { tail -n 20 $(SCHEDULE_OUT)/$(1).log; echo "FAIL  $(1): status $$status, not a failed assertion"; exit 1; }; \
+	grep -Eq 'failed assertion [^ ]*($(2)) at .* step [0-9]+' $(SCHEDULE_OUT)/$(1)/logfile.txt \
+	|| { grep 'failed assertion' $(SCHEDULE_OUT)/$(1)/logfile.txt; echo "FAIL  $(1): not a failure of $(2)"; exit 1; }; \
+	echo "PASS  $(1) fails as it must: $$(grep -m 1 -o 'failed assertion .*' $(SCHEDULE_OUT)/$(1)/logfile.txt)"
+
+formal-schedule-range: $(SCHEDULE_HARNESS) $(FORMAL_RTL)
+	$(call schedule_prove,range_access)
+
+formal-schedule-order: $(SCHEDULE_HARNESS) $(FORMAL_RTL)
+	$(call schedule_prove,table_order)
+
+# The write rules leave the tightest order of the grid reachable: a table
+# write with a key accepted four edges before its slot still in flight
+formal-schedule-reach: $(SCHEDULE_HARNESS) $(FORMAL_RTL)
+	mkdir -p $(SCHEDULE_OUT)
+	sby -f -d $(SCHEDULE_OUT)/reach $(SCHEDULE_SBY) reach > $(SCHEDULE_OUT)/reach.log 2>&1 \
+	|| { tail -n 20 $(SCHEDULE_OUT)/reach.log; exit 1; }
+	test $$(grep -c 'reached cover statement' $(SCHEDULE_OUT)/reach/logfile.txt) -eq 2 \
+	|| { echo "FAIL  schedule reach: not both covers reached"; exit 1; }
+	echo "PASS  schedule reach: $$(grep -o 'reached cover statement .* step [0-9]*' $(SCHEDULE_OUT)/reach/logfile.txt | grep -o 'step [0-9]*' | tr '\n' ' ')"
+
+formal-schedule-controls: formal-schedule-control-grid formal-schedule-control-write
+
+formal-schedule-control-grid: $(SCHEDULE_OUT)/slot_grid_three/rtl/kgen_slot_sequencer.sv $(SCHEDULE_HARNESS)
+	$(call schedule_refute,range_access_slot_grid_three,range_single_access)
+
+formal-schedule-control-write: $(SCHEDULE_OUT)/write_first_edge/rtl/kgen_slot_sequencer.sv $(SCHEDULE_HARNESS)
+	$(call schedule_refute,table_order_write_first_edge,order_earlier|order_later)
