@@ -84,8 +84,8 @@
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/kgen_partition_func.sdc",
-      "constraints/kgen_partition_shift.sdc"
+      "constraints/kgen_partition_1g25_func.sdc",
+      "constraints/kgen_partition_1g25_shift.sdc"
     ]
   },
   "goal": {

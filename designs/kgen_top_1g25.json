@@ -94,8 +94,8 @@
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/kgen_top_func.sdc",
-      "constraints/kgen_top_shift.sdc"
+      "constraints/kgen_top_1g25_func.sdc",
+      "constraints/kgen_top_1g25_shift.sdc"
     ]
   },
   "goal": {
