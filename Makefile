@@ -7,8 +7,8 @@
 
 all: synth
 
-# Tool layer and flow stages
-include tools/synth.mk
+# Speed grades, then the tool layer and flow stages
+include flow/grades.mk tools/synth.mk
 -include tools/pnr.mk tools/sim.mk tools/scan.mk flow/flow.mk flow/top.mk macros/lookaside_phy/views.mk flow/levels.mk flow/eco.mk flow/spares/plan.mk flow/spares/spares.mk flow/handoff.mk formal/formal.mk
 
 # ----------------------------------------------------------------------------
@@ -18,9 +18,11 @@ include tools/synth.mk
 synth: synth-partition synth-top
 equiv: equiv-partition equiv-top
 
-# Each level to its final layout; the partition's views feed the top
+# Each level to its final layout; the partition's views feed the top. The
+# 1.0 GHz top is release 1.1's layout with a metal-only change, the other
+# grade's comes from its own stages.
 flow-partition: final-partition views-partition
-flow-top: final-top spare-eco-top
+flow-top: final-top $(if $(GRADE),,spare-eco-top)
 flow: flow-partition flow-top
 
 views: views-partition
@@ -34,10 +36,10 @@ views: views-partition
 signoff: signoff-partition signoff-top own-checks
 
 signoff-partition: flow-partition
-	signoff run signoff/kgen_partition.toml -j 8
+	signoff run signoff/$(PARTITION_LEVEL).toml -j 8
 
 signoff-top: flow-top phy-views synth-top | signoff-partition
-	signoff run signoff/kgen_top.toml -j 8
+	signoff run signoff/$(TOP_LEVEL).toml -j 8
 
 # The project's own checks of what the sign-off command does not judge:
 # reset states, scan, flat timing and the partition budgets against it, the
@@ -50,15 +52,17 @@ own-checks: | signoff-top
 # ----------------------------------------------------------------------------
 
 # Function, bench, coverage and mutants of the whole design, function and
-# bench of the partition where it stands, the four-state reset check, the
-# partition flow to detailed placement with its floorplan check and
-# equivalence proof, and the early constraint checks of both levels.
+# bench of the partition where it stands, the bench of the 1.25 GHz grade
+# at its clock, the four-state reset check, the partition flow to detailed
+# placement with its floorplan check and equivalence proof, and the early
+# constraint checks of both levels.
 CI_PARTITION_PLACED := build/kgen_partition/6_detail_place
 
 ci:
 	@scripts/run_steps.sh \
 	    "top_function=signoff run signoff/kgen_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/top_function" \
 	    "partition_function=signoff run signoff/kgen_partition.toml --only lock,design,bench -j 8 --out build/ci/partition_function" \
+	    "top_1g25_function=signoff run signoff/kgen_top_1g25.toml --only lock,design,bench -j 8 --out build/ci/top_1g25_function" \
 	    "reset_xcheck=$(MAKE) xcheck" \
 	    "partition_place=$(MAKE) place-partition" \
 	    "partition_floorplan_check=$(MAKE) check-floorplan-partition" \

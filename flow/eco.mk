@@ -4,8 +4,8 @@
 
 # Read after flow.mk and top.mk, whose router calls, platform, top inputs
 # and FORCE it takes.
-ECO_PARTITION_DIR ?= build/kgen_partition
-ECO_TOP_DIR       ?= build/kgen_top_base
+ECO_PARTITION_DIR ?= build/$(PARTITION_LEVEL)
+ECO_TOP_DIR       ?= $(TOP_BASE_DIR)
 SPARE_ECO_DIR     := build/kgen_top
 SPARE_ECO_BASE    := $(ECO_TOP_DIR)
 BASE_RTL_DIR      ?= build/base/rtl
@@ -43,14 +43,14 @@ $(2)/10_eco.odb $(2)/10_eco.def $(5) &: $(2)/stamps/10_eco.sha256
 	@cat $(2)/reports/10_eco.rpt
 endef
 
-$(eval $(call eco_stage,kgen_partition,$(ECO_PARTITION_DIR),flow/eco.tcl, \
-    flow/common.tcl flow/geometry.tcl flow/kgen_partition.tcl constraints/kgen_partition_func.sdc, \
+$(eval $(call eco_stage,$(PARTITION_LEVEL),$(ECO_PARTITION_DIR),flow/eco.tcl, \
+    flow/common.tcl flow/geometry.tcl $(PARTITION_SETTINGS) constraints/$(PARTITION_LEVEL)_func.sdc, \
     $(ECO_PARTITION_DIR)/10_eco.v, \
-    LEVEL=kgen_partition STAGE=10_eco BUILD_DIR=$(ECO_PARTITION_DIR) SDC=constraints/kgen_partition_func.sdc))
+    LEVEL=$(PARTITION_LEVEL) STAGE=10_eco BUILD_DIR=$(ECO_PARTITION_DIR) SDC=constraints/$(PARTITION_LEVEL)_func.sdc))
 
-$(eval $(call eco_stage,kgen_top,$(ECO_TOP_DIR),flow/kgen_top/eco.tcl, \
-    $(TOP_COMMON) $(TOP_FAST) constraints/kgen_top_func.sdc,, \
-    TOP_BUILD_DIR=$(ECO_TOP_DIR)))
+$(eval $(call eco_stage,$(TOP_LEVEL),$(ECO_TOP_DIR),flow/kgen_top/eco.tcl, \
+    $(TOP_COMMON) $(TOP_FAST) $(TOP_FUNC_SDC),, \
+    TOP_BUILD_DIR=$(ECO_TOP_DIR)$(if $(GRADE), TOP_GRADE=$(GRADE))))
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -58,6 +58,12 @@ $(eval $(call eco_stage,kgen_top,$(ECO_TOP_DIR),flow/kgen_top/eco.tcl, \
 
 eco-partition: $(ECO_PARTITION_DIR)/10_eco.odb
 eco-top: $(ECO_TOP_DIR)/10_eco.odb
+
+# A grade other than 1.0 GHz has no base and no metal-only change: its top's
+# scan stitch writes the chain list beside the final layout.
+ifneq ($(GRADE),)
+$(TOP_DIR)/scan_chains.txt: $(TOP_DIR)/5_scan_stitch.odb ;
+else
 base-rtl: $(BASE_RTL_DIR)/sources.sha256
 spare-eco-top: $(SPARE_ECO_DIR)/final.def $(SPARE_ECO_DIR)/final.spef
 
@@ -123,3 +129,5 @@ $(SPARE_ECO_DIR)/final.spef $(SPARE_ECO_DIR)/reports/12_eco_timing.rpt &: $(SPAR
 	@cat $(SPARE_ECO_DIR)/reports/12_eco_timing_func.rpt $(SPARE_ECO_DIR)/reports/12_eco_timing_shift.rpt \
 	    > $(SPARE_ECO_DIR)/reports/12_eco_timing.rpt
 	@cat $(SPARE_ECO_DIR)/reports/12_eco_timing.rpt
+
+endif

@@ -275,6 +275,23 @@ place_pins -hor_layers M4 -ver_layers M5 \
     -min_distance $pin_min_distance -min_distance_in_tracks \
     -exclude right:* -exclude bottom:*
 
+# A grade that keeps the pins of the release it derives from names their
+# list in its settings, and every signal pin goes where that list has it.
+if {[info exists pin_list]} {
+    source $pin_list
+    set listed {}
+    foreach {name layer x y width height status} $pin_places {
+        set option [expr {$status eq "placed" ? {-placed_status} : {}}]
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] {*}$option
+        lappend listed $name
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $listed} {
+            error "pin [$bterm getName] is not in $pin_list"
+        }
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------------

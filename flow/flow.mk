@@ -9,8 +9,11 @@ endif
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SYNTH_DIR    ?= build/synth
-PICTURE_DIR  := build/pics
+PICTURE_DIR  := build/pics$(GRADE_SUFFIX)
 FLOW_COMMON  := flow/common.tcl flow/geometry.tcl flow/%.tcl
+
+# The partition's settings, which a grade's own file reads and changes
+PARTITION_SETTINGS := flow/kgen_partition.tcl$(if $(GRADE), flow/$(PARTITION_LEVEL).tcl)
 
 .PHONY: FORCE
 FORCE:
@@ -21,14 +24,26 @@ FORCE:
 
 # A stage reruns only when the content of its inputs or the router changed:
 # its stamp holds their sums and is rewritten only when one of them differs.
-# $(1) stage, $(2) script, $(3) inputs beside the scripts and settings
+define layout_stamp
+	@mkdir -p $(@D)
+	@{ $(PNR_VERSION); echo '$(PNR_OPTIONS_$(basename $(@F)))'; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# A grade's settings source the 1.0 GHz grade's and change what differs, so
+# its stamps hold both. Its rule has the shorter stem and wins.
+# $(1) stage, $(2) script, $(3) inputs beside the scripts and settings, $(4)
+# inputs of a grade alone
 define layout_stage
 .PRECIOUS: build/%/stamps/$(1).sha256 build/%/$(1).odb build/%/$(1).def build/%/$(1).v
 
 build/%/stamps/$(1).sha256: flow/$(2).tcl $(FLOW_COMMON) $(3) FORCE
-	@mkdir -p $$(@D)
-	@{ $(PNR_VERSION); echo '$(PNR_OPTIONS_$(1))'; sha256sum $$(filter-out FORCE,$$^); } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	$$(layout_stamp)
+$(foreach grade,$(GRADES),
+.PRECIOUS: build/%_$(grade)/stamps/$(1).sha256
+build/%_$(grade)/stamps/$(1).sha256: flow/$(2).tcl $(FLOW_COMMON) flow/%_$(grade).tcl $(subst %,%_$(grade),$(3)) $(4) FORCE
+	$$(layout_stamp)
+)
 
 build/%/$(1).def build/%/$(1).v: build/%/$(1).odb ;
 
@@ -42,7 +57,7 @@ build/%/$(1).odb: build/%/stamps/$(1).sha256
 	@cat build/$$*/reports/$(1).figures 2>/dev/null || true
 endef
 
-$(eval $(call layout_stage,1_floorplan,floorplan,$(SYNTH_DIR)/%/netlist.v))
+$(eval $(call layout_stage,1_floorplan,floorplan,$(SYNTH_DIR)/%/netlist.v,flow/pins/kgen_partition.tcl))
 $(eval $(call layout_stage,2_grid,grid,build/%/1_floorplan.odb))
 $(eval $(call layout_stage,3_scan_swap,scan_swap,build/%/2_grid.odb))
 $(eval $(call layout_stage,4_global_place,global_place,constraints/%_func.sdc build/%/3_scan_swap.odb))
@@ -105,25 +120,25 @@ $(PICTURE_DIR)/%_routed.png: build/%/final.def flow/picture.tcl
         clock-tree-partition global-route-partition route-partition final-partition \
         pictures-partition check-floorplan-partition
 
-floorplan-partition: build/kgen_partition/2_grid.odb
-global-place-partition: build/kgen_partition/4_global_place.odb
-place-partition: build/kgen_partition/6_detail_place.odb
-clock-tree-partition: build/kgen_partition/7_clock_tree.odb
-global-route-partition: build/kgen_partition/8_global_route.odb
-route-partition: build/kgen_partition/9_detail_route.odb
-final-partition: $(foreach file,odb def v gds,build/kgen_partition/final.$(file))
-pictures-partition: $(PICTURE_DIR)/kgen_partition_floorplan.png \
-                    $(PICTURE_DIR)/kgen_partition_placed.png \
-                    $(PICTURE_DIR)/kgen_partition_routed.png
+floorplan-partition: build/$(PARTITION_LEVEL)/2_grid.odb
+global-place-partition: build/$(PARTITION_LEVEL)/4_global_place.odb
+place-partition: build/$(PARTITION_LEVEL)/6_detail_place.odb
+clock-tree-partition: build/$(PARTITION_LEVEL)/7_clock_tree.odb
+global-route-partition: build/$(PARTITION_LEVEL)/8_global_route.odb
+route-partition: build/$(PARTITION_LEVEL)/9_detail_route.odb
+final-partition: $(foreach file,odb def v gds,build/$(PARTITION_LEVEL)/final.$(file))
+pictures-partition: $(PICTURE_DIR)/$(PARTITION_LEVEL)_floorplan.png \
+                    $(PICTURE_DIR)/$(PARTITION_LEVEL)_placed.png \
+                    $(PICTURE_DIR)/$(PARTITION_LEVEL)_routed.png
 
 # The scan netlist on the floorplan is held to the starting utilization, and
 # the placed database to every target.
-check-floorplan-partition: build/kgen_partition/3_scan_swap.odb build/kgen_partition/6_detail_place.odb
+check-floorplan-partition: build/$(PARTITION_LEVEL)/3_scan_swap.odb build/$(PARTITION_LEVEL)/6_detail_place.odb
 	@for check in 3_scan_swap:floorplan 6_detail_place:placed; do \
 	    echo "$${check%:*}"; \
-	    CHECK_LAYOUT=build/kgen_partition/$${check%:*}.odb CHECK_STAGE=$${check#*:} \
-	    CHECK_SETTINGS=flow/kgen_partition.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(PNR_RUN) scripts/check_floorplan.tcl > build/kgen_partition/logs/check_$${check%:*}.log 2>&1; \
-	    status=$$?; grep -E '^(PASS|FAIL) |passed, ' build/kgen_partition/logs/check_$${check%:*}.log; \
+	    CHECK_LAYOUT=build/$(PARTITION_LEVEL)/$${check%:*}.odb CHECK_STAGE=$${check#*:} \
+	    CHECK_SETTINGS=flow/$(PARTITION_LEVEL).tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR_RUN) scripts/check_floorplan.tcl > build/$(PARTITION_LEVEL)/logs/check_$${check%:*}.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL) |passed, ' build/$(PARTITION_LEVEL)/logs/check_$${check%:*}.log; \
 	    [ $$status -eq 0 ] || exit 1; \
 	done

@@ -9,10 +9,10 @@ endif
 FLOW_HOME       ?= /opt/orfs/flow
 PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
 STA             ?= sta
-VIEW_DIR        ?= build/views
-TOP_BUILD       ?= build/kgen_top
-PARTITION_BUILD ?= build/kgen_partition
-TOP_VIEW_DIR    ?= build/top_views
+VIEW_DIR        ?= build/views$(GRADE_SUFFIX)
+TOP_BUILD       ?= build/$(TOP_LEVEL)
+PARTITION_BUILD ?= build/$(PARTITION_LEVEL)
+TOP_VIEW_DIR    ?= build/top_views$(GRADE_SUFFIX)
 TOP_VIEW_DB     ?= $(TOP_BUILD)/final.odb
 TOP_VIEW_SPEF   ?= $(TOP_BUILD)/final.spef
 PHY_DIR         := macros/lookaside_phy
@@ -41,7 +41,7 @@ $(TOP_VIEW_DIR)/$(2): $(TOP_VIEW_DIR)/stamps/$(1).sha256
 	@echo "view $(2) from $(TOP_VIEW_DB)"
 	@mkdir -p $(TOP_VIEW_DIR)/logs
 	@VIEW=$(1) VIEW_DIR=$(TOP_VIEW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) TOP_DB=$(TOP_VIEW_DB) \
-	    TOP_SPEF=$(TOP_VIEW_SPEF) TOP_SDC=constraints/kgen_top_func.sdc PARTITION_VIEW_DIR=$(VIEW_DIR) \
+	    TOP_SPEF=$(TOP_VIEW_SPEF) TOP_SDC=constraints/$(TOP_LEVEL)_func.sdc PARTITION_VIEW_DIR=$(VIEW_DIR) \
 	    PHY_DIR=$(PHY_DIR) TOP_POWER_SOURCES=signoff/kgen_top_power.toml VIEW_TCL='$(PNR_VIEW_TCL)' \
 	    $(PNR_RUN) flow/views/write_top_views.tcl > $(TOP_VIEW_DIR)/logs/$(1).log 2>&1 \
 	    || { tail -20 $(TOP_VIEW_DIR)/logs/$(1).log; exit 1; }
@@ -50,7 +50,7 @@ endef
 
 $(eval $(call top_view,lef,kgen_top.lef,signoff/kgen_top_power.toml,$(TOP_VIEW_DB)))
 $(foreach corner,ss tt ff,$(eval $(call top_view,$(corner),kgen_top_$(corner).lib,\
-    constraints/kgen_top_func.sdc $(PHY_DIR)/lookaside_phy_$(corner).lib tools/pnr.mk,\
+    constraints/$(TOP_LEVEL)_func.sdc $(PHY_DIR)/lookaside_phy_$(corner).lib tools/pnr.mk,\
     $(TOP_VIEW_DB) $(TOP_VIEW_SPEF) $(VIEW_DIR)/kgen_partition_$(corner).lib)))
 
 TOP_VIEWS := $(TOP_VIEW_DIR)/kgen_top.lef $(foreach corner,ss tt ff,$(TOP_VIEW_DIR)/kgen_top_$(corner).lib)
@@ -65,13 +65,16 @@ views-top: $(TOP_VIEWS)
 # chip run with the view is compared with them each time. CHECK_VIEW_LIB
 # names another view to compare, for one corner at a time.
 TOP_CHECK_DIR := $(TOP_VIEW_DIR)/check
+
+# The check reads the 1.0 GHz grade's constraints unless told otherwise.
+CHECK_GRADE_SDC := $(if $(GRADE), CHECK_SDC=constraints/$(TOP_LEVEL)_func.sdc)
 FLAT_BUILT     = $(TOP_BUILD)/final.v $(PARTITION_BUILD)/final.v $(TOP_BUILD)/final.spef \
                  $(VIEW_DIR)/kgen_partition_$(1).spef
 
 # $(1) corner
 define view_check
 $(TOP_CHECK_DIR)/stamps/flat_$(1).sha256: scripts/check_top_view.tcl scripts/check_common.tcl \
-        constraints/kgen_top_func.sdc \
+        constraints/$(TOP_LEVEL)_func.sdc \
         $(PHY_DIR)/lookaside_phy_$(1).lib \
         $(foreach file,$(call FLAT_BUILT,$(1)),$(if $(wildcard $(file)),,$(file))) FORCE
 	@mkdir -p $$(@D)
@@ -80,7 +83,7 @@ $(TOP_CHECK_DIR)/stamps/flat_$(1).sha256: scripts/check_top_view.tcl scripts/che
 
 $(TOP_CHECK_DIR)/flat_$(1).txt: $(TOP_CHECK_DIR)/stamps/flat_$(1).sha256
 	@echo "flat figures at $(1)"
-	@CHECK_SIDE=flat CHECK_CORNER=$(1) CHECK_DIR=$(TOP_CHECK_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	@CHECK_SIDE=flat CHECK_CORNER=$(1) CHECK_DIR=$(TOP_CHECK_DIR) PLATFORM_DIR=$(PLATFORM_DIR)$(CHECK_GRADE_SDC) \
 	    FLAT_TOP_NETLIST=$(TOP_BUILD)/final.v FLAT_PARTITION_NETLIST=$(PARTITION_BUILD)/final.v \
 	    FLAT_TOP_SPEF=$(TOP_BUILD)/final.spef FLAT_PARTITION_SPEF=$(VIEW_DIR)/kgen_partition_$(1).spef \
 	    $(STA) -no_init -no_splash -exit scripts/check_top_view.tcl > $(TOP_CHECK_DIR)/flat_$(1).log 2>&1 \
@@ -89,7 +92,7 @@ $(TOP_CHECK_DIR)/flat_$(1).txt: $(TOP_CHECK_DIR)/stamps/flat_$(1).sha256
 # A layout rewritten while the figures were taken fails the check, since
 # the two runs may then have read different layouts.
 check-top-view-$(1): $(TOP_CHECK_DIR)/flat_$(1).txt $(TOP_VIEW_DIR)/kgen_top_$(1).lib
-	@CHECK_SIDE=view CHECK_CORNER=$(1) CHECK_DIR=$(TOP_CHECK_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	@CHECK_SIDE=view CHECK_CORNER=$(1) CHECK_DIR=$(TOP_CHECK_DIR) PLATFORM_DIR=$(PLATFORM_DIR)$(CHECK_GRADE_SDC) \
 	    CHECK_VIEW_LIB=$$(or $$(CHECK_VIEW_LIB),$(TOP_VIEW_DIR)/kgen_top_$(1).lib) \
 	    $(STA) -no_init -no_splash -exit scripts/check_top_view.tcl > $(TOP_CHECK_DIR)/view_$(1).log 2>&1; \
 	    status=$$$$?; grep -E "^(View|PASS|FAIL)" $(TOP_CHECK_DIR)/view_$(1).log; \
@@ -109,11 +112,12 @@ check-top-view: check-top-view-ss check-top-view-ff
 # Each entry is the file in the folder and its source. ASAP7 has one set of
 # extraction rules, so one SPEF a level serves every corner. The SRAMs stay
 # in the kit and are named in the manifest.
-HANDOFF_DIR   := build/handoff
-BUDGET_DIR    ?= build/budgets
-SPARE_MAP_DIR ?= build/spares
+HANDOFF_DIR   := build/handoff$(GRADE_SUFFIX)
+BUDGET_DIR    ?= build/budgets$(GRADE_SUFFIX)
+SPARE_MAP_DIR ?= build/spares$(GRADE_SUFFIX)
 HANDOFF_SRAMS := fakeram_256x64 fakeram_256x128
 
+# The files are named by module, with the grade's own constraints.
 # $(1) level, $(2) its layout folder, $(3) its views folder
 handoff_level = $(1)/$(1).gds=$(2)/final.gds $(1)/$(1).v=$(2)/final.v $(1)/$(1).odb=$(2)/final.odb \
                 $(1)/$(1).def=$(2)/final.def $(1)/$(1).lef=$(3)/$(1).lef \
@@ -128,13 +132,14 @@ HANDOFF_BUILT := \
     $(foreach file,$(wildcard $(BUDGET_DIR)/*.rpt),budgets/$(notdir $(file))=$(file))
 HANDOFF_COMMITTED := \
     $(foreach level,kgen_top kgen_partition,$(foreach mode,func shift,\
-        $(level)/$(level)_$(mode).sdc=constraints/$(level)_$(mode).sdc)) \
+        $(level)/$(level)_$(mode).sdc=constraints/$(level)$(GRADE_SUFFIX)_$(mode).sdc)) \
     $(foreach file,$(wildcard $(PHY_DIR)/*),lookaside_phy/$(notdir $(file))=$(file))
 HANDOFF_FILES   := $(HANDOFF_BUILT) $(HANDOFF_COMMITTED)
 HANDOFF_SOURCES := $(foreach entry,$(HANDOFF_FILES),$(lastword $(subst =, ,$(entry))))
-HANDOFF_STAMPS   = $(wildcard build/synth/kgen_top/inputs.sha256 build/synth/kgen_partition/inputs.sha256 \
-                              build/synth/kgen_top_base/inputs.sha256 $(BASE_RTL_DIR)/sources.sha256 \
-                              $(TOP_BUILD)/stamps/*.sha256 $(TOP_BASE_DIR)/stamps/*.sha256 \
+HANDOFF_BASE     = $(if $(GRADE),,build/synth/kgen_top_base/inputs.sha256 $(BASE_RTL_DIR)/sources.sha256)
+HANDOFF_STAMPS   = $(wildcard build/synth/$(TOP_LEVEL)/inputs.sha256 build/synth/$(PARTITION_LEVEL)/inputs.sha256 \
+                              $(HANDOFF_BASE) \
+                              $(TOP_BUILD)/stamps/*.sha256 $(if $(GRADE),,$(TOP_BASE_DIR)/stamps/*.sha256) \
                               $(PARTITION_BUILD)/stamps/*.sha256 \
                               $(VIEW_DIR)/stamps/*.sha256 $(TOP_VIEW_DIR)/stamps/*.sha256 \
                               $(SPARE_MAP_DIR)/stamps/*.sha256)

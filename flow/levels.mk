@@ -17,20 +17,20 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 # with the same rules. The partition's final database is a copy of its last
 # stage, whose extraction stands beside it; ASAP7 has one set of rules, so
 # the slow corner's file serves every corner.
-FLAT_PARTITION_STAGES  := $(foreach stage,final 10_eco.slow 9_detail_route,build/kgen_partition/$(stage).spef)
-FLAT_TOP_NETLIST       ?= build/kgen_top/final.v
-FLAT_PARTITION_NETLIST ?= build/kgen_partition/final.v
-FLAT_TOP_SPEF          ?= build/kgen_top/final.spef
+FLAT_PARTITION_STAGES  := $(foreach stage,final 10_eco.slow 9_detail_route,build/$(PARTITION_LEVEL)/$(stage).spef)
+FLAT_TOP_NETLIST       ?= build/$(TOP_LEVEL)/final.v
+FLAT_PARTITION_NETLIST ?= build/$(PARTITION_LEVEL)/final.v
+FLAT_TOP_SPEF          ?= build/$(TOP_LEVEL)/final.spef
 FLAT_PARTITION_SPEF    ?= $(firstword $(wildcard $(FLAT_PARTITION_STAGES)) $(FLAT_PARTITION_STAGES))
-FLAT_FUNC_SDC          ?= constraints/kgen_top_func.sdc
-FLAT_SHIFT_SDC         ?= constraints/kgen_top_shift.sdc
+FLAT_FUNC_SDC          ?= constraints/$(TOP_LEVEL)_func.sdc
+FLAT_SHIFT_SDC         ?= constraints/$(TOP_LEVEL)_shift.sdc
 FLAT_PHY_LIB_DIR       ?= macros/lookaside_phy
-FLAT_OUT_DIR           ?= build/flat
+FLAT_OUT_DIR           ?= build/flat$(GRADE_SUFFIX)
 FLAT_THREADS           ?= 4
 
-BUDGET_FUNC_SDC        ?= constraints/kgen_partition_func.sdc
-BUDGET_SHIFT_SDC       ?= constraints/kgen_partition_shift.sdc
-BUDGET_OUT_DIR         ?= build/budgets
+BUDGET_FUNC_SDC        ?= constraints/$(PARTITION_LEVEL)_func.sdc
+BUDGET_SHIFT_SDC       ?= constraints/$(PARTITION_LEVEL)_shift.sdc
+BUDGET_OUT_DIR         ?= build/budgets$(GRADE_SUFFIX)
 
 FLAT_INPUTS := scripts/flat_timing.tcl scripts/check_common.tcl \
                $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PARTITION_SPEF) \
@@ -104,6 +104,7 @@ budget-check:
 # Drop
 # ----------------------------------------------------------------------------
 
-# The drop of both levels is summed from their sign-off runs.
+# The drop of both levels is summed from their sign-off runs, which name
+# the partition's GDS.
 ir-levels:
-	@tclsh scripts/ir_levels.tcl
+	@tclsh scripts/ir_levels.tcl$(if $(GRADE), build/signoff/$(PARTITION_LEVEL) build/signoff/$(TOP_LEVEL) build/$(PARTITION_LEVEL)/final.gds)

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] spares insert.tcl]
-source [file join [file dirname [info script]] spares sites_$design.tcl]
+source [file join [file dirname [info script]] spares sites_$::env(LEVEL).tcl]
 
 load_stage 5_scan_stitch
 
@@ -13,7 +13,7 @@ load_stage 5_scan_stitch
 set clock_net [[[ord::get_db_block] findBTerm $scan_clock] getNet]
 lassign [utilization] before free ratio
 figure [format "utilization            %.1f um2 over %.1f um2, %.1f %% without spares" $before $free [expr {100 * $ratio}]]
-set counts [insert_spares $design $spare_sites $clock_net]
+set counts [insert_spares $::env(LEVEL) $spare_sites $clock_net]
 lassign [utilization] after free ratio
 figure [format "utilization            %.1f um2 over %.1f um2, %.1f %% with spares" $after $free [expr {100 * $ratio}]]
 figure [format "spare clusters         %d, %.1f um2 with their ties" [expr {[llength $spare_sites] / 4}] [expr {$after - $before}]]

@@ -8,13 +8,16 @@ endif
 
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-# The stages below build release 1.1's layout, the base of the metal-only
-# change that flow/eco.mk makes into the top's final layout in TOP_DIR.
-TOP_BASE_DIR := build/kgen_top_base
-TOP_DIR      := build/kgen_top
+# At the 1.0 GHz grade the stages below build release 1.1's layout, the
+# base of the metal-only change that flow/eco.mk makes into the top's final
+# layout in TOP_DIR. Another grade's stages build its final layout.
+TOP_BASE_DIR := $(if $(GRADE),build/$(TOP_LEVEL),build/kgen_top_base)
+TOP_DIR      := build/$(TOP_LEVEL)
+TOP_NETLIST  := $(if $(GRADE),build/synth/$(TOP_LEVEL),build/synth/kgen_top_base)/netlist.v
+TOP_FUNC_SDC := constraints/$(TOP_LEVEL)_func.sdc
 TOP_FLOW     := flow/kgen_top
-VIEW_DIR     := build/views
-TOP_PICTURES := build/pics
+VIEW_DIR     := build/views$(GRADE_SUFFIX)
+TOP_PICTURES := build/pics$(GRADE_SUFFIX)
 KLAYOUT      ?= klayout
 GDS_RUN       = $(KLAYOUT) -zz
 
@@ -40,12 +43,12 @@ endef
 # own flow builds first. A view of an earlier stage, to start the top before
 # the partition is routed, is asked for with PARTITION_DB on the command
 # line.
-PARTITION_DB ?= build/kgen_partition/final.odb
+PARTITION_DB ?= build/$(PARTITION_LEVEL)/final.odb
 PARTITION_VIEWS := $(VIEW_DIR)/kgen_partition.lef \
                    $(foreach corner,ss tt ff,$(VIEW_DIR)/kgen_partition_$(corner).lib)
 
 $(VIEW_DIR)/stamps/%.sha256: flow/views/write_views.tcl flow/views/view_session.tcl \
-                             constraints/kgen_partition_func.sdc $(PARTITION_DB) FORCE
+                             constraints/$(PARTITION_LEVEL)_func.sdc $(PARTITION_DB) FORCE
 	$(write_stamp)
 
 # One session for each view, so that each corner's view has that corner
@@ -56,7 +59,7 @@ $(VIEW_DIR)/$(2): $(VIEW_DIR)/stamps/$(1).sha256
 	@echo "view $(2) from $(PARTITION_DB)"
 	@mkdir -p $(VIEW_DIR)/logs
 	@VIEW=$(1) VIEW_DIR=$(VIEW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) PARTITION_DB=$(PARTITION_DB) \
-	    PARTITION_SDC=constraints/kgen_partition_func.sdc \
+	    PARTITION_SDC=constraints/$(PARTITION_LEVEL)_func.sdc \
 	    $(PNR_RUN) flow/views/write_views.tcl > $(VIEW_DIR)/logs/$(1).log 2>&1 \
 	    || { tail -20 $(VIEW_DIR)/logs/$(1).log; exit 1; }
 endef
@@ -70,7 +73,11 @@ views-partition: $(PARTITION_VIEWS)
 # Stages
 # ----------------------------------------------------------------------------
 
-TOP_COMMON := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/session.tcl \
+# A grade's stages read its own settings after the 1.0 GHz grade's.
+TOP_SETTINGS := $(TOP_FLOW)/settings.tcl$(if $(GRADE), $(TOP_FLOW)/settings_$(GRADE).tcl)
+TOP_ENV      := PLATFORM_DIR=$(PLATFORM_DIR) TOP_BUILD_DIR=$(TOP_BASE_DIR)$(if $(GRADE), TOP_GRADE=$(GRADE))
+
+TOP_COMMON := $(TOP_SETTINGS) $(TOP_FLOW)/session.tcl \
               $(VIEW_DIR)/kgen_partition.lef $(VIEW_DIR)/kgen_partition_ss.lib \
               macros/lookaside_phy/lookaside_phy.lef macros/lookaside_phy/lookaside_phy_ss.lib
 
@@ -82,36 +89,37 @@ $(TOP_BASE_DIR)/stamps/$(1).sha256: $(TOP_FLOW)/$(2).tcl $(TOP_COMMON) $(3) FORC
 $(TOP_BASE_DIR)/$(1).odb $(TOP_BASE_DIR)/$(1).def &: $(TOP_BASE_DIR)/stamps/$(1).sha256
 	@echo "$(1) of kgen_top"
 	@mkdir -p $(TOP_BASE_DIR)/logs
-	@PLATFORM_DIR=$(PLATFORM_DIR) TOP_BUILD_DIR=$(TOP_BASE_DIR) $(PNR_RUN) $(TOP_FLOW)/$(2).tcl \
+	@$(TOP_ENV) $(PNR_RUN) $(TOP_FLOW)/$(2).tcl \
 	    > $(TOP_BASE_DIR)/logs/$(1).log 2>&1 || { tail -20 $(TOP_BASE_DIR)/logs/$(1).log; exit 1; }
 	@grep -E "^(Outline|Macro|Channels|Straps|Scan flops|Chain|Spare|Setup at|Hold at|Clock|    u_|    port|Design area)" $(TOP_BASE_DIR)/logs/$(1).log || true
 endef
 
-$(eval $(call top_stage,1_floorplan,floorplan,build/synth/kgen_top_base/netlist.v constraints/kgen_top_func.sdc))
+$(eval $(call top_stage,1_floorplan,floorplan,$(TOP_NETLIST) $(TOP_FUNC_SDC)$(if $(GRADE), flow/pins/kgen_top.tcl)))
 $(eval $(call top_stage,2_grid,power_grid,$(TOP_BASE_DIR)/1_floorplan.odb))
 $(eval $(call top_stage,3_scan_swap,scan_swap,$(TOP_BASE_DIR)/2_grid.odb))
-$(eval $(call top_stage,4_global_place,global_place,constraints/kgen_top_func.sdc $(TOP_BASE_DIR)/3_scan_swap.odb))
-$(eval $(call top_stage,5_scan_stitch,scan_stitch,constraints/kgen_top_func.sdc $(TOP_BASE_DIR)/4_global_place.odb))
-$(eval $(call top_stage,5_spare_cells,spare_cells,flow/spares/insert.tcl flow/spares/mix.tcl flow/spares/sites_kgen_top.tcl $(TOP_BASE_DIR)/5_scan_stitch.odb))
-$(eval $(call top_stage,6_detail_place,detail_place,constraints/kgen_top_func.sdc $(TOP_BASE_DIR)/5_spare_cells.odb))
+$(eval $(call top_stage,4_global_place,global_place,$(TOP_FUNC_SDC) $(TOP_BASE_DIR)/3_scan_swap.odb))
+$(eval $(call top_stage,5_scan_stitch,scan_stitch,$(TOP_FUNC_SDC) $(TOP_BASE_DIR)/4_global_place.odb))
+$(eval $(call top_stage,5_spare_cells,spare_cells,flow/spares/insert.tcl flow/spares/mix.tcl flow/spares/sites_$(TOP_LEVEL).tcl $(TOP_BASE_DIR)/5_scan_stitch.odb))
+$(eval $(call top_stage,6_detail_place,detail_place,$(TOP_FUNC_SDC) $(TOP_BASE_DIR)/5_spare_cells.odb))
 
 # From the clock tree on, each session holds the SS and FF corners.
 TOP_FAST := $(VIEW_DIR)/kgen_partition_ff.lib macros/lookaside_phy/lookaside_phy_ff.lib
 
-$(eval $(call top_stage,7_clock_tree,clock_tree,$(TOP_FAST) constraints/kgen_top_func.sdc $(TOP_BASE_DIR)/6_detail_place.odb))
-$(eval $(call top_stage,8_global_route,global_route,$(TOP_FAST) constraints/kgen_top_func.sdc $(TOP_BASE_DIR)/7_clock_tree.odb))
-$(eval $(call top_stage,9_detail_route,detail_route,$(TOP_FAST) constraints/kgen_top_func.sdc $(TOP_BASE_DIR)/8_global_route.odb))
+$(eval $(call top_stage,7_clock_tree,clock_tree,$(TOP_FAST) $(TOP_FUNC_SDC) $(TOP_BASE_DIR)/6_detail_place.odb))
+$(eval $(call top_stage,8_global_route,global_route,$(TOP_FAST) $(TOP_FUNC_SDC) $(TOP_BASE_DIR)/7_clock_tree.odb))
+$(eval $(call top_stage,9_detail_route,detail_route,$(TOP_FAST) $(TOP_FUNC_SDC) $(TOP_BASE_DIR)/8_global_route.odb))
 
-# Fill, then the base's database, DEF, netlist and parasitics
-$(TOP_BASE_DIR)/stamps/final.sha256: $(TOP_FLOW)/final.tcl $(TOP_COMMON) $(TOP_FAST) constraints/kgen_top_func.sdc \
+# Fill, then the database, DEF, netlist and parasitics of the base, or of
+# another grade's final layout
+$(TOP_BASE_DIR)/stamps/final.sha256: $(TOP_FLOW)/final.tcl $(TOP_COMMON) $(TOP_FAST) $(TOP_FUNC_SDC) \
                                      $(TOP_BASE_DIR)/10_eco.odb FORCE
 	$(write_stamp)
 
 $(TOP_BASE_DIR)/final.odb $(TOP_BASE_DIR)/final.def $(TOP_BASE_DIR)/final.v $(TOP_BASE_DIR)/final.spef &: \
         $(TOP_BASE_DIR)/stamps/final.sha256
-	@echo "final of kgen_top, base"
+	@echo "final of kgen_top$(if $(GRADE),,$(comma) base)"
 	@mkdir -p $(TOP_BASE_DIR)/logs
-	@PLATFORM_DIR=$(PLATFORM_DIR) TOP_BUILD_DIR=$(TOP_BASE_DIR) $(PNR_RUN) $(TOP_FLOW)/final.tcl \
+	@$(TOP_ENV) $(PNR_RUN) $(TOP_FLOW)/final.tcl \
 	    > $(TOP_BASE_DIR)/logs/final.log 2>&1 || { tail -20 $(TOP_BASE_DIR)/logs/final.log; exit 1; }
 	@grep -E "^(Setup at|Hold at|Design area)" $(TOP_BASE_DIR)/logs/final.log || true
 
@@ -121,7 +129,7 @@ $(TOP_BASE_DIR)/final.odb $(TOP_BASE_DIR)/final.def $(TOP_BASE_DIR)/final.v $(TO
 
 # The kit's cell layouts and the partition's own GDS go into the top's. The
 # PHY is a black box.
-PARTITION_GDS := build/kgen_partition/final.gds
+PARTITION_GDS := build/$(PARTITION_LEVEL)/final.gds
 TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
             $(VIEW_DIR)/kgen_partition.lef macros/lookaside_phy/lookaside_phy.lef
@@ -142,8 +150,8 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/stamps/gds.sha256
 # The drop estimate reads the placed top with its bumps; it is a report, so
 # no stage waits for it.
 $(TOP_BASE_DIR)/reports/6_detail_place.ir.rpt: $(TOP_BASE_DIR)/6_detail_place.odb $(TOP_FLOW)/ir_estimate.tcl \
-                                              $(TOP_FLOW)/settings.tcl
-	@PLATFORM_DIR=$(PLATFORM_DIR) TOP_BUILD_DIR=$(TOP_BASE_DIR) $(PNR_RUN) $(TOP_FLOW)/ir_estimate.tcl \
+                                              $(TOP_SETTINGS)
+	@$(TOP_ENV) $(PNR_RUN) $(TOP_FLOW)/ir_estimate.tcl \
 	    > $(TOP_BASE_DIR)/logs/ir_estimate.log 2>&1 || { tail -20 $(TOP_BASE_DIR)/logs/ir_estimate.log; exit 1; }
 	@cat $@
 
@@ -155,7 +163,7 @@ $(TOP_BASE_DIR)/reports/6_detail_place.ir.rpt: $(TOP_BASE_DIR)/6_detail_place.od
 define top_picture
 $(TOP_PICTURES)/kgen_top_$(1).png: $(2).def $(TOP_FLOW)/picture.tcl
 	@mkdir -p $$(@D) $(TOP_DIR)/logs
-	@PICTURE_KIND=$(1) PICTURE_DEF=$(2).def PICTURE=$$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	@PICTURE_KIND=$(1) PICTURE_DEF=$(2).def PICTURE=$$@ PLATFORM_DIR=$(PLATFORM_DIR)$(if $(GRADE), TOP_GRADE=$(GRADE)) \
 	    $(VIEW_RUN) $(TOP_FLOW)/picture.tcl > $(TOP_DIR)/logs/$$(@F).log 2>&1 \
 	    || { tail -20 $(TOP_DIR)/logs/$$(@F).log; exit 1; }
 endef

@@ -735,6 +735,7 @@ def main():
     parser.add_argument("--clock-port", default="clk")
     parser.add_argument("--used", help="spares used by a change, one line for each pin")
     parser.add_argument("--lef", nargs="*", default=[], help="LEFs of the level's blocks beside the kit's")
+    parser.add_argument("--level", help="the mix column, if not the DEF's design (a speed grade's level)")
     parser.add_argument("--platform-dir",
                         default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     arguments = parser.parse_args()
@@ -742,12 +743,12 @@ def main():
     try:
         masters = read_lefs(kit_lefs(arguments.platform_dir) + arguments.lef)
         layout = read_def(arguments.def_file)
-        level = layout["design"]
+        level = arguments.level or layout["design"]
         mix, names = read_mix(arguments.mix, level)
         prefix = names["spare_prefix"]
         rows, _ = read_map(arguments.map, prefix)
         used = read_used(arguments.used) if arguments.used else {}
-        netlist = Netlist(arguments.netlist, level)
+        netlist = Netlist(arguments.netlist, layout["design"])
         unknown = sorted({cell for cell in netlist.cells.values() if cell not in masters})
         if unknown:
             raise InputError(f"no LEF gives the cells {listed(unknown)} of the netlist")

@@ -212,7 +212,7 @@ def figures_from_logs(folder):
 
 
 # Each figure is the worst of the runs: the highest latency, the lowest rate.
-def check_figures(source):
+def check_figures(source, bounds):
     try:
         if os.path.isdir(source):
             figures = figures_from_logs(source)
@@ -221,10 +221,10 @@ def check_figures(source):
         else:
             raise InputError(f"{source} does not exist")
     except (InputError, OSError, ValueError) as error:
-        for name, _, _ in FIGURES:
+        for name, _, _ in bounds:
             result(name, False, str(error))
         return
-    for name, bound, limit in FIGURES:
+    for name, bound, limit in bounds:
         if name not in figures:
             result(name, False, f"missing from {source}")
             continue
@@ -250,7 +250,10 @@ def main():
     parser.add_argument("--start-def", help="the scan netlist's floorplan DEF, for the starting utilization")
     parser.add_argument("--lef", nargs="*", default=[], help="LEFs with the sizes of every master")
     parser.add_argument("--figures", required=True, help="sign-off report.json, or a folder of bench logs")
+    parser.add_argument("--mkeys-min", type=float, help="a speed grade's throughput of a partition, Mkeys/s")
     arguments = parser.parse_args()
+    bounds = [(name, bound, arguments.mkeys_min if name == "bench_partition_mkeys_per_s" and arguments.mkeys_min
+               else limit) for name, bound, limit in FIGURES]
 
     print(f"layout {arguments.layout}")
     try:
@@ -278,7 +281,7 @@ def main():
         except (InputError, OSError) as error:
             result("starting_utilization", False, str(error))
 
-    check_figures(arguments.figures)
+    check_figures(arguments.figures, bounds)
 
     failed = results.count(False)
     print(f"{len(results) - failed} passed, {failed} failed")

@@ -10,11 +10,12 @@
 
 package require json
 
-# The sign-off folders of the partition and of the top may be given as
-# arguments, in that order.
+# The sign-off folders of the partition and of the top, and the partition's
+# GDS as both runs name it, may be given as arguments, in that order.
 set root [file normalize [file join [file dirname [info script]] ..]]
 set partition_run [expr {[llength $argv] > 0 ? [lindex $argv 0] : "$root/build/signoff/kgen_partition"}]
 set top_run       [expr {[llength $argv] > 1 ? [lindex $argv 1] : "$root/build/signoff/kgen_top"}]
+set partition_gds [expr {[llength $argv] > 2 ? [lindex $argv 2] : "build/kgen_partition/final.gds"}]
 set limit_pct     3.0
 
 proc fail {message} {
@@ -106,8 +107,6 @@ proc drop_at {run rail instances supply_mv} {
 # The sum means something only when the partition's report is of the GDS
 # that the top's run read as its partition. Each run lists the checksum of
 # every file it read.
-set partition_gds build/kgen_partition/final.gds
-
 proc gds_checksum {run path} {
     set report [json::json2dict [read_text $run/report.json]]
     if {![dict exists $report inputs $path]} {

@@ -15,6 +15,7 @@ proc setting {name default} {
 # Inputs
 # ----------------------------------------------------------------------------
 
+set level           kgen_top
 set platform_dir    [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
 set build_dir       [setting TOP_BUILD_DIR     $root/build/kgen_top_base]
 set netlist         [setting TOP_NETLIST       $root/build/synth/kgen_top_base/netlist.v]
@@ -155,4 +156,15 @@ set physical_cells      [concat $tap_cell $fill_cells]
 set scan_domains {
     clk   {32 33 34 35 36 37 38}
     pclk  {39}
+}
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# TOP_GRADE names a speed grade whose own file, such as settings_1g25.tcl,
+# changes what differs from the settings above.
+set grade [setting TOP_GRADE ""]
+if {$grade ne ""} {
+    source [file join [file dirname [info script]] settings_$grade.tcl]
 }

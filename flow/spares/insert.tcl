@@ -156,6 +156,10 @@ proc insert_spares {level sites clock_net} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set column [lsearch -exact $spare_mix_levels $level]
+    if {$column < 0} {
+        error "the spare mix has no column for $level"
+    }
+    set columns [expr {2 + [llength $spare_mix_levels]}]
     set tie_master [$db findMaster $spare_tie_cell]
 
     foreach inst [$block getInsts] {
@@ -167,8 +171,9 @@ proc insert_spares {level sites clock_net} {
     set counts [dict create]
     foreach {cluster x y use} $sites {
         set groups {}
-        foreach {kind cell partition_count top_count} $spare_mix {
-            set count [lindex [list $partition_count $top_count] $column]
+        for {set first 0} {$first < [llength $spare_mix]} {incr first $columns} {
+            lassign [lrange $spare_mix $first end] kind cell
+            set count [lindex $spare_mix [expr {$first + 2 + $column}]]
             set master [$db findMaster $cell]
             if {$master eq "NULL"} {
                 error "no cell $cell"

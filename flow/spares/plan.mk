@@ -5,16 +5,20 @@
 # The sites are planned once, from a build folder of release 1.0.1 (commit
 # cfde9e4), and the lists are committed, so that no later layout moves them.
 # make spare-sites PLAN_REFERENCE=DIR writes them again from such a folder.
+# Another grade's sites come from a layout of its own built without spares,
+# with make spare-sites-1g25 PLAN_REFERENCE=DIR PLAN_SOURCE=TEXT.
 
 .PHONY: spare-sites
 
-PLAN_DIR     := build/spare_plan
-PLAN_SOURCE  := the final placement and the global route of release 1.0.1 (commit cfde9e4)
+PLAN_DIR     := build/spare_plan$(GRADE_SUFFIX)
+PLAN_SOURCE  ?= the final placement and the global route of release 1.0.1 (commit cfde9e4)
 PLAN_LEFS    := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # level   signal layers          bound, um   keep-out
-PLAN_ARGS_kgen_partition := --layers M2 M3 M4 M5 --bound 25
-PLAN_ARGS_kgen_top       := --layers M2 M3 M4 M5 M6 M7 --bound 30 --keepout u_phy 4
+PLAN_ARGS_kgen_partition      := --layers M2 M3 M4 M5 --bound 25
+PLAN_ARGS_kgen_top            := --layers M2 M3 M4 M5 M6 M7 --bound 30 --keepout u_phy 4
+PLAN_ARGS_kgen_partition_1g25 := $(PLAN_ARGS_kgen_partition)
+PLAN_ARGS_kgen_top_1g25       := $(PLAN_ARGS_kgen_top)
 
 # The rules stand only when a folder is named, so that no other target can
 # ever write the committed lists.
@@ -34,13 +38,13 @@ flow/spares/sites_$(1).tcl: $(PLAN_DIR)/$(1)/layout.tsv flow/spares/plan_sites.p
 	    --lef $(PLAN_LEFS) $(PLAN_ARGS_$(1)) --source "$(PLAN_SOURCE)" --out $$@ | tee $(PLAN_DIR)/$(1)/plan.txt
 endef
 
-$(foreach level,kgen_partition kgen_top,$(eval $(call plan_rule,$(level))))
+$(foreach level,$(PARTITION_LEVEL) $(TOP_LEVEL),$(eval $(call plan_rule,$(level))))
 
-spare-sites: flow/spares/sites_kgen_partition.tcl flow/spares/sites_kgen_top.tcl
+spare-sites: flow/spares/sites_$(PARTITION_LEVEL).tcl flow/spares/sites_$(TOP_LEVEL).tcl
 
 else
 
 spare-sites:
-	@echo "FAIL PLAN_REFERENCE names no build folder of release 1.0.1"; exit 1
+	@echo "FAIL PLAN_REFERENCE names no build folder to plan from"; exit 1
 
 endif

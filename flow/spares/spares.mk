@@ -4,21 +4,22 @@
 
 FLOW_HOME       ?= /opt/orfs/flow
 PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
-PARTITION_BUILD ?= build/kgen_partition
-TOP_BUILD       ?= build/kgen_top
-VIEW_DIR        ?= build/views
-SPARE_MAP_DIR   ?= build/spares
+PARTITION_BUILD ?= build/$(PARTITION_LEVEL)
+TOP_BUILD       ?= build/$(TOP_LEVEL)
+VIEW_DIR        ?= build/views$(GRADE_SUFFIX)
+SPARE_MAP_DIR   ?= build/spares$(GRADE_SUFFIX)
 SPARE_PHY_LEF   := macros/lookaside_phy/lookaside_phy.lef
 
 .PHONY: FORCE spare-maps check-spares check-spares-partition check-spares-top
 FORCE:
 
+# Maps and rules go by module, since a grade has folders of its own.
 SPARE_BUILD_kgen_partition := $(PARTITION_BUILD)
 SPARE_BUILD_kgen_top       := $(TOP_BUILD)
 
-# Spares that the top's metal-only change has used. The partition has no
-# such list.
-SPARE_USED_kgen_top := flow/kgen_top/spare_eco_used.tsv
+# Spares that the 1.0 GHz top's metal-only change has used. The partition
+# and the other grades have no such list.
+SPARE_USED_kgen_top := $(if $(GRADE),,flow/kgen_top/spare_eco_used.tsv)
 
 # ----------------------------------------------------------------------------
 # Maps
@@ -66,14 +67,20 @@ SPARE_BLOCKS := $(SPARE_CHECK_DIR)/kgen_partition/kgen_partition.lef \
 endif
 
 # Base areas are the own placed standard-cell area of release 1.0.1, before
-# any spare was added.
-# level           bound (um)  base area (um2)
-SPARE_BOUND_kgen_partition := 25
-SPARE_BASE_kgen_partition  := 2217.9
-SPARE_BOUND_kgen_top       := 30
-SPARE_BASE_kgen_top        := 3171.2
+# any spare was added, and of the 1.25 GHz grade's layouts that its sites
+# were planned from, built without spares from the RTL of commit c87be0f.
+# level                          bound (um)  base area (um2)
+SPARE_BOUND_kgen_partition      := 25
+SPARE_BASE_kgen_partition       := 2217.9
+SPARE_BOUND_kgen_top            := 30
+SPARE_BASE_kgen_top             := 3171.2
+SPARE_BASE_kgen_partition_1g25  := 2324.7
+SPARE_BASE_kgen_top_1g25        := 3174.6
 
-SPARE_OPTIONS_kgen_top := --lef $(SPARE_BLOCKS) --keepout u_phy 4 --used $(SPARE_USED_kgen_top)
+# A grade's check takes its level's column of the mix.
+SPARE_OPTIONS_kgen_partition := $(if $(GRADE),--level $(PARTITION_LEVEL))
+SPARE_OPTIONS_kgen_top       := --lef $(SPARE_BLOCKS) --keepout u_phy 4 \
+                                $(if $(GRADE),--level $(TOP_LEVEL),--used $(SPARE_USED_kgen_top))
 
 # $(1) level, $(2) target suffix
 define spare_check_rule
@@ -81,7 +88,7 @@ check-spares-$(2): $(if $(SPARE_CHECK_DIR),,$(call spare_map,$(1)))
 	@echo "Spare check of $(1)"
 	@PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_spares.py --map $(call spare_map,$(1)) \
 	    --netlist $(call spare_layout,$(1)).v --def $(call spare_layout,$(1)).def \
-	    --mix flow/spares/mix.tcl --bound $(SPARE_BOUND_$(1)) --base-area $(SPARE_BASE_$(1)) \
+	    --mix flow/spares/mix.tcl --bound $(SPARE_BOUND_$(1)) --base-area $(SPARE_BASE_$(1)$(GRADE_SUFFIX)) \
 	    $(SPARE_OPTIONS_$(1))
 endef
 
@@ -100,7 +107,7 @@ check-spares:
 # Pictures
 # ----------------------------------------------------------------------------
 
-SPARE_PICTURE_DIR := build/pics
+SPARE_PICTURE_DIR := build/pics$(GRADE_SUFFIX)
 SPARE_KIT_LEFS    := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SPARE_PICTURE_LEFS_kgen_partition := $(SPARE_KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                                      $(PLATFORM_DIR)/lef/fakeram_256x128.lef
@@ -128,4 +135,4 @@ $(SPARE_PICTURE_DIR)/kgen_top_spares_used.png: $(SPARE_BUILD_kgen_top)/final.def
 	    --used $(SPARE_USED_kgen_top) --window $(SPARE_USED_WINDOW)
 
 pictures-spares: $(SPARE_PICTURE_DIR)/kgen_partition_spares.png $(SPARE_PICTURE_DIR)/kgen_top_spares.png \
-                 $(SPARE_PICTURE_DIR)/kgen_top_spares_used.png
+                 $(if $(GRADE),,$(SPARE_PICTURE_DIR)/kgen_top_spares_used.png)

@@ -1,0 +1,27 @@
+# ============================================================================
+# kgen_partition_1g25.tcl: settings of the 1.25 GHz partition
+# ============================================================================
+
+# The grade keeps release 1.2's outline, macro places, pins and power grid,
+# so it takes every setting of the 1.0 GHz partition and changes only those
+# below. The outline comes from frozen_core, which stays as it is.
+source [file join [file dirname [info script]] kgen_partition.tcl]
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# The floorplan puts every pin where release 1.2 has it, so that the grade
+# drops into the same top. The pin placer alone would move them with the
+# netlist.
+set pin_list           [file join [file dirname [info script]] pins kgen_partition.tcl]
+
+# ----------------------------------------------------------------------------
+# Placement and routing
+# ----------------------------------------------------------------------------
+
+# Global routing keeps less of M2 for pin access than the 1.0 GHz grade
+# does. With 0.20 the grade's netlist left an overflow of 6, five of it on
+# M2 near the table-write pins at the west edge, and detailed routing of
+# the layout with 0.15 ends with no violation.
+set route_adjustments  {M2 0.15 M3 0.10 M4 0.05 M5 0.10}
