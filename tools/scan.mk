@@ -3,7 +3,7 @@
 # =============================================================================
 
 FLOW_HOME    ?= /opt/orfs/flow
-SCAN_OUT     ?= build/scan
+SCAN_OUT     ?= build/scan$(GRADE_SUFFIX)
 SCAN_THREADS ?= 4
 SCAN_SEED    ?= 1
 SCAN_BENCH   := scripts/scan_shift
@@ -27,16 +27,16 @@ scan_layout = $(or $(wildcard build/$(1)/final.$(2)), \
 SCAN_STITCHED := 5_scan_stitch 6_detail_place 7_clock_tree 8_global_route 9_detail_route
 SCAN_PLACED   := 6_detail_place 7_clock_tree 8_global_route 9_detail_route
 
-SCAN_PARTITION_NETLIST ?= $(call scan_layout,kgen_partition,v,$(SCAN_STITCHED))
-SCAN_TOP_DEF           ?= $(call scan_layout,kgen_top,def,$(SCAN_STITCHED))
-SCAN_PARTITION_CHAINS  ?= build/kgen_partition/scan_chains.txt
-SCAN_TOP_CHAINS        ?= build/kgen_top/scan_chains.txt
-SCAN_PARTITION_LEF     ?= build/views/kgen_partition.lef
+SCAN_PARTITION_NETLIST ?= $(call scan_layout,$(PARTITION_LEVEL),v,$(SCAN_STITCHED))
+SCAN_TOP_DEF           ?= $(call scan_layout,$(TOP_LEVEL),def,$(SCAN_STITCHED))
+SCAN_PARTITION_CHAINS  ?= build/$(PARTITION_LEVEL)/scan_chains.txt
+SCAN_TOP_CHAINS        ?= build/$(TOP_LEVEL)/scan_chains.txt
+SCAN_PARTITION_LEF     ?= build/views$(GRADE_SUFFIX)/kgen_partition.lef
 
 # The top's netlist is written from its DEF, since its flow writes none,
 # and again at every run, because the newest stage may be an older file.
 $(SCAN_OUT)/top/kgen_top.v: $(SCAN_TOP_DEF) $(SCAN_BENCH)/write_netlist.tcl FORCE
-	@test -n "$(SCAN_TOP_DEF)" || { echo "FAIL: no stitched layout of kgen_top"; exit 1; }
+	@test -n "$(SCAN_TOP_DEF)" || { echo "FAIL: no stitched layout of $(TOP_LEVEL)"; exit 1; }
 	@mkdir -p $(@D)
 	@PLATFORM_DIR=$(SCAN_KIT) NETLIST_DEF=$< NETLIST_OUT=$@ \
 	    NETLIST_LEFS="$(SCAN_PARTITION_LEF) macros/lookaside_phy/lookaside_phy.lef" \
@@ -81,7 +81,7 @@ POPPY_SCAN = poppy sim --timescale 1ns/1ps --threads $(SCAN_THREADS)
 # SRAM models' read data stay unknown. The verdict needs exit 0 from the
 # simulator and a pass of every chain from the judge.
 define scan_run
-	@test -n "$(SCAN_PARTITION_NETLIST)" || { echo "FAIL: no stitched netlist of kgen_partition"; exit 1; }
+	@test -n "$(SCAN_PARTITION_NETLIST)" || { echo "FAIL: no stitched netlist of $(PARTITION_LEVEL)"; exit 1; }
 	@mkdir -p $(SCAN_OUT)/$(1)
 	@$(SCAN_BENCH)/scan_chains.py table $(SCAN_CHAINS_$(1)) --output $(SCAN_OUT)/$(1)/chains.hex \
 	    > $(SCAN_OUT)/$(1)/chains.txt
@@ -120,16 +120,19 @@ TARGET_LEFS := $(SCAN_KIT)/lef/asap7_tech_1x_201209.lef \
                $(foreach vt,R L SL,$(SCAN_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                $(SCAN_KIT)/lef/fakeram_256x64.lef $(SCAN_KIT)/lef/fakeram_256x128.lef
 
-FIGURES_partition ?= build/signoff/kgen_partition/report.json
-FIGURES_top       ?= build/signoff/kgen_top/report.json
+FIGURES_partition ?= build/signoff/$(PARTITION_LEVEL)/report.json
+FIGURES_top       ?= build/signoff/$(TOP_LEVEL)/report.json
 
-SCAN_PLACED_PARTITION = $(or $(call scan_layout,kgen_partition,def,$(SCAN_PLACED)),build/kgen_partition/6_detail_place.def)
-SCAN_PLACED_TOP       = $(or $(call scan_layout,kgen_top,def,$(SCAN_PLACED)),build/kgen_top/6_detail_place.def)
+SCAN_PLACED_PARTITION = $(or $(call scan_layout,$(PARTITION_LEVEL),def,$(SCAN_PLACED)),build/$(PARTITION_LEVEL)/6_detail_place.def)
+SCAN_PLACED_TOP       = $(or $(call scan_layout,$(TOP_LEVEL),def,$(SCAN_PLACED)),build/$(TOP_LEVEL)/6_detail_place.def)
+
+# A speed grade's bench figures are held to its own throughput.
+TARGET_GRADE = $(if $(GRADE), --mkeys-min $(GRADE_MKEYS_PER_S))
 
 check-targets-partition:
-	@scripts/check_targets.py --def $(SCAN_PLACED_PARTITION) --start-def build/kgen_partition/3_scan_swap.def \
-	    --lef $(TARGET_LEFS) --figures $(FIGURES_partition)
+	@scripts/check_targets.py --def $(SCAN_PLACED_PARTITION) --start-def build/$(PARTITION_LEVEL)/3_scan_swap.def \
+	    --lef $(TARGET_LEFS) --figures $(FIGURES_partition)$(TARGET_GRADE)
 
 check-targets-top:
 	@scripts/check_targets.py --def $(SCAN_PLACED_TOP) --partition-def $(SCAN_PLACED_PARTITION) \
-	    --figures $(FIGURES_top)
+	    --figures $(FIGURES_top)$(TARGET_GRADE)

@@ -3,11 +3,15 @@
 # =============================================================================
 
 # Another copy of the RTL, a broken one for example, goes in SIM_RTL_DIR
-# with a SIM_OUT of its own.
-SIM_OUT      ?= build/tb
+# with a SIM_OUT of its own. A speed grade runs the bench at its own clock
+# period, on the RTL that its defines select, with the runs of its design
+# file.
+SIM_OUT      ?= build/tb$(GRADE_SUFFIX)
 SIM_RTL_DIR  ?= rtl
 SIM_JOBS     ?= 4
-SIM_PERIOD   ?= 1.0
+SIM_PERIOD   ?= $(GRADE_PERIOD_NS)
+SIM_DESIGN   ?= $(if $(GRADE),designs/$(TOP_LEVEL).json,design.json)
+SIM_DEFINES  ?= $(GRADE_DEFINES)
 SIM_KIT_RAMS ?= $(FLOW_HOME)/platforms/asap7/verilog
 
 SIM_RTL   := $(sort $(wildcard $(SIM_RTL_DIR)/*.sv))
@@ -18,9 +22,9 @@ SIM_BENCH := model/kgen_model_pkg.sv tb/kgen_bench_if.sv tb/kgen_env_pkg.sv \
 SIM_RAMS  := $(SIM_OUT)/fakeram/fakeram_256x64.v $(SIM_OUT)/fakeram/fakeram_256x128.v
 SIM_FILES  = tests/cases/models/asap7_icg_model.sv $(SIM_RAMS) $(SIM_PHY) $(SIM_RTL) $(SIM_BENCH)
 
-SIM_DESIGN_RUNS := python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+SIM_DESIGN_RUNS := python3 -c 'import json; print("\n".join(json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]))'
 
-POPPY_FLAGS := --timescale 1ns/1ps --top kgen_tb --threads 1
+POPPY_FLAGS := --timescale 1ns/1ps --top kgen_tb --threads 1$(foreach define,$(SIM_DEFINES), +define+$(define))
 
 .PHONY: sim sim-4state xcheck $(SIM_OUT)/poppy/files.f
 
@@ -66,7 +70,7 @@ $(SIM_OUT)/fakeram/%.v: $(SIM_KIT_RAMS)/%.v
 $(SIM_OUT)/verilator/Vkgen_tb: $(SIM_FILES)
 	@mkdir -p $(@D)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	    -Wno-ZERODLY -Wno-TIMESCALEMOD --top-module kgen_tb -Mdir $(@D) -j $(SIM_JOBS) \
+	    -Wno-ZERODLY -Wno-TIMESCALEMOD --top-module kgen_tb -Mdir $(@D) -j $(SIM_JOBS)$(foreach define,$(SIM_DEFINES), +define+$(define)) \
 	    $(SIM_FILES) > $(SIM_OUT)/verilator.log 2>&1 \
 	    || (grep -m 20 %Error $(SIM_OUT)/verilator.log; exit 1)
 

@@ -6,6 +6,17 @@
 lassign $argv level out_dir
 set overrides [lrange $argv 2 end]
 set root [file normalize [file join [file dirname [info script]] ..]]
+
+# A speed grade's level names its module and the defines that select its
+# RTL, since a hardened partition takes no parameter override.
+set module $level
+if {[info exists ::env(SYNTH_MODULE)] && $::env(SYNTH_MODULE) ne ""} {
+    set module $::env(SYNTH_MODULE)
+}
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    set defines $::env(SYNTH_DEFINES)
+}
 set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 file mkdir $out_dir
 
@@ -26,7 +37,7 @@ lappend libraries $kit/fakeram_256x64.lib $kit/fakeram_256x128.lib
 
 set phy_lib $root/macros/lookaside_phy/lookaside_phy_ss.lib
 set phy_stub $root/macros/lookaside_phy/lookaside_phy_stub.sv
-if {$level eq "kgen_top" && [file exists $phy_lib]} {
+if {$module eq "kgen_top" && [file exists $phy_lib]} {
     lappend libraries $phy_lib
 }
 
@@ -61,7 +72,7 @@ if {[info exists ::env(SYNTH_RTL_DIR)] && $::env(SYNTH_RTL_DIR) ne ""} {
 }
 set sources [lsort [glob $rtl_dir/*.sv]]
 set boxes {}
-if {$level eq "kgen_top"} {
+if {$module eq "kgen_top"} {
     lappend sources $phy_stub
     lappend boxes kgen_partition
     if {$phy_lib ni $libraries} {
@@ -76,7 +87,10 @@ foreach box $boxes {
 foreach override $overrides {
     lappend options -parameter $override
 }
-read_rtl -top $level {*}$options {*}$sources
+foreach define $defines {
+    lappend options -define $define
+}
+read_rtl -top $module {*}$options {*}$sources
 
 # Registers keep their names and polarity: the sign-off rtl check pairs them
 # by name and cannot follow merged ones, and a stored complement fails the
@@ -144,6 +158,12 @@ puts $report [format "%-32s %s" "level" $level]
 if {[llength $overrides]} {
     puts $report [format "%-32s %s" "parameters" $overrides]
 }
+if {$module ne $level} {
+    puts $report [format "%-32s %s" "module" $module]
+}
+if {[llength $defines]} {
+    puts $report [format "%-32s %s" "defines" $defines]
+}
 puts $report [format "%-32s %8d" "standard cells" [dict get $count all]]
 puts $report [format "%-32s %8d" "without buffers and ties" $logic]
 puts $report [format "%-32s %8d" "registers" [dict get $count register]]
@@ -158,7 +178,7 @@ puts $report [format "%-32s %8.1f" "SLVT share (%, limit 32)" $share]
 close $report
 
 # Inputs of the equivalence reference, one word a line
-set words [list --top $level]
+set words [list --top $module]
 foreach library $libraries {
     lappend words --lib $library
 }
@@ -167,6 +187,9 @@ foreach box $boxes {
 }
 foreach override $overrides {
     lappend words -G $override
+}
+foreach define $defines {
+    lappend words -D $define
 }
 set reference [open $out_dir/reference.args w]
 puts $reference [join [concat $words $sources] \n]
