@@ -55,5 +55,10 @@ if empty:
     sys.stderr.write("cells without a layout: %s\n" % " ".join(sorted(set(empty))[:20]))
     sys.exit(1)
 
-layout.write(gds_file)
+# The time stamps are written as zeros, so that the same layout always
+# streams to the same bytes.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print("wrote %s, top cell %s, %d cells" % (gds_file, top.name, len(top.called_cells())))

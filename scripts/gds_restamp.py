@@ -8,7 +8,8 @@
 The GDS writer puts its time of writing into the library header (BGNLIB)
 and into every structure header (BGNSTR), so two streams of the same layout
 differ in those bytes alone. This script sets every such time stamp to the
-time given, in memory, and prints the SHA-256 of the result. With
+time given, in memory, and prints the SHA-256 of the result. --zero sets
+every field to zero, as the project's GDS writers leave them. With
 --expect, it exits with status 1 unless the sum starts with the given hex
 digits. With --search FROM TO it tries each second from FROM to TO and
 prints the first time whose sum starts with --expect.
@@ -50,7 +51,10 @@ def stamp_offsets(data):
 
 
 def restamped_sum(data, offsets, when):
-    fields = (when.year, when.month, when.day, when.hour, when.minute, when.second)
+    if when is None:
+        fields = (0, 0, 0, 0, 0, 0)
+    else:
+        fields = (when.year, when.month, when.day, when.hour, when.minute, when.second)
     stamp = struct.pack(">6h", *fields) * 2
     for offset in offsets:
         data[offset:offset + STAMP_BYTES] = stamp
@@ -65,11 +69,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("gds")
     parser.add_argument("--time", type=parse_time, help="YYYY-MM-DDTHH:MM:SS")
+    parser.add_argument("--zero", action="store_true", help="every time field zero")
     parser.add_argument("--search", nargs=2, type=parse_time, metavar=("FROM", "TO"))
     parser.add_argument("--expect", help="leading hex digits of the expected SHA-256")
     args = parser.parse_args()
-    if (args.time is None) == (args.search is None):
-        parser.error("give one of --time and --search")
+    if [args.time is not None, args.search is not None, args.zero].count(True) != 1:
+        parser.error("give one of --time, --zero and --search")
     if args.search and not args.expect:
         parser.error("--search needs --expect")
 
@@ -81,9 +86,9 @@ def main():
         return 1
     print(f"{args.gds}: {len(offsets)} time stamps")
 
-    if args.time:
+    if args.time or args.zero:
         digest = restamped_sum(data, offsets, args.time)
-        print(f"{args.time.isoformat()}  {digest}")
+        print(f"{args.time.isoformat() if args.time else 'zero'}  {digest}")
         if args.expect and not digest.startswith(args.expect.lower()):
             print(f"FAIL  sum does not start with {args.expect}")
             return 1

@@ -85,6 +85,11 @@ missing = sorted(cell.name for cell in layout.each_cell()
 if missing:
     raise SystemExit(f"No layout for {len(missing)} cells: {' '.join(missing[:10])}")
 
-layout.write(values["out"])
+# The time stamps are written as zeros, so that the same layout always
+# streams to the same bytes.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(values["out"], save_options)
 empty_cells = sorted(cell.name for cell in layout.each_cell() if cell.cell_index() != top.cell_index() and empty(cell))
 print(f"wrote {values['out']}: {layout.cells()} cells, empty {' '.join(empty_cells)}")
