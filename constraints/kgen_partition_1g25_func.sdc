@@ -54,17 +54,20 @@ set outside [at_mean_arrival clk]
 # Port budgets
 # ----------------------------------------------------------------------------
 
-# The budgets start at 80% of the 1.0 GHz grade's, the same shares of the
-# 800 ps period, and are revised from the budget check of the grade's routed
-# top as that grade's were. The top's tuple budget is 360 ps: 480 ps in
-# (tuple, scan_in), 560 ps for the table-write bus, 440 ps for key_ready and
-# the synchronized rst_n. Every output gets 520 ps, which keeps 280 ps
-# inside the partition.
+# The budgets started at 80% of the 1.0 GHz grade's, the same shares of the
+# 800 ps period, and were revised from the budget check of the grade's first
+# routed top (run 45). That top used up to 432.7 ps of the tuple inputs,
+# 400.1 ps of scan_in, 435.0 ps of the table-write bus, 268.6 ps of key_ready
+# and 299.2 ps of rst_n, and needed up to 492.2 ps after the output pins
+# (scan_out; tuple_ready 488.2, key_data 468.7, twr_done 304.9). Each budget
+# keeps about 45 ps or more above that: 480 ps in (tuple, scan_in), 500 ps for
+# the table-write bus, 440 ps for key_ready and the synchronized rst_n, 560 ps
+# out for tuple_ready and scan_out, 520 ps for the key and twr_done.
 
 # Tuple
 set_input_delay  {*}$outside -max 480 [get_ports {tuple_valid tuple_data[*]}]
 set_input_delay  {*}$outside -min 0   [get_ports {tuple_valid tuple_data[*]}]
-set_output_delay {*}$outside -max 520 [get_ports tuple_ready]
+set_output_delay {*}$outside -max 560 [get_ports tuple_ready]
 set_output_delay {*}$outside -min 0   [get_ports tuple_ready]
 
 # Key
@@ -74,7 +77,7 @@ set_input_delay  {*}$outside -max 440 [get_ports key_ready]
 set_input_delay  {*}$outside -min 0   [get_ports key_ready]
 
 # Table write
-set_input_delay  {*}$outside -max 560 [get_ports {twr_valid twr_table[*] twr_index[*] twr_data[*]}]
+set_input_delay  {*}$outside -max 500 [get_ports {twr_valid twr_table[*] twr_index[*] twr_data[*]}]
 set_input_delay  {*}$outside -min 0   [get_ports {twr_valid twr_table[*] twr_index[*] twr_data[*]}]
 set_output_delay {*}$outside -max 520 [get_ports twr_done]
 set_output_delay {*}$outside -min 0   [get_ports twr_done]
@@ -86,5 +89,5 @@ set_input_delay  {*}$outside -min 0   [get_ports rst_n]
 # Scan chains
 set_input_delay  {*}$outside -max 480 [get_ports {scan_in[*]}]
 set_input_delay  {*}$outside -min 0   [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 520 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 560 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]

@@ -44,7 +44,7 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
 
 # -----------------------------------------------------------------------------
-# Port budgets of the partition, 80% of the 1.0 GHz grade's to start
+# Port budgets of the partition, revised from the budget check (run 45)
 # -----------------------------------------------------------------------------
 
 [[timing.port]]
@@ -55,7 +55,7 @@ input_ns = [0.0, 0.48]
 [[timing.port]]
 name     = ["twr_valid", "twr_table*", "twr_index*", "twr_data*"]
 modes    = ["func"]
-input_ns = [0.0, 0.56]
+input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name     = ["key_ready", "rst_n"]
@@ -65,7 +65,7 @@ input_ns = [0.0, 0.44]
 [[timing.port]]
 name      = ["tuple_ready", "scan_out*"]
 modes     = ["func"]
-output_ns = [0.0, 0.52]
+output_ns = [0.0, 0.56]
 
 [[timing.port]]
 name      = ["key_valid", "key_data*", "twr_done"]
