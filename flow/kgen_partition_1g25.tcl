@@ -17,6 +17,16 @@ source [file join [file dirname [info script]] kgen_partition.tcl]
 set pin_list           [file join [file dirname [info script]] pins kgen_partition.tcl]
 
 # ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# The clock gates' test enables get a buffer of their own at scan stitch.
+# In the grade's first routed partition (run 46) repair left two root clock
+# gates on the scan_en port, which sign-off fails as a port that meets logic
+# with no buffer.
+set scan_enable_gate_buffer 1
+
+# ----------------------------------------------------------------------------
 # Placement and routing
 # ----------------------------------------------------------------------------
 

@@ -209,6 +209,33 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     [$root findITerm Y] connect $trunk
 }
 
+# The clock gates' test enables stay on the port unless the settings give
+# them a buffer of their own. Timing repair buffered them in the 1.0 GHz
+# grade's layouts, but it may leave a gate on the port, which then meets
+# logic with no buffer between.
+if {[info exists scan_enable_gate_buffer] && $scan_enable_gate_buffer} {
+    set loads {}
+    foreach iterm [$scan_enable getITerms] {
+        if {![string match scan_enable_buffer* [[$iterm getInst] getName]]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads]} {
+        set xs [lmap iterm $loads {lindex [centre [$iterm getInst]] 0}]
+        set ys [lmap iterm $loads {lindex [centre [$iterm getInst]] 1}]
+        set gate_buffer [new_cell BUFx4_ASAP7_75t_R scan_enable_buffer_gates \
+                             [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                             [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        set gate_net [new_net scan_enable_gates]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $gate_net
+        }
+        [$gate_buffer findITerm A] connect $scan_enable
+        [$gate_buffer findITerm Y] connect $gate_net
+    }
+}
+
 # Buffers that global placement put on the scan enable now drive nothing.
 set removed 0
 set found 1
