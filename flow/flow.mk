@@ -118,7 +118,7 @@ $(PICTURE_DIR)/%_routed.png: build/%/final.def flow/picture.tcl
 
 .PHONY: floorplan-partition global-place-partition place-partition \
         clock-tree-partition global-route-partition route-partition final-partition \
-        pictures-partition check-floorplan-partition
+        pictures-partition check-floorplan-partition check-outline-partition
 
 floorplan-partition: build/$(PARTITION_LEVEL)/2_grid.odb
 global-place-partition: build/$(PARTITION_LEVEL)/4_global_place.odb
@@ -142,3 +142,32 @@ check-floorplan-partition: build/$(PARTITION_LEVEL)/3_scan_swap.odb build/$(PART
 	    status=$$?; grep -E '^(PASS|FAIL) |passed, ' build/$(PARTITION_LEVEL)/logs/check_$${check%:*}.log; \
 	    [ $$status -eq 0 ] || exit 1; \
 	done
+	$(if $(GRADE),@echo "6_detail_place against release 1.2"; \
+	    $(call outline_check,build/$(PARTITION_LEVEL)/6_detail_place.def,kgen_partition))
+
+# ----------------------------------------------------------------------------
+# Outline and pins of release 1.2
+# ----------------------------------------------------------------------------
+
+# A grade keeps release 1.2's die, core, macro places and pins, which the
+# lists in flow/pins hold. The layout is read, not made, so that the check
+# never starts a layout stage and a missing layout fails.
+# $(1) DEF, $(2) module
+outline_check = python3 scripts/check_outline.py --def $(1) --pins flow/pins/$(2).tcl \
+                    --outline flow/pins/$(2)_outline.tcl --reference "release 1.2"
+
+OUTLINE_PARTITION_DEF ?= build/$(PARTITION_LEVEL)/final.def
+
+check-outline-partition:
+	@echo "Outline and pins of $(PARTITION_LEVEL) against release 1.2"
+	@$(call outline_check,$(OUTLINE_PARTITION_DEF),kgen_partition)
+
+# The outline lists are written with the pin lists, make pin-lists
+# PIN_REFERENCE=DIR, from the same DEFs.
+ifneq ($(PIN_REFERENCE),)
+flow/pins/%_outline.tcl: $(PIN_REFERENCE)/%/final.def scripts/pin_places.py
+	@python3 scripts/pin_places.py --def $< --outline $@ \
+	    --source "the final DEF of release 1.2 (commit 09edc8e)"
+
+pin-lists: flow/pins/kgen_partition_outline.tcl flow/pins/kgen_top_outline.tcl
+endif

@@ -189,6 +189,14 @@ pictures-top: $(TOP_PICTURES)/kgen_top_floorplan.png $(TOP_PICTURES)/kgen_top_pl
               $(TOP_PICTURES)/kgen_top_band.png
 ir-top: $(TOP_BASE_DIR)/reports/6_detail_place.ir.rpt
 
+# Outline, macro places and pins against release 1.2, as the partition's
+OUTLINE_TOP_DEF ?= $(TOP_DIR)/final.def
+
+.PHONY: check-outline-top
+check-outline-top:
+	@echo "Outline and pins of $(TOP_LEVEL) against release 1.2"
+	@$(call outline_check,$(OUTLINE_TOP_DEF),kgen_top)
+
 # Bump feed points of the top's sign-off, from the drop estimate's sources
 .PHONY: power-sources-top
 power-sources-top: $(TOP_BASE_DIR)/reports/6_detail_place.ir.rpt
