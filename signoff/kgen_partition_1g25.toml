@@ -99,10 +99,33 @@ input_ns = [0.0, 5.0]
 # Faults planted in the project's own checks
 # -----------------------------------------------------------------------------
 
-# The 1.0 GHz grade's fault in the scan stitch, which both grades run. Its
-# floorplan faults do not apply, since the grade places every pin from
-# release 1.2's list, and its budget and spare faults damage the 1.0 GHz
-# grade's own files.
+# The grade places every pin from release 1.2's list, so a scan pin on the
+# wrong edge is an entry of that list moved there, rebuilt through detailed
+# placement.
+[[fault]]
+patch   = "tests/cases/faults/scan_pins_west_1g25.patch"
+command = "make check-floorplan-partition-1g25"
+says    = "FAIL  pins scan_in[0]"
+needs   = ["build/synth/kgen_partition_1g25/netlist.v",
+           "build/kgen_partition_1g25/1_floorplan.odb", "build/kgen_partition_1g25/2_grid.odb",
+           "build/kgen_partition_1g25/3_scan_swap.odb", "build/kgen_partition_1g25/4_global_place.odb",
+           "build/kgen_partition_1g25/5_scan_stitch.odb", "build/kgen_partition_1g25/5_spare_cells.odb",
+           "build/kgen_partition_1g25/6_detail_place.odb"]
+
+# Starting utilization off the specification, floorplan to scan swap. The
+# grade takes its core from the 1.0 GHz grade's settings, so the same patch
+# narrows it; two scan pins of release 1.2's list then stand beyond the new
+# east edge, of which the floorplan only warns. The bench's figures come
+# from its own runs at the grade's clock.
+[[fault]]
+patch   = "tests/cases/faults/utilization_high.patch"
+build   = "make build/kgen_partition_1g25/3_scan_swap.odb"
+command = "make sim-1g25 SIM_OUT=build/faults/targets_1g25_bench && make check-targets-partition-1g25 FIGURES_partition=build/faults/targets_1g25_bench/logs/verilator"
+says    = "FAIL  starting_utilization"
+needs   = ["build/synth/kgen_partition_1g25/netlist.v",
+           "build/kgen_partition_1g25/1_floorplan.odb", "build/kgen_partition_1g25/2_grid.odb",
+           "build/kgen_partition_1g25/3_scan_swap.odb", "build/kgen_partition_1g25/3_scan_swap.def",
+           "build/kgen_partition_1g25/final.def"]
 
 # Inverting scan chains, stitched again and placed, shifted on the placed
 # netlist
@@ -115,3 +138,20 @@ needs   = ["build/synth/kgen_partition_1g25/netlist.v",
            "build/kgen_partition_1g25/1_floorplan.odb", "build/kgen_partition_1g25/2_grid.odb",
            "build/kgen_partition_1g25/3_scan_swap.odb", "build/kgen_partition_1g25/4_global_place.odb",
            "build/kgen_partition_1g25/6_detail_place.v"]
+
+# A spare that the flow dropped from the netlist, and a spare input left
+# floating, each against the map of the grade's final layout. The grade's
+# mix and cluster sites also give it spare_c07_xnor2_1.
+[[fault]]
+name    = "spare_dropped"
+build   = "python3 tests/cases/faults/spare_dropped.py 1g25"
+command = "make check-spares-partition-1g25"
+says    = "spare_c07_xnor2_1 is missing from the netlist"
+needs   = ["build/kgen_partition_1g25/final.def", "build/kgen_partition_1g25/final.v"]
+
+[[fault]]
+name    = "spare_input_floating"
+build   = "python3 tests/cases/faults/spare_input_floating.py 1g25"
+command = "make check-spares-partition-1g25"
+says    = "spare_c07_xnor2_1/B floating"
+needs   = ["build/kgen_partition_1g25/final.def", "build/kgen_partition_1g25/final.v"]

@@ -128,3 +128,51 @@ says    = "sums over 3.0 %"
 needs   = ["build/synth/kgen_top_1g25/netlist.v", "build/kgen_top_1g25/final.def", "build/kgen_top_1g25/final.gds",
            "build/kgen_partition_1g25/final.gds", "build/views_1g25/kgen_partition_ss.lib",
            "build/views_1g25/kgen_partition_tt.lib", "build/views_1g25/kgen_partition_ff.lib"]
+
+# Partition report of another GDS than the top instantiates, as after a
+# partition rerun without its own sign-off; the summed drop must refuse it
+[[fault]]
+name    = "partition_report_other_gds"
+build   = "python3 tests/cases/faults/partition_report_other_gds.py 1g25"
+command = "signoff run signoff/kgen_top_1g25.toml --only ir -j 2 --out build/faults/top_1g25_ir_gds || true; tclsh scripts/ir_levels.tcl build/signoff/kgen_partition_1g25 build/faults/top_1g25_ir_gds build/kgen_partition_1g25/final.gds"
+says    = "another partition GDS"
+needs   = ["build/synth/kgen_top_1g25/netlist.v", "build/kgen_top_1g25/final.def", "build/kgen_top_1g25/final.gds",
+           "build/kgen_partition_1g25/final.gds", "build/views_1g25/kgen_partition_ss.lib",
+           "build/views_1g25/kgen_partition_tt.lib", "build/views_1g25/kgen_partition_ff.lib"]
+
+# Far partition's key bus extracted as ten times its length, timed flat at
+# SS in the functional mode alone
+[[fault]]
+name    = "slow_key_bus"
+build   = "python3 tests/cases/faults/slow_key_bus.py 1g25"
+command = "make flat-timing-1g25 FLAT_RUNS=func_ss"
+says    = "Flat func  SS: setup -"
+needs   = ["build/kgen_top_1g25/final.v", "build/kgen_partition_1g25/final.v",
+           "build/kgen_top_1g25/final.spef", "build/kgen_partition_1g25/10_eco.slow.spef"]
+
+# Tuple input budget of the partition cut to the top's own 360 ps. The flat
+# sessions are not rerun, since the partition's constraints are no input
+# of theirs.
+[[fault]]
+patch   = "tests/cases/faults/tuple_budget_short_1g25.patch"
+command = "make budget-check-1g25"
+says    = "(input -max 360)"
+needs   = ["build/kgen_top_1g25/final.v", "build/kgen_partition_1g25/final.v",
+           "build/kgen_top_1g25/final.spef", "build/kgen_partition_1g25/10_eco.slow.spef"]
+
+# Key outputs' hold budget loosened by 30 ps, which every copy meets on its
+# own clock and misses only against the earliest of the four copies' clocks.
+# The window is narrow. At FF the grade's routed top leaves the key outputs
+# 28.2 ps against the earliest clock and 32.2 ps or more against their own,
+# so a new top layout may need another figure.
+[[fault]]
+patch   = "tests/cases/faults/key_hold_budget_spread_1g25.patch"
+command = "make budget-check-1g25"
+says    = "within on its own clock"
+needs   = ["build/kgen_top_1g25/final.v", "build/kgen_partition_1g25/final.v",
+           "build/kgen_top_1g25/final.spef", "build/kgen_partition_1g25/10_eco.slow.spef"]
+
+# The 1.0 GHz grade's used_spare_on_tie fault is not carried over. It puts
+# back on its tie a spare input that release 1.2's metal-only change took,
+# and the grade's top has no such change and no list of used spares, so
+# every spare input of the grade is on its tie already.

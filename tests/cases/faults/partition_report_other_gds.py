@@ -11,9 +11,11 @@ import hashlib
 import json
 import sys
 
-REPORT = "build/signoff/kgen_partition/report.json"
-PARTITION_GDS = "build/kgen_partition/final.gds"
-OTHER_GDS = "build/kgen_top/final.gds"
+# A speed grade, such as 1g25, takes its own level's files.
+SUFFIX = f"_{sys.argv[1]}" if len(sys.argv) > 1 else ""
+REPORT = f"build/signoff/kgen_partition{SUFFIX}/report.json"
+PARTITION_GDS = f"build/kgen_partition{SUFFIX}/final.gds"
+OTHER_GDS = f"build/kgen_top{SUFFIX}/final.gds"
 
 with open(REPORT) as source:
     report = json.load(source)

@@ -10,7 +10,9 @@
 
 import sys
 
-SPEF = "build/kgen_top/final.spef"
+# A speed grade, such as 1g25, takes its own level's files.
+SUFFIX = f"_{sys.argv[1]}" if len(sys.argv) > 1 else ""
+SPEF = f"build/kgen_top{SUFFIX}/final.spef"
 INSTANCE = "u_part0"
 PIN = "key_data["
 FACTOR = 10.0

@@ -10,7 +10,9 @@
 import re
 import sys
 
-NETLIST = "build/kgen_partition/final.v"
+# A speed grade, such as 1g25, takes its own level's files.
+SUFFIX = f"_{sys.argv[1]}" if len(sys.argv) > 1 else ""
+NETLIST = f"build/kgen_partition{SUFFIX}/final.v"
 SPARE = "spare_c07_xnor2_1"
 PIN = "B"
 
