@@ -160,11 +160,13 @@ says    = "(input -max 360)"
 needs   = ["build/kgen_top_1g25/final.v", "build/kgen_partition_1g25/final.v",
            "build/kgen_top_1g25/final.spef", "build/kgen_partition_1g25/10_eco.slow.spef"]
 
-# Key outputs' hold budget loosened by 30 ps, which every copy meets on its
-# own clock and misses only against the earliest of the four copies' clocks.
-# The window is narrow. At FF the grade's routed top leaves the key outputs
-# 28.2 ps against the earliest clock and 32.2 ps or more against their own,
-# so a new top layout may need another figure.
+# Key outputs' hold budget loosened by 30 ps, which some copies meet on
+# their own clock and miss only against the earliest of the four copies'
+# clocks. At FF the routed top of 44b7d90 leaves 26 key figures beyond it,
+# 20 of them within on their own clock, and that of 6ff6c26 left 6, all
+# within. The copies' late clock arrivals at FF spread by 10.5 ps in the
+# first and 14.1 ps in the second, so a new top layout may need another
+# value.
 [[fault]]
 patch   = "tests/cases/faults/key_hold_budget_spread_1g25.patch"
 command = "make budget-check-1g25"
