@@ -44,9 +44,10 @@ signoff-top: flow-top phy-views synth-top | signoff-partition
 
 # The project's own checks of what the sign-off command does not judge:
 # reset states, scan, flat timing and the partition budgets against it, the
-# summed drop, the top's timing view against flat timing, and the spares
+# summed drop, the top's timing view against flat timing, and the spares.
+# Another grade's top is also held to release 1.2's outline and pins.
 own-checks: | signoff-top
-	$(MAKE) -k xcheck scan-checks flat-timing budget-check ir-levels check-top-view check-spares
+	$(MAKE) -k xcheck scan-checks flat-timing budget-check ir-levels check-top-view check-spares$(if $(GRADE), check-outline-top)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
