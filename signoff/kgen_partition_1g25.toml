@@ -110,7 +110,7 @@ needs   = ["build/synth/kgen_partition_1g25/netlist.v",
            "build/kgen_partition_1g25/1_floorplan.odb", "build/kgen_partition_1g25/2_grid.odb",
            "build/kgen_partition_1g25/3_scan_swap.odb", "build/kgen_partition_1g25/4_global_place.odb",
            "build/kgen_partition_1g25/5_scan_stitch.odb", "build/kgen_partition_1g25/5_spare_cells.odb",
-           "build/kgen_partition_1g25/6_detail_place.odb"]
+           "build/kgen_partition_1g25/6_detail_place.odb", "build/kgen_partition_1g25/6_detail_place.def"]
 
 # Starting utilization off the specification, floorplan to scan swap. The
 # grade takes its core from the 1.0 GHz grade's settings, so the same patch
