@@ -8,7 +8,7 @@ Falster-KGEN integration notes
 
 Falster-KGEN is the IPv6 classification key encoder of a router line-card
 packet processor, delivered as one hard block, ``kgen_top``, in ASAP7 at
-1.0 GHz. Four copies of the hardened partition ``kgen_partition`` each turn
+1.0 GHz, or at 1.25 GHz in the grade of section 15. Four copies of the hardened partition ``kgen_partition`` each turn
 the flow tuples of one 100G ingress pipeline into 288-bit TCAM search keys.
 The spine between them merges the keys into the SerDes team's lookaside PHY
 macro ``lookaside_phy``, returns the TCAM answers to the pipelines and takes
@@ -21,8 +21,9 @@ The figures below are of the layouts of release 1.2, built at commit
 each with the run or file that gave it, except where a section names an
 earlier run. The partition's layout is release 1.1's, and the top's is
 release 1.1's with the change of section 12.3 in metal and vias. Outline,
-pins and macro places are those of release 1.0.1. Run numbers are those of
-the runs table.
+pins and macro places are those of release 1.0.1. Sections 1 to 14 describe
+the 1.0 GHz grade, and section 15 gives what differs in the 1.25 GHz grade.
+Run numbers are those of the runs table.
 
 1 Outline and placement
 =======================
@@ -586,3 +587,193 @@ FF) and the spare check of both levels. The top's flow first rebuilds
 release 1.1's top in ``build/kgen_top_base`` and checks its DEF, then makes
 the change of section 12.3; ``make base-top`` and ``make spare-eco-top``
 run those parts alone.
+
+15 The 1.25 GHz grade
+=====================
+
+15.1 Taking the grade
+---------------------
+
+The 1.25 GHz grade runs ``clk`` at 0.8 ns and is built from the same tree
+as release 1.2, with the define ``KGEN_GRADE_1G25`` (design specification,
+section 13). Its modules keep their names, ``kgen_top`` and
+``kgen_partition``, so a chip instantiates it as it does the 1.0 GHz grade.
+The outline, pins, macro places, port band, supply straps, PHY column,
+resets, scan ports and registers are those of sections 1, 2, 6, 7, 9 and 10.
+Of these, only the partition's chain lengths differ: chains 8N to 8N+5 hold
+495 flops each, 8N+6 holds 492 and 8N+7 holds 545, while the spine's chains
+are as in section 9.
+
+The grade is not signed off, and no release of it has been made. Its figures
+below come from the layouts built from the inputs of commit c0343aa, signed
+off in the working tree (run 47), and from the project's own checks on them
+(run 48). The make targets of sections 13 and 14, except those of the
+1.0 GHz top's metal-only change, take the suffix ``-1g25`` for the grade,
+which then reads and writes the folders below.
+
+============================== ==============================================
+Folder                         Contents
+============================== ==============================================
+``build/kgen_partition_1g25``  the partition's final layout (``final.*``)
+``build/kgen_top_1g25``        the top's final layout
+``build/views_1g25``           the partition's LEF, Liberty at SS, TT and FF,
+                               and SPEF
+``build/top_views_1g25``       the top's LEF and Liberty at SS, TT and FF
+                               (``make views-top-1g25``)
+``build/budgets_1g25``         the partition budget check's report
+``build/spares_1g25``          the spare-cell maps of both levels
+``build/handoff_1g25``         the hand-off folder (``make handoff-1g25``),
+                               checked by ``make exit-run-1g25``
+============================== ==============================================
+
+The hand-off folder has the layout of section 13, with the files named by
+module. Its constraints are the grade's own
+(``constraints/kgen_top_1g25_func.sdc`` becomes
+``kgen_top/kgen_top_func.sdc``). The grade's hand-off and exit run have not
+yet been made.
+
+15.2 Latency and rates
+----------------------
+
+Each partition still accepts one tuple every four cycles, and ``pclk`` keeps
+its 10 ns. In the 1.25 GHz grade every slot starts on a free-running grid of
+four edges, so ``tupleN_ready`` is 1 only in a cycle that ends at a slot
+edge, at most one cycle in four, also while no tuple is offered. The first
+slot edge after a reset is that of the 1.0 GHz grade (interface description,
+sections 1.2 and 7.2). The figures of both grades are listed below in
+cycles, without contention unless stated.
+
+============================================== ========== ==========
+Figure                                         1.0 GHz    1.25 GHz
+============================================== ========== ==========
+Key, tuple accepted to the PHY sampling it     10         11
+Key, four saturating sources                   13         14
+Result, PHY pins to north port                 2          2
+``twr_done`` after ``twr_valid``, earliest     2          3
+Throughput per partition, Mkeys/s              250        312.5
+============================================== ========== ==========
+
+``twr_valid`` and ``twr_done`` are the partition's own ports, between the
+spine and each partition. The grade writes a table at the second edge of its
+write slot, where the 1.0 GHz grade writes at the first. With four
+saturating sources a key takes 14 cycles, the bound itself, because the
+common reset aligns the four partitions' grids and the PHY's merge holds the
+last key three cycles.
+
+15.3 Timing views
+-----------------
+
+Each view is written in a session of its own, with one corner alone loaded,
+because a session with several corners gives every view the slow
+clock-to-output. The partition's views are ``kgen_partition_ss.lib``,
+``kgen_partition_tt.lib`` and ``kgen_partition_ff.lib`` in
+``build/views_1g25``, and the top's are ``kgen_top_ss.lib``,
+``kgen_top_tt.lib`` and ``kgen_top_ff.lib`` in ``build/top_views_1g25``,
+each with a library name of its corner. The limits of section 11 hold for
+them, except that ``rst_n`` and ``presetn`` are bounded in the grade's top
+to 0.8 ns from the port.
+
+The top's view was checked against flat timing of both levels at every port
+(run 48). All 7,094 figures lay within 1.95 ps at SS and 1.23 ps at FF,
+against the tolerance of 10 ps, and hold within 0.84 ps at SS and 0.86 ps at
+FF. The top's sign-off run gives a mean ``clk`` arrival of 400.6 ps at SS,
+296.8 ps at TT and 238.6 ps at FF, and 206.2, 150.4 and 119.5 ps for
+``pclk``. In the functional mode its port registers lie at most 16.7 ps from
+the mean, against the specification's 30 ps, and its clock slew is 35.5 ps
+at TT. A chip register that exchanges data with the block is clocked as in
+section 3.2, at these means.
+
+Flat timing of both levels on the grade's layouts passed every session
+(run 48). The worst slack is given below in ps.
+
+====== ========= ========= ========= =========
+Mode   Setup SS  Hold SS   Hold FF   Hold TT
+====== ========= ========= ========= =========
+func   +71.3     +27.5     +5.4      +16.1
+shift  +352.1    +27.5     +5.4      +16.1
+====== ========= ========= ========= =========
+
+15.4 Port budgets
+-----------------
+
+The top's port budgets keep their share of the period, counted from the mean
+arrival of each clock as in section 4. They are given below in ps for the
+maximum, from the grade's top constraints. Every minimum budget is 0 ps, and
+the shift mode's budgets are those of section 4.
+
+====================================== ======== ===== ========= =========
+Ports                                  Clock    Dir   1.0 GHz   1.25 GHz
+====================================== ======== ===== ========= =========
+``tupleN_valid``, ``tupleN_data``      ``clk``  in    450       360
+``tupleN_ready``                       ``clk``  out   500       400
+``resultN_valid``, ``resultN_data``    ``clk``  out   500       400
+``scan_in[38:0]``                      ``clk``  in    450       360
+``scan_out[38:0]``                     ``clk``  out   500       400
+``apb_*``, ``scan_*[39]``              ``pclk`` both  5,000     5,000
+====================================== ======== ===== ========= =========
+
+The partition's budgets in the functional mode come from
+``constraints/kgen_partition_1g25_func.sdc``. They started at 80% of the
+1.0 GHz grade's and were revised from the budget check of the grade's first
+routed top (run 45), each about 45 ps or more above what that top used. The
+partition counts them from its own mean register clock arrival, 288.1 ps at
+SS and 169.7 ps at FF after its clock pin (run 47). The budget check of
+run 48 found no figure beyond them in either mode at SS, FF or TT, with the
+spread of the top's insertion across the four copies (up to 15.1 ps at SS,
+14.1 ps at FF) charged. The maximum budgets, the worst figures at SS and the
+margins are given below in ps.
+
+=============================== ===== ===== ====== ===== ======= =======
+Partition ports                 func  used  margin shift used    margin
+=============================== ===== ===== ====== ===== ======= =======
+``tuple_valid``, ``tuple_data`` 480   433.4 46.6   4,500 3,072.3 1,427.7
+``scan_in``, ``scan_en``        480   401.4 78.6   5,000 4,176.0 824.0
+``twr_*`` inputs                500   423.0 77.0   4,500 423.0   4,077.0
+``key_ready``                   440   247.9 192.1  4,500 247.9   4,252.1
+``rst_n``                       440   323.4 116.6  4,500 323.4   4,176.6
+``tuple_ready``                 560   499.6 60.4   3,500 3,100.7 399.3
+``scan_out``                    560   504.1 55.9   3,500 3,105.2 394.8
+``key_valid``, ``key_data``     520   431.7 88.3   3,500 431.7   3,068.3
+``twr_done``                    520   291.7 228.3  3,500 291.7   3,208.3
+=============================== ===== ===== ====== ===== ======= =======
+
+The closest minimum figures are at FF, ``tuple_data[240]`` of ``u_part3`` at
+2.9 ps (3.1 ps in the shift mode) and ``scan_in[6]`` of ``u_part2`` at
+3.7 ps. These budgets concern the chip only if a partition is placed anew
+outside ``kgen_top``.
+
+15.5 Power and drop
+-------------------
+
+The top's sign-off run of the grade measures 159.32 mW at TT, on the
+workload run at 0.8 ns (4,268.8 ns, 312.5 Mkeys/s per partition), against
+128.32 mW for the 1.0 GHz grade in run 36. Both figures are at TT with the
+workload's activity, from a simulation without cell delays, and no power was
+measured at SS or FF. The parts are given below in mW (run 47).
+
+=============================== ======== ===========================================
+Item                            Power    Source
+=============================== ======== ===========================================
+``kgen_top``, whole block       159.32   ``build/signoff/kgen_top_1g25/report.json``
+PHY                             56.25    assumed, the 45 mW scaled with the clock
+each ``kgen_partition``         24.82    ``build/signoff/kgen_partition_1g25/report.json``
+three SRAMs of a partition      21.78    Liberty power 10.53 and 3.75 assumed for each
+top-level cells                 3.80     internal 2.20, switching 1.57, leakage 0.03
+=============================== ======== ===========================================
+
+The block's energy over the workload is 680.1 nJ. The static drop of the
+top's run is 1.87% on VDD and 1.46% on VSS, both at a partition's pins, and
+that of the partition's run 0.23% on VDD and 0.21% on VSS. The sum of both
+levels, the check of section 7, has not been run on the grade's layouts.
+
+15.6 The PHY at 1.25 GHz
+------------------------
+
+The grade assumes that the PHY takes one key per cycle at 1.25 GHz, with the
+credit behaviour of the interface description in cycles and the absolute
+timing figures of its views (50 ps setup, 20 ps hold, 160 ps output and
+140 ps insertion), and that it draws 56.25 mW. Nothing in the block can
+confirm this. The testbench's PHY model counts cycles, so the grade's
+312.5 Mkeys/s rests on the assumption, as does the PHY's share of the power
+and drop figures above. The SerDes team must confirm it before the grade is
+used.
