@@ -1086,11 +1086,37 @@ in the formal suite's README.
 13.8 Paths that set the period
 ------------------------------
 
-The paths that set the 0.8 ns period at both levels are given here from the
-placed runs of the grade.
+The partition alone is held to its port budgets, and its tightest setup
+paths are the tuple inputs into the payload of the context at the write
+pointer, 11.0 ps inside their 480 ps budget at SS (run 47 in the runs
+table). Timed flat across both levels (run 48), with each port at its real
+arrival, the paths that set the period are the following, at SS in the
+functional mode.
+
+=============================================== ============ ============
+Path                                            Level        Slack, ps
+=============================================== ============ ============
+skid buffer, spare valid flag to the head       top (spine)  +71.3
+register's data select
+range SRAM row through the compare into         partition    +87.3
+``node_passed``
+stage next-header byte through the 256-entry    partition    +87.8
+map into the context
+=============================================== ============ ============
+
+The range SRAM's path rests on the SRAM's typical-only timing view. With the
+SRAM's delay taken 1.5 times it kept +30.4 ps (run 44). The far key buses
+close without a register stage: the partitions' key outputs needed at most
+431.7 ps of their 520 ps budget at SS (run 48), and no far-bus path is among
+the fifty worst of flat timing. The shift mode's worst setup is +352.1 ps.
 
 13.9 RTL freeze
 ---------------
 
-The grade's RTL freeze, with its commit and outline, is given here from the
-placed runs of the grade.
+The grade's RTL was frozen at commit c87be0f, whose RTL is that of commit
+c622b8b with two comments corrected. Placed at SS with scan flops, clock
+gates, OCV and uncertainty, before the clock tree, the partition stood at
+-29.0 ps (3.6% of the period) and the top at +41.3 ps (run 47). Flat timing
+was run on the routed levels, not on placed ones (+71.3 ps, run 48). Later
+RTL changes need a reason from a report, a review or a failing test, as for
+the 1.0 GHz grade (section 10). The outline is release 1.2's.

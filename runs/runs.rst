@@ -66,4 +66,12 @@ No.  Commit      Level                    Stage        WNS ps  TNS ps Hold ps  O
 42   c346dae     ``kgen_partition_1g25``  tree         +0.7    0      -0.8 FF  2        n/a   n/a        ``grade_rtl_1.rst``
 43   c622b8b     ``kgen_partition_1g25``  routed       +12.9   0      +6.8 FF  0        0     n/a        ``grade_rtl_1.rst``
 44   c622b8b     ``kgen_partition_1g25``  SRAM margin  +30.4   0      n/a      n/a      n/a   n/a        ``grade_rtl_1.rst``
+45   28217b0     ``kgen_partition_1g25``  routed       -18.3   -69.1  +5.9 FF  0        0     n/a        ``grade_layout_1.rst``
+45   28217b0     ``kgen_top_1g25``        routed       +29.4   0      +5.1 FF  0        0     n/a        ``grade_layout_1.rst``
+45   28217b0     flat                     budgets      +72.6   0      +5.8 FF  n/a      n/a   n/a        ``grade_layout_1.rst``
+46   6ff6c26     ``kgen_partition_1g25``  routed       +6.7    0      +7.2 FF  n/a      0     n/a        ``grade_layout_1.rst``
+47   c0343aa     ``kgen_partition_1g25``  sign-off     +11.0   0      +6.6 FF  n/a      0     2,319      ``grade_layout_1.rst``
+47   c0343aa     ``kgen_top_1g25``        sign-off     +75.9   0      +6.6 FF  n/a      0     3,297      ``grade_layout_1.rst``
+48   c0343aa     flat                     own checks   +71.3   0      +5.4 FF  n/a      n/a   n/a        ``grade_layout_1.rst``
+49   54b265a     both                     1.0 GHz sums n/a     n/a    n/a      n/a      n/a   n/a        ``grade_layout_1.rst``
 ===  =========== ======================== ============ ======= ====== ======== ======== ===== ========== ===================================

@@ -1,0 +1,140 @@
+.. ===========================================================================
+.. grade_layout_1.rst: runs 45 to 50, the 1.25 GHz grade's layouts
+.. ===========================================================================
+
+#####################################################
+Runs 45 to 50: the 1.25 GHz grade's layouts at 0.8 ns
+#####################################################
+
+These runs took the grade's RTL of commit c87be0f through its own settings,
+constraints, pin lists and spare sites to both levels' final layouts, their
+sign-off and the project's own checks, and checked that the 1.0 GHz grade
+still builds to release 1.2. Setup is at SS and hold at FF, with 5% OCV and
+30 ps setup and 10 ps hold uncertainty.
+
+1 First build and the partition budgets (run 45)
+================================================
+
+Run 45 built both levels of the grade in a clone at commit 28217b0, with
+every partition budget at 80% of the 1.0 GHz grade's. The partition routed
+with no router violation at -18.3 ps setup, on the table-write inputs into
+the write register at their 560 ps budget (``twr_table[2]``), and +5.9 ps
+hold. The top routed at +29.4 ps setup and +5.1 ps hold. Flat timing passed
+in both modes at +72.6 ps setup (func, SS), +5.8 ps hold (FF) and +13.6 ps
+hold (TT). The budget check measured what the top uses at each partition
+port, at SS:
+
+=============================== ========== ==========
+Ports                           Budget     Used, ps
+=============================== ========== ==========
+``tuple_valid``, ``tuple_data`` 480        432.7
+``scan_in``                     480        400.1
+table-write inputs              560        435.0
+``key_ready``, ``rst_n``        440        299.2
+``tuple_ready``, ``scan_out``   520        492.2
+``key_valid``, ``key_data``     520        468.7
+``twr_done``                    520        304.9
+=============================== ========== ==========
+
+Commit 6ff6c26 set the table-write inputs to 500 ps, and ``tuple_ready`` and
+``scan_out`` to 560 ps, each about 45 ps or more above the top's use. The
+partition then routed at +6.7 ps setup and +7.2 ps hold.
+
+2 First sign-off of the partition (run 46)
+==========================================
+
+The sign-off command on the partition of commit 6ff6c26 passed 28 checks
+and failed two:
+
+::
+
+    FAIL  electrical   12 of 13 items passed, 86 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_en
+    ERROR record       0 of 1 items passed, 0 s
+
+The scan stitch leaves the clock gates' test enables on the ``scan_en``
+port, and timing repair had buffered them in every layout of the 1.0 GHz
+grade. In this one it left the test enables of the two root clock gates of
+the range search on the port. Commit 44b7d90 gives the stitch a setting
+that puts those loads behind a buffer of their own, which the grade sets.
+The record had no rows for the grade yet.
+
+The top's spare check failed its distance bound in the same build:
+``rebuffer2437`` lay 38.18 um from the nearest cluster, against 30 um. The
+sites had been planned from a top built on the 80% budgets. Commit c0343aa
+planned them again from the grade's top built without spares on the
+partition of commit 44b7d90 (27 clusters, every cell within 24.9 um of a
+site at planning).
+
+3 Sign-off of the rebuilt layouts (run 47)
+==========================================
+
+The partition was rebuilt with the stitch setting, and the top with the new
+sites. The partition placed at -29.0 ps before the clock tree and routed at
++11.1 ps setup and +7.0 ps hold after its ECO stage. The top placed at
++41.3 ps and routed at +31.4 ps setup and +5.4 ps hold by the flow's own
+figures. Both sign-offs ran with ``--record``.
+
+- ``kgen_partition_1g25``: 28 checks passed, electrical among them. The
+  faults check failed on one fault whose list of needed files lacked the
+  placed DEF, which the floorplan check's outline comparison reads, so that
+  the command failed on the clean copy. Commit 54b265a adds the DEF, and the
+  faults check alone then passed 5 of 5.
+- ``kgen_top_1g25``: 30 checks passed, faults 5 of 5 among them. The levels
+  check failed because the partition's report said FAIL.
+
+The figures of the record are below.
+
+=============================== =================== ===================
+Figure                          Partition           Top
+=============================== =================== ===================
+Setup slack, ps                 +11.0               +75.9
+Hold slack, ps                  +6.6                +6.6
+Cells after synthesis           8,962               8,955
+Cell area, um2                  2,319.3             3,297.2
+Wire length, um                 124,390             266,843
+Power at TT, mW                 24.8                159.3
+Key latency, cycles             11                  11
+Throughput per partition        312.5 Mkeys/s       312.5 Mkeys/s
+=============================== =================== ===================
+
+The top's power is with the workload's activity at TT, against 128.3 mW in
+the 1.0 GHz grade (run 36).
+
+4 Own checks (run 48)
+=====================
+
+On run 47's layouts, every own check of the grade that does not read a
+sign-off report passed:
+
+- the four-state reset check at 0.8 ns;
+- scan shift and capture of the partition's 8 chains and the top's 40;
+- flat timing of both levels in both modes: func +71.3 ps setup at SS,
+  +27.5 ps hold at SS, +5.4 ps at FF and +16.1 ps at TT; shift +352.1 ps
+  setup at SS;
+- the partition budget check, 0 of 3,144 port figures beyond budget in the
+  functional mode and 0 of 3,148 in shift, the tightest the hold of
+  ``tuple_data[240]`` of ``u_part3`` at 2.9 ps at FF;
+- the top view's check against flat timing, within 1.95 ps at SS and
+  1.23 ps at FF over 7,094 figures;
+- the spare check of both levels, the partition's farthest cell at
+  21.46 um of 25 and the top's at 27.59 um of 30;
+- the top's outline and pins against release 1.2, 11 of 11.
+
+The targets check and the summed drop read the sign-off reports and ran
+after run 50.
+
+5 The 1.0 GHz grade (run 49)
+============================
+
+The grade's changes to the layout scripts changed their sums, so the 1.0
+GHz grade's stages ran again in the working build, then its top views.
+``make check-release-1-2-sums`` then compared 24 files with release 1.2's
+sums: the three synthesized netlists, the final DEFs and netlists, the
+partition's LEF, Liberty and parasitics, the top's views and both GDS, the
+latter with the writer's time stamps set to zero on both sides.
+
+::
+
+    24 of 24 files of build as in release 1.2
+    PASS release 1.2 sums
