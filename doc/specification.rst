@@ -934,7 +934,10 @@ The read selects of each SRAM are registered beside it, a cycle after the
 sequencer phase that they follow, because one phase net that ran to two
 SRAMs 40 um apart kept a slew of 534 ps after placed repair (run 41 in the
 runs table). The prefix and exact-match reads therefore come at edges 2 and
-3, a cycle later than in the 1.0 GHz grade.
+3, a cycle later than in the 1.0 GHz grade. These select registers have no
+reset, so a key accepted at edge E and dropped by a core reset from E+1 on
+still makes its source reads at E+2. The reads return nothing that is used,
+and the schedule proofs of section 13.7 show that no write can fall on them.
 
 Outside test mode ``direct_data`` is the macro's output. In test mode it is
 the fold of the macro's inputs in the same cycle, which is the value that
