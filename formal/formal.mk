@@ -14,8 +14,11 @@ FORMAL_RTL     := rtl/kgen_clock_gate.sv rtl/kgen_context_store.sv rtl/kgen_exac
 
 .PHONY: formal formal-reach formal-mutant-3 formal-mutant-17 formal-mutant-29 formal-mutant-99
 .PHONY: formal-controls formal-control-3 formal-control-17 formal-control-99
+.PHONY: formal-mutant-3-1g25 formal-control-3-1g25
+.PHONY: formal-observe-1g25 formal-observe-28-1g25 formal-observe-14-1g25
 
-formal: formal-reach formal-mutant-3 formal-mutant-17 formal-mutant-29 formal-mutant-99 formal-schedule
+formal: formal-reach formal-mutant-3 formal-mutant-17 formal-mutant-29 formal-mutant-99 formal-schedule \
+        formal-mutant-3-1g25
 
 # -----------------------------------------------------------------------------
 # Mutant copies of the partition RTL
@@ -54,6 +57,10 @@ formal-mutant-29: $(FORMAL_OUT)/mutants/slot_open_write_term_29/mutant_rtl.sv $(
 
 formal-mutant-99: $(FORMAL_OUT)/mutants/range_read_done_stuck_1/mutant_rtl.sv $(FORMAL_HARNESS) $(FORMAL_RTL)
 	$(call formal_prove,mutant_99)
+
+# The 1.25 GHz grade's mutant 3 is the same change, so the patch is shared
+formal-mutant-3-1g25: $(FORMAL_OUT)/mutants/nh_entry_88_falling_edge/mutant_rtl.sv $(FORMAL_HARNESS) $(FORMAL_RTL)
+	$(call formal_prove,mutant_3_1g25)
 
 # The interface rules leave a table write and a tuple through after a reset
 formal-reach: $(FORMAL_OUT)/mutants/slot_open_write_term_17/mutant_rtl.sv $(FORMAL_HARNESS) $(FORMAL_RTL)
@@ -95,6 +102,30 @@ formal-control-17: $(FORMAL_OUT)/mutants/slot_open_write_term_17/mutant_rtl.sv $
 formal-control-99: $(FORMAL_OUT)/mutants/range_read_done_stuck_0/mutant_rtl.sv $(FORMAL_HARNESS) $(FORMAL_RTL)
 	$(call formal_refute,mutant_99_stuck_0)
 	$(call formal_trace,mutant_99_stuck_0_trace)
+
+formal-control-3-1g25: $(FORMAL_OUT)/mutants/nh_entry_88_falling_edge/mutant_rtl.sv $(FORMAL_HARNESS) $(FORMAL_RTL)
+	$(call formal_refute,mutant_3_1g25_scan)
+
+# -----------------------------------------------------------------------------
+# Observable survivors of the 1.25 GHz grade
+# -----------------------------------------------------------------------------
+
+# A bounded run from reset that passes only when the first failed assertion
+# is at an output of the partition
+formal_observe = status=0; \
+	sby -f -d $(FORMAL_OUT)/$(1) $(FORMAL_SBY) $(1) > $(FORMAL_OUT)/$(1).log 2>&1 || status=$$?; \
+	test $$status -eq 2 || { tail -n 20 $(FORMAL_OUT)/$(1).log; echo "FAIL  $(1): status $$status, not a failed assertion"; exit 1; }; \
+	grep -q 'Assert failed in kgen_partition_miter: output_' $(FORMAL_OUT)/$(1)/logfile.txt \
+	|| { grep 'Assert failed' $(FORMAL_OUT)/$(1)/logfile.txt; echo "FAIL  $(1): the first failure is not at an output"; exit 1; }; \
+	echo "PASS  $(1) differs at an output: $$(grep -m 1 -o 'failed assertion .*' $(FORMAL_OUT)/$(1)/logfile.txt)"
+
+formal-observe-1g25: formal-observe-28-1g25 formal-observe-14-1g25
+
+formal-observe-28-1g25: $(FORMAL_OUT)/mutants/source_root_bit_59_1g25/mutant_rtl.sv $(FORMAL_HARNESS) $(FORMAL_RTL)
+	$(call formal_observe,mutant_28_observe_1g25)
+
+formal-observe-14-1g25: $(FORMAL_OUT)/mutants/source_port_bit_2_1g25/mutant_rtl.sv $(FORMAL_HARNESS) $(FORMAL_RTL)
+	$(call formal_observe,mutant_14_observe_1g25)
 
 # -----------------------------------------------------------------------------
 # Slot schedule of the 1.25 GHz grade

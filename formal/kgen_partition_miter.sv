@@ -190,6 +190,16 @@ module kgen_partition_miter (
                 sram_exact_data: assert (gold.u_exact.write_data == mutant.u_exact.write_data);
         end
 
+`ifdef OBSERVE_RANGE
+        // Each copy reads the shared range array at its own address, so only
+        // the writes must agree
+        sram_range_write: assert ((gold.u_range.ram_enable && gold.u_range.write_enable)
+                                  == (mutant.u_range.ram_enable && mutant.u_range.write_enable));
+        if (gold.u_range.ram_enable && gold.u_range.write_enable) begin
+            sram_range_address: assert (gold.u_range.address == mutant.u_range.address);
+            sram_range_data: assert (gold.u_range.write_data == mutant.u_range.write_data);
+        end
+`else
         sram_range_enable: assert (gold.u_range.ram_enable == mutant.u_range.ram_enable);
         if (gold.u_range.ram_enable) begin
             sram_range_write: assert (gold.u_range.write_enable == mutant.u_range.write_enable);
@@ -197,7 +207,40 @@ module kgen_partition_miter (
             if (gold.u_range.write_enable)
                 sram_range_data: assert (gold.u_range.write_data == mutant.u_range.write_data);
         end
+`endif
     end
+
+`ifdef OBSERVE_RANGE
+    // ------------------------------------------------------------------------
+    // Range SRAM of the observation runs
+    // ------------------------------------------------------------------------
+
+    // A mutant that moves a range address shows at the outputs only if the
+    // two copies can read different rows. The array starts with any contents
+    // and takes the writes at the pins. A read output holds until the next
+    // read, one of the values that the kit model's unknown output can take.
+    logic [127:0] range_rows [256];
+    logic [127:0] gold_range_read;
+    logic [127:0] mutant_range_read;
+
+    always_ff @(posedge clk) begin
+        if (gold.u_range.ram_enable && gold.u_range.write_enable)
+            range_rows[gold.u_range.address] <= gold.u_range.write_data;
+        if (gold.u_range.ram_enable && !gold.u_range.write_enable)
+            gold_range_read <= range_rows[gold.u_range.address];
+        if (mutant.u_range.ram_enable && !mutant.u_range.write_enable)
+            mutant_range_read <= range_rows[mutant.u_range.address];
+    end
+
+    // The run starts in reset. The tables and roots hold any contents, as
+    // after power-up, and both copies start from the same ones.
+    always_comb begin
+        if (initial_step) begin
+            assume (partition_in_reset);
+            assume (gold_range_read == mutant_range_read);
+        end
+    end
+`endif
 
     // ------------------------------------------------------------------------
     // Induction invariant
@@ -220,6 +263,10 @@ module kgen_partition_miter (
         `AGREE(agree_sequencer_stage_source_port, gold.u_sequencer.stage_source_port == mutant.u_sequencer.stage_source_port)
         `AGREE(agree_sequencer_stage_destination_port, gold.u_sequencer.stage_destination_port == mutant.u_sequencer.stage_destination_port)
         `AGREE(agree_sequencer_stage_next_header, gold.u_sequencer.stage_next_header == mutant.u_sequencer.stage_next_header)
+`ifdef KGEN_GRADE_1G25
+        `AGREE(agree_sequencer_grid, gold.u_sequencer.grid == mutant.u_sequencer.grid)
+        `AGREE(agree_sequencer_write_delay, gold.u_sequencer.write_delay == mutant.u_sequencer.write_delay)
+`endif
 
 `ifdef MUTANT_SLOT_OPEN
         // Open only in the mutant, in the first cycle of a write slot
@@ -268,13 +315,26 @@ module kgen_partition_miter (
         // Lookup compare registers
         `AGREE(agree_prefix_lookup_lookup_tag, gold.u_prefix_lookup.lookup_tag == mutant.u_prefix_lookup.lookup_tag)
         `AGREE(agree_exact_lookup_lookup_port, gold.u_exact_lookup.lookup_port == mutant.u_exact_lookup.lookup_port)
+`ifdef KGEN_GRADE_1G25
+        `AGREE(agree_prefix_lookup_source_read, gold.u_prefix_lookup.source_read == mutant.u_prefix_lookup.source_read)
+        `AGREE(agree_prefix_lookup_destination_read, gold.u_prefix_lookup.destination_read == mutant.u_prefix_lookup.destination_read)
+        `AGREE(agree_exact_lookup_source_read, gold.u_exact_lookup.source_read == mutant.u_exact_lookup.source_read)
+        `AGREE(agree_exact_lookup_destination_read, gold.u_exact_lookup.destination_read == mutant.u_exact_lookup.destination_read)
+`endif
 
         // Range search
         `AGREE(agree_range_search_source_root, gold.u_range_search.source_root == mutant.u_range_search.source_root)
         `AGREE(agree_range_search_destination_root, gold.u_range_search.destination_root == mutant.u_range_search.destination_root)
         `AGREE(agree_range_search_walk_port, gold.u_range_search.walk_port == mutant.u_range_search.walk_port)
         `AGREE(agree_range_search_held_destination_port, gold.u_range_search.held_destination_port == mutant.u_range_search.held_destination_port)
+`ifdef KGEN_GRADE_1G25
+        `AGREE(agree_range_search_source_root_passed, gold.u_range_search.source_root_passed == mutant.u_range_search.source_root_passed)
+        `AGREE(agree_range_search_destination_root_passed, gold.u_range_search.destination_root_passed == mutant.u_range_search.destination_root_passed)
+        `AGREE(agree_range_search_node_passed, gold.u_range_search.node_passed == mutant.u_range_search.node_passed)
+        `AGREE(agree_range_search_read_select, gold.u_range_search.read_select == mutant.u_range_search.read_select)
+`else
         `AGREE(agree_range_search_destination_root_child, gold.u_range_search.destination_root_child == mutant.u_range_search.destination_root_child)
+`endif
 
         // SRAM capture registers
         `AGREE(agree_prefix_capture_read_done, gold.u_prefix.u_capture.read_done == mutant.u_prefix.u_capture.read_done)
@@ -296,7 +356,21 @@ module kgen_partition_miter (
         // and every key phase that compares a range row follows a read.
         `AGREE(order_slot_open, !gold.u_sequencer.slot_open || gold.u_sequencer.key_phase[2:0] == 3'b0)
         `AGREE(order_write_slot, !gold.u_sequencer.write_phase || gold.u_sequencer.key_phase[3:0] == 4'b0)
+`ifdef KGEN_GRADE_1G25
+        // The grade's slots start on a grid of four edges. A key's phases,
+        // the write delay, write phase and twr_done each keep to one grid
+        // position, and a key and a write never start at one edge.
+        `AGREE(order_grid_slot_open, !gold.u_sequencer.slot_open || gold.u_sequencer.grid == 2'd1)
+        `AGREE(order_grid_tuple_ready, !gold.u_sequencer.tuple_ready || gold.u_sequencer.grid == 2'd1)
+        for (int phase = 0; phase < 7; phase++)
+            `AGREE_EACH(!gold.u_sequencer.key_phase[phase] || gold.u_sequencer.grid == 2'(phase + 2))
+        `AGREE(order_grid_write_delay, !gold.u_sequencer.write_delay || gold.u_sequencer.grid == 2'd2)
+        `AGREE(order_grid_write_phase, !gold.u_sequencer.write_phase || gold.u_sequencer.grid == 2'd3)
+        `AGREE(order_grid_twr_done, !gold.u_sequencer.twr_done || gold.u_sequencer.grid == 2'd0)
+        `AGREE(order_single_start, !(gold.u_sequencer.write_delay && gold.u_sequencer.key_phase[0]))
+`else
         `AGREE(order_range_read, gold.u_sequencer.key_phase[4:1] == 4'b0 || gold.u_range.u_capture.read_done)
+`endif
 
         // Harness state against the partition
         `AGREE(harness_reset, partition_in_reset == gold.u_sequencer.partition_reset)
@@ -305,6 +379,10 @@ module kgen_partition_miter (
                 || write_held)
         `AGREE(order_twr_done, !gold.u_sequencer.twr_done || !(gold.u_sequencer.write_waiting || gold.u_sequencer.write_phase))
         `AGREE(order_write_waiting, !gold.u_sequencer.write_phase || !gold.u_sequencer.write_waiting)
+`ifdef KGEN_GRADE_1G25
+        `AGREE(harness_write_delay_held, !gold.u_sequencer.write_delay || write_held)
+        `AGREE(order_write_delay_waiting, !gold.u_sequencer.write_delay || !gold.u_sequencer.write_waiting)
+`endif
 `endif
     end
 
