@@ -122,7 +122,7 @@ sign-off report passed:
 - the top's outline and pins against release 1.2, 11 of 11.
 
 The targets check and the summed drop read the sign-off reports and ran
-after run 50.
+with run 50.
 
 5 The 1.0 GHz grade (run 49)
 ============================
@@ -138,3 +138,39 @@ latter with the writer's time stamps set to zero on both sides.
 
     24 of 24 files of build as in release 1.2
     PASS release 1.2 sums
+
+6 Sign-off of both levels (run 50)
+==================================
+
+Both sign-offs ran again, without ``--record``, on run 47's layouts: the
+partition's at commit 54b265a, then the top's at commit aadd7bf. The
+partition gave SIGNOFF PASS with 30 checks, faults 5 of 5 and record 19 of
+19 among them, and the top gave SIGNOFF PASS with 32, levels, faults 5 of 5
+and record 20 of 20 among them (``runs/signoff_kgen_partition_1g25.txt``,
+``runs/signoff_kgen_top_1g25.txt``). The own checks that read the reports
+then passed:
+
+- the targets of both levels: key latency 11 cycles, result latency 2,
+  312.5 Mkeys/s, SLVT 4.3% of the partition's cells, 3.6% of the top's and
+  4.1% flat, starting utilization 52.7%;
+- the summed drop of both levels, below in mV at the worst pins of each
+  rail.
+
+====== ========== ========= ======== ======== ======
+Rail   Pins       Partition Top      Sum      Sum %
+====== ========== ========= ======== ======== ======
+VDD    partitions 1.60      13.06    14.66    2.09
+VDD    PHY        0.00      9.22     9.22     1.32
+VSS    partitions 1.46      10.24    11.70    1.67
+VSS    PHY        0.00      8.91     8.91     1.27
+====== ========== ========= ======== ======== ======
+
+The grade's hand-off (``make handoff-1g25``) wrote 35 files with a clean
+manifest at commit aadd7bf, and its exit run timed the folder flat with the
+figures of run 48. The draws of the sign-off command's mutant check left
+survivors 3 and 28 in the partition and 14 at the top. Survivor 3 is proved
+unobservable at the partition's ports; 28 and 14 change a root compare and
+are shown observable by a bounded run that finds the difference at the key
+port, so they stay listed (``formal/README.rst``, section 9). CI passed in a
+fresh clone at commit 930b13e with an empty home folder, 10 steps of 10 in
+10 min 25 s, among them the grade's bench at 0.8 ns.

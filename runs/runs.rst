@@ -74,4 +74,6 @@ No.  Commit      Level                    Stage        WNS ps  TNS ps Hold ps  O
 47   c0343aa     ``kgen_top_1g25``        sign-off     +75.9   0      +6.6 FF  n/a      0     3,297      ``grade_layout_1.rst``
 48   c0343aa     flat                     own checks   +71.3   0      +5.4 FF  n/a      n/a   n/a        ``grade_layout_1.rst``
 49   54b265a     both                     1.0 GHz sums n/a     n/a    n/a      n/a      n/a   n/a        ``grade_layout_1.rst``
+50   54b265a     ``kgen_partition_1g25``  sign-off     +11.0   0      +6.6 FF  n/a      0     2,319      ``grade_layout_1.rst``
+50   aadd7bf     ``kgen_top_1g25``        sign-off     +75.9   0      +6.6 FF  n/a      0     3,297      ``grade_layout_1.rst``
 ===  =========== ======================== ============ ======= ====== ======== ======== ===== ========== ===================================
