@@ -604,10 +604,10 @@ Of these, only the partition's chain lengths differ: chains 8N to 8N+5 hold
 495 flops each, 8N+6 holds 492 and 8N+7 holds 545, while the spine's chains
 are as in section 9.
 
-The grade is not signed off, and no release of it has been made. Its figures
-below come from the layouts built from the inputs of commit c0343aa, signed
-off in the working tree (run 47), and from the project's own checks on them
-(run 48). The make targets of sections 13 and 14, except those of the
+The grade is signed off in the working build, and no release of it has been
+made. Its figures below come from the layouts built from the inputs of
+commit c0343aa (run 47), which gave SIGNOFF PASS at both levels in run 50,
+and from the project's own checks on them (runs 48 and 50). The make targets of sections 13 and 14, except those of the
 1.0 GHz top's metal-only change, take the suffix ``-1g25`` for the grade,
 which then reads and writes the folders below.
 
@@ -764,7 +764,8 @@ top-level cells                 3.80     internal 2.20, switching 1.57, leakage 
 The block's energy over the workload is 680.1 nJ. The static drop of the
 top's run is 1.87% on VDD and 1.46% on VSS, both at a partition's pins, and
 that of the partition's run 0.23% on VDD and 0.21% on VSS. The sum of both
-levels, the check of section 7, has not been run on the grade's layouts.
+levels, the check of section 7, is 2.09% on VDD and 1.67% on VSS at the
+partitions' pins, and 1.32% and 1.27% at the PHY's (run 50), within 3%.
 
 15.6 The PHY at 1.25 GHz
 ------------------------
