@@ -173,4 +173,5 @@ unobservable at the partition's ports; 28 and 14 change a root compare and
 are shown observable by a bounded run that finds the difference at the key
 port, so they stay listed (``formal/README.rst``, section 9). CI passed in a
 fresh clone at commit 930b13e with an empty home folder, 10 steps of 10 in
-10 min 25 s, among them the grade's bench at 0.8 ns.
+10 min 25 s, among them the grade's bench at 0.8 ns, and again at commit
+392a703 in 8 min 34 s.
