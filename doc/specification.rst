@@ -1056,9 +1056,10 @@ and their keys reach the spine together, so the PHY's merge of one key per
 cycle holds the last of them up to three cycles: the bench's latency run
 reports 14 cycles with four saturating sources (13 in the 1.0 GHz grade),
 which is the bound. The grade therefore has no register stage on the far
-key buses, and none may be added (design review, section 5, G5 and G9). Each partition accepts one tuple every
-four cycles, 312.5 Mkeys/s at 1.25 GHz. The credit loop is 6 cycles, as in
-the 1.0 GHz grade, inside the 8 credits.
+key buses, and none may be added (design review, section 5, G5 and G9).
+Each partition accepts one tuple every four cycles, 312.5 Mkeys/s at
+1.25 GHz. The credit loop is 6 cycles, as in the 1.0 GHz grade, inside the 8
+credits.
 
 The testbench's ``test=test_boundary`` run reads the PHY's test-mode fold 12
 edges after acceptance, so it needs the key at the PHY pins by edge 11,
