@@ -57,13 +57,14 @@ endif
 # ----------------------------------------------------------------------------
 
 # TARGET-1g25 makes TARGET with GRADE=1g25, for every target of the build.
-ifeq ($(GRADE),)
+# The rule stands inside a grade's make too, because the sign-off command's
+# faults call such targets from make signoff-1g25, whose GRADE their make
+# inherits.
 define grade_target
 %-$(1): FORCE
 	@$$(MAKE) --no-print-directory GRADE=$(1) $$*
 endef
 $(foreach grade,$(GRADES),$(eval $(call grade_target,$(grade))))
-endif
 
 .PHONY: FORCE
 FORCE:
