@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. grade_layout_1.rst: runs 45 to 50, the 1.25 GHz grade's layouts
+.. grade_layout_1.rst: runs 45 to 51, the 1.25 GHz grade's layouts
 .. ===========================================================================
 
 #####################################################
-Runs 45 to 50: the 1.25 GHz grade's layouts at 0.8 ns
+Runs 45 to 51: the 1.25 GHz grade's layouts at 0.8 ns
 #####################################################
 
 These runs took the grade's RTL of commit c87be0f through its own settings,
@@ -175,3 +175,32 @@ port, so they stay listed (``formal/README.rst``, section 9). CI passed in a
 fresh clone at commit 930b13e with an empty home folder, 10 steps of 10 in
 10 min 25 s, among them the grade's bench at 0.8 ns, and again at commit
 392a703 in 8 min 34 s.
+
+7 The grade's make target from an empty build (run 51)
+======================================================
+
+Run 51 ran ``make signoff-1g25`` in a fresh clone at commit e8861fc with a
+new, empty build folder, as release 2.0 will. The partition's synthesized
+netlist, final DEF, GDS and timing views came out byte-identical to those of
+the working build (run 47). Its sign-off passed 28 checks and failed
+``faults`` on all five, each on the clean copy:
+
+::
+
+    error spare_dropped: the command fails without the fault: make[2]: *** No rule to
+    make target 'check-spares-partition-1g25'.  Stop.
+
+The faults' commands name grade targets such as
+``check-spares-partition-1g25``, and their make inherited ``GRADE=1g25`` from
+``make signoff-1g25``, where the grade's pattern rules were not defined. The
+runs of run 50 had started the sign-off command from a shell, so they did
+not meet it. Commit 45e798f defines the rules inside a grade's make too.
+The clone lay outside the folder that holds the locked files, so its
+``lock`` check had nothing to compare (N/A); release 2.0's clone must stand
+beside the project, where ``signoff lock`` finds them. The run stopped after
+15 min 48 s, before the top.
+
+After the fix, ``make signoff-partition-1g25`` ran the partition's sign-off
+in the working build, with the grade in make's flags as release 2.0 will,
+and gave SIGNOFF PASS with 30 checks, faults 5 of 5 and record 19 of 19
+among them.

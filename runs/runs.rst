@@ -76,4 +76,5 @@ No.  Commit      Level                    Stage        WNS ps  TNS ps Hold ps  O
 49   54b265a     both                     1.0 GHz sums n/a     n/a    n/a      n/a      n/a   n/a        ``grade_layout_1.rst``
 50   54b265a     ``kgen_partition_1g25``  sign-off     +11.0   0      +6.6 FF  n/a      0     2,319      ``grade_layout_1.rst``
 50   aadd7bf     ``kgen_top_1g25``        sign-off     +75.9   0      +6.6 FF  n/a      0     3,297      ``grade_layout_1.rst``
+51   e8861fc     ``kgen_partition_1g25``  clean build  +11.0   0      +6.6 FF  n/a      0     2,319      ``grade_layout_1.rst``
 ===  =========== ======================== ============ ======= ====== ======== ======== ===== ========== ===================================
