@@ -203,4 +203,6 @@ beside the project, where ``signoff lock`` finds them. The run stopped after
 After the fix, ``make signoff-partition-1g25`` ran the partition's sign-off
 in the working build, with the grade in make's flags as release 2.0 will,
 and gave SIGNOFF PASS with 30 checks, faults 5 of 5 and record 19 of 19
-among them.
+among them. The top's sign-off then ran with the grade in make's flags as
+well, into a folder of its own, and gave SIGNOFF PASS with 32 checks, faults
+5 of 5, levels and record 20 of 20 among them.
