@@ -174,7 +174,7 @@ are shown observable by a bounded run that finds the difference at the key
 port, so they stay listed (``formal/README.rst``, section 9). CI passed in a
 fresh clone at commit 930b13e with an empty home folder, 10 steps of 10 in
 10 min 25 s, among them the grade's bench at 0.8 ns, and again at commit
-392a703 in 8 min 34 s.
+392a703 in 8 min 34 s and at commit 9dcf85e in 8 min 24 s.
 
 7 The grade's make target from an empty build (run 51)
 ======================================================
