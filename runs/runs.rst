@@ -77,4 +77,10 @@ No.  Commit      Level                    Stage        WNS ps  TNS ps Hold ps  O
 50   54b265a     ``kgen_partition_1g25``  sign-off     +11.0   0      +6.6 FF  n/a      0     2,319      ``grade_layout_1.rst``
 50   aadd7bf     ``kgen_top_1g25``        sign-off     +75.9   0      +6.6 FF  n/a      0     3,297      ``grade_layout_1.rst``
 51   e8861fc     ``kgen_partition_1g25``  clean build  +11.0   0      +6.6 FF  n/a      0     2,319      ``grade_layout_1.rst``
+52   f0eedaa     both                     sign-off     +122.1  0      +3.9 FF  n/a      0     n/a        ``release_2_0.rst``
+53   f0eedaa     both, 1.25 GHz           sign-off     +75.9   0      +6.6 FF  n/a      0     n/a        ``release_2_0.rst``
+54   f0eedaa     all four levels          release bars n/a     n/a    n/a      n/a      0     n/a        ``release_2_0.rst``
+55   f0eedaa     ``kgen_partition``, both proofs       n/a     n/a    n/a      n/a      n/a   n/a        ``release_2_0.rst``
+56   f0eedaa     flat                     exit run     +88.2   0      +5.4 FF  n/a      n/a   n/a        ``release_2_0.rst``
+56   f0eedaa     flat, 1.25 GHz           exit run     +71.3   0      +5.4 FF  n/a      n/a   n/a        ``release_2_0.rst``
 ===  =========== ======================== ============ ======= ====== ======== ======== ===== ========== ===================================
