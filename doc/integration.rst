@@ -604,12 +604,14 @@ Of these, only the partition's chain lengths differ: chains 8N to 8N+5 hold
 495 flops each, 8N+6 holds 492 and 8N+7 holds 545, while the spine's chains
 are as in section 9.
 
-The grade is signed off in the working build, and no release of it has been
-made. Its figures below come from the layouts built from the inputs of
+The grade is signed off in release 2.0, commit f0eedaa, beside the 1.0 GHz
+grade. Its figures below come from the layouts built from the inputs of
 commit c0343aa (run 47), which gave SIGNOFF PASS at both levels in run 50,
-and from the project's own checks on them (runs 48 and 50). The make targets of sections 13 and 14, except those of the
-1.0 GHz top's metal-only change, take the suffix ``-1g25`` for the grade,
-which then reads and writes the folders below.
+and from the project's own checks on them (runs 48 and 50). Release 2.0's
+build in a fresh clone (run 53) gave the same layouts, views and GDS byte
+for byte, and the same figures. The make targets of sections 13 and 14,
+except those of the 1.0 GHz top's metal-only change, take the suffix
+``-1g25`` for the grade, which then reads and writes the folders below.
 
 ============================== ==============================================
 Folder                         Contents
@@ -629,8 +631,9 @@ Folder                         Contents
 The hand-off folder has the layout of section 13, with the files named by
 module. Its constraints are the grade's own
 (``constraints/kgen_top_1g25_func.sdc`` becomes
-``kgen_top/kgen_top_func.sdc``). The grade's hand-off and exit run have not
-yet been made.
+``kgen_top/kgen_top_func.sdc``). Release 2.0's hand-off of the grade holds
+35 files, and its exit run timed both levels flat from the folder alone
+with the figures of section 15.3 (run 56).
 
 15.2 Latency and rates
 ----------------------

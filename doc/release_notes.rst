@@ -11,10 +11,162 @@ signed off. The repository carries no release tags, so the commit named in
 each section is the reference. Run numbers refer to the runs table
 (``runs/runs.rst``).
 
-1 Release 1.2
+1 Release 2.0
 =============
 
 1.1 Signed off
+--------------
+
+Release 2.0 is commit f0eedaa. It adds the 1.25 GHz grade, ``1g25``, beside
+the 1.0 GHz grade of release 1.2, from one tree: the define
+``KGEN_GRADE_1G25`` in the grade's design files selects the grade's RTL at
+synthesis and simulation (specification, section 13). Every run below was
+made at that commit from a fresh clone with an empty build folder, which
+was never brought forward (``runs/release_2_0.rst``).
+
+========================= ========= =============================================
+Part                      Run       Result
+========================= ========= =============================================
+``make signoff``          52        both levels of the 1.0 GHz grade SIGNOFF
+                                    PASS, every own check passing, 85 min 59 s
+                                    on 8 threads
+``make signoff-1g25``     53        both levels of the 1.25 GHz grade SIGNOFF
+                                    PASS, every own check passing, 88 min 3 s
+                                    on 8 threads, beside run 52
+``kgen_partition``        52        SIGNOFF PASS, 30 checks, lock and record
+                                    included, setup +20.3 ps, hold +7.0 ps at FF
+``kgen_top``              52        SIGNOFF PASS, 33 checks, lock, record,
+                                    frozen and equiv included, setup
+                                    +122.1 ps, hold +3.9 ps at FF
+``kgen_partition_1g25``   53        SIGNOFF PASS, 30 checks, lock and record
+                                    included, setup +11.0 ps, hold +6.6 ps at FF
+``kgen_top_1g25``         53        SIGNOFF PASS, 32 checks, lock, record,
+                                    equiv and levels included, setup +75.9 ps,
+                                    hold +6.6 ps at FF
+release 1.2 sums          52        24 of 24 files of the 1.0 GHz grade equal
+                                    to release 1.2's
+release bars              54        SIGNOFF PASS on all four levels, 30, 33, 30
+                                    and 32 checks
+proofs                    55        the four partition survivors of the 1.0 GHz
+                                    grade and the grade's survivor 3 proved
+                                    unobservable, the slot schedule proved,
+                                    every control failing as it must,
+                                    20 min 36 s
+hand-off, exit runs       56        35 files in each grade's folder, manifests
+                                    at f0eedaa with a clean tree, flat timing
+                                    from each folder passing
+continuous integration    none      10 passed, 0 failed, 9 min 40 s, empty
+                                    home folder
+========================= ========= =============================================
+
+The own checks of the 1.0 GHz grade in run 52 gave release 1.2's figures:
+the four-state reset check, scan shift and capture of all 40 chains, the
+targets, flat timing in both modes at SS, FF and TT (func setup +88.2 ps,
+hold +5.4 ps at FF), the budget check with the clock spread charged, the
+summed drop (VDD 1.68%), the top view's check against flat timing (within
+1.50 ps) and the spare check of both levels with the used spares.
+
+The own checks of the 1.25 GHz grade in run 53 passed: the four-state reset
+check at 0.8 ns, scan shift and capture of the partition's 8 chains and the
+top's 40, the targets (key latency 11 cycles, result latency 2, 312.5
+Mkeys/s, SLVT 4.3%, 3.6% and 4.1% flat, starting utilization 52.7%), flat
+timing in both modes at SS, FF and TT (func setup +71.3 ps, hold +5.4 ps at
+FF and +16.1 ps at TT; shift setup +352.1 ps), the budget check with the
+clock spread charged (tightest figure 2.9 ps at FF, the hold of
+``tuple_data[240]``), the summed drop (VDD 2.09%), the top view's check
+(within 1.95 ps at SS and 1.23 ps at FF), the spare check of both levels
+(21.46 um of 25 and 27.59 um of 30), and the top's outline, macro places
+and 1,779 pins against release 1.2's.
+
+Power at TT with the workload's activity is 159.32 mW for the 1.25 GHz
+grade against 128.32 mW for the 1.0 GHz grade, and 24.82 mW against
+20.01 mW for one partition.
+
+1.2 Changes
+-----------
+
+The changes from release 1.2 are listed below. The 1.0 GHz grade's
+synthesized netlists, final DEFs and netlists, views and parasitics are
+byte-identical to release 1.2's, and its GDS equal release 1.2's with the
+writer's time stamps set to zero.
+
+- The 1.25 GHz grade's RTL, behind ``KGEN_GRADE_1G25``, in the slot
+  sequencer, the range search, the prefix and exact-match lookups, the
+  context store, the 256x128 SRAM wrapper and the SRAM capture
+  (specification, section 13). The range compares take the SRAM row as it
+  leaves the macro and register the boundaries passed, so a dependent read
+  comes two edges after the one it depends on. The four range reads of a
+  key fall at edges 2 to 5 of its slot, every slot starts on a free-running
+  grid of four edges that reset clears, and a table write lands at the
+  second edge of its write slot. The grade's RTL was frozen at commit
+  c87be0f.
+- Latencies of the grade (interface description, integration notes
+  section 15.2): key 11 cycles without contention and 14 with four
+  saturating sources, result 2 cycles, ``twr_done`` 3 cycles at the
+  earliest, 312.5 Mkeys/s per partition. ``tupleN_ready`` is 1 only in a
+  cycle that ends at a slot edge.
+- The grade's design files, sign-off configurations, constraints of both
+  modes (port budgets scaled to 0.8 ns: tuple inputs 360 ps, outputs
+  400 ps), layout settings by stage, pin lists from release 1.2's final
+  DEFs, spare sites planned on the grade's own top, and hand-off folder
+  (``build/handoff_1g25``). The floorplan and stage scripts are shared
+  between the grades.
+- Formal: the slot schedule proofs (no two range SRAM accesses on one
+  edge; the write order for all six tables) with their controls, the
+  proof that the grade's mutant 3 is unobservable, and bounded runs that
+  show the grade's mutants 28 and 14 observable.
+- The 1.0 GHz grade: ``make check-release-1-2-sums`` compares 24 built files
+  with release 1.2's sums; the GDS writers write zero time stamps.
+- CI runs the locked bench on the grade's RTL at 0.8 ns.
+
+1.3 Open at release
+-------------------
+
+The items below are open or weak at release 2.0. None is a sign-off miss.
+The items of release 1.2 (section 2.3) still hold for the 1.0 GHz grade.
+
+- The PHY assumption. The PHY is assumed to take one key per cycle at
+  1.25 GHz, with the same credit behaviour in cycles and the same absolute
+  timing figures as at 1.0 GHz, and to draw 56.25 mW. Nothing here can
+  confirm it. The testbench's PHY model counts cycles, so the grade's
+  312.5 Mkeys/s rests on the assumption, as do the PHY's share of the
+  top's power and drop.
+- The grade's period-setting path starts at the range SRAM's clock-to-output,
+  which the kit gives at a typical view alone: +117.6 ps as constrained and
+  +30.4 ps with the SRAM's delay taken 1.5 times (run 44).
+- With four saturating sources a key takes 14 cycles, the bound itself, so
+  no register stage may be added on the far key buses.
+- The planted fault that loosens the partition's key hold budget by 30 ps
+  is caught only while the four copies' clock arrivals at FF spread enough;
+  its value must be checked on each new top layout.
+- The bench's ``workload`` run fails only below 250 Mkeys/s; the grade's
+  312.5 Mkeys/s is held by the sign-off goal and the target check.
+- The grade's partition keeps mutant survivor 28 and its top survivor 14,
+  both shown observable at the key port with a root boundary and a port
+  that the locked bench does not reach. Survivor 3 is proved unobservable.
+- The bench's twelve runs take 45 to 48 s at 0.8 ns against the sign-off
+  command's 40 s, which it notes without failing.
+- The tightest partition budget figure of the grade is 2.9 ps at FF.
+- The grade's starting utilization, 52.7%, is judged against 53 +- 1%
+  while the outline governs.
+- Power is measured at TT alone.
+
+1.4 How it was built
+--------------------
+
+Release 2.0 was cloned fresh at commit f0eedaa beside the repository, with
+a new and empty build folder. ``make phy-views`` ran first, then ``make
+signoff`` and ``make signoff-1g25`` side by side, each with the flow on 8
+threads and each sign-off run with 8 jobs. The release bars (the partitions
+with 4 jobs, the tops with 7 and 6), the proofs (4 jobs), the hand-offs and
+the exit runs followed in the same clone, which was not brought forward.
+The continuous-integration entry point ran in another fresh clone at the
+same commit with an empty home folder.
+
+2 Release 1.2
+=============
+
+2.1 Signed off
 --------------
 
 Release 1.2 is commit 09edc8e. It makes a late functional change at the
@@ -52,7 +204,7 @@ figure 6.0 ps at FF), the summed drop of one partition GDS at both levels
 (VDD 1.68%), the top view's check against flat timing, and the spare check
 of both levels with the used spares.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The changes from release 1.1 are listed below.
@@ -87,7 +239,7 @@ The changes from release 1.1 are listed below.
 - The partition's layout, netlist and views are byte-identical to release
   1.1's, and its GDS differs only in its time stamps.
 
-1.3 Open at release
+2.3 Open at release
 -------------------
 
 The items below are open or weak at release 1.2. None is a sign-off miss.
@@ -115,7 +267,7 @@ The items below are open or weak at release 1.2. None is a sign-off miss.
 - The installed OpenROAD can't read the router's final databases, so the
   hand-off carries DEF as well.
 
-1.4 How it was built
+2.4 How it was built
 --------------------
 
 ``make signoff`` was run whole in a fresh clone at commit 09edc8e, beside
@@ -125,10 +277,10 @@ proofs, and the hand-off and exit run followed in the same clone. The
 continuous-integration entry point ran in another fresh clone at the same
 commit with an empty home folder.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-2.1 Signed off
+3.1 Signed off
 --------------
 
 Release 1.1 is commit 9e06751. It adds spare cells to both levels and
@@ -163,7 +315,7 @@ clock spread charged (tightest figure 6.2 ps at FF), the summed drop of one
 partition GDS at both levels (VDD 1.68%), the top view's check against flat
 timing, and the spare check of both levels.
 
-2.2 Changes
+3.2 Changes
 -----------
 
 The changes from release 1.0.1 are listed below.
@@ -191,7 +343,7 @@ The changes from release 1.0.1 are listed below.
 - The planted slow-key-bus fault slows the whole bus through its repeaters,
   since the first wire alone no longer failed flat timing.
 
-2.3 Open at release
+3.3 Open at release
 -------------------
 
 The items below are open or weak at release 1.1. None is a sign-off miss.
@@ -213,7 +365,7 @@ The items below are open or weak at release 1.1. None is a sign-off miss.
 - The installed OpenROAD can't read the router's final databases, so the
   hand-off carries DEF as well.
 
-2.4 How it was built
+3.4 How it was built
 --------------------
 
 ``make signoff`` was run whole in a fresh clone at commit 9e06751, beside
@@ -223,10 +375,10 @@ mutant proofs, and the hand-off and exit run followed in the same clone.
 The continuous-integration entry point ran in another fresh clone at the
 same commit with an empty home folder.
 
-3 Release 1.0.1
+4 Release 1.0.1
 ===============
 
-3.1 Signed off
+4.1 Signed off
 --------------
 
 Release 1.0.1 is commit cfde9e4. It changes no layout, RTL, constraint,
@@ -260,7 +412,7 @@ clock spread charged (tightest figure 4.7 ps at FF), the summed drop of one
 partition GDS at both levels (VDD 1.66%) and the top view's check against
 flat timing.
 
-3.2 Changes
+4.2 Changes
 -----------
 
 The changes from release 1.0 are listed below.
@@ -283,7 +435,7 @@ The changes from release 1.0 are listed below.
   for each of the two checks above.
 - Release notes, and releases named by commit.
 
-3.3 Open at release
+4.3 Open at release
 -------------------
 
 The items below are open or weak at release 1.0.1. None is a sign-off miss.
@@ -299,7 +451,7 @@ The items below are open or weak at release 1.0.1. None is a sign-off miss.
 - The installed OpenROAD can't read the router's final databases, so the
   hand-off carries DEF as well.
 
-3.4 How it was built
+4.4 How it was built
 --------------------
 
 ``make signoff`` was run whole in a fresh clone at commit cfde9e4, beside
@@ -311,10 +463,10 @@ proofs ran in the same clone with 4 jobs, and the continuous-integration
 entry point in another fresh clone at the same commit with an empty home
 folder.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Signed off
+5.1 Signed off
 --------------
 
 Release 1.0 is commit 7490cf2. Both levels give SIGNOFF PASS on the layouts
@@ -342,7 +494,7 @@ both modes at SS, FF and TT (func setup +83.1 ps, hold +6.9 ps at FF), the
 partition budget check, the summed drop (VDD 1.66%) and the top view's check
 against flat timing.
 
-4.2 Open at release
+5.2 Open at release
 -------------------
 
 The items below were open or weak at release 1.0. None was a sign-off miss.
@@ -364,7 +516,7 @@ The items below were open or weak at release 1.0. None was a sign-off miss.
 - The planted faults and the clock gate's local model stood in ``tests/``
   beside the other folders, not in ``tests/cases``.
 
-4.3 How it was built
+5.3 How it was built
 --------------------
 
 The build record of release 1.0 does not come from one commit. ``make
