@@ -169,7 +169,9 @@ bars, are in ``runs/signoff_release_2_0_kgen_partition.txt``,
 ``.ci/run`` ran in another fresh clone at commit f0eedaa with an empty home
 folder and only the tool paths in its environment, from 00:25:49 UTC,
 beside the release bars: 10 passed, 0 failed, in 9 min 40 s, the grade's
-bench at 0.8 ns among them (``top_1g25_function``, 73 s).
+bench at 0.8 ns among them (``top_1g25_function``, 73 s). It ran again in
+a fresh clone at commit 12de28a, after this record and the documents had
+landed: 10 passed, 0 failed, in 10 min 7 s.
 
 8 The grade's files against the working build
 ==============================================
