@@ -31,7 +31,7 @@ SCAN_PARTITION_NETLIST ?= $(call scan_layout,$(PARTITION_LEVEL),v,$(SCAN_STITCHE
 SCAN_TOP_DEF           ?= $(call scan_layout,$(TOP_LEVEL),def,$(SCAN_STITCHED))
 SCAN_PARTITION_CHAINS  ?= build/$(PARTITION_LEVEL)/scan_chains.txt
 SCAN_TOP_CHAINS        ?= build/$(TOP_LEVEL)/scan_chains.txt
-SCAN_PARTITION_LEF     ?= build/views$(GRADE_SUFFIX)/kgen_partition.lef
+SCAN_PARTITION_LEF     ?= build/views$(SPEED_SUFFIX)/kgen_partition.lef
 
 # The top's netlist is written from its DEF, since its flow writes none,
 # and again at every run, because the newest stage may be an older file.

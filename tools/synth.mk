@@ -12,7 +12,7 @@ EQUIV_CLOCKS_kgen_top       := clk pclk
 FORCE:
 
 synth-partition: $(SYNTH_DIR)/$(PARTITION_LEVEL)/netlist.v
-synth-top: $(SYNTH_DIR)/$(TOP_LEVEL)/netlist.v
+synth-top: $(SYNTH_DIR)/$(TOP_SYNTH_LEVEL)/netlist.v
 synth-top-base: $(SYNTH_DIR)/kgen_top_base/netlist.v
 
 # ----------------------------------------------------------------------------
@@ -73,11 +73,17 @@ $(SYNTH_DIR)/kgen_top_base/netlist.v $(SYNTH_DIR)/kgen_top_base/cells.rpt: $(SYN
 # ----------------------------------------------------------------------------
 
 # The synthesized netlist is proved by default; the flow's placed netlist is
-# proved with EQUIV_NETLIST=FILE. Only exit 0 of eqcheck is a pass. The
-# grade's levels are proved against their own synthesis folders.
-equiv-partition equiv-top: equiv-%: $(SYNTH_DIR)/kgen_%$(GRADE_SUFFIX)/netlist.v
-	@job=$$(tclsh tools/eqcheck/write_job.tcl $(SYNTH_DIR)/kgen_$*$(GRADE_SUFFIX) $(or $(EQUIV_NETLIST),$<) \
-	    $(SYNTH_DIR)/equiv/kgen_$*$(GRADE_SUFFIX) $(EQUIV_CLOCKS_kgen_$*)) || exit 1; \
+# proved with EQUIV_NETLIST=FILE. Only exit 0 of eqcheck is a pass. A
+# variant's levels are proved against the synthesis folders they take.
+EQUIV_LEVEL_partition := $(PARTITION_LEVEL)
+EQUIV_LEVEL_top       := $(TOP_SYNTH_LEVEL)
+
+equiv-partition: $(SYNTH_DIR)/$(EQUIV_LEVEL_partition)/netlist.v
+equiv-top: $(SYNTH_DIR)/$(EQUIV_LEVEL_top)/netlist.v
+
+equiv-partition equiv-top: equiv-%:
+	@job=$$(tclsh tools/eqcheck/write_job.tcl $(SYNTH_DIR)/$(EQUIV_LEVEL_$*) $(or $(EQUIV_NETLIST),$<) \
+	    $(SYNTH_DIR)/equiv/$(EQUIV_LEVEL_$*) $(EQUIV_CLOCKS_kgen_$*)) || exit 1; \
 	cd $$job || exit 1; \
 	eqcheck --config job.yaml > eqcheck.out 2>&1; \
 	status=$$?; grep Verdict eqcheck.out; exit $$status
