@@ -21,7 +21,7 @@ equiv: equiv-partition equiv-top
 
 # Each level to its final layout; the partition's views feed the top. The
 # 1.0 GHz top is release 1.1's layout with a metal-only change, the other
-# grade's comes from its own stages.
+# variants' come from their own stages.
 flow-partition: final-partition views-partition
 flow-top: final-top $(if $(GRADE),,spare-eco-top)
 flow: flow-partition flow-top
@@ -34,18 +34,28 @@ views: views-partition
 
 # One sign-off run at a time, since each takes most of the memory. The
 # partition goes first, because the top's levels check reads its report.
-signoff: signoff-partition signoff-top own-checks
+# An outline variant places the 1.0 GHz partition and signs off its top
+# alone, after make signoff has signed off that partition.
+signoff: $(if $(OUTLINE),,signoff-partition) signoff-top own-checks
 
 signoff-partition: flow-partition
 	signoff run signoff/$(PARTITION_LEVEL).toml -j 8
 
+ifeq ($(OUTLINE),)
 signoff-top: flow-top phy-views synth-top | signoff-partition
 	signoff run signoff/$(TOP_LEVEL).toml -j 8
+else
+signoff-top: flow-top phy-views synth-top
+	@python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
+	    build/signoff/$(PARTITION_LEVEL)/report.json 2>/dev/null || { echo "FAIL $(TOP_LEVEL) places $(PARTITION_LEVEL), which has no passing sign-off run: make signoff first"; exit 1; }
+	signoff run signoff/$(TOP_LEVEL).toml -j 8
+endif
 
 # The project's own checks of what the sign-off command does not judge:
 # reset states, scan, flat timing and the partition budgets against it, the
 # summed drop, the top's timing view against flat timing, and the spares.
-# Another grade's top is also held to release 1.2's outline and pins.
+# Another variant's top is also held to its outline and pin lists: release
+# 1.2's for a speed grade, its own for an outline.
 own-checks: | signoff-top
 	$(MAKE) -k xcheck scan-checks flat-timing budget-check ir-levels check-top-view check-spares$(if $(GRADE), check-outline-top)
 

@@ -9,11 +9,11 @@ endif
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SYNTH_DIR    ?= build/synth
-PICTURE_DIR  := build/pics$(GRADE_SUFFIX)
+PICTURE_DIR  := build/pics$(SPEED_SUFFIX)
 FLOW_COMMON  := flow/common.tcl flow/geometry.tcl flow/%.tcl
 
 # The partition's settings, which a grade's own file reads and changes
-PARTITION_SETTINGS := flow/kgen_partition.tcl$(if $(GRADE), flow/$(PARTITION_LEVEL).tcl)
+PARTITION_SETTINGS := flow/kgen_partition.tcl$(if $(SPEED_GRADE), flow/$(PARTITION_LEVEL).tcl)
 
 .PHONY: FORCE
 FORCE:
@@ -39,7 +39,7 @@ define layout_stage
 
 build/%/stamps/$(1).sha256: flow/$(2).tcl $(FLOW_COMMON) $(3) FORCE
 	$$(layout_stamp)
-$(foreach grade,$(GRADES),
+$(foreach grade,$(filter-out $(OUTLINES),$(GRADES)),
 .PRECIOUS: build/%_$(grade)/stamps/$(1).sha256
 build/%_$(grade)/stamps/$(1).sha256: flow/$(2).tcl $(FLOW_COMMON) flow/%_$(grade).tcl $(subst %,%_$(grade),$(3)) $(4) FORCE
 	$$(layout_stamp)
@@ -142,7 +142,7 @@ check-floorplan-partition: build/$(PARTITION_LEVEL)/3_scan_swap.odb build/$(PART
 	    status=$$?; grep -E '^(PASS|FAIL) |passed, ' build/$(PARTITION_LEVEL)/logs/check_$${check%:*}.log; \
 	    [ $$status -eq 0 ] || exit 1; \
 	done
-	$(if $(GRADE),@echo "6_detail_place against release 1.2"; \
+	$(if $(SPEED_GRADE),@echo "6_detail_place against release 1.2"; \
 	    $(call outline_check,build/$(PARTITION_LEVEL)/6_detail_place.def,kgen_partition))
 
 # ----------------------------------------------------------------------------
@@ -152,9 +152,9 @@ check-floorplan-partition: build/$(PARTITION_LEVEL)/3_scan_swap.odb build/$(PART
 # A grade keeps release 1.2's die, core, macro places and pins, which the
 # lists in flow/pins hold. The layout is read, not made, so that the check
 # never starts a layout stage and a missing layout fails.
-# $(1) DEF, $(2) module
+# $(1) DEF, $(2) list name, $(3) the lists' source if not release 1.2
 outline_check = python3 scripts/check_outline.py --def $(1) --pins flow/pins/$(2).tcl \
-                    --outline flow/pins/$(2)_outline.tcl --reference "release 1.2"
+                    --outline flow/pins/$(2)_outline.tcl --reference "$(or $(3),release 1.2)"
 
 OUTLINE_PARTITION_DEF ?= build/$(PARTITION_LEVEL)/final.def
 

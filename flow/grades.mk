@@ -2,11 +2,15 @@
 # grades.mk: speed grades and the level names they give
 # ============================================================================
 
-# GRADE is empty for the 1.0 GHz grade and 1g25 for the 1.25 GHz grade. A
-# grade's levels, folders and files carry its suffix; the modules keep their
-# names, and the grade's define selects its RTL.
-GRADES ?= 1g25
-GRADE  ?=
+# GRADE is empty for the 1.0 GHz grade, 1g25 for the 1.25 GHz grade and
+# 2x2 for the near-square outline. A variant's levels, folders and files
+# carry its suffix; the modules keep their names, and a speed grade's define
+# selects its RTL. An outline variant is a top level alone: it places the
+# partition of the 1.0 GHz grade as that grade builds it, and synthesizes
+# and constrains its top as the strip does.
+GRADES   ?= 1g25 2x2
+OUTLINES := 2x2
+GRADE    ?=
 
 # A grade's define, clk period and throughput of a partition
 GRADE_DEFINES_1g25     := KGEN_GRADE_1G25
@@ -18,8 +22,13 @@ GRADE_SUFFIX      := $(if $(GRADE),_$(GRADE))
 GRADE_DEFINES     := $(GRADE_DEFINES_$(GRADE))
 GRADE_PERIOD_NS   := $(or $(GRADE_PERIOD_NS_$(GRADE)),1.0)
 GRADE_MKEYS_PER_S := $(or $(GRADE_MKEYS_PER_S_$(GRADE)),250.0)
-PARTITION_LEVEL   := kgen_partition$(GRADE_SUFFIX)
+SPEED_GRADE       := $(filter-out $(OUTLINES),$(GRADE))
+SPEED_SUFFIX      := $(if $(SPEED_GRADE),_$(SPEED_GRADE))
+OUTLINE           := $(filter $(OUTLINES),$(GRADE))
+PARTITION_LEVEL   := kgen_partition$(SPEED_SUFFIX)
 TOP_LEVEL         := kgen_top$(GRADE_SUFFIX)
+# The level whose synthesis and constraints the top takes
+TOP_SYNTH_LEVEL   := kgen_top$(SPEED_SUFFIX)
 
 ifneq ($(GRADE),)
 ifeq ($(filter $(GRADE),$(GRADES)),)

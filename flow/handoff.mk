@@ -9,7 +9,7 @@ endif
 FLOW_HOME       ?= /opt/orfs/flow
 PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
 STA             ?= sta
-VIEW_DIR        ?= build/views$(GRADE_SUFFIX)
+VIEW_DIR        ?= build/views$(SPEED_SUFFIX)
 TOP_BUILD       ?= build/$(TOP_LEVEL)
 PARTITION_BUILD ?= build/$(PARTITION_LEVEL)
 TOP_VIEW_DIR    ?= build/top_views$(GRADE_SUFFIX)
@@ -41,7 +41,7 @@ $(TOP_VIEW_DIR)/$(2): $(TOP_VIEW_DIR)/stamps/$(1).sha256
 	@echo "view $(2) from $(TOP_VIEW_DB)"
 	@mkdir -p $(TOP_VIEW_DIR)/logs
 	@VIEW=$(1) VIEW_DIR=$(TOP_VIEW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) TOP_DB=$(TOP_VIEW_DB) \
-	    TOP_SPEF=$(TOP_VIEW_SPEF) TOP_SDC=constraints/$(TOP_LEVEL)_func.sdc PARTITION_VIEW_DIR=$(VIEW_DIR) \
+	    TOP_SPEF=$(TOP_VIEW_SPEF) TOP_SDC=constraints/$(TOP_SYNTH_LEVEL)_func.sdc PARTITION_VIEW_DIR=$(VIEW_DIR) \
 	    PHY_DIR=$(PHY_DIR) TOP_POWER_SOURCES=signoff/kgen_top_power.toml VIEW_TCL='$(PNR_VIEW_TCL)' \
 	    $(PNR_RUN) flow/views/write_top_views.tcl > $(TOP_VIEW_DIR)/logs/$(1).log 2>&1 \
 	    || { tail -20 $(TOP_VIEW_DIR)/logs/$(1).log; exit 1; }
@@ -67,14 +67,14 @@ views-top: $(TOP_VIEWS)
 TOP_CHECK_DIR := $(TOP_VIEW_DIR)/check
 
 # The check reads the 1.0 GHz grade's constraints unless told otherwise.
-CHECK_GRADE_SDC := $(if $(GRADE), CHECK_SDC=constraints/$(TOP_LEVEL)_func.sdc)
+CHECK_GRADE_SDC := $(if $(GRADE), CHECK_SDC=constraints/$(TOP_SYNTH_LEVEL)_func.sdc)
 FLAT_BUILT     = $(TOP_BUILD)/final.v $(PARTITION_BUILD)/final.v $(TOP_BUILD)/final.spef \
                  $(VIEW_DIR)/kgen_partition_$(1).spef
 
 # $(1) corner
 define view_check
 $(TOP_CHECK_DIR)/stamps/flat_$(1).sha256: scripts/check_top_view.tcl scripts/check_common.tcl \
-        constraints/$(TOP_LEVEL)_func.sdc \
+        constraints/$(TOP_SYNTH_LEVEL)_func.sdc \
         $(PHY_DIR)/lookaside_phy_$(1).lib \
         $(foreach file,$(call FLAT_BUILT,$(1)),$(if $(wildcard $(file)),,$(file))) FORCE
 	@mkdir -p $$(@D)
@@ -117,7 +117,7 @@ BUDGET_DIR    ?= build/budgets$(GRADE_SUFFIX)
 SPARE_MAP_DIR ?= build/spares$(GRADE_SUFFIX)
 HANDOFF_SRAMS := fakeram_256x64 fakeram_256x128
 
-# The files are named by module, with the grade's own constraints.
+# The files are named by module, with the speed grade's own constraints.
 # $(1) level, $(2) its layout folder, $(3) its views folder
 handoff_level = $(1)/$(1).gds=$(2)/final.gds $(1)/$(1).v=$(2)/final.v $(1)/$(1).odb=$(2)/final.odb \
                 $(1)/$(1).def=$(2)/final.def $(1)/$(1).lef=$(3)/$(1).lef \
@@ -132,12 +132,12 @@ HANDOFF_BUILT := \
     $(foreach file,$(wildcard $(BUDGET_DIR)/*.rpt),budgets/$(notdir $(file))=$(file))
 HANDOFF_COMMITTED := \
     $(foreach level,kgen_top kgen_partition,$(foreach mode,func shift,\
-        $(level)/$(level)_$(mode).sdc=constraints/$(level)$(GRADE_SUFFIX)_$(mode).sdc)) \
+        $(level)/$(level)_$(mode).sdc=constraints/$(level)$(SPEED_SUFFIX)_$(mode).sdc)) \
     $(foreach file,$(wildcard $(PHY_DIR)/*),lookaside_phy/$(notdir $(file))=$(file))
 HANDOFF_FILES   := $(HANDOFF_BUILT) $(HANDOFF_COMMITTED)
 HANDOFF_SOURCES := $(foreach entry,$(HANDOFF_FILES),$(lastword $(subst =, ,$(entry))))
 HANDOFF_BASE     = $(if $(GRADE),,build/synth/kgen_top_base/inputs.sha256 $(BASE_RTL_DIR)/sources.sha256)
-HANDOFF_STAMPS   = $(wildcard build/synth/$(TOP_LEVEL)/inputs.sha256 build/synth/$(PARTITION_LEVEL)/inputs.sha256 \
+HANDOFF_STAMPS   = $(wildcard build/synth/$(TOP_SYNTH_LEVEL)/inputs.sha256 build/synth/$(PARTITION_LEVEL)/inputs.sha256 \
                               $(HANDOFF_BASE) \
                               $(TOP_BUILD)/stamps/*.sha256 $(if $(GRADE),,$(TOP_BASE_DIR)/stamps/*.sha256) \
                               $(PARTITION_BUILD)/stamps/*.sha256 \

@@ -10,13 +10,13 @@ FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 # At the 1.0 GHz grade the stages below build release 1.1's layout, the
 # base of the metal-only change that flow/eco.mk makes into the top's final
-# layout in TOP_DIR. Another grade's stages build its final layout.
+# layout in TOP_DIR. Another variant's stages build its final layout.
 TOP_BASE_DIR := $(if $(GRADE),build/$(TOP_LEVEL),build/kgen_top_base)
 TOP_DIR      := build/$(TOP_LEVEL)
-TOP_NETLIST  := $(if $(GRADE),build/synth/$(TOP_LEVEL),build/synth/kgen_top_base)/netlist.v
-TOP_FUNC_SDC := constraints/$(TOP_LEVEL)_func.sdc
+TOP_NETLIST  := $(if $(GRADE),build/synth/$(TOP_SYNTH_LEVEL),build/synth/kgen_top_base)/netlist.v
+TOP_FUNC_SDC := constraints/$(TOP_SYNTH_LEVEL)_func.sdc
 TOP_FLOW     := flow/kgen_top
-VIEW_DIR     := build/views$(GRADE_SUFFIX)
+VIEW_DIR     := build/views$(SPEED_SUFFIX)
 TOP_PICTURES := build/pics$(GRADE_SUFFIX)
 KLAYOUT      ?= klayout
 GDS_RUN       = $(KLAYOUT) -zz
@@ -73,8 +73,11 @@ views-partition: $(PARTITION_VIEWS)
 # Stages
 # ----------------------------------------------------------------------------
 
-# A grade's stages read its own settings after the 1.0 GHz grade's.
+# A variant's stages read its own settings after the 1.0 GHz grade's. An
+# outline variant has scripts of its own for the stages that its outline
+# changes, such as floorplan_2x2.tcl.
 TOP_SETTINGS := $(TOP_FLOW)/settings.tcl$(if $(GRADE), $(TOP_FLOW)/settings_$(GRADE).tcl)
+top_script    = $(firstword $(if $(OUTLINE),$(wildcard $(TOP_FLOW)/$(1)_$(OUTLINE).tcl)) $(TOP_FLOW)/$(1).tcl)
 TOP_ENV      := PLATFORM_DIR=$(PLATFORM_DIR) TOP_BUILD_DIR=$(TOP_BASE_DIR)$(if $(GRADE), TOP_GRADE=$(GRADE))
 
 TOP_COMMON := $(TOP_SETTINGS) $(TOP_FLOW)/session.tcl \
@@ -83,18 +86,18 @@ TOP_COMMON := $(TOP_SETTINGS) $(TOP_FLOW)/session.tcl \
 
 # $(1) stage, $(2) script, $(3) inputs beside the scripts, views and PHY
 define top_stage
-$(TOP_BASE_DIR)/stamps/$(1).sha256: $(TOP_FLOW)/$(2).tcl $(TOP_COMMON) $(3) FORCE
+$(TOP_BASE_DIR)/stamps/$(1).sha256: $(call top_script,$(2)) $(TOP_COMMON) $(3) FORCE
 	$$(write_stamp)
 
 $(TOP_BASE_DIR)/$(1).odb $(TOP_BASE_DIR)/$(1).def &: $(TOP_BASE_DIR)/stamps/$(1).sha256
 	@echo "$(1) of kgen_top"
 	@mkdir -p $(TOP_BASE_DIR)/logs
-	@$(TOP_ENV) $(PNR_RUN) $(TOP_FLOW)/$(2).tcl \
+	@$(TOP_ENV) $(PNR_RUN) $(call top_script,$(2)) \
 	    > $(TOP_BASE_DIR)/logs/$(1).log 2>&1 || { tail -20 $(TOP_BASE_DIR)/logs/$(1).log; exit 1; }
 	@grep -E "^(Outline|Macro|Channels|Straps|Scan flops|Chain|Spare|Setup at|Hold at|Clock|    u_|    port|Design area)" $(TOP_BASE_DIR)/logs/$(1).log || true
 endef
 
-$(eval $(call top_stage,1_floorplan,floorplan,$(TOP_NETLIST) $(TOP_FUNC_SDC)$(if $(GRADE), flow/pins/kgen_top.tcl)))
+$(eval $(call top_stage,1_floorplan,floorplan,$(TOP_NETLIST) $(TOP_FUNC_SDC)$(if $(SPEED_GRADE), flow/pins/kgen_top.tcl)))
 $(eval $(call top_stage,2_grid,power_grid,$(TOP_BASE_DIR)/1_floorplan.odb))
 $(eval $(call top_stage,3_scan_swap,scan_swap,$(TOP_BASE_DIR)/2_grid.odb))
 $(eval $(call top_stage,4_global_place,global_place,$(TOP_FUNC_SDC) $(TOP_BASE_DIR)/3_scan_swap.odb))
@@ -189,15 +192,16 @@ pictures-top: $(TOP_PICTURES)/kgen_top_floorplan.png $(TOP_PICTURES)/kgen_top_pl
               $(TOP_PICTURES)/kgen_top_band.png
 ir-top: $(TOP_BASE_DIR)/reports/6_detail_place.ir.rpt
 
-# Outline, macro places and pins against release 1.2, as the partition's
+# Outline, macro places and pins against release 1.2, as the partition's,
+# or an outline variant's against its own lists
 OUTLINE_TOP_DEF ?= $(TOP_DIR)/final.def
 
 .PHONY: check-outline-top
 check-outline-top:
-	@echo "Outline and pins of $(TOP_LEVEL) against release 1.2"
-	@$(call outline_check,$(OUTLINE_TOP_DEF),kgen_top)
+	@echo "Outline and pins of $(TOP_LEVEL) against $(if $(OUTLINE),its frozen outline,release 1.2)"
+	@$(call outline_check,$(OUTLINE_TOP_DEF),$(if $(OUTLINE),$(TOP_LEVEL),kgen_top),$(if $(OUTLINE),its frozen outline))
 
 # Bump feed points of the top's sign-off, from the drop estimate's sources
 .PHONY: power-sources-top
 power-sources-top: $(TOP_BASE_DIR)/reports/6_detail_place.ir.rpt
-	@python3 scripts/write_power_sources.py $(TOP_BASE_DIR)/reports signoff/kgen_top_power.toml
+	@python3 scripts/write_power_sources.py $(TOP_BASE_DIR)/reports signoff/$(if $(OUTLINE),$(TOP_LEVEL),kgen_top)_power.toml

@@ -5,8 +5,10 @@
 # The sites are planned once, from a build folder of release 1.0.1 (commit
 # cfde9e4), and the lists are committed, so that no later layout moves them.
 # make spare-sites PLAN_REFERENCE=DIR writes them again from such a folder.
-# Another grade's sites come from a layout of its own built without spares,
-# with make spare-sites-1g25 PLAN_REFERENCE=DIR PLAN_SOURCE=TEXT.
+# Another variant's sites come from a layout of its own built without
+# spares, with make spare-sites-1g25 PLAN_REFERENCE=DIR PLAN_SOURCE=TEXT.
+# PLAN_LAYOUT names the placed stage to read, such as 6_detail_place for a
+# layout that was taken only as far as global routing.
 
 .PHONY: spare-sites
 
@@ -19,6 +21,8 @@ PLAN_ARGS_kgen_partition      := --layers M2 M3 M4 M5 --bound 25
 PLAN_ARGS_kgen_top            := --layers M2 M3 M4 M5 M6 M7 --bound 30 --keepout u_phy 4
 PLAN_ARGS_kgen_partition_1g25 := $(PLAN_ARGS_kgen_partition)
 PLAN_ARGS_kgen_top_1g25       := $(PLAN_ARGS_kgen_top)
+PLAN_ARGS_kgen_top_2x2        := $(PLAN_ARGS_kgen_top) --mix-level kgen_top
+PLAN_LAYOUT                   ?= final
 
 # The rules stand only when a folder is named, so that no other target can
 # ever write the committed lists.
@@ -28,7 +32,7 @@ ifneq ($(PLAN_REFERENCE),)
 define plan_rule
 $(PLAN_DIR)/$(1)/layout.tsv: flow/spares/dump_layout.tcl FORCE
 	@mkdir -p $$(@D)
-	@PLAN_DB=$(PLAN_REFERENCE)/$(1)/final.odb PLAN_PART=layout PLAN_OUT_DIR=$$(@D) \
+	@PLAN_DB=$(PLAN_REFERENCE)/$(1)/$(PLAN_LAYOUT).odb PLAN_PART=layout PLAN_OUT_DIR=$$(@D) \
 	    $(PNR_RUN) flow/spares/dump_layout.tcl > $$(@D)/layout.log 2>&1 || { tail -5 $$(@D)/layout.log; exit 1; }
 	@PLAN_DB=$(PLAN_REFERENCE)/$(1)/8_global_route.odb PLAN_PART=demand PLAN_OUT_DIR=$$(@D) \
 	    $(PNR_RUN) flow/spares/dump_layout.tcl > $$(@D)/demand.log 2>&1 || { tail -5 $$(@D)/demand.log; exit 1; }

@@ -6,7 +6,7 @@ FLOW_HOME       ?= /opt/orfs/flow
 PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
 PARTITION_BUILD ?= build/$(PARTITION_LEVEL)
 TOP_BUILD       ?= build/$(TOP_LEVEL)
-VIEW_DIR        ?= build/views$(GRADE_SUFFIX)
+VIEW_DIR        ?= build/views$(SPEED_SUFFIX)
 SPARE_MAP_DIR   ?= build/spares$(GRADE_SUFFIX)
 SPARE_PHY_LEF   := macros/lookaside_phy/lookaside_phy.lef
 
@@ -77,10 +77,17 @@ SPARE_BASE_kgen_top             := 3171.2
 SPARE_BASE_kgen_partition_1g25  := 2324.7
 SPARE_BASE_kgen_top_1g25        := 3174.6
 
+# A level's base area and mix column. An outline variant's top takes the
+# strip top's column, since both place the same synthesized netlist.
+SPARE_LEVEL_kgen_partition := $(PARTITION_LEVEL)
+SPARE_LEVEL_kgen_top       := $(TOP_LEVEL)
+SPARE_MIX_kgen_partition   := $(PARTITION_LEVEL)
+SPARE_MIX_kgen_top         := $(TOP_SYNTH_LEVEL)
+
 # A grade's check takes its level's column of the mix.
-SPARE_OPTIONS_kgen_partition := $(if $(GRADE),--level $(PARTITION_LEVEL))
+SPARE_OPTIONS_kgen_partition := $(if $(SPEED_GRADE),--level $(SPARE_MIX_kgen_partition))
 SPARE_OPTIONS_kgen_top       := --lef $(SPARE_BLOCKS) --keepout u_phy 4 \
-                                $(if $(GRADE),--level $(TOP_LEVEL),--used $(SPARE_USED_kgen_top))
+                                $(if $(GRADE),--level $(SPARE_MIX_kgen_top),--used $(SPARE_USED_kgen_top))
 
 # $(1) level, $(2) target suffix
 define spare_check_rule
@@ -88,7 +95,7 @@ check-spares-$(2): $(if $(SPARE_CHECK_DIR),,$(call spare_map,$(1)))
 	@echo "Spare check of $(1)"
 	@PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_spares.py --map $(call spare_map,$(1)) \
 	    --netlist $(call spare_layout,$(1)).v --def $(call spare_layout,$(1)).def \
-	    --mix flow/spares/mix.tcl --bound $(SPARE_BOUND_$(1)) --base-area $(SPARE_BASE_$(1)$(GRADE_SUFFIX)) \
+	    --mix flow/spares/mix.tcl --bound $(SPARE_BOUND_$(1)) --base-area $(SPARE_BASE_$(SPARE_LEVEL_$(1))) \
 	    $(SPARE_OPTIONS_$(1))
 endef
 
