@@ -67,8 +67,10 @@ SPARE_BLOCKS := $(SPARE_CHECK_DIR)/kgen_partition/kgen_partition.lef \
 endif
 
 # Base areas are the own placed standard-cell area of release 1.0.1, before
-# any spare was added, and of the 1.25 GHz grade's layouts that its sites
-# were planned from, built without spares from the RTL of commit c87be0f.
+# any spare was added, of the 1.25 GHz grade's layouts that its sites were
+# planned from, built without spares from the RTL of commit c87be0f, and of
+# the near-square top's placement that its sites were planned from, built
+# without spares at commit cb63d03.
 # level                          bound (um)  base area (um2)
 SPARE_BOUND_kgen_partition      := 25
 SPARE_BASE_kgen_partition       := 2217.9
@@ -76,6 +78,7 @@ SPARE_BOUND_kgen_top            := 30
 SPARE_BASE_kgen_top             := 3171.2
 SPARE_BASE_kgen_partition_1g25  := 2324.7
 SPARE_BASE_kgen_top_1g25        := 3174.6
+SPARE_BASE_kgen_top_2x2         := 2242.3
 
 # A level's base area and mix column. An outline variant's top takes the
 # strip top's column, since both place the same synthesized netlist.
