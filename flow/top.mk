@@ -102,7 +102,7 @@ $(eval $(call top_stage,2_grid,power_grid,$(TOP_BASE_DIR)/1_floorplan.odb))
 $(eval $(call top_stage,3_scan_swap,scan_swap,$(TOP_BASE_DIR)/2_grid.odb))
 $(eval $(call top_stage,4_global_place,global_place,$(TOP_FUNC_SDC) $(TOP_BASE_DIR)/3_scan_swap.odb))
 $(eval $(call top_stage,5_scan_stitch,scan_stitch,$(TOP_FUNC_SDC) $(TOP_BASE_DIR)/4_global_place.odb))
-$(eval $(call top_stage,5_spare_cells,spare_cells,flow/spares/insert.tcl flow/spares/mix.tcl flow/spares/sites_$(TOP_LEVEL).tcl $(TOP_BASE_DIR)/5_scan_stitch.odb))
+$(eval $(call top_stage,5_spare_cells,spare_cells,flow/spares/insert.tcl flow/spares/mix.tcl $(wildcard flow/spares/mix_$(TOP_LEVEL).tcl) flow/spares/sites_$(TOP_LEVEL).tcl $(TOP_BASE_DIR)/5_scan_stitch.odb))
 $(eval $(call top_stage,6_detail_place,detail_place,$(TOP_FUNC_SDC) $(TOP_BASE_DIR)/5_spare_cells.odb))
 
 # From the clock tree on, each session holds the SS and FF corners.

@@ -21,8 +21,11 @@ PLAN_ARGS_kgen_partition      := --layers M2 M3 M4 M5 --bound 25
 PLAN_ARGS_kgen_top            := --layers M2 M3 M4 M5 M6 M7 --bound 30 --keepout u_phy 4
 PLAN_ARGS_kgen_partition_1g25 := $(PLAN_ARGS_kgen_partition)
 PLAN_ARGS_kgen_top_1g25       := $(PLAN_ARGS_kgen_top)
-PLAN_ARGS_kgen_top_2x2        := $(PLAN_ARGS_kgen_top) --mix-level kgen_top
+PLAN_ARGS_kgen_top_2x2        := $(PLAN_ARGS_kgen_top)
 PLAN_LAYOUT                   ?= final
+
+# A level with a mix of its own has it in mix_LEVEL.tcl.
+spare_mix_file = $(or $(wildcard flow/spares/mix_$(1).tcl),flow/spares/mix.tcl)
 
 # The rules stand only when a folder is named, so that no other target can
 # ever write the committed lists.
@@ -37,8 +40,8 @@ $(PLAN_DIR)/$(1)/layout.tsv: flow/spares/dump_layout.tcl FORCE
 	@PLAN_DB=$(PLAN_REFERENCE)/$(1)/8_global_route.odb PLAN_PART=demand PLAN_OUT_DIR=$$(@D) \
 	    $(PNR_RUN) flow/spares/dump_layout.tcl > $$(@D)/demand.log 2>&1 || { tail -5 $$(@D)/demand.log; exit 1; }
 
-flow/spares/sites_$(1).tcl: $(PLAN_DIR)/$(1)/layout.tsv flow/spares/plan_sites.py flow/spares/mix.tcl
-	@python3 flow/spares/plan_sites.py --level $(1) --dump $(PLAN_DIR)/$(1) --mix flow/spares/mix.tcl \
+flow/spares/sites_$(1).tcl: $(PLAN_DIR)/$(1)/layout.tsv flow/spares/plan_sites.py $(call spare_mix_file,$(1))
+	@python3 flow/spares/plan_sites.py --level $(1) --dump $(PLAN_DIR)/$(1) --mix $(call spare_mix_file,$(1)) \
 	    --lef $(PLAN_LEFS) $(PLAN_ARGS_$(1)) --source "$(PLAN_SOURCE)" --out $$@ | tee $(PLAN_DIR)/$(1)/plan.txt
 endef
 

@@ -231,7 +231,6 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--dump", required=True, help="folder of dump_layout.tcl")
     parser.add_argument("--mix", required=True)
-    parser.add_argument("--mix-level", help="the mix column, if not the level's own")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--layers", nargs="+", required=True, help="signal routing layers")
     parser.add_argument("--bound", type=float, required=True, help="distance bound, um")
@@ -252,7 +251,7 @@ def main():
 
     layout = read_layout(Path(args.dump) / "layout.tsv")
     gcell, usage, capacity = read_demand(Path(args.dump) / "demand.tsv", args.layers)
-    mix, tie_cell, clock_pin = read_mix(args.mix, args.mix_level or args.level)
+    mix, tie_cell, clock_pin = read_mix(args.mix, args.level)
     masters = read_masters(args.lef)
 
     # Amount

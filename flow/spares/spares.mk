@@ -80,17 +80,17 @@ SPARE_BASE_kgen_partition_1g25  := 2324.7
 SPARE_BASE_kgen_top_1g25        := 3174.6
 SPARE_BASE_kgen_top_2x2         := 2242.3
 
-# A level's base area and mix column. An outline variant's top takes the
-# strip top's column, since both place the same synthesized netlist.
+# A level's base area and mix, which a level with a mix of its own has in
+# mix_LEVEL.tcl
 SPARE_LEVEL_kgen_partition := $(PARTITION_LEVEL)
 SPARE_LEVEL_kgen_top       := $(TOP_LEVEL)
-SPARE_MIX_kgen_partition   := $(PARTITION_LEVEL)
-SPARE_MIX_kgen_top         := $(TOP_SYNTH_LEVEL)
+SPARE_MIX_kgen_partition   := $(or $(wildcard flow/spares/mix_$(PARTITION_LEVEL).tcl),flow/spares/mix.tcl)
+SPARE_MIX_kgen_top         := $(or $(wildcard flow/spares/mix_$(TOP_LEVEL).tcl),flow/spares/mix.tcl)
 
 # A grade's check takes its level's column of the mix.
-SPARE_OPTIONS_kgen_partition := $(if $(SPEED_GRADE),--level $(SPARE_MIX_kgen_partition))
+SPARE_OPTIONS_kgen_partition := $(if $(SPEED_GRADE),--level $(PARTITION_LEVEL))
 SPARE_OPTIONS_kgen_top       := --lef $(SPARE_BLOCKS) --keepout u_phy 4 \
-                                $(if $(GRADE),--level $(SPARE_MIX_kgen_top),--used $(SPARE_USED_kgen_top))
+                                $(if $(GRADE),--level $(TOP_LEVEL),--used $(SPARE_USED_kgen_top))
 
 # $(1) level, $(2) target suffix
 define spare_check_rule
@@ -98,7 +98,7 @@ check-spares-$(2): $(if $(SPARE_CHECK_DIR),,$(call spare_map,$(1)))
 	@echo "Spare check of $(1)"
 	@PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_spares.py --map $(call spare_map,$(1)) \
 	    --netlist $(call spare_layout,$(1)).v --def $(call spare_layout,$(1)).def \
-	    --mix flow/spares/mix.tcl --bound $(SPARE_BOUND_$(1)) --base-area $(SPARE_BASE_$(SPARE_LEVEL_$(1))) \
+	    --mix $(SPARE_MIX_$(1)) --bound $(SPARE_BOUND_$(1)) --base-area $(SPARE_BASE_$(SPARE_LEVEL_$(1))) \
 	    $(SPARE_OPTIONS_$(1))
 endef
 
