@@ -10,7 +10,7 @@ all: synth
 
 # Speed grades, then the tool layer and flow stages
 include flow/grades.mk tools/synth.mk
--include tools/pnr.mk tools/sim.mk tools/scan.mk flow/flow.mk flow/top.mk macros/lookaside_phy/views.mk flow/levels.mk flow/eco.mk flow/spares/plan.mk flow/spares/spares.mk flow/handoff.mk formal/formal.mk
+-include tools/pnr.mk tools/sim.mk tools/scan.mk flow/flow.mk flow/top.mk macros/lookaside_phy/views.mk flow/levels.mk flow/eco.mk flow/spares/plan.mk flow/spares/spares.mk flow/handoff.mk formal/formal.mk flow/releases.mk
 
 # ----------------------------------------------------------------------------
 # Both levels
@@ -82,23 +82,6 @@ ci:
 	    "partition_early=signoff run signoff/kgen_partition.toml --early $(CI_PARTITION_PLACED).def --out build/ci/partition_early" \
 	    "top_synth=$(MAKE) synth-top" \
 	    "top_early=signoff run signoff/kgen_top.toml --early build/synth/kgen_top/netlist.v --out build/ci/top_early"
-
-# ----------------------------------------------------------------------------
-# Release 1.2
-# ----------------------------------------------------------------------------
-
-# The 1.0 GHz grade must build to release 1.2's bytes: netlists, layouts,
-# views and parasitics against the committed list. SUMS_BUILD names another
-# build folder to check, such as a scratch copy. A missing file fails.
-SUMS_BUILD   ?= build
-RELEASE_SUMS := tests/cases/release_1_2.sha256
-
-check-release-1-2-sums:
-	@cd $(SUMS_BUILD) || exit 1; \
-	result=$$(sha256sum --strict -c $(CURDIR)/$(RELEASE_SUMS) 2>&1); status=$$?; \
-	printf '%s\n' "$$result" | grep -v ': OK$$'; \
-	echo "$$(printf '%s\n' "$$result" | grep -c ': OK$$') of $$(grep -c '^[0-9a-f]' $(CURDIR)/$(RELEASE_SUMS)) files of $(SUMS_BUILD) as in release 1.2"; \
-	if [ $$status -eq 0 ]; then echo "PASS release 1.2 sums"; else echo "FAIL release 1.2 sums"; exit 1; fi
 
 clean:
 	rm -rf $(wildcard build/*)
