@@ -97,7 +97,7 @@ $(TOP_BASE_DIR)/$(1).odb $(TOP_BASE_DIR)/$(1).def &: $(TOP_BASE_DIR)/stamps/$(1)
 	@grep -E "^(Outline|Macro|Channels|Straps|Scan flops|Chain|Spare|Setup at|Hold at|Clock|    u_|    port|Design area)" $(TOP_BASE_DIR)/logs/$(1).log || true
 endef
 
-$(eval $(call top_stage,1_floorplan,floorplan,$(TOP_NETLIST) $(TOP_FUNC_SDC)$(if $(SPEED_GRADE), flow/pins/kgen_top.tcl)))
+$(eval $(call top_stage,1_floorplan,floorplan,$(TOP_NETLIST) $(TOP_FUNC_SDC)$(if $(GRADE), flow/pins/kgen_top.tcl)))
 $(eval $(call top_stage,2_grid,power_grid,$(TOP_BASE_DIR)/1_floorplan.odb))
 $(eval $(call top_stage,3_scan_swap,scan_swap,$(TOP_BASE_DIR)/2_grid.odb))
 $(eval $(call top_stage,4_global_place,global_place,$(TOP_FUNC_SDC) $(TOP_BASE_DIR)/3_scan_swap.odb))
@@ -200,6 +200,53 @@ OUTLINE_TOP_DEF ?= $(TOP_DIR)/final.def
 check-outline-top:
 	@echo "Outline and pins of $(TOP_LEVEL) against $(if $(OUTLINE),its frozen outline,release 1.2)"
 	@$(call outline_check,$(OUTLINE_TOP_DEF),$(if $(OUTLINE),$(TOP_LEVEL),kgen_top),$(if $(OUTLINE),its frozen outline))
+
+# An outline variant's grid and placed stages are held to its floorplan
+# targets, both stages even when the first fails. The databases are read,
+# not made, so that a missing one fails.
+.PHONY: check-floorplan-top
+ifneq ($(OUTLINE),)
+check-floorplan-top:
+	@mkdir -p $(TOP_BASE_DIR)/logs; status=0; \
+	for stage in 2_grid 6_detail_place; do \
+	    echo "$$stage of $(TOP_LEVEL)"; \
+	    log=$(TOP_BASE_DIR)/logs/check_floorplan_$$stage.log; \
+	    CHECK_LAYOUT=$(TOP_BASE_DIR)/$$stage.odb CHECK_SETTINGS=$(TOP_FLOW)/settings.tcl $(TOP_ENV) \
+	    $(PNR_RUN) scripts/check_floorplan_top.tcl > $$log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL) |passed, ' $$log; \
+	    grep -qE '^[0-9]+ passed, 0 failed$$' $$log || status=1; \
+	done; exit $$status
+else
+check-floorplan-top:
+	@echo "FAIL check-floorplan-top holds an outline variant's top, such as check-floorplan-top-2x2"; exit 1
+endif
+
+# Once an outline variant's outline is frozen, its pin and outline lists are
+# written once from a named layout and committed, for check-outline-top:
+# make outline-lists-2x2 OUTLINE_LAYOUT=DEF. The layout is read, not made.
+# OUTLINE_SOURCE names it in the lists, by default as a final DEF at the
+# checkout's commit.
+OUTLINE_TITLE_2x2 := near-square top
+OUTLINE_COMMIT    ?= $(shell git rev-parse --short HEAD)
+OUTLINE_SOURCE    ?= the final DEF of the $(OUTLINE_TITLE_$(OUTLINE)) at commit $(OUTLINE_COMMIT)
+
+.PHONY: outline-lists
+ifneq ($(and $(OUTLINE),$(OUTLINE_LAYOUT)),)
+outline-lists:
+	@test -f $(OUTLINE_LAYOUT) || { echo "FAIL $(OUTLINE_LAYOUT) can't be read"; exit 1; }
+	@python3 scripts/pin_places.py --def $(OUTLINE_LAYOUT) --out flow/pins/$(TOP_LEVEL).tcl \
+	    --outline flow/pins/$(TOP_LEVEL)_outline.tcl --source "$(OUTLINE_SOURCE)"
+else
+outline-lists:
+	@echo "FAIL outline-lists needs an outline variant and OUTLINE_LAYOUT, the DEF of its frozen outline"; exit 1
+endif
+
+# Signal wiring of the routed top over its partitions, a report that reads
+# the final DEF and builds nothing
+.PHONY: crossing-report-top
+crossing-report-top:
+	@python3 scripts/crossing_report.py --def $(TOP_DIR)/final.def --lef $(VIEW_DIR)/kgen_partition.lef \
+	    --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 # Bump feed points of the top's sign-off, from the drop estimate's sources
 .PHONY: power-sources-top

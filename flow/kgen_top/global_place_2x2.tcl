@@ -31,6 +31,9 @@ foreach name {scan_en test_mode} {
 # for an input and one row into the channel above the partition pin for an
 # output. Timing-driven placement would buffer these nets again, so they and
 # their drivers are left untouched until the drivers stand in their places.
+# The nets stay so for the rest of the flow, since a repair buffer could
+# stand only in the band or the channel and would split the crossing; the
+# drivers are then free to be resized.
 proc other_side {buffer pin} {
     set far {}
     foreach iterm [[[$buffer findITerm $pin] getNet] getITerms] {
@@ -104,7 +107,7 @@ foreach crossing $crossings {
     }
     $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2 - [$strong getWidth] / 2}] $y
     $buffer setPlacementStatus PLACED
-    unset_dont_touch [list [get_cells $name] [get_nets -of_objects [get_cells $name]]]
+    unset_dont_touch [get_cells $name]
 }
 
 report_setup 4_global_place

@@ -21,7 +21,9 @@ PLAN_ARGS_kgen_partition      := --layers M2 M3 M4 M5 --bound 25
 PLAN_ARGS_kgen_top            := --layers M2 M3 M4 M5 M6 M7 --bound 30 --keepout u_phy 4
 PLAN_ARGS_kgen_partition_1g25 := $(PLAN_ARGS_kgen_partition)
 PLAN_ARGS_kgen_top_1g25       := $(PLAN_ARGS_kgen_top)
-PLAN_ARGS_kgen_top_2x2        := $(PLAN_ARGS_kgen_top)
+# The near-square top's cluster fills under 3 um of each of its rows, which
+# leaves its flop no room past the end cap where a site lies near a row end.
+PLAN_ARGS_kgen_top_2x2        := $(PLAN_ARGS_kgen_top) --row-margin 4
 PLAN_LAYOUT                   ?= final
 
 # A level with a mix of its own has it in mix_LEVEL.tcl.

@@ -113,7 +113,7 @@ def inside(x, y, box, margin=0.0):
     return box[0] - margin <= x <= box[2] + margin and box[1] - margin <= y <= box[3] + margin
 
 
-def candidate_sites(layout, pitch, halo, keepouts, cells):
+def candidate_sites(layout, pitch, halo, keepouts, cells, row_margin):
     """Grid points in rows, clear of macros and hard blockages, near logic."""
     rows = [box for box, _ in layout["row"]]
     macros = [box for box, _ in layout["macro"]]
@@ -124,7 +124,7 @@ def candidate_sites(layout, pitch, halo, keepouts, cells):
     while x < die[2]:
         y = die[1] + pitch / 2
         while y < die[3]:
-            in_rows = [box for box in rows if box[0] + 1.0 <= x <= box[2] - 1.0 and box[1] <= y <= box[3]]
+            in_rows = [box for box in rows if box[0] + row_margin <= x <= box[2] - row_margin and box[1] <= y <= box[3]]
             if (in_rows
                     and not any(inside(x, y, box, halo) for box in macros)
                     and not any(inside(x, y, box) for box in hard)
@@ -241,6 +241,8 @@ def main():
     parser.add_argument("--keepout", nargs=2, action="append", default=[], metavar=("MACRO", "UM"),
                         help="instance whose box plus this margin holds no spare")
     parser.add_argument("--halo", type=float, default=2.16)
+    parser.add_argument("--row-margin", type=float, default=1.0,
+                        help="least distance of a site from the end of its row, um")
     parser.add_argument("--spacing", type=float, default=10.0,
                         help="least distance of a cluster added for the amount from the others, um")
     parser.add_argument("--crowded", type=float, default=0.75,
@@ -272,7 +274,7 @@ def main():
     cells = np.array([((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for box in cell_boxes])
     macros = {extra[0]: box for box, extra in layout["macro"]}
     keepouts = [(macros[name], float(margin) + args.allowance) for name, margin in args.keepout]
-    sites, near = candidate_sites(layout, 1.08, args.halo, keepouts, cells)
+    sites, near = candidate_sites(layout, 1.08, args.halo, keepouts, cells, args.row_margin)
     ratio = site_congestion(sites, gcell, usage, capacity, 4.56)
     reach = args.bound - args.allowance
     chosen, nearest, used_reach = plan(cells, sites, ratio, reach, clusters_wanted, args.crowded, args.spacing)
