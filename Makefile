@@ -55,9 +55,10 @@ endif
 # reset states, scan, flat timing and the partition budgets against it, the
 # summed drop, the top's timing view against flat timing, and the spares.
 # Another variant's top is also held to its outline and pin lists: release
-# 1.2's for a speed grade, its own for an outline.
+# 1.2's for a speed grade, its own for an outline, whose grid and placement
+# are also held to its floorplan targets.
 own-checks: | signoff-top
-	$(MAKE) -k xcheck scan-checks flat-timing budget-check ir-levels check-top-view check-spares$(if $(GRADE), check-outline-top)
+	$(MAKE) -k xcheck scan-checks flat-timing budget-check ir-levels check-top-view check-spares$(if $(GRADE), check-outline-top)$(if $(OUTLINE), check-floorplan-top)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -67,7 +68,7 @@ own-checks: | signoff-top
 # bench of the partition where it stands, the bench of the 1.25 GHz grade
 # at its clock, the four-state reset check, the partition flow to detailed
 # placement with its floorplan check and equivalence proof, and the early
-# constraint checks of both levels.
+# constraint checks of both levels and of the near-square top.
 CI_PARTITION_PLACED := build/kgen_partition/6_detail_place
 
 ci:
@@ -81,7 +82,8 @@ ci:
 	    "partition_equiv=$(MAKE) equiv-partition EQUIV_NETLIST=$(CI_PARTITION_PLACED).v" \
 	    "partition_early=signoff run signoff/kgen_partition.toml --early $(CI_PARTITION_PLACED).def --out build/ci/partition_early" \
 	    "top_synth=$(MAKE) synth-top" \
-	    "top_early=signoff run signoff/kgen_top.toml --early build/synth/kgen_top/netlist.v --out build/ci/top_early"
+	    "top_early=signoff run signoff/kgen_top.toml --early build/synth/kgen_top/netlist.v --out build/ci/top_early" \
+	    "top_2x2_early=signoff run signoff/kgen_top_2x2.toml --early build/synth/kgen_top/netlist.v --out build/ci/top_2x2_early"
 
 clean:
 	rm -rf $(wildcard build/*)

@@ -11,10 +11,15 @@ import hashlib
 import json
 import sys
 
-# A speed grade, such as 1g25, takes its own level's files.
-SUFFIX = f"_{sys.argv[1]}" if len(sys.argv) > 1 else ""
-REPORT = f"build/signoff/kgen_partition{SUFFIX}/report.json"
-PARTITION_GDS = f"build/kgen_partition{SUFFIX}/final.gds"
+# A speed grade, such as 1g25, takes its own levels' files. An outline
+# variant, such as 2x2, places the 1.0 GHz partition, so only its top's GDS
+# is its own.
+OUTLINES = ("2x2",)
+VARIANT = sys.argv[1] if len(sys.argv) > 1 else ""
+SUFFIX = f"_{VARIANT}" if VARIANT else ""
+PARTITION_SUFFIX = "" if VARIANT in OUTLINES else SUFFIX
+REPORT = f"build/signoff/kgen_partition{PARTITION_SUFFIX}/report.json"
+PARTITION_GDS = f"build/kgen_partition{PARTITION_SUFFIX}/final.gds"
 OTHER_GDS = f"build/kgen_top{SUFFIX}/final.gds"
 
 with open(REPORT) as source:

@@ -3,17 +3,21 @@
 # slow_key_bus.py: far partition's key bus wires made ten times slower
 # =============================================================================
 
-# deliberate test bug: the top's extracted wires of u_part0's key bus, from
-# the partition's pins through every repeater, get the resistance and
-# capacitance of wires ten times as long, so the far partition's crossing to
-# the spine misses setup.
+# deliberate test bug: the top's extracted wires of the far partition's key
+# bus, from the partition's pins through every repeater, get the resistance
+# and capacitance of wires ten times as long, so its crossing to the spine
+# misses setup.
 
 import sys
 
-# A speed grade, such as 1g25, takes its own level's files.
-SUFFIX = f"_{sys.argv[1]}" if len(sys.argv) > 1 else ""
+# A variant, such as 1g25 or 2x2, takes its own top's extraction. The far
+# partition is u_part0 at the strip's west end, and u_part1 in the
+# near-square top, whose north row carries about three times the key bus
+# wire of its south row.
+VARIANT = sys.argv[1] if len(sys.argv) > 1 else ""
+SUFFIX = f"_{VARIANT}" if VARIANT else ""
 SPEF = f"build/kgen_top{SUFFIX}/final.spef"
-INSTANCE = "u_part0"
+INSTANCE = {"2x2": "u_part1"}.get(VARIANT, "u_part0")
 PIN = "key_data["
 FACTOR = 10.0
 

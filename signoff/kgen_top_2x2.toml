@@ -1,0 +1,193 @@
+# =============================================================================
+# kgen_top_2x2.toml: sign-off configuration of the near-square top level
+# =============================================================================
+
+include = ["signoff/kgen_top_2x2.limits.toml", "signoff/kgen_top_2x2_power.toml"]
+design  = "designs/kgen_top_2x2.json"
+
+# PHY macro, a black box with views of its own
+[[macro]]
+name  = "lookaside_phy"
+lef   = "macros/lookaside_phy/lookaside_phy.lef"
+lib   = { slow = "macros/lookaside_phy/lookaside_phy_ss.lib", typical = "macros/lookaside_phy/lookaside_phy_tt.lib", fast = "macros/lookaside_phy/lookaside_phy_ff.lib" }
+model = ["macros/lookaside_phy/lookaside_phy_bench_pkg.sv", "macros/lookaside_phy/lookaside_phy_model.sv"]
+
+# Partition SRAMs, from the kit
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# -----------------------------------------------------------------------------
+# Implementation
+# -----------------------------------------------------------------------------
+
+# The level places the strip top's synthesized netlist in its own layout,
+# from floorplan to fill.
+[files]
+synth = "build/synth/kgen_top/netlist.v"
+def   = "build/kgen_top_2x2/final.def"
+gds   = "build/kgen_top_2x2/final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/kgen_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/kgen_top_shift.sdc"]
+
+# Hardened partition of the 1.0 GHz grade, from its own run
+[[macro]]
+name   = "kgen_partition"
+lef    = "build/views/kgen_partition.lef"
+gds    = "build/kgen_partition/final.gds"
+lib    = { slow = "build/views/kgen_partition_ss.lib", typical = "build/views/kgen_partition_tt.lib", fast = "build/views/kgen_partition_ff.lib" }
+report = "build/signoff/kgen_partition/report.json"
+
+# Scan flops and chains are put in by the layout flow
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "asynchronous resets of the two domains, each into its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "the same synchronizers in scan shift; the resets have no bypass in test mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_spine.u_apb.request", "u_spine.u_twr.acknowledge"]
+reason = "table-write handshake request and acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_spine.u_apb.staged_table", "u_spine.u_apb.staged_index", "u_spine.u_apb.data_words"]
+reason = "staged table write, stable while the synchronized request is high"
+
+# -----------------------------------------------------------------------------
+# Scan port budgets in functional mode
+# -----------------------------------------------------------------------------
+
+[[timing.port]]
+name     = ["scan_in[39]"]
+modes    = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = ["scan_out[39]"]
+modes     = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name     = ["scan_in*"]
+modes    = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.5]
+
+# -----------------------------------------------------------------------------
+# PHY views against their generator
+# -----------------------------------------------------------------------------
+
+# make phy-views writes them into the build folder from gen_views.py
+[[rebuilt]]
+committed = "macros/lookaside_phy/lookaside_phy.lef"
+built     = "build/phy/views/lookaside_phy.lef"
+
+[[rebuilt]]
+committed = "macros/lookaside_phy/lookaside_phy_*.lib"
+built     = "build/phy/views/lookaside_phy_*.lib"
+
+# -----------------------------------------------------------------------------
+# Faults planted in the project's own checks
+# -----------------------------------------------------------------------------
+
+# VDD bumps missing above the west partitions (u_part0 and u_part1). The
+# level has a bump map of its own, so the patch is its own too.
+[[fault]]
+patch   = "tests/cases/faults/west_vdd_bumps_missing_2x2.patch"
+command = "signoff run signoff/kgen_top_2x2.toml --only ir -j 2 --out build/faults/top_2x2_ir || true; tclsh scripts/ir_levels.tcl build/signoff/kgen_partition build/faults/top_2x2_ir build/kgen_partition/final.gds"
+says    = "sums over 3.0 %"
+needs   = ["build/synth/kgen_top/netlist.v", "build/kgen_top_2x2/final.def", "build/kgen_top_2x2/final.gds",
+           "build/kgen_partition/final.gds", "build/views/kgen_partition_ss.lib",
+           "build/views/kgen_partition_tt.lib", "build/views/kgen_partition_ff.lib"]
+
+# Partition report of another GDS than the top instantiates, as after a
+# partition rerun without its own sign-off; the summed drop must refuse it
+[[fault]]
+name    = "partition_report_other_gds"
+build   = "python3 tests/cases/faults/partition_report_other_gds.py 2x2"
+command = "signoff run signoff/kgen_top_2x2.toml --only ir -j 2 --out build/faults/top_2x2_ir_gds || true; tclsh scripts/ir_levels.tcl build/signoff/kgen_partition build/faults/top_2x2_ir_gds build/kgen_partition/final.gds"
+says    = "another partition GDS"
+needs   = ["build/synth/kgen_top/netlist.v", "build/kgen_top_2x2/final.def", "build/kgen_top_2x2/final.gds",
+           "build/kgen_partition/final.gds", "build/views/kgen_partition_ss.lib",
+           "build/views/kgen_partition_tt.lib", "build/views/kgen_partition_ff.lib"]
+
+# Far partition's key bus extracted as ten times its length, timed flat at
+# SS in the functional mode alone. The far partition is u_part1 here, in
+# the north row; u_part0's bus, as at the strip, leaves setup met.
+[[fault]]
+name    = "slow_key_bus"
+build   = "python3 tests/cases/faults/slow_key_bus.py 2x2"
+command = "make flat-timing-2x2 FLAT_RUNS=func_ss"
+says    = "Flat func  SS: setup -"
+needs   = ["build/kgen_top_2x2/final.v", "build/kgen_partition/final.v",
+           "build/kgen_top_2x2/final.spef", "build/kgen_partition/10_eco.slow.spef"]
+
+# Tuple input budget of the partition cut below what the top uses, as at
+# the strip. The flat sessions are not rerun, since the partition's
+# constraints are no input of theirs.
+[[fault]]
+patch   = "tests/cases/faults/tuple_budget_short.patch"
+command = "make budget-check-2x2"
+says    = "(input -max 450)"
+needs   = ["build/kgen_top_2x2/final.v", "build/kgen_partition/final.v",
+           "build/kgen_top_2x2/final.spef", "build/kgen_partition/10_eco.slow.spef"]
+
+# Key outputs' hold budget loosened by 20 ps, which every copy meets on
+# its own clock and misses only against the earliest of the four copies'
+# clocks. In the routed top of ee49230 the late clock arrivals of u_part2
+# and u_part3 lie 10.3 to 10.8 ps after u_part0's at FF, and 20 ps leaves
+# three figures of u_part3 beyond it against that clock, 13.5 and 18.8 ps
+# at FF and 16.9 ps at TT, with 22.3 ps as the lowest figure of any copy
+# on its own clock. The strip's 10 ps is met there by every figure, so a
+# new top layout may need another value.
+[[fault]]
+patch   = "tests/cases/faults/key_hold_budget_spread_2x2.patch"
+command = "make budget-check-2x2"
+says    = "within on its own clock"
+needs   = ["build/kgen_top_2x2/final.v", "build/kgen_partition/final.v",
+           "build/kgen_top_2x2/final.spef", "build/kgen_partition/10_eco.slow.spef"]
+
+# The strip's used_spare_on_tie fault is not carried over. It puts back on
+# its tie a spare input that release 1.2's metal-only change took, and this
+# level has no such change and no list of used spares, so every spare input
+# of its top is on its tie already.
+
+# The strip's grid rule, M6 straps stopped only below the highest partition,
+# which lands a strap on the south row's north-edge pins
+[[fault]]
+patch   = "tests/cases/faults/grid_strip_rule_2x2.patch"
+build   = "make GRADE=2x2 -o build/views/kgen_partition.lef -o build/views/kgen_partition_ss.lib -o build/synth/kgen_top/netlist.v build/kgen_top_2x2/2_grid.odb"
+command = "make check-floorplan-top-2x2"
+says    = "FAIL  u_part0_pins_clear"
+needs   = ["build/synth/kgen_top/netlist.v", "build/views/kgen_partition.lef", "build/views/kgen_partition_ss.lib",
+           "build/kgen_top_2x2/1_floorplan.odb", "build/kgen_top_2x2/6_detail_place.odb"]
