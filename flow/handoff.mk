@@ -42,15 +42,15 @@ $(TOP_VIEW_DIR)/$(2): $(TOP_VIEW_DIR)/stamps/$(1).sha256
 	@mkdir -p $(TOP_VIEW_DIR)/logs
 	@VIEW=$(1) VIEW_DIR=$(TOP_VIEW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) TOP_DB=$(TOP_VIEW_DB) \
 	    TOP_SPEF=$(TOP_VIEW_SPEF) TOP_SDC=constraints/$(TOP_SYNTH_LEVEL)_func.sdc PARTITION_VIEW_DIR=$(VIEW_DIR) \
-	    PHY_DIR=$(PHY_DIR) TOP_POWER_SOURCES=signoff/kgen_top_power.toml VIEW_TCL='$(PNR_VIEW_TCL)' \
+	    PHY_DIR=$(PHY_DIR) TOP_POWER_SOURCES=$(TOP_POWER_TOML) VIEW_TCL='$(PNR_VIEW_TCL)' \
 	    $(PNR_RUN) flow/views/write_top_views.tcl > $(TOP_VIEW_DIR)/logs/$(1).log 2>&1 \
 	    || { tail -20 $(TOP_VIEW_DIR)/logs/$(1).log; exit 1; }
 	@grep -E "^(PHY column|Supply|Abstract)" $(TOP_VIEW_DIR)/logs/$(1).log || true
 endef
 
-$(eval $(call top_view,lef,kgen_top.lef,signoff/kgen_top_power.toml,$(TOP_VIEW_DB)))
+$(eval $(call top_view,lef,kgen_top.lef,$(TOP_POWER_TOML),$(TOP_VIEW_DB)))
 $(foreach corner,ss tt ff,$(eval $(call top_view,$(corner),kgen_top_$(corner).lib,\
-    constraints/$(TOP_LEVEL)_func.sdc $(PHY_DIR)/lookaside_phy_$(corner).lib tools/pnr.mk,\
+    constraints/$(TOP_SYNTH_LEVEL)_func.sdc $(PHY_DIR)/lookaside_phy_$(corner).lib tools/pnr.mk,\
     $(TOP_VIEW_DB) $(TOP_VIEW_SPEF) $(VIEW_DIR)/kgen_partition_$(corner).lib)))
 
 TOP_VIEWS := $(TOP_VIEW_DIR)/kgen_top.lef $(foreach corner,ss tt ff,$(TOP_VIEW_DIR)/kgen_top_$(corner).lib)

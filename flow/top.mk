@@ -248,7 +248,10 @@ crossing-report-top:
 	@python3 scripts/crossing_report.py --def $(TOP_DIR)/final.def --lef $(VIEW_DIR)/kgen_partition.lef \
 	    --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
-# Bump feed points of the top's sign-off, from the drop estimate's sources
+# Bump feed points of the top's sign-off, from the drop estimate's sources.
+# The speed grades share the strip's bumps, and an outline has its own.
+TOP_POWER_TOML := signoff/$(if $(OUTLINE),$(TOP_LEVEL),kgen_top)_power.toml
+
 .PHONY: power-sources-top
 power-sources-top: $(TOP_BASE_DIR)/reports/6_detail_place.ir.rpt
-	@python3 scripts/write_power_sources.py $(TOP_BASE_DIR)/reports signoff/$(if $(OUTLINE),$(TOP_LEVEL),kgen_top)_power.toml
+	@python3 scripts/write_power_sources.py $(TOP_BASE_DIR)/reports $(TOP_POWER_TOML)
