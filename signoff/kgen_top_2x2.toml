@@ -190,4 +190,4 @@ build   = "make GRADE=2x2 -o build/views/kgen_partition.lef -o build/views/kgen_
 command = "make check-floorplan-top-2x2"
 says    = "FAIL  u_part0_pins_clear"
 needs   = ["build/synth/kgen_top/netlist.v", "build/views/kgen_partition.lef", "build/views/kgen_partition_ss.lib",
-           "build/kgen_top_2x2/1_floorplan.odb", "build/kgen_top_2x2/6_detail_place.odb"]
+           "build/kgen_top_2x2/1_floorplan.odb", "build/kgen_top_2x2/2_grid.odb", "build/kgen_top_2x2/6_detail_place.odb"]
