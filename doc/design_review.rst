@@ -10,6 +10,8 @@ The plan was reviewed before design work, given only the requirements and the
 plan, by reviews that worked concrete cases through it. A second review of the
 plan added cases S1 to S4. The plan of the 1.25 GHz grade had a review of its
 own, with cases G1 to G5, and the grade's testbench runs added G6 (section 5).
+The plan of the near-square outline was reviewed in the same way, with cases
+T1 to T3 (section 6).
 Each finding below gives the failing case, its severity, the fix in the
 specification, and the test or run that covers it. Bench runs are named by
 their plusargs.
@@ -225,3 +227,69 @@ scaled by their share of the period, because the pipelines run on the same
 clock. The top's cell ceiling bounds the synthesized netlist, which is about
 9,000 cells. The fixed outline governs over the 53% starting utilization,
 and the utilization that results on it is reported.
+
+6 The near-square outline
+=========================
+
+The plan of the near-square outline (specification, section 14) was
+reviewed before design work by reviewers who had no part in it. They were
+given the requirements, the whole plan, the proposed limits of the level,
+and the strip top's pin lists, constraints, run records and grid scripts.
+The review's findings are listed below, with the runs of the level's final
+layout (commit ee49230) and its sign-off that cover them.
+
+==== ============================================ ======== ========================================= ==============================
+ID   Failing case                                 Severity Fix                                       Covered by
+==== ============================================ ======== ========================================= ==============================
+T1   An M6 supply strap lands on the south row's  high     the strip band's rule at every            the floorplan check's query
+     tuple pins. The strip's grid steps M6 straps          partition's north edge: M6 straps stop at (``make
+     every 4.998 um and stops them only below the          least 1.0 um below it, a VDD and VSS pair check-floorplan-top-2x2``),
+     highest partition top, so in two rows a VSS           runs 1.0 um above the south row's pins    which finds 0 of the 789 pin
+     strap at 95.535 to 96.079 um overlaps the             inside the channel between the rows, and  shapes of each partition under
+     south row's M5 north pins at 96.036 to                the top's M5 straps are cut back to 1.0   a supply shape, and 340 with
+     96.120 um, the 676 pins on which every                um above each edge                        the strip's rule planted
+     crossing wire lands. A strap over the                                                           (run 60), 0 detailed-route
+     partitions' pins left 131 M6 violations in                                                      violations (run 60), sign-off
+     the strip's first band (run 10)                                                                 grid and drc passed (run 62)
+T2   The port order pushes the north row's tuple  high     the inner pipelines' partitions take the  global route without overflow,
+     wires sideways through the band. With                 north row (``u_part1`` north-west,        and ``scripts/band_demand.py``
+     ``u_part0`` north (MY, tuple pins at x 23 to          ``u_part2`` north-east) and the outer     with 92 guides on M4 and 46 on
+     80 um), its 338 ports at x 1 to 45 um reach           ones the south row. The port order is     M6 in the band's worst column,
+     their pins up to 45 um east, about 290 side           kept, the band's worst cut falls to 70    against 131 and 98 tracks
+     by side at x 45 um, against about 210 M4 and          wires, and the south row's wires move     (run 60), 0 router violations,
+     M6 tracks across the 6 um band. The east              sideways on M6 over the north partition,  pin access included
+     column is the same with ``u_part3``                   where M6 is free                          (runs 60 and 62)
+T3   The south row's tuple input leaves no margin high     each crossing net is driven by a strong   the budget check with the
+     against the partition's fixed 600 ps. The             buffer, ``BUFx6f_ASAP7_75t_R`` at global  clock spread charged, 523.7 ps
+     worst crossing net is about 100 um of M7 and          placement, under its port in the band for at SS against 600 ps (run 61),
+     35 to 41 um of M6, some 24 fF and 1.7 kohm.           an input and in the channel over the      and flat setup at SS +88.2 ps
+     A BUFx2 port buffer adds about 66 ps into             partition pin for an output, and its net  (run 61)
+     that load, the wire about 21 ps, and with             is kept from repair buffers while repair
+     the 5% derate the arrival reaches 591 to 605          may resize the driver. On the built pin
+     ps                                                    plan (107 um of M7, up to 44.5 um of M6)
+                                                           the arrival is about 520 ps by the same
+                                                           estimate, and 553.1 ps at global
+                                                           placement (run 60), whose wire estimate
+                                                           takes one average layer
+==== ============================================ ======== ========================================= ==============================
+
+Points of the review that held up are these. The orientations put every
+partition's key, clock, reset and table-write pins on the spine side and its
+tuple and scan pins on the north edge. The outline, 233.118 x 207.360 um and
+48,339 um2, lies inside the area goal of 50,000 um2 and the slot. The band's
+17 rows over the partitions hold the 1,334 port buffers that stand there in
+about 19% of their area. About 1,100 M7 tracks remain over each north
+partition for the 338 crossing wires of the partition south of it. The
+partition's
+``tuple_ready`` output gains about 20 ps on its crossing, against the
+117.1 ps left of its 650 ps budget in the strip (run 36). Hold on the
+crossings only grows. The corridors beside the PHY, 14.0 um wide, carry the
+211 key pins of each south partition that lie beside the keep-out, on about
+850 free vertical tracks. The paths inside the spine get shorter, scan shift
+keeps over 400 ps, the key and result latencies stay 10 and 2 cycles, and
+the level's limits differ from the strip top's only in the area goal. The
+wire figures of T2 and T3 rested on the kit's published layer resistance
+and capacitance. On the routed layout with extracted parasitics no copy's
+``tuple_ready`` used more than 537.2 ps of its 650 ps, and the closest hold
+figure at a partition pin, 8.7 ps at FF, lies in the north row, on no
+crossing (run 61).

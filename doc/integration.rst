@@ -7,14 +7,15 @@ Falster-KGEN integration notes
 ##############################
 
 Falster-KGEN is the IPv6 classification key encoder of a router line-card
-packet processor, delivered as one hard block, ``kgen_top``, in ASAP7 at
-1.0 GHz, or at 1.25 GHz in the grade of section 15. Four copies of the hardened partition ``kgen_partition`` each turn
-the flow tuples of one 100G ingress pipeline into 288-bit TCAM search keys.
-The spine between them merges the keys into the SerDes team's lookaside PHY
-macro ``lookaside_phy``, returns the TCAM answers to the pipelines and takes
-table writes from an APB port. The ports, registers and ordering rules are
-defined in the interface description, and the structure behind them in the
-design specification.
+packet processor, delivered as one hard block, ``kgen_top``, in ASAP7 at 1.0
+GHz, or at 1.25 GHz in the grade of section 15, and also in a near-square
+outline (section 16). Four copies of the hardened partition
+``kgen_partition`` each turn the flow tuples of one 100G ingress pipeline
+into 288-bit TCAM search keys. The spine between them merges the keys into
+the SerDes team's lookaside PHY macro ``lookaside_phy``, returns the TCAM
+answers to the pipelines and takes table writes from an APB port. The ports,
+registers and ordering rules are defined in the interface description, and
+the structure behind them in the design specification.
 
 The figures below are of the layouts of release 1.2, built at commit
 09edc8e (``build/kgen_partition/final.*`` and ``build/kgen_top/final.*``),
@@ -22,8 +23,9 @@ each with the run or file that gave it, except where a section names an
 earlier run. The partition's layout is release 1.1's, and the top's is
 release 1.1's with the change of section 12.3 in metal and vias. Outline,
 pins and macro places are those of release 1.0.1. Sections 1 to 14 describe
-the 1.0 GHz grade, and section 15 gives what differs in the 1.25 GHz grade.
-Run numbers are those of the runs table.
+the 1.0 GHz grade, section 15 gives what differs in the 1.25 GHz grade, and
+section 16 what differs in the near-square outline. Run numbers are those
+of the runs table.
 
 1 Outline and placement
 =======================
@@ -781,3 +783,388 @@ confirm this. The testbench's PHY model counts cycles, so the grade's
 312.5 Mkeys/s rests on the assumption, as does the PHY's share of the power
 and drop figures above. The SerDes team must confirm it before the grade is
 used.
+
+16 The near-square outline
+==========================
+
+16.1 Taking the near-square block
+---------------------------------
+
+The level ``kgen_top_2x2`` is the 1.0 GHz block in a near-square outline of
+233.118 x 207.360 um, for a chip slot of at most 250 x 215 um with the
+ingress pipelines to the north (design specification, section 14). It
+places the strip top's netlist and the unchanged 1.0 GHz partition in two
+rows of two, so a chip instantiates it as ``kgen_top``, with the ports and
+registers of the interface description and the clocks, port budgets, scan
+ports and resets of sections 3 to 5, 9 and 10. The outline, macro places,
+pin places and layers, supply straps and PHY column differ, and they are
+given below.
+
+The make targets of sections 13 and 14 take the suffix ``-2x2`` (``make
+flow-2x2``, ``make signoff-2x2``, ``make handoff-2x2``), except those of the
+1.0 GHz top's metal-only change, and then read and write the folders below.
+The level places the partition of the 1.0 GHz grade, so ``make
+signoff-2x2`` signs off the top alone and needs a passing sign-off report
+of the partition (``build/signoff/kgen_partition/report.json``), which
+``make signoff`` writes.
+
+============================== ==============================================
+Folder                         Contents
+============================== ==============================================
+``build/kgen_top_2x2``         the top's layout, logs and reports
+``build/top_views_2x2``        the top's LEF and Liberty at SS, TT and FF
+                               (``make views-top-2x2``)
+``build/flat_2x2``             flat timing of both levels
+``build/budgets_2x2``          the partition budget check's report
+``build/spares_2x2``           the spare-cell maps of both levels
+``build/handoff_2x2``          the hand-off folder (``make handoff-2x2``),
+                               checked by ``make exit-run-2x2``
+``build/kgen_partition``,      the partition's layout and views, those of the
+``build/views``                1.0 GHz grade
+============================== ==============================================
+
+The level is not yet signed off. Its first sign-off run (run 62, commit
+251e66c) passed 27 checks and failed five. Power, ir and levels read the
+partition's report while the partition's own run had emptied its folder,
+and they passed when run again after that run had passed. The grid fault's
+clean run found no grid database in the fault's copy of the project, which
+leaves out built files over 1 MB, so the faults check failed, and the
+record check failed because ``runs/signoff.csv`` had no row for the level.
+Neither of these two has passed in runs 58 to 62.
+
+The figures of sections 16.2 to 16.4 come from the level's final layout,
+built at commit ee49230 (run 60, ``build/kgen_top_2x2/1_floorplan.def`` and
+``build/kgen_top_2x2/2_grid.def``). Its floorplan and grid are those of the
+first layout (run 58, commit cb63d03), and no later stage moves its macros,
+pins or supply straps. The outline, macro places and pin places are frozen
+in ``flow/pins/kgen_top_2x2_outline.tcl`` and
+``flow/pins/kgen_top_2x2.tcl``, written from the final DEF at commit
+ee49230, and ``make check-outline-top-2x2`` holds the layout to them.
+
+16.2 Outline and placement
+--------------------------
+
+The die is 233.118 x 207.360 um (48,339 um2), 1.12:1, with its origin at
+the south-west corner. The north edge faces the ingress pipelines and the
+south edge the packet buffer. The macros are placed as given below.
+
+=============== ================== ==================== ================== ===========
+Instance        Cell               x (um)               y (um)             Orientation
+=============== ================== ==================== ================== ===========
+``u_part0``     ``kgen_partition`` 1.086 to 83.544      0 to 96.12         MY
+``u_part1``     ``kgen_partition`` 1.086 to 83.544      104.256 to 200.376 MY
+``u_phy``       ``lookaside_phy``  101.568 to 131.568   0 to 60            R0
+``u_part2``     ``kgen_partition`` 149.568 to 232.026   104.256 to 200.376 R0
+``u_part3``     ``kgen_partition`` 149.568 to 232.026   0 to 96.12         R0
+=============== ================== ==================== ================== ===========
+
+The top's own cells fill x 83.544 to 149.568 um around the PHY, its two
+8 um channels included, the channel between the rows (y 96.12 to
+104.256 um) and a port band of 22 rows above the north row, up to the
+core's top at y 206.28 um. The band holds the port buffers, and the
+channel between the rows holds the output drivers of the south row's
+crossings (design specification, sections 14.5 and 14.6).
+
+16.3 Pin map
+------------
+
+The top's DEF has 1,781 pins. The 1,779 signal pins all stand on the north
+edge in the order of the strip, alternately on M5 and M7 from the west end,
+890 on M5 and 889 on M7. An M5 pin is a rectangle of 0.024 x 0.084 um from
+y 207.276 um to the die edge, and an M7 pin one of 0.032 x 0.070 um from
+y 207.290 um. Neighbouring pins lie 0.076 to 0.180 um apart, 0.1297 um on
+average, each on a track of its layer. No signal pin is on the south, east
+or west edge or on another layer. A chip connects each pin at the north
+edge on its own layer. The groups are listed below from west to east, with
+the pins' centres.
+
+================ ========================== ==== ==== ======================================
+Group            Ports                      In   Out  x (um)
+================ ========================== ==== ==== ======================================
+scan 0           ``scan_*[7:0]``            8    8    1.260 to 3.216
+tuple 0          ``tuple0_*``               321  1    3.372 to 45.008
+scan 1           ``scan_*[15:8]``           8    8    45.132 to 47.056
+tuple 1          ``tuple1_*``               321  1    47.196 to 88.784
+result 0         ``result0_*``              0    81   88.956 to 99.324
+result 1         ``result1_*``              0    81   99.472 to 109.840
+clock and reset  ``rst_n``, ``clk``         2    0    109.932, 110.096
+test control     ``scan_en``, ``test_mode`` 2    0    110.220, 110.352
+scan, spine      ``scan_*[39:32]``          8    8    110.460 to 112.400
+APB clock        ``pclk``, ``presetn``      2    0    112.524, 112.656
+APB              ``apb_*``                  47   34   112.812 to 123.180
+result 2         ``result2_*``              0    81   123.280 to 133.648
+result 3         ``result3_*``              0    81   133.788 to 144.156
+tuple 2          ``tuple2_*``               321  1    144.336 to 185.916
+scan 2           ``scan_*[23:16]``          8    8    186.064 to 188.028
+tuple 3          ``tuple3_*``               321  1    188.112 to 229.740
+scan 3           ``scan_*[31:24]``          8    8    229.904 to 231.852
+================ ========================== ==== ==== ======================================
+
+Within each group the order is the strip's. In the west column the scan
+pins come first and ``tupleN_ready`` and ``tupleN_valid`` last, nearest the
+spine, and the east column is the reverse. Unlike the strip's, the tuple
+ports no longer stand over their partition pins. The top's clock tree enters
+at the ``clk`` pin, which is on M7.
+
+The supply pins are 25 VDD and 25 VSS straps on M9, 2 um wide, running
+north to south at a pitch of 9.35 um for each net. The first VSS strap is at
+x 1.868 to 3.868 um and the first VDD strap 3 um east of it. Each strap runs
+from y 0 to 206.289 um, except the three of each net over the PHY column,
+which start at y 61.04 um.
+
+16.4 PHY column and metal
+-------------------------
+
+The PHY column is x 101.568 to 131.568 um, y 0 to 60 um, and holds no metal
+of the block beyond the landings on the PHY's own pins, as in section 6.
+The chip must keep its own routing, power grid and bumps out of this column
+on every layer. The block keeps its cells 4 um from the PHY on the west,
+east and north sides (x 97.568 to 135.568 um, up to y 64 um). The PHY sits
+on the die's south edge, so the chip must keep its own cells at least 4 um
+south of it over x 97.568 to 135.568 um.
+
+Signals are routed on M1 to M7, and the pins are on M5 and M7. The supply
+uses the layers of section 6, with M6 and M8 straps east to west at a step
+of 4.998 um. The M6 straps keep 1.0 um clear of every partition's north
+pins (design specification, section 14.7). No layer is left free for the
+chip.
+
+The top's abstract (``build/top_views_2x2/kgen_top.lef``) is written from
+the final layout as for the strip (run 62). It obstructs M1 to M8 over the
+whole die and M9 everywhere except the 50 supply straps, so the PHY column
+is closed on every layer. The landings on the PHY's own pins reach
+0.192 um in from its edge.
+
+16.5 Clocks and latency
+-----------------------
+
+The clocks, modes and resets are those of sections 3 and 10. The tree is
+the strip's, balanced to the four partitions' clock pins and the spine's
+registers (design specification, section 14.8). A chip register that
+exchanges data with the block is clocked as in section 3.2, at the means
+below.
+
+The level's sign-off run (run 62, ``build/signoff/kgen_top_2x2/report.json``),
+which times the partitions by their views, gives the mean register arrivals
+below in ps.
+
+========== ====== ====== ======
+Clock      SS     TT     FF
+========== ====== ====== ======
+``clk``    398.8  291.3  231.4
+``pclk``   238.5  181.1  148.4
+========== ====== ====== ======
+
+In the functional mode the port registers of ``clk`` lie at most 15.8 ps
+from the mean at SS, 9.5 ps at TT and 6.1 ps at FF, against the
+specification's 30 ps, and those of ``pclk`` within 0.9 ps. The clock slew
+is 28.6 ps at TT. The mean of ``clk`` lies 37.7 ps later at SS than the
+strip's 361.1 ps (run 36), so a chip register must be clocked at the
+near-square block's own mean, not at the strip's.
+
+The final layout's own timing (run 60) gives the arrival at each clock pin
+of the macros below in ps, with the mean register arrival of ``clk``
+(394.1 ps at SS and 228.2 ps at FF) as that stage measures it. The east
+column's partitions are clocked about 17 ps after the west column's. The
+budget check charges this spread of the four copies' insertion, 17.5 ps
+early and 20.0 ps late at SS, 12.6 and 14.3 ps at TT, and 9.6 and 10.8 ps
+at FF (run 61).
+
+=============== ========== ========== ==========
+Pin             Place      SS         FF
+=============== ========== ========== ==========
+``u_part0/clk`` south-west 136.2      77.4
+``u_part1/clk`` north-west 135.5      77.5
+``u_part2/clk`` north-east 152.8      87.2
+``u_part3/clk`` south-east 154.2      87.7
+``u_phy/clk``   spine      250.7      144.5
+``u_phy/pclk``  spine      104.2      67.8
+=============== ========== ========== ==========
+
+The RTL is the strip's, so the latencies are those of section 15.2 for the
+1.0 GHz grade: 10 cycles from tuple acceptance to the PHY sampling the key
+(13 with four saturating sources), 2 cycles from the PHY's pins to the north
+port and 250 Mkeys/s per partition. Release 2.0's sign-off of the strip
+measured the key and result latencies as 10 and 2 cycles (run 52).
+
+The level's own sign-off run measured the same figures with the testbench
+on the RTL: 10 cycles of key latency, 2 cycles of result latency and
+250 Mkeys/s per partition (run 62). The same tests passed on the
+synthesized and the final netlists. The run measured no latency on the
+netlists.
+
+16.6 Port budgets of the top
+----------------------------
+
+The top's port budgets are those of section 4, from the same constraints
+(``constraints/kgen_top_func.sdc`` and ``constraints/kgen_top_shift.sdc``),
+counted from the block's mean clock arrival. Every minimum budget is 0 ps.
+
+Flat timing of both levels on the final layouts (run 61, ``make
+flat-timing-2x2``, in ``build/flat_2x2``) passed every session with these
+budgets. The worst slack is given below in ps. No session had a failing
+endpoint.
+
+====== ========= ========= ========= =========
+Mode   Setup SS  Hold SS   Hold FF   Hold TT
+====== ========= ========= ========= =========
+func   +88.2     +29.3     +5.3      +13.8
+shift  +571.6    +29.3     +5.3      +13.8
+====== ========= ========= ========= =========
+
+The level's sign-off run, which times the partitions by their views, gives
++91.6 ps of setup slack at SS (``tuple0_data[15]`` to
+``u_part0/tuple_data[15]``) and +5.7 ps of hold slack at FF
+(``apb_pwdata[5]``) in the functional mode (run 62).
+
+16.7 Partition budgets
+----------------------
+
+The partition and its budgets are those of section 5, unchanged. The south
+row's tuple and scan inputs cross the north row on M7 from their crossing
+drivers in the band, about 107 um with up to 44.5 um on M6, and were
+estimated to reach their pins at about 520 ps at SS against the 600 ps
+budget (design specification, section 14.6). The south row's
+``tuple_ready`` and ``scan_out`` outputs cross back the same way. The budget
+check (``make budget-check-2x2``) takes every port of every copy against
+the copy whose clock is worst for that check, so the spread of the four
+copies' insertion (section 16.5) is charged.
+
+On the final layouts the budget check found no figure beyond the budgets in
+either mode at SS, FF or TT (run 61). The maximum budgets, the worst
+figures measured at SS, the margins and the copy in which the functional
+mode's worst figure falls are given below in ps.
+
+=============================== ===== ===== ====== ===== ======= ======= ==================
+Partition ports                 func  used  margin shift used    margin  Worst copy, func
+=============================== ===== ===== ====== ===== ======= ======= ==================
+``tuple_valid``, ``tuple_data`` 600   523.7 76.3   4,500 3,073.8 1,426.2 ``u_part0``, south
+``scan_in``, ``scan_en``        600   549.8 50.2   5,000 4,041.7 958.3   ``u_part2``, north
+``twr_*`` inputs                700   484.9 215.1  4,500 484.9   4,015.1 ``u_part0``, south
+``key_ready``                   550   284.0 266.0  4,500 284.0   4,216.0 ``u_part1``, north
+``rst_n``                       550   394.1 155.9  4,500 394.1   4,105.9 ``u_part0``, south
+``tuple_ready``                 650   537.2 112.8  3,500 3,037.1 462.9   ``u_part1``, north
+``scan_out``                    650   578.8 71.2   3,500 3,078.7 421.3   ``u_part2``, north
+``key_valid``, ``key_data``     650   325.5 324.5  3,500 325.5   3,174.5 ``u_part1``, north
+``twr_done``                    650   331.4 318.6  3,500 331.4   3,168.6 ``u_part3``, south
+=============================== ===== ===== ====== ===== ======= ======= ==================
+
+The worst crossing, ``tuple_data[25]`` of ``u_part0``, thus uses 523.7 ps
+with the spread charged, close to the estimate of about 520 ps. In the shift mode every worst figure falls
+in the same copy, except on the scan input row, where it is ``scan_en`` of
+``u_part3`` in the south row. Every minimum budget is 0 ps. The closest
+minimum figures are at FF, ``tuple_data[319]`` of ``u_part1`` at 8.7 ps
+(8.6 ps in the shift mode), ``key_data[102]`` of ``u_part3`` at 13.5 ps and
+``scan_in[1]`` of ``u_part1`` at 16.0 ps (15.9 ps in the shift mode). These
+budgets concern the chip only if a partition is placed anew outside
+``kgen_top``.
+
+16.8 Supply, drop and power
+---------------------------
+
+The block takes one supply pair at 0.7 V, as in section 7. The drop analysis
+places bumps by the strip's rule, 50 um apart for each rail and none over
+the PHY, each modelled as feed points along the M9 straps under its 16 um
+pad. The limit is 3% per rail, shared as 0.5% inside a partition and 2.5%
+at the top, with 3 mW for each SRAM and 45 mW for the PHY.
+
+The analysis places 32 bumps of each rail on a grid of 25 um, with the
+rails alternating along rows and columns
+(``build/kgen_top_2x2/reports/bumps.csv``). The columns are at x 18.07 to
+93.07 um over the west column and 140.07 to 215.07 um over the east column,
+and the rows at y 12.5 to 187.5 um. The two columns nearest the PHY flank
+it with their pads 0.5 um clear of its edges, and no bump stands over the
+spine between them. The feed points lie every 2 um along the straps, 504
+for each rail, as listed in ``signoff/kgen_top_2x2_power.toml`` (``make
+power-sources-top-2x2``). A chip that places its bumps elsewhere must repeat the drop analysis with its
+own.
+
+The sign-off runs of the level and of the partition (run 62) give the
+static drops below. The partition's figure is its own worst drop, and the
+top's is its worst drop at the partitions' or the PHY's supply pins, summed
+by ``scripts/ir_levels.tcl``. The top's worst drop anywhere is 1.49% on VDD
+and 1.45% on VSS, at a partition's pins.
+
+============ ================== ================== ================== ========
+Rail, pins   Partition          Top                Sum                Left
+============ ================== ================== ================== ========
+VDD, parts   1.21 mV, 0.17%     10.43 mV, 1.49%    11.64 mV, 1.66%    1.34%
+VDD, PHY     none               7.39 mV, 1.06%     7.39 mV, 1.06%     1.94%
+VSS, parts   1.09 mV, 0.16%     10.18 mV, 1.45%    11.27 mV, 1.61%    1.39%
+VSS, PHY     none               7.18 mV, 1.03%     7.18 mV, 1.03%     1.97%
+============ ================== ================== ================== ========
+
+The sign-off command measures power at TT alone, on the 4,735 ns of the
+testbench's workload run, with activity from a simulation without cell
+delays. No power was measured at SS or FF. The level's run gives 128.03 mW
+for the whole block, with each partition at the 20.01 mW of its own run and
+the PHY at its stated 45 mW (run 62). The top-level cells take 3.00 mW
+(internal 1.69, switching 1.28, leakage 0.03), against 3.29 mW in the
+strip (run 36), and the block's energy over the workload is 606.2 nJ. The
+SRAM and PHY figures are estimates, as in section 8.
+
+16.9 Test and spare cells
+-------------------------
+
+The block has the 40 chains of section 9, within one clock domain each and
+without inversion from port to port. The partition's chains are those of
+section 9, since the partition is unchanged. The scan stitch of the level's
+placement gives the spine's chains the strip's lengths, 474 flops each in
+chains 32 to 37, 473 in chain 38 and 279 in chain 39 on ``pclk``
+(``build/kgen_top_2x2/scan_chains.txt`` and the log of ``5_scan_stitch``).
+The longest chain is still a partition's, at 555 flops, 5.55 us per load
+at 100 MHz.
+
+The scan shift and capture simulation reads the chains from the final
+layout's DEF and netlist. In run 61 its chain list held the partitions'
+chains of section 9 (24 of 496 flops, four of 491 and four of 555) and the
+spine's eight above, and shift and capture passed through all 40 chains.
+
+The top carries 27 spare clusters of a mix of its own
+(``flow/spares/mix_kgen_top_2x2.tcl``), planned from the level's own
+placement (``flow/spares/sites_kgen_top_2x2.tcl``). Each cluster holds 9
+spares (one NAND2, NOR2, inverter, buffer and XNOR2, two OAI22 and two
+flops) and 22 tie cells, so the top has 243 spares, 54 of them flops on the
+``clk`` tree, and 594 tie cells. The AO21, XOR2 and clock gate of the
+strip top's mix are left out (design specification, section 14.10). The
+partition's spares are those of section 12.
+
+The spare check (``make check-spares-2x2``) passed all 10 items on the
+final top (run 61). The top's spares take
+35.04 um2, 1.56% of its 2,242.3 um2 of own cells, and 61.02 um2, 2.72%,
+with the ties. Every own cell lies within 27.94 um of a complete cluster,
+against the bound of 30 um, and no spare lies within 4 um of the PHY (the
+nearest at 7.12 um). The spare-cell map is
+``build/spares_2x2/kgen_top.tsv``.
+
+16.10 Hand-off
+--------------
+
+``make handoff-2x2`` writes ``build/handoff_2x2`` afresh, in the layout and
+with the file names of section 13. Its ``kgen_top`` folder holds the
+near-square top's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of
+both modes (the strip's constraints), database with its DEF and spare-cell
+map, named ``kgen_top.*`` after the module. Its ``kgen_partition`` folder
+holds the 1.0 GHz partition's files from ``build/kgen_partition`` and
+``build/views``, the same sources as the strip's hand-off. The PHY's views,
+model and generator are added as for the strip, and the budget check's
+report comes from ``build/budgets_2x2``. ``MANIFEST.txt`` and ``SHA256SUMS``
+are as in section 13, and ``make exit-run-2x2`` checks the folder against
+its sums and times both levels flat from it alone. The strip's and the
+near-square hand-offs have the same file names, so a chip that takes both
+must keep the two folders apart.
+
+The first hand-off folder of the level (run 62) holds 35 files written from
+the final layouts. Its manifest names commit 5eb86be with a tree that was
+not clean: 13 tracked files were modified, two make files among them that
+commit 251e66c then took in, and one run record was untracked. Every
+layout stamp agrees with that commit. The exit run timed both levels flat
+from the folder alone with the figures of run 61: func setup +88.2 ps at
+SS, hold +5.3 ps at FF and +13.8 ps at TT, and shift setup +571.6 ps, every
+session passing. None of runs 58 to 62 wrote the level's hand-off from a
+clean tree.
+
+Before the hand-off, the top's view was checked against flat timing of both
+levels at every port (run 62). All 7,094 figures lay within 4.54 ps at SS
+and 4.22 ps at FF, against the tolerance of 10 ps, and hold within 3.10 ps
+at SS and 3.54 ps at FF.

@@ -12,8 +12,9 @@ tuples. It compresses each tuple into a 288-bit search key for an external
 TCAM, sends the keys through a lookaside PHY hard macro and returns the TCAM
 answers to the pipelines. It is built in ASAP7 at 1.0 GHz as four identical
 hardened partitions around a spine, and a second grade at 1.25 GHz builds
-from the same tree (section 13). The field compression and the layered
-port codes follow the paper on a TCAM-based ultra-high-speed IPv6 packet
+from the same tree (section 13), as does the same block in a near-square
+outline (section 14). The field compression and the layered port codes
+follow the paper on a TCAM-based ultra-high-speed IPv6 packet
 classification engine (section 2, field encoding), and the range codes use
 the feature-code view of "RFC: Range feature code for TCAM-based packet
 classification" (section 3).
@@ -1124,3 +1125,371 @@ gates, OCV and uncertainty, before the clock tree, the partition stood at
 was run on the routed levels, not on placed ones (+71.3 ps, run 48). Later
 RTL changes need a reason from a report, a review or a failing test, as for
 the 1.0 GHz grade (section 10). The outline is release 1.2's.
+
+14 The near-square outline
+==========================
+
+The level ``kgen_top_2x2`` is the block laid out for a chip whose floorplan
+leaves it a near-square slot, at most 250 um wide and 215 um tall, with the
+ingress pipelines to the north and the packet buffer to the south as for the
+strip. It places the strip top's synthesized netlist
+(``build/synth/kgen_top/netlist.v``, module ``kgen_top``) and the 1.0 GHz
+``kgen_partition`` hard block, unchanged, in two rows of two. The function,
+ports, registers (KGEN_ID 0x4B470101 and the refused bit included), modes,
+scan, clocks, port budgets and PHY are those of release 1.2, and the RTL
+does not change. Only the top is laid out again, and the strip's levels
+build from the same tree as before.
+
+The level's stages read ``flow/kgen_top/settings_2x2.tcl`` after the
+strip's settings. The floorplan, grid, global placement and spare stages
+have scripts of their own (``flow/kgen_top/floorplan_2x2.tcl``,
+``flow/kgen_top/power_grid_2x2.tcl``, ``flow/kgen_top/global_place_2x2.tcl``
+and ``flow/kgen_top/spare_cells_2x2.tcl``), and the other stages are the
+strip's. ``make flow-2x2`` builds the layout in ``build/kgen_top_2x2``. The
+figures below come from the level's final layout, built at commit ee49230
+(run 60), and from its floorplan, grid and global placement logs in
+``build/kgen_top_2x2/logs``. Its floorplan and grid are those of the first
+layout (run 58, commit cb63d03), because no later change moved a macro, pin
+or supply strap. The partition's pin places come from its abstract,
+``build/views/kgen_partition.lef``, and the PHY's from
+``macros/lookaside_phy/lookaside_phy.lef``. Figures marked as estimates rest
+on the kit's published resistance and capacitance of each layer, and the
+extracted parasitics of the routed top decide them. The integration notes
+(section 16) give the figures of the routed layout.
+
+14.1 Outline
+------------
+
+The outline follows from the partition's abstract, the PHY with its
+keep-out, the channels and the port band, as derived below. A site is
+0.054 um wide and a row 0.27 um tall.
+
+================== ====================================================== =========================
+Item               Derivation                                             Value
+================== ====================================================== =========================
+Partition          its abstract, 356 rows                                 82.458 x 96.120 um
+PHY                its abstract                                           30.000 x 60.000 um
+PHY and keep-out   4 um on the west, east and north sides of the PHY      38.000 x 64.000 um
+Spine              the PHY and keep-out, and a 6 um corridor on each side 50.000 um wide
+Channels           the strip's, at most 12 um                             8.000 um
+Core width         2 x 82.458 + 50 + 2 x 8 = 230.916, rounded up to sites 230.958 um, 4,277 sites
+Die width          the core and an edge margin of 1.08 um on each side    233.118 um
+Between the rows   a channel of 30 rows                                   8.100 um
+Port band          the strip band's density, 3.24 um x 436.00 / 233.118   5.940 um
+                   = 6.06 um, taken as 22 rows
+Core height        2 x 356 + 30 + 22 = 764 rows, from the south edge      206.280 um
+Die height         the core and a north margin of 1.08 um for the pins    207.360 um
+Die                233.118 x 207.360 um                                   1.12:1, 48,339 um2
+================== ====================================================== =========================
+
+The die lies inside the slot and the level's area goal of 50,000 um2. The
+core reaches the south edge, as in the strip, so that no wire can pass
+between the south row and the die's edge, and the north margin holds the
+pins.
+
+Placing a macro snaps it to the routing tracks, so the floorplan measures
+the channels again and stops on one wider than 12 um. The built widths are
+given below in um, from the floorplan log.
+
+======================================= ========== ==========
+Item                                    Derived    Built
+======================================= ========== ==========
+Channel, west column to spine           8.000      7.994
+Channel, spine to east column           8.000      8.030
+Channel between the rows, both columns  8.100      8.136
+Band above the north row                5.940      5.904
+======================================= ========== ==========
+
+Rows keep the strip's 1.08 um halo from every partition. Of the band's 22
+rows, 17 therefore run over the north row, and all 22 over the spine and its
+channels.
+
+14.2 Macro places
+-----------------
+
+The macros are placed as given below, by the lower left corner, from the
+floorplan log.
+
+=========== ============= ========== ========== ===========
+Instance    Place         x (um)     y (um)     Orientation
+=========== ============= ========== ========== ===========
+``u_part0`` south-west    1.086      0          MY
+``u_part1`` north-west    1.086      104.256    MY
+``u_part2`` north-east    149.568    104.256    R0
+``u_part3`` south-east    149.568    0          R0
+``u_phy``   spine, south  101.568    0          R0
+=========== ============= ========== ========== ===========
+
+The west column is mirrored, as in the strip, so that every partition's key,
+table-write, clock and reset pins face the spine and its tuple and scan pins
+lie on its north edge. The spine runs from x 91.538 to 141.538 um, and the
+PHY stands centred at its south end, at 91.538 + (50 - 30) / 2 = 101.538 um,
+which the snap moves to 101.568 um. Its keep-out covers x 97.568 to
+135.568 um and y 0 to 64 um. The PHY's halo cuts the rows there, so that no
+cell or tap lands in it, and no metal of the block, the grid included,
+crosses the PHY.
+
+14.3 Rows of the pipelines
+--------------------------
+
+The inner pipelines' partitions, ``u_part1`` and ``u_part2``, take the north
+row, and the outer ones the south row. The ports of each partition form one
+group in the pipelines' order (section 14.5), so the two groups over each
+column belong to that column's two partitions. A partition's tuple pins lie
+in two runs along its north edge: 290 pins (``tuple_valid``,
+``tuple_ready`` and 288 data bits) and the 32 pins of ``tuple_data[63:32]``,
+beside its 16 scan pins. The table gives, in um, how far each run's pins lie
+along x from their ports, from the pin plan and the partition's abstract.
+
+====================== ====== ================ ================
+Pins                   Count  North row        South row
+====================== ====== ================ ================
+Tuple, main run        290    0 to 9.0         34.7 to 44.5
+Tuple, short run       32     24.1 to 25.1     18.7 to 19.7
+Scan                   16     32.0 to 41.6     2.3 to 11.9
+====================== ====== ================ ================
+
+The north row's tuple ports therefore stand nearly over their pins. Its
+wires run sideways in the band, where at most 70 lie side by side (at
+x 79.5 um), against about 120 M4 and 90 M6 tracks across the band's
+5.9 um, less its M6 supply pair. With the outer partitions in the north
+row, the north row would take the south row's offsets, and 290 tuple wires
+would run side by side through the band at x 45.1 um. The south row's wires
+move sideways instead on M6 over the north partition, which routes to M5
+and leaves M6 to the top. Over the partition's height of 96.12 um M6 has
+about 1,500 tracks, about 1,300 of them clear of the grid's straps (an
+estimate from the track pitch).
+
+The routed top bears this out (run 60). ``scripts/band_demand.py`` counts
+the global route's guides across the band, and its worst column holds 92 on
+M4 and 46 on M6, against 131 and 98 tracks. The crossings put 7,725 um of M6
+and 32,688 um of M7 over ``u_part1``, 6.2% and 26.4% of the tracks over it,
+and about the same over ``u_part2`` (``make crossing-report-top-2x2``).
+
+14.4 Key pins and the corridors beside the PHY
+----------------------------------------------
+
+Each partition's key, clock, reset and table-write pins are M4 rectangles on
+its spine-facing edge, at x 83.544 um in the west column and 149.568 um in
+the east column. Their heights above the die's south edge are given below
+in um, from the partition's abstract.
+
+=========================================== ================== ==================
+Pins                                        South row          North row
+=========================================== ================== ==================
+``key_data``, ``key_valid``, ``key_ready``  43.728 to 73.032   147.984 to 177.288
+``rst_n``                                   75.024 to 75.048   179.280 to 179.304
+``clk``                                     75.120 to 75.144   179.376 to 179.400
+``twr_*``, ``twr_done``                     79.824 to 93.288   184.080 to 197.544
+=========================================== ================== ==================
+
+The key merge (skid buffers, arbiter and PHY key register) lies above the
+PHY, between the two rows' key pins. At global placement most of its skid
+buffers lie between y 54 and 101 um. The result return, APB registers and
+table-write broadcast fill the spine's north part up to the band.
+
+Of the 306 key pins of each south partition, 211 lie below 64 um, beside the
+PHY's keep-out, and their wires run north through the corridor between the
+partition and the keep-out. The corridor is 14.024 um wide on the west
+(x 83.544 to 97.568 um) and 14.000 um on the east (x 135.568 to
+149.568 um), the channel and about 6 um of spine. Each corridor has about
+390 M3, 290 M5 and 220 M7 tracks running north to south, of which the
+grid's five M5 and three M7 straps take about 50, so that about 850 remain
+(an estimate from the track pitches).
+
+14.5 Pins and port band
+-----------------------
+
+Every signal port stands on the north edge in the strip's west-to-east
+order, which the strip's pin list ``flow/pins/kgen_top.tcl`` gives. The
+ports of each partition form one group of 338 (``tupleN_valid``,
+``tupleN_data``, ``tupleN_ready`` and the partition's eight ``scan_in`` and
+``scan_out``), and the spine's 427 ports another. The floorplan stops unless
+the strip's order gives one run for each group, in the order ``u_part0``,
+``u_part1``, spine, ``u_part2``, ``u_part3``, and unless the placed pins read
+back in that order.
+
+The 1,779 ports are spread at an even pitch from x 1.280 to 231.838 um,
+0.1297 um or 7.71 a um, against 4.1 a um in the strip. They alternate
+between M5 and M7, each on the nearest free track of its layer, so that 890
+stand on M5 and 889 on M7. Pins of one layer then lie 5 or 6 M5 tracks
+apart (0.240 or 0.288 um) and 4 or 5 M7 tracks apart (0.256 or 0.320 um).
+The integration notes (section 16.3) list the groups and their places.
+
+Every port that switches has a buffer of its own, as in the strip. Global
+placement buffers 1,365 inputs and 394 outputs with ``BUFx2_ASAP7_75t_R``
+and gives ``scan_en`` and ``test_mode`` one each, and the scan stitch adds
+one under each of the spine's 16 scan ports, which drive nothing until the
+chains are stitched. Only ``clk`` and ``pclk`` have none. Of these 1,777
+buffers, 1,352 serve partition ports. The north row's 676 stand in the band
+near their ports, and the south row's 676 become the crossing drivers of
+section 14.6, 658 of them in the band. The band's 17 rows over the
+partitions offer about 767 um2, of which these buffers take about 145 um2
+at global placement (676 BUFx2 of 0.073 um2 and 658 BUFx6f of 0.146 um2),
+about 19%. Repair later resized the crossing drivers, and in the final
+layout the 658 in the band take 110.0 um2 (run 60).
+
+14.6 Crossings of the north row
+-------------------------------
+
+The south row's tuple, ``tuple_ready`` and scan wires, 338 for each
+partition, cross the north row to the south row's M5 pins on its north edge
+(y 96.036 to 96.120 um). No cell can stand over a partition, so each
+crossing is one wire without a repeater. It runs north to south on M7, which
+has 1,288 tracks over a partition's 82.458 um and about 1,100 clear of the
+17 M7 straps there (an estimate), and sideways on M6 over the north
+partition (section 14.3). The south row's ``scan_en`` and ``test_mode``
+pins take the spine's nets, which have no crossing driver.
+
+Global placement takes each port buffer whose other side reaches a pin of a
+south-row partition alone, 676 in all, and changes it to
+``BUFx6f_ASAP7_75t_R``. It puts an input's driver under its port in the
+band's middle row, at y 203.31 um, and an output's driver (``tuple_ready``
+and ``scan_out``, 18 in all) in the channel between the rows over its
+partition pin, so that it drives the crossing toward the port. The later
+stages legalize and resize them, and in the final layout they stand in the
+band at y 201.69 to 204.12 um and in the channel at y 99.63 to 102.87 um.
+The drivers and their nets are kept
+from repair while timing-driven placement runs. The drivers are released
+once they stand in their places, so that repair may resize them, but the
+nets stay kept from repair buffers for the rest of the flow
+(``flow/kgen_top/global_place_2x2.tcl``), because a repair buffer could
+stand only in the band or the channel and would split the crossing. In the
+final layout (run 60) 490 of the 676 drivers are still ``BUFx6f``, all of
+them changed to SLVT, and the other 186 are ``BUFx10`` to ``BUFx16f``, 89
+of them in SLVT.
+
+The worst input crossing runs from the band's middle row to the pin, about
+107 um of M7, and up to 44.5 um sideways on M6. With the kit's figures of
+12.5 ohm and 0.147 fF per um on M7 and 11.9 ohm and 0.176 fF per um on M6,
+the wire has about 1.9 kohm and 24 fF, and its delay into the pin (0.5 fF on
+a data pin, 2.9 fF on ``tuple_valid``) is about 25 ps (estimate). A BUFx2
+port buffer would add about 66 ps into that load (estimate), and the BUFx6f
+adds about 42 ps. The arrival at the partition pin is then about 520 ps at
+SS with the 5% derate (estimate), against the partition's fixed 600 ps and
+the strip's 499.8 ps (run 36 in the runs table). Placed timing takes every
+net as the kit's average signal wire, 32.3 ohm and 0.173 fF per um, about
+2.6 times the resistance of M7. At global placement it gives 553.1 ps at
+``u_part3/tuple_valid``, with 42.2 ps in its driver, 57.1 ps in the wire and
+a slew of 178 ps at the pin, and +68.6 ps of slack against the partition's
+timing view (run 60). On the routed top, with extracted parasitics and the
+clock spread of the four copies charged, the budget check gives 523.7 ps at
+SS at ``u_part0/tuple_data[25]``, 76.3 ps within the budget (run 61).
+
+The south row's ``tuple_ready`` and ``scan_out`` cross back the same way to
+their ports. Hold on every crossing gains the wire's delay.
+
+14.7 Power grid
+---------------
+
+The grid is the strip's (section 8), written by query for the new outline.
+It has M1 and M2 rails, the top's M5 straps, M6 and M8 straps at the step of
+the PHY's supply bundles (36 stripes in 12 bundles, 4.998 um) continued north
+over both rows, and M7 and M9 pairs at a pitch of 9.350 um, whose M9 straps
+are the supply pins. The PHY's landing pairs stand at x 96.368 and
+133.768 um, as the grid log gives them, and no strap crosses the PHY.
+
+The strip's rule for the partitions' north pins (section 6.3) holds at the
+north edge of every partition. The router reaches a partition's north pin on
+M5 or by a via from M6, and an M6 strap over the pin or close above it
+blocks that access. The M6 straps therefore stop at least 1.0 um below each
+partition's north edge, and a VDD and VSS pair, 0.544 um wide, runs 1.0 um
+above its pins, as given below in um from the grid's DEF. The top's M5
+straps are cut back from each partition's north edge to 1.0 um above it,
+and a strap that crosses a partition's edge is cut back whole.
+
+=========== ================== ========================== =======================
+Row         North pins         Nearest M6 strap below     M6 pair above, centres
+=========== ================== ========================== =======================
+South row   96.036 to 96.120   VDD, 90.537 to 91.081      VDD 97.392, VSS 98.208
+North row   200.292 to 200.376 VSS, 195.491 to 196.035    VDD 201.648, VSS 202.464
+=========== ================== ========================== =======================
+
+The south row's pair runs inside the channel between the rows. In two rows
+the strip's rule, which stops the M6 straps only below the highest partition
+top, would have kept a VSS strap at 95.535 to 96.079 um, over the south
+row's pins, the 676 pins on which the crossings land. In the strip's first
+band an M6 strap over the partitions' pins left 131 M6 violations (run 10 in
+the runs table).
+
+The level's floorplan check (``make check-floorplan-top-2x2``,
+``scripts/check_floorplan_top.tcl``) finds by query every supply shape over
+a partition pin, or within spacing of it on the pin's layer or the one
+above, on the grid and placed stages. On those of the final layout it finds
+none of the 789 pin shapes of each partition under or near a supply shape.
+With the strip's rule planted
+(``tests/cases/faults/grid_strip_rule_2x2.patch``) it fails on 340 of them
+in each south partition (run 60).
+
+The drop limits stay 2.5% at the top and 3% together with the partition's
+0.5%, with 3 mW for each SRAM and 45 mW in the PHY. The bumps are placed by
+the strip's rule, 50 um apart for each rail and none over the PHY.
+
+14.8 Clock tree
+---------------
+
+The clock tree is the strip's (section 7). It enters at the ``clk`` port on
+the north edge (M7, x 110.096 um) and runs down the spine to each
+partition's clock pin, at y 75.13 um in the south row and 179.39 um in the
+north row, and to the spine's registers. Each partition's clock pin is
+driven ahead of the spine's registers by that partition's own insertion, so
+that partition and spine registers share one mean arrival, and the tree
+balances the PHY's 140 ps internal insertion as in the strip. The skew and
+slew targets are the strip's, and the port registers are held within 30 ps
+of the mean arrival.
+
+In the final layout the tree reaches the west column's clock pins at 136.2
+and 135.5 ps at SS and the east column's at 152.8 and 154.2 ps, about
+17 ps later (run 60). The budget check therefore charges a spread of the
+four copies of 17.5 ps early and 20.0 ps late at SS, and 9.6 and 10.8 ps at
+FF (run 61), against 2.0 and 2.2 ps at SS in the first layout (run 58).
+The spine's port registers lie at most 15.8 ps from the mean at SS
+(run 62).
+
+14.9 Budgets and latency
+------------------------
+
+The partition is reused unchanged, so its budgets are release 1.2's
+(section 9.2) and cannot move: tuple and scan inputs 600 ps, ``key_ready``
+and ``rst_n`` 550 ps, table-write inputs 700 ps, every output 650 ps, and 0
+for hold, each after the copy's mean clock arrival. The budget check holds
+every copy to them with the spread of the top's insertion charged, as for
+the strip. A budget that the near-square top cannot meet stays open with its
+figure. On the final layout every port of every copy meets its budgets in
+both modes (run 61). The top's port budgets and constraints are the strip's
+(``constraints/kgen_top_func.sdc`` and ``constraints/kgen_top_shift.sdc``).
+
+The RTL does not change, so the key and result latencies stay 10 and 2
+cycles (section 9.1), as the level's sign-off run measured them (run 62),
+and no register stage is added. The level's limits
+(``signoff/kgen_top_2x2.limits.toml``) are the strip top's, except for the
+area goal of 50,000 um2 in place of 45,500 um2.
+
+14.10 Status of the outline
+---------------------------
+
+The outline is frozen. Its own outline and pin lists
+(``flow/pins/kgen_top_2x2_outline.tcl`` and ``flow/pins/kgen_top_2x2.tcl``)
+are written from the final DEF at commit ee49230 and committed, and ``make
+check-outline-top-2x2`` holds the level to them. The floorplan check of
+section 14.7 holds the grid and placed stages to sections 14.1 to 14.7: the
+outline within 250 x 215 um and 50,000 um2, the channels, the
+pins in the strip's order on M5 and M7, the PHY's keep-out and clear metal,
+and no supply shape on a partition pin.
+
+The level has 27 spare sites of its own, planned from its own placement
+built without spares (run 58, commit cb63d03) as section 11.3 describes for
+the strip (``flow/spares/sites_kgen_top_2x2.tcl``). It needs 27 clusters
+for the 30 um bound, against the strip top's 26, over 2,242.3 um2 of own
+cells against 3,171.2 um2, so the strip top's cluster of 14 spares and 34
+ties put spares and ties at 4.20% (run 58), beyond the 3% of section 11.2.
+The level therefore has a mix of its own
+(``flow/spares/mix_kgen_top_2x2.tcl``), with 9 spares and 22 ties in a
+cluster. It leaves out the kinds that its logic uses least: the AO21, the
+XOR2, the clock gate, one NAND2 and one XNOR2. The planner keeps every site
+at least 4 um from a row end for this level (``--row-margin 4`` in
+``flow/spares/plan.mk``), because the smaller cluster left its second flop
+group no room past the end cap at a site 1.46 um from its row's end
+(run 59). On the final layout the spares take 1.56% of the own cell area
+and 2.72% with the ties, and every own cell lies within 27.94 um of a
+complete cluster, against the 30 um bound (run 61).

@@ -83,4 +83,12 @@ No.  Commit      Level                    Stage        WNS ps  TNS ps Hold ps  O
 55   f0eedaa     ``kgen_partition``, both proofs       n/a     n/a    n/a      n/a      n/a   n/a        ``release_2_0.rst``
 56   f0eedaa     flat                     exit run     +88.2   0      +5.4 FF  n/a      n/a   n/a        ``release_2_0.rst``
 56   f0eedaa     flat, 1.25 GHz           exit run     +71.3   0      +5.4 FF  n/a      n/a   n/a        ``release_2_0.rst``
+57   0e8c30b     both                     1.0 GHz sums n/a     n/a    n/a      n/a      n/a   n/a        ``release_sums_1.rst``
+57   0e8c30b     both, 1.25 GHz           release sums n/a     n/a    n/a      n/a      n/a   n/a        ``release_sums_1.rst``
+58   98b2bc7     ``kgen_top_2x2``         routed       +82.3   0      +5.1 FF  0        0     n/a        ``near_square_1.rst``
+59   52713fc     ``kgen_top_2x2``         spare cells  n/a     n/a    n/a      n/a      n/a   n/a        ``near_square_1.rst``
+60   ee49230     ``kgen_top_2x2``         routed       +90.6   0      +5.4 FF  0        0     2,762      ``near_square_1.rst``
+61   ee49230     flat, near-square        budgets      +88.2   0      +5.3 FF  n/a      n/a   n/a        ``near_square_1.rst``
+62   251e66c     ``kgen_top_2x2``         sign-off     +91.6   0      +5.7 FF  n/a      0     2,762      ``near_square_1.rst``
+63   251e66c     ``kgen_top_2x2``         record       +91.6   0      +5.7 FF  n/a      n/a   2,762      ``near_square_1.rst``
 ===  =========== ======================== ============ ======= ====== ======== ======== ===== ========== ===================================
