@@ -56,7 +56,8 @@ hand-off, exit runs       56        35 files in each grade's folder, manifests
                                     at f0eedaa with a clean tree, flat timing
                                     from each folder passing
 continuous integration    none      10 passed, 0 failed, 9 min 40 s, empty
-                                    home folder
+                                    home folder, and at 12de28a after the
+                                    record, 10 passed in 10 min 7 s
 ========================= ========= =============================================
 
 The own checks of the 1.0 GHz grade in run 52 gave release 1.2's figures:
@@ -75,20 +76,45 @@ FF and +16.1 ps at TT; shift setup +352.1 ps), the budget check with the
 clock spread charged (tightest figure 2.9 ps at FF, the hold of
 ``tuple_data[240]``), the summed drop (VDD 2.09%), the top view's check
 (within 1.95 ps at SS and 1.23 ps at FF), the spare check of both levels
-(21.46 um of 25 and 27.59 um of 30), and the top's outline, macro places
-and 1,779 pins against release 1.2's.
+(21.46 um of 25 and 27.59 um of 30), and the top's die, core, macro places
+and 1,779 pins against release 1.2's. The ``levels`` check of
+``kgen_top_1g25`` reads the grade's own partition.
+
+The 1.25 GHz grade's layouts, views and GDS built in the release clone are
+byte-identical to those of the working build of runs 47 to 50
+(``runs/release_2_0.rst``, section 8), so the grade's figures and pictures
+from that build (``runs/grade_layout_1.rst``) hold for the release.
+``signoff/pending`` was empty at release.
 
 Power at TT with the workload's activity is 159.32 mW for the 1.25 GHz
 grade against 128.32 mW for the 1.0 GHz grade, and 24.82 mW against
 20.01 mW for one partition.
 
+The cell counts of both grades' layouts are listed below. The plan's
+22,000 cells for a partition and 15,000 for the spine were corrected to the
+measured counts after the first synthesis, since every legal
+``KEY_CONTEXTS`` gave fewer (``runs/synthesis_size.rst``).
+
+=================================== ============== ==============
+Cells                               1.0 GHz grade  1.25 GHz grade
+=================================== ============== ==============
+partition, after synthesis          8,914          8,962
+partition, placed                   14,161         13,949
+partition spares and their ties     880            935
+top's own, placed                   23,557         25,314
+top's spares and their ties         1,248          1,296
+flat design                         80,201         81,110
+flat design without the spares      75,433         76,074
+=================================== ============== ==============
+
 1.2 Changes
 -----------
 
-The changes from release 1.2 are listed below. The 1.0 GHz grade's
-synthesized netlists, final DEFs and netlists, views and parasitics are
-byte-identical to release 1.2's, and its GDS equal release 1.2's with the
-writer's time stamps set to zero.
+The commits after release 1.2 add its record, correct documents and add
+the 1.25 GHz grade. The changes from release 1.2 are listed below. The
+1.0 GHz grade's synthesized netlists, final DEFs and netlists, views and
+parasitics are byte-identical to release 1.2's, and its GDS equal release
+1.2's with the writer's time stamps set to zero.
 
 - The 1.25 GHz grade's RTL, behind ``KGEN_GRADE_1G25``, in the slot
   sequencer, the range search, the prefix and exact-match lookups, the
@@ -99,7 +125,7 @@ writer's time stamps set to zero.
   key fall at edges 2 to 5 of its slot, every slot starts on a free-running
   grid of four edges that reset clears, and a table write lands at the
   second edge of its write slot. The grade's RTL was frozen at commit
-  c87be0f.
+  c87be0f (specification, section 13.9).
 - Latencies of the grade (interface description, integration notes
   section 15.2): key 11 cycles without contention and 14 with four
   saturating sources, result 2 cycles, ``twr_done`` 3 cycles at the
@@ -110,46 +136,85 @@ writer's time stamps set to zero.
   400 ps), layout settings by stage, pin lists from release 1.2's final
   DEFs, spare sites planned on the grade's own top, and hand-off folder
   (``build/handoff_1g25``). The floorplan and stage scripts are shared
-  between the grades.
+  between the grades. Any make target with the suffix ``-1g25`` makes the
+  same target for the grade in its own folders (``build/kgen_partition_1g25``,
+  ``build/kgen_top_1g25``, ``build/views_1g25``, ``build/handoff_1g25`` and
+  so on). ``make flow-1g25`` builds both levels from their own stages, and
+  the own checks of ``make signoff-1g25`` also hold the top to release
+  1.2's outline and pins.
 - Formal: the slot schedule proofs (no two range SRAM accesses on one
-  edge; the write order for all six tables) with their controls, the
+  edge; the write order for all six tables) by k-induction, with their
+  controls, each of which must fail (partition proofs, section 8), the
   proof that the grade's mutant 3 is unobservable, and bounded runs that
-  show the grade's mutants 28 and 14 observable.
-- The 1.0 GHz grade: ``make check-release-1-2-sums`` compares 24 built files
-  with release 1.2's sums; the GDS writers write zero time stamps.
+  show the grade's mutants 28 and 14 observable (section 9 there). ``make
+  formal-schedule`` runs the schedule proofs alone in seconds, ``make
+  formal-observe-1g25`` the bounded runs, and ``make formal`` the mutant
+  and schedule proofs together in about 40 minutes.
+- The 1.0 GHz grade: ``make check-release-1-2-sums`` compares 24 files of a
+  build (``SUMS_BUILD``, default ``build``) with their SHA-256 sums from a
+  build of commit 09edc8e: the synthesized netlists, the final DEFs and
+  netlists, the views, the parasitics and both GDS, the GDS with their time
+  stamps set to zero. The top's LEF and TT view are written by ``make
+  views-top`` (the top's LEF and Liberty at SS, TT and FF) or ``make
+  handoff``, not by ``make signoff``. All 24 matched on the working build
+  (run 49) and in release 2.0's build (run 52). The GDS writers now write
+  zero time stamps.
 - CI runs the locked bench on the grade's RTL at 0.8 ns.
 
 1.3 Open at release
 -------------------
 
 The items below are open or weak at release 2.0. None is a sign-off miss.
-The items of release 1.2 (section 2.3) still hold for the 1.0 GHz grade.
+The items of release 1.2 (section 2.3) still hold for the 1.0 GHz grade,
+and those on the SRAM and PHY views, the strip and the router's databases
+hold for the 1.25 GHz grade as well.
 
 - The PHY assumption. The PHY is assumed to take one key per cycle at
   1.25 GHz, with the same credit behaviour in cycles and the same absolute
   timing figures as at 1.0 GHz, and to draw 56.25 mW. Nothing here can
   confirm it. The testbench's PHY model counts cycles, so the grade's
   312.5 Mkeys/s rests on the assumption, as do the PHY's share of the
-  top's power and drop.
-- The grade's period-setting path starts at the range SRAM's clock-to-output,
-  which the kit gives at a typical view alone: +117.6 ps as constrained and
-  +30.4 ps with the SRAM's delay taken 1.5 times (run 44).
-- With four saturating sources a key takes 14 cycles, the bound itself, so
-  no register stage may be added on the far key buses.
-- The planted fault that loosens the partition's key hold budget by 30 ps
-  is caught only while the four copies' clock arrivals at FF spread enough;
-  its value must be checked on each new top layout.
-- The bench's ``workload`` run fails only below 250 Mkeys/s; the grade's
-  312.5 Mkeys/s is held by the sign-off goal and the target check.
-- The grade's partition keeps mutant survivor 28 and its top survivor 14,
-  both shown observable at the key port with a root boundary and a port
-  that the locked bench does not reach. Survivor 3 is proved unobservable.
-- The bench's twelve runs take 45 to 48 s at 0.8 ns against the sign-off
-  command's 40 s, which it notes without failing.
-- The tightest partition budget figure of the grade is 2.9 ps at FF.
+  top's power and drop (specification, section 13.1, and design review,
+  G4).
+- The grade's period-setting path starts at the range SRAM's 218 ps
+  clock-to-output, which the kit gives at a typical view alone. On run 43's
+  layout it kept +117.6 ps as constrained and +30.4 ps with the SRAM's
+  delay taken 1.5 times (run 44, and design review, G8). The margin rests
+  on that view.
+- With all four pipelines saturated a key takes 14 cycles, the bound
+  itself, because a common reset aligns the partitions' slot grids and the
+  PHY's merge holds the last key three cycles. No register stage may be
+  added on the far key buses (design review, G9).
+- The planted fault ``key_hold_budget_spread_1g25`` loosens the hold budget
+  of the partition's key outputs by 30 ps. The budget check catches it only
+  where a key figure lies beyond the loosened budget against the earliest
+  copy's clock and within it on its own. That depends on how far the four
+  copies' clock arrivals at FF spread (10.5 ps on the top of commit
+  44b7d90, 14.1 ps on that of 6ff6c26), so the value must be checked on
+  each new top layout, as the grade top's sign-off configuration says.
+- The bench's ``workload`` run fails only below 250 Mkeys/s in both grades.
+  The grade's 312.5 Mkeys/s is held by the sign-off goal of
+  ``kgen_top_1g25`` and by the target check, not by the bench (testbench
+  plan, section 5.1).
+- The grade's mutant draws leave survivors 3 and 28 in the partition and 14
+  at the top. Survivor 3, a next-header entry clocked on the falling edge,
+  is proved unobservable at the partition's ports for the grade too.
+  Survivors 28 and 14 change the source root compare and are observable. A
+  bounded run (``make formal-observe-1g25``) finds the difference at the
+  key port, with a root boundary and a port that the locked bench does not
+  reach, so they stay listed (partition proofs, section 9).
+- The bench's twelve runs took 45 s in the partition's bench check and 48 s
+  in the top's in the working build, and 44 s in the partition's check of
+  run 53 and in the top's release bars of run 54, against the check's 40 s,
+  since a table write takes 100 clk cycles at 0.8 ns instead of 80. The
+  check notes the excess and does not fail on it.
+- The tightest partition budget figure of the grade is 2.9 ps at FF, the
+  hold of ``tuple_data[240]``.
 - The grade's starting utilization, 52.7%, is judged against 53 +- 1%
   while the outline governs.
-- Power is measured at TT alone.
+- Power is measured at TT alone, with the workload's activity: 159.32 mW
+  for the block and 24.82 mW for each partition, with 3.75 mW assumed for
+  each SRAM and 56.25 mW for the PHY.
 
 1.4 How it was built
 --------------------
@@ -162,6 +227,36 @@ with 4 jobs, the tops with 7 and 6), the proofs (4 jobs), the hand-offs and
 the exit runs followed in the same clone, which was not brought forward.
 The continuous-integration entry point ran in another fresh clone at the
 same commit with an empty home folder.
+
+1.5 The 1.25 GHz grade before the release
+-----------------------------------------
+
+The grade's layouts were first built in the working build from the inputs
+of commit c0343aa, where the partition's are those of commit 44b7d90
+(run 47), and release 2.0's build gave the same files byte for byte
+(run 53). The runs on the working build are recorded in
+``runs/grade_layout_1.rst``.
+
+- The first sign-off runs on these layouts (run 47) failed the partition's
+  ``faults``, on a fault whose needed files lacked the placed DEF (fixed in
+  commit 54b265a), and with it the top's ``levels``.
+- The sign-off command then gave SIGNOFF PASS at both levels with lock and
+  record (run 50): ``kgen_partition_1g25`` with 30 checks at commit 54b265a
+  and ``kgen_top_1g25`` with 32 at commit aadd7bf, among them ``equiv``,
+  ``levels``, ``goals`` (312.5 Mkeys/s, key latency 11, result latency 2)
+  and five faults at each level.
+- The project's own checks passed on the same layouts (runs 48 and 50), as
+  in section 1.1, with every one of the top view's 7,094 figures within
+  1.95 ps of flat timing at SS and 1.23 ps at FF, against 10 ps.
+- The slot schedule proofs pass on the RTL of c87be0f, and the bench at
+  0.8 ns passes 12 of 12 runs with a key latency of 11 cycles and
+  312.5 Mkeys/s per partition (``runs/grade_rtl_1.rst``).
+- The grade's hand-off and exit run passed on the working build, and CI
+  passed in fresh clones at commits 930b13e, 392a703 and 9dcf85e.
+- A trial of ``make signoff-1g25`` from an empty build in a fresh clone
+  (run 51) rebuilt the partition byte for byte, and found that the grade's
+  faults could not call grade targets from inside that make, which commit
+  45e798f mends.
 
 2 Release 1.2
 =============
@@ -202,7 +297,17 @@ flat timing in both modes at SS, FF and TT (func setup +88.2 ps, hold
 +5.4 ps at FF), the budget check with the clock spread charged (tightest
 figure 6.0 ps at FF), the summed drop of one partition GDS at both levels
 (VDD 1.68%), the top view's check against flat timing, and the spare check
-of both levels with the used spares.
+of both levels with the used spares. ``signoff/pending`` was empty. The
+verdict lines are in ``runs/signoff_release_1_2_kgen_partition.txt`` and
+``runs/signoff_release_1_2_kgen_top.txt``.
+
+Beside release 1.1 no margin lost more than 1.7 ps, and the top's hold
+stayed at +3.9 ps at FF (``runs/release_1_2.rst``, section 1.5, which
+lists both releases' margins). The run record (section 2 there) shows the
+spare pictures of this build: the top's 26 clusters with the 11 used
+spares (``runs/kgen_top_spares.png``), the part around clusters c18 and c19
+(``runs/kgen_top_spares_used.png``) and the partition's 16 clusters
+(``runs/kgen_partition_spares.png``).
 
 2.2 Changes
 -----------
@@ -217,17 +322,26 @@ The changes from release 1.1 are listed below.
   RTL, the interface description, the specification (section 12), the
   model and the bench change together; the bench's APB error test sets,
   holds and clears the bit as the rules say, at RTL and on the changed
-  netlist.
+  netlist. The RTL was frozen at commit a9207b7, so the change to the APB
+  register block comes after the freeze, with the change request as its
+  reason (specification, section 10, and design review, section 4).
 - The top's layout is release 1.1's with the change made in metal and vias
   from 11 spares of clusters c18 and c19: a scan flop for the register,
   moved from a ``clk`` leaf to a ``pclk`` leaf and stitched into chain 39,
   and nine gates. No cell was added, removed, moved or resized. The change
   touched 55 nets on M1 to M7 and V1 to V6, two of them rerouted beyond
   the nets whose pins changed.
+- The SDC of both modes, the outlines, the port band and every cell,
+  macro, pin and partition place are those of release 1.1 (commit
+  9e06751).
 - The flow rebuilds release 1.1's top from release 1.1's RTL (the change's
   patch taken out of a copy of ``rtl/``), checks its DEF against release
   1.1's, and makes the change in the stages ``11_spare_eco`` and
-  ``12_eco_timing``.
+  ``12_eco_timing``. ``make base-top`` builds that base in
+  ``build/kgen_top_base``, and ``make spare-eco-top`` makes the change on
+  it, routed, extracted and timed, in ``build/kgen_top``. ``make flow``
+  takes both levels through the ECO stage (``eco-partition``,
+  ``eco-top``) and makes the top's change.
 - The top's sign-off configuration judges the change with ``[frozen]``
   against the rebuilt base and with equiv against the changed RTL; the
   spare check holds the used spares to a committed list, and a planted
@@ -244,28 +358,57 @@ The changes from release 1.1 are listed below.
 
 The items below are open or weak at release 1.2. None is a sign-off miss.
 
-- The used spares leave the top's cells around clusters c18 and c19 up to
-  38.10 um from a whole unused cluster, beyond the 30 um bound that the
-  clusters were placed to; the spare check gives the figure without
-  judging it.
-- Two gates of the change have two inputs on one net, where the router's
-  timer and sign-off's differ by some picoseconds; the change's own timing
-  stage reads the router's figures.
-- The sign-off command's mutant draw is random over the whole design; the
-  eight hand-made mutants of the new logic are caught by the bench, outside
-  sign-off.
-- A rebuilt GDS carries its own time stamps.
-- Hold at the top is +3.9 ps at FF, as in release 1.1.
-- The sign-off command counts the four proved partition mutants as
-  survivors. The proofs are two-state, start from any state in which the
-  original and the mutant agree, and leave out scan shift and test mode.
-- The twelve bench runs take up to about 41 s together on a loaded machine,
-  against the sign-off command's 40 s, which it notes without failing.
-- SRAM paths rest on typical-only timing views, and power is measured at TT
-  only.
-- The strip is 4.34:1 with the port band, against "about 4.5:1".
-- The installed OpenROAD can't read the router's final databases, so the
-  hand-off carries DEF as well.
+- Spare cells after the change. The 11 spares that release 1.2 used came
+  from clusters c18 and c19, so the top's cells around them lie up to
+  38.10 um from a whole unused cluster (459 cells beyond the 30 um bound).
+  The spare check gives this figure and does not judge it, since the bound
+  was set for the clusters as placed. The sites were planned from the
+  route guides of release 1.0.1's global route, an estimate of the free
+  tracks rather than the router's own figure. The spare check reads a
+  netlist of one flat module, and takes a net driven by a cell named
+  ``BUF*`` as the clock tree. The top has no scan check of its own besides
+  the shift and capture simulations, which pass on the new chain 39.
+- The change's logic uses two gates with two inputs on one net (the OAI22s
+  of the error term and of the next state), as the spare mix demands. The
+  router's timer takes such inputs as switching together, and sign-off's
+  and the flat timer each alone. The top's views are written as the latter
+  time, and the change's own timing stage (``12_eco_timing``) as the router
+  does, so its figures on those paths can stand some picoseconds apart
+  from sign-off's. The partition's views are written as in release 1.1,
+  with the router's default.
+- The read data terms of the change join release 1.1's through XOR and
+  XNOR gates, which act as OR only because the terms are exclusive by
+  address decode. The equivalence check proves the result, not the gates.
+- The GDS writer puts its time of writing into every GDS, so a rebuilt
+  partition GDS equals release 1.1's only after its time stamps are set
+  back (``scripts/gds_restamp.py``).
+- Hold at the top is +3.9 ps at FF, as in release 1.1. Release 1.2's
+  change did not move it.
+- The sign-off command's mutant draw covers the whole design at random.
+  The eight hand-made mutants of the new logic are run by the bench alone
+  (testbench plan, section 6), and each is caught there.
+- Mutants. The bench reads every next-header entry at both values of each
+  code bit, after another table's write at its index, which catches the
+  next-header survivors of release 1.0. The partition's draw still leaves
+  four survivors (3, 17, 29 and 99). Each is proved unobservable at the
+  partition's ports under the interface's rules (``make formal``, partition
+  proofs), in two-state logic from any state in which the original and the
+  mutant agree, with scan shift and test mode left out. The sign-off
+  command counts them as survivors all the same.
+- The bench's twelve runs take 25 to 41 s together in the sign-off
+  command's bench check, depending on the machine's load, against its 40 s
+  (testbench plan, section 5). The check notes an excess and does not fail
+  on it. It gave no such note in run 36.
+- Paths into and out of the SRAMs rest on their typical-only view with a
+  10% derate, and the PHY's views carry one set of figures at every
+  corner. Power is measured at TT only. Of the partition's 20.0 mW, its
+  three SRAMs take 17.5 mW (their Liberty power and the 3 mW each that the
+  limits assume) and its standard cells 2.5 mW.
+- The strip is 4.34:1 with the port band, against "about 4.5:1". Widening
+  the channels to 11.75 um would restore 4.49:1 within the area goal, at
+  the cost of longer far key buses. It was not done (design review, B5).
+- The installed OpenROAD can't read the router's final databases (a newer
+  schema), so the hand-off carries each level's DEF as well.
 
 2.4 How it was built
 --------------------
@@ -329,12 +472,18 @@ The changes from release 1.0.1 are listed below.
   1.57% and 1.64% of each level's own cell area, 2.77% and 2.86% with their
   ties. Spare flops are on the ``clk`` tree and off the scan chains.
 - The cluster sites come from a planner that read release 1.0.1's placement
-  and global route (``make spare-sites``), and are committed.
+  and global route, and are committed. ``make spare-sites`` writes them
+  again from a build folder of release 1.0.1 named by ``PLAN_REFERENCE``.
 - A spare-cell map of each level is written from its final DEF and checked
   against the netlist and DEF by the project's own spare check, which two
   planted faults fail. The maps are in the hand-off folder and its
   manifest, and the integration notes (section 12) give the steps of a
-  metal-only change and how it is judged.
+  metal-only change and how it is judged. ``make spare-maps`` writes both
+  levels' maps in ``build/spares``, ``make check-spares`` runs the spare
+  check of both levels (maps against the netlist and DEF, ties, open
+  outputs, whole clusters, distance bound and amount), and ``make
+  pictures-spares`` draws both levels' placement with the clusters
+  outlined, and from release 1.2 on the used spares marked.
 - The layouts of both levels were built again around the clusters. Hold at
   FF is +7.0 ps in the partition (+6.3 ps before), +3.9 ps at the top
   (+5.7 ps), +5.4 ps flat (+6.9 ps), and the tightest partition budget is
@@ -471,7 +620,10 @@ folder.
 
 Release 1.0 is commit 7490cf2. Both levels give SIGNOFF PASS on the layouts
 of commit 16a063d, which later commits of the release left unchanged. The
-runs that signed it off are listed below.
+RTL was frozen at commit a9207b7. The outline frozen with the RTL was
+revised at commit ffc9602 with a north port band of 12 rows, since the
+frozen strip had no row for the buffers of the ports above the partitions
+(``runs/top_band_1.rst``). The runs that signed it off are listed below.
 
 ===================== ========= ============= =================================
 Part                  Run       Started at    Result

@@ -2,9 +2,9 @@
 .. clean_build_1.rst: first build of both levels from an empty build folder
 .. ===========================================================================
 
-################################################
+###################################################
 Clean build: both levels from an empty build folder
-################################################
+###################################################
 
 ``make flow`` was run in a fresh clone with an empty build folder at commit
 1fdf57b, to find what a clean ``make signoff`` would meet. The partition

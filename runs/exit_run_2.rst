@@ -2,9 +2,9 @@
 .. exit_run_2.rst: hand-off and exit run of the closing layouts
 .. ===========================================================================
 
-#################################################
+####################################################
 Run 21: hand-off and exit run of the closing layouts
-#################################################
+####################################################
 
 After ``make signoff`` of run 20, ``make handoff exit-run`` ran in the same
 clone at commit d9b24b8 and took 8 min 20 s. ``make handoff`` wrote the top's

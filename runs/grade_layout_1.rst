@@ -101,6 +101,21 @@ Throughput per partition        312.5 Mkeys/s       312.5 Mkeys/s
 The top's power is with the workload's activity at TT, against 128.3 mW in
 the 1.0 GHz grade (run 36).
 
+The routed levels of run 47 are drawn below. Release 2.0's build (run 53)
+draws the same top picture byte for byte, and the partition from the same
+final DEF at another size (``runs/release_2_0.rst``, section 6).
+
+.. figure:: kgen_top_1g25_layout.png
+   :width: 900
+
+   The routed top of the 1.25 GHz grade on release 1.2's outline.
+
+.. figure:: kgen_partition_1g25_layout.png
+   :width: 300
+
+   The routed partition of the 1.25 GHz grade, 82.46 x 96.12 um, with the
+   prefix, exact-match and range SRAMs along its south edge.
+
 4 Own checks (run 48)
 =====================
 

@@ -152,7 +152,8 @@ Clock spread ``pclk``, SS / TT / FF     177.8 / 139.0 / 116.8 ps 178.1 / 139.1 /
 Sign-off clock skew, port skew          20.1, 12.3 ps            20.1, 12.3 ps            0
 ======================================= ======================== ======================== =====================
 
-No figure lost more than 5 ps, so none needed a cause. The clock spread is
+No figure lost more than 5 ps, so none needed a cause. The largest loss is
+1.7 ps, of the flat shift setup. The clock spread is
 the router's setup skew over each clock's registers; the ``pclk`` figure
 grew by the spare flop that joined that clock. The budget figures of
 ``u_part0`` moved by up to 0.8 ps (inputs earlier, outputs later), which
@@ -220,6 +221,17 @@ are those of release 1.1: the top catches 30 of 30 and 20 of 20, the
 partition 27 of 30 and 19 of 20, with survivors 3, 17, 29 and 99. Coverage
 is 100% of lines and branches at both levels. Neither bench check gave a
 note of exceeding its 40 s.
+
+.. figure:: kgen_top_spares.png
+   :width: 900
+
+   The top's placement in run 36 with its 26 spare clusters outlined in red
+   (spares red, their tie cells orange), and the 11 spares that the change
+   used in blue.
+
+``runs/kgen_top_spares_used.png`` shows the part of the same picture around
+clusters c18 and c19, and ``runs/kgen_partition_spares.png`` the
+partition's 16 clusters, both from this build.
 
 3 Release bars (run 37)
 =======================

@@ -119,14 +119,14 @@ figures beyond 5 ps at SS.
 
 Each planted fault below was seen to fail; none is committed.
 
-===================================================  ===========================================
-Fault                                                Result
-===================================================  ===========================================
-SS view, late rising arc of ``result0_valid`` +20 ps  FAIL, +22.30 ps at ``result0_valid``
-SS view, pin ``tuple0_valid`` renamed                FAIL, 2 figures missing (one in each run)
-Power sources, one VDD feed point moved 3 um         LEF writer stops, 1 feed point off the straps
-Top database with an M7 strap over the PHY           LEF writer stops, metal over the PHY on VDD
-===================================================  ===========================================
+======================================================  =============================================
+Fault                                                   Result
+======================================================  =============================================
+SS view, late rising arc of ``result0_valid`` +20 ps    FAIL, +22.30 ps at ``result0_valid``
+SS view, pin ``tuple0_valid`` renamed                   FAIL, 2 figures missing (one in each run)
+Power sources, one VDD feed point moved 3 um            LEF writer stops, 1 feed point off the straps
+Top database with an M7 strap over the PHY              LEF writer stops, metal over the PHY on VDD
+======================================================  =============================================
 
 The planted view is passed as ``CHECK_VIEW_LIB`` to
 ``make check-top-view-ss``.
