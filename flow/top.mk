@@ -248,6 +248,13 @@ crossing-report-top:
 	@python3 scripts/crossing_report.py --def $(TOP_DIR)/final.def --lef $(VIEW_DIR)/kgen_partition.lef \
 	    --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
+# Slew at the south row's crossing pins at SS, from the final database
+.PHONY: crossing-slew-top
+crossing-slew-top:
+	@$(TOP_ENV) $(PNR_RUN) scripts/crossing_slew.tcl > $(TOP_DIR)/logs/crossing_slew.log 2>&1 \
+	    || { tail -5 $(TOP_DIR)/logs/crossing_slew.log; exit 1; }
+	@sed -n '/^partition/,$$p' $(TOP_DIR)/logs/crossing_slew.log | grep -v '^\['
+
 # Bump feed points of the top's sign-off, from the drop estimate's sources.
 # The speed grades share the strip's bumps, and an outline has its own.
 TOP_POWER_TOML := signoff/$(if $(OUTLINE),$(TOP_LEVEL),kgen_top)_power.toml

@@ -144,6 +144,19 @@ Partition   Row   M6 wire, um  M6 share   M7 wire, um  M7 share   Nets crossing
 ``u_part3`` south 299.8        0.2%       15.3         0.0%       0
 =========== ===== ============ ========== ============ ========== ============
 
+The slew at the south row's crossing pins is given below, at SS from the
+final database and its parasitics (``make crossing-slew-top-2x2``), in ps.
+The partition's views allow 320 ps.
+
+=========== ==================== ====== ========== =========
+Partition   Pins                 Count  Worst      Mean
+=========== ==================== ====== ========== =========
+``u_part0`` ``tuple_*``          321    92.5       71.1
+``u_part0`` ``scan_in*``         8      46.3       38.2
+``u_part3`` ``tuple_*``          321    95.8       70.1
+``u_part3`` ``scan_in*``         8      45.4       39.1
+=========== ==================== ====== ========== =========
+
 5 Flat timing and budgets (run 61)
 ==================================
 
