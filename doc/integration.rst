@@ -823,14 +823,13 @@ Folder                         Contents
 ``build/views``                1.0 GHz grade
 ============================== ==============================================
 
-The level is not yet signed off. Its first sign-off run (run 62, commit
-251e66c) passed 27 checks and failed five. Power, ir and levels read the
-partition's report while the partition's own run had emptied its folder,
-and they passed when run again after that run had passed. The grid fault's
-clean run found no grid database in the fault's copy of the project, which
-leaves out built files over 1 MB, so the faults check failed, and the
-record check failed because ``runs/signoff.csv`` had no row for the level.
-Neither of these two has passed in runs 58 to 62.
+The level is signed off in release 2.1 (commit 67e2f5c): ``make
+signoff-2x2`` gave SIGNOFF PASS with 32 checks, lock, record, equiv, levels
+and six faults among them, and every own check passed (run 66). Its first
+sign-off run in the working build (run 62, commit 251e66c) had failed five
+checks, for a partition run beside it that emptied the partition's report
+folder, a file missing from the grid fault's copy and no row in
+``runs/signoff.csv``, which commit d4555a6 mended (run 63).
 
 The figures of sections 16.2 to 16.4 come from the level's final layout,
 built at commit ee49230 (run 60, ``build/kgen_top_2x2/1_floorplan.def`` and

@@ -11,10 +11,144 @@ signed off. The repository carries no release tags, so the commit named in
 each section is the reference. Run numbers refer to the runs table
 (``runs/runs.rst``).
 
-1 Release 2.0
+1 Release 2.1
 =============
 
 1.1 Signed off
+--------------
+
+Release 2.1 is commit 67e2f5c. It adds the near-square top,
+``kgen_top_2x2``, beside both strips of release 2.0, from one tree: the
+strip top's synthesized netlist and the 1.0 GHz grade's partition, unchanged,
+laid out in two rows of two in 233.118 x 207.360 um for a slot of at most
+250 x 215 um (specification, section 14). Every run below was made at that
+commit from a fresh clone with an empty build folder, which was never
+brought forward (``runs/release_2_1.rst``).
+
+The results are listed below.
+
+========================= ========= =============================================
+Part                      Run       Result
+========================= ========= =============================================
+``make signoff``          64        both levels of the 1.0 GHz strip SIGNOFF
+                                    PASS, every own check passing, 68 min 54 s
+                                    on 8 threads
+``make signoff-1g25``     65        both levels of the 1.25 GHz strip SIGNOFF
+                                    PASS, every own check passing, 71 min 45 s
+                                    on 8 threads, beside run 64
+``make signoff-2x2``      66        ``kgen_top_2x2`` SIGNOFF PASS, every own
+                                    check passing, 58 min 52 s after run 64
+``kgen_top_2x2``          66        SIGNOFF PASS, 32 checks, lock, record,
+                                    equiv, levels and six faults included,
+                                    setup +91.6 ps, hold +5.7 ps at FF
+strip levels              64, 65    SIGNOFF PASS with release 2.0's checks and
+                                    figures: 30, 33, 30 and 32 checks
+release sums              69        24 of 24 files of the 1.0 GHz strip equal
+                                    to release 1.2's, 20 of 20 of the 1.25 GHz
+                                    strip to release 2.0's
+release bars              67        SIGNOFF PASS on all five levels, 30, 33,
+                                    30, 32 and 32 checks
+proofs                    68        every mutant and schedule proof and control
+                                    passing, 44 min 31 s at low priority
+hand-off, exit runs       69        35 files in each variant's folder, manifests
+                                    at 67e2f5c with a clean tree, flat timing
+                                    from each folder passing
+continuous integration    none      11 passed, 0 failed, at 251e66c (11 min
+                                    21 s) and at 67e2f5c (32 min 44 s at the
+                                    lowest priority beside runs 64 and 65)
+========================= ========= =============================================
+
+The own checks of the near-square top in run 66 passed: the four-state
+reset check, scan shift and capture of all 40 chains, the targets (key
+latency 10 cycles, result latency 2, 250 Mkeys/s, SLVT 6.5% of the top's
+cells and 2.2% flat), flat timing in both modes at SS, FF and TT (func
+setup +88.2 ps, hold +5.3 ps at FF and +13.8 ps at TT; shift setup
++571.6 ps), the budget check with the clock spread charged (the tuple
+inputs at 523.7 ps against 600, the tightest figure 8.7 ps at FF), the
+summed drop (VDD 1.66%, VSS 1.61%), the top view's check (within 4.54 ps at
+SS and 4.22 ps at FF), the spare check (1.56% and 2.72%, 27.94 um of 30),
+its outline and pin lists (11 of 11) and its floorplan check (36 of 36 on
+each stage). Power at TT is 128.03 mW, against 128.32 mW for the strip.
+The level's files of run 66 equal those of its working build (runs 60 to
+63) byte for byte, so the figures and pictures of ``runs/near_square_1.rst``
+hold for the release. ``signoff/pending`` was empty at release.
+
+1.2 Changes
+-----------
+
+The changes from release 2.0 are listed below. The 1.0 GHz grade's files
+are release 1.2's and the 1.25 GHz grade's release 2.0's, byte for byte
+(the GDS with their time stamps set to zero), and neither grade's stage
+scripts, settings, constraints, mix or sites changed.
+
+- The level ``kgen_top_2x2`` with its own design file, sign-off
+  configuration and locked limits (the strip top's, with the die area goal
+  at 50,000 um2), settings (``flow/kgen_top/settings_2x2.tcl``), scripts for
+  the stages that its outline changes (floorplan, grid, global placement and
+  spare cells, ``flow/kgen_top/*_2x2.tcl``), spare mix and sites, bump feed
+  points, outline and pin lists and build folders. Any make target with the
+  suffix ``-2x2`` makes it for the level; ``make signoff-2x2`` needs the
+  1.0 GHz partition signed off by ``make signoff`` first, and runs no
+  partition stage.
+- The floorplan: both columns and the spine with 8 um channels, an 8.1 um
+  channel between the rows, a 5.9 um port band, the PHY at the spine's south
+  end, and the 1,779 ports on the north edge in the strip's order, on M5
+  and M7 alternately. The grid keeps its M6 straps clear of every
+  partition's north edge, with an M6 pair above the south row's pins. The
+  south row's 676 crossings are driven by strong buffers whose nets take no
+  repair buffer (integration notes, section 16).
+- Own checks of the level: its floorplan check (``make
+  check-floorplan-top-2x2``, outline, channels, pins, PHY keep-out and no
+  supply strap on a partition pin), its outline and pin lists (``make
+  check-outline-top-2x2``), and reports of the crossings' M6 and M7 use and
+  of their slew.
+- The sums targets build every file that they compare in the default build
+  folder, and ``make check-release-2-0-sums`` holds the 1.25 GHz grade to
+  release 2.0's 20 files (``runs/release_sums_1.rst``).
+- CI adds the level's early check on the synthesized netlist.
+- The README is cut to about 10,700 characters, and the history moves here
+  and to the run records.
+
+1.3 Open at release
+-------------------
+
+The items below are open or weak at release 2.1. None is a sign-off miss.
+The items of release 2.0 (section 2.3) and release 1.2 (section 3.3) still
+hold for the strips, and those on the SRAM and PHY views and the router's
+databases hold for the near-square top as well.
+
+- The four copies' clock pins spread by 17.5 ps early and 20.0 ps late at
+  SS in the near-square top, against about 10 ps in the strip, because the
+  east column's pins come about 17 ps after the west column's. The budget
+  check charges the spread, and every port still meets its budget, the
+  tightest by 8.7 ps (hold of ``u_part1/tuple_data[319]`` at FF).
+- The key-hold fault of the near-square top takes 20 ps, since the strip's
+  10 ps catches nothing on its layout. The value depends on the copies'
+  clock spread at FF (10.8 ps here) and must be checked on each new top
+  layout.
+- The near-square top's floorplan, grid, global placement and spare scripts
+  repeat parts of the strip's, which stay as released because they are
+  inputs of both strips' stage stamps. A release that rebuilds the strips
+  may merge them.
+- CI checks the near-square top only early, on its synthesized netlist. Its
+  placed check needs the partition's final views, which CI does not build.
+
+1.4 How it was built
+--------------------
+
+Release 2.1 was cloned fresh at commit 67e2f5c beside the repository, with
+a new and empty build folder, and one driver script ran every step in
+order. ``make phy-views`` ran first, then ``make signoff`` and ``make
+signoff-1g25`` side by side with the proofs at low priority, then ``make
+signoff-2x2`` beside the release bars of the strips' levels, the remaining
+bars, and the sums checks, hand-offs and exit runs, each make alone. The
+clone was not brought forward. The continuous-integration entry point ran
+in another fresh clone at the same commit with an empty home folder.
+
+2 Release 2.0
+=============
+
+2.1 Signed off
 --------------
 
 Release 2.0 is commit f0eedaa. It adds the 1.25 GHz grade, ``1g25``, beside
@@ -107,7 +241,7 @@ flat design                         80,201         81,110
 flat design without the spares      75,433         76,074
 =================================== ============== ==============
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The commits after release 1.2 add its record, correct documents and add
@@ -161,11 +295,11 @@ parasitics are byte-identical to release 1.2's, and its GDS equal release
   zero time stamps.
 - CI runs the locked bench on the grade's RTL at 0.8 ns.
 
-1.3 Open at release
+2.3 Open at release
 -------------------
 
 The items below are open or weak at release 2.0. None is a sign-off miss.
-The items of release 1.2 (section 2.3) still hold for the 1.0 GHz grade,
+The items of release 1.2 (section 3.3) still hold for the 1.0 GHz grade,
 and those on the SRAM and PHY views, the strip and the router's databases
 hold for the 1.25 GHz grade as well.
 
@@ -216,7 +350,7 @@ hold for the 1.25 GHz grade as well.
   for the block and 24.82 mW for each partition, with 3.75 mW assumed for
   each SRAM and 56.25 mW for the PHY.
 
-1.4 How it was built
+2.4 How it was built
 --------------------
 
 Release 2.0 was cloned fresh at commit f0eedaa beside the repository, with
@@ -228,7 +362,7 @@ the exit runs followed in the same clone, which was not brought forward.
 The continuous-integration entry point ran in another fresh clone at the
 same commit with an empty home folder.
 
-1.5 The 1.25 GHz grade before the release
+2.5 The 1.25 GHz grade before the release
 -----------------------------------------
 
 The grade's layouts were first built in the working build from the inputs
@@ -246,7 +380,7 @@ of commit c0343aa, where the partition's are those of commit 44b7d90
   ``levels``, ``goals`` (312.5 Mkeys/s, key latency 11, result latency 2)
   and five faults at each level.
 - The project's own checks passed on the same layouts (runs 48 and 50), as
-  in section 1.1, with every one of the top view's 7,094 figures within
+  in section 2.1, with every one of the top view's 7,094 figures within
   1.95 ps of flat timing at SS and 1.23 ps at FF, against 10 ps.
 - The slot schedule proofs pass on the RTL of c87be0f, and the bench at
   0.8 ns passes 12 of 12 runs with a key latency of 11 cycles and
@@ -258,10 +392,10 @@ of commit c0343aa, where the partition's are those of commit 44b7d90
   faults could not call grade targets from inside that make, which commit
   45e798f mends.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
-2.1 Signed off
+3.1 Signed off
 --------------
 
 Release 1.2 is commit 09edc8e. It makes a late functional change at the
@@ -309,7 +443,7 @@ spares (``runs/kgen_top_spares.png``), the part around clusters c18 and c19
 (``runs/kgen_top_spares_used.png``) and the partition's 16 clusters
 (``runs/kgen_partition_spares.png``).
 
-2.2 Changes
+3.2 Changes
 -----------
 
 The changes from release 1.1 are listed below.
@@ -353,7 +487,7 @@ The changes from release 1.1 are listed below.
 - The partition's layout, netlist and views are byte-identical to release
   1.1's, and its GDS differs only in its time stamps.
 
-2.3 Open at release
+3.3 Open at release
 -------------------
 
 The items below are open or weak at release 1.2. None is a sign-off miss.
@@ -410,7 +544,7 @@ The items below are open or weak at release 1.2. None is a sign-off miss.
 - The installed OpenROAD can't read the router's final databases (a newer
   schema), so the hand-off carries each level's DEF as well.
 
-2.4 How it was built
+3.4 How it was built
 --------------------
 
 ``make signoff`` was run whole in a fresh clone at commit 09edc8e, beside
@@ -420,10 +554,10 @@ proofs, and the hand-off and exit run followed in the same clone. The
 continuous-integration entry point ran in another fresh clone at the same
 commit with an empty home folder.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Signed off
+4.1 Signed off
 --------------
 
 Release 1.1 is commit 9e06751. It adds spare cells to both levels and
@@ -458,7 +592,7 @@ clock spread charged (tightest figure 6.2 ps at FF), the summed drop of one
 partition GDS at both levels (VDD 1.68%), the top view's check against flat
 timing, and the spare check of both levels.
 
-3.2 Changes
+4.2 Changes
 -----------
 
 The changes from release 1.0.1 are listed below.
@@ -492,7 +626,7 @@ The changes from release 1.0.1 are listed below.
 - The planted slow-key-bus fault slows the whole bus through its repeaters,
   since the first wire alone no longer failed flat timing.
 
-3.3 Open at release
+4.3 Open at release
 -------------------
 
 The items below are open or weak at release 1.1. None is a sign-off miss.
@@ -514,7 +648,7 @@ The items below are open or weak at release 1.1. None is a sign-off miss.
 - The installed OpenROAD can't read the router's final databases, so the
   hand-off carries DEF as well.
 
-3.4 How it was built
+4.4 How it was built
 --------------------
 
 ``make signoff`` was run whole in a fresh clone at commit 9e06751, beside
@@ -524,10 +658,10 @@ mutant proofs, and the hand-off and exit run followed in the same clone.
 The continuous-integration entry point ran in another fresh clone at the
 same commit with an empty home folder.
 
-4 Release 1.0.1
+5 Release 1.0.1
 ===============
 
-4.1 Signed off
+5.1 Signed off
 --------------
 
 Release 1.0.1 is commit cfde9e4. It changes no layout, RTL, constraint,
@@ -561,7 +695,7 @@ clock spread charged (tightest figure 4.7 ps at FF), the summed drop of one
 partition GDS at both levels (VDD 1.66%) and the top view's check against
 flat timing.
 
-4.2 Changes
+5.2 Changes
 -----------
 
 The changes from release 1.0 are listed below.
@@ -584,7 +718,7 @@ The changes from release 1.0 are listed below.
   for each of the two checks above.
 - Release notes, and releases named by commit.
 
-4.3 Open at release
+5.3 Open at release
 -------------------
 
 The items below are open or weak at release 1.0.1. None is a sign-off miss.
@@ -600,7 +734,7 @@ The items below are open or weak at release 1.0.1. None is a sign-off miss.
 - The installed OpenROAD can't read the router's final databases, so the
   hand-off carries DEF as well.
 
-4.4 How it was built
+5.4 How it was built
 --------------------
 
 ``make signoff`` was run whole in a fresh clone at commit cfde9e4, beside
@@ -612,10 +746,10 @@ proofs ran in the same clone with 4 jobs, and the continuous-integration
 entry point in another fresh clone at the same commit with an empty home
 folder.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
-5.1 Signed off
+6.1 Signed off
 --------------
 
 Release 1.0 is commit 7490cf2. Both levels give SIGNOFF PASS on the layouts
@@ -646,7 +780,7 @@ both modes at SS, FF and TT (func setup +83.1 ps, hold +6.9 ps at FF), the
 partition budget check, the summed drop (VDD 1.66%) and the top view's check
 against flat timing.
 
-5.2 Open at release
+6.2 Open at release
 -------------------
 
 The items below were open or weak at release 1.0. None was a sign-off miss.
@@ -668,7 +802,7 @@ The items below were open or weak at release 1.0. None was a sign-off miss.
 - The planted faults and the clock gate's local model stood in ``tests/``
   beside the other folders, not in ``tests/cases``.
 
-5.3 How it was built
+6.3 How it was built
 --------------------
 
 The build record of release 1.0 does not come from one commit. ``make

@@ -91,4 +91,10 @@ No.  Commit      Level                    Stage        WNS ps  TNS ps Hold ps  O
 61   ee49230     flat, near-square        budgets      +88.2   0      +5.3 FF  n/a      n/a   n/a        ``near_square_1.rst``
 62   251e66c     ``kgen_top_2x2``         sign-off     +91.6   0      +5.7 FF  n/a      0     2,762      ``near_square_1.rst``
 63   251e66c     ``kgen_top_2x2``         record       +91.6   0      +5.7 FF  n/a      n/a   2,762      ``near_square_1.rst``
+64   67e2f5c     both                     sign-off     +122.1  0      +3.9 FF  n/a      0     n/a        ``release_2_1.rst``
+65   67e2f5c     both, 1.25 GHz           sign-off     +75.9   0      +6.6 FF  n/a      0     n/a        ``release_2_1.rst``
+66   67e2f5c     ``kgen_top_2x2``         sign-off     +91.6   0      +5.7 FF  n/a      0     2,762      ``release_2_1.rst``
+67   67e2f5c     all five levels          release bars n/a     n/a    n/a      n/a      0     n/a        ``release_2_1.rst``
+68   67e2f5c     ``kgen_partition``, both proofs       n/a     n/a    n/a      n/a      n/a   n/a        ``release_2_1.rst``
+69   67e2f5c     flat, three variants     exit runs    +71.3   0      +5.3 FF  n/a      n/a   n/a        ``release_2_1.rst``
 ===  =========== ======================== ============ ======= ====== ======== ======== ===== ========== ===================================
