@@ -206,4 +206,5 @@ folder and only the tool paths in its environment, at the lowest priority
 beside runs 64 and 65: 11 passed, 0 failed, in 32 min 44 s, the near-square
 top's early check on its synthesized netlist among them. At commit 251e66c,
 with the same steps and the machine otherwise idle, it had passed 11 of 11
-in 11 min 21 s.
+in 11 min 21 s. It ran again in a fresh clone at commit 20a1fce, after this
+record and the documents had landed: 11 passed, 0 failed, in 10 min 23 s.
