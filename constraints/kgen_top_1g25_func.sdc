@@ -125,9 +125,9 @@ set request_capture [get_pins {u_spine.u_twr.u_request_sync.stage[0]*/D}]
 set acknowledge_launch [get_pins {u_spine.u_twr.acknowledge$*/CLK}]
 set acknowledge_capture [get_pins {u_spine.u_twr.u_acknowledge_sync.stage[0]*/D}]
 set staged_launch [get_pins {
-    u_spine.u_apb.staged_table*/CLK
-    u_spine.u_apb.staged_index*/CLK
-    u_spine.u_apb.data_words*/CLK
+    u_spine.u_apb.launch_table*/CLK
+    u_spine.u_apb.launch_index*/CLK
+    u_spine.u_apb.launch_data*/CLK
 }]
 set staged_capture [get_pins {
     u_spine.u_twr.twr_table*/D
@@ -148,9 +148,11 @@ set_max_delay -ignore_clock_latency -from $acknowledge_launch -to $acknowledge_c
 # Hold has no meaning between unrelated clocks.
 set_false_path -hold -from $acknowledge_launch -to $acknowledge_capture
 
-# The staged write data stays stable while the request is high and is taken
-# in clk only after the synchronized request, two or more clk cycles after it
-# settles. One clk period bounds its skew against the request.
+# The launch copy of the staged write loads only as the request rises, and
+# holds still while the request is high and for a pclk cycle after it falls,
+# which outlasts the synchronized request. clk takes it only on the
+# synchronized request, two or more clk cycles after it settles. One clk
+# period bounds its skew against the request.
 set_max_delay -ignore_clock_latency -from $staged_launch -to $staged_capture 800
 # Hold has no meaning between unrelated clocks.
 set_false_path -hold -from $staged_launch -to $staged_capture

@@ -5,6 +5,7 @@
 module kgen_apb_regs (
     input  logic                pclk,
     input  logic                reset_n,
+    input  logic                scan_en,
 
     // APB
     input  logic                apb_psel,
@@ -18,9 +19,9 @@ module kgen_apb_regs (
 
     // Table-write handshake
     output logic                request,
-    output logic [2:0]          staged_table,
-    output logic [7:0]          staged_index,
-    output logic [127:0]        staged_data,
+    output logic [2:0]          launch_table,
+    output logic [7:0]          launch_index,
+    output logic [127:0]        launch_data,
     input  logic                acknowledge_synced,
 
     // PHY register port, drivers and capture
@@ -54,6 +55,8 @@ module kgen_apb_regs (
     port_phase_t      phase_next;
     logic             pready;
     logic             pslverr;
+    logic [2:0]       staged_table;
+    logic [7:0]       staged_index;
     logic [3:0][31:0] data_words;
     logic             busy;
     logic             refused;
@@ -80,6 +83,8 @@ module kgen_apb_regs (
     logic             command_write;
     logic             refused_write;
     logic             launch_waiting;
+    logic             launch_load;
+    logic             launch_clk;
 
     // ------------------------------------------------------------------------
     // Decode
@@ -204,8 +209,6 @@ module kgen_apb_regs (
         end
     end
 
-    assign staged_data = data_words;
-
     // ------------------------------------------------------------------------
     // Refused write
     // ------------------------------------------------------------------------
@@ -254,6 +257,30 @@ module kgen_apb_regs (
             if (released & ~acknowledge_synced)
                 completed_count <= completed_count + 16'h1;
         end
+    end
+
+    // ------------------------------------------------------------------------
+    // Launch copy
+    // ------------------------------------------------------------------------
+
+    // The clk domain takes the write from this copy, which the APB reset
+    // leaves as it is. The copy loads only at the edge at which the request
+    // rises, so it holds still while the request is high and for at least a
+    // pclk cycle after the request falls, and whenever the synchronized
+    // request can be high.
+    assign launch_load = reset_n & launch_waiting & ~acknowledge_synced & ~request;
+
+    kgen_clock_gate u_launch_gate (
+        .clk       (pclk),
+        .enable    (launch_load),
+        .scan_en   (scan_en),
+        .gated_clk (launch_clk)
+    );
+
+    always_ff @(posedge launch_clk) begin
+        launch_table <= command_write ? apb_pwdata[2:0] : staged_table;
+        launch_index <= command_write ? apb_pwdata[15:8] : staged_index;
+        launch_data  <= data_words;
     end
 
 endmodule

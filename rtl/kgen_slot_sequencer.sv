@@ -55,6 +55,10 @@ module kgen_slot_sequencer (
     // slot edge, which puts the first slot after reset where the 1.0 GHz
     // grade has it. The raw rst_n also closes the next slot, as there. A
     // write slot writes its table at its second edge.
+    //
+    // A write taken before the reset is still carried out in it, a cycle
+    // after the reads of the last slot have stopped, because the other
+    // partitions may already have written it.
     always_ff @(posedge clk) begin
         if (partition_reset) begin
             grid          <= 2'd0;
@@ -62,8 +66,8 @@ module kgen_slot_sequencer (
             tuple_ready   <= 1'b0;
             write_waiting <= 1'b0;
             key_phase     <= '0;
-            write_delay   <= 1'b0;
-            write_phase   <= 1'b0;
+            write_delay   <= write_waiting;
+            write_phase   <= write_delay;
             twr_done      <= 1'b0;
         end else begin
             grid          <= grid + 2'd1;
@@ -111,14 +115,16 @@ module kgen_slot_sequencer (
     assign slot_free   = rst_n & ~slot_recent;
 
     // Slot state. tuple_accept enters the next-slot terms last, which keeps
-    // the tuple_valid input path short.
+    // the tuple_valid input path short. A write taken before the reset is
+    // still carried out in it, once the reads have stopped, because the
+    // other partitions may already have written it.
     always_ff @(posedge clk) begin
         if (partition_reset) begin
             slot_open     <= 1'b0;
             tuple_ready   <= 1'b0;
             write_waiting <= 1'b0;
             key_phase     <= '0;
-            write_phase   <= 1'b0;
+            write_phase   <= write_waiting;
             twr_done      <= 1'b0;
         end else begin
             slot_open     <= slot_free & ~(write_request & slot_open) & ~tuple_accept;

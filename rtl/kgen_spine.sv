@@ -78,9 +78,9 @@ module kgen_spine (
     logic [1:0]          capture_source;
     logic [79:0]         capture_data;
     logic                request;
-    logic [2:0]          staged_table;
-    logic [7:0]          staged_index;
-    logic [127:0]        staged_data;
+    logic [2:0]          launch_table;
+    logic [7:0]          launch_index;
+    logic [127:0]        launch_data;
     logic                acknowledge_synced;
     logic                reg_sel;
     logic                reg_enable;
@@ -208,6 +208,7 @@ module kgen_spine (
     kgen_apb_regs u_apb (
         .pclk               (pclk),
         .reset_n            (apb_reset_n),
+        .scan_en            (scan_en),
         .apb_psel           (apb_psel),
         .apb_penable        (apb_penable),
         .apb_pwrite         (apb_pwrite),
@@ -217,9 +218,9 @@ module kgen_spine (
         .apb_pready         (apb_pready),
         .apb_pslverr        (apb_pslverr),
         .request            (request),
-        .staged_table       (staged_table),
-        .staged_index       (staged_index),
-        .staged_data        (staged_data),
+        .launch_table       (launch_table),
+        .launch_index       (launch_index),
+        .launch_data        (launch_data),
         .acknowledge_synced (acknowledge_synced),
         .reg_sel            (reg_sel),
         .reg_enable         (reg_enable),
@@ -237,9 +238,9 @@ module kgen_spine (
         .pclk               (pclk),
         .scan_en            (scan_en),
         .request            (request),
-        .staged_table       (staged_table),
-        .staged_index       (staged_index),
-        .staged_data        (staged_data),
+        .launch_table       (launch_table),
+        .launch_index       (launch_index),
+        .launch_data        (launch_data),
         .acknowledge_synced (acknowledge_synced),
         .twr_valid          (twr_valid),
         .twr_table          (twr_table),

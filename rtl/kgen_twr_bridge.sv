@@ -10,9 +10,9 @@ module kgen_twr_bridge (
 
     // Handshake with the APB registers
     input  logic         request,
-    input  logic [2:0]   staged_table,
-    input  logic [7:0]   staged_index,
-    input  logic [127:0] staged_data,
+    input  logic [2:0]   launch_table,
+    input  logic [7:0]   launch_index,
+    input  logic [127:0] launch_data,
     output logic         acknowledge_synced,
 
     // Broadcast to the partitions
@@ -68,8 +68,10 @@ module kgen_twr_bridge (
         end
     end
 
-    // The staged registers hold still while the request is high, so they
-    // are taken here on the synchronized request without a synchronizer.
+    // The launch copy holds still while the request is high and for a pclk
+    // cycle after it falls, longer than the synchronized request lags it, so
+    // the copy is taken here on the synchronized request without a
+    // synchronizer.
     kgen_clock_gate u_capture_gate (
         .clk       (clk),
         .enable    (launch),
@@ -78,9 +80,9 @@ module kgen_twr_bridge (
     );
 
     always_ff @(posedge capture_clk) begin
-        twr_table <= staged_table;
-        twr_index <= staged_index;
-        twr_data  <= staged_data;
+        twr_table <= launch_table;
+        twr_index <= launch_index;
+        twr_data  <= launch_data;
     end
 
 endmodule
