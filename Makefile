@@ -3,14 +3,13 @@
 # ============================================================================
 
 .DELETE_ON_ERROR:
-.PHONY: all synth equiv flow flow-partition flow-top views signoff signoff-partition signoff-top own-checks ci clean \
-        check-release-1-2-sums
+.PHONY: all synth equiv flow flow-partition flow-top views signoff signoff-partition signoff-top own-checks ci clean
 
 all: synth
 
 # Speed grades, then the tool layer and flow stages
 include flow/grades.mk tools/synth.mk
--include tools/pnr.mk tools/sim.mk tools/scan.mk flow/flow.mk flow/top.mk macros/lookaside_phy/views.mk flow/levels.mk flow/eco.mk flow/spares/plan.mk flow/spares/spares.mk flow/handoff.mk formal/formal.mk flow/releases.mk
+-include tools/pnr.mk tools/sim.mk tools/scan.mk flow/flow.mk flow/top.mk macros/lookaside_phy/views.mk flow/levels.mk flow/eco.mk flow/spares/plan.mk flow/spares/spares.mk flow/handoff.mk formal/formal.mk
 
 # ----------------------------------------------------------------------------
 # Both levels
@@ -19,11 +18,9 @@ include flow/grades.mk tools/synth.mk
 synth: synth-partition synth-top
 equiv: equiv-partition equiv-top
 
-# Each level to its final layout; the partition's views feed the top. The
-# 1.0 GHz top is release 1.1's layout with a metal-only change, the other
-# variants' come from their own stages.
+# Each level to its final layout; the partition's views feed the top.
 flow-partition: final-partition views-partition
-flow-top: final-top $(if $(GRADE),,spare-eco-top)
+flow-top: final-top
 flow: flow-partition flow-top
 
 views: views-partition
@@ -54,11 +51,11 @@ endif
 # The project's own checks of what the sign-off command does not judge:
 # reset states, scan, flat timing and the partition budgets against it, the
 # summed drop, the top's timing view against flat timing, and the spares.
-# Another variant's top is also held to its outline and pin lists: release
-# 1.2's for a speed grade, its own for an outline, whose grid and placement
-# are also held to its floorplan targets.
+# Each top is also held to its outline and pin lists: release 1.2's for a
+# strip, its own for an outline variant, whose grid and placement are also
+# held to its floorplan targets.
 own-checks: | signoff-top
-	$(MAKE) -k xcheck scan-checks flat-timing budget-check ir-levels check-top-view check-spares$(if $(GRADE), check-outline-top)$(if $(OUTLINE), check-floorplan-top)
+	$(MAKE) -k xcheck scan-checks flat-timing budget-check ir-levels check-top-view check-spares check-outline-top$(if $(OUTLINE), check-floorplan-top)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

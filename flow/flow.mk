@@ -37,7 +37,7 @@ endef
 define layout_stage
 .PRECIOUS: build/%/stamps/$(1).sha256 build/%/$(1).odb build/%/$(1).def build/%/$(1).v
 
-build/%/stamps/$(1).sha256: flow/$(2).tcl $(FLOW_COMMON) $(3) FORCE
+build/%/stamps/$(1).sha256: flow/$(2).tcl $(FLOW_COMMON) $(3) $(4) FORCE
 	$$(layout_stamp)
 $(foreach grade,$(filter-out $(OUTLINES),$(GRADES)),
 .PRECIOUS: build/%_$(grade)/stamps/$(1).sha256
@@ -142,8 +142,8 @@ check-floorplan-partition: build/$(PARTITION_LEVEL)/3_scan_swap.odb build/$(PART
 	    status=$$?; grep -E '^(PASS|FAIL) |passed, ' build/$(PARTITION_LEVEL)/logs/check_$${check%:*}.log; \
 	    [ $$status -eq 0 ] || exit 1; \
 	done
-	$(if $(SPEED_GRADE),@echo "6_detail_place against release 1.2"; \
-	    $(call outline_check,build/$(PARTITION_LEVEL)/6_detail_place.def,kgen_partition))
+	@echo "6_detail_place against release 1.2"
+	@$(call outline_check,build/$(PARTITION_LEVEL)/6_detail_place.def,kgen_partition)
 
 # ----------------------------------------------------------------------------
 # Outline and pins of release 1.2

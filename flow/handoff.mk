@@ -136,10 +136,8 @@ HANDOFF_COMMITTED := \
     $(foreach file,$(wildcard $(PHY_DIR)/*),lookaside_phy/$(notdir $(file))=$(file))
 HANDOFF_FILES   := $(HANDOFF_BUILT) $(HANDOFF_COMMITTED)
 HANDOFF_SOURCES := $(foreach entry,$(HANDOFF_FILES),$(lastword $(subst =, ,$(entry))))
-HANDOFF_BASE     = $(if $(GRADE),,build/synth/kgen_top_base/inputs.sha256 $(BASE_RTL_DIR)/sources.sha256)
 HANDOFF_STAMPS   = $(wildcard build/synth/$(TOP_SYNTH_LEVEL)/inputs.sha256 build/synth/$(PARTITION_LEVEL)/inputs.sha256 \
-                              $(HANDOFF_BASE) \
-                              $(TOP_BUILD)/stamps/*.sha256 $(if $(GRADE),,$(TOP_BASE_DIR)/stamps/*.sha256) \
+                              $(TOP_BUILD)/stamps/*.sha256 \
                               $(PARTITION_BUILD)/stamps/*.sha256 \
                               $(VIEW_DIR)/stamps/*.sha256 $(TOP_VIEW_DIR)/stamps/*.sha256 \
                               $(SPARE_MAP_DIR)/stamps/*.sha256)

@@ -101,6 +101,11 @@ set pin_groups {
 }
 set pin_min_distance   2
 
+# The floorplan then puts every pin where release 1.2 has it, so that every
+# variant drops into the same top. The pin placer alone would move them
+# with the netlist.
+set pin_list           [file join [file dirname [info script]] pins kgen_partition.tcl]
+
 # Chain i takes the i-th pair of slots from the west in this span.
 set scan_pins          {scan_in scan_out}
 set scan_pin_edge      north

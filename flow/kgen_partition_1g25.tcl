@@ -8,15 +8,6 @@
 source [file join [file dirname [info script]] kgen_partition.tcl]
 
 # ----------------------------------------------------------------------------
-# Pins
-# ----------------------------------------------------------------------------
-
-# The floorplan puts every pin where release 1.2 has it, so that the grade
-# drops into the same top. The pin placer alone would move them with the
-# netlist.
-set pin_list           [file join [file dirname [info script]] pins kgen_partition.tcl]
-
-# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

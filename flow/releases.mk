@@ -2,6 +2,10 @@
 # releases.mk: built files of each release against its sums
 # ============================================================================
 
+# Kept for the record and not included by the Makefile: since the
+# table-write reset change no grade builds to release 1.2's or 2.0's bytes.
+# These checks run at commit ac84391, with flow/release_1_2.mk included there.
+
 .PHONY: check-release-1-2-sums check-release-2-0-sums
 
 # Each grade must build to its release's bytes: netlists, layouts, views and

@@ -8,12 +8,8 @@ endif
 
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-# At the 1.0 GHz grade the stages below build release 1.1's layout, the
-# base of the metal-only change that flow/eco.mk makes into the top's final
-# layout in TOP_DIR. Another variant's stages build its final layout.
-TOP_BASE_DIR := $(if $(GRADE),build/$(TOP_LEVEL),build/kgen_top_base)
 TOP_DIR      := build/$(TOP_LEVEL)
-TOP_NETLIST  := $(if $(GRADE),build/synth/$(TOP_SYNTH_LEVEL),build/synth/kgen_top_base)/netlist.v
+TOP_NETLIST  := build/synth/$(TOP_SYNTH_LEVEL)/netlist.v
 TOP_FUNC_SDC := constraints/$(TOP_SYNTH_LEVEL)_func.sdc
 TOP_FLOW     := flow/kgen_top
 VIEW_DIR     := build/views$(SPEED_SUFFIX)
@@ -21,11 +17,11 @@ TOP_PICTURES := build/pics$(GRADE_SUFFIX)
 KLAYOUT      ?= klayout
 GDS_RUN       = $(KLAYOUT) -zz
 
-.PHONY: FORCE floorplan-top place-top clock-tree-top route-top base-top final-top pictures-top ir-top views-partition \
+.PHONY: FORCE floorplan-top place-top clock-tree-top route-top final-top pictures-top ir-top views-partition \
         flat-timing ir-levels
 FORCE:
 
-.PRECIOUS: $(TOP_BASE_DIR)/%.odb $(TOP_BASE_DIR)/%.def $(TOP_BASE_DIR)/stamps/%.sha256 $(VIEW_DIR)/stamps/%.sha256
+.PRECIOUS: $(TOP_DIR)/%.odb $(TOP_DIR)/%.def $(TOP_DIR)/stamps/%.sha256 $(VIEW_DIR)/stamps/%.sha256
 
 # A stamp holds the sums of a step's inputs and is rewritten only when one
 # of them differs, so that a step reruns on content, not on dates.
@@ -78,7 +74,7 @@ views-partition: $(PARTITION_VIEWS)
 # changes, such as floorplan_2x2.tcl.
 TOP_SETTINGS := $(TOP_FLOW)/settings.tcl$(if $(GRADE), $(TOP_FLOW)/settings_$(GRADE).tcl)
 top_script    = $(firstword $(if $(OUTLINE),$(wildcard $(TOP_FLOW)/$(1)_$(OUTLINE).tcl)) $(TOP_FLOW)/$(1).tcl)
-TOP_ENV      := PLATFORM_DIR=$(PLATFORM_DIR) TOP_BUILD_DIR=$(TOP_BASE_DIR)$(if $(GRADE), TOP_GRADE=$(GRADE))
+TOP_ENV      := PLATFORM_DIR=$(PLATFORM_DIR) TOP_BUILD_DIR=$(TOP_DIR)$(if $(GRADE), TOP_GRADE=$(GRADE))
 
 TOP_COMMON := $(TOP_SETTINGS) $(TOP_FLOW)/session.tcl \
               $(VIEW_DIR)/kgen_partition.lef $(VIEW_DIR)/kgen_partition_ss.lib \
@@ -86,45 +82,44 @@ TOP_COMMON := $(TOP_SETTINGS) $(TOP_FLOW)/session.tcl \
 
 # $(1) stage, $(2) script, $(3) inputs beside the scripts, views and PHY
 define top_stage
-$(TOP_BASE_DIR)/stamps/$(1).sha256: $(call top_script,$(2)) $(TOP_COMMON) $(3) FORCE
+$(TOP_DIR)/stamps/$(1).sha256: $(call top_script,$(2)) $(TOP_COMMON) $(3) FORCE
 	$$(write_stamp)
 
-$(TOP_BASE_DIR)/$(1).odb $(TOP_BASE_DIR)/$(1).def &: $(TOP_BASE_DIR)/stamps/$(1).sha256
+$(TOP_DIR)/$(1).odb $(TOP_DIR)/$(1).def &: $(TOP_DIR)/stamps/$(1).sha256
 	@echo "$(1) of kgen_top"
-	@mkdir -p $(TOP_BASE_DIR)/logs
+	@mkdir -p $(TOP_DIR)/logs
 	@$(TOP_ENV) $(PNR_RUN) $(call top_script,$(2)) \
-	    > $(TOP_BASE_DIR)/logs/$(1).log 2>&1 || { tail -20 $(TOP_BASE_DIR)/logs/$(1).log; exit 1; }
-	@grep -E "^(Outline|Macro|Channels|Straps|Scan flops|Chain|Spare|Setup at|Hold at|Clock|    u_|    port|Design area)" $(TOP_BASE_DIR)/logs/$(1).log || true
+	    > $(TOP_DIR)/logs/$(1).log 2>&1 || { tail -20 $(TOP_DIR)/logs/$(1).log; exit 1; }
+	@grep -E "^(Outline|Macro|Channels|Straps|Scan flops|Chain|Spare|Setup at|Hold at|Clock|    u_|    port|Design area)" $(TOP_DIR)/logs/$(1).log || true
 endef
 
-$(eval $(call top_stage,1_floorplan,floorplan,$(TOP_NETLIST) $(TOP_FUNC_SDC)$(if $(GRADE), flow/pins/kgen_top.tcl)))
-$(eval $(call top_stage,2_grid,power_grid,$(TOP_BASE_DIR)/1_floorplan.odb))
-$(eval $(call top_stage,3_scan_swap,scan_swap,$(TOP_BASE_DIR)/2_grid.odb))
-$(eval $(call top_stage,4_global_place,global_place,$(TOP_FUNC_SDC) $(TOP_BASE_DIR)/3_scan_swap.odb))
-$(eval $(call top_stage,5_scan_stitch,scan_stitch,$(TOP_FUNC_SDC) $(TOP_BASE_DIR)/4_global_place.odb))
-$(eval $(call top_stage,5_spare_cells,spare_cells,flow/spares/insert.tcl flow/spares/mix.tcl $(wildcard flow/spares/mix_$(TOP_LEVEL).tcl) flow/spares/sites_$(TOP_LEVEL).tcl $(TOP_BASE_DIR)/5_scan_stitch.odb))
-$(eval $(call top_stage,6_detail_place,detail_place,$(TOP_FUNC_SDC) $(TOP_BASE_DIR)/5_spare_cells.odb))
+$(eval $(call top_stage,1_floorplan,floorplan,$(TOP_NETLIST) $(TOP_FUNC_SDC) flow/pins/kgen_top.tcl))
+$(eval $(call top_stage,2_grid,power_grid,$(TOP_DIR)/1_floorplan.odb))
+$(eval $(call top_stage,3_scan_swap,scan_swap,$(TOP_DIR)/2_grid.odb))
+$(eval $(call top_stage,4_global_place,global_place,$(TOP_FUNC_SDC) $(TOP_DIR)/3_scan_swap.odb))
+$(eval $(call top_stage,5_scan_stitch,scan_stitch,$(TOP_FUNC_SDC) $(TOP_DIR)/4_global_place.odb))
+$(eval $(call top_stage,5_spare_cells,spare_cells,flow/spares/insert.tcl flow/spares/mix.tcl $(wildcard flow/spares/mix_$(TOP_LEVEL).tcl) flow/spares/sites_$(TOP_LEVEL).tcl $(TOP_DIR)/5_scan_stitch.odb))
+$(eval $(call top_stage,6_detail_place,detail_place,$(TOP_FUNC_SDC) $(TOP_DIR)/5_spare_cells.odb))
 
 # From the clock tree on, each session holds the SS and FF corners.
 TOP_FAST := $(VIEW_DIR)/kgen_partition_ff.lib macros/lookaside_phy/lookaside_phy_ff.lib
 
-$(eval $(call top_stage,7_clock_tree,clock_tree,$(TOP_FAST) $(TOP_FUNC_SDC) $(TOP_BASE_DIR)/6_detail_place.odb))
-$(eval $(call top_stage,8_global_route,global_route,$(TOP_FAST) $(TOP_FUNC_SDC) $(TOP_BASE_DIR)/7_clock_tree.odb))
-$(eval $(call top_stage,9_detail_route,detail_route,$(TOP_FAST) $(TOP_FUNC_SDC) $(TOP_BASE_DIR)/8_global_route.odb))
+$(eval $(call top_stage,7_clock_tree,clock_tree,$(TOP_FAST) $(TOP_FUNC_SDC) $(TOP_DIR)/6_detail_place.odb))
+$(eval $(call top_stage,8_global_route,global_route,$(TOP_FAST) $(TOP_FUNC_SDC) $(TOP_DIR)/7_clock_tree.odb))
+$(eval $(call top_stage,9_detail_route,detail_route,$(TOP_FAST) $(TOP_FUNC_SDC) $(TOP_DIR)/8_global_route.odb))
 
-# Fill, then the database, DEF, netlist and parasitics of the base, or of
-# another grade's final layout
-$(TOP_BASE_DIR)/stamps/final.sha256: $(TOP_FLOW)/final.tcl $(TOP_COMMON) $(TOP_FAST) $(TOP_FUNC_SDC) \
-                                     $(TOP_BASE_DIR)/10_eco.odb FORCE
+# Fill, then the final database, DEF, netlist and parasitics
+$(TOP_DIR)/stamps/final.sha256: $(TOP_FLOW)/final.tcl $(TOP_COMMON) $(TOP_FAST) $(TOP_FUNC_SDC) \
+                                     $(TOP_DIR)/10_eco.odb FORCE
 	$(write_stamp)
 
-$(TOP_BASE_DIR)/final.odb $(TOP_BASE_DIR)/final.def $(TOP_BASE_DIR)/final.v $(TOP_BASE_DIR)/final.spef &: \
-        $(TOP_BASE_DIR)/stamps/final.sha256
-	@echo "final of kgen_top$(if $(GRADE),,$(comma) base)"
-	@mkdir -p $(TOP_BASE_DIR)/logs
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: \
+        $(TOP_DIR)/stamps/final.sha256
+	@echo "final of $(TOP_LEVEL)"
+	@mkdir -p $(TOP_DIR)/logs
 	@$(TOP_ENV) $(PNR_RUN) $(TOP_FLOW)/final.tcl \
-	    > $(TOP_BASE_DIR)/logs/final.log 2>&1 || { tail -20 $(TOP_BASE_DIR)/logs/final.log; exit 1; }
-	@grep -E "^(Setup at|Hold at|Design area)" $(TOP_BASE_DIR)/logs/final.log || true
+	    > $(TOP_DIR)/logs/final.log 2>&1 || { tail -20 $(TOP_DIR)/logs/final.log; exit 1; }
+	@grep -E "^(Setup at|Hold at|Design area)" $(TOP_DIR)/logs/final.log || true
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -152,10 +147,10 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/stamps/gds.sha256
 
 # The drop estimate reads the placed top with its bumps; it is a report, so
 # no stage waits for it.
-$(TOP_BASE_DIR)/reports/6_detail_place.ir.rpt: $(TOP_BASE_DIR)/6_detail_place.odb $(TOP_FLOW)/ir_estimate.tcl \
+$(TOP_DIR)/reports/6_detail_place.ir.rpt: $(TOP_DIR)/6_detail_place.odb $(TOP_FLOW)/ir_estimate.tcl \
                                               $(TOP_SETTINGS)
 	@$(TOP_ENV) $(PNR_RUN) $(TOP_FLOW)/ir_estimate.tcl \
-	    > $(TOP_BASE_DIR)/logs/ir_estimate.log 2>&1 || { tail -20 $(TOP_BASE_DIR)/logs/ir_estimate.log; exit 1; }
+	    > $(TOP_DIR)/logs/ir_estimate.log 2>&1 || { tail -20 $(TOP_DIR)/logs/ir_estimate.log; exit 1; }
 	@cat $@
 
 # ----------------------------------------------------------------------------
@@ -171,8 +166,8 @@ $(TOP_PICTURES)/kgen_top_$(1).png: $(2).def $(TOP_FLOW)/picture.tcl
 	    || { tail -20 $(TOP_DIR)/logs/$$(@F).log; exit 1; }
 endef
 
-$(eval $(call top_picture,floorplan,$(TOP_BASE_DIR)/2_grid))
-$(eval $(call top_picture,placed,$(TOP_BASE_DIR)/6_detail_place))
+$(eval $(call top_picture,floorplan,$(TOP_DIR)/2_grid))
+$(eval $(call top_picture,placed,$(TOP_DIR)/6_detail_place))
 $(eval $(call top_picture,routed,$(TOP_DIR)/final))
 $(eval $(call top_picture,routed_small,$(TOP_DIR)/final))
 $(eval $(call top_picture,band,$(TOP_DIR)/final))
@@ -181,19 +176,18 @@ $(eval $(call top_picture,band,$(TOP_DIR)/final))
 # Targets
 # ----------------------------------------------------------------------------
 
-floorplan-top: $(TOP_BASE_DIR)/2_grid.odb
-place-top: $(TOP_BASE_DIR)/6_detail_place.odb
-clock-tree-top: $(TOP_BASE_DIR)/7_clock_tree.odb
-route-top: $(TOP_BASE_DIR)/9_detail_route.odb
-base-top: $(TOP_BASE_DIR)/final.def
+floorplan-top: $(TOP_DIR)/2_grid.odb
+place-top: $(TOP_DIR)/6_detail_place.odb
+clock-tree-top: $(TOP_DIR)/7_clock_tree.odb
+route-top: $(TOP_DIR)/9_detail_route.odb
 final-top: $(TOP_DIR)/final.gds
 pictures-top: $(TOP_PICTURES)/kgen_top_floorplan.png $(TOP_PICTURES)/kgen_top_placed.png \
               $(TOP_PICTURES)/kgen_top_routed.png $(TOP_PICTURES)/kgen_top_routed_small.png \
               $(TOP_PICTURES)/kgen_top_band.png
-ir-top: $(TOP_BASE_DIR)/reports/6_detail_place.ir.rpt
+ir-top: $(TOP_DIR)/reports/6_detail_place.ir.rpt
 
-# Outline, macro places and pins against release 1.2, as the partition's,
-# or an outline variant's against its own lists
+# Outline, macro places and pins of a strip against release 1.2, as the
+# partition's, or an outline variant's against its own lists
 OUTLINE_TOP_DEF ?= $(TOP_DIR)/final.def
 
 .PHONY: check-outline-top
@@ -207,11 +201,11 @@ check-outline-top:
 .PHONY: check-floorplan-top
 ifneq ($(OUTLINE),)
 check-floorplan-top:
-	@mkdir -p $(TOP_BASE_DIR)/logs; status=0; \
+	@mkdir -p $(TOP_DIR)/logs; status=0; \
 	for stage in 2_grid 6_detail_place; do \
 	    echo "$$stage of $(TOP_LEVEL)"; \
-	    log=$(TOP_BASE_DIR)/logs/check_floorplan_$$stage.log; \
-	    CHECK_LAYOUT=$(TOP_BASE_DIR)/$$stage.odb CHECK_SETTINGS=$(TOP_FLOW)/settings.tcl $(TOP_ENV) \
+	    log=$(TOP_DIR)/logs/check_floorplan_$$stage.log; \
+	    CHECK_LAYOUT=$(TOP_DIR)/$$stage.odb CHECK_SETTINGS=$(TOP_FLOW)/settings.tcl $(TOP_ENV) \
 	    $(PNR_RUN) scripts/check_floorplan_top.tcl > $$log 2>&1 || status=1; \
 	    grep -E '^(PASS|FAIL) |passed, ' $$log; \
 	    grep -qE '^[0-9]+ passed, 0 failed$$' $$log || status=1; \
@@ -260,5 +254,5 @@ crossing-slew-top:
 TOP_POWER_TOML := signoff/$(if $(OUTLINE),$(TOP_LEVEL),kgen_top)_power.toml
 
 .PHONY: power-sources-top
-power-sources-top: $(TOP_BASE_DIR)/reports/6_detail_place.ir.rpt
-	@python3 scripts/write_power_sources.py $(TOP_BASE_DIR)/reports $(TOP_POWER_TOML)
+power-sources-top: $(TOP_DIR)/reports/6_detail_place.ir.rpt
+	@python3 scripts/write_power_sources.py $(TOP_DIR)/reports $(TOP_POWER_TOML)

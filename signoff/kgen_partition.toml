@@ -99,7 +99,9 @@ input_ns = [0.0, 5.0]
 # Faults planted in the project's own checks
 # -----------------------------------------------------------------------------
 
-# Scan pins on the wrong edge, rebuilt through detailed placement
+# The partition places every pin from release 1.2's list, so a scan pin on
+# the wrong edge is an entry of that list moved there, rebuilt through
+# detailed placement.
 [[fault]]
 patch   = "tests/cases/faults/scan_pins_west.patch"
 command = "make check-floorplan-partition"

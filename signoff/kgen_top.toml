@@ -23,20 +23,10 @@ name = "fakeram_256x128"
 # Implementation
 # -----------------------------------------------------------------------------
 
-# The layout is release 1.1's with the metal-only change of release 1.2;
-# the netlist that it is compared with is the changed RTL, synthesized.
 [files]
 synth = "build/synth/kgen_top/netlist.v"
 def   = "build/kgen_top/final.def"
 gds   = "build/kgen_top/final.gds"
-
-# Release 1.1's routed top, rebuilt from release 1.1's design and checked
-# against its hand-off sum before the change is made
-[frozen]
-start  = "build/kgen_top_base/final.def"
-keep   = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_c19_flop_1"]
-reason = "release 1.2 changes the top in metal and vias alone, from its spares; the spare flop that takes the refused bit moves from a clk leaf to a pclk leaf"
 
 [[mode]]
 name = "func"
@@ -83,8 +73,8 @@ reason = "table-write handshake request and acknowledge"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_spine.u_apb.staged_table", "u_spine.u_apb.staged_index", "u_spine.u_apb.data_words"]
-reason = "staged table write, stable while the synchronized request is high"
+from   = ["u_spine.u_apb.launch_table", "u_spine.u_apb.launch_index", "u_spine.u_apb.launch_data"]
+reason = "launch copy of the staged table write, loaded only as the request rises and stable while the request is high and for a pclk cycle after it falls, longer than the synchronized request that qualifies it lags"
 
 # -----------------------------------------------------------------------------
 # Scan port budgets in functional mode
@@ -178,12 +168,3 @@ command = "make budget-check"
 says    = "within on its own clock"
 needs   = ["build/kgen_top/final.v", "build/kgen_partition/final.v",
            "build/kgen_top/final.spef", "build/kgen_partition/10_eco.slow.spef"]
-
-# A spare that the metal-only change uses, with one input left on its tie
-# net, against the list of used spares
-[[fault]]
-name    = "used_spare_on_tie"
-build   = "python3 tests/cases/faults/used_spare_on_tie.py"
-command = "make check-spares-top"
-says    = "spare_c19_nand2_1/A on the tie net"
-needs   = ["build/kgen_top/final.def", "build/kgen_top/final.v"]

@@ -75,8 +75,8 @@ reason = "table-write handshake request and acknowledge"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_spine.u_apb.staged_table", "u_spine.u_apb.staged_index", "u_spine.u_apb.data_words"]
-reason = "staged table write, stable while the synchronized request is high"
+from   = ["u_spine.u_apb.launch_table", "u_spine.u_apb.launch_index", "u_spine.u_apb.launch_data"]
+reason = "launch copy of the staged table write, loaded only as the request rises and stable while the request is high and for a pclk cycle after it falls, longer than the synchronized request that qualifies it lags"
 
 # -----------------------------------------------------------------------------
 # Scan port budgets in functional mode
@@ -173,8 +173,3 @@ command = "make budget-check-1g25"
 says    = "within on its own clock"
 needs   = ["build/kgen_top_1g25/final.v", "build/kgen_partition_1g25/final.v",
            "build/kgen_top_1g25/final.spef", "build/kgen_partition_1g25/10_eco.slow.spef"]
-
-# The 1.0 GHz grade's used_spare_on_tie fault is not carried over. It puts
-# back on its tie a spare input that release 1.2's metal-only change took,
-# and the grade's top has no such change and no list of used spares, so
-# every spare input of the grade is on its tie already.

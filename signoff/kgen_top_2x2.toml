@@ -76,8 +76,8 @@ reason = "table-write handshake request and acknowledge"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_spine.u_apb.staged_table", "u_spine.u_apb.staged_index", "u_spine.u_apb.data_words"]
-reason = "staged table write, stable while the synchronized request is high"
+from   = ["u_spine.u_apb.launch_table", "u_spine.u_apb.launch_index", "u_spine.u_apb.launch_data"]
+reason = "launch copy of the staged table write, loaded only as the request rises and stable while the request is high and for a pclk cycle after it falls, longer than the synchronized request that qualifies it lags"
 
 # -----------------------------------------------------------------------------
 # Scan port budgets in functional mode
@@ -176,11 +176,6 @@ command = "make budget-check-2x2"
 says    = "within on its own clock"
 needs   = ["build/kgen_top_2x2/final.v", "build/kgen_partition/final.v",
            "build/kgen_top_2x2/final.spef", "build/kgen_partition/10_eco.slow.spef"]
-
-# The strip's used_spare_on_tie fault is not carried over. It puts back on
-# its tie a spare input that release 1.2's metal-only change took, and this
-# level has no such change and no list of used spares, so every spare input
-# of its top is on its tie already.
 
 # The strip's grid rule, M6 straps stopped only below the highest partition,
 # which lands a strap on the south row's north-edge pins

@@ -17,8 +17,8 @@ proc setting {name default} {
 
 set level           kgen_top
 set platform_dir    [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
-set build_dir       [setting TOP_BUILD_DIR     $root/build/kgen_top_base]
-set netlist         [setting TOP_NETLIST       $root/build/synth/kgen_top_base/netlist.v]
+set build_dir       [setting TOP_BUILD_DIR     $root/build/kgen_top]
+set netlist         [setting TOP_NETLIST       $root/build/synth/kgen_top/netlist.v]
 set sdc_file        [setting TOP_SDC           $root/constraints/kgen_top_func.sdc]
 set view_dir        [setting VIEW_DIR          $root/build/views]
 set partition_lef   $view_dir/kgen_partition.lef
@@ -71,6 +71,9 @@ set tap_cell            TAPCELL_ASAP7_75t_R
 set tap_distance        25
 set pin_layer           M5
 set pin_spacing         3
+# Every port then goes where release 1.2 has it, so that each strip drops
+# into the same integration.
+set pin_list            $root/flow/pins/kgen_top.tcl
 set signal_layers       M2-M7
 set clock_layers        M4-M7
 

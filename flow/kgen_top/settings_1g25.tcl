@@ -10,7 +10,6 @@
 # Inputs
 # ----------------------------------------------------------------------------
 
-# The grade's layout comes from its own synthesis, with no base.
 set level           kgen_top_1g25
 set build_dir       [setting TOP_BUILD_DIR     $root/build/kgen_top_1g25]
 set netlist         [setting TOP_NETLIST       $root/build/synth/kgen_top_1g25/netlist.v]
@@ -21,14 +20,6 @@ set partition_libs  {}
 foreach corner {ss tt ff} {
     dict set partition_libs $corner $view_dir/kgen_partition_$corner.lib
 }
-
-# ----------------------------------------------------------------------------
-# Floorplan
-# ----------------------------------------------------------------------------
-
-# Every port goes where release 1.2 has it, so that the grade drops into
-# the same integration.
-set pin_list            $root/flow/pins/kgen_top.tcl
 
 # ----------------------------------------------------------------------------
 # Drop estimate

@@ -17,10 +17,6 @@ FORCE:
 SPARE_BUILD_kgen_partition := $(PARTITION_BUILD)
 SPARE_BUILD_kgen_top       := $(TOP_BUILD)
 
-# Spares that the 1.0 GHz top's metal-only change has used. The partition
-# and the other grades have no such list.
-SPARE_USED_kgen_top := $(if $(GRADE),,flow/kgen_top/spare_eco_used.tsv)
-
 # ----------------------------------------------------------------------------
 # Maps
 # ----------------------------------------------------------------------------
@@ -90,7 +86,7 @@ SPARE_MIX_kgen_top         := $(or $(wildcard flow/spares/mix_$(TOP_LEVEL).tcl),
 # A grade's check takes its level's column of the mix.
 SPARE_OPTIONS_kgen_partition := $(if $(SPEED_GRADE),--level $(PARTITION_LEVEL))
 SPARE_OPTIONS_kgen_top       := --lef $(SPARE_BLOCKS) --keepout u_phy 4 \
-                                $(if $(GRADE),--level $(TOP_LEVEL),--used $(SPARE_USED_kgen_top))
+                                --level $(TOP_LEVEL)
 
 # $(1) level, $(2) target suffix
 define spare_check_rule
@@ -135,14 +131,4 @@ endef
 
 $(foreach level,kgen_partition kgen_top,$(eval $(call spare_picture_rule,$(level))))
 
-# The part of the top around clusters c18 and c19, whose spares took the
-# change of release 1.2, in um
-SPARE_USED_WINDOW := 190 60 240 100.44
-
-$(SPARE_PICTURE_DIR)/kgen_top_spares_used.png: $(SPARE_BUILD_kgen_top)/final.def flow/spares/picture.py $(SPARE_USED_kgen_top)
-	@mkdir -p $(@D)
-	@python3 flow/spares/picture.py --def $< --lef $(SPARE_PICTURE_LEFS_kgen_top) --width 1200 --out $@ \
-	    --used $(SPARE_USED_kgen_top) --window $(SPARE_USED_WINDOW)
-
-pictures-spares: $(SPARE_PICTURE_DIR)/kgen_partition_spares.png $(SPARE_PICTURE_DIR)/kgen_top_spares.png \
-                 $(if $(GRADE),,$(SPARE_PICTURE_DIR)/kgen_top_spares_used.png)
+pictures-spares: $(SPARE_PICTURE_DIR)/kgen_partition_spares.png $(SPARE_PICTURE_DIR)/kgen_top_spares.png
