@@ -73,8 +73,8 @@ set channel_density    45
 
 # All wiring between the west half and the channel crosses the band above
 # the exact-match SRAM, which therefore holds no cells. The wires turn into
-# it at both ends, where cells stay at half density.
-set mouth_density      40
+# it at both ends, where cells stay at about a third of full density.
+set mouth_density      35
 set mouth_depth        6.0
 
 # A gap between macros narrower than this gets a hard blockage.
