@@ -90,9 +90,10 @@ synchronized reset. A spine register answers with no wait state, so
 ``apb_pready`` is 1 in the first cycle of the access phase. A PHY register
 answers after exactly four wait states: the spine runs a fixed register-port
 access of one setup cycle and two access cycles, and ends the transfer with
-PSLVERR if the PHY has not given ``reg_ready`` by then. ``apb_prdata`` and
-``apb_pslverr`` are valid only while ``apb_pready`` is 1. ``apb_paddr[1:0]``
-is ignored.
+PSLVERR and read data 0 if the PHY gives ``reg_error`` or has not given
+``reg_ready`` by then. An address outside the spine and PHY ranges also
+answers with no wait state. ``apb_prdata`` and ``apb_pslverr`` are valid
+only while ``apb_pready`` is 1. ``apb_paddr[1:0]`` is ignored.
 
 2 Data formats
 ==============
@@ -379,7 +380,8 @@ edge 1, the domain is in reset from edge 2, and ``apb_pready`` is 0 in every
 cycle in which the domain is in reset. Counting the first edge that samples
 ``presetn`` high as edge 1, the domain leaves reset at edge 4. A transfer
 whose setup phase falls in the reset, or in the first cycle after it, waits
-in its access phase; ``apb_pready`` is first 1 in the cycle after edge 5.
+in its access phase; ``apb_pready`` is first 1 in the cycle after edge 5,
+or after edge 9 for a PHY register.
 Where ``presetn`` changes within a setup window of an edge, every count may
 be one edge later.
 
@@ -431,7 +433,7 @@ after edge E+1.
 
 A tuple accepted at edge S starts its slot at S in both grades. In the
 1.0 GHz grade the next slot, for a tuple or a table write, starts at S+4 at
-the earliest. ``tuple_ready`` is 1 in a cycle only when the partition is out
+the earliest. ``tuple_ready`` is 1 in a cycle exactly when the partition is out
 of reset, a key context is free, no table write is waiting, and the edge that
 ends the cycle is at least four edges after the last slot start. The key of
 a tuple accepted at edge S is offered with ``key_valid`` from edge S+7 when
@@ -441,7 +443,7 @@ In the 1.25 GHz grade every slot, for a tuple or a table write, starts at a
 slot edge of a free-running grid of four edges that a reset clears. The slot
 edges are E+2 and every fourth edge after it, with E as above, so the first
 slot edge after a reset is that of the 1.0 GHz grade. ``tuple_ready`` is 1
-in a cycle only when the partition is out of reset, a key context is free,
+in a cycle exactly when the partition is out of reset, a key context is free,
 no table write is waiting, and the edge that ends the cycle is a slot edge.
 It is therefore 1 at most one cycle in four, also while no tuple is offered.
 The key of a tuple accepted at edge S is offered with ``key_valid`` from
