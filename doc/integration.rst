@@ -316,9 +316,7 @@ Scan shifts at 100 MHz on both ``clk`` and ``pclk``, with ``test_mode`` and
 the resets have no bypass in test mode. The block has 40 chains, from
 ``scan_in[i]`` to ``scan_out[i]``, each within one clock domain. Each shifts
 without inversion from port to port, since a chain of odd length has one
-inverter: at its end, or, on chain 39 since release 1.2, the spare inverter
-after the refused register, which joined that chain in metal
-(specification, section 12.4). The lengths are given below, from the stitch lists of the closing
+inverter at its end. The lengths are given below, from the stitch lists of the closing
 layouts (``build/kgen_partition/scan_chains.txt`` and
 ``build/kgen_top/scan_chains.txt``).
 
@@ -368,9 +366,11 @@ Reset        While asserted                                After release
 
 A tuple accepted before a core reset and not yet returned is lost. A table
 write under way across a core reset is carried out after it. Across an APB
-reset it is carried out with its staged data or not at all, and across both
-resets at once it may also be carried out with zero data. Where a reset
-changes within a setup window of an edge, every count may be one edge later.
+reset, and across both resets at once, it is carried out with its staged
+data or not at all, in all four partitions alike, and no other entry
+changes. A write carried out after an APB reset is not counted in
+TWR_STATUS. Where a reset changes within a setup window of an edge, every
+count may be one edge later.
 SRAM rows and flop tables have no reset, so software must write every entry
 that keys can read before it sends traffic.
 
@@ -466,7 +466,10 @@ top's clusters serve only the top's own cells.
 Release 1.2 made the first metal-only change with the top's spares: the
 refused bit of TWR_STATUS and KGEN_ID 0x4B470101 (interface description,
 sections 4.2 and 4.3; specification, section 12). The steps below are those
-that were run. Every cell of release 1.1's top stayed where it was, fill and
+that were run, and they serve as the pattern for a later change. The
+refused bit is now part of the RTL and every top is laid out from its own
+stages, so the change's files stay in the tree outside the build and run
+at commit ac84391, where the targets below exist. Every cell of release 1.1's top stayed where it was, fill and
 ties included, and only wires and vias changed. The partition did not
 change.
 
@@ -585,10 +588,9 @@ and the partition's with +20.3 and +7.0 ps. Every one of the project's own
 checks passed: the four-state reset check, scan shift and capture through
 all 40 chains, the targets, flat timing in both modes, the budget check,
 the summed drop, the top view's check (7,094 figures within 10 ps at SS and
-FF) and the spare check of both levels. The top's flow first rebuilds
-release 1.1's top in ``build/kgen_top_base`` and checks its DEF, then makes
-the change of section 12.3; ``make base-top`` and ``make spare-eco-top``
-run those parts alone.
+FF) and the spare check of both levels. At that commit the top's flow first
+rebuilt release 1.1's top in ``build/kgen_top_base`` and then made the
+change of section 12.3. Every top is now laid out from its own stages.
 
 15 The 1.25 GHz grade
 =====================
@@ -801,8 +803,8 @@ pin places and layers, supply straps and PHY column differ, and they are
 given below.
 
 The make targets of sections 13 and 14 take the suffix ``-2x2`` (``make
-flow-2x2``, ``make signoff-2x2``, ``make handoff-2x2``), except those of the
-1.0 GHz top's metal-only change, and then read and write the folders below.
+flow-2x2``, ``make signoff-2x2``, ``make handoff-2x2``) and then read and write the
+folders below.
 The level places the partition of the 1.0 GHz grade, so ``make
 signoff-2x2`` signs off the top alone and needs a passing sign-off report
 of the partition (``build/signoff/kgen_partition/report.json``), which

@@ -154,7 +154,8 @@ the TCAM answer that the PHY returned for its key.
 ====================
 
 All four partitions hold the same tables, because every table write is
-broadcast. SRAM rows and flop tables have no reset value; a ``clk`` or
+broadcast and reaches all four partitions or none, also across resets
+(section 6). SRAM rows and flop tables have no reset value; a ``clk`` or
 ``pclk`` reset leaves them unchanged. A lookup of a row that was never
 written gives an unknown code, so software writes every row and entry that
 keys can read before it sends traffic.
@@ -373,7 +374,8 @@ of one row or entry is harmless.
 reset of ``pclk`` alone clears the data registers, TWR_CMD, busy, refused,
 the completed count and the PHY's register port, while key traffic goes on. A
 table write already handed to the ``clk`` domain is either carried out with
-its staged data or not at all; which one is free.
+its staged data or not at all; which one is free. A write carried out after
+the reset is not counted in TWR_STATUS.
 
 Counting the first rising edge of ``pclk`` after ``presetn`` falls as
 edge 1, the domain is in reset from edge 2, and ``apb_pready`` is 0 in every
@@ -388,8 +390,11 @@ be one edge later.
 6.3 Both resets
 ---------------
 
-With both domains in reset at once, a table write in flight may be carried
-out with its staged data, with zero data, or not at all; which one is free.
+With both domains in reset at once, a table write in flight, one whose
+TWR_CMD was written while ``clk`` is in reset among them, is carried out
+with its staged data in all four partitions or in none; which one is free.
+No other table entry changes. A write carried out after the APB reset is
+not counted in TWR_STATUS.
 
 7 Partition ports
 =================
@@ -458,6 +463,13 @@ last key.
 partition holds one write, and the spine offers the next write only after
 ``twr_done``. A ``twr_valid`` sampled while the partition is in reset is
 dropped; the spine offers a write only when the partitions are out of reset.
+A write that the partition has taken is carried out even when a reset comes
+before its slot, because the other partitions may have written it already.
+If its slot has not started by the edge R that first samples ``rst_n`` low,
+the partition writes its table at edge R+2 in the 1.0 GHz grade and at edge
+R+3 in the 1.25 GHz grade, once the reads of its last slot have stopped. A
+write whose slot has started by edge R writes at its usual edge.
+``twr_done`` is 0 from edge R+1 until the partition leaves reset.
 In the 1.0 GHz grade the write takes the next slot that can start, which is
 the edge that samples ``twr_valid`` if a slot can start there and no tuple is
 accepted at it. It writes its table at the first edge after the slot start

@@ -188,6 +188,14 @@ source level 1 read. Because every key's reads lie inside its own slot, a key
 accepted before a write's slot sees the old table and one accepted after it
 sees the new one.
 
+A write that the partition has taken is carried out even when the partition
+enters reset before the write's slot, because every partition takes a
+broadcast write at the same edge and some may already have written it. The
+reset clears the key phases, and the waiting write then goes to the write
+phase, so it writes at the second edge of the reset, when no read is left
+(interface description, section 7.2). With this rule a write reaches all
+four partitions or none, whatever the order of the two resets.
+
 3.4 Contexts
 ------------
 
@@ -221,11 +229,15 @@ Addresses 0x000 to 0x0FF are the spine's registers and 0x800 to 0xBFF pass to
 the PHY register port. A table write is staged in four data registers and
 launched by the command register. The command crosses to ``clk`` by a
 four-phase handshake of two synchronized bits, is broadcast to the four
-partitions with the staged data, and completes when all four ``twr_done``
-pulses have been seen. The data registers hold still while the request is
-high, which qualifies the data crossing. From release 1.2, TWR_STATUS also
-records a write refused while busy (the refused bit), which section 12
-adds in metal from the top's spares.
+partitions, and completes when all four ``twr_done`` pulses have been seen.
+At the ``pclk`` edge at which the request rises, a launch copy takes the
+table, index and data, and ``clk`` captures the write from that copy. The
+copy loads at no other edge and the APB reset leaves it as it is, so it
+holds still while the request is high and for at least a ``pclk`` cycle
+after the request falls, which is longer than the synchronized request lags
+the request. That qualifies the data crossing, also when an APB reset
+clears the request and the registers that software sees. TWR_STATUS also
+records a write refused while busy (the refused bit).
 
 4.4 Test boundary
 -----------------
@@ -254,8 +266,9 @@ handshake request, ``pclk``        synchronizer     two flops
 to ``clk``
 handshake acknowledge, ``clk``     synchronizer     two flops
 to ``pclk``
-staged table, index and data,      qualified        stable while the request is high
-``pclk`` to ``clk``
+launch copy of table, index and    qualified        loads only as the request rises,
+data, ``pclk`` to ``clk``                           stable while the request is high
+                                                    and a ``pclk`` cycle after
 ================================== ================ ===================================
 
 5.2 Scan
@@ -265,8 +278,7 @@ Scan uses SDFH flops, which have only an inverted output, so chains invert.
 Chains stay within one clock domain, are at most about 600 flops long and
 never end on a synchronizer's first stage. A partition has eight chains, which
 reach top ports above it. The spine has seven ``clk`` chains and one
-``pclk`` chain, which holds the refused register of release 1.2 (section
-12.4).
+``pclk`` chain, which holds the APB registers and the launch copy.
 
 5.3 Clock gating
 ----------------
@@ -653,13 +665,22 @@ onto its leaf buffers, and it stops on a flop that it may not change.
 12 Metal-only change of release 1.2
 ===================================
 
-Release 1.2 adds the refused bit to TWR_STATUS and sets the layout revision
+Release 1.2 added the refused bit to TWR_STATUS and set the layout revision
 in KGEN_ID to 0x01 (interface description, sections 4.2 and 4.3). Behind
 some APB bridges PSLVERR does not reach software, and a driver there could
 not tell that a staged or command write was dropped while busy. Both parts
-lie in the spine's APB register block. The change is made at the top level
+lie in the spine's APB register block. The change was made at the top level
 alone, in metal and vias, from the top's spares on release 1.1's routed
-database. The partition does not change.
+database, and the partition did not change. This section records how.
+
+The refused bit is part of the RTL, and since the table-write reset change
+of section 4.3, which reaches cells of both levels, the 1.0 GHz top is laid
+out from its own stages like the other variants. The change's patch, stages
+and mapping stay in the tree outside the build (``eco/refused_bit.patch``,
+``flow/release_1_2.mk``, ``tools/release_1_2.mk`` and the ``spare_eco``
+files of ``flow/kgen_top``), as do the sums checks of releases 1.2 and 2.0
+(``flow/releases.mk``). They run at commit ac84391, where the Makefile
+includes them, and the paths and targets below are those of that commit.
 
 12.1 Base
 ---------
@@ -834,7 +855,7 @@ clusters fall back to the next whole cluster.
 
 The 1.25 GHz grade serves packet processors whose pipelines run at
 1.25 GHz. It has the function, ports, registers, memories, PHY, modes and
-scan of release 1.2, and it fits the same integration. Its RTL differs in the
+scan of the 1.0 GHz grade, and it fits the same integration. Its RTL differs in the
 slot sequencer, the range search, the prefix and exact-match lookups, the
 context store and the 256x128 SRAM wrapper, where each compare that selects
 a range SRAM address is registered ahead of the read.
@@ -846,8 +867,7 @@ used because a hardened partition is instantiated without a parameter
 override. The modules keep their names, ``kgen_partition`` and ``kgen_top``,
 since the testbench instantiates ``kgen_top``, and the grade is signed off as
 the levels ``kgen_partition_1g25`` and ``kgen_top_1g25``. Without the define
-the same tree builds release 1.2, the 1.0 GHz grade, to byte-identical
-netlists and layouts (the GDS up to its time stamps, section 12.1).
+the same tree builds the 1.0 GHz grade.
 
 13.1 Targets
 ------------
@@ -1136,9 +1156,8 @@ strip. It places the strip top's synthesized netlist
 (``build/synth/kgen_top/netlist.v``, module ``kgen_top``) and the 1.0 GHz
 ``kgen_partition`` hard block, unchanged, in two rows of two. The function,
 ports, registers (KGEN_ID 0x4B470101 and the refused bit included), modes,
-scan, clocks, port budgets and PHY are those of release 1.2, and the RTL
-does not change. Only the top is laid out again, and the strip's levels
-build from the same tree as before.
+scan, clocks, port budgets and PHY are the strip's, and the RTL is the
+same. Only the top is laid out differently.
 
 The level's stages read ``flow/kgen_top/settings_2x2.tcl`` after the
 strip's settings. The floorplan, grid, global placement and spare stages
@@ -1449,8 +1468,7 @@ The spine's port registers lie at most 15.8 ps from the mean at SS
 14.9 Budgets and latency
 ------------------------
 
-The partition is reused unchanged, so its budgets are release 1.2's
-(section 9.2) and cannot move: tuple and scan inputs 600 ps, ``key_ready``
+The partition is the strip's, so its budgets are those of section 9.2 and cannot move: tuple and scan inputs 600 ps, ``key_ready``
 and ``rst_n`` 550 ps, table-write inputs 700 ps, every output 650 ps, and 0
 for hold, each after the copy's mean clock arrival. The budget check holds
 every copy to them with the spread of the top's insertion charged, as for
