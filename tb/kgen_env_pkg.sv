@@ -102,6 +102,14 @@ package kgen_env_pkg;
         bit          rr_check;
         int          rr_recent [$];
 
+        // Versions that each pipeline's results fit while a table write
+        // across resets is judged: index 0 without the write, 1 with it
+        bit          track_outcome;
+        int          outcome_id [2];
+        int          outcome_results [4];
+        int          outcome_hits [4][2];
+        string       outcome_miss [4];
+
         function new();
             latest        = new();
             latest.id     = 0;
@@ -153,6 +161,50 @@ package kgen_env_pkg;
                 if (window_end[i] == 0.0)
                     return 1'b1;
             return 1'b0;
+        endfunction
+
+        // Table write across resets, carried out or not
+        function void outcome_start(int old_id, int new_id);
+            track_outcome = 1'b1;
+            outcome_id    = '{old_id, new_id};
+            for (int p = 0; p < 4; p++) begin
+                outcome_results[p] = 0;
+                outcome_hits[p]    = '{0, 0};
+                outcome_miss[p]    = "";
+            end
+        endfunction
+
+        function bit outcome_fit(int pipe, int which);
+            return outcome_results[pipe] > 0 && outcome_hits[pipe][which] == outcome_results[pipe];
+        endfunction
+
+        // While a write is judged, the first wrong value of each pipeline
+        // goes into the verdict instead of the report.
+        function void value_error(int pipe, string text);
+            if (!track_outcome)
+                kgen_report::error(text);
+            else if (outcome_miss[pipe] == "")
+                outcome_miss[pipe] = text;
+        endfunction
+
+        // Version ID becomes the only one that a tuple accepted after AT can
+        // see. No tuple may be in flight.
+        function void settle(int id, realtime at);
+            kgen_version next   = new();
+            kgen_version chosen = latest;
+            foreach (live[i])
+                if (live[i].id == id)
+                    chosen = live[i];
+            next.id     = latest.id + 1;
+            next.tables = chosen.tables.copy();
+            next.start  = at;
+            live.delete();
+            live.push_back(next);
+            latest        = next;
+            track_outcome = 1'b0;
+            foreach (window_end[i])
+                if (window_end[i] == 0.0)
+                    window_end[i] = at;
         endfunction
 
         // Tuple accepted at the tuple port
@@ -279,6 +331,13 @@ package kgen_env_pkg;
             end
             entry = to_result[pipe].pop_front();
             returned[pipe]++;
+            if (track_outcome) begin
+                outcome_results[pipe]++;
+                foreach (entry.result[i])
+                    for (int k = 0; k < 2; k++)
+                        if (entry.version[i] == outcome_id[k] && entry.result[i] == data)
+                            outcome_hits[pipe][k]++;
+            end
             if (data[79:78] != 2'(pipe) && entry.tuple.tag[15:14] == 2'(pipe))
                 kgen_report::error($sformatf("pipeline %0d: result tag %h belongs to pipeline %0d",
                                              pipe, data[79:64], data[79:78]));
@@ -319,11 +378,11 @@ package kgen_env_pkg;
                     if (entry.result[i] == data)
                         older = 1'b1;
                 if (older)
-                    kgen_report::error($sformatf(
+                    value_error(pipe, $sformatf(
                         "pipeline %0d: tag %h saw an older table than a tuple accepted before it (version floor %0d)",
                         pipe, data[79:64], floor_version[pipe]));
                 else
-                    kgen_report::error($sformatf(
+                    value_error(pipe, $sformatf(
                         "pipeline %0d: result %h for tag %h accepted at edge %0d, expected %h%s",
                         pipe, data, entry.tuple.tag, entry.accept_edge, entry.result[0],
                         entry.result.size() > 1 && entry.result[1] != entry.result[0]

@@ -78,6 +78,7 @@ package kgen_test_pkg;
                 "credit_stall":      credit_stall();
                 "table_limits":      table_limits();
                 "cmd_in_core_reset": cmd_in_core_reset();
+                "twr_resets":        twr_resets();
                 "random":            random_mix();
                 "test_boundary":     test_boundary();
                 "xcheck":            xcheck();
@@ -1335,6 +1336,376 @@ package kgen_test_pkg;
                 env.cycles(100);
             end
             env.stop_and_drain();
+        endtask
+
+        // ====================================================================
+        // twr_resets
+        //   R7: TWR_CMD in a core reset, then an APB reset
+        //   S2: row 0 unchanged across both resets
+        //   Broadcast cut by a core reset, then an APB reset
+        //   Partitions alike after both resets
+        // ====================================================================
+
+        localparam logic [63:0] ROW_ZERO_VALUE = 64'h11AA_22BB_33CC_44DD;
+
+        tuple_t check_tuples [$];
+        int     command_outcomes [3];
+        int     command_window;
+        int     broadcast_outcomes [8][3];
+        int     carried_in_reset [8];
+
+        // A second source tree on the pool's ports, so that each trial can
+        // stage the root that the partitions do not hold. Prefix row 0 holds
+        // a known code in every way. The check tuples read both, and the
+        // other rows of the pool.
+        task resets_tables();
+            logic [127:0] range_rows [logic [7:0]];
+            logic [15:0]  row_zero_words [4] = '{16'h4444, 16'h3333, 16'h2222, 16'h1111};
+            kgen_tables   spare_tables;
+            int           telling = 0;
+
+            spare_direction = SOURCE;
+            spare = new(SOURCE, 5'd5);
+            spare.build_random(random, env.pool.source_ports);
+            foreach (env.pool.source_ports[i]) begin
+                logic [15:0] port = env.pool.source_ports[i];
+                range_rows[spare.level1_row(port)] = spare.level1_of(port);
+                range_rows[spare.leaf_row(port)]   = spare.leaf_of(port);
+            end
+            foreach (range_rows[index])
+                fill_write(TABLE_RANGE, index, range_rows[index]);
+            fill_write(TABLE_PREFIX, 8'd0, 128'(ROW_ZERO_VALUE));
+            apb.finish_series();
+            foreach (row_zero_words[i]) begin
+                env.pool.source_words.push_back(row_zero_words[i]);
+                env.pool.destination_words.push_back(row_zero_words[i]);
+            end
+
+            // Check tuples
+            spare_tables = env.sb.latest.tables.copy();
+            spare_tables.write(TABLE_SOURCE_ROOT, 8'd0, spare.root);
+            for (int i = 0; i < 8; i++) begin
+                tuple_t tuple = env.pool.make(0, i);
+                tuple.source_port = env.pool.source_ports[i % env.pool.source_ports.size()];
+                if (i % 2 == 0)
+                    tuple.source_address[127:112] = row_zero_words[i / 2];
+                else
+                    tuple.destination_address[127:112] = row_zero_words[i / 2];
+                check_tuples.push_back(tuple);
+                if (spare_tables.expected_result(tuple) != env.sb.latest.tables.expected_result(tuple))
+                    telling++;
+            end
+            if (telling < 2)
+                kgen_report::error($sformatf("testbench: %0d check tuples tell the two roots apart", telling));
+        endtask
+
+        function logic [127:0] other_root();
+            if (env.sb.latest.tables.root[SOURCE] == tree[SOURCE].root[116:0])
+                return spare.root;
+            return tree[SOURCE].root;
+        endfunction
+
+        function longint edge_after(realtime at);
+            return longint'($floor(at / bus.clk_period)) + 1;
+        endfunction
+
+        // The check tuples on all four pipelines, in turn, once the
+        // partitions have been out of reset for a while. OUTCOME is 1 when
+        // every partition shows the staged write, 0 when every one shows
+        // the old contents, and 2 otherwise.
+        task judge_write(int old_id, longint release_edge, string trial, output int outcome);
+            int    new_id = env.sb.latest.id;
+            string shown  = "";
+            int    fit [4];
+
+            while (bus.clk_edges < release_edge + 12)
+                @(posedge bus.clk);
+            env.sb.outcome_start(old_id, new_id);
+            env.pool.special          = check_tuples;
+            env.pool.special_percent  = 100;
+            env.pool.special_in_order = 1'b1;
+            env.set_modes(MODE_SATURATE);
+            env.cycles(4 * check_tuples.size() + 12);
+            env.stop_and_drain();
+            env.pool.special.delete();
+            env.pool.special_percent  = 0;
+            env.pool.special_in_order = 1'b0;
+
+            for (int p = 0; p < 4; p++) begin
+                fit[p] = 2 * int'(env.sb.outcome_fit(p, 1)) + int'(env.sb.outcome_fit(p, 0));
+                if (p > 0)
+                    shown = {shown, ", "};
+                case (fit[p])
+                    0:       shown = {shown, "neither"};
+                    1:       shown = {shown, "old"};
+                    2:       shown = {shown, "staged"};
+                    default: shown = {shown, "either"};
+                endcase
+            end
+            if (fit[0] == 2 && fit[1] == 2 && fit[2] == 2 && fit[3] == 2)
+                outcome = 1;
+            else if (fit[0] == 1 && fit[1] == 1 && fit[2] == 1 && fit[3] == 1)
+                outcome = 0;
+            else
+                outcome = 2;
+            if (outcome == 2) begin
+                string miss = "";
+                for (int p = 3; p >= 0; p--)
+                    if (env.sb.outcome_miss[p] != "")
+                        miss = {"; ", env.sb.outcome_miss[p]};
+                kgen_report::error($sformatf("%s: partitions 0 to 3 show %s, expected all staged or all old%s",
+                                             trial, shown, miss));
+            end
+            env.sb.settle(outcome == 1 ? new_id : old_id, $realtime);
+        endtask
+
+        // After a wrong outcome both entries are written again, so that the
+        // next trial starts from known tables.
+        task restore_entries();
+            apb.table_write(TABLE_PREFIX, 8'd0, 128'(ROW_ZERO_VALUE));
+            apb.table_write(TABLE_SOURCE_ROOT, 8'd0, 128'(env.sb.latest.tables.root[SOURCE]));
+        endtask
+
+        // TWR_CMD written while clk is in reset, then an APB reset. Counting
+        // the first clk edge after the pclk edge that clears the registers
+        // (edge 3 of the APB reset) as edge 1, the spine's first edge out of
+        // reset (edge 5 of the release) is edge FIRST_OUT. A short presetn
+        // pulse ends before the APB reset's first pclk edge, so that the APB
+        // domain is out of reset again when a write carried out after the
+        // clear completes.
+        task command_in_reset(int first_out, bit short_pulse);
+            logic [127:0] root   = other_root();
+            int           old_id = env.sb.latest.id;
+            string        trial  = $sformatf("TWR_CMD in core reset, spine's first edge out of reset at clk edge %0d of the clear",
+                                             first_out);
+            realtime      command_end;
+            realtime      clear_time;
+            realtime      cleared_at;
+            realtime      release_time;
+            longint       first_edge;
+            longint       release_edge;
+            longint       rise_pclk;
+            int           outcome;
+
+            if (short_pulse)
+                trial = {trial, ", short presetn"};
+            @(posedge bus.clk);
+            #(bus.clk_period * 0.5);
+            bus.rst_n = 1'b0;
+            for (int i = 0; i < 4; i++)
+                apb.write_expect(TWR_DATA0 + 12'(4*i), root[32*i +: 32], 1'b0);
+            apb.write_expect(TWR_CMD, 32'h0000_0003, 1'b0);
+            command_end = apb.last_end;
+
+            // Both resets
+            clear_time   = command_end + 3.0 * bus.pclk_period;
+            first_edge   = edge_after(clear_time);
+            release_edge = first_edge + longint'(first_out) - 5;
+            release_time = (release_edge - 0.5) * bus.clk_period;
+            fork
+                begin
+                    #(command_end + 0.66 * bus.pclk_period - $realtime);
+                    bus.presetn = 1'b0;
+                    if (short_pulse) begin
+                        #(0.2 * bus.pclk_period);
+                        bus.presetn = 1'b1;
+                        rise_pclk   = bus.pclk_edges;
+                    end
+                    repeat (3) @(posedge bus.pclk);
+                    cleared_at = $realtime;
+                    if (!short_pulse) begin
+                        #(0.5 * bus.pclk_period);
+                        bus.presetn = 1'b1;
+                        rise_pclk   = bus.pclk_edges;
+                    end
+                    apb.clear_mirror();
+                end
+                begin
+                    #(release_time - $realtime);
+                    env.sb.flush();
+                    bus.rst_n = 1'b1;
+                end
+            join
+            if (cleared_at < clear_time - 0.001 || cleared_at > clear_time + 0.001)
+                kgen_report::error($sformatf("testbench: APB reset cleared at %0.3f ns, planned at %0.3f ns",
+                                             cleared_at, clear_time));
+
+            // Outcome, and TWR_STATUS as soon as the APB port answers and
+            // again once a write carried out after the reset has completed
+            fork
+                judge_write(old_id, release_edge, trial, outcome);
+                begin
+                    while (bus.pclk_edges < rise_pclk + 5)
+                        @(posedge bus.pclk);
+                    apb.read_expect(TWR_STATUS, apb.status_value(), 1'b0);
+                end
+            join
+            apb.read_expect(TWR_STATUS, apb.status_value(), 1'b0);
+            if (outcome == 2)
+                restore_entries();
+            command_outcomes[outcome]++;
+            if (outcome == 1 && (first_out == 1 || first_out == 2))
+                command_window++;
+        endtask
+
+        // Holds the saturated pipelines' valid low in the cycle before their
+        // next acceptance, which moves their tuples one edge later in the
+        // 1.0 GHz grade.
+        task shift_tuples(bit [3:0] saturated, longint accepted);
+            while (bus.clk_edges < accepted + 3)
+                @(posedge bus.clk);
+            for (int p = 0; p < 4; p++)
+                if (saturated[p])
+                    env.driver[p].set_mode(MODE_IDLE);
+            @(posedge bus.clk);
+            for (int p = 0; p < 4; p++)
+                if (saturated[p])
+                    env.driver[p].set_mode(MODE_SATURATE);
+            repeat (2) @(posedge bus.clk);
+        endtask
+
+        // A broadcast cut by a core reset, then an APB reset. The pipelines
+        // in SATURATED offer a tuple in every cycle and the others idle. The
+        // command ends so that the first clk edge after it lies PHASE edges,
+        // modulo 4, after an acceptance of the saturated pipelines, and rst_n
+        // falls in the cycle before the FALL'th clk edge after the command.
+        // presetn follows 6.7 ns later, and rst_n rises after presetn.
+        task broadcast_in_reset(bit [3:0] saturated, int phase, int fall);
+            logic [127:0] root   = other_root();
+            int           old_id = env.sb.latest.id;
+            int           pipe   = saturated[1] ? 1 : 0;
+            string        trial  = $sformatf("broadcast in resets, pipelines %b saturated, phase %0d, rst_n at clk edge %0d",
+                                             saturated, phase, fall);
+            int           wait_edges = 0;
+            int           low_cycles = random.between(40, 80);
+            longint       accepted;
+            longint       fall_edge;
+            longint       rise_pclk;
+            longint       release_edge;
+            realtime      last_edge;
+            realtime      command_end;
+            realtime      fall_time;
+            int           outcome;
+
+            for (int p = 0; p < 4; p++)
+                if (saturated[p])
+                    env.driver[p].set_mode(MODE_SATURATE);
+            for (int i = 0; i < 4; i++)
+                apb.write_expect(TWR_DATA0 + 12'(4*i), root[32*i +: 32], 1'b0);
+            last_edge = apb.last_end;
+
+            // Command end against the saturated pipelines' tuples
+            for (int attempt = 0; attempt < 3 && wait_edges == 0; attempt++) begin
+                accepted = env.last_accept[pipe];
+                for (int j = 1; j <= 8 && wait_edges == 0; j++) begin
+                    command_end = last_edge + (j + 2) * bus.pclk_period;
+                    if ((edge_after(command_end) - accepted) % 4 == longint'(phase))
+                        wait_edges = j;
+                end
+                if (wait_edges == 0) begin
+                    shift_tuples(saturated, accepted);
+                    @(posedge bus.pclk);
+                    last_edge = $realtime;
+                end
+            end
+            if (wait_edges == 0) begin
+                kgen_report::error({"testbench: no command edge for ", trial});
+                env.set_modes(MODE_IDLE);
+                return;
+            end
+
+            fall_edge = edge_after(command_end) + longint'(fall) - 1;
+            fall_time = (fall_edge - 0.5) * bus.clk_period;
+            if (fall_time < command_end + 0.05 * bus.clk_period)
+                fall_time = command_end + 0.05 * bus.clk_period;
+            fork
+                begin
+                    apb.idle_at = -1.0;
+                    repeat (wait_edges - 1)
+                        @(posedge bus.pclk);
+                    apb.write_expect(TWR_CMD, 32'h0000_0003, 1'b0);
+                    if (apb.last_end < command_end - 0.001 || apb.last_end > command_end + 0.001
+                        || (env.last_accept[pipe] - accepted) % 4 != 0)
+                        kgen_report::error($sformatf(
+                            "testbench: command ended at %0.3f ns with a tuple at edge %0d, planned at %0.3f ns after edge %0d",
+                            apb.last_end, env.last_accept[pipe], command_end, accepted));
+                end
+                begin
+                    #(fall_time - $realtime);
+                    bus.rst_n = 1'b0;
+                    #(0.67 * bus.pclk_period);
+                    bus.presetn = 1'b0;
+                    repeat (3) @(posedge bus.pclk);
+                    #(0.5 * bus.pclk_period);
+                    bus.presetn = 1'b1;
+                    rise_pclk   = bus.pclk_edges;
+                    apb.clear_mirror();
+                    env.set_modes(MODE_IDLE);
+                end
+            join
+
+            do
+                @(posedge bus.clk);
+            while (bus.clk_edges < fall_edge + low_cycles);
+            #(bus.clk_period * 0.5);
+            env.sb.flush();
+            bus.rst_n = 1'b1;
+            release_edge = bus.clk_edges + 1;
+
+            fork
+                judge_write(old_id, release_edge, trial, outcome);
+                begin
+                    while (bus.pclk_edges < rise_pclk + 5)
+                        @(posedge bus.pclk);
+                    apb.read_expect(TWR_STATUS, apb.status_value(), 1'b0);
+                end
+            join
+            if (outcome == 2)
+                restore_entries();
+            broadcast_outcomes[fall][outcome]++;
+
+            // With no acceptance missing up to their reset, the saturated
+            // partitions had not started the write's slot and carried it
+            // out in the reset.
+            if (outcome == 1) begin
+                bit slot_started = 1'b0;
+                for (longint due = accepted + 4; due <= fall_edge + 2; due += 4)
+                    if (due > edge_after(command_end) && env.ready_ring[(due - 1) % 4096][pipe] == 1'b0)
+                        slot_started = 1'b1;
+                if (!slot_started)
+                    carried_in_reset[fall]++;
+            end
+        endtask
+
+        task twr_resets();
+            string staged   = "";
+            string in_reset = "";
+            string old      = "";
+            int    trials   = 0;
+            program_tables(1'b0);
+            resets_tables();
+
+            for (int first_out = -2; first_out <= 5; first_out++)
+                for (int pulse = 0; pulse < 2; pulse++)
+                    command_in_reset(first_out, pulse == 1);
+            kgen_report::note($sformatf(
+                "TWR_CMD in core reset: %0d trials, %0d staged (%0d with the spine's first edge out of reset at clk edge 1 or 2 of the clear), %0d old, %0d wrong",
+                command_outcomes[0] + command_outcomes[1] + command_outcomes[2], command_outcomes[1],
+                command_window, command_outcomes[0], command_outcomes[2]));
+
+            for (int pair = 0; pair < 2; pair++)
+                for (int phase = 0; phase < 4; phase++)
+                    for (int fall = 1; fall <= 6; fall++)
+                        broadcast_in_reset(pair == 0 ? 4'b1010 : 4'b0101, phase, fall);
+            for (int fall = 1; fall <= 6; fall++) begin
+                staged   = {staged, $sformatf(" %0d", broadcast_outcomes[fall][1])};
+                in_reset = {in_reset, $sformatf(" %0d", carried_in_reset[fall])};
+                old      = {old, $sformatf(" %0d", broadcast_outcomes[fall][0])};
+                trials += broadcast_outcomes[fall][0] + broadcast_outcomes[fall][1] + broadcast_outcomes[fall][2];
+            end
+            kgen_report::note($sformatf(
+                "broadcast in resets: %0d trials; rst_n at clk edge 1 to 6 after the command: staged%s (saturated partitions writing in reset%s), old%s",
+                trials, staged, in_reset, old));
         endtask
 
         // ====================================================================
