@@ -138,6 +138,9 @@ set clock_trim_most     6
 set setup_margin        10
 # The SDC's 10 ps and 15 ps more for the routed tree
 set phy_capture_hold_uncertainty 25
+# For the ECO round: the SDC's 10 ps and 25 ps more, about the largest gap
+# between a partition's key output change in its views and its -min budget
+set key_capture_hold_uncertainty 35
 set hold_margin         5
 
 # ----------------------------------------------------------------------------
