@@ -160,8 +160,13 @@ says    = "(input -max 450)"
 needs   = ["build/kgen_top/final.v", "build/kgen_partition/final.v",
            "build/kgen_top/final.spef", "build/kgen_partition/10_eco.slow.spef"]
 
-# Key outputs' hold budget loosened by 10 ps, which every copy meets on its
-# own clock and misses only against the earliest of the four copies' clocks
+# Key outputs' hold budget loosened by 25 ps, which some copies meet on their
+# own clock and miss only against the earliest of the four copies' clocks.
+# In the flat timing of the top laid out at the table-write reset change,
+# 25 ps leaves 78 key figures of the functional mode beyond it at FF, 60 of
+# them within on their own clock. No value leaves only such figures, since
+# u_part0, whose clock is the earliest, has a figure of 12.9 ps. A new top
+# layout may need another value.
 [[fault]]
 patch   = "tests/cases/faults/key_hold_budget_spread.patch"
 command = "make budget-check"
