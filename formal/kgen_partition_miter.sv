@@ -59,7 +59,15 @@ module kgen_partition_miter (
 
     logic         rst_n_sampled;
     logic         partition_in_reset;
+    logic         reset_previous;
+    logic         reset_entry;
+    logic [2:0]   reset_age;
+    logic [2:0]   reset_cut;
+`ifdef KGEN_GRADE_1G25
+    logic [1:0]   reset_slot;
+`endif
     logic         write_held;
+    logic [2:0]   held_table;
 
     kgen_formal_clock u_clock (
         .clk          (clk),
@@ -132,10 +140,29 @@ module kgen_partition_miter (
 
     assign partition_in_reset = ~rst_n_sampled;
 
-    // Write offered and not yet answered. A reset drops it, and the spine
-    // offers it again afterwards.
-    always_ff @(posedge clk)
-        write_held <= ~partition_in_reset & (twr_valid | (write_held & ~gold_twr_done));
+    // Edges after the reset edge R, the first that samples rst_n low. Bit n
+    // of reset_age is set in the cycle that ends at edge R+n+2. reset_cut
+    // marks the same cycles when a write was still waiting for its slot at
+    // R, and in the 1.25 GHz grade reset_slot marks them when a write slot
+    // had started at R.
+    always_ff @(posedge clk) begin
+        reset_previous <= partition_in_reset;
+        reset_age      <= {reset_age[1:0], reset_entry};
+        reset_cut      <= {reset_cut[1:0], reset_entry & gold.u_sequencer.write_waiting};
+`ifdef KGEN_GRADE_1G25
+        reset_slot     <= {reset_slot[0], reset_entry & gold.u_sequencer.write_delay};
+`endif
+    end
+
+    assign reset_entry = partition_in_reset & ~reset_previous;
+
+    // Write taken and not yet carried out. A reset does not drop it, and a
+    // write carried out in reset gets no twr_done.
+    always_ff @(posedge clk) begin
+        write_held <= twr_valid | (write_held & ~gold_twr_done & ~(partition_in_reset & gold.u_sequencer.write_phase));
+        if (twr_valid)
+            held_table <= twr_table;
+    end
 
 `ifndef FREE_TEST_PINS
     // Falster-KGEN interface, section 9: functional behaviour is defined only
@@ -153,8 +180,7 @@ module kgen_partition_miter (
         assume (!(twr_valid && write_held && !gold_twr_done));
 
     // Falster-KGEN interface, section 7.2: the spine offers a write only when
-    // the partitions are out of reset (section 6.1: a write cut by the reset
-    // is offered again after it)
+    // the partitions are out of reset
     always_comb
         assume (!(twr_valid && partition_in_reset));
 `endif
@@ -364,9 +390,13 @@ module kgen_partition_miter (
         `AGREE(order_grid_tuple_ready, !gold.u_sequencer.tuple_ready || gold.u_sequencer.grid == 2'd1)
         for (int phase = 0; phase < 7; phase++)
             `AGREE_EACH(!gold.u_sequencer.key_phase[phase] || gold.u_sequencer.grid == 2'(phase + 2))
-        `AGREE(order_grid_write_delay, !gold.u_sequencer.write_delay || gold.u_sequencer.grid == 2'd2)
-        `AGREE(order_grid_write_phase, !gold.u_sequencer.write_phase || gold.u_sequencer.grid == 2'd3)
-        `AGREE(order_grid_twr_done, !gold.u_sequencer.twr_done || gold.u_sequencer.grid == 2'd0)
+        // A reset clears the grid but not the write in flight, which keeps
+        // its own edges after R.
+        `AGREE(order_grid_write_delay, !gold.u_sequencer.write_delay || gold.u_sequencer.grid == 2'd2 || reset_cut[0])
+        `AGREE(order_grid_write_phase, !gold.u_sequencer.write_phase || gold.u_sequencer.grid == 2'd3 || reset_slot[0]
+                                       || reset_cut[1])
+        `AGREE(order_grid_twr_done, !gold.u_sequencer.twr_done || gold.u_sequencer.grid == 2'd0 || reset_slot[1]
+                                    || reset_cut[2])
         `AGREE(order_single_start, !(gold.u_sequencer.write_delay && gold.u_sequencer.key_phase[0]))
 `else
         `AGREE(order_range_read, gold.u_sequencer.key_phase[4:1] == 4'b0 || gold.u_range.u_capture.read_done)
@@ -377,11 +407,47 @@ module kgen_partition_miter (
 `ifndef FREE_WRITES
         `AGREE(harness_write_held, !(gold.u_sequencer.write_waiting || gold.u_sequencer.write_phase || gold.u_sequencer.twr_done)
                 || write_held)
+`ifdef KGEN_GRADE_1G25
+        `AGREE(harness_write_kept, !write_held || gold.u_sequencer.write_waiting || gold.u_sequencer.write_delay
+                                   || gold.u_sequencer.write_phase || gold.u_sequencer.twr_done)
+`else
+        `AGREE(harness_write_kept, !write_held || gold.u_sequencer.write_waiting || gold.u_sequencer.write_phase
+                                   || gold.u_sequencer.twr_done)
+`endif
+        `AGREE(harness_write_table, !write_held || gold.u_table_write.write_target == 6'b1 << held_table)
         `AGREE(order_twr_done, !gold.u_sequencer.twr_done || !(gold.u_sequencer.write_waiting || gold.u_sequencer.write_phase))
         `AGREE(order_write_waiting, !gold.u_sequencer.write_phase || !gold.u_sequencer.write_waiting)
 `ifdef KGEN_GRADE_1G25
         `AGREE(harness_write_delay_held, !gold.u_sequencer.write_delay || write_held)
         `AGREE(order_write_delay_waiting, !gold.u_sequencer.write_delay || !gold.u_sequencer.write_waiting)
+        `AGREE(order_write_delay_phase, !gold.u_sequencer.write_delay || !(gold.u_sequencer.write_phase || gold.u_sequencer.twr_done))
+`endif
+
+`ifdef KGEN_GRADE_1G25
+        // Reset entry, and the registers that the reset branch clears. No
+        // key starts at R+2. The 1.0 GHz proofs close without these, which
+        // slowed their induction on yices from minutes to most of an hour.
+        `AGREE(harness_reset_entry, !(partition_in_reset && gold.u_sequencer.write_waiting) || reset_entry)
+        `AGREE(reset_clear, !(reset_age[0] || (partition_in_reset && !reset_entry))
+                            || !(gold.u_sequencer.slot_open || gold.u_sequencer.tuple_ready
+                                 || gold.u_sequencer.write_waiting || gold.u_sequencer.twr_done
+                                 || gold.u_sequencer.key_phase != '0))
+        `AGREE(reset_key_clear, !reset_age[1] || gold.u_sequencer.key_phase == '0)
+        `AGREE(reset_grid, !(reset_age[0] || (partition_in_reset && !reset_entry)) || gold.u_sequencer.grid == 2'd0)
+        `AGREE(reset_write_delay_clear, !reset_age[1] || !gold.u_sequencer.write_delay)
+`endif
+
+        // Write taken before a reset and still waiting at R: written at
+        // R+2, or R+3 in the 1.25 GHz grade, into the held table
+`ifdef KGEN_GRADE_1G25
+        `AGREE(harness_reset_age, (reset_cut & ~reset_age) == 3'b0 && (reset_slot & ~reset_age[1:0]) == 2'b0)
+        `AGREE(reset_write_delay, !reset_age[0] || gold.u_sequencer.write_delay == reset_cut[0])
+        `AGREE(reset_write_edge, !reset_age[1] || gold.u_sequencer.write_phase == reset_cut[1])
+        `AGREE(reset_write_table, !reset_cut[1] || gold.u_table_write.write_target == 6'b1 << held_table)
+`else
+        `AGREE(harness_reset_age, (reset_cut & ~reset_age) == 3'b0)
+        `AGREE(reset_write_edge, !reset_age[0] || gold.u_sequencer.write_phase == reset_cut[0])
+        `AGREE(reset_write_table, !reset_cut[0] || gold.u_table_write.write_target == 6'b1 << held_table)
 `endif
 `endif
     end

@@ -47,7 +47,9 @@ module kgen_schedule_check (
     logic         partition_in_reset;
     logic         write_held;
     logic         reset_previous = 1'b0;
+    logic         reset_older = 1'b0;
     logic         reset_passed = 1'b0;
+    logic         reset_entry;
     logic         check;
 
     logic               key_start;
@@ -56,6 +58,7 @@ module kgen_schedule_check (
     logic [2:0]         held_table;
     logic [2:0]         slot_table;
     logic [5:0]         write_start;
+    logic [5:0]         table_write;
 
     kgen_formal_clock u_clock (
         .clk          (clk),
@@ -104,8 +107,14 @@ module kgen_schedule_check (
 
     assign partition_in_reset = ~rst_n_sampled;
 
-    always_ff @(posedge clk)
-        write_held <= ~partition_in_reset & (twr_valid | (write_held & ~twr_done));
+    // Write taken and not yet carried out. A reset does not drop it, and a
+    // write carried out in reset gets no twr_done.
+    always_ff @(posedge clk) begin
+        if (!reset_passed)
+            write_held <= 1'b0;
+        else
+            write_held <= twr_valid | (write_held & ~twr_done & ~(partition_in_reset & u_partition.u_sequencer.write_phase));
+    end
 
     // Falster-KGEN interface, section 7.2: the partition holds one write, and
     // the spine offers the next write only after twr_done, or in its cycle
@@ -125,15 +134,19 @@ module kgen_schedule_check (
             harness_reset: assert (partition_in_reset == u_partition.u_sequencer.partition_reset);
     end
 
-    // Checks start once the partition has been in reset at two edges in a
-    // row. A state at power-up need not keep the schedule, and the SRAM read
-    // selects clear an edge after the slot state.
+    // Checks start once the partition has been in reset at three edges in a
+    // row. A state at power-up need not keep the schedule, the SRAM read
+    // selects clear an edge after the slot state, and a write left waiting
+    // at power-up lands at the third edge. The harness keeps no write until
+    // then.
     always_ff @(posedge clk) begin
         reset_previous <= partition_in_reset;
-        reset_passed   <= reset_passed | (partition_in_reset & reset_previous);
+        reset_older    <= reset_previous;
+        reset_passed   <= reset_passed | (partition_in_reset & reset_previous & reset_older);
     end
 
-    assign check = reset_passed & ~initial_step;
+    assign check       = reset_passed & ~initial_step;
+    assign reset_entry = partition_in_reset & ~reset_previous;
 
     // ------------------------------------------------------------------------
     // Slot history
@@ -141,7 +154,7 @@ module kgen_schedule_check (
 
     // Bit n is set in the cycle that ends n + 1 edges after the slot start. A
     // key slot starts at its acceptance edge, as the port shows it. A reset
-    // drops every slot in flight, but the SRAM read selects are registered
+    // drops every key in flight, but the SRAM read selects are registered
     // without reset, so a key dropped at a reset edge may still make the
     // read that its schedule puts on the next edge.
     assign key_start = tuple_valid & tuple_ready;
@@ -166,6 +179,14 @@ module kgen_schedule_check (
 
     assign slot_table  = twr_valid ? twr_table : held_table;
     assign write_start = {6{u_partition.u_sequencer.write_start}} & (6'b1 << slot_table);
+
+    // Table writes as the SRAM pins and flop table selects show them
+    assign table_write = {u_partition.u_next_header.next_header_write,
+                          u_partition.u_range_search.destination_root_write,
+                          u_partition.u_range_search.source_root_write,
+                          u_partition.u_range.chip_enable & u_partition.u_range.write_enable,
+                          u_partition.u_exact.chip_enable & u_partition.u_exact.write_enable,
+                          u_partition.u_prefix.chip_enable & u_partition.u_prefix.write_enable};
 
 `ifdef CHECK_RANGE_ACCESS
     // ------------------------------------------------------------------------
@@ -194,7 +215,7 @@ module kgen_schedule_check (
         .ORDER      (1'b0)
     ) u_range_reads (
         .clk          (clk),
-        .clear        (partition_in_reset),
+        .clear        (~reset_passed),
         .check        (check),
         .key_slot     (key_slot),
         .dropped_slot (dropped_slot),
@@ -210,32 +231,75 @@ module kgen_schedule_check (
     // Table write order
     // ------------------------------------------------------------------------
 
+    // A write still waiting for its slot at the reset edge R gets a slot of
+    // its own at R+1, which writes at R+3 like any other. Slots that started
+    // before R keep their edges.
+    logic [1:0] writes_in_flight;
+    logic       reset_write_start;
+    logic [1:0] reset_write_age;
+    logic [5:0] slot_start;
+
+    assign reset_write_start = reset_entry & write_held & writes_in_flight == 2'd0;
+    assign slot_start        = write_start | ({6{reset_write_start}} & (6'b1 << held_table));
+
     // A key accepted at the write slot's start would be neither earlier nor
     // later than the write
     always_comb begin
         if (check)
-            slot_single_start: assert (!(key_start && u_partition.u_sequencer.write_start));
+            slot_single_start: assert (!(key_start && (u_partition.u_sequencer.write_start || reset_write_start)));
     end
 
     // The partition holds one write at most, the one that the harness holds,
-    // from its slot start to twr_done. These keep the induction from starting
-    // with writes that the harness does not know of.
-    logic [1:0] writes_in_flight;
-
+    // from its slot start to twr_done, or to its write if that lands in
+    // reset. These keep the induction from starting with writes that the
+    // harness does not know of.
     always_ff @(posedge clk) begin
-        if (partition_in_reset)
+        if (!reset_passed) begin
             writes_in_flight <= 2'd0;
-        else
-            writes_in_flight <= writes_in_flight + 2'(u_partition.u_sequencer.write_start) - 2'(twr_done);
+            reset_write_age  <= 2'b0;
+        end else begin
+            writes_in_flight <= writes_in_flight
+                              + 2'(u_partition.u_sequencer.write_start | reset_write_start)
+                              - 2'(twr_done)
+                              - 2'(partition_in_reset & u_partition.u_sequencer.write_phase);
+            reset_write_age  <= {reset_write_age[0], reset_write_start};
+        end
     end
 
     always_comb begin
         if (check) begin
             harness_single_write: assert (writes_in_flight + 2'(u_partition.u_sequencer.write_waiting) <= 2'd1);
             harness_write_held: assert (write_held || (writes_in_flight == 2'd0 && !u_partition.u_sequencer.write_waiting));
+            harness_write_kept: assert (!write_held || writes_in_flight == 2'd1 || u_partition.u_sequencer.write_waiting);
             harness_write_slot: assert (writes_in_flight == 2'd1 || !(u_partition.u_sequencer.write_phase || twr_done));
+            harness_slot_kept: assert (writes_in_flight == 2'd0 || u_partition.u_sequencer.write_delay
+                                       || u_partition.u_sequencer.write_phase || twr_done);
             harness_write_table: assert (!write_held || u_partition.u_table_write.write_target == 6'b1 << held_table);
         end
+    end
+
+    // Open write slots in the order checks belong to that write alone.
+    // Without a reset to clear them, this keeps stale slots out of the
+    // induction.
+    logic [5:0] slots_open;
+
+    assign slots_open = {|u_next_header_order.write_pending,
+                         |u_destination_root_order.write_pending,
+                         |u_source_root_order.write_pending,
+                         |u_range_order.write_pending,
+                         |u_exact_order.write_pending,
+                         |u_prefix_order.write_pending};
+
+    always_comb begin
+        if (check)
+            harness_slot_open: assert (slots_open == 6'b0 || (writes_in_flight == 2'd1 && slots_open == 6'b1 << held_table));
+    end
+
+    // Falster-KGEN interface, section 7.2: the write lands at R+3 in the
+    // held table
+    always_comb begin
+        if (check && reset_write_age[1])
+            reset_write_edge: assert (u_partition.u_sequencer.write_phase && table_write == 6'b1 << held_table);
     end
 
     // SRAMs, seen at their wrapper pins
@@ -244,11 +308,11 @@ module kgen_schedule_check (
         .READ_EDGES (PREFIX_READS)
     ) u_prefix_order (
         .clk          (clk),
-        .clear        (partition_in_reset),
+        .clear        (~reset_passed),
         .check        (check),
         .key_slot     (key_slot),
         .dropped_slot (dropped_slot),
-        .write_start  (write_start[0]),
+        .write_start  (slot_start[0]),
         .read         (u_partition.u_prefix.chip_enable & ~u_partition.u_prefix.write_enable),
         .access       (u_partition.u_prefix.chip_enable),
         .write        (u_partition.u_prefix.chip_enable & u_partition.u_prefix.write_enable)
@@ -259,11 +323,11 @@ module kgen_schedule_check (
         .READ_EDGES (EXACT_READS)
     ) u_exact_order (
         .clk          (clk),
-        .clear        (partition_in_reset),
+        .clear        (~reset_passed),
         .check        (check),
         .key_slot     (key_slot),
         .dropped_slot (dropped_slot),
-        .write_start  (write_start[1]),
+        .write_start  (slot_start[1]),
         .read         (u_partition.u_exact.chip_enable & ~u_partition.u_exact.write_enable),
         .access       (u_partition.u_exact.chip_enable),
         .write        (u_partition.u_exact.chip_enable & u_partition.u_exact.write_enable)
@@ -274,11 +338,11 @@ module kgen_schedule_check (
         .READ_EDGES (RANGE_READS)
     ) u_range_order (
         .clk          (clk),
-        .clear        (partition_in_reset),
+        .clear        (~reset_passed),
         .check        (check),
         .key_slot     (key_slot),
         .dropped_slot (dropped_slot),
-        .write_start  (write_start[2]),
+        .write_start  (slot_start[2]),
         .read         (u_partition.u_range.chip_enable & ~u_partition.u_range.write_enable),
         .access       (u_partition.u_range.chip_enable),
         .write        (u_partition.u_range.chip_enable & u_partition.u_range.write_enable)
@@ -295,11 +359,11 @@ module kgen_schedule_check (
         .FLOP_TABLE (1'b1)
     ) u_next_header_order (
         .clk          (clk),
-        .clear        (partition_in_reset),
+        .clear        (~reset_passed),
         .check        (check),
         .key_slot     (key_slot),
         .dropped_slot (dropped_slot),
-        .write_start  (write_start[5]),
+        .write_start  (slot_start[5]),
         .read         (u_partition.u_contexts.first_phase),
         .access       (u_partition.u_contexts.first_phase),
         .write        (u_partition.u_next_header.next_header_write)
@@ -312,11 +376,11 @@ module kgen_schedule_check (
         .READ_SEEN  (1'b0)
     ) u_source_root_order (
         .clk          (clk),
-        .clear        (partition_in_reset),
+        .clear        (~reset_passed),
         .check        (check),
         .key_slot     (key_slot),
         .dropped_slot (dropped_slot),
-        .write_start  (write_start[3]),
+        .write_start  (slot_start[3]),
         .read         (1'b0),
         .access       (1'b0),
         .write        (u_partition.u_range_search.source_root_write)
@@ -329,11 +393,11 @@ module kgen_schedule_check (
         .READ_SEEN  (1'b0)
     ) u_destination_root_order (
         .clk          (clk),
-        .clear        (partition_in_reset),
+        .clear        (~reset_passed),
         .check        (check),
         .key_slot     (key_slot),
         .dropped_slot (dropped_slot),
-        .write_start  (write_start[4]),
+        .write_start  (slot_start[4]),
         .read         (1'b0),
         .access       (1'b0),
         .write        (u_partition.u_range_search.destination_root_write)

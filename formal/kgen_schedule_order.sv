@@ -56,7 +56,8 @@ module kgen_schedule_order #(
     // Reads out of order with a write at the end of this cycle. A key older
     // than the write slot must not read later, and an SRAM read on the write
     // edge collides. A younger key must not have read yet, and a flop read in
-    // this cycle would still take the old value.
+    // this cycle would still take the old value. A key dropped by a reset
+    // may still read an SRAM at the next edge, so no write may land there.
     always_comb begin
         earlier_read_late = 1'b0;
         later_read_early  = 1'b0;
@@ -75,10 +76,13 @@ module kgen_schedule_order #(
     // Write order
     if (ORDER) begin : g_order
         always_comb begin
+            if (check)
+                slot_single: assert ((write_pending & (write_pending - 1'b1)) == '0);
             if (check && write) begin
                 write_in_slot: assert (write_slot != '0);
                 order_earlier: assert (!earlier_read_late);
                 order_later: assert (!later_read_early);
+                order_dropped: assert (FLOP_TABLE || !(|(dropped_slot & READ_AGES)));
             end
         end
     end
