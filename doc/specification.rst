@@ -972,7 +972,9 @@ key built in test mode is the same function of the tuple in both grades.
 Every slot, key or write, starts at an edge of a free-running grid of four
 edges, the ``grid`` count of the slot sequencer, which reset clears. The
 grid keeps the reads and the write of every slot on fixed edges modulo 4.
-Counted from the slot edges, a key reads the range SRAM at edges 2, 3, 0 and
+A write that a reset finds waiting for its slot is the one exception. It is
+carried out at R+3, R being the edge that first samples ``rst_n`` low,
+whatever the grid (section 13.4). Counted from the slot edges, a key reads the range SRAM at edges 2, 3, 0 and
 1 modulo 4, and a write slot writes at edge 2. The schedule proofs of
 section 13.7 rely on no other spacing rule.
 
@@ -995,9 +997,17 @@ A write slot that starts at slot edge W writes its table, in an SRAM or in
 flops, at edge W+2, which is its own edge 2. A key slot uses that edge for
 its source level 1 read and its source prefix and exact-match reads, and the
 write slot carries no key, so no read meets the write. ``twr_done`` is 1 in
-the cycle after edge W+2, at the earliest three cycles after ``twr_valid``.
-The 1.0 GHz grade writes at W+1 and gives ``twr_done`` two cycles after
-``twr_valid`` at the earliest.
+the cycle after edge W+2 when the partition is out of reset, at the earliest
+three cycles after ``twr_valid``. The 1.0 GHz grade writes at W+1 and gives
+``twr_done`` two cycles after ``twr_valid`` at the earliest.
+
+A reset does not drop a write that the partition has taken. A write slot
+that has started by the reset edge R writes at its own edge W+2. A write
+still waiting for its slot at R is carried out in reset at R+3, in the table
+that ``twr_table`` named. That is an edge after the source reads that a key
+accepted at R still makes at R+2, and before the first key after the reset,
+which sees the new table. ``twr_done`` is 0 while the partition is in reset.
+The 1.0 GHz grade carries out such a write at R+2.
 
 The latest key accepted before the write slot starts at W-4, and the
 earliest one after it at W+4. For every table, the write must land after the
@@ -1099,10 +1109,14 @@ partition:
   the next-header map), the write of a write slot lands after the last read
   of every key accepted before the slot starts and before the first read of
   every key accepted after it.
+- A write that a reset finds waiting for its slot lands at R+3 in its own
+  table only, and no SRAM write falls on a read that a key dropped by the
+  reset still makes.
 
 Each property is also run as a control on a wrong schedule, where it must
 fail. The write order is run with the write one edge after the slot start
-(W+1), and the single access with a grid of three edges in place of four. A
+(W+1), which keeps the write in reset at R+3 so that only a slot's write
+edge is wrong, and the single access with a grid of three edges in place of four. A
 schedule without the grid would still pass the first property, because a
 key's reads fall on consecutive edges, and for this reason its control
 narrows the grid instead of removing it. The results and run times are given
