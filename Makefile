@@ -29,23 +29,25 @@ views: views-partition
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# One sign-off run at a time, since each takes most of the memory. The
+# One sign-off run at a time, since each takes most of the memory.
+# SIGNOFF_FLAGS passes options to each run, such as --record after a change
+# that moves the recorded figures. The
 # partition goes first, because the top's levels check reads its report.
 # An outline variant places the 1.0 GHz partition and signs off its top
 # alone, after make signoff has signed off that partition.
 signoff: $(if $(OUTLINE),,signoff-partition) signoff-top own-checks
 
 signoff-partition: flow-partition
-	signoff run signoff/$(PARTITION_LEVEL).toml -j 8
+	signoff run signoff/$(PARTITION_LEVEL).toml -j 8 $(SIGNOFF_FLAGS)
 
 ifeq ($(OUTLINE),)
 signoff-top: flow-top phy-views synth-top | signoff-partition
-	signoff run signoff/$(TOP_LEVEL).toml -j 8
+	signoff run signoff/$(TOP_LEVEL).toml -j 8 $(SIGNOFF_FLAGS)
 else
 signoff-top: flow-top phy-views synth-top
 	@python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
 	    build/signoff/$(PARTITION_LEVEL)/report.json 2>/dev/null || { echo "FAIL $(TOP_LEVEL) places $(PARTITION_LEVEL), which has no passing sign-off run: make signoff first"; exit 1; }
-	signoff run signoff/$(TOP_LEVEL).toml -j 8
+	signoff run signoff/$(TOP_LEVEL).toml -j 8 $(SIGNOFF_FLAGS)
 endif
 
 # The project's own checks of what the sign-off command does not judge:
