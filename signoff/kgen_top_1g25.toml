@@ -162,11 +162,10 @@ needs   = ["build/kgen_top_1g25/final.v", "build/kgen_partition_1g25/final.v",
 
 # Key outputs' hold budget loosened by 30 ps, which some copies meet on
 # their own clock and miss only against the earliest of the four copies'
-# clocks. At FF the routed top of 44b7d90 leaves 26 key figures beyond it,
-# 20 of them within on their own clock, and that of 6ff6c26 left 6, all
-# within. The copies' late clock arrivals at FF spread by 10.5 ps in the
-# first and 14.1 ps in the second, so a new top layout may need another
-# value.
+# clocks. In the flat timing of the top laid out at the table-write reset
+# change, 30 ps leaves 57 key figures of the functional mode beyond it at
+# FF, 51 of them within on their own clock. A new top layout may need
+# another value.
 [[fault]]
 patch   = "tests/cases/faults/key_hold_budget_spread_1g25.patch"
 command = "make budget-check-1g25"

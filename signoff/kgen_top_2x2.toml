@@ -162,14 +162,12 @@ says    = "(input -max 450)"
 needs   = ["build/kgen_top_2x2/final.v", "build/kgen_partition/final.v",
            "build/kgen_top_2x2/final.spef", "build/kgen_partition/10_eco.slow.spef"]
 
-# Key outputs' hold budget loosened by 20 ps, which every copy meets on
-# its own clock and misses only against the earliest of the four copies'
-# clocks. In the routed top of ee49230 the late clock arrivals of u_part2
-# and u_part3 lie 10.3 to 10.8 ps after u_part0's at FF, and 20 ps leaves
-# three figures of u_part3 beyond it against that clock, 13.5 and 18.8 ps
-# at FF and 16.9 ps at TT, with 22.3 ps as the lowest figure of any copy
-# on its own clock. The strip's 10 ps is met there by every figure, so a
-# new top layout may need another value.
+# Key outputs' hold budget loosened by 25 ps, which some copies meet on
+# their own clock and miss only against the earliest of the four copies'
+# clocks. In the flat timing of the near-square top laid out at the
+# table-write reset change, 20 ps leaves no key figure beyond it at FF, and
+# 25 ps leaves 22 in the functional mode, 6 of them within on their own
+# clock. A new top layout may need another value.
 [[fault]]
 patch   = "tests/cases/faults/key_hold_budget_spread_2x2.patch"
 command = "make budget-check-2x2"
