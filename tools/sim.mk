@@ -22,7 +22,14 @@ SIM_BENCH := model/kgen_model_pkg.sv tb/kgen_bench_if.sv tb/kgen_env_pkg.sv \
 SIM_RAMS  := $(SIM_OUT)/fakeram/fakeram_256x64.v $(SIM_OUT)/fakeram/fakeram_256x128.v
 SIM_FILES  = tests/cases/models/asap7_icg_model.sv $(SIM_RAMS) $(SIM_PHY) $(SIM_RTL) $(SIM_BENCH)
 
-SIM_DESIGN_RUNS := python3 -c 'import json; print("\n".join(json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]))'
+SIM_SIGNOFF  ?= signoff/$(TOP_LEVEL).toml
+
+# The design file's runs, then those of the sign-off configuration's extra
+# benches, which hold the runs beyond the twelve that a design file may list
+SIM_DESIGN_RUNS := python3 -c 'import json, tomllib; \
+    runs = json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]; \
+    runs += [run for bench in tomllib.load(open("$(SIM_SIGNOFF)", "rb")).get("extra_bench", []) for run in bench["plusargs"]]; \
+    print("\n".join(runs))'
 
 POPPY_FLAGS := --timescale 1ns/1ps --top kgen_tb --threads 1$(foreach define,$(SIM_DEFINES), +define+$(define))
 
