@@ -73,7 +73,6 @@
       "+test=credit_stall",
       "+test=table_limits",
       "+test=cmd_in_core_reset",
-      "+test=twr_resets",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=test_boundary"

@@ -96,6 +96,20 @@ modes    = ["shift"]
 input_ns = [0.0, 5.0]
 
 # -----------------------------------------------------------------------------
+# Bench run beyond the design file's twelve
+# -----------------------------------------------------------------------------
+
+# The design file's bench holds the twelve runs that the command allows, so
+# the run of table writes across both resets stands here, as a bench of
+# its own with the same top and files, which coverage and mutants run.
+[[extra_bench]]
+top       = "kgen_tb"
+files     = ["rtl/kgen_apb_regs.sv", "rtl/kgen_key_arbiter.sv", "rtl/kgen_phy_boundary.sv", "rtl/kgen_reset_sync.sv", "rtl/kgen_result_return.sv", "rtl/kgen_skid_buffer.sv", "rtl/kgen_spine.sv", "rtl/kgen_sync_bit.sv", "rtl/kgen_top.sv", "rtl/kgen_twr_bridge.sv", "macros/lookaside_phy/lookaside_phy_stub.sv", "model/kgen_model_pkg.sv", "tb/kgen_bench_if.sv", "tb/kgen_env_pkg.sv", "tb/kgen_test_pkg.sv", "tb/kgen_tb.sv"]
+defines   = ["KGEN_GRADE_1G25"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=twr_resets"]
+
+# -----------------------------------------------------------------------------
 # Faults planted in the project's own checks
 # -----------------------------------------------------------------------------
 

@@ -117,6 +117,19 @@ committed = "macros/lookaside_phy/lookaside_phy_*.lib"
 built     = "build/phy/views/lookaside_phy_*.lib"
 
 # -----------------------------------------------------------------------------
+# Bench run beyond the design file's twelve
+# -----------------------------------------------------------------------------
+
+# The design file's bench holds the twelve runs that the command allows, so
+# the run of table writes across both resets stands here, as a bench of
+# its own with the same top and files, which coverage and mutants run.
+[[extra_bench]]
+top       = "kgen_tb"
+files     = ["model/kgen_model_pkg.sv", "tb/kgen_bench_if.sv", "tb/kgen_env_pkg.sv", "tb/kgen_test_pkg.sv", "tb/kgen_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=twr_resets"]
+
+# -----------------------------------------------------------------------------
 # Faults planted in the project's own checks
 # -----------------------------------------------------------------------------
 
