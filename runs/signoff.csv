@@ -74,16 +74,16 @@ kgen_top_2x2,bench_partition_mkeys_per_s,250
 kgen_top_2x2,bench_result_latency_cycles,2
 kgen_top_2x2,bench_workload_end_ns,4712
 kgen_top_2x2,bench_workload_start_ns,2712
-kgen_top_2x2,cell_area_um2,2762.25
+kgen_top_2x2,cell_area_um2,2960.03
 kgen_top_2x2,core_area_um2,47642
 kgen_top_2x2,die_area_um2,48339.3
 kgen_top_2x2,excepted_endpoints,580
 kgen_top_2x2,exceptions,23
-kgen_top_2x2,hold_slack_ns,0.005748
+kgen_top_2x2,hold_slack_ns,0.007822
 kgen_top_2x2,max_delays_ns,1
 kgen_top_2x2,period_ns,1
-kgen_top_2x2,power_mw,128.033
-kgen_top_2x2,setup_slack_ns,0.091608
-kgen_top_2x2,synth_cells,8947
-kgen_top_2x2,timed_endpoints,23314
-kgen_top_2x2,wire_length_um,312494
+kgen_top_2x2,power_mw,127.603
+kgen_top_2x2,setup_slack_ns,0.106586
+kgen_top_2x2,synth_cells,9253
+kgen_top_2x2,timed_endpoints,24012
+kgen_top_2x2,wire_length_um,316034
