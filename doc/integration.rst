@@ -17,15 +17,19 @@ answers to the pipelines and takes table writes from an APB port. The ports,
 registers and ordering rules are defined in the interface description, and
 the structure behind them in the design specification.
 
-The figures below are of the layouts of release 1.2, built at commit
-09edc8e (``build/kgen_partition/final.*`` and ``build/kgen_top/final.*``),
-each with the run or file that gave it, except where a section names an
-earlier run. The partition's layout is release 1.1's, and the top's is
-release 1.1's with the change of section 12.3 in metal and vias. Outline,
-pins and macro places are those of release 1.0.1. Sections 1 to 14 describe
-the 1.0 GHz grade, section 15 gives what differs in the 1.25 GHz grade, and
-section 16 what differs in the near-square outline. Run numbers are those
-of the runs table.
+The figures below are of the layouts signed off in runs 75 to 77
+(``build/kgen_partition/final.*`` and ``build/kgen_top/final.*``), each with
+the run or file that gave it, except where a section names an earlier run.
+The runs were made at commit d949747, whose RTL and flow are those of commit
+f6cb4c8, and every level is laid out from its own stages on the RTL that
+carries table writes across resets. The partitions' layouts are those of
+runs 71 and 72, and each top was laid out again for its run, the near-square
+top in a first attempt at commit f6cb4c8 that stopped before its sign-off.
+Outline, pins and macro places are those of release 1.0.1, and the pins are
+placed from release 1.2's lists. Sections 1 to 14 describe the 1.0 GHz
+grade, section 15 gives what differs in the 1.25 GHz grade, and section 16
+what differs in the near-square outline. Run numbers are those of the runs
+table.
 
 1 Outline and placement
 =======================
@@ -103,8 +107,8 @@ which start at y 61.04 um.
 The insertion from each clock port to the register clock pins is given below
 in ps. It was taken from flat timing of both levels on the layouts of
 release 1.0.1 (OpenSTA with the functional constraints and the extracted
-parasitics) and was not measured again on those of release 1.1, whose
-sign-off means are given after it. Minimum is the earliest arrival with the constraints'
+parasitics) and was not measured again on later layouts, whose sign-off
+means are given after it. Minimum is the earliest arrival with the constraints'
 0.95 derate and maximum the latest with 1.05. The mean is over the midpoints
 of early and late arrival, from which the port budgets count.
 
@@ -117,18 +121,18 @@ Clock      Corner Minimum Mean    Maximum Registers
 ``pclk``   FF     110.9   119.3   128.0   280 in the spine
 ========== ====== ======= ======= ======= =================================
 
-The SRAM clock pins see 386.0 to 399.5 ps at SS and 225.3 to 238.2 ps at FF.
-The PHY's ``clk`` pin sees 252.9 ps at SS and 152.0 ps at FF, ahead of the
-registers by the PHY's stated 140 ps of internal insertion. That figure is
-the same at every corner, so the PHY's internal clock lands 23 ps after the
-mean at SS and 72 ps after it at FF.
+On those layouts the SRAM clock pins see 386.0 to 399.5 ps at SS and 225.3
+to 238.2 ps at FF. The PHY's ``clk`` pin sees 252.9 ps at SS and 152.0 ps at
+FF, ahead of the registers by the PHY's stated 140 ps of internal insertion.
+That figure is the same at every corner, so the PHY's internal clock lands
+23 ps after the mean at SS and 72 ps after it at FF.
 
-The top's sign-off run of release 1.2 (run 36), which times the partitions
-by their views (``build/signoff/kgen_top/report.json``), gives a mean of
-361.1 ps at SS, 269.1 ps at TT and 218.4 ps at FF for ``clk`` and 205.3,
-149.9 and 119.2 ps for ``pclk``. In the functional mode its port registers
-lie at most 5.3 ps from the mean, against the specification's 30 ps, and its
-clock slew is 38.6 ps at TT.
+The top's sign-off run (run 75), which times the partitions by their views
+(``build/signoff/kgen_top/report.json``), gives a mean of 337.5 ps at SS,
+251.0 ps at TT and 202.5 ps at FF for ``clk`` and 198.7, 145.8 and 116.4 ps
+for ``pclk``. In the functional mode its port registers lie at most 12.9 ps
+from the mean, against the specification's 30 ps, and its clock slew is
+30.4 ps at TT.
 
 3.2 Skew the chip may add
 -------------------------
@@ -136,14 +140,15 @@ clock slew is 38.6 ps at TT.
 The top's port budgets count from the block's mean clock arrival, at the
 register whose arrival lies nearest the mean at every corner. A chip
 register that exchanges data with the block should be clocked at the arrival
-at the block's clock pin plus that mean (361.1 ps at SS and 218.4 ps at FF
-for ``clk`` in release 1.2). Any offset between the two is skew that the chip adds, and it
-comes out of the chip's side of the budgets of section 4. A chip register
-that launches into an input S ps after the mean leaves S ps less of the
-maximum budget, and one that launches S ps before it needs S ps of path
-delay, since the minimum budget is 0. At an output the signs reverse. The
-insertion falls by about 150 ps from SS to FF, so a chip tree that matches
-the mean at one corner leaves the difference to these budgets at the other.
+at the block's clock pin plus that mean (337.5 ps at SS and 202.5 ps at FF
+for ``clk`` in run 75). Any offset between the two is skew that the chip
+adds, and it comes out of the chip's side of the budgets of section 4. A
+chip register that launches into an input S ps after the mean leaves S ps
+less of the maximum budget, and one that launches S ps before it needs S ps
+of path delay, since the minimum budget is 0. At an output the signs
+reverse. The insertion falls by about 135 ps from SS to FF, so a chip tree
+that matches the mean at one corner leaves the difference to these budgets
+at the other.
 
 4 Port budgets of the top
 =========================
@@ -173,53 +178,51 @@ mode. ``rst_n`` and ``presetn`` have no budget. Each is bounded to 1 ns from
 its port to its reset synchronizer, with clock latency ignored, and has no
 hold check, since assertion is asynchronous (sections 10 and 11).
 
-Flat timing of both levels on the layouts of release 1.2 (run 36, ``make
-flat-timing``) passed every session with these budgets. The worst
-slack is given below in ps. No session had a failing endpoint.
+Flat timing of both levels on the layouts of run 75 (``make flat-timing``)
+passed every session with these budgets. The worst slack is given below in
+ps. No session had a failing endpoint.
 
 ====== ========= ========= ========= =========
 Mode   Setup SS  Hold SS   Hold FF   Hold TT
 ====== ========= ========= ========= =========
-func   +88.2     +31.7     +5.4      +14.4
-shift  +596.8    +31.7     +5.4      +14.4
+func   +62.0     +31.7     +6.3      +16.9
+shift  +633.9    +31.7     +6.3      +16.9
 ====== ========= ========= ========= =========
 
 5 Partition budgets
 ===================
 
 Each partition is timed alone against budgets at its pins, counted from its
-own mean register clock arrival (248.7 ps at SS and 145.5 ps at FF after its
-clock pin, from its sign-off run in release 1.1). The budgets were revised at commit
+own mean register clock arrival (221.4 ps at SS and 130.4 ps at FF after its
+clock pin, from its sign-off run, run 71). The budgets were revised at commit
 16a063d (design specification, section 9.2). The budget check (``make
 budget-check``) takes every port of every copy against the copy whose clock
 is worst for that check, so the spread of the top's insertion across the
-four copies (up to 11.1 ps at SS, 7.8 ps at FF) is charged. On the layouts
-of release 1.2 it found no figure beyond the budgets in either mode at SS,
-FF or TT (run 36). Release 1.2's change moved the figures below by up to
-1.6 ps from release 1.1's; the cause was not traced. The maximum budgets, the worst figures measured at SS and
-the margins are given below in ps.
+four copies (up to 14.9 ps at SS, 5.2 ps at FF) is charged. On the layouts
+of run 75 it found no figure beyond the budgets in either mode at SS, FF or
+TT (``build/budgets/budget_check.rpt``). The maximum budgets, the worst
+figures measured at SS and the margins are given below in ps.
 
 =============================== ===== ===== ====== ===== ======= =======
 Partition ports                 func  used  margin shift used    margin
 =============================== ===== ===== ====== ===== ======= =======
-``tuple_valid``, ``tuple_data`` 600   499.8 100.2  4,500 3,049.3 1,450.7
-``scan_in``, ``scan_en``        600   488.6 111.4  5,000 3,681.3 1,318.7
-``twr_*`` inputs                700   562.5 137.5  4,500 562.5   3,937.5
-``key_ready``                   550   290.7 259.3  4,500 290.7   4,209.3
-``rst_n``                       550   305.6 244.4  4,500 305.6   4,194.4
-``tuple_ready``                 650   532.9 117.1  3,500 3,033.5 466.5
-``scan_out``                    650   527.1 122.9  3,500 3,027.7 472.3
-``key_valid``, ``key_data``     650   482.6 167.4  3,500 482.6   3,017.4
-``twr_done``                    650   405.5 244.5  3,500 405.5   3,094.5
+``tuple_valid``, ``tuple_data`` 600   499.3 100.7  4,500 3,049.4 1,450.6
+``scan_in``, ``scan_en``        600   490.2 109.8  5,000 3,955.9 1,044.1
+``twr_*`` inputs                700   536.2 163.8  4,500 536.2   3,963.8
+``key_ready``                   550   293.6 256.4  4,500 293.6   4,206.4
+``rst_n``                       550   343.4 206.6  4,500 343.4   4,156.6
+``tuple_ready``                 650   536.0 114.0  3,500 3,035.9 464.1
+``scan_out``                    650   541.3 108.7  3,500 3,041.2 458.8
+``key_valid``, ``key_data``     650   481.0 169.0  3,500 481.0   3,019.0
+``twr_done``                    650   340.6 309.4  3,500 340.6   3,159.4
 =============================== ===== ===== ====== ===== ======= =======
 
 In the shift mode ``scan_en`` shares one budget with ``scan_in``, and the
-worst of the two is ``scan_en`` of ``u_part3``, at the end of the top's
-``scan_en`` tree. Every minimum budget is 0 ps. The closest minimum figures
-are at FF, the scan and tuple inputs of ``u_part0`` (``scan_in[4]`` at
-6.0 ps, 6.1 ps in shift mode, and ``tuple_data[32]`` at 8.1 ps) and
-``key_data[140]`` of ``u_part3`` at 9.2 ps. These budgets concern the chip only
-if a partition is placed anew outside ``kgen_top``.
+worst of the two is ``scan_en`` of ``u_part0``. Every minimum budget is
+0 ps. The closest minimum figures are at FF, ``scan_in[5]`` of ``u_part3`` at
+9.0 ps and ``tuple_data[32]`` of ``u_part0`` at 9.1 ps (both 10.2 ps in the
+shift mode), and ``key_data[242]`` of ``u_part0`` at 12.9 ps. These budgets
+concern the chip only if a partition is placed anew outside ``kgen_top``.
 
 6 PHY column and metal
 ======================
@@ -259,16 +262,16 @@ elsewhere must repeat the drop analysis with its own.
 
 The static drop limit is 3% of 0.7 V per rail from the feed points to any
 cell, shared as 0.5% inside a partition and 2.5% at the top (design
-specification, section 8). The figures of the sign-off runs of release 1.2
-(run 36) are given below.
+specification, section 8). The figures of the sign-off runs of run 75 are
+given below.
 
 ============ ================== ================== ================== ========
 Rail, pins   Partition          Top                Sum                Left
 ============ ================== ================== ================== ========
-VDD, parts   1.21 mV, 0.17%     10.53 mV, 1.50%    11.74 mV, 1.68%    1.32%
-VDD, PHY     none               7.38 mV, 1.05%     7.38 mV, 1.05%     1.95%
-VSS, parts   1.09 mV, 0.16%     8.25 mV, 1.18%     9.34 mV, 1.33%     1.67%
-VSS, PHY     none               7.13 mV, 1.02%     7.13 mV, 1.02%     1.98%
+VDD, parts   1.16 mV, 0.17%     10.46 mV, 1.49%    11.62 mV, 1.66%    1.34%
+VDD, PHY     none               7.39 mV, 1.06%     7.39 mV, 1.06%     1.94%
+VSS, parts   1.13 mV, 0.16%     8.20 mV, 1.17%     9.33 mV, 1.33%     1.67%
+VSS, PHY     none               7.14 mV, 1.02%     7.14 mV, 1.02%     1.98%
 ============ ================== ================== ================== ========
 
 The partition's figure is its own worst drop
@@ -278,9 +281,8 @@ at the partitions' or the PHY's supply pins, read from its voltage maps at
 partition's pins on both rails. Both runs assume 3 mW for each SRAM
 and 45 mW for the PHY, and take the supply at the feed points as ideal, so
 the drop of the chip's own grid, bumps and package is not part of the 3%.
-The summing script of the project's own checks derives the supply from the
-rounded text of the top's report and reads the VDD sums 2.5 mV low (1.31%
-and 0.70%). The figures above do not rest on it.
+The sums are those of the summing script of the project's own checks
+(``make ir-levels``).
 
 8 Power
 =======
@@ -288,24 +290,24 @@ and 0.70%). The figures above do not rest on it.
 The sign-off command measures power at TT alone, on the 4,735 ns of the
 testbench's workload run, which sustains 250 Mkeys/s per partition. Its
 activity comes from a simulation without cell delays, so glitch power is
-left out. No power was measured at SS or FF. The TT figures of release 1.2
-(run 36) are given below in mW.
+left out. No power was measured at SS or FF. The TT figures of run 75 are
+given below in mW.
 
 =============================== ======== ===========================================
 Item                            Power    Source
 =============================== ======== ===========================================
-``kgen_top``, whole block       128.32   ``build/signoff/kgen_top/report.json``
+``kgen_top``, whole block       128.00   ``build/signoff/kgen_top/report.json``
 PHY                             45.0     stated by the SerDes team, not measured
-each ``kgen_partition``         20.01    ``build/signoff/kgen_partition/report.json``
+each ``kgen_partition``         19.87    ``build/signoff/kgen_partition/report.json``
 three SRAMs of a partition      17.51    Liberty power 8.51 and 3.0 assumed for each
-top-level cells                 3.29     internal 1.90, switching 1.36, leakage 0.03
+top-level cells                 3.49     internal 2.06, switching 1.42, leakage 0.03
 =============================== ======== ===========================================
 
-The block's energy over the workload is 607.6 nJ. The spare flops, whose
-clock pins are on the tree, took 39.1 uW in each partition and 63.6 uW at
-the top in release 1.1; release 1.2 put one of the top's on ``pclk``. The SRAM and PHY figures
-are estimates, and the SRAMs are counted with both their Liberty power and
-the assumed 3 mW, so the partition figure errs high.
+The block's energy over the workload is 606.1 nJ. The spare flops, whose
+clock pins are on the tree, take 39.1 uW in each partition and 63.3 uW at
+the top (the ``power/instances.tsv`` of each sign-off folder). The SRAM and
+PHY figures are estimates, and the SRAMs are counted with both their Liberty
+power and the assumed 3 mW, so the partition figure errs high.
 
 9 Test
 ======
@@ -323,15 +325,15 @@ layouts (``build/kgen_partition/scan_chains.txt`` and
 ==================== ========= ================================
 Chains               Clock     Flops
 ==================== ========= ================================
-8N to 8N+5           ``clk``   496 each, in partition N
-8N+6                 ``clk``   491
-8N+7                 ``clk``   555
+8N to 8N+5           ``clk``   495 each, in partition N
+8N+6                 ``clk``   492
+8N+7                 ``clk``   560
 32 to 37             ``clk``   474 each, in the spine
 38                   ``clk``   473
-39                   ``pclk``  279, in the spine
+39                   ``pclk``  418, in the spine
 ==================== ========= ================================
 
-The longest chain takes 555 shift cycles, 5.55 us per load at 100 MHz.
+The longest chain takes 560 shift cycles, 5.60 us per load at 100 MHz.
 
 The SRAMs and the PHY are not tested through the chains. In ``test_mode``
 the PHY's ``key_valid`` and ``reg_sel`` and every SRAM's chip enable are
@@ -394,14 +396,14 @@ The points below limit what the views and figures can promise.
   each is the synchronizer's recovery check against the clock at the pin,
   with the block's insertion included. A chip must time these ports by that
   arc and must not apply the top's 1 ns bound to the view.
-- The view is compared with flat timing at every port with a tolerance of
-  10 ps. On the layouts of release 1.2 (run 36) all 7,094 figures at each of
-  SS and FF lie within it. The worst difference is +1.50 ps, on the falling
-  setup of ``tuple2_ready`` at SS, and hold lies within 0.79 ps at SS and
-  FF. The view is written with each input of a gate timed alone, as flat
-  timing and sign-off time it: with the router's default, which times two
-  inputs on one net as switching together, the hold of ``apb_penable``
-  through the refused bit's next-state gate stood 12.06 ps apart at SS.
+- The view is compared with flat timing at every port with a tolerance of 10
+  ps. On the layouts of run 75 all 7,094 figures at each of SS and FF lie
+  within it. The worst difference is +1.45 ps, on the falling setup of
+  ``tuple1_ready`` at SS, and hold lies within 0.60 ps at SS and FF. The
+  view is written with each input of a gate timed alone, as flat timing and
+  sign-off time it: with the router's default, which times two inputs on one
+  net as switching together, the hold of ``apb_penable`` through the refused
+  bit's next-state gate stood 12.06 ps apart at SS.
 - ASAP7 has one set of extraction rules, so one SPEF of each level serves
   SS, TT and FF.
 
@@ -414,7 +416,7 @@ The points below limit what the views and figures can promise.
 Both levels carry clusters of spare cells for a fix in metal and vias alone
 (specification, section 11). Each cluster holds the whole mix of its level,
 and every spare input is tied low through a tie cell of its own. The table
-gives what each level carries in the released layouts.
+gives what each level carries in the layouts of run 75.
 
 ============================ ======================== ========================
 Item                         ``kgen_partition``       ``kgen_top``
@@ -437,9 +439,9 @@ release 1.0.1 (2,217.9 and 3,171.2 um2), as the spare check gives them.
 The spare-cell map of each level (``kgen_partition_spares.tsv``,
 ``kgen_top_spares.tsv`` in the hand-off folder) lists every spare with its
 cell, place, orientation and cluster, the tie cell that holds each of its
-inputs and the clock net of each flop. Its last column, use, names the function that release 1.2's change
-gave a spare, or ``-`` for one still unused; the top's map marks the 11
-spares of that change. It is written by
+inputs and the clock net of each flop. Its last column, use, names the
+function that a change gave a spare, or ``-`` for one still unused. No
+spare of these layouts is used. It is written by
 ``scripts/spare_map.py`` from the final DEF, and ``make check-spares``
 holds it to the final netlist and DEF: every spare present with its cell,
 every input on a tie cell of its own or on the clock tree, no output with a
@@ -453,9 +455,9 @@ spares lie where its placement and orientation take them.
 Every own standard cell of the partition lies within 25 um, Manhattan and
 centre to centre, of every cell of at least one complete cluster, and every
 own standard cell of the top within 30 um. The spare check measures this on
-each level's final DEF. The worst cells lie 21.79 um from their nearest
-complete cluster in the partition and 27.73 um at the top. No spare lies
-within 4 um of the PHY (the nearest at 12.17 um). The top's own cells
+each level's final DEF. The worst cells lie 22.06 um from their nearest
+complete cluster in the partition and 29.59 um at the top (run 75). No spare
+lies within 4 um of the PHY (the nearest at 12.17 um). The top's own cells
 include the port band and the channel repeaters, so the bound holds there
 too. The partition's copies keep the partition's own bound, because the
 top's clusters serve only the top's own cells.
@@ -552,14 +554,12 @@ against flat", section 6). ``make exit-run`` checks the folder against its
 sums and then times both levels flat from the folder alone.
 
 The budget check's report is taken from ``build/budgets`` unless
-``BUDGET_DIR`` names another folder. The top's files are those of release
-1.2's change (GDS, DEF, netlist, SPEF, LEF and Liberty), and its spare-cell
-map marks the 11 spares that the change used. In run 39 of release 1.2
-(``make handoff exit-run`` after ``make signoff`` from an empty build
-folder) the hand-off folder held 35 files written from the released
-layouts, with a clean tree at commit 09edc8e, and the exit run timed both
-levels flat from it alone: func setup +88.2 ps at SS, hold +5.4 ps at FF
-and +14.4 ps at TT, and shift setup +596.8 ps, every session passing.
+``BUDGET_DIR`` names another folder. The hand-off folder was last built at
+release 2.1 (run 69), where it held 35 files with a clean tree at commit
+67e2f5c, from the layouts that came before table writes were carried across
+resets. It has not been built for the layouts of runs 75 to 77, so none of
+its files carries the figures of these notes, and ``make handoff exit-run``
+must be run on them before the block is handed over.
 
 14 Rerunning sign-off
 =====================
@@ -574,23 +574,27 @@ PHY's views and runs ``signoff run signoff/kgen_top.toml``, whose levels
 check reads the partition's report. ``own-checks`` then runs the four-state
 reset check, the scan shift and capture simulation through every chain, flat
 timing, the budget check, the summed drop of both levels, the top's view
-against flat timing and the spare check of both levels. Each sign-off run
+against flat timing, the spare check of both levels and the check of the
+top's outline and pins against their committed lists. Each sign-off run
 writes ``build/signoff/LEVEL/report.json`` with its verdict, figures and
 checks.
 The design is signed off only when both runs give SIGNOFF PASS and the
 project's own checks pass.
 
-In release 1.2 (run 36, ``make signoff`` from an empty build folder at
-commit 09edc8e) both levels end SIGNOFF PASS, the partition's with 30
-checks and the top's with 33, lock, record, frozen and equiv included. The
-top's run passed setup at SS with +122.1 ps and hold at FF with +3.9 ps,
-and the partition's with +20.3 and +7.0 ps. Every one of the project's own
-checks passed: the four-state reset check, scan shift and capture through
-all 40 chains, the targets, flat timing in both modes, the budget check,
-the summed drop, the top view's check (7,094 figures within 10 ps at SS and
-FF) and the spare check of both levels. At that commit the top's flow first
-rebuilt release 1.1's top in ``build/kgen_top_base`` and then made the
-change of section 12.3. Every top is now laid out from its own stages.
+In run 75 (``make signoff SIGNOFF_FLAGS=--record`` at commit d949747) both
+levels end SIGNOFF PASS, the partition's with 29 checks and the top's with
+31, lock, equiv and faults included. The option ``--record`` writes the
+figures to ``runs/signoff.csv`` in place of comparing them, so the record
+check is not applicable in either run, and the top's configuration freezes
+nothing. The top's run passed setup at SS with +127.2 ps and hold at FF
+with +6.6 ps, and the partition's with +35.1 and +6.8 ps. Every one of the
+project's own checks passed: the four-state reset check, scan shift and
+capture through all 40 chains, the targets, flat timing in both modes, the
+budget check, the summed drop, the top view's check (7,094 figures within
+10 ps at SS and FF), the spare check of both levels and the top's outline
+and pins (11 of 11). The partition's layout was not rebuilt, since its
+inputs had not changed since run 71, and the top was laid out from its own
+stages at the start of the run.
 
 15 The 1.25 GHz grade
 =====================
@@ -598,24 +602,24 @@ change of section 12.3. Every top is now laid out from its own stages.
 15.1 Taking the grade
 ---------------------
 
-The 1.25 GHz grade runs ``clk`` at 0.8 ns and is built from the same tree
-as release 1.2, with the define ``KGEN_GRADE_1G25`` (design specification,
-section 13). Its modules keep their names, ``kgen_top`` and
+The 1.25 GHz grade runs ``clk`` at 0.8 ns and is built from the same tree as
+the 1.0 GHz grade, with the define ``KGEN_GRADE_1G25`` (design
+specification, section 13). Its modules keep their names, ``kgen_top`` and
 ``kgen_partition``, so a chip instantiates it as it does the 1.0 GHz grade.
 The outline, pins, macro places, port band, supply straps, PHY column,
 resets, scan ports and registers are those of sections 1, 2, 6, 7, 9 and 10.
-Of these, only the partition's chain lengths differ: chains 8N to 8N+5 hold
-495 flops each, 8N+6 holds 492 and 8N+7 holds 545, while the spine's chains
-are as in section 9.
+Of these, only the partition's chain lengths differ: chains 8N to 8N+6 hold
+494 flops each and 8N+7 holds 549, while the spine's chains are as in
+section 9.
 
-The grade is signed off in release 2.0, commit f0eedaa, beside the 1.0 GHz
-grade. Its figures below come from the layouts built from the inputs of
-commit c0343aa (run 47), which gave SIGNOFF PASS at both levels in run 50,
-and from the project's own checks on them (runs 48 and 50). Release 2.0's
-build in a fresh clone (run 53) gave the same layouts, views and GDS byte
-for byte, and the same figures. The make targets of sections 13 and 14,
-except those of the 1.0 GHz top's metal-only change, take the suffix
-``-1g25`` for the grade, which then reads and writes the folders below.
+The grade was first signed off in release 2.0, commit f0eedaa, beside the
+1.0 GHz grade. Its figures below come from run 76 (``make signoff-1g25
+SIGNOFF_FLAGS=--record`` at commit d949747), in which the partition's layout
+of run 72 and the top laid out again at the start of the run gave SIGNOFF
+PASS, the partition's with 29 checks and the top's with 31, and from the
+project's own checks in the same run, which all passed. The make targets of
+sections 13 and 14 take the suffix ``-1g25`` for the grade, which then reads
+and writes the folders below.
 
 ============================== ==============================================
 Folder                         Contents
@@ -635,9 +639,9 @@ Folder                         Contents
 The hand-off folder has the layout of section 13, with the files named by
 module. Its constraints are the grade's own
 (``constraints/kgen_top_1g25_func.sdc`` becomes
-``kgen_top/kgen_top_func.sdc``). Release 2.0's hand-off of the grade holds
-35 files, and its exit run timed both levels flat from the folder alone
-with the figures of section 15.3 (run 56).
+``kgen_top/kgen_top_func.sdc``). The grade's hand-off folder was last built
+at release 2.1 (run 69), with 35 files, and has not been built for the
+layouts of run 76.
 
 15.2 Latency and rates
 ----------------------
@@ -681,23 +685,23 @@ them, except that ``rst_n`` and ``presetn`` are bounded in the grade's top
 to 0.8 ns from the port.
 
 The top's view was checked against flat timing of both levels at every port
-(run 48). All 7,094 figures lay within 1.95 ps at SS and 1.23 ps at FF,
-against the tolerance of 10 ps, and hold within 0.84 ps at SS and 0.86 ps at
-FF. The top's sign-off run gives a mean ``clk`` arrival of 400.6 ps at SS,
-296.8 ps at TT and 238.6 ps at FF, and 206.2, 150.4 and 119.5 ps for
-``pclk``. In the functional mode its port registers lie at most 16.7 ps from
-the mean, against the specification's 30 ps, and its clock slew is 35.5 ps
+(run 76). All 7,094 figures lay within 1.33 ps at SS and 0.79 ps at FF,
+against the tolerance of 10 ps, and hold within 0.59 ps at SS and 0.51 ps at
+FF. The top's sign-off run gives a mean ``clk`` arrival of 379.6 ps at SS,
+285.4 ps at TT and 232.9 ps at FF, and 196.3, 143.7 and 114.4 ps for
+``pclk``. In the functional mode its port registers lie at most 10.2 ps from
+the mean, against the specification's 30 ps, and its clock slew is 33.5 ps
 at TT. A chip register that exchanges data with the block is clocked as in
 section 3.2, at these means.
 
 Flat timing of both levels on the grade's layouts passed every session
-(run 48). The worst slack is given below in ps.
+(run 76, ``build/flat_1g25``). The worst slack is given below in ps.
 
 ====== ========= ========= ========= =========
 Mode   Setup SS  Hold SS   Hold FF   Hold TT
 ====== ========= ========= ========= =========
-func   +71.3     +27.5     +5.4      +16.1
-shift  +352.1    +27.5     +5.4      +16.1
+func   +33.4     +23.6     +8.0      +13.7
+shift  +378.4    +23.6     +8.0      +13.7
 ====== ========= ========= ========= =========
 
 15.4 Port budgets
@@ -723,56 +727,56 @@ The partition's budgets in the functional mode come from
 ``constraints/kgen_partition_1g25_func.sdc``. They started at 80% of the
 1.0 GHz grade's and were revised from the budget check of the grade's first
 routed top (run 45), each about 45 ps or more above what that top used. The
-partition counts them from its own mean register clock arrival, 288.1 ps at
-SS and 169.7 ps at FF after its clock pin (run 47). The budget check of
-run 48 found no figure beyond them in either mode at SS, FF or TT, with the
-spread of the top's insertion across the four copies (up to 15.1 ps at SS,
-14.1 ps at FF) charged. The maximum budgets, the worst figures at SS and the
+partition counts them from its own mean register clock arrival, 266.8 ps at
+SS and 156.2 ps at FF after its clock pin (run 72). The budget check of
+run 76 found no figure beyond them in either mode at SS, FF or TT, with the
+spread of the top's insertion across the four copies (up to 15.5 ps at SS,
+7.8 ps at FF) charged. The maximum budgets, the worst figures at SS and the
 margins are given below in ps.
 
 =============================== ===== ===== ====== ===== ======= =======
 Partition ports                 func  used  margin shift used    margin
 =============================== ===== ===== ====== ===== ======= =======
-``tuple_valid``, ``tuple_data`` 480   433.4 46.6   4,500 3,072.3 1,427.7
-``scan_in``, ``scan_en``        480   401.4 78.6   5,000 4,176.0 824.0
-``twr_*`` inputs                500   423.0 77.0   4,500 423.0   4,077.0
-``key_ready``                   440   247.9 192.1  4,500 247.9   4,252.1
-``rst_n``                       440   323.4 116.6  4,500 323.4   4,176.6
-``tuple_ready``                 560   499.6 60.4   3,500 3,100.7 399.3
-``scan_out``                    560   504.1 55.9   3,500 3,105.2 394.8
-``key_valid``, ``key_data``     520   431.7 88.3   3,500 431.7   3,068.3
+``tuple_valid``, ``tuple_data`` 480   408.0 72.0   4,500 3,047.5 1,452.5
+``scan_in``, ``scan_en``        480   400.4 79.6   5,000 4,019.4 980.6
+``twr_*`` inputs                500   419.4 80.6   4,500 419.4   4,080.6
+``key_ready``                   440   242.9 197.1  4,500 242.9   4,257.1
+``rst_n``                       440   335.2 104.8  4,500 335.2   4,164.8
+``tuple_ready``                 560   454.2 105.8  3,500 3,054.7 445.3
+``scan_out``                    560   482.5 77.5   3,500 3,082.9 417.1
+``key_valid``, ``key_data``     520   456.8 63.2   3,500 456.8   3,043.2
 ``twr_done``                    520   291.7 228.3  3,500 291.7   3,208.3
 =============================== ===== ===== ====== ===== ======= =======
 
-The closest minimum figures are at FF, ``tuple_data[240]`` of ``u_part3`` at
-2.9 ps (3.1 ps in the shift mode) and ``scan_in[6]`` of ``u_part2`` at
-3.7 ps. These budgets concern the chip only if a partition is placed anew
-outside ``kgen_top``.
+The closest minimum figures are at FF, ``tuple_data[119]`` of ``u_part0`` at
+7.7 ps (7.4 ps in the shift mode) and ``scan_in[6]`` of ``u_part0`` at
+9.7 ps (9.4 ps in the shift mode). These budgets concern the chip only if a
+partition is placed anew outside ``kgen_top``.
 
 15.5 Power and drop
 -------------------
 
-The top's sign-off run of the grade measures 159.32 mW at TT, on the
+The top's sign-off run of the grade measures 158.95 mW at TT, on the
 workload run at 0.8 ns (4,268.8 ns, 312.5 Mkeys/s per partition), against
-128.32 mW for the 1.0 GHz grade in run 36. Both figures are at TT with the
+128.00 mW for the 1.0 GHz grade in run 75. Both figures are at TT with the
 workload's activity, from a simulation without cell delays, and no power was
-measured at SS or FF. The parts are given below in mW (run 47).
+measured at SS or FF. The parts are given below in mW (run 76).
 
 =============================== ======== ===========================================
 Item                            Power    Source
 =============================== ======== ===========================================
-``kgen_top``, whole block       159.32   ``build/signoff/kgen_top_1g25/report.json``
+``kgen_top``, whole block       158.95   ``build/signoff/kgen_top_1g25/report.json``
 PHY                             56.25    assumed, the 45 mW scaled with the clock
-each ``kgen_partition``         24.82    ``build/signoff/kgen_partition_1g25/report.json``
+each ``kgen_partition``         24.70    ``build/signoff/kgen_partition_1g25/report.json``
 three SRAMs of a partition      21.78    Liberty power 10.53 and 3.75 assumed for each
-top-level cells                 3.80     internal 2.20, switching 1.57, leakage 0.03
+top-level cells                 3.88     internal 2.25, switching 1.62, leakage 0.03
 =============================== ======== ===========================================
 
-The block's energy over the workload is 680.1 nJ. The static drop of the
-top's run is 1.87% on VDD and 1.46% on VSS, both at a partition's pins, and
-that of the partition's run 0.23% on VDD and 0.21% on VSS. The sum of both
-levels, the check of section 7, is 2.09% on VDD and 1.67% on VSS at the
-partitions' pins, and 1.32% and 1.27% at the PHY's (run 50), within 3%.
+The block's energy over the workload is 678.5 nJ. The static drop of the
+top's run is 1.86% on VDD and 1.46% on VSS, both at a partition's pins, and
+that of the partition's run 0.21% on VDD and 0.19% on VSS. The sum of both
+levels, the check of section 7, is 2.07% on VDD and 1.65% on VSS at the
+partitions' pins, and 1.32% and 1.27% at the PHY's (run 76), within 3%.
 
 15.6 The PHY at 1.25 GHz
 ------------------------
@@ -825,22 +829,28 @@ Folder                         Contents
 ``build/views``                1.0 GHz grade
 ============================== ==============================================
 
-The level is signed off in release 2.1 (commit 67e2f5c): ``make
+The level was signed off in release 2.1 (commit 67e2f5c): ``make
 signoff-2x2`` gave SIGNOFF PASS with 32 checks, lock, record, equiv, levels
 and six faults among them, and every own check passed (run 66). Its first
 sign-off run in the working build (run 62, commit 251e66c) had failed five
 checks, for a partition run beside it that emptied the partition's report
 folder, a file missing from the grid fault's copy and no row in
-``runs/signoff.csv``, which commit d4555a6 mended (run 63).
+``runs/signoff.csv``, which commit d4555a6 mended (run 63). On the layouts
+of these notes, ``make signoff-2x2 SIGNOFF_FLAGS=--record`` at commit
+d949747 gave SIGNOFF PASS with 31 checks, lock, equiv, levels and six
+faults among them and record not applicable, and every own check passed
+(run 77).
 
-The figures of sections 16.2 to 16.4 come from the level's final layout,
-built at commit ee49230 (run 60, ``build/kgen_top_2x2/1_floorplan.def`` and
-``build/kgen_top_2x2/2_grid.def``). Its floorplan and grid are those of the
-first layout (run 58, commit cb63d03), and no later stage moves its macros,
-pins or supply straps. The outline, macro places and pin places are frozen
-in ``flow/pins/kgen_top_2x2_outline.tcl`` and
+The figures of sections 16.2 to 16.4 were taken from the level's final
+layout built at commit ee49230 (run 60, ``build/kgen_top_2x2/1_floorplan.def``
+and ``build/kgen_top_2x2/2_grid.def``), and the layout of run 77 has the same
+outline, macro places, pins and supply straps. Its floorplan and grid are
+those of the first layout (run 58, commit cb63d03), and no later stage moves
+its macros, pins or supply straps. The outline, macro places and pin places
+are frozen in ``flow/pins/kgen_top_2x2_outline.tcl`` and
 ``flow/pins/kgen_top_2x2.tcl``, written from the final DEF at commit
-ee49230, and ``make check-outline-top-2x2`` holds the layout to them.
+ee49230, and ``make check-outline-top-2x2`` holds the layout to them (11 of
+11 items in run 77).
 
 16.2 Outline and placement
 --------------------------
@@ -931,7 +941,9 @@ pins (design specification, section 14.7). No layer is left free for the
 chip.
 
 The top's abstract (``build/top_views_2x2/kgen_top.lef``) is written from
-the final layout as for the strip (run 62). It obstructs M1 to M8 over the
+the final layout as for the strip. It was last written in release 2.1
+(run 66), from a layout with the same outline, pins and supply straps, and
+has not been written from the layout of run 77. It obstructs M1 to M8 over the
 whole die and M9 everywhere except the 50 supply straps, so the PHY column
 is closed on every layer. The landings on the PHY's own pins reach
 0.192 um in from its edge.
@@ -945,52 +957,52 @@ registers (design specification, section 14.8). A chip register that
 exchanges data with the block is clocked as in section 3.2, at the means
 below.
 
-The level's sign-off run (run 62, ``build/signoff/kgen_top_2x2/report.json``),
+The level's sign-off run (run 77, ``build/signoff/kgen_top_2x2/report.json``),
 which times the partitions by their views, gives the mean register arrivals
 below in ps.
 
 ========== ====== ====== ======
 Clock      SS     TT     FF
 ========== ====== ====== ======
-``clk``    398.8  291.3  231.4
-``pclk``   238.5  181.1  148.4
+``clk``    380.2  280.2  223.6
+``pclk``   222.3  163.3  130.0
 ========== ====== ====== ======
 
-In the functional mode the port registers of ``clk`` lie at most 15.8 ps
-from the mean at SS, 9.5 ps at TT and 6.1 ps at FF, against the
-specification's 30 ps, and those of ``pclk`` within 0.9 ps. The clock slew
-is 28.6 ps at TT. The mean of ``clk`` lies 37.7 ps later at SS than the
-strip's 361.1 ps (run 36), so a chip register must be clocked at the
+In the functional mode the port registers of ``clk`` lie at most 14.3 ps
+from the mean at SS, 11.2 ps at TT and 9.8 ps at FF, against the
+specification's 30 ps, and those of ``pclk`` within 1.4 ps. The clock slew
+is 26.5 ps at TT. The mean of ``clk`` lies 42.7 ps later at SS than the
+strip's 337.5 ps (run 75), so a chip register must be clocked at the
 near-square block's own mean, not at the strip's.
 
-The final layout's own timing (run 60) gives the arrival at each clock pin
-of the macros below in ps, with the mean register arrival of ``clk``
-(394.1 ps at SS and 228.2 ps at FF) as that stage measures it. The east
-column's partitions are clocked about 17 ps after the west column's. The
-budget check charges this spread of the four copies' insertion, 17.5 ps
-early and 20.0 ps late at SS, 12.6 and 14.3 ps at TT, and 9.6 and 10.8 ps
-at FF (run 61).
+The final layout's own timing (``build/kgen_top_2x2/reports/final.clock.rpt``)
+gives the arrival at each clock pin of the macros below in ps, with the
+mean register arrival of ``clk`` (376.8 ps at SS and 220.8 ps at FF) as that
+stage measures it. The four partitions' clock pins lie within 1.2 ps of each
+other. The budget check charges this spread of the four copies' insertion,
+1.2 ps early and 1.2 ps late at SS, 0.8 and 0.7 ps at TT, and 0.3 and
+0.4 ps at FF (run 77).
 
 =============== ========== ========== ==========
 Pin             Place      SS         FF
 =============== ========== ========== ==========
-``u_part0/clk`` south-west 136.2      77.4
-``u_part1/clk`` north-west 135.5      77.5
-``u_part2/clk`` north-east 152.8      87.2
-``u_part3/clk`` south-east 154.2      87.7
-``u_phy/clk``   spine      250.7      144.5
-``u_phy/pclk``  spine      104.2      67.8
+``u_part0/clk`` south-west 152.5      85.7
+``u_part1/clk`` north-west 151.6      85.8
+``u_part2/clk`` north-east 151.5      85.8
+``u_part3/clk`` south-east 152.7      86.1
+``u_phy/clk``   spine      248.0      144.8
+``u_phy/pclk``  spine      98.6       57.3
 =============== ========== ========== ==========
 
 The RTL is the strip's, so the latencies are those of section 15.2 for the
 1.0 GHz grade: 10 cycles from tuple acceptance to the PHY sampling the key
 (13 with four saturating sources), 2 cycles from the PHY's pins to the north
-port and 250 Mkeys/s per partition. Release 2.0's sign-off of the strip
-measured the key and result latencies as 10 and 2 cycles (run 52).
+port and 250 Mkeys/s per partition. The strip's sign-off measured the key
+and result latencies as 10 and 2 cycles (run 75).
 
 The level's own sign-off run measured the same figures with the testbench
 on the RTL: 10 cycles of key latency, 2 cycles of result latency and
-250 Mkeys/s per partition (run 62). The same tests passed on the
+250 Mkeys/s per partition (run 77). The same tests passed on the
 synthesized and the final netlists. The run measured no latency on the
 netlists.
 
@@ -1001,7 +1013,7 @@ The top's port budgets are those of section 4, from the same constraints
 (``constraints/kgen_top_func.sdc`` and ``constraints/kgen_top_shift.sdc``),
 counted from the block's mean clock arrival. Every minimum budget is 0 ps.
 
-Flat timing of both levels on the final layouts (run 61, ``make
+Flat timing of both levels on the final layouts (run 77, ``make
 flat-timing-2x2``, in ``build/flat_2x2``) passed every session with these
 budgets. The worst slack is given below in ps. No session had a failing
 endpoint.
@@ -1009,14 +1021,15 @@ endpoint.
 ====== ========= ========= ========= =========
 Mode   Setup SS  Hold SS   Hold FF   Hold TT
 ====== ========= ========= ========= =========
-func   +88.2     +29.3     +5.3      +13.8
-shift  +571.6    +29.3     +5.3      +13.8
+func   +62.0     +34.5     +8.1      +18.9
+shift  +591.9    +34.5     +8.1      +18.9
 ====== ========= ========= ========= =========
 
 The level's sign-off run, which times the partitions by their views, gives
-+91.6 ps of setup slack at SS (``tuple0_data[15]`` to
-``u_part0/tuple_data[15]``) and +5.7 ps of hold slack at FF
-(``apb_pwdata[5]``) in the functional mode (run 62).
++106.6 ps of setup slack at SS (``tuple3_valid`` to
+``u_part3/tuple_valid``) and +7.8 ps of hold slack at FF (a scan path
+between two registers of source 3's skid buffer) in the functional mode
+(run 77).
 
 16.7 Partition budgets
 ----------------------
@@ -1032,31 +1045,32 @@ the copy whose clock is worst for that check, so the spread of the four
 copies' insertion (section 16.5) is charged.
 
 On the final layouts the budget check found no figure beyond the budgets in
-either mode at SS, FF or TT (run 61). The maximum budgets, the worst
+either mode at SS, FF or TT (run 77). The maximum budgets, the worst
 figures measured at SS, the margins and the copy in which the functional
 mode's worst figure falls are given below in ps.
 
 =============================== ===== ===== ====== ===== ======= ======= ==================
 Partition ports                 func  used  margin shift used    margin  Worst copy, func
 =============================== ===== ===== ====== ===== ======= ======= ==================
-``tuple_valid``, ``tuple_data`` 600   523.7 76.3   4,500 3,073.8 1,426.2 ``u_part0``, south
-``scan_in``, ``scan_en``        600   549.8 50.2   5,000 4,041.7 958.3   ``u_part2``, north
-``twr_*`` inputs                700   484.9 215.1  4,500 484.9   4,015.1 ``u_part0``, south
-``key_ready``                   550   284.0 266.0  4,500 284.0   4,216.0 ``u_part1``, north
-``rst_n``                       550   394.1 155.9  4,500 394.1   4,105.9 ``u_part0``, south
-``tuple_ready``                 650   537.2 112.8  3,500 3,037.1 462.9   ``u_part1``, north
-``scan_out``                    650   578.8 71.2   3,500 3,078.7 421.3   ``u_part2``, north
-``key_valid``, ``key_data``     650   325.5 324.5  3,500 325.5   3,174.5 ``u_part1``, north
-``twr_done``                    650   331.4 318.6  3,500 331.4   3,168.6 ``u_part3``, south
+``tuple_valid``, ``tuple_data`` 600   523.0 77.0   4,500 3,071.1 1,428.9 ``u_part0``, south
+``scan_in``, ``scan_en``        600   539.1 60.9   5,000 3,965.2 1,034.8 ``u_part1``, north
+``twr_*`` inputs                700   547.1 152.9  4,500 547.1   3,952.9 ``u_part0``, south
+``key_ready``                   550   259.9 290.1  4,500 259.9   4,240.1 ``u_part2``, north
+``rst_n``                       550   398.9 151.1  4,500 398.9   4,101.1 ``u_part2``, north
+``tuple_ready``                 650   517.8 132.2  3,500 3,019.7 480.3   ``u_part3``, south
+``scan_out``                    650   547.8 102.2  3,500 3,049.7 450.3   ``u_part2``, north
+``key_valid``, ``key_data``     650   310.2 339.8  3,500 310.2   3,189.8 ``u_part1``, north
+``twr_done``                    650   268.5 381.5  3,500 268.5   3,231.5 ``u_part3``, south
 =============================== ===== ===== ====== ===== ======= ======= ==================
 
-The worst crossing, ``tuple_data[25]`` of ``u_part0``, thus uses 523.7 ps
+The worst crossing, ``tuple_data[213]`` of ``u_part0``, thus uses 523.0 ps
 with the spread charged, close to the estimate of about 520 ps. In the shift mode every worst figure falls
 in the same copy, except on the scan input row, where it is ``scan_en`` of
 ``u_part3`` in the south row. Every minimum budget is 0 ps. The closest
-minimum figures are at FF, ``tuple_data[319]`` of ``u_part1`` at 8.7 ps
-(8.6 ps in the shift mode), ``key_data[102]`` of ``u_part3`` at 13.5 ps and
-``scan_in[1]`` of ``u_part1`` at 16.0 ps (15.9 ps in the shift mode). These
+minimum figures are at FF, ``tuple_data[319]`` of ``u_part1`` at 14.1 ps
+(13.6 ps in the shift mode), ``scan_in[1]`` of ``u_part2`` at 21.8 ps
+(21.3 ps in the shift mode) and ``key_data[280]`` of ``u_part0`` at
+22.7 ps. These
 budgets concern the chip only if a partition is placed anew outside
 ``kgen_top``.
 
@@ -1080,28 +1094,28 @@ for each rail, as listed in ``signoff/kgen_top_2x2_power.toml`` (``make
 power-sources-top-2x2``). A chip that places its bumps elsewhere must repeat the drop analysis with its
 own.
 
-The sign-off runs of the level and of the partition (run 62) give the
-static drops below. The partition's figure is its own worst drop, and the
+The sign-off runs of the level (run 77) and of the partition (run 75) give
+the static drops below. The partition's figure is its own worst drop, and the
 top's is its worst drop at the partitions' or the PHY's supply pins, summed
-by ``scripts/ir_levels.tcl``. The top's worst drop anywhere is 1.49% on VDD
-and 1.45% on VSS, at a partition's pins.
+by ``scripts/ir_levels.tcl``. The top's worst drop anywhere is 1.48% on VDD
+and 1.44% on VSS, at a partition's pins.
 
 ============ ================== ================== ================== ========
 Rail, pins   Partition          Top                Sum                Left
 ============ ================== ================== ================== ========
-VDD, parts   1.21 mV, 0.17%     10.43 mV, 1.49%    11.64 mV, 1.66%    1.34%
+VDD, parts   1.16 mV, 0.17%     10.36 mV, 1.48%    11.52 mV, 1.65%    1.35%
 VDD, PHY     none               7.39 mV, 1.06%     7.39 mV, 1.06%     1.94%
-VSS, parts   1.09 mV, 0.16%     10.18 mV, 1.45%    11.27 mV, 1.61%    1.39%
+VSS, parts   1.13 mV, 0.16%     10.11 mV, 1.44%    11.24 mV, 1.61%    1.39%
 VSS, PHY     none               7.18 mV, 1.03%     7.18 mV, 1.03%     1.97%
 ============ ================== ================== ================== ========
 
 The sign-off command measures power at TT alone, on the 4,735 ns of the
 testbench's workload run, with activity from a simulation without cell
-delays. No power was measured at SS or FF. The level's run gives 128.03 mW
-for the whole block, with each partition at the 20.01 mW of its own run and
-the PHY at its stated 45 mW (run 62). The top-level cells take 3.00 mW
-(internal 1.69, switching 1.28, leakage 0.03), against 3.29 mW in the
-strip (run 36), and the block's energy over the workload is 606.2 nJ. The
+delays. No power was measured at SS or FF. The level's run gives 127.60 mW
+for the whole block, with each partition at the 19.87 mW of its own run and
+the PHY at its stated 45 mW (run 77). The top-level cells take 3.09 mW
+(internal 1.78, switching 1.32, leakage 0.02), against 3.49 mW in the
+strip (run 75), and the block's energy over the workload is 604.2 nJ. The
 SRAM and PHY figures are estimates, as in section 8.
 
 16.9 Test and spare cells
@@ -1111,14 +1125,14 @@ The block has the 40 chains of section 9, within one clock domain each and
 without inversion from port to port. The partition's chains are those of
 section 9, since the partition is unchanged. The scan stitch of the level's
 placement gives the spine's chains the strip's lengths, 474 flops each in
-chains 32 to 37, 473 in chain 38 and 279 in chain 39 on ``pclk``
+chains 32 to 37, 473 in chain 38 and 418 in chain 39 on ``pclk``
 (``build/kgen_top_2x2/scan_chains.txt`` and the log of ``5_scan_stitch``).
-The longest chain is still a partition's, at 555 flops, 5.55 us per load
+The longest chain is still a partition's, at 560 flops, 5.60 us per load
 at 100 MHz.
 
 The scan shift and capture simulation reads the chains from the final
-layout's DEF and netlist. In run 61 its chain list held the partitions'
-chains of section 9 (24 of 496 flops, four of 491 and four of 555) and the
+layout's DEF and netlist. In run 77 its chain list held the partitions'
+chains of section 9 (24 of 495 flops, four of 492 and four of 560) and the
 spine's eight above, and shift and capture passed through all 40 chains.
 
 The top carries 27 spare clusters of a mix of its own
@@ -1131,9 +1145,9 @@ strip top's mix are left out (design specification, section 14.10). The
 partition's spares are those of section 12.
 
 The spare check (``make check-spares-2x2``) passed all 10 items on the
-final top (run 61). The top's spares take
+final top (run 77). The top's spares take
 35.04 um2, 1.56% of its 2,242.3 um2 of own cells, and 61.02 um2, 2.72%,
-with the ties. Every own cell lies within 27.94 um of a complete cluster,
+with the ties. Every own cell lies within 28.62 um of a complete cluster,
 against the bound of 30 um, and no spare lies within 4 um of the PHY (the
 nearest at 7.12 um). The spare-cell map is
 ``build/spares_2x2/kgen_top.tsv``.
@@ -1155,17 +1169,11 @@ its sums and times both levels flat from it alone. The strip's and the
 near-square hand-offs have the same file names, so a chip that takes both
 must keep the two folders apart.
 
-The first hand-off folder of the level (run 62) holds 35 files written from
-the final layouts. Its manifest names commit 5eb86be with a tree that was
-not clean: 13 tracked files were modified, two make files among them that
-commit 251e66c then took in, and one run record was untracked. Every
-layout stamp agrees with that commit. The exit run timed both levels flat
-from the folder alone with the figures of run 61: func setup +88.2 ps at
-SS, hold +5.3 ps at FF and +13.8 ps at TT, and shift setup +571.6 ps, every
-session passing. None of runs 58 to 62 wrote the level's hand-off from a
-clean tree.
+The level's hand-off folder was last built at release 2.1 (run 69), with
+35 files and a clean tree at commit 67e2f5c, and has not been built for the
+layout of run 77.
 
-Before the hand-off, the top's view was checked against flat timing of both
-levels at every port (run 62). All 7,094 figures lay within 4.54 ps at SS
-and 4.22 ps at FF, against the tolerance of 10 ps, and hold within 3.10 ps
-at SS and 3.54 ps at FF.
+The top's view was checked against flat timing of both levels at every port
+(run 77). All 7,094 figures lay within 3.93 ps at SS and 3.52 ps at FF,
+against the tolerance of 10 ps, and hold within 2.48 ps at SS and 2.78 ps
+at FF.
