@@ -97,4 +97,17 @@ No.  Commit      Level                    Stage        WNS ps  TNS ps Hold ps  O
 67   67e2f5c     all five levels          release bars n/a     n/a    n/a      n/a      0     n/a        ``release_2_1.rst``
 68   67e2f5c     ``kgen_partition``, both proofs       n/a     n/a    n/a      n/a      n/a   n/a        ``release_2_1.rst``
 69   67e2f5c     flat, three variants     exit runs    +71.3   0      +5.3 FF  n/a      n/a   n/a        ``release_2_1.rst``
+70   d3c25d2     ``kgen_partition``       global route +25.5   0      +11.7 FF 0        n/a   n/a        ``table_write_resets.rst``
+71   d3c25d2     both                     sign-off     +127.3  0      +6.2 FF  n/a      0     3,195      ``table_write_resets.rst``
+72   d3c25d2     both, 1.25 GHz           sign-off     +103.0  0      +7.3 FF  n/a      0     3,384      ``table_write_resets.rst``
+73   d3c25d2     ``kgen_top_2x2``         sign-off     +106.7  0      +7.8 FF  n/a      0     2,905      ``table_write_resets.rst``
+74   ade61d3     ``kgen_top``             ECO          +116.3  0      +4.8 FF  n/a      0     n/a        ``table_write_resets.rst``
+75   d949747     both                     record       +127.2  0      +6.6 FF  n/a      0     3,261      ``table_write_resets.rst``
+76   d949747     both, 1.25 GHz           record       +37.4   0      +7.3 FF  n/a      0     3,420      ``table_write_resets.rst``
+77   d949747     ``kgen_top_2x2``         record       +106.6  0      +7.8 FF  n/a      0     2,960      ``table_write_resets.rst``
+78   f6cb4c8     ``kgen_partition``, both proofs       n/a     n/a    n/a      n/a      n/a   n/a        ``table_write_resets.rst``
+79   0916b32     both grades              bench        n/a     n/a    n/a      n/a      n/a   n/a        ``table_write_resets.rst``
+80   b797003     both                     sign-off     +127.2  0      +6.6 FF  n/a      0     3,261      ``table_write_resets.rst``
+81   b797003     both, 1.25 GHz           sign-off     +37.4   0      +7.3 FF  n/a      0     3,420      ``table_write_resets.rst``
+82   98c0c54     ``kgen_top_2x2``         sign-off     +106.6  0      +7.8 FF  n/a      0     2,960      ``table_write_resets.rst``
 ===  =========== ======================== ============ ======= ====== ======== ======== ===== ========== ===================================
