@@ -1471,13 +1471,12 @@ balances the PHY's 140 ps internal insertion as in the strip. The skew and
 slew targets are the strip's, and the port registers are held within 30 ps
 of the mean arrival.
 
-In the final layout the tree reaches the west column's clock pins at 136.2
-and 135.5 ps at SS and the east column's at 152.8 and 154.2 ps, about
-17 ps later (run 60). The budget check therefore charges a spread of the
-four copies of 17.5 ps early and 20.0 ps late at SS, and 9.6 and 10.8 ps at
-FF (run 61), against 2.0 and 2.2 ps at SS in the first layout (run 58).
-The spine's port registers lie at most 15.8 ps from the mean at SS
-(run 62).
+In the final layout (run 77) the tree reaches the four copies' clock pins
+within 1.2 ps of each other at SS, so the budget check charges a spread of
+1.2 ps early and 1.2 ps late at SS and 0.3 and 0.4 ps at FF. The layout of
+run 60 had the east column's pins about 17 ps after the west column's, a
+spread of 20.0 ps late. The spine's port registers lie at most 14.3 ps
+from the mean at SS (run 77).
 
 14.9 Budgets and latency
 ------------------------
