@@ -1388,8 +1388,8 @@ once they stand in their places, so that repair may resize them, but the
 nets stay kept from repair buffers for the rest of the flow
 (``flow/kgen_top/global_place_2x2.tcl``), because a repair buffer could
 stand only in the band or the channel and would split the crossing. In the
-final layout (run 60) 490 of the 676 drivers are still ``BUFx6f``, all of
-them changed to SLVT, and the other 186 are ``BUFx10`` to ``BUFx16f``, 89
+layout of run 60, 490 of the 676 drivers were still ``BUFx6f``, all of
+them changed to SLVT, and the other 186 were ``BUFx10`` to ``BUFx16f``, 89
 of them in SLVT.
 
 The worst input crossing runs from the band's middle row to the pin, about
@@ -1406,8 +1406,9 @@ net as the kit's average signal wire, 32.3 ohm and 0.173 fF per um, about
 ``u_part3/tuple_valid``, with 42.2 ps in its driver, 57.1 ps in the wire and
 a slew of 178 ps at the pin, and +68.6 ps of slack against the partition's
 timing view (run 60). On the routed top, with extracted parasitics and the
-clock spread of the four copies charged, the budget check gives 523.7 ps at
-SS at ``u_part0/tuple_data[25]``, 76.3 ps within the budget (run 61).
+clock spread of the four copies charged, the budget check gives 523.0 ps at
+SS at ``u_part0/tuple_data[213]``, 77.0 ps within the budget, on the final layout
+(run 77).
 
 The south row's ``tuple_ready`` and ``scan_out`` cross back the same way to
 their ports. Hold on every crossing gains the wire's delay.
@@ -1487,11 +1488,11 @@ for hold, each after the copy's mean clock arrival. The budget check holds
 every copy to them with the spread of the top's insertion charged, as for
 the strip. A budget that the near-square top cannot meet stays open with its
 figure. On the final layout every port of every copy meets its budgets in
-both modes (run 61). The top's port budgets and constraints are the strip's
+both modes (run 77). The top's port budgets and constraints are the strip's
 (``constraints/kgen_top_func.sdc`` and ``constraints/kgen_top_shift.sdc``).
 
-The RTL does not change, so the key and result latencies stay 10 and 2
-cycles (section 9.1), as the level's sign-off run measured them (run 62),
+The RTL is the strip's, so the key and result latencies are 10 and 2
+cycles (section 9.1), as the level's sign-off run measured them (run 77),
 and no register stage is added. The level's limits
 (``signoff/kgen_top_2x2.limits.toml``) are the strip top's, except for the
 area goal of 50,000 um2 in place of 45,500 um2.
